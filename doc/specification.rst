@@ -1,0 +1,445 @@
+Specification
+=============
+
+Sualocin-HSR is the deferred visibility resolver of the cockpit display graphics chip. For each 16 x 8 pixel screen tile it takes the primitives that touch the tile, finds the visible primitive at each pixel and sends the result to the compositor before shading. The block, ``hsr_top``, is built in sky130A with the sky130_fd_sc_hd cells for a core clock of 83.3 MHz (12.0 ns). It contains four instances of one hardened lane partition, ``hsr_part``, four SRAM macros for the parameter store, and the top logic that feeds and drains the partitions.
+
+What the block shows at its ports and registers is specified in Interface.
+
+Design rate
+-----------
+
+The block is sized for one 1024 x 768 display at 60 Hz.
+
+=============================== ================================
+quantity                        value
+=============================== ================================
+tiles a frame                   64 x 96 = 6,144
+frame period                    16.7 ms
+core cycles a frame             1,388,889
+average cycles a tile           226
+tile cap                        208 cycles
+primitives a tile at the cap    50, at 8 lanes
+frame time, all tiles at cap    6,144 x 208 x 12.0 ns = 15.3 ms
+=============================== ================================
+
+The cap leaves 1.3 ms of the frame period for tiles that wait on the link or on the compositor. The sustained rate holds only because resolving one tile overlaps draining the previous one (see `Start rule`_).
+
+Data flow
+---------
+
+A tile arrives on the primitive link as a header beat and its records of three 64-bit beats each. The loader rebases each record to the tile origin, adds byte parity and writes it into one bank of the parameter store. While the loader fills one bank, the sequencer reads the tile in the other bank, one primitive per pass of the lanes, checks its parity and broadcasts the 192-bit record to the four partitions through a register placed next to each of them.
+
+Partition ``p`` owns tile rows 2p and 2p + 1, which are 32 pixels. Its lanes test the pixel centres against the three edges, evaluate the depth plane and keep the winner of each pixel. At the end of the tile each partition moves its 32 results into its drain buffer. The merger pulls the four drain buffers in order, ``u_part0`` first, and sends the tile to the compositor as 32 beats of four pixels, with ``res_first`` on the first beat, ``res_last`` on the last and the tile position on each beat.
+
+The 144-bit frame-buffer write bus of the shading array crosses the block from west to east. It is registered at the west edge (``u_pt_west``), once in the middle of each partition (``u_pt_stage``) and at the east edge (``u_pt_east``), which gives a latency of 6 cycles against the bound of 7. The channels between partitions hold no cells.
+
+Formats
+-------
+
+The bit layouts of the header beat, the primitive record and the resolved pixel are in Interface, sections Primitive link and Resolved output. The broadcast record has the link record's layout with the rebased constants in place of the link's. With ``bc_end`` it carries the fault tag of the tile in bit 0.
+
+The loader computes ``C' = C + 32 tile_x A + 16 tile_y B`` for the three edges and the depth plane, which takes eight 11 x 7 bit multiplies per record, spread over the three beat cycles of the record. The table shows that no value overflows its field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - quantity
+     - largest magnitude
+     - signed bits
+   * - A or B
+     - 1,024
+     - 11
+   * - ``A (2x + 1) + B (2y + 1)`` over a tile (x up to 15, y up to 7)
+     - 1,024 x 31 + 1,024 x 15 = 47,104, below 2\ :sup:`16`
+     - 17
+   * - ``32 tile_x A``
+     - 32 x 63 x 1,024 = 2,064,384
+     - 22
+   * - ``16 tile_y B``
+     - 16 x 95 x 1,024 = 1,556,480
+     - 22
+   * - edge C' before saturation
+     - 2\ :sup:`22` + 3,620,864 = 7,815,168
+     - 24
+   * - edge C' after saturation
+     - 2\ :sup:`22`
+     - 23
+   * - evaluated edge value
+     - 2\ :sup:`22` + 47,104 = 4,241,408
+     - 24, held in 25
+   * - depth C' and evaluated depth
+     - taken modulo 2\ :sup:`25`
+     - 25
+
+Saturating an edge C' keeps the inside test correct. When the exact C' lies beyond the 23-bit range, its magnitude is at least 2\ :sup:`22`, and the edge moves by at most 47,104 inside the tile, so the edge has the sign of C' at each pixel of the tile. The saturated value has the same sign and a magnitude of at least 2\ :sup:`22` - 1, so it gives the same sign at each pixel as well.
+
+The depth is exact. The geometry block keeps each depth value on the screen within 25 bits, and addition modulo 2\ :sup:`25` gives the true value whenever that value lies in the 25-bit range, whatever the intermediate C'. Depths are compared as signed numbers. A pixel record in the partition holds covered, layer, the 25-bit depth and the ID, 36 bits in all.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - level
+     - unit
+     - function
+   * - top
+     - ``hsr_loader``
+     - link interface, header decode, rebase, byte parity, store writes, link error handling
+   * - top
+     - ``hsr_store``
+     - four ``hsr_sram_256x32`` wrappers (``u_sram0`` to ``u_sram3``), bank select, write and read ports
+   * - top
+     - ``hsr_sequencer``
+     - bank swap, two store reads per primitive, parity check, tile strobes, the broadcast registers ``part_bcast[p]``
+   * - top
+     - ``hsr_watchdog``
+     - counts the tile period and ends an overrunning tile
+   * - top
+     - ``hsr_merger``
+     - drain pulls and capture registers ``part_drain[p]``, merge in partition order, FIFO and output register at the east edge, ``res_first``, ``res_last``, ``res_tile``
+   * - top
+     - ``hsr_regs``
+     - core-domain registers, counters and fault status
+   * - top
+     - ``hsr_cfg_bridge``
+     - four-phase bridge from the register port clock, and the ID register
+   * - top
+     - ``hsr_pt_stage``
+     - pass-through stages ``u_pt_west`` and ``u_pt_east``
+   * - top
+     - ``hsr_top``
+     - instances, tie-offs, the reset registers ``part_reset[p]``
+   * - partition
+     - ``hsr_part_setup``
+     - broadcast input register and the partition's row offset
+   * - partition
+     - ``hsr_lane`` (LANES instances)
+     - edge and depth evaluation, inside test, compare and update of its pixels
+   * - partition
+     - ``hsr_pixel_state``
+     - 32 pixel records
+   * - partition
+     - ``hsr_drain``
+     - 32 x 12 bit drain buffer and the drain port
+   * - partition
+     - ``hsr_pt_stage``
+     - the pass-through stage ``u_pt_stage``
+   * - both
+     - ``hsr_clock_gate``, ``hsr_sync``, ``hsr_reset_sync``, ``hsr_sram_256x32``
+     - wrappers for the kit's clock gate, the synchronizers and the SRAM macro
+
+``LANES`` is a localparam of ``hsr_pkg``, so the top instantiates the partition with no parameter override. It is planned at 8 and may be set from 4 to 8.
+
+============================== ==================================================
+item                           value
+============================== ==================================================
+LANES, planned                 8
+LANES, as built                *to be filled in from the first synthesis run*
+============================== ==================================================
+
+Lane schedule
+-------------
+
+A primitive takes ``PASSES = ceil(32 / LANES)`` cycles in a partition. In pass ``k`` lane ``l`` handles pixel ``q = k LANES + l`` of the partition, which is tile row 2p + (q div 16) and column q mod 16. A lane slot with q of 32 or more is idle.
+
+===================================== ==== ==== ==== ==== ====
+LANES                                 4    5    6    7    8
+===================================== ==== ==== ==== ==== ====
+PASSES                                8    7    6    5    4
+MAX_PRIMS = (208 - 8) div PASSES      25   28   33   40   50
+idle lane slots in the last pass      0    3    4    3    0
+===================================== ==== ==== ==== ==== ====
+
+The partition setup stage registers the broadcast at the pins and adds the partition's row offset to each C'. Each lane then evaluates its three edges and the depth in two pipeline stages, and reads, compares and writes back its pixel record in one cycle. A pixel comes round again only after PASSES cycles, at least 4, so a pixel is never in flight twice and the update needs no bypass.
+
+Among the primitives that cover a pixel, the winner has the higher layer, then the smaller depth, then the lower ID.
+
+Tile framing
+------------
+
+The sequencer frames each tile on the broadcast with a start strobe (``bc_start``) and an end strobe (``bc_end``), which carry no primitive, and sends the primitives between them with ``bc_valid``. A partition clears its pixel state on the start strobe. On the end strobe it moves its 32 results into the drain buffer, with the tag from ``bc_data[0]`` in bit 11 of each pixel. An empty tile is a start strobe followed by an end strobe, and gives 128 uncovered pixels. While the parity check is enabled (CTRL bit 0), a primitive that fails it keeps its slot with ``bc_valid`` low, and the strobes are not lost. The strobes travel down the same pipeline as the primitives, so consecutive tiles can overlap in the pipeline and keep their order.
+
+Tile period and watchdog
+------------------------
+
+The tile period runs from a tile's start strobe to the cycle in which the sequencer could send the next start strobe. It is ``8 + PASSES N`` cycles for N primitives sent, a dropped primitive included. The sequencer spends one cycle on the start strobe, PASSES cycles on each primitive slot, one cycle on the end strobe and a gap of six cycles before the next start strobe, in which it reads the first record of the next tile.
+
+========================================= ==========================================
+tile, at 8 lanes                          period in cycles
+========================================= ==========================================
+empty                                     8
+1 primitive                               12
+50 primitives                             208
+more than 50 announced                    208, first 50 resolved, tile tagged
+========================================= ==========================================
+
+The watchdog counts the tile period from the start strobe. When the next primitive would end past cycle 208, the sequencer sends no further primitive of the tile, ends it with the tag set, and the overrun is recorded in FAULT, OVERRUNS and LAST_TAGGED. The remaining records of the bank are skipped. The cycles in which the end strobe waits for the drain buffers are not counted, and neither is the wait for a bank to be loaded, which comes before the start strobe.
+
+Start rule
+----------
+
+The sequencer starts a tile as soon as its bank of the store is loaded. Only the tile's end strobe waits until every drain buffer has been emptied, because the end strobe overwrites the drain buffer. Draining therefore overlaps resolving the next tile. Draining a tile takes the wait of 8 edges given below, the pull round trip and 32 beats, well within the 208 cycles of a full tile, so tiles of 50 primitives follow one another every 208 cycles. Short tiles are limited by the drain instead, and Interface gives the floor on their spacing in section Tile period and throughput.
+
+A ``dr_pull`` that a partition's pin register takes ``DRAIN_READY_EDGES`` (8) edges or more after the partition's broadcast pin register took ``bc_end`` finds the results of the tile in the drain buffer. The broadcast and the pulls pass through one top register each (``part_bcast[p]`` and ``part_drain[p]``), so the merger counts the same 8 edges from the cycle in which the sequencer sends ``bc_end``.
+
+Parameter store
+---------------
+
+The store holds two banks of 64 primitives in four ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. Bank 0 is at addresses 0 to 127 and bank 1 at 128 to 255. Primitive k of bank b takes the two addresses 128b + 2k and 128b + 2k + 1 across the four macros, which gives eight 32-bit words. Port 0 of each macro is used only for loader writes and port 1 only for sequencer reads, both on ``clk``. The loader writes one address in all four macros at once, and the sequencer reads one address a cycle.
+
+=========== ======================= =========================
+macro       address 128b + 2k       address 128b + 2k + 1
+=========== ======================= =========================
+``u_sram0`` record bits 23:0        record bits 119:96
+``u_sram1`` record bits 47:24       record bits 143:120
+``u_sram2`` record bits 71:48       record bits 167:144
+``u_sram3`` record bits 95:72       record bits 191:168
+=========== ======================= =========================
+
+Each word holds 24 record bits in bits 23:0 and the even parity of byte i of them (the exclusive OR of its eight bits) in bit 24 + i. Bits 31:27 are written as zero. The first address is written once the second beat of the record has been rebased, and the second once the third has.
+
+The loader frees a bank to the sequencer when the records of the tile are written, and the sequencer frees it to the loader when it ends the tile. Loader writes and sequencer reads therefore do not meet in one bank. Link errors and store overflow are handled as given in Interface, section Link errors.
+
+Drain port and merger
+---------------------
+
+The drain port is a pull with a fixed latency. Each cycle in which the partition's pin register holds ``dr_pull`` high releases the next of its eight beats into the register that drives ``dr_valid`` and ``dr_data``. Beat j of partition p carries tile row 2p + (j div 4) and columns 4 (j mod 4) to 4 (j mod 4) + 3. The pull leaves a top register in ``part_drain[p]`` next to the partition, and the beat returns to a capture register in ``part_drain[p]`` as well. The capture register takes the beat on the third edge after the pull register took the pull (the partition's pin register, its beat register, the capture register), in each of the four partitions.
+
+The merger pulls the partitions in order, ``u_part0`` to ``u_part3``, and starts pulling one partition while the previous one's beats are still in flight. A FIFO of six beats ahead of the output register at the east edge holds the beats still in flight when ``res_ready`` goes low, so a low ``res_ready`` stops the pulls and loses no beat. With ``res_ready`` high a tile drains in 32 cycles. The sequencer passes the position of each tile to the merger in tile order, and the output register adds ``res_first``, ``res_last`` and ``res_tile`` to each beat.
+
+Register file and bridge
+------------------------
+
+The register map and the outcome of requests that meet are in Interface, section Register port. ID is on the register port side and answers whatever the state of the core. The other registers are in ``hsr_regs`` in the core domain.
+
+The bridge is a four-phase handshake of levels, request and acknowledge, each through a two-flop ``hsr_sync`` into the other domain. Only the request, acknowledge and synchronizer flops are reset. The held address, write flag, write data and read data have no reset and load only when an access starts, and ``cfg_rdata`` comes from a register on the register port side. A reset of one domain therefore does not clear data that the other domain is still using. An access to a core register is not acknowledged while the core is in reset, and an access that a core reset interrupts is carried out once after it.
+
+Clocks, resets and modes
+------------------------
+
+=============== =========== ======================== =========================================
+clock           port        period                   domain
+=============== =========== ======================== =========================================
+core            ``clk``     12.0 ns                  all but the register port side
+register port   ``cfg_clk`` 40.0 ns, asynchronous    register port side of ``hsr_cfg_bridge``
+scan shift      both        50.0 ns                  shift mode
+=============== =========== ======================== =========================================
+
+Each reset is synchronized on assertion as well as on release by ``hsr_reset_sync``, so no flop of its domain changes between clock edges. The handshake outputs ``prim_ready``, ``res_valid`` and ``cfg_ack`` take the reset as data.
+
+The core reset reaches the flops of both levels in the same cycle:
+
+============ ==================================================================================
+``clk`` edge stage that the reset has reached
+============ ==================================================================================
+1 and 2      ``hsr_reset_sync`` in the top
+3            ``part_reset[p]`` next to each partition, and the top's first stage for its own flops
+4            the partition's ``rst_n`` pin register, and the top's second stage
+============ ==================================================================================
+
+The minimum lengths of both resets, and what each does alone, are in Interface, section Resets. The pass-through stages have no reset and keep moving while the core is in reset.
+
+============ ============== =========== ======================== ==========================================
+mode         ``scan_mode``  ``scan_en`` resets                   clocks
+============ ============== =========== ======================== ==========================================
+``func``     0              0           as required              ``clk`` 12.0 ns, ``cfg_clk`` 40.0 ns
+``shift``    1              1           both held inactive       both 50.0 ns
+============ ============== =========== ======================== ==========================================
+
+At both levels ``scan_mode`` forces every reset that a flop generates inactive. It is ORed into the reset after ``hsr_reset_sync``, after the top's second stage and after the partition's reset pin register, and shifting a pattern does not reset a partition or a synchronizer. Leaving shift mode requires a reset of both domains before functional operation, because the shifted state of the control flops and of the bridge handshake is arbitrary.
+
+Scan and clock gating
+---------------------
+
+Scan is mux-D with the kit's scan flops. The flops are replaced and the chains stitched after synthesis, the chains in placement order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 40 35
+
+   * - level
+     - chains
+     - top ports
+     - flops a chain
+   * - ``hsr_top``
+     - 8
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - *to be filled in from the scan insertion run*
+   * - ``u_part<p>``, p = 0 to 3
+     - 8
+     - ``scan_in[8p+15:8p+8]``, ``scan_out[8p+15:8p+8]``
+     - about 340 as estimated from 2,700 flops, *to be filled in from the scan insertion run*
+
+Top chain 7 holds the register port domain alone, so each chain has one clock. Partition chains reach the top ports directly. No chain is longer than 500 flops, and no chain ends on a synchronizer's first stage, so that such a stage drives only its second stage and a scan multiplexer.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``hsr_clock_gate``, with the test enable on ``scan_en``. Every register bank with an enable is gated, the SRAM read capture registers included. Only the pass-through stages run ungated.
+
+Floorplan
+---------
+
+The die is about twice as wide as it is tall. The four partitions sit in a row along the south edge in orientation R0, separated by plain channels. The SRAMs sit in a row to the north in orientation MX, so that their write pins face the loader at the north edge and their read data faces the sequencer to the south. The loader occupies a strip between the north edge and the SRAMs. The sequencer, the broadcast registers, the watchdog, the merger, the register file and the bridge occupy a strip between the SRAMs and the partitions, with ``part_bcast[p]``, ``part_drain[p]`` and ``part_reset[p]`` over partition p. ``u_pt_west`` lies between the west edge and ``u_part0``, and ``u_pt_east`` and the output register between ``u_part3`` and the east edge.
+
+Partition size
+~~~~~~~~~~~~~~
+
+The registers of a partition come to about 2,700 flops.
+
+=================================== ========
+register group                      flops
+=================================== ========
+pixel state, 32 x 36                1,152
+drain buffer, 32 x 12               384
+lanes, about                        750
+broadcast input                     195
+pass-through stage                  144
+drain port                          49
+total, about                        2,700
+=================================== ========
+
+Its area follows from the flop count. A scan flop without reset (``sdfxtp_1``) is 26 um2 in the kit's Liberty, and about 8 um2 is taken for each other cell.
+
+=========================================================== ==================
+item                                                        area (um2)
+=========================================================== ==================
+2,700 scan flops at 26 um2                                  70,200
+13,300 other cells at 8 um2                                 106,400
+16,000 cells                                                176,600
+with 15% for the clock tree, hold buffers and repair        about 203,000
+at 50% utilization                                          about 406,000
+outline                                                     640 x 640 um
+=========================================================== ==================
+
+The pass-through bus runs on met3 in a band along the south side of the partition. Its 144 wires at the met3 pitch of 0.68 um take 98 um, so the band is about 100 um tall. The lane logic takes the 540 um above it.
+
+Die size
+~~~~~~~~
+
+================================================== ===================================
+item                                               size (um)
+================================================== ===================================
+partitions, 4 x 640                                2,560
+channels, 3 x at most 30                           90
+strips for the edge stages, west and east          about 60
+die width                                          about 2,710
+partition row                                      640
+strip south of the SRAMs                           about 170
+SRAM row, macro height                             397.5
+strip north of the SRAMs                           about 110
+die height                                         about 1,320
+SRAM row, 4 x 479.78 + 3 gaps of 60                2,099, which leaves about 610 for the row's ends
+================================================== ===================================
+
+A gap between two macros carries the read address of the western macro and the write address of the eastern one (see `Memories`_), besides the top's grid, and is at least 60 um wide. The ends of the row need room for one address bus each. The channels between partitions hold no cells, and the pass-through bus crosses them at the same height on both sides.
+
+These figures are estimates from the planned cell counts. They are replaced by the first synthesis:
+
+=================== ======================= ===========================================================
+level               planned cells           first synthesis (cells, flops, area)
+=================== ======================= ===========================================================
+``hsr_part``        16,000                  *to be filled in from the first synthesis run*
+``hsr_top``, own    10,000                  *to be filled in from the first synthesis run*
+block, total        about 74,000            *to be filled in from the first synthesis run*
+=================== ======================= ===========================================================
+
+Power grid
+----------
+
+================= ==================== ========================================================
+level             routing layers       supply
+================= ==================== ========================================================
+``hsr_part``      met1 to met4         met1 rails, met4 straps, met2 straps inside the pass-through band
+``hsr_top``       met1 to met5         grid on met4 and met5, joining each partition and SRAM from met5
+================= ==================== ========================================================
+
+Inside the pass-through band the rails are joined by met2 straps that reach the met4 straps only outside the band, because the via stacks under met4 straps would block half of the met3 tracks in the band. The SRAMs are supplied on ``vccd1`` and ``vssd1``.
+
+The static IR drop limit of 3% a rail is shared between the levels, because their drops add. Each SRAM is taken as 8 mW, so the drop figure of the top is an estimate.
+
+=========================== ===================
+level                       IR drop share
+=========================== ===================
+``hsr_part``                1.0%
+``hsr_top``, own grid       2.0%
+=========================== ===================
+
+Clock plan
+----------
+
+The core clock tree is planned flat across both levels.
+
+==================================================== ======================================
+quantity                                             target
+==================================================== ======================================
+insertion delay, flat                                at most 6.0 ns
+core-domain skew, flat                               at most 0.8 ns
+boundary register pairs, at ss and ff                clocked within 0.1 ns of each other
+partition ``clk`` pin, ahead of the top's registers   the partition's mean insertion delay, *to be filled in from the partition's timing view*
+==================================================== ======================================
+
+Each partition port other than the pass-through is registered next to its pin, and the top register at the other end sits next to the partition, 20 to 60 um away. At ff such a pair has about 0.2 ns of data delay (a clock-to-output of about 0.17 ns in the kit's ff Liberty and a short wire), which would not cover a capture clock that lags by the insertion delay inside the partition. The top's tree therefore drives each partition's ``clk`` pin early by the partition's mean insertion delay, taken from its timing view, so that both registers of a pair are clocked together. The four instances share one layout and one figure.
+
+Timing budgets
+--------------
+
+====================================== ==========================================
+item                                   value
+====================================== ==========================================
+setup and hold                         ss, 1.60 V, 100 C, with 5% OCV derates
+hold, also                             ff, 1.95 V, -40 C
+clock uncertainty                      0.36 ns setup, 0.05 ns hold
+top port drivers                       ``sky130_fd_sc_hd__buf_4``
+top port loads                         10 fF
+====================================== ==========================================
+
+Top port budgets, against the mean clock arrival at the port registers:
+
+=================================================== ============== ================================
+ports                                               clock          budget
+=================================================== ============== ================================
+``prim_*``, both directions                         ``clk``        4.8 ns
+``res_*``, both directions                          ``clk``        6.0 ns
+``pt_in``                                           ``clk``        6.6 ns
+``pt_out``                                          ``clk``        5.4 ns
+register port, ``cfg_*``, both directions           ``cfg_clk``    16 ns
+other ports in ``func``                             ``clk``        50% of 12.0 ns
+all ports in ``shift``                              both           40% of 50 ns
+=================================================== ============== ================================
+
+The two clocks are asynchronous. Each signal that crosses between them passes through a two-flop synchronizer or is held stable by the bridge for longer than the synchronizer delay, so the crossings are bounded by a maximum delay of one core period (12.0 ns) instead of being timed as synchronous paths, and their hold checks are removed.
+
+One partition constraint set serves all four instances. Its port budgets start at half the period of their clock on each side, 6.0 ns in ``func``. The ``-min`` input delays are taken from the ``u_part0`` context, where ``pt_in`` comes from the edge stage ``u_pt_west`` next to the pin rather than from the middle of another partition. The budgets are revised once from flat timing with extracted parasitics across both levels, and not again. The budget record keeps the budget of each port before and after the revision, with its flat setup slack at ss and hold slack at ff in each of the four instances. Its location is given in Integration.
+
+Memories
+--------
+
+======================================== =============================================
+item                                     value
+======================================== =============================================
+macro                                    ``sky130_sram_1kbyte_1rw1r_32x256_8``
+size                                     479.78 x 397.5 um
+Liberty                                  typical only (1.8 V, 25 C)
+read data (``dout1``)                    0.34 to 0.48 ns after the falling edge of ``clk1``
+``dout1`` load limit                     27.6 fF
+address and mask slew limit              0.04 ns (``addr0``, ``addr1``, ``wmask0``)
+======================================== =============================================
+
+The macro has a typical Liberty only, and the figures that rest on it (SRAM path slack, SRAM power, the top's IR drop) is an estimate. The read data arrives about 0.5 ns after the falling edge, which leaves about half a period for the wire to the capture flop and its setup. Each ``dout1`` pin may drive only 27.6 fF, so the capture flops sit at the pins. No cell meets the 0.04 ns slew limit of the address and mask pins, so these pins are listed with that reason in the sign-off configuration and held to the constraint set's limit instead.
+
+Pin sides in orientation MX, from the macro's LEF:
+
+============================================================== ==============================================
+pins                                                           place
+============================================================== ==============================================
+``din0``, ``wmask0``, ``clk0``, ``addr0[0]``, ``addr1[7:4]``   north face
+``csb0``, ``web0``                                             west side, 28 to 37 um below the north edge
+``addr0[7:1]``                                                 west side, 128 to 171 um below the north edge
+``addr1[3:1]``                                                 east side, 68 to 83 um below the north edge
+``csb1``                                                       east side, 15 um above the south edge
+``dout1``, ``clk1``, ``addr1[0]``                              south face
+============================================================== ==============================================
+
+The read address from the sequencer therefore climbs the gap east of each macro to its north face, and the write address from the loader descends the gap west of it.
