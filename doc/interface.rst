@@ -146,7 +146,7 @@ The compositor drops an unfinished tile when it sees ``res_first``. A tile is cu
 Tile period and throughput
 --------------------------
 
-A primitive takes ``PASSES = ceil(32 / LANES)`` cycles, four at the planned eight lanes. The tile period of a tile with N resolved primitives is ``8 + PASSES N`` cycles. While the link keeps the store filled and ``res_ready`` stays high, the last beats of consecutive tiles are exactly that many cycles apart, with a floor of 32 cycles, the time to send a tile. At eight lanes a tile of 50 primitives therefore takes 208 cycles and the 1024 x 768 frame of 6,144 tiles about 15.3 ms.
+A primitive takes ``PASSES = ceil(32 / LANES)`` cycles, four at the planned eight lanes. The tile period of a tile with N resolved primitives is ``8 + PASSES N`` cycles. While the link keeps the store filled and ``res_ready`` stays high, the last beats of consecutive tiles are exactly that many cycles apart. Short tiles follow each other no faster than one every 40 cycles, because a tile's ``bc_end`` waits until the previous tile has been pulled from all four drain buffers. A tile's 32 beats leave in 32 consecutive cycles. At eight lanes a tile of 50 primitives therefore takes 208 cycles and the 1024 x 768 frame of 6,144 tiles about 15.3 ms.
 
 A tile is capped at 208 cycles. At most ``MAX_PRIMS = (208 - 8) / PASSES`` primitives (50 at eight lanes) are resolved. Of a tile with more, the first ``MAX_PRIMS`` are resolved, the tile is tagged and the overrun is recorded. The time that a tile waits for its bank to be loaded, or for the drain buffers to empty, is not part of its period.
 
@@ -200,8 +200,8 @@ Each reset is asserted and released in step with its own clock through a two-flo
 =============== ================================ ===========================================================================
 reset           minimum length                   what it does alone
 =============== ================================ ===========================================================================
-``rst_n``       4 ``clk`` cycles                 Clears the core domain. Tiles in flight and the register file are lost, and a tile on the output may be cut. ``prim_ready`` and ``res_valid`` are low from the fifth rising ``clk`` edge after ``rst_n`` falls until the reset has been released. After it, the loader discards link beats up to the next header. An access to a core register is not acknowledged during the reset, and an access that it interrupts is carried out once after it. The pass-through bus keeps moving.
+``rst_n``       4 ``clk`` cycles                 Clears the core domain. Tiles in flight and the register file are lost, and a tile on the output may be cut. ``prim_ready`` and ``res_valid`` are low from the fifth rising ``clk`` edge after ``rst_n`` falls until the reset has been released. After it, the loader discards link beats up to the next header. Such beats are beats where a header is due, so they record one link error and tag the next tile. An access to a core register is not acknowledged during the reset, and an access that it interrupts is carried out once after it. The pass-through bus keeps moving.
 ``cfg_rst_n``   6 ``cfg_clk`` cycles             Clears the register port side of the bridge. An access in progress is abandoned without ``cfg_ack``. A write that had already crossed to the core may still take effect. The core domain runs on.
 =============== ================================ ===========================================================================
 
-The core reset passes through the synchronizer and two register stages that carry it to both levels, so it reaches the core flops at the fourth rising ``clk`` edge after ``rst_n`` falls and leaves them at the fourth edge after it rises. ``prim_ready``, ``res_valid`` and ``cfg_ack`` take the reset as data, so they change only at a clock edge. The register port reset reaches its flops at the second rising ``cfg_clk`` edge. The register port reset must also outlast the return of the core side of the bridge to idle, which is why it is longer. Both clocks must run during a reset. The first access after either reset may start in the first cycle after the reset is released. The core leaves reset in the same ``clk`` cycle at both levels, so a link beat offered in the first cycle after the release is taken.
+The core reset passes through the synchronizer and two register stages that carry it to both levels, so it reaches the core flops at the fourth rising ``clk`` edge after ``rst_n`` falls and leaves them at the fourth edge after it rises. ``prim_ready``, ``res_valid`` and ``cfg_ack`` take the reset as data, so they change only at a clock edge. The register port reset reaches its flops at the second rising ``cfg_clk`` edge. The register port reset must also outlast the return of the core side of the bridge to idle, which is why it is longer. Both clocks must run during a reset. A reset is released when its pin rises. The requester may offer the first transfer in the next cycle and holds it as usual, and the port takes it once the synchronizer has released the reset inside. The core leaves reset in the same ``clk`` cycle at both levels, so a link beat offered in the first cycle after the release is taken.
