@@ -1,0 +1,204 @@
+# Names are compared without the escapes that the netlist may carry.
+proc instances_matching {patterns {except {}}} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set excluded 0
+    foreach pattern $except {
+      if {[string match $pattern $name]} {
+        set excluded 1
+      }
+    }
+    if {$excluded} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  if {$found == {}} {
+    flow::fail "no cell matches $patterns"
+  }
+  return $found
+}
+
+proc make_region {name box members} {
+  lassign $box x1 y1 x2 y2
+  set region [odb::dbRegion_create $::block $name]
+  odb::dbBox_create $region [flow::dbu $x1] [flow::dbu $y1] \
+    [flow::dbu $x2] [flow::dbu $y2]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  if {![string match part_boundary* $name]} {
+    puts [format "region %s: %d cells in %.1f x %.1f um" $name [llength $members] \
+      [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  }
+}
+
+# partition pin that a register drives or takes, or "" if none
+proc partition_pin_x {inst part} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $part} {
+        set box [$other getBBox]
+        return [flow::um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+  return ""
+}
+
+# Each partition's boundary registers are fenced in columns of at most
+# 30 um of pin span, from 18 to 44 um above the partition, so that every
+# register lies 20 to 60 um from the pin that it drives or takes. The
+# clock gates of these registers are left free.
+set column_span 30.0
+set column_low [expr {$part_top + 18}]
+set column_high [expr {$part_top + 44}]
+for {set index 0} {$index < 4} {incr index} {
+  set part [$block findInst u_part$index]
+  set registers {}
+  foreach kind {part_bcast part_drain part_reset} {
+    foreach inst [instances_matching [list "*$kind\\\[$index\\\]*" "*${kind}_n\\\[$index\\\]*"]] {
+      if {[[$inst getMaster] isSequential]} {
+        set x [partition_pin_x $inst $part]
+        if {$x eq ""} {
+          flow::fail "[$inst getName] is not wired to u_part$index"
+        }
+        lappend registers [list $x $inst]
+      }
+    }
+  }
+  set registers [lsort -real -index 0 $registers]
+
+  # columns of registers, split where the pin span would pass the limit
+  set columns {}
+  set column {}
+  set first ""
+  foreach entry $registers {
+    lassign $entry x inst
+    if {$first ne "" && $x - $first > $column_span} {
+      lappend columns $column
+      set column {}
+      set first ""
+    }
+    if {$first eq ""} {
+      set first $x
+    }
+    lappend column $entry
+  }
+  lappend columns $column
+
+  # boxes between neighbouring columns, the outer ones half a span wide
+  set x0 [expr {$part_x0 + $index * $part_pitch}]
+  set half [expr {$column_span / 2.0}]
+  set left [expr {max($x0, round(([lindex $registers 0 0] - $half) / $site_width) * $site_width)}]
+  set right_end [expr {min($x0 + $part_width, round(([lindex $registers end 0] + $half) / $site_width) * $site_width)}]
+  set count [llength $columns]
+  for {set number 0} {$number < $count} {incr number} {
+    set members {}
+    foreach entry [lindex $columns $number] {
+      lappend members [lindex $entry 1]
+    }
+    if {$number + 1 < $count} {
+      set last [lindex [lindex $columns $number] end 0]
+      set next [lindex [lindex $columns [expr {$number + 1}]] 0 0]
+      set right [expr {round(($last + $next) / 2.0 / $site_width) * $site_width}]
+    } else {
+      set right $right_end
+    }
+    make_region part_boundary${index}_$number [list $left $column_low $right $column_high] $members
+    set left $right
+  }
+  puts [format "regions part_boundary%d: %d registers in %d columns" $index [llength $registers] $count]
+}
+
+# rows of the pass-through band, from the outer partitions' bus pins
+set band_high 0
+foreach iterm [[$block findInst u_part0] getITerms] {
+  if {[string match pt_in* [[$iterm getMTerm] getName]]} {
+    set band_high [expr {max($band_high, [flow::um [[$iterm getBBox] yMax]])}]
+  }
+}
+set band_bottom $part_y0
+set band_top [expr {$part_y0 + [snap_up [expr {$band_high + 1.0 - $part_y0}] $row_height]}]
+
+# logic fed by the given cells alone, directly or through other such logic
+proc logic_fed_by {sources candidates} {
+  set fed [dict create]
+  foreach inst $sources {
+    dict set fed $inst 1
+  }
+  set found {}
+  set growing 1
+  while {$growing} {
+    set growing 0
+    foreach inst $candidates {
+      if {[dict exists $fed $inst] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      set inputs 0
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        incr inputs
+        set driver ""
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              set driver [$other getInst]
+            }
+          }
+        }
+        if {$driver eq "" || ![dict exists $fed $driver]} {
+          set outside 1
+        }
+      }
+      if {$inputs > 0 && !$outside} {
+        dict set fed $inst 1
+        lappend found $inst
+        set growing 1
+      }
+    }
+  }
+  return $found
+}
+
+# The pass-through stages are fenced into the band at the ends of the row,
+# so that each bit runs straight along its own track from the die edge
+# through its flop into the partition.
+make_region pass_west [list $edge_x $band_bottom [expr {$part_x0 - 2}] $band_top] \
+  [instances_matching {u_pt_west?*}]
+make_region pass_east [list [expr {$row_east + 2}] $band_bottom $core_x1 $band_top] \
+  [instances_matching {u_pt_east?*}]
+
+# The merger sits above the east stage, so that its FIFO and the read
+# multiplexer behind it stay together. Its capture registers stay beside
+# the partitions, and the merge of their beats stays out of the fence too,
+# so that only the merged beat enters it.
+set captures [instances_matching [list {u_merger?part_drain\[*}]]
+set merge [logic_fed_by $captures [instances_matching [list {u_merger?*}]]]
+set merger {}
+foreach inst [instances_matching [list {u_merger?*}] [list {*part_drain\[*}]] {
+  if {[lsearch -exact $merge $inst] < 0} {
+    lappend merger $inst
+  }
+}
+puts "regions merger_east: [llength $merge] cells of the merge stay outside"
+make_region merger_east [list [expr {$row_east + 2}] [expr {$band_top + $row_height}] $core_x1 $part_top] \
+  $merger
