@@ -1,0 +1,155 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+PYTHON ?= $(firstword $(wildcard /usr/bin/python3) python3)
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+FLOW_THREADS := $(THREADS)
+FLOW_HOOKS := $(PNR_HOOKS)
+include flow/flow.mk
+
+# design files, read from the designs' descriptions
+json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
+PART_RTL := $(call json_list,designs/hsr_part.json,["files"])
+TOP_RTL := $(call json_list,design.json,["files"])
+BENCH_FILES := $(call json_list,design.json,["bench"]["files"])
+ifeq ($(and $(PART_RTL),$(TOP_RTL),$(BENCH_FILES)),)
+$(error the file lists of design.json and designs/hsr_part.json could not be read)
+endif
+
+# A stamp holds the sums of a step's inputs and the versions of its tools,
+# and is rewritten only when they change, so a step reruns on a change of
+# content, not of time.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+help:
+	@echo "synthesis:   make synth | synth-part | synth-top"
+	@echo "simulation:  make sim"
+	@echo "layout:      make layout-place BLOCK=hsr_part (floorplan, place, cts, route, final, gds, views)"
+	@echo "equivalence: make equiv-part"
+	@echo "sign-off:    make signoff-ci | signoff-early | signoff"
+	@echo "CI:          make ci"
+
+# synthesis
+SYNTH_FILES_hsr_part := $(PART_RTL)
+SYNTH_FILES_hsr_top := $(TOP_RTL)
+
+$(BUILD)/synth/%.sum: FORCE
+	$(call stamp,$(SYNTH_FILES_$(notdir $*)) constraints/$(notdir $*).func.sdc tools/synth.tcl,$(SYNTH_VERSION))
+
+$(BUILD)/synth/%.v: $(BUILD)/synth/%.sum
+	@echo "synthesis: $(notdir $*)"
+	@printf '%s\n' $(SYNTH_FILES_$(notdir $*)) > $(@D)/files.f
+	@$(SYNTH) $(notdir $*) $(@D) $(THREADS) $(@D)/files.f > $(@D)/synth.log 2>&1 || \
+	  { tail -n 30 $(@D)/synth.log; echo "synthesis: $(notdir $*) failed, see $(@D)/synth.log"; exit 1; }
+	@cat $(@D)/summary.rpt
+
+synth-part: $(BUILD)/synth/hsr_part/hsr_part.v
+synth-top: $(BUILD)/synth/hsr_top/hsr_top.v
+synth: synth-part synth-top
+
+# simulation of the top-level testbench, one run for each entry of the
+# bench's plusargs in design.json
+sim:
+	@mkdir -p $(BUILD)/sim
+	@runs=$$($(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	failed=0; count=0; \
+	while read -r args; do \
+	  count=$$((count + 1)); log=$(BUILD)/sim/run$$count.log; \
+	  echo "simulation: $$args"; \
+	  if $(SIM) $(TOP_RTL) $(BENCH_FILES) --top hsr_tb --seed 1 $$args +period_ns=12.0 > $$log 2> $$log.err && \
+	     [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then echo "  passed"; \
+	  else failed=$$((failed + 1)); tail -n 20 $$log $$log.err; echo "  failed, see $$log"; fi; \
+	done <<< "$$runs"; \
+	test $$failed -eq 0
+
+# equivalence of the partition's placed netlist with its RTL, with the scan
+# enable held low and the scan outputs left out of both
+EQUIV_DIR := $(BUILD)/equiv/hsr_part
+
+$(EQUIV_DIR)/inputs.sum: FORCE
+	$(call stamp,$(PART_RTL) $(PNR_ROOT)/hsr_part/2_place.v $(BUILD)/synth/hsr_part/hsr_part.v \
+	  $(EQUIV_SCRIPTS),$(SYNTH_VERSION) $(EQUIV_VERSION) $(EQUIV_BUDGET_S))
+
+$(EQUIV_DIR)/inputs.sum: $(PNR_ROOT)/hsr_part/2_place.odb $(BUILD)/synth/hsr_part/hsr_part.v
+
+$(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sum
+	@echo "equivalence: hsr_part placed netlist against the RTL"
+	@rm -rf $(@D)/in $@ && mkdir -p $(@D)/in
+	@$(EQUIV_REF) --top hsr_part --remove-port scan_out --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v \
+	  $(PART_RTL) > $(@D)/ref.log 2>&1 || { cat $(@D)/ref.log; exit 1; }
+	@$(EQUIV_DROP_PORTS) $(PNR_ROOT)/hsr_part/2_place.v $(@D)/in/net.v hsr_part scan_out
+	@cp -r $(BUILD)/synth/hsr_part/stages $(@D)/in/stages
+	@$(EQUIV_JOB) $(@D)/job.yaml hsr_part $(SLOW_LIB) $(THREADS) $(EQUIV_BUDGET_S)
+	@cd $$(readlink -f $(@D)) && $(EQUIV) job.yaml > run.log 2>&1 || \
+	  { tail -n 5 run.log; echo "equivalence: failed, see $(@D)/run.log"; exit 1; }
+	@grep -m 1 'Verdict' $(@D)/run.log | sed 's/.*Verdict/equivalence: verdict/' | cut -c1-100
+	@touch $@
+
+equiv-part: $(EQUIV_DIR)/equivalent
+
+# sign-off
+SIGNOFF := signoff
+SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
+
+signoff-validate:
+	$(SIGNOFF) validate signoff/hsr_part.toml
+	$(SIGNOFF) validate signoff/hsr_top.toml
+
+SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+
+signoff-ci: signoff-validate
+	$(SIGNOFF_RUN) signoff/hsr_part.toml --only $(SIGNOFF_CI_CHECKS)
+	$(SIGNOFF_RUN) signoff/hsr_top.toml --only $(SIGNOFF_CI_CHECKS)
+
+signoff-early: $(PNR_ROOT)/hsr_part/2_place.odb $(BUILD)/synth/hsr_top/hsr_top.v
+	$(SIGNOFF_RUN) signoff/hsr_part.toml --early $(PNR_ROOT)/hsr_part/2_place.def
+	$(SIGNOFF_RUN) signoff/hsr_top.toml --early $(BUILD)/synth/hsr_top/hsr_top.v
+
+# floorplan and scan targets held against the placed partition
+FLOORPLAN_CHECK := scripts/check_floorplan.tcl
+
+floorplan-check: $(PNR_ROOT)/hsr_part/2_place.odb
+	@test -f $(FLOORPLAN_CHECK) || { echo "floorplan check: $(FLOORPLAN_CHECK) is missing"; exit 1; }
+	@echo "floorplan check: hsr_part"
+	@$(call flow_env,hsr_part) $(PNR) $(FLOORPLAN_CHECK) > $(PNR_ROOT)/hsr_part/logs/check_floorplan.log 2>&1 || \
+	  { grep -E 'MISS|FAIL' $(PNR_ROOT)/hsr_part/logs/check_floorplan.log; tail -n 5 $(PNR_ROOT)/hsr_part/logs/check_floorplan.log; exit 1; }
+
+# Every level from its sources to GDS, then the sign-off of the partition
+# and of the top. The partition's views feed the top's layout, and the top's
+# run is made whatever the partition's verdict, which it reads.
+signoff:
+	$(MAKE) synth
+	$(MAKE) $(PNR_ROOT)/hsr_part/5_final.gds $(PNR_ROOT)/hsr_part/views/done
+	$(MAKE) $(PNR_ROOT)/hsr_top/5_final.gds
+	@status=0; \
+	$(SIGNOFF_RUN) signoff/hsr_part.toml || status=1; \
+	$(SIGNOFF_RUN) signoff/hsr_top.toml || status=1; \
+	exit $$status
+
+# CI runs each check, goes on past a failure and fails at the end
+CI_CHECKS := tools-check signoff-ci layout-place equiv-part signoff-early floorplan-check
+
+ci:
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	  echo "ci: $$check"; \
+	  if $(MAKE) --no-print-directory $$check BLOCK=hsr_part; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$check failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: tools-check help synth synth-part synth-top sim equiv-part signoff-validate signoff-ci signoff-early \
+  floorplan-check signoff ci

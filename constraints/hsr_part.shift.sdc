@@ -1,0 +1,25 @@
+# scan shift clock
+create_clock -name clk -period 50.0 [get_ports clk]
+set_clock_uncertainty -setup 0.36 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# scan_mode and scan_en are 1 while the chains shift
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# port budgets, 40% of the period
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set inputs [delete_from_list [all_inputs] [get_ports clk]]
+set_input_delay {*}$core -max 20.0 $inputs
+set_input_delay {*}$core -min 0.0 $inputs
+set_output_delay {*}$core -max 20.0 [all_outputs]
+set_output_delay {*}$core -min 0.0 [all_outputs]

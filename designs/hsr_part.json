@@ -1,0 +1,52 @@
+{
+  "top": "hsr_part",
+  "files": [
+    "rtl/hsr_pkg.sv",
+    "rtl/hsr_clock_gate.sv",
+    "rtl/hsr_pt_stage.sv",
+    "rtl/hsr_part_setup.sv",
+    "rtl/hsr_lane.sv",
+    "rtl/hsr_pixel_state.sv",
+    "rtl/hsr_drain.sv",
+    "rtl/hsr_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 12.0, "target_ns": 12.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "hsr_tb",
+    "files": [
+      "rtl/hsr_sync.sv",
+      "rtl/hsr_reset_sync.sv",
+      "rtl/hsr_sram_256x32.sv",
+      "rtl/hsr_store.sv",
+      "rtl/hsr_loader.sv",
+      "rtl/hsr_sequencer.sv",
+      "rtl/hsr_watchdog.sv",
+      "rtl/hsr_merger.sv",
+      "rtl/hsr_regs.sv",
+      "rtl/hsr_cfg_bridge.sv",
+      "rtl/hsr_top.sv",
+      "model/hsr_model_pkg.sv",
+      "tb/hsr_tb_pkg.sv",
+      "tb/hsr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "instance": "dut.u_part0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hsr_model_pkg.sv",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/hsr_part/setup.tcl",
+    "sdc": ["constraints/hsr_part.func.sdc"]
+  },
+  "goal": {"figure": "core_area_um2", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,54 @@
+include = "signoff/hsr_part.limits.toml"
+design = "designs/hsr_part.json"
+
+[vars]
+layout = "build/pnr/hsr_part/5_final"
+
+[files]
+synth = "build/synth/hsr_part/hsr_part.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hsr_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hsr_part.shift.sdc"]
+
+# port budgets, half the period on each side of the boundary
+# The minimum delays are set from the u_part0 context, where the top
+# register is 20 to 60 um from the pin and clocked within 0.1 ns of the
+# partition's registers.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.1, 6.0]
+output_ns = [-0.1, 6.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# drivers and loads, the clock included
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+# the SRAM lies outside the partition; the top's bench, which tests the
+# partition where it stands, needs its model
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout flow; the RTL holds the scan ports with the outputs tied low"
+
+[power]
+workload = "test=workload"
