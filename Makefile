@@ -13,6 +13,9 @@ include tools/tools.mk
 
 FLOW_THREADS := $(THREADS)
 FLOW_HOOKS := $(PNR_HOOKS)
+
+# the top is laid out against the partition's final views
+FLOW_INPUTS_hsr_top := build/pnr/hsr_part/views/done
 include flow/flow.mk
 
 # design files, read from the designs' descriptions

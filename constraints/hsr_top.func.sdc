@@ -80,6 +80,10 @@ set_output_delay {*}$port_side -min 0.0 [get_ports {scan_out[7]}]
 # rst_n and cfg_rst_n have no clock and reach only the first stage of their
 # two-flop reset synchronizers, so they are bounded by one core period and
 # have no hold check.
+# A clocked arrival of zero keeps the timer from reporting the first stages
+# as unconstrained; the bound that counts is the maximum delay.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock cfg_clk [get_ports cfg_rst_n]
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 

@@ -42,7 +42,8 @@ $(1)_dir := $(PNR_ROOT)/$(1)
 $(1)_common := $(sort $(wildcard flow/lib/*.tcl)) flow/$(1)/setup.tcl $(wildcard flow/$(1)/macros.txt) \
   $(call flow_sdc,$(1)) $(sort $(wildcard $(FLOW_HOOKS)/pnr_*.tcl)) $(FLOW_INPUTS_$(1))
 
-$(1)_inputs_1_floorplan := flow/stages/floorplan.tcl $(addprefix flow/$(1)/,floorplan.tcl pins.tcl pdn.tcl) \
+$(1)_inputs_1_floorplan := flow/stages/floorplan.tcl \
+  $(filter-out $(addprefix flow/$(1)/,setup.tcl place.tcl route.tcl clock.tcl eco.tcl),$(sort $(wildcard flow/$(1)/*.tcl))) \
   $(call flow_netlist,$(1))
 $(1)_inputs_2_place := flow/stages/place.tcl $(wildcard $(addprefix flow/$(1)/,place.tcl route.tcl)) \
   $(PNR_ROOT)/$(1)/1_floorplan.odb

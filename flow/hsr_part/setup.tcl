@@ -6,8 +6,10 @@ set sdc_file constraints/hsr_part.func.sdc
 set corners {ss ff}
 set derates {0.95 1.05}
 
-# test ports, left free in the flow's copy of the constraints
-set test_ports {scan_en scan_mode}
+# scan_en is left free in the flow's copy of the constraints, so that shift
+# paths get hold repair. scan_mode stays at 0: it is static in both modes, and
+# freeing it only times false paths through the reset tree.
+set test_ports {scan_en}
 
 # routing
 set signal_layers met1-met4

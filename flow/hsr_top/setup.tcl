@@ -38,8 +38,10 @@ set derates {0.95 1.05}
 set extra_libs(ss) [list build/pnr/hsr_part/views/hsr_part_ss.lib $sram_lib]
 set extra_libs(ff) [list build/pnr/hsr_part/views/hsr_part_ff.lib $sram_lib]
 
-# test ports, left free in the flow's copy of the constraints
-set test_ports {scan_en scan_mode}
+# scan_en is left free in the flow's copy of the constraints, so that shift
+# paths get hold repair. scan_mode stays at 0: it is static in both modes, and
+# freeing it only times false paths through the reset tree.
+set test_ports {scan_en}
 
 # routing
 set signal_layers met1-met5
