@@ -15,11 +15,14 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# port budgets, 40% of the period
+# port budgets
+# The maximum is 40% of the shift period. The minimum is the functional
+# mode's, because the top registers at the pins and their clocks are the
+# same in both modes.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_input_delay {*}$core -max 20.0 $inputs
-set_input_delay {*}$core -min 0.0 $inputs
+set_input_delay {*}$core -min 0.1 $inputs
 set_output_delay {*}$core -max 20.0 [all_outputs]
-set_output_delay {*}$core -min 0.0 [all_outputs]
+set_output_delay {*}$core -min -0.1 [all_outputs]

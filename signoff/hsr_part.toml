@@ -27,11 +27,12 @@ modes = ["func"]
 input_ns = [0.1, 6.0]
 output_ns = [-0.1, 6.0]
 
+# in shift, 40% of the period, with the functional minimum delays
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_ns = [0.1, 20.0]
+output_ns = [-0.1, 20.0]
 
 # drivers and loads, the clock included
 [[timing.port]]
