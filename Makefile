@@ -17,6 +17,7 @@ FLOW_HOOKS := $(PNR_HOOKS)
 # the top is laid out against the partition's final views
 FLOW_INPUTS_hsr_top := build/pnr/hsr_part/views/done
 include flow/flow.mk
+include scripts/own.mk
 
 # design files, read from the designs' descriptions
 json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))

@@ -36,7 +36,7 @@ port                dir   clock   function
 ``scan_mode``       in            test mode, 0 in functional operation
 ``scan_en``         in            scan shift enable, 0 in functional operation
 ``scan_in[39:0]``   in            scan chain inputs
-``scan_out[39:0]``  out           scan chain outputs
+``scan_out[39:0]``  out           scan chain outputs, undefined in functional mode
 =================== ===== ======= ============================================================
 
 Partition ports
