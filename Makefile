@@ -18,6 +18,7 @@ FLOW_HOOKS := $(PNR_HOOKS)
 FLOW_INPUTS_hsr_top := build/pnr/hsr_part/views/done
 include flow/flow.mk
 include scripts/own.mk
+include scripts/flat.mk
 
 # design files, read from the designs' descriptions
 json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
@@ -43,6 +44,8 @@ help:
 	@echo "layout:      make layout-place BLOCK=hsr_part (floorplan, place, cts, route, final, gds, views)"
 	@echo "equivalence: make equiv-part"
 	@echo "sign-off:    make signoff-ci | signoff-early | signoff"
+	@echo "own checks:  make own-checks (scan shift, four-state, pass-through latency)"
+	@echo "flat timing: make flat (flat-timing, flat-clocks), make flat-record"
 	@echo "CI:          make ci"
 
 # synthesis

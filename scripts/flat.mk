@@ -1,0 +1,84 @@
+# Flat timing of the top with its four partition instances, the clock
+# targets across both levels and the budget record. Included by the
+# Makefile after tools/tools.mk and flow/flow.mk.
+
+# The scripts use OpenSTA commands only, and run in the router's timer like
+# the layout stages. Note that on a port budget with a reference pin the
+# router's timer captures at the far end of the clock's OCV window (early
+# for setup, late for hold) and OpenSTA at the near end, so the slack of
+# paths to and from top ports comes out larger in OpenSTA by up to the
+# width of that window. Paths between registers agree within a few ps.
+FLAT_TIMER ?= $(PNR)
+TCLSH ?= tclsh
+FLAT_DIR ?= build/flat
+FLAT_CORNERS := ss ff
+FLAT_TOP ?= $(PNR_ROOT)/hsr_top/5_final
+FLAT_PART ?= $(PNR_ROOT)/hsr_part/5_final
+FLAT_SDC ?= constraints/hsr_top.func.sdc
+FLAT_PART_SDC ?= constraints/hsr_part.func.sdc
+FLAT_RECORD ?= runs/budgets.rst
+FLAT_RUN_NOTE ?=
+
+# the specification's clock targets
+FLAT_MAX_INSERTION_NS ?= 6.0
+FLAT_MAX_SKEW_NS ?= 0.8
+FLAT_MAX_OFFSET_NS ?= 0.1
+
+FLAT_INPUTS = $(FLAT_TOP).v $(FLAT_PART).v $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP).$(corner).spef \
+  $(FLAT_PART).$(corner).spef) $(FLAT_SDC) $(FLAT_PART_SDC) $(wildcard scripts/flat_*.tcl scripts/port_budgets.tcl)
+
+# $(call flat_env,CORNER,OUTPUT_DIR)
+flat_env = FLAT_CORNER=$(1) FLAT_OUT=$(2) FLAT_SDC=$(FLAT_SDC) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP).v FLAT_TOP_SPEF=$(FLAT_TOP).$(1).spef \
+  FLAT_PART_NETLIST=$(FLAT_PART).v FLAT_PART_SPEF=$(FLAT_PART).$(1).spef \
+  FLAT_MAX_INSERTION_NS=$(FLAT_MAX_INSERTION_NS) FLAT_MAX_SKEW_NS=$(FLAT_MAX_SKEW_NS) \
+  FLAT_MAX_OFFSET_NS=$(FLAT_MAX_OFFSET_NS)
+
+# Each session runs to its end and the recipe fails after the last, so that
+# one corner's miss still leaves the other corner's figures.
+flat-timing:
+	@rm -rf $(FLAT_DIR)/timing $(FLAT_DIR)/budgets.tsv $(FLAT_DIR)/run.txt
+	@mkdir -p $(FLAT_DIR)/timing $(FLAT_DIR)/logs
+	@status=0; \
+	{ echo "date: $$(date -u '+%Y-%m-%d %H:%M UTC')"; echo "note: $(FLAT_RUN_NOTE)"; \
+	  sha256sum $(FLAT_INPUTS); } > $(FLAT_DIR)/run.txt || status=1; \
+	echo "flat: port budgets of $(FLAT_PART_SDC)"; \
+	FLAT_PART_NETLIST=$(FLAT_PART).v FLAT_PART_SDC=$(FLAT_PART_SDC) FLAT_OUT=$(FLAT_DIR) \
+	  $(FLAT_TIMER) scripts/port_budgets.tcl > $(FLAT_DIR)/logs/budgets.log 2>&1 || \
+	  { status=1; grep -E '^ERROR' $(FLAT_DIR)/logs/budgets.log || tail -n 5 $(FLAT_DIR)/logs/budgets.log; }; \
+	for corner in $(FLAT_CORNERS); do \
+	  log=$(FLAT_DIR)/logs/timing_$$corner.log; \
+	  echo "flat: timing at $$corner, see $$log"; \
+	  $(call flat_env,$$corner,$(FLAT_DIR)/timing/$$corner) $(FLAT_TIMER) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(flat: (path class|inside|into|out of|top|SRAM|input|output|crossing|all|[a-z]+ (setup|hold) worst)|PASS|FAIL|ERROR)' $$log; \
+	  grep -q "^PASS flat timing at $$corner" $$log || \
+	    { status=1; grep -qE '^(PASS|FAIL|ERROR)' $$log || tail -n 5 $$log; }; \
+	done; \
+	exit $$status
+
+flat-clocks:
+	@rm -rf $(FLAT_DIR)/clocks
+	@mkdir -p $(FLAT_DIR)/clocks $(FLAT_DIR)/logs
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  log=$(FLAT_DIR)/logs/clocks_$$corner.log; \
+	  echo "flat: clock targets at $$corner, see $$log"; \
+	  $(call flat_env,$$corner,$(FLAT_DIR)/clocks/$$corner) $(FLAT_TIMER) scripts/flat_clocks.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|ERROR)' $$log; \
+	  grep -q '^PASS core-domain skew' $$log && ! grep -qE '^(FAIL|ERROR)' $$log || \
+	    { status=1; grep -qE '^(PASS|FAIL|ERROR)' $$log || tail -n 5 $$log; }; \
+	done; \
+	exit $$status
+
+# from the last flat-timing run; a session that stopped early left no port
+# table, and the record then fails
+flat-record:
+	@$(TCLSH) scripts/budget_record.tcl $(FLAT_DIR) $(FLAT_RECORD)
+
+flat:
+	@status=0; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory flat-clocks || status=1; \
+	exit $$status
+
+.PHONY: flat flat-timing flat-clocks flat-record
