@@ -44,6 +44,7 @@ help:
 	@echo "layout:      make layout-place BLOCK=hsr_part (floorplan, place, cts, route, final, gds, views)"
 	@echo "equivalence: make equiv-part"
 	@echo "sign-off:    make signoff-ci | signoff-early | signoff"
+	@echo "hand-off:    make handoff (GDS, LEF, Liberty, netlist, SPEF, SDC, pin tables)"
 	@echo "own checks:  make own-checks (scan shift, four-state, pass-through latency)"
 	@echo "flat timing: make flat (flat-timing, flat-clocks), make flat-record"
 	@echo "CI:          make ci"
@@ -134,7 +135,7 @@ floorplan-check: $(PNR_ROOT)/hsr_part/2_place.odb
 	  { grep -E 'MISS|FAIL' $(PNR_ROOT)/hsr_part/logs/check_floorplan.log; tail -n 5 $(PNR_ROOT)/hsr_part/logs/check_floorplan.log; exit 1; }
 
 # Every level from its sources to GDS, then the sign-off of the partition
-# and of the top. The partition's views feed the top's layout, and the top's
+# and of the top, and the project's own checks. The partition's views feed the top's layout, and the top's
 # run is made whatever the partition's verdict, which it reads.
 signoff:
 	$(MAKE) synth
@@ -143,6 +144,10 @@ signoff:
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/hsr_part.toml || status=1; \
 	$(SIGNOFF_RUN) signoff/hsr_top.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory flat || status=1; \
+	$(MAKE) --no-print-directory layout-check BLOCK=hsr_part || status=1; \
+	$(MAKE) --no-print-directory layout-check BLOCK=hsr_top || status=1; \
 	exit $$status
 
 # CI runs each check, goes on past a failure and fails at the end
@@ -160,3 +165,24 @@ ci:
 
 .PHONY: tools-check help synth synth-part synth-top sim equiv-part signoff-validate signoff-ci signoff-early \
   floorplan-check signoff ci
+
+# hand-off views of both levels for chip integration
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(PNR_ROOT)/hsr_part/views/done $(PNR_ROOT)/hsr_top/5_final.gds
+	$(MAKE) layout-views BLOCK=hsr_top
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@for block in hsr_part hsr_top; do \
+	  cp $(PNR_ROOT)/$$block/5_final.gds $(HANDOFF)/$$block.gds; \
+	  cp $(PNR_ROOT)/$$block/5_final.v $(HANDOFF)/$$block.v; \
+	  cp $(PNR_ROOT)/$$block/5_final.def $(HANDOFF)/$$block.def; \
+	  for corner in ss ff; do cp $(PNR_ROOT)/$$block/5_final.$$corner.spef $(HANDOFF)/$$block.$$corner.spef; done; \
+	  cp $(PNR_ROOT)/$$block/views/$$block.lef $(HANDOFF)/; \
+	  for corner in ss tt ff; do cp $(PNR_ROOT)/$$block/views/$${block}_$$corner.lib $(HANDOFF)/; done; \
+	  for mode in func shift; do cp constraints/$$block.$$mode.sdc $(HANDOFF)/; done; \
+	  $(PYTHON) scripts/pin_table.py $(PNR_ROOT)/$$block/5_final.def $(HANDOFF)/$$block.pins.csv; \
+	done
+	@cp runs/budgets.rst $(HANDOFF)/
+	@ls $(HANDOFF)
+
+.PHONY: handoff
