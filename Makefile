@@ -135,8 +135,9 @@ floorplan-check: $(PNR_ROOT)/hsr_part/2_place.odb
 	  { grep -E 'MISS|FAIL' $(PNR_ROOT)/hsr_part/logs/check_floorplan.log; tail -n 5 $(PNR_ROOT)/hsr_part/logs/check_floorplan.log; exit 1; }
 
 # Every level from its sources to GDS, then the sign-off of the partition
-# and of the top, and the project's own checks. The partition's views feed the top's layout, and the top's
-# run is made whatever the partition's verdict, which it reads.
+# and of the top, and the project's own checks. The partition's views feed
+# the top's layout, and the top's run is made whatever the partition's
+# verdict, which it reads.
 signoff:
 	$(MAKE) synth
 	$(MAKE) $(PNR_ROOT)/hsr_part/5_final.gds $(PNR_ROOT)/hsr_part/views/done
