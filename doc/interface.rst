@@ -139,7 +139,7 @@ bits   field
 11     fault tag of the tile
 ====== ========================================================
 
-An uncovered pixel is zero apart from its tag. The tag is set on every pixel of a tile that overran, lost a primitive to a parity error, saw a link error or overflowed the store.
+An uncovered pixel is zero apart from its tag. While ``res_valid`` is low, ``res_first``, ``res_last``, ``res_tile`` and ``res_data`` carry no information. The tag is set on every pixel of a tile that overran, lost a primitive to a parity error, saw a link error or overflowed the store.
 
 The compositor drops an unfinished tile when it sees ``res_first``. A tile is cut only by a core reset.
 
@@ -162,7 +162,7 @@ Register port
 
 An access starts in a cycle in which ``cfg_req`` is high and the port is idle. The requester holds ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` until ``cfg_ack``, which is high for exactly one cycle. ``cfg_rdata`` is valid in that cycle and holds until the next read. A high ``cfg_req`` in the cycle after ``cfg_ack`` is a new access. An access to ID is answered on the register port side. Any other access crosses to the core, where the request and the acknowledge pass through two-flop synchronizers in both directions and return to zero before the port is idle again. While neither domain is in reset, every access is acknowledged within 16 ``cfg_clk`` cycles.
 
-Registers are 32 bits at word-aligned byte addresses. An unmapped or unaligned address reads as zero and ignores writes. Writes to read-only registers are ignored.
+Registers are 32 bits at word-aligned byte addresses. An unmapped or unaligned address reads as zero and ignores writes, and bits that the table does not list read as zero. Writes to read-only registers are ignored. Every address but ID crosses to the core, so an unmapped access too waits while the core is in reset.
 
 ========== ================ ====== ==================================================================
 address    name             access function
@@ -176,7 +176,7 @@ address    name             access function
 0x0018     LAST_TAGGED      RO     31 valid, 12:0 position of the last tagged tile (``tile_y`` 12:6, ``tile_x`` 5:0)
 ========== ================ ====== ==================================================================
 
-Writing 1 to CTRL bit 1 flips one parity bit of the next primitive that the sequencer reads, so that it fails its check. The bit reads as 1 until that primitive has been read, and then clears itself. Only ID is on the register port side. Every other register is in the core domain and is cleared by a core reset.
+Writing 1 to CTRL bit 1 flips one parity bit of the next primitive that the sequencer reads, so that it fails its check. The bit reads as 1 until that primitive has been read, and then clears itself. Writing 0 to it leaves a pending injection in place. With the parity check disabled, the injection is used up without a drop, a fault bit or a count. Only ID is on the register port side. Every other register is in the core domain and is cleared by a core reset.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
