@@ -115,13 +115,16 @@ signoff-validate:
 	$(SIGNOFF) validate signoff/hsr_part.toml
 	$(SIGNOFF) validate signoff/hsr_top.toml
 
-SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
 signoff-ci: signoff-validate
 	$(SIGNOFF_RUN) signoff/hsr_part.toml --only $(SIGNOFF_CI_CHECKS)
 	$(SIGNOFF_RUN) signoff/hsr_top.toml --only $(SIGNOFF_CI_CHECKS)
 
+# The top's early run times the partition by its views, taken from the
+# placed partition where no routed one exists, as in CI.
 signoff-early: $(PNR_ROOT)/hsr_part/2_place.odb $(BUILD)/synth/hsr_top/hsr_top.v
+	@test -f $(PNR_ROOT)/hsr_part/views/done || $(MAKE) --no-print-directory layout-views BLOCK=hsr_part VIEW_SOURCE=2_place
 	$(SIGNOFF_RUN) signoff/hsr_part.toml --early $(PNR_ROOT)/hsr_part/2_place.def
 	$(SIGNOFF_RUN) signoff/hsr_top.toml --early $(BUILD)/synth/hsr_top/hsr_top.v
 
