@@ -17,8 +17,14 @@ VIEW_CORNERS ?= ss tt ff
 flow_netlist = $(if $(FLOW_NETLIST),$(FLOW_NETLIST),build/synth/$(1)/$(1).v)
 flow_sdc = $(if $(FLOW_SDC),$(FLOW_SDC),constraints/$(1).func.sdc)
 
+# A block with an ECO script is finished from the repaired copy of its
+# routed database, unless ECO=0 is given.
+ECO ?= 1
+flow_routed = $(if $(and $(wildcard flow/$(1)/eco.tcl),$(filter-out 0,$(ECO))),4_eco,4_route)
+
 flow_env = FLOW_BLOCK=$(1) FLOW_RESULTS=$(PNR_ROOT)/$(1) FLOW_THREADS=$(FLOW_THREADS) \
-  FLOW_HOOKS=$(FLOW_HOOKS) FLOW_NETLIST=$(call flow_netlist,$(1)) FLOW_SDC=$(call flow_sdc,$(1))
+  FLOW_HOOKS=$(FLOW_HOOKS) FLOW_NETLIST=$(call flow_netlist,$(1)) FLOW_SDC=$(call flow_sdc,$(1)) \
+  FLOW_ROUTED=$(call flow_routed,$(1))
 
 # $(call flow_run,BLOCK,SCRIPT,LOG) runs one session and keeps its log
 define flow_run
@@ -49,7 +55,9 @@ $(1)_inputs_2_place := flow/stages/place.tcl $(wildcard $(addprefix flow/$(1)/,p
   $(PNR_ROOT)/$(1)/1_floorplan.odb
 $(1)_inputs_3_cts := flow/stages/cts.tcl flow/$(1)/clock.tcl $(PNR_ROOT)/$(1)/2_place.odb
 $(1)_inputs_4_route := flow/stages/route.tcl $(wildcard flow/$(1)/route.tcl) $(PNR_ROOT)/$(1)/3_cts.odb
-$(1)_inputs_5_final := flow/stages/finish.tcl $(wildcard flow/$(1)/eco.tcl) $(PNR_ROOT)/$(1)/4_route.odb
+$(1)_inputs_4_eco := flow/stages/eco.tcl $(wildcard flow/$(1)/eco.tcl) $(PNR_ROOT)/$(1)/4_route.odb \
+  $(PNR_ROOT)/$(1)/reports/4_route.antenna_check.rpt
+$(1)_inputs_5_final := flow/stages/finish.tcl $(PNR_ROOT)/$(1)/$(call flow_routed,$(1)).odb
 
 $(PNR_ROOT)/$(1)/stamps/%.sum: $$$$($(1)_common) $$$$($(1)_inputs_$$$$*) FORCE
 	$$(call flow_stamp,$$@,$$*,$$($(1)_common) $$($(1)_inputs_$$*))
@@ -66,10 +74,25 @@ $(PNR_ROOT)/$(1)/3_cts.odb: $(PNR_ROOT)/$(1)/stamps/3_cts.sum
 $(PNR_ROOT)/$(1)/4_route.odb: $(PNR_ROOT)/$(1)/stamps/4_route.sum
 	$$(call flow_run,$(1),flow/stages/route.tcl,$(PNR_ROOT)/$(1)/logs/4_route.log)
 
+$(PNR_ROOT)/$(1)/4_eco.odb: $(PNR_ROOT)/$(1)/stamps/4_eco.sum
+	$$(call flow_run,$(1),flow/stages/eco.tcl,$(PNR_ROOT)/$(1)/logs/4_eco.log)
+
 $(PNR_ROOT)/$(1)/5_final.odb: $(PNR_ROOT)/$(1)/stamps/5_final.sum
 	$$(call flow_run,$(1),flow/stages/finish.tcl,$(PNR_ROOT)/$(1)/logs/5_final.log)
 
-$(PNR_ROOT)/$(1)/stamps/gds.sum: flow/stages/gds.py $(wildcard flow/$(1)/macros.txt) $(PNR_ROOT)/$(1)/5_final.odb FORCE
+# The router's antenna check, which credits a diode twice, was seen to pass
+# nets that sign-off's check fails, so OpenROAD's check stands in for it: on
+# the routed design it lists the pins that the ECO repairs, and on the final
+# one it must find none.
+$(PNR_ROOT)/$(1)/reports/%.antenna_check.rpt: $(PNR_ROOT)/$(1)/%.odb flow/stages/antenna_check.tcl
+	@mkdir -p $$(@D)
+	@echo "layout: $(1) antenna check of $$*"
+	@$$(call flow_env,$(1)) FLOW_ANTENNA_STAGE=$$* FLOW_ANTENNA_GATE=$$(if $$(filter 5_final,$$*),1,0) \
+	  $$(OPENROAD) -no_init -exit flow/stages/antenna_check.tcl > $(PNR_ROOT)/$(1)/logs/antenna_check_$$*.log 2>&1 || \
+	  { tail -n 20 $(PNR_ROOT)/$(1)/logs/antenna_check_$$*.log; exit 1; }
+
+$(PNR_ROOT)/$(1)/stamps/gds.sum: flow/stages/gds.py $(wildcard flow/$(1)/macros.txt) $(PNR_ROOT)/$(1)/5_final.odb \
+    $(PNR_ROOT)/$(1)/reports/5_final.antenna_check.rpt FORCE
 	$$(call flow_stamp,$$@,gds,$$(filter-out FORCE,$$^) $(PNR_ROOT)/$(1)/5_final.def)
 
 $(PNR_ROOT)/$(1)/5_final.gds: $(PNR_ROOT)/$(1)/stamps/gds.sum
@@ -118,11 +141,12 @@ layout-floorplan: $(PNR_ROOT)/$(BLOCK)/1_floorplan.odb
 layout-place: $(PNR_ROOT)/$(BLOCK)/2_place.odb
 layout-cts: $(PNR_ROOT)/$(BLOCK)/3_cts.odb
 layout-route: $(PNR_ROOT)/$(BLOCK)/4_route.odb
+layout-eco: $(PNR_ROOT)/$(BLOCK)/4_eco.odb
 layout-final: $(PNR_ROOT)/$(BLOCK)/5_final.odb
 layout-gds: $(PNR_ROOT)/$(BLOCK)/5_final.gds
 layout-views: $(PNR_ROOT)/$(BLOCK)/views/done
 layout-picture: $(PNR_ROOT)/$(BLOCK)/$(PICTURE_STAGE).png
 layout-check: $(PNR_ROOT)/$(BLOCK)/check_floorplan
 
-.PHONY: FORCE layout-floorplan layout-place layout-cts layout-route layout-final layout-gds layout-views \
+.PHONY: FORCE layout-floorplan layout-place layout-cts layout-route layout-eco layout-final layout-gds layout-views \
   layout-picture layout-check

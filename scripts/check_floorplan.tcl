@@ -41,6 +41,22 @@ proc buffered_nets {net} {
   return $nets
 }
 
+# nets ahead of the buffers and delay cells that drive a net
+proc buffering_nets {net} {
+  set nets {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          lappend nets [$pin getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 # utilization at the floorplan, taps included
 read_def $floorplan_def
 if {[info exists floorplan_utilization]} {
@@ -415,6 +431,45 @@ foreach partition [by_x $partitions] {
 }
 if {[llength $srams] + [llength $partitions] > 0} {
   pass "checked [llength $srams] SRAMs and [llength $partitions] partitions"
+}
+
+# pass-through stages of the end strips, each flop in the row of its bit
+if {[info exists end_stages]} {
+  foreach {stage bus} $end_stages {
+    set astray 0
+    set count 0
+    foreach port [flow::bus_ports $bus] {
+      set bterm [$block findBTerm $port]
+      set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set flop ""
+      set nets [list [$bterm getNet]]
+      while {$flop eq "" && [llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+          if {[regexp "^${stage}\[./\]" [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] in {D Q}} {
+            set flop [$iterm getInst]
+          }
+        }
+        lappend nets {*}[buffered_nets $net] {*}[buffering_nets $net]
+      }
+      if {$flop eq ""} {
+        miss "$port reaches no flop of $stage"
+        continue
+      }
+      incr count
+      set box [$flop getBBox]
+      if {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) > $row_height} {
+        if {$astray < 10} {
+          miss "[$flop getName] lies away from the row of $port"
+        }
+        incr astray
+      }
+    }
+    if {$astray == 0 && $count > 0} {
+      pass "the $count flops of $stage sit at their bits' rows"
+    }
+  }
 }
 
 if {$misses > 0} {

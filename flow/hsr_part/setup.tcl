@@ -28,7 +28,10 @@ set scan_out_format {scan_out[%d]}
 set scan_end_avoid {}
 
 # placement
+set output_buffer sky130_fd_sc_hd__buf_4
+set slew_margin 0
 set place_density 0.72
+set place_keep_repairs 1
 set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set macro_orientations {}
 
@@ -48,3 +51,4 @@ set band_max_density 0.35
 
 # clock tree and repair
 set hold_margin 0.1
+set route_hold_margin 0.1

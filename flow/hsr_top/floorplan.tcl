@@ -29,6 +29,9 @@ set east_strip 130.0
 set middle_strip 200.0
 set north_strip 130.0
 set sram_gap_min 60.0
+set output_strip 120.0
+set fifo_width 390.0
+set fifo_height 90.0
 
 # partition row along the south edge
 set part_x0 [snap_up [expr {$edge_x + $west_strip}] 0.92]

@@ -25,62 +25,68 @@ add_pdn_connect -grid srams -layers {met4 met5}
 
 pdngen
 
-# Inside the pass-through band of the end strips the via stacks stop at met2,
-# because their met3 landings would block the tracks that the bus runs on. A
-# met2 strap under each met4 strap there joins the band's rails and reaches
-# the full stacks at the first rails of both nets above the band.
-set strip_spans [list [list $edge_x $part_x0] [list $row_east $core_x1]]
-set band_high [flow::dbu $band_top]
-set strap_bottom [flow::dbu [expr {$band_bottom - 0.24}]]
-set strap_top [flow::dbu [expr {$band_top + 2 * $row_height + 0.24}]]
+# Where a via stack joins a met1 rail to a met4 strap, its met3 landing
+# blocks a horizontal track, and in every strap's column these add up to a
+# bottleneck for all wires that cross it. In the boxes below the stacks
+# stop at met2, a met2 strap under each met4 strap joins the rails, and the
+# stacks are kept whole only on the rails at the boxes' edges, which feed
+# the met2 straps.
 set met2 [[ord::get_db_tech] findLayer met2]
 
-proc in_strip {x} {
-  foreach span $::strip_spans {
-    lassign $span left right
-    if {$x > [flow::dbu $left] && $x < [flow::dbu $right]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set removed 0
-set added 0
-foreach net_name [list $power_net $ground_net] {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    set straps {}
-    foreach sbox [$swire getWires] {
-      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-      if {![in_strip $x]} {
-        continue
-      }
-      if {[$sbox isVia]} {
-        if {[$sbox getTechVia] ne "NULL"} {
-          set bottom [[[$sbox getTechVia] getBottomLayer] getName]
-        } else {
-          set bottom [[[$sbox getBlockVia] getBottomLayer] getName]
+proc stacks_to_met2 {box keep_low keep_high} {
+  lassign [lmap value $box {flow::dbu $value}] x1 y1 x2 y2
+  set low [expr {$keep_low ? $y1 + [flow::dbu [expr {2 * $::row_height + 0.5}]] : $y1}]
+  set high [expr {$keep_high ? $y2 - [flow::dbu [expr {2 * $::row_height + 0.5}]] : $y2}]
+  set removed 0
+  set added 0
+  foreach net_name [list $::power_net $::ground_net] {
+    foreach swire [[$::block findNet $net_name] getSWires] {
+      set straps {}
+      foreach sbox [$swire getWires] {
+        set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        if {$x < $x1 || $x > $x2} {
+          continue
         }
-        if {$bottom in {met2 met3} && $y < $band_high} {
+        if {[$sbox isVia]} {
+          if {[$sbox getTechVia] ne "NULL"} {
+            set bottom [[[$sbox getTechVia] getBottomLayer] getName]
+          } else {
+            set bottom [[[$sbox getBlockVia] getBottomLayer] getName]
+          }
+          if {$bottom in {met2 met3} && $y > $low && $y < $high} {
+            odb::dbSBox_destroy $sbox
+            incr removed
+          }
+        } elseif {[[$sbox getTechLayer] getName] eq "met4" && [$sbox getDY] > [$sbox getDX] \
+            && [$sbox yMin] < $high && [$sbox yMax] > $low} {
+          lappend straps [list [$sbox xMin] [$sbox xMax] [expr {max([$sbox yMin], $y1)}] [expr {min([$sbox yMax], $y2)}]]
+        } elseif {[[$sbox getTechLayer] getName] eq "met3" && $y > $low && $y < $high} {
           odb::dbSBox_destroy $sbox
           incr removed
         }
-      } elseif {[[$sbox getTechLayer] getName] eq "met4" && [$sbox getDY] > [$sbox getDX] && [$sbox yMin] < $band_high} {
-        lappend straps [list [$sbox xMin] [$sbox xMax]]
-      } elseif {[[$sbox getTechLayer] getName] eq "met3" && [$sbox yMax] < $band_high} {
-        odb::dbSBox_destroy $sbox
-        incr removed
+      }
+      foreach strap $straps {
+        lassign $strap left right bottom top
+        odb::dbSBox_create $swire $::met2 $left $bottom $right $top STRIPE
+        incr added
       }
     }
-    foreach strap $straps {
-      lassign $strap left right
-      odb::dbSBox_create $swire $met2 $left $strap_bottom $right $strap_top STRIPE
-      incr added
-    }
+  }
+  puts [format "pdn: stacks stop at met2 in %s, %d shapes removed and %d met2 straps" $box $removed $added]
+  if {$removed == 0 || $added == 0} {
+    flow::fail "the grid in $box was not changed"
   }
 }
-puts "pdn: the end strips' band has $removed shapes removed and $added met2 straps"
-if {$removed == 0 || $added == 0} {
-  flow::fail "the band grid of the end strips was not changed"
-}
+
+# The pass-through band of the end strips keeps all of its met3 for the
+# bus, and its met2 straps reach the first rails above it.
+set band_strap_bottom [expr {$band_bottom - 0.24}]
+set band_strap_top [expr {$band_top + 2 * $row_height + 0.24}]
+stacks_to_met2 [list $edge_x $band_strap_bottom $part_x0 $band_strap_top] 0 1
+stacks_to_met2 [list $row_east $band_strap_bottom $core_x1 $band_strap_top] 0 1
+
+# The strips above and below the SRAM row carry the broadcast and the link
+# across the die.
+stacks_to_met2 [list $edge_x [expr {$part_top - 0.24}] $core_x1 [expr {$sram_bottom + 0.24}]] 1 1
+stacks_to_met2 [list $edge_x [expr {$sram_top + 1.0}] $core_x1 [expr {$core_y1 + 0.24}]] 1 1

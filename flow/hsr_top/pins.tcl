@@ -1,12 +1,3 @@
-proc partition_pin_y {inst_name pin_name} {
-  set iterm [[$::block findInst $inst_name] findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    flow::fail "no pin $pin_name on $inst_name"
-  }
-  set box [$iterm getBBox]
-  return [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 proc partition_of_port {port_name} {
   set net [[$::block findBTerm $port_name] getNet]
   if {$net ne "NULL"} {
@@ -20,7 +11,6 @@ proc partition_of_port {port_name} {
 }
 
 # pass-through bus at the outer partitions' pin heights
-set pin_top 0
 foreach in_port [flow::bus_ports pt_in] out_port [flow::bus_ports pt_out] {
   set y_in [partition_pin_y u_part0 $in_port]
   set y_out [partition_pin_y u_part3 $out_port]
@@ -28,13 +18,12 @@ foreach in_port [flow::bus_ports pt_in] out_port [flow::bus_ports pt_out] {
   flow::take_track met3 east $y_out
   flow::put_pin $in_port west met3 $y_in
   flow::put_pin $out_port east met3 $y_out
-  set pin_top [expr {max($pin_top, [flow::um $y_out])}]
 }
 
-# resolved output beside the merger
+# resolved output beside the merger's output register
 set result_ports [concat res_valid res_first res_last res_ready \
   [flow::bus_ports res_tile] [flow::bus_ports res_data]]
-flow::spread_pins $result_ports east met3 [expr {$pin_top + 100}] [expr {$part_top - 40}]
+flow::spread_pins $result_ports east met3 [expr {$part_top - $output_strip}] [expr {$part_top - 4}]
 
 # link and clocks in the middle of the north edge, register port between
 # the first two partitions

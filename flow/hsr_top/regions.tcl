@@ -61,12 +61,12 @@ proc partition_pin_x {inst part} {
 }
 
 # Each partition's boundary registers are fenced in columns of at most
-# 30 um of pin span, from 18 to 44 um above the partition, so that every
+# 30 um of pin span, from 18 to 58 um above the partition, so that every
 # register lies 20 to 60 um from the pin that it drives or takes. The
 # clock gates of these registers are left free.
 set column_span 30.0
 set column_low [expr {$part_top + 18}]
-set column_high [expr {$part_top + 44}]
+set column_high [expr {$part_top + 58}]
 for {set index 0} {$index < 4} {incr index} {
   set part [$block findInst u_part$index]
   set registers {}
@@ -179,26 +179,114 @@ proc logic_fed_by {sources candidates} {
   return $found
 }
 
-# The pass-through stages are fenced into the band at the ends of the row,
-# so that each bit runs straight along its own track from the die edge
-# through its flop into the partition.
-make_region pass_west [list $edge_x $band_bottom [expr {$part_x0 - 2}] $band_top] \
-  [instances_matching {u_pt_west?*}]
-make_region pass_east [list [expr {$row_east + 2}] $band_bottom $core_x1 $band_top] \
-  [instances_matching {u_pt_east?*}]
+proc partition_pin_y {inst_name pin_name} {
+  set iterm [[$::block findInst $inst_name] findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    flow::fail "no pin $pin_name on $inst_name"
+  }
+  set box [$iterm getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 
-# The merger sits above the east stage, so that its FIFO and the read
-# multiplexer behind it stay together. Its capture registers stay beside
-# the partitions, and the merge of their beats stays out of the fence too,
-# so that only the merged beat enters it.
+# Each pass-through flop of the end strips goes in the middle of its strip,
+# in the row of its own bit's pins, so that every bit runs straight along
+# its met3 track from the die edge through its flop into the partition. A
+# row holds up to four flops side by side between the taps. They are fixed
+# at placement, and the band is kept sparse for the buffers on these bits,
+# which a fence would push out of the band.
+set taps [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    lassign [$inst getLocation] x y
+    dict lappend taps $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+  }
+}
+
+proc place_stage {stage part edge_pin left right} {
+  array set cursor {}
+  set rows [$::block getRows]
+  set placed 0
+  foreach port [flow::bus_ports $edge_pin] {
+    set net [[$::block findBTerm $port] getNet]
+    set flop ""
+    foreach iterm [$net getITerms] {
+      if {[regexp "^${stage}\[./\]" [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] in {D Q}} {
+        set flop [$iterm getInst]
+      }
+    }
+    if {$flop eq ""} {
+      flow::fail "$port does not reach a flop of $stage"
+    }
+    set y [partition_pin_y $part $port]
+    set row ""
+    foreach candidate $rows {
+      set box [$candidate getBBox]
+      if {$y >= [$box yMin] && $y < [$box yMax] && [$box xMin] < [flow::dbu $right] && [$box xMax] > [flow::dbu $left]} {
+        set row $candidate
+      }
+    }
+    if {$row eq ""} {
+      flow::fail "no row for $port at [flow::um $y] um"
+    }
+    lassign [$row getOrigin] - row_y
+    set width [[[ord::get_db] findMaster [flow::scan_twin [[$flop getMaster] getName]]] getWidth]
+    if {![info exists cursor($row_y)]} {
+      set cursor($row_y) [flow::dbu [expr {round((($left + $right) / 2.0 - 25.0) / $::site_width) * $::site_width}]]
+    }
+    set x $cursor($row_y)
+    if {[dict exists $::taps $row_y]} {
+      foreach tap [lsort -integer -index 0 [dict get $::taps $row_y]] {
+        lassign $tap tap_left tap_right
+        if {$x < $tap_right && $x + $width > $tap_left} {
+          set x $tap_right
+        }
+      }
+    }
+    if {$x + $width > min([flow::dbu $right], [[$row getBBox] xMax])} {
+      flow::fail "row at [flow::um $row_y] um is full for $port"
+    }
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x $row_y
+    $flop setPlacementStatus PLACED
+    set cursor($row_y) [expr {$x + $width}]
+    incr placed
+  }
+  puts "regions: $placed flops of $stage placed at their bits' rows"
+}
+
+place_stage u_pt_west u_part0 pt_in $edge_x [expr {$part_x0 - 2}]
+place_stage u_pt_east u_part3 pt_out [expr {$row_east + 2}] $core_x1
+foreach box [list [list $edge_x $band_bottom $part_x0 $band_top] [list $row_east $band_bottom $core_x1 $band_top]] {
+  create_blockage -region $box -max_density 25
+}
+
+# Each SRAM's read data capture flops are fenced in the rows under its
+# dout1 pins, which may drive 27.6 fF at most. Left free, they followed
+# their loads toward the partitions and the pins needed buffers far away.
+for {set index 0} {$index < 4} {incr index} {
+  set box [[find_instance "u_store?u_sram$index?u_macro"] getBBox]
+  make_region sram_capture$index [list [flow::um [$box xMin]] [expr {$sram_bottom - 14.0}] \
+    [flow::um [$box xMax]] [expr {$sram_bottom - 2.0}]] \
+    [instances_matching [list "u_store?u_sram$index?read_data*"]]
+}
+
+# The merger's output register is fenced at the top of the east strip,
+# beside its pins. Its FIFO and control are fenced in the corner above
+# u_part3, where the wires between the FIFO's entries can run both ways: in
+# the narrow strip they all ran upright and overflowed its vertical tracks.
+# The capture registers stay beside the partitions, and the merge of their
+# beats stays out of the fences too, so that only the merged beat enters.
 set captures [instances_matching [list {u_merger?part_drain\[*}]]
 set merge [logic_fed_by $captures [instances_matching [list {u_merger?*}]]]
+set output_register [instances_matching [list {u_merger?res_*} {u_merger?u_output_gate?*}]]
 set merger {}
 foreach inst [instances_matching [list {u_merger?*}] [list {*part_drain\[*}]] {
-  if {[lsearch -exact $merge $inst] < 0} {
+  if {[lsearch -exact $merge $inst] < 0 && [lsearch -exact $output_register $inst] < 0} {
     lappend merger $inst
   }
 }
-puts "regions merger_east: [llength $merge] cells of the merge stay outside"
-make_region merger_east [list [expr {$row_east + 2}] [expr {$band_top + $row_height}] $core_x1 $part_top] \
-  $merger
+puts "regions merger: [llength $merge] cells of the merge stay outside"
+make_region merger_output [list [expr {$row_east + 2}] [expr {$part_top - $output_strip}] $core_x1 $part_top] \
+  $output_register
+make_region merger_fifo [list [expr {$core_x1 - $fifo_width}] [expr {$column_high + 6}] \
+  $core_x1 [expr {$column_high + 6 + $fifo_height}]] $merger

@@ -38,14 +38,21 @@ set derates {0.95 1.05}
 set extra_libs(ss) [list build/pnr/hsr_part/views/hsr_part_ss.lib $sram_lib]
 set extra_libs(ff) [list build/pnr/hsr_part/views/hsr_part_ff.lib $sram_lib]
 
-# scan_en is left free in the flow's copy of the constraints, so that shift
-# paths get hold repair. scan_mode stays at 0: it is static in both modes, and
-# freeing it only times false paths through the reset tree.
-set test_ports {scan_en}
+# The test ports are left free in the flow's copy of the constraints:
+# scan_en so that shift paths get hold repair, and scan_mode so that its net
+# across the die to the partitions and the reset gates gets buffered, which
+# a constant net does not.
+set test_ports {scan_en scan_mode}
 
-# routing
-set signal_layers met1-met5
-set clock_layers met3-met5
+# partitions whose clk pin the tree drives early by their own insertion
+set clock_blocks {u_part0 clk u_part1 clk u_part2 clk u_part3 clk}
+
+# Signal and clock wires keep to met1 to met4, and met5 carries the grid
+# alone. met5 is thick, so a long run of it to a single small gate breaks
+# its side-area antenna ratio, whose limit a diode lifts too little to help:
+# sign-off's check found up to fourteen such broadcast and merger nets.
+set signal_layers met1-met4
+set clock_layers met3-met4
 
 # supplies, named as the partition's
 set power_net VPWR
@@ -60,12 +67,23 @@ set scan_out_format {scan_out[%d]}
 set scan_end_avoid {sync[./\\]+stage1}
 
 # placement
-set place_density 0.45
+set output_buffer sky130_fd_sc_hd__buf_4
+# Slew is repaired to 30% under the limit at placement: sign-off's
+# extraction read the broadcast's long nets up to a fifth slower than the
+# flow's.
+set slew_margin 30
+set place_density 0.35
+# The placer's own repairs are dropped. Made while the cells were still
+# spread out, they strung buffers along the pass-through and broadcast nets
+# and doubled the buffer area.
+set place_keep_repairs 0
 set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set macro_orientations [list hsr_part R0 $sram_cell MX]
 
-# global routing: less room on the lower layers, where pins and rails are
-set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
+# Global routing keeps less room on the lower layers, where pins and rails
+# are. Cells fill a small share of the top's rows, so met1 keeps more room
+# than in the partition.
+set route_adjustments {met1 0.35 met2 0.35 met3 0.1 met4 0.1}
 
 # floorplan targets, held by scripts/check_floorplan.tcl
 set pin_sides {
@@ -75,6 +93,29 @@ set pin_sides {
   *        north met2
 }
 set pin_pairs {pt_in pt_out}
+set end_stages {u_pt_west pt_in u_pt_east pt_out}
 
 # clock tree and repair
 set hold_margin 0.05
+
+# Setup repair after the tree and at global route changes only the paths
+# that fail. A repair of the whole design rebuffered the broadcast into the
+# rows beside the boundary registers, which then overflowed.
+set repair_failing_paths_only 1
+
+# On global routes the top's clock to the partitions reads 0.1 to 0.2 ns off
+# its extracted arrival, and a margin there padded some 280 drain paths that
+# keep 0.25 ns of hold once extracted. Hold at global route is therefore
+# repaired where it fails only, with a margin just under zero so that ends
+# that meet it get no padding, and the routed design is checked on extracted
+# wires.
+set route_hold_margin -0.001
+
+# The routed design is repaired on extracted wires, with margins for the
+# difference between this extraction and sign-off's, which read the slew of
+# long nets up to a quarter higher.
+set eco_hold_margin 0.02
+set eco_setup_margin 0.05
+set eco_slew_margin 20
+set eco_rounds 3
+set antenna_buffer sky130_fd_sc_hd__buf_16

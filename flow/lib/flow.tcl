@@ -12,7 +12,7 @@ namespace eval flow {
   }
 }
 
-foreach library {scan pins checks} {
+foreach library {scan pins checks clocks} {
   source [file join $flow::root flow lib $library.tcl]
 }
 
@@ -70,7 +70,7 @@ proc flow::hook {name} {
 
 proc flow::start {stage} {
   set_thread_count [flow::env FLOW_THREADS 4]
-  array set ::router_args {cts {} extract {}}
+  array set ::router_args {cts {} extract {} repair_design {} repair_setup {} sdc_notes {}}
   file mkdir [flow::env FLOW_RESULTS]
   set ::flow::stage $stage
   uplevel #0 [list source [file join $flow::root flow [flow::env FLOW_BLOCK] setup.tcl]]
@@ -114,6 +114,33 @@ proc flow::macros {} {
   return $pairs
 }
 
+# The kit's LEF gives the antenna diode's pin a gate area as large as its
+# diffusion, so that the antenna checks count each diode as the gate that it
+# protects, and passed long met4 and met5 nets that sign-off, which takes
+# the diode as diffusion alone, fails. The flow reads a run-time copy
+# without that gate area.
+proc flow::cell_lef {} {
+  variable kit_cells
+  set copy [flow::results kit/sky130_fd_sc_hd.lef]
+  set channel [open $kit_cells/lef/sky130_fd_sc_hd.lef]
+  set text [read $channel]
+  close $channel
+  set start [string first "MACRO sky130_fd_sc_hd__diode_2\n" $text]
+  set end [string first "END sky130_fd_sc_hd__diode_2" $text $start]
+  if {$start < 0 || $end < 0} {
+    flow::fail "the kit's LEF has no sky130_fd_sc_hd__diode_2"
+  }
+  set diode [string range $text $start $end]
+  if {![regsub {\n\s*ANTENNAGATEAREA[^;]*;} $diode {} diode]} {
+    flow::fail "the kit's diode has no gate area to take out"
+  }
+  file mkdir [file dirname $copy]
+  set channel [open $copy w]
+  puts -nonewline $channel [string replace $text $start $end $diode]
+  close $channel
+  return $copy
+}
+
 proc flow::read_kit {{corners ""}} {
   variable kit_cells
   variable corner_lib
@@ -121,7 +148,7 @@ proc flow::read_kit {{corners ""}} {
     set corners $::corners
   }
   read_lef $kit_cells/techlef/sky130_fd_sc_hd__nom.tlef
-  read_lef $kit_cells/lef/sky130_fd_sc_hd.lef
+  read_lef [flow::cell_lef]
   foreach {lef gds} [flow::macros] {
     read_lef $lef
   }
@@ -174,8 +201,8 @@ proc flow::constraint_copy {source target patterns} {
   return $target
 }
 
-# The flow times the test ports as free inputs, so that shift paths get
-# hold repair too; sign-off holds them in each mode by case analysis. A
+# The flow frees the test ports from their case analysis, so that shift
+# paths get hold repair too; sign-off holds them in each mode by it. A
 # warning while the constraints are read means that a command matched
 # nothing or was dropped, and the run stops on it.
 proc flow::read_constraints {{patterns {}}} {
@@ -190,12 +217,26 @@ proc flow::read_constraints {{patterns {}}} {
   utl::teeStringBegin
   read_sdc $copy
   set messages [utl::teeStringEnd]
-  set problems [regexp -all -inline -line {^\[WARNING [A-Z]+-[0-9]+\].*$} $messages]
+  set problems {}
+  foreach {line code} [regexp -all -inline -line {^\[WARNING ([A-Z]+-[0-9]+)\].*$} $messages] {
+    if {$code ni $::router_args(sdc_notes)} {
+      lappend problems $line
+    }
+  }
   if {[llength $problems] > 0} {
     flow::fail "constraints $file: [llength $problems] commands matched nothing or were dropped:\n[join $problems \n]"
   }
   set_timing_derate -early [lindex $::derates 0]
   set_timing_derate -late [lindex $::derates 1]
+
+  # Sign-off holds the test ports constant in both modes, so no setup path
+  # starts at them there. The flow frees them for the paths and nets behind
+  # them and leaves their setup out, which would otherwise ask for a scan
+  # enable across the die within half a core period. Their hold is kept, so
+  # that the pins they reach stay constrained.
+  foreach port $::test_ports {
+    set_false_path -setup -from [get_ports $port]
+  }
 }
 
 proc flow::set_rc {} {
@@ -234,6 +275,9 @@ proc flow::report_corner {stage corner} {
   report_checks -corner $corner -path_delay min -group_path_count 10 -digits 3 > $file.min
   puts "flow: $stage $corner worst setup slack [format %.3f [sta::worst_slack -corner $corner -max]] ns, total [format %.3f [sta::total_negative_slack -corner $corner -max]] ns"
   puts "flow: $stage $corner worst hold slack [format %.3f [sta::worst_slack -corner $corner -min]] ns"
+  if {[info exists ::clock_blocks] && [info exists ::clock_tree_built]} {
+    flow::report_block_offsets $stage $corner
+  }
 }
 
 proc flow::report_timing {stage} {

@@ -15,7 +15,7 @@ flow::read_constraints
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}$::router_args(repair_setup)
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

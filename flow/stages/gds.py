@@ -25,8 +25,9 @@ if os.path.exists(listing):
         for line in handle:
             words = line.split()
             if len(words) == 2:
-                macro_lefs.append(os.path.expandvars(words[0]))
-                macro_gds.append(os.path.expandvars(words[1]))
+                # the reader takes relative LEF paths from the DEF's folder
+                macro_lefs.append(os.path.abspath(os.path.expandvars(words[0])))
+                macro_gds.append(os.path.abspath(os.path.expandvars(words[1])))
 for path in macro_lefs + macro_gds:
     if not os.path.exists(path):
         sys.exit(f"gds: {path} is missing")
@@ -61,6 +62,18 @@ empty = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell() or
          (cell.cell_index() != top.cell_index() and cell.is_empty() and not cell.name.startswith("VIA_"))]
 if empty:
     sys.exit(f"gds: {len(empty)} cells have no layout, such as {empty[:5]}")
+
+# every component of the DEF placed once in the top cell
+with open(os.path.join(results, "5_final.def")) as handle:
+    for line in handle:
+        if line.startswith("COMPONENTS "):
+            components = int(line.split()[1])
+            break
+    else:
+        sys.exit("gds: the DEF has no COMPONENTS section")
+placed = sum(inst.size() for inst in top.each_inst() if not layout.cell(inst.cell_index).name.startswith("VIA_"))
+if placed != components:
+    sys.exit(f"gds: the top cell places {placed} cells, the DEF {components}")
 
 # pins also as drawn metal, so that wires of the level above reach them
 for layer in range(68, 73):

@@ -19,4 +19,6 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
+# one for a page and a small one for a table
 save_image -width 1600 [flow::results $stage.png]
+save_image -width 600 [flow::results $stage.small.png]

@@ -15,8 +15,8 @@ repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 # repair on global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup {*}$::router_args(repair_setup)
+repair_timing -hold -hold_margin $route_hold_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental
