@@ -48,6 +48,9 @@ lefdef.lef_files = [
     os.path.join(kit, "lef", "sky130_fd_sc_hd.lef"),
 ] + macro_lefs
 lefdef.macro_layouts = [cells]
+# The SRAM's LEF has no FOREIGN line, which by default makes the reader draw
+# the macro from its LEF; take every macro's drawn layout instead.
+lefdef.macro_resolution_mode = 2
 lefdef.produce_regions = False
 lefdef.produce_placement_blockages = False
 
