@@ -3,7 +3,7 @@ Design review
 
 The specification was reviewed in its first form, as the plan, before design work started. Concrete cases were worked through it in ordinary operation, in limits, errors and mode changes, and in the budgets across boundaries and corners. Cases O1 to O5, L1 to L5 and B1 to B4 come from that review. Cases R1 to R3 come from a second review of the revised plan, and their fixes changed the start rule, the output framing and the reset assertion. No requirement was eased to close a case.
 
-A case is high when the block misses a requirement in ordinary use, medium when it gives wrong output or misses a target in a reachable case, and low when it fails only in a corner case or starts from a wrong estimate. The cover names the bench run (``+test=``) or the layout and timing run that shows the fix. The outcomes stand in the run records and not in this table.
+A case is high when the block misses a requirement in ordinary use, medium when it gives wrong output or misses a target in a reachable case, and low when it fails only in a corner case or starts from a wrong estimate. The cover names the bench run (``+test=``), the project's own check or the layout and timing run that shows the fix, with its outcome where a run has shown it. Bench outcomes are those of the RTL runs in the full sign-off of both levels (runs part-signoff-2 and top-signoff-1 of the runs table), in which every run of the bench passed. The same runs on the netlists failed from an all-ones start state before the first reset, as the record Full sign-off of both levels gives.
 
 .. list-table::
    :header-rows: 1
@@ -18,52 +18,52 @@ A case is high when the block misses a requirement in ordinary use, medium when 
      - medium
      - With valid and ready registered at both ends of the drain port, the partition learns of a transfer one cycle late and sends beat 0 twice unless the merger drops ready every other cycle. A tile then drains in 64 cycles, at two pixels a cycle instead of four.
      - The drain port is a pull with a fixed latency (``dr_pull`` in, ``dr_valid`` and ``dr_data`` out). The merger overlaps the pulls of consecutive partitions and keeps a FIFO for the round trip.
-     - ``+test=drain`` with ``res_ready`` held high measures 32 cycles a tile drain. ``+test=random`` with random ``res_ready`` checks that no beat is lost or repeated.
+     - ``+test=drain`` with ``res_ready`` held high measures 32 cycles a tile drain (``FIGURE drain_cycles 32``), and with random ``res_ready`` checks that no beat is lost or repeated, as ``+test=random`` does. Both pass.
    * - O2
      - medium
      - A top register 20 to 60 um from a partition's input register gives about 0.2 ns of data delay at ff, while the partition's register is clocked later by the partition's insertion delay of 0.3 ns or more. Hold fails on the boundary endpoints of each instance.
      - The top's tree drives each partition's ``clk`` pin early by the partition's mean insertion delay, and both registers of a boundary pair are clocked within 0.1 ns at ss and ff. The ``-min`` input budgets come from the ``u_part0`` context.
-     - Flat hold at ff on each boundary endpoint of the four instances, and the budget record.
+     - ``make flat`` (flat hold at ff on each boundary endpoint of the four instances, and the clock pair check) and the budget record. In run flat-2 hold at ff is 0.178 ns or more into the instances and 0.248 ns or more out of them, and every partition port has nonnegative slack. The pairs are within 0.037 ns at ff but 0.221 ns at ss, which misses the 0.1 ns target (record Boundary clock offsets).
    * - O3
      - low
      - The tile period ran from one first store read to the next, so a 50-primitive tile followed by an empty one measured 216 cycles and a watchdog set to 208 tagged a legal tile.
      - The period starts at the tile's start strobe, and an empty tile is a start strobe followed by an end strobe.
-     - ``+test=overrun`` sends tiles of 50, 0 and 50 primitives back to back and expects no tag.
+     - ``+test=overrun`` sends tiles of 50, 0 and 50 primitives back to back and expects no tag. It passes.
    * - O4
      - low
      - One pass-through stage cannot sit next to both ``pt_in`` and ``pt_out``. Registering the bus at the top in each channel instead adds three stages, for a latency of 9 against the bound of 7.
      - The stage sits in the middle of the partition, and the pass-through is the stated exception to the port register rule. Channels hold no cells, and the latency is 6.
-     - ``+test=passthrough`` (figure ``bench_pt_latency``, at most 7), and the floorplan check of the channels.
+     - ``+test=passthrough`` gives ``FIGURE pt_latency 6`` (at most 7), and ``make own-pt-latency`` measured 6 cycles on its own in run own-1. The floorplan check of the top (``make layout-check BLOCK=hsr_top``) finds no cell in the channels in run top-route-1.
    * - O5
      - low
      - A record beat where a header was due started a tile with no position or count. The compositor received 128 extra pixels, and each later tile landed one place late.
      - Such beats are accepted and discarded up to the next header, one link error is recorded and the next tile is tagged.
-     - ``+test=errors``, with a header for two records, their six beats, and then seven record beats before the next header.
+     - ``+test=errors``, with a header for two records, their six beats, and then seven record beats before the next header. It passes.
    * - L1
      - high
      - After ``rst_n`` alone the geometry block goes on sending the rest of a tile, and the loader sees record beats where a header is due. The output tile can be cut at any beat while nothing on the output marks where a tile begins, and all later tiles are misplaced.
      - Beats are discarded up to the next header as in O5. A core reset alone is specified to lose the tiles in flight, and ``res_last`` marks the last beat of each tile. R2 completes this fix.
-     - ``+test=core_reset``, with a core reset alone at several beats of a link record and of an output tile, and correct tiles from the next header on.
+     - ``+test=core_reset``, with a core reset alone at several beats of a link record and of an output tile, and correct tiles from the next header on. It passes with 64 core resets and 192 tiles checked.
    * - L2
      - medium
      - The tile markers rode on primitives. A parity error on the first or last record of a tile lost the clear of the pixel state or the hand-over to the drain buffer, and an empty tile had no markers at all.
      - ``bc_start`` and ``bc_end`` are strobes that carry no primitive. A dropped primitive clears only ``bc_valid``.
-     - ``+test=errors``, with a tile of no primitive, a tile of one corrupted primitive, and a tile of 50 with records 0 and 49 corrupted.
+     - ``+test=errors``, with a tile of no primitive, a tile of one corrupted primitive, and a tile of 50 with records 0 and 49 corrupted. It passes.
    * - L3
      - medium
      - A core reset after the read data was captured, or a register port reset while the core samples the address, completes an access with zero data or carries out an access that was never issued.
      - Only the request, acknowledge and synchronizer flops of the bridge are reset. The held address, data and read data are not, ``cfg_rdata`` comes from a register on the register port side, and an access cut by a core reset is carried out once after it.
-     - ``+test=core_reset`` and ``+test=cfg_reset``, each sweeping its reset across every cycle of a read and of a write.
+     - ``+test=core_reset`` and ``+test=cfg_reset``, each sweeping its reset across every cycle of a read and of a write. Both pass.
    * - L4
      - medium
      - The top register that drives each partition's ``rst_n`` is a scan flop, so shifting a pattern asserts the partition's reset and clears its flops. The synchronizers do the same to their domains.
      - ``scan_mode`` reaches the partition, and under it every reset that a flop generates is held inactive at both levels. ``rst_n`` and ``cfg_rst_n`` are held inactive in shift, and a reset is required after shift.
-     - The scan shift simulation through all 40 chains with a 0011 flush.
+     - ``make own-scan``, the scan shift simulation through all 40 chains with a 0011 flush and random bits, on the placed netlists. In run own-1 it flushed 12,595 flops without a miss, and none of the 341 reset and set pins was asserted in shift. It has not been run on the databases of 027e94b.
    * - L5
      - low
      - Firmware that reads ID before it releases ``rst_n`` waits for ``cfg_ack`` forever.
      - ID is on the register port side and answers whatever the state of the core. Accesses to core registers are specified as not acknowledged during a core reset.
-     - ``+test=registers`` reads ID with the core in reset. ``+test=core_reset`` reads a core register in the first cycle after the reset ends.
+     - ``+test=core_reset`` reads ID with the core in reset, checks that a core register is not acknowledged then, and reads a core register in the first cycle after the reset ends. It passes.
    * - B1
      - medium
      - The case of O2, worked from the kit's ff figures (clock to output about 0.17 ns, hold about -0.04 ns). A boundary pair tolerates only about 0.2 ns of capture lag, and a ``-min`` input budget fitted to ``u_part1`` to ``u_part3`` breaks ``u_part0``.
@@ -73,29 +73,29 @@ A case is high when the block misses a requirement in ordinary use, medium when 
      - medium
      - With the partition supply on met4 straps, the via stacks down to the rails block half of the met3 tracks. The 144-bit bus then needs about 196 um of band, and the logic outside it runs at 73 to 80% utilization.
      - Inside the band the rails are joined by met2 straps that reach the met4 straps only outside it, which keeps the band at about 100 um.
-     - The partition's global route with no overflow in the band, and the layout picture.
+     - The partition's global route in run part-layout-2 leaves 7 gcell edges over the adjusted capacity, all between y = 179 and 256 um and none in the band, and the floorplan check (``make layout-check BLOCK=hsr_part``) finds the band's cells other than the 144 pass-through flops at 13% of its area. The layout picture was not reviewed for this table.
    * - B3
      - low
      - The registers that the plan listed add up to about 2,680 flops, where it had counted 1,560, so a partition of 610 x 610 um would start at 54.5% utilization.
      - The partition starts from 640 x 640 um and the die from about 2,710 x 1,320 um, both to be replaced by the first synthesis.
-     - The cell count and area of the first synthesis in the runs table.
+     - Run synth-1 in the runs table: 6,347 cells and 80,515 um2 for the partition, which was then sized at 491.28 x 410.72 um.
    * - B4
      - low
      - In orientation MX ``addr1[7:4]`` face north and ``addr1[3:1]`` lie on the east side near the north edge, so the read address from the sequencer must climb each macro.
      - The pin sides are stated in Specification, section Memories. The gaps between macros are at least 60 um wide, and the address and mask pins are listed with the reason for their 0.04 ns slew limit.
-     - The top placement and global route with no overflow in the SRAM gaps, and the electrical check of the sign-off run.
+     - The top's global route in run top-route-1 leaves 3 gcell edges over the adjusted capacity. Its tightest area lies just north of the north-west corner of ``u_sram2``, where the gap between ``u_sram1`` and ``u_sram2`` opens into the loader's strip, at 109% of what detailed routing can fill, and the detailed route has no violation. The electrical check of run top-signoff-1 passes, with the worst address slew at 0.325 ns at ss against the 0.5 ns of the constraint set.
    * - R1
      - high
      - When each tile start waits until every drain buffer is free, tiles of 50 primitives start about 240 cycles apart, which gives a frame of 17.7 ms against 16.7 ms. The watchdog stays quiet, since it does not count the wait.
      - A tile starts while the drain buffers still empty, and only its ``bc_end`` waits for them. The wait is left out of the watchdog count.
-     - ``+test=workload``, its sustained start-to-start figure against the average of 226 cycles a tile.
+     - ``+test=workload`` gives ``FIGURE tile_cycles 208``, the sustained period of full tiles, against the average of 226 cycles a tile.
    * - R2
      - high
      - After a core reset alone the compositor can place later tiles at wrong positions, because the output carried no position and the ``res_last`` of a cut tile came late, inside the next tile.
      - ``res_first`` and the 13-bit position ``res_tile`` go with every beat beside ``res_data``, and the compositor drops an unfinished tile when it sees ``res_first``.
-     - ``+test=core_reset``.
+     - ``+test=core_reset`` checks ``res_first`` and ``res_tile`` on every beat around 64 core resets. It passes.
    * - R3
      - medium
      - An asynchronous reset assertion changes ``prim_ready``, ``res_valid`` and ``cfg_ack`` between clock edges, inside the setup window of the neighbouring blocks.
      - Each reset is synchronized on assertion as well as on release, and the handshake outputs take it as data. The minimum reset lengths include the synchronizer stages.
-     - ``+test=core_reset`` and ``+test=cfg_reset`` assert the resets between clock edges and check that those outputs change only at clock edges. ``+test=reset_length`` applies the resets at their minimum length.
+     - ``+test=core_reset`` and ``+test=cfg_reset`` assert the resets between clock edges and check that those outputs change only at clock edges. ``+test=reset_length`` applies the resets at their minimum length, alone and together (61 core resets). All three pass.

@@ -195,7 +195,7 @@ the four partitions' drain buffers                           always pulled in or
 Resets
 ------
 
-Each reset is asserted and released in step with its own clock through a two-flop synchronizer, so no flop of its domain changes between clock edges. ``scan_mode`` holds every reset that a flop generates inactive. Leaving scan mode requires a reset of both domains before functional operation.
+Each reset is asserted and released in step with its own clock through a two-flop synchronizer, so no flop of its domain changes between clock edges. Until the first reset has reached a domain, the outputs of that domain carry no information. ``scan_mode`` holds every reset that a flop generates inactive. Leaving scan mode requires a reset of both domains before functional operation.
 
 =============== ================================ ===========================================================================
 reset           minimum length                   what it does alone

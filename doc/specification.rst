@@ -138,8 +138,10 @@ Units
 item                           value
 ============================== ==================================================
 LANES, planned                 8
-LANES, as built                *to be filled in from the first synthesis run*
+LANES, as built                8, kept after the first synthesis (run synth-1)
 ============================== ==================================================
+
+The first synthesis gave 6,347 cells for a partition at eight lanes, against the 16,000 planned, so the largest allowed value stays. Nothing was added to reach the planned size. The record First synthesis and lane count gives the figures.
 
 Lane schedule
 -------------
@@ -268,20 +270,20 @@ Scan is mux-D with the kit's scan flops. The flops are replaced and the chains s
    * - ``hsr_top``
      - 8
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - *to be filled in from the scan insertion run*
+     - chains 0 to 6 of 376 or 377 flops on ``clk``, chain 7 of 63 flops on ``cfg_clk``, 2,699 in all
    * - ``u_part<p>``, p = 0 to 3
      - 8
      - ``scan_in[8p+15:8p+8]``, ``scan_out[8p+15:8p+8]``
-     - about 340 as estimated from 2,700 flops, *to be filled in from the scan insertion run*
+     - 309 or 310, 2,474 in all
 
-Top chain 7 holds the register port domain alone, so each chain has one clock. Partition chains reach the top ports directly. No chain is longer than 500 flops, and no chain ends on a synchronizer's first stage, so that such a stage drives only its second stage and a scan multiplexer.
+The chain lengths are those stitched by the placement stage in runs part-layout-2 and top-route-1. The scan shift simulation (``make own-scan``) traced the same lengths on an earlier placement in run own-1 and flushed all 40 chains and their 12,595 flops without a miss. Top chain 7 holds the register port domain alone, so each chain has one clock. Partition chains reach the top ports directly. No chain is longer than 500 flops, and no chain ends on a synchronizer's first stage, so that such a stage drives only its second stage and a scan multiplexer.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``hsr_clock_gate``, with the test enable on ``scan_en``. Every register bank with an enable is gated, the SRAM read capture registers included. Only the pass-through stages run ungated.
 
 Floorplan
 ---------
 
-The die is about twice as wide as it is tall. The four partitions sit in a row along the south edge in orientation R0, separated by plain channels. The SRAMs sit in a row to the north in orientation MX, so that their write pins face the loader at the north edge and their read data faces the sequencer to the south. The loader occupies a strip between the north edge and the SRAMs. The sequencer, the broadcast registers, the watchdog, the merger, the register file and the bridge occupy a strip between the SRAMs and the partitions, with ``part_bcast[p]``, ``part_drain[p]`` and ``part_reset[p]`` over partition p. ``u_pt_west`` lies between the west edge and ``u_part0``, and ``u_pt_east`` and the output register between ``u_part3`` and the east edge.
+The die is about twice as wide as it is tall. The four partitions sit in a row along the south edge in orientation R0, separated by plain channels. The SRAMs sit in a row to the north in orientation MX, so that their write pins face the loader at the north edge and their read data faces the sequencer to the south. The loader occupies a strip between the north edge and the SRAMs. The sequencer, the broadcast registers, the watchdog, the merger, the register file and the bridge occupy a strip between the SRAMs and the partitions, with ``part_bcast[p]``, ``part_drain[p]`` and ``part_reset[p]`` over partition p. The merger's FIFO is placed in that strip above ``u_part3``. ``u_pt_west`` lies between the west edge and ``u_part0``, and ``u_pt_east`` and the merger's output register between ``u_part3`` and the east edge. The top routes its signals and clocks on met1 to met4 and keeps met5 for the grid, for the reason given in `Power grid`_.
 
 Partition size
 ~~~~~~~~~~~~~~
@@ -340,10 +342,41 @@ These figures are estimates from the planned cell counts. They are replaced by t
 =================== ======================= ===========================================================
 level               planned cells           first synthesis (cells, flops, area)
 =================== ======================= ===========================================================
-``hsr_part``        16,000                  *to be filled in from the first synthesis run*
-``hsr_top``, own    10,000                  *to be filled in from the first synthesis run*
-block, total        about 74,000            *to be filled in from the first synthesis run*
+``hsr_part``        16,000                  6,347 cells, 2,474 flops, 80,515 um2
+``hsr_top``, own    10,000                  5,267 cells, 2,699 flops, 74,595 um2, besides the 4 SRAMs and 4 partitions
+block, total        about 74,000            30,655 cells and 4 SRAMs
 =================== ======================= ===========================================================
+
+The first synthesis (run synth-1) came to about two fifths of the plan, so the outline was sized from its figures and not from the estimates above. A partition with its flops replaced by scan flops and its tap cells holds about 99,000 um2 of cells, which fill a core of 480.24 x 399.84 um to 51.6% at the floorplan, the starting utilization of about 50% that the partitions are planned for. The top keeps the planned arrangement with the measured partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item, as built
+     - size or position (um)
+   * - partition outline (core)
+     - 491.28 x 410.72 (480.24 x 399.84)
+   * - partition utilization, floorplan and routed
+     - 51.6% and 57.1%
+   * - die
+     - 2,267.34 x 1,150.56, which is 2.609 mm2
+   * - partitions, R0, lower left x
+     - 105.80, 617.32, 1,128.84, 1,640.36 at y = 5.44
+   * - channels between partitions
+     - 20.24
+   * - west strip, east strip (core edge to partition)
+     - 100.28, 130.18
+   * - SRAMs, MX, lower left x
+     - 47.84, 611.80, 1,175.76, 1,739.72 at y = 617.60
+   * - gaps between SRAMs, row ends
+     - 84.18, 42.32 at each end
+   * - strip between partitions and SRAMs, strip north of the SRAMs
+     - 201.44, 130.02
+   * - top utilization, routed, macros included
+     - 66.9%
+
+The outlines were read back from the final DEFs of runs part-layout-2 and top-route-1, and the utilization figures come from the floorplan check and the sign-off runs part-signoff-2 and top-signoff-1.
 
 Power grid
 ----------
@@ -352,19 +385,21 @@ Power grid
 level             routing layers       supply
 ================= ==================== ========================================================
 ``hsr_part``      met1 to met4         met1 rails, met4 straps, met2 straps inside the pass-through band
-``hsr_top``       met1 to met5         grid on met4 and met5, joining each partition and SRAM from met5
+``hsr_top``       met1 to met5         grid on met4 and met5, joining each partition and SRAM from met5, signals and clocks on met1 to met4
 ================= ==================== ========================================================
+
+The top's signals and clocks are routed on met1 to met4, and met5 carries the grid alone. met5 is thick, so a long met5 run into a small gate breaks the side-area antenna ratio, which a diode lifts too little to help. The sign-off antenna check found 12 such broadcast and merger nets in the first routed top, and up to 14 in a later route. In the strips north and south of the SRAM row, and in the pass-through band of the west and east strips, the grid's via stacks stop at met2, so that the met3 tracks there stay free for signals.
 
 Inside the pass-through band the rails are joined by met2 straps that reach the met4 straps only outside the band, because the via stacks under met4 straps would block half of the met3 tracks in the band. The SRAMs are supplied on ``vccd1`` and ``vssd1``.
 
 The static IR drop limit of 3% a rail is shared between the levels, because their drops add. Each SRAM is taken as 8 mW, so the drop figure of the top is an estimate.
 
-=========================== ===================
-level                       IR drop share
-=========================== ===================
-``hsr_part``                1.0%
-``hsr_top``, own grid       2.0%
-=========================== ===================
+=========================== =================== ======================================================
+level                       IR drop share       static drop, VGND and VPWR
+=========================== =================== ======================================================
+``hsr_part``                1.0%                0.033% and 0.032% (run part-signoff-2)
+``hsr_top``, own grid       2.0%                0.099% and 0.081%, an estimate (run top-signoff-1)
+=========================== =================== ======================================================
 
 Clock plan
 ----------
@@ -377,8 +412,39 @@ quantity                                             target
 insertion delay, flat                                at most 6.0 ns
 core-domain skew, flat                               at most 0.8 ns
 boundary register pairs, at ss and ff                clocked within 0.1 ns of each other
-partition ``clk`` pin, ahead of the top's registers   the partition's mean insertion delay, *to be filled in from the partition's timing view*
+partition ``clk`` pin, ahead of the top's registers   the partition's mean insertion delay, about 2.0 ns at ss and 0.7 ns at ff
 ==================================================== ======================================
+
+The partition's timing views of run part-layout-2 give an insertion of 1.81 to 1.99 ns at ss and 0.66 to 0.72 ns at ff for a sharp clock edge, rising to 2.38 to 2.56 ns at ss at the slowest input slew of the table. The flat run flat-2 measures 2.08 to 2.21 ns at ss and 0.68 to 0.70 ns at ff from each instance's ``clk`` pin to the mean of its registers.
+
+The flat runs measure the targets as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - quantity
+     - target
+     - run flat-1
+     - run flat-2
+   * - insertion delay at ss
+     - at most 6.0 ns
+     - 4.283 ns
+     - 4.500 ns
+   * - core-domain skew, ss and ff
+     - at most 0.8 ns
+     - 0.425 and 0.112 ns
+     - 0.398 and 0.118 ns
+   * - boundary register pairs at ss
+     - within 0.1 ns
+     - 0.155 ns, missed
+     - 0.221 ns, missed
+   * - boundary register pairs at ff
+     - within 0.1 ns
+     - 0.059 ns
+     - 0.037 ns
+
+The boundary pair target is missed at ss. The top's tree brings each partition's ``clk`` pin to within 0.042 ns of the mean arrival at that partition's boundary registers, but single pairs differ by up to 0.221 ns at ss, and 79 of the 984 pairs, in ``u_part1``, ``u_part2`` and ``u_part3``, by more than 0.1 ns. Hold is met on every boundary path all the same (0.178 ns or more at ff in run flat-2). The record Boundary clock offsets gives the pairs.
 
 Each partition port other than the pass-through is registered next to its pin, and the top register at the other end sits next to the partition, 20 to 60 um away. At ff such a pair has about 0.2 ns of data delay (a clock-to-output of about 0.17 ns in the kit's ff Liberty and a short wire), which would not cover a capture clock that lags by the insertion delay inside the partition. The top's tree therefore drives each partition's ``clk`` pin early by the partition's mean insertion delay, taken from its timing view, so that both registers of a pair are clocked together. The four instances share one layout and one figure.
 
@@ -427,7 +493,7 @@ read data (``dout1``)                    0.34 to 0.48 ns after the falling edge 
 address and mask slew limit              0.04 ns (``addr0``, ``addr1``, ``wmask0``)
 ======================================== =============================================
 
-The macro has a typical Liberty only, and the figures that rest on it (SRAM path slack, SRAM power, the top's IR drop) is an estimate. The read data arrives about 0.5 ns after the falling edge, which leaves about half a period for the wire to the capture flop and its setup. Each ``dout1`` pin may drive only 27.6 fF, so the capture flops sit at the pins. No cell meets the 0.04 ns slew limit of the address and mask pins, so these pins are listed with that reason in the sign-off configuration and held to the constraint set's limit instead.
+The macro has a typical Liberty only, and the figures that rest on it (SRAM path slack, SRAM power, the top's IR drop) are estimates. The read data arrives about 0.5 ns after the falling edge, which leaves about half a period for the wire to the capture flop and its setup. Each ``dout1`` pin may drive only 27.6 fF, so the capture flops sit at the pins. No cell meets the 0.04 ns slew limit of the address and mask pins, so these pins are listed with that reason in the sign-off configuration and held to the constraint set's limit instead.
 
 Pin sides in orientation MX, from the macro's LEF:
 
