@@ -40,7 +40,7 @@
     "inc": [],
     "data": [],
     "seconds": 20,
-    "plusargs": ["+test=workload", "+test=passthrough", "+test=overrun", "+test=random", "+test=errors", "+test=drain", "+test=core_reset", "+test=cfg_reset", "+test=reset_length", "+test=registers"]
+    "plusargs": ["+test=workload", "+test=passthrough", "+test=overrun", "+test=random", "+test=errors", "+test=drain", "+test=core_reset", "+test=cfg_reset", "+test=reset_length", "+test=registers", "+test=planes"]
   },
   "spec": "doc/specification.rst",
   "model": "model/hsr_model_pkg.sv",

@@ -37,7 +37,7 @@
     "data": [],
     "seconds": 20,
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload", "+test=passthrough", "+test=overrun", "+test=random", "+test=errors", "+test=drain", "+test=core_reset", "+test=cfg_reset", "+test=reset_length", "+test=registers"]
+    "plusargs": ["+test=workload", "+test=passthrough", "+test=overrun", "+test=random", "+test=errors", "+test=drain", "+test=core_reset", "+test=cfg_reset", "+test=reset_length", "+test=registers", "+test=planes"]
   },
   "spec": "doc/specification.rst",
   "model": "model/hsr_model_pkg.sv",
