@@ -100,7 +100,8 @@ $(PNR_ROOT)/$(1)/5_final.gds: $(PNR_ROOT)/$(1)/stamps/gds.sum
 	@$$(call flow_env,$(1)) $$(KLAYOUT_PYTHON) flow/stages/gds.py > $(PNR_ROOT)/$(1)/logs/gds.log 2>&1 || \
 	  { tail -n 40 $(PNR_ROOT)/$(1)/logs/gds.log; exit 1; }
 
-# one session for each corner, so that no view mixes corners
+# one session for each corner, so that no view mixes corners; the sums of
+# the views in done let the level above see a change of their content
 $(PNR_ROOT)/$(1)/stamps/views.sum: flow/stages/views.tcl $$$$($(1)_common) \
     $(PNR_ROOT)/$(1)/$$$$(VIEW_SOURCE).odb $$$$(if $$$$(filter 5_final,$$$$(VIEW_SOURCE)),$(PNR_ROOT)/$(1)/5_final.gds) FORCE
 	$$(call flow_stamp,$$@,views $$(VIEW_SOURCE) $$(VIEW_CORNERS),$$(filter-out FORCE,$$^))
@@ -113,7 +114,7 @@ $(PNR_ROOT)/$(1)/views/done: $(PNR_ROOT)/$(1)/stamps/views.sum
 	  $$(call flow_env,$(1)) FLOW_CORNER=$$$$corner FLOW_VIEW_SOURCE=$$(VIEW_SOURCE) $$(PNR) flow/stages/views.tcl > $$$$log 2>&1 || \
 	    { tail -n 40 $$$$log; echo "layout: $(1) views failed, see $$$$log"; exit 1; }; \
 	done
-	@touch $$@
+	@cd $$(@D) && sha256sum $(1)* > done
 
 $(PNR_ROOT)/$(1)/%.png: $(PNR_ROOT)/$(1)/%.odb flow/stages/picture.tcl
 	@mkdir -p $(PNR_ROOT)/.runtime

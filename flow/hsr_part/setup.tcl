@@ -11,6 +11,12 @@ set derates {0.95 1.05}
 # freeing it only times false paths through the reset tree.
 set test_ports {scan_en}
 
+# The views record the clock arrival at the registers behind these ports,
+# whose partners at the top are clocked to match. The pass-through and the
+# test ports have none.
+set view_clock_port clk
+set view_register_ports {bc_* dr_* rst_n}
+
 # routing
 set signal_layers met1-met4
 set clock_layers met3-met4

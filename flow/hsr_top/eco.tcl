@@ -1,5 +1,5 @@
-# the partitions' clocks against their boundary registers, by sizing alone
-set clock_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# boundary pairs on extracted wires, by sizing alone
+set clock_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 foreach {inst_name clock_pin} $clock_blocks {
   flow::tune_block_clock $inst_name $clock_pin $clock_cells 0 {}
 }

@@ -34,9 +34,10 @@ close $channel
 set corners {ss ff}
 set derates {0.95 1.05}
 
-# timing views, the SRAM's typical one at both corners
+# timing views, the SRAM's typical one at every corner
 set extra_libs(ss) [list build/pnr/hsr_part/views/hsr_part_ss.lib $sram_lib]
 set extra_libs(ff) [list build/pnr/hsr_part/views/hsr_part_ff.lib $sram_lib]
+set extra_libs(tt) [list build/pnr/hsr_part/views/hsr_part_tt.lib $sram_lib]
 
 # The test ports are left free in the flow's copy of the constraints:
 # scan_en so that shift paths get hold repair, and scan_mode so that its net

@@ -46,53 +46,128 @@ proc flow::block_liberty {master_name corner} {
   flow::fail "no timing view of $master_name at $corner"
 }
 
-# Clock arrival at the block's registers less the mean arrival at the
-# registers of this level on its nets. Late edges are compared at the slow
-# corner and early ones at the fast corner, the view giving the late and
-# early insertion as max_ and min_clock_tree_path.
-proc flow::block_offset {inst_name clock_pin corner} {
-  set edge [dict get {ss max tt max ff min} $corner]
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
-  set pin [get_pins $inst_name/$clock_pin]
-  set liberty [flow::block_liberty [[$inst getMaster] getName] $corner]
-  set insertion [flow::liberty_value $liberty $clock_pin ${edge}_clock_tree_path \
-    [get_property $pin slew_${edge}_rise]]
-  set inside [expr {[get_property $pin arrival_${edge}_rise] + $insertion}]
-  set sum 0.0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+# Clock arrival at the register behind each port of a block, less the
+# insertion that its model gives, from the table beside its timing view
+proc flow::block_pin_deviations {master_name corner} {
+  variable pin_deviations
+  if {[info exists pin_deviations($master_name,$corner)]} {
+    return $pin_deviations($master_name,$corner)
+  }
+  set file [file rootname [flow::block_liberty $master_name $corner]].pins.tsv
+  if {![file exists $file]} {
+    flow::fail "no table of port register clocks $file for $master_name at $corner"
+  }
+  set channel [open $file]
+  set table [dict create]
+  foreach line [split [read $channel] \n] {
+    if {$line eq ""} {
       continue
     }
-    foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if {$other_inst ne $inst && [[$other_inst getMaster] isSequential] && [[$other getMTerm] getName] in {D Q}} {
-        set sum [expr {$sum + [get_property [get_pins [$other_inst getName]/CLK] arrival_${edge}_rise]}]
-        incr count
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      flow::fail "$file: unparsed line $line"
+    }
+    dict set table {*}$line
+  }
+  close $channel
+  set pin_deviations($master_name,$corner) $table
+  return $table
+}
+
+# Boundary pairs of a block: each register of this level that feeds a port
+# of the block or is fed by one, with the clock offset of the block's
+# register behind that port against it. Late edges are compared at the slow
+# corner and early ones at the fast corner, the view giving the late and
+# early insertion as max_ and min_clock_tree_path. The result is a list of
+# the registers' clock pins and the offsets.
+proc flow::block_pairs {inst_name clock_pin corner} {
+  set edge [dict get {ss max tt max ff min} $corner]
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set master_name [[$inst getMaster] getName]
+  set pin [get_pins $inst_name/$clock_pin]
+  set insertion [flow::liberty_value [flow::block_liberty $master_name $corner] $clock_pin \
+    ${edge}_clock_tree_path [get_property $pin slew_${edge}_rise]]
+  set inside [expr {[get_property $pin arrival_${edge}_rise] + $insertion}]
+  set deviations [flow::block_pin_deviations $master_name $corner]
+  set pairs {}
+  dict for {port deviation} $deviations {
+    set port_pin [get_pins -quiet $inst_name/$port]
+    if {[llength $port_pin] != 1} {
+      continue
+    }
+    if {[get_property $port_pin direction] eq "input"} {
+      set ends [get_fanin -to $port_pin -startpoints_only -flat]
+    } else {
+      set ends [get_fanout -from $port_pin -endpoints_only -flat]
+    }
+    foreach end $ends {
+      foreach register_pin [flow::register_clock_pins $end] {
+        lappend pairs $register_pin [expr {$inside + $deviation - [get_property $register_pin arrival_${edge}_rise]}]
       }
     }
   }
-  if {$count == 0} {
-    flow::fail "$inst_name has no registers of this level on its nets"
+  if {[llength $pairs] == 0} {
+    flow::fail "$inst_name has no registers of this level on its ports"
   }
-  return [expr {$inside - $sum / $count}]
+  return $pairs
+}
+
+# clock pin of the standard cell register that a timing start or end
+# belongs to, or none for ports, macros and blocks
+proc flow::register_clock_pins {pin} {
+  if {[get_property $pin is_port]} {
+    return {}
+  }
+  set cell [get_cells -of_objects $pin]
+  if {![string match sky130_fd_sc_hd__* [get_property $cell ref_name]]} {
+    return {}
+  }
+  set found {}
+  foreach candidate [get_pins -of_objects $cell] {
+    if {[get_property $candidate is_register_clock]} {
+      lappend found $candidate
+    }
+  }
+  return $found
+}
+
+proc flow::block_offset_range {inst_name clock_pin corner} {
+  set low 1e9
+  set high -1e9
+  foreach {register_pin offset} [flow::block_pairs $inst_name $clock_pin $corner] {
+    set low [expr {min($low, $offset)}]
+    set high [expr {max($high, $offset)}]
+  }
+  return [list $low $high]
 }
 
 proc flow::report_block_offsets {stage corner} {
   set file [flow::report_file $stage.offsets.rpt.$corner]
   set channel [open $file w]
   foreach {inst_name clock_pin} $::clock_blocks {
-    set offset [flow::block_offset $inst_name $clock_pin $corner]
-    puts $channel [format "%-10s %+.3f" $inst_name $offset]
-    puts [format "flow: %s %s clock of %s against its boundary registers %+.3f ns" $stage $corner $inst_name $offset]
+    lassign [flow::block_offset_range $inst_name $clock_pin $corner] low high
+    puts $channel [format "%-10s %+.3f %+.3f" $inst_name $low $high]
+    puts [format "flow: %s %s boundary pairs of %s from %+.3f to %+.3f ns" $stage $corner $inst_name $low $high]
   }
   close $channel
 }
 
-proc flow::block_clock_cost {inst_name clock_pin} {
-  return [expr {max(abs([flow::block_offset $inst_name $clock_pin ss]), abs([flow::block_offset $inst_name $clock_pin ff]))}]
+# Parasitics of each corner for the clock tuning: the router's estimates
+# are made corner by corner when a hook gives them the corner's extraction
+# rules, and read back together.
+proc flow::estimate_corners {} {
+  variable estimate_corner
+  foreach corner $::corners {
+    set estimate_corner $corner
+    flow::hook estimate 0
+    estimate_parasitics -placement -spef_file [flow::results estimate.spef]
+    set spef($corner) [flow::results estimate_$corner.spef]
+    file rename -force $spef($corner) [flow::results estimate.$corner.spef]
+  }
+  set estimate_corner ""
+  flow::hook estimate 0
+  foreach corner $::corners {
+    read_spef -corner $corner [flow::results estimate.$corner.spef]
+  }
 }
 
 # The clock buffer that drives a block's clock pin alone, or ""
@@ -113,62 +188,307 @@ proc flow::block_clock_driver {inst_name clock_pin} {
   return $driver
 }
 
-# Brings a block's clock closer to its boundary registers at both corners,
-# one change at a time while that helps: the buffer that drives the clock
-# pin alone is sized, and with insert, clock buffers go ahead of the pin.
-# Each candidate is tried and taken back; refresh updates the parasitics.
+# Worst pair offset of a block at either corner. A fiftieth of the mean
+# offset is added, so that a change that draws the other groups in counts
+# even where the worst stays.
+proc flow::block_clock_cost {inst_name clock_pin} {
+  set worst 0.0
+  set sum 0.0
+  set count 0
+  foreach corner {ss ff} {
+    foreach {register_pin offset} [flow::block_pairs $inst_name $clock_pin $corner] {
+      set worst [expr {max($worst, abs($offset))}]
+      set sum [expr {$sum + abs($offset)}]
+      incr count
+    }
+  }
+  return [expr {$worst + 0.02 * $sum / $count}]
+}
+
+proc flow::net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A clock buffer that drives the given pins alone. Where their buffer drives
+# other pins too, a copy of it is put beside it on the same input net and
+# takes the given pins over.
+proc flow::own_clock_driver {name iterms} {
+  set block [ord::get_db_block]
+  set counts [dict create]
+  foreach iterm $iterms {
+    dict incr counts [$iterm getNet]
+  }
+  set net [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set driver [flow::net_driver $net]
+  if {$driver eq "" || ![string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+    flow::fail "the clock of $name is not driven by a clock buffer"
+  }
+  set buffer [$driver getInst]
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [lsearch -exact $iterms $iterm] < 0 && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      incr others
+    }
+  }
+  if {[dict size $counts] == 1 && $others == 0} {
+    return $buffer
+  }
+  set input_net [[$buffer findITerm A] getNet]
+  set copy [odb::dbInst_create $block [$buffer getMaster] ${name}_clock_driver]
+  set copy_net [odb::dbNet_create $block ${name}_clock]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $input_net
+  [$copy findITerm X] connect $copy_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  $copy setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $copy setPlacementStatus PLACED
+  foreach iterm [$copy getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+      $iterm connect [$block findNet $::power_net]
+    } elseif {[[$iterm getMTerm] getSigType] eq "GROUND"} {
+      $iterm connect [$block findNet $::ground_net]
+    }
+  }
+  return $copy
+}
+
+# The registers of this level in a block's pairs, in groups by the clock
+# gate that they sit behind; registers behind no gate form one group.
+# Each group's clock is handed to a buffer of its own, ahead of the gate or
+# of the registers, whose size the tuning then sets.
+proc flow::block_clock_drivers {inst_name clock_pin} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  set flow::block_gates($inst_name) [dict create]
+  foreach {register_pin offset} [flow::block_pairs $inst_name $clock_pin ss] {
+    set iterm [[$block findInst [get_full_name [get_cells -of_objects $register_pin]]] findITerm [get_property $register_pin lib_pin_name]]
+    set gate ""
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [flow::net_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      set cell [[[$driver getInst] getMaster] getName]
+      if {[string match *dlclkp* $cell]} {
+        set gate [$driver getInst]
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    if {$gate ne ""} {
+      dict set groups [$gate getName] [$gate findITerm CLK]
+      dict set flow::block_gates($inst_name) [$gate getName] $gate
+    } else {
+      dict lappend groups "" $iterm
+    }
+  }
+  set drivers {}
+  set index 0
+  dict for {gate iterms} $groups {
+    lappend drivers [flow::own_clock_driver ${inst_name}_boundary$index [lsort -unique $iterms]]
+    incr index
+  }
+  return $drivers
+}
+
+# The clock buffer that drives the net at a buffer's input, where the
+# buffer can take its input one level up the tree from there, or ""
+proc flow::clock_parent {driver} {
+  set net [[$driver findITerm A] getNet]
+  set parent [flow::net_driver $net]
+  if {$parent eq "" || ![string match *__clkbuf_* [[[$parent getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [$parent getInst]
+}
+
+proc flow::output_loads {driver} {
+  set loads {}
+  foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $loads
+}
+
+proc flow::load_location {loads} {
+  set x 0.0
+  set y 0.0
+  set block [ord::get_db_block]
+  foreach pin $loads {
+    set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+    set x [expr {$x + [flow::um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set y [expr {$y + [flow::um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+  }
+  return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+}
+
+# Brings the boundary registers of a block and the registers behind its
+# ports within the least offset at both corners, one change at a time while
+# that helps. Each boundary group's own clock buffer can be sized, take its
+# input one level up the tree, or get a buffer behind it, and its clock
+# gate, if any, can be sized. The buffer that
+# drives the block's clock pin alone can be sized, and with insert, clock
+# buffers go ahead of the pin. Each candidate is tried and taken back.
+# refresh updates the parasitics after a change of the wires.
 proc flow::tune_block_clock {inst_name clock_pin cells insert refresh} {
   set block [ord::get_db_block]
   set pin_box [[[$block findInst $inst_name] findITerm $clock_pin] getBBox]
   set location [list [flow::um [$pin_box xMin]] [expr {[flow::um [$pin_box yMax]] + 8.0}]]
   set load [get_pins $inst_name/$clock_pin]
+  set drivers [flow::block_clock_drivers $inst_name $clock_pin]
+  foreach driver [concat $drivers [flow::block_clock_driver $inst_name $clock_pin]] {
+    unset_dont_touch [$driver getName]
+  }
+  eval $refresh
   set cost [flow::block_clock_cost $inst_name $clock_pin]
   set changes {}
-  for {set step 0} {$step < 4} {incr step} {
+  set added 0
+  for {set step 0} {$step < 10} {incr step} {
     set best ""
-    set driver [flow::block_clock_driver $inst_name $clock_pin]
-    foreach cell $cells {
-      if {$driver ne "" && [[$driver getMaster] getName] ne $cell} {
-        set original [[$driver getMaster] getName]
-        replace_cell [$driver getName] $cell
-        eval $refresh
+    set candidates $drivers
+    set pin_driver [flow::block_clock_driver $inst_name $clock_pin]
+    if {$pin_driver ne ""} {
+      lappend candidates $pin_driver
+    }
+    lappend candidates {*}[dict values $flow::block_gates($inst_name)]
+    foreach driver $candidates {
+      set original [[$driver getMaster] getName]
+      set sizes $cells
+      if {[regexp {^(.*dlclkp)_[0-9]+$} $original -> family]} {
+        set sizes [list ${family}_1 ${family}_2 ${family}_4]
+      }
+      foreach cell $sizes {
+        if {$cell eq $original} {
+          continue
+        }
+        if {[catch {replace_cell [$driver getName] $cell}]} {
+          break
+        }
         set trial [flow::block_clock_cost $inst_name $clock_pin]
         replace_cell [$driver getName] $original
-        if {$trial < $cost} {
-          set best [list size $cell]
-          set cost $trial
-        }
-      }
-      if {$insert} {
-        set buffer [insert_buffer -buffer_cell $cell -load_pins $load -location $location \
-          -buffer_name ${inst_name}_clock_delay -net_name ${inst_name}_clock]
-        if {$buffer eq ""} {
-          flow::fail "no clock buffer could be put ahead of $inst_name/$clock_pin"
-        }
-        eval $refresh
-        set trial [flow::block_clock_cost $inst_name $clock_pin]
-        remove_buffers $buffer
-        if {$trial < $cost} {
-          set best [list insert $cell]
+        if {$trial < $cost - 0.001} {
+          set best [list size $cell $driver]
           set cost $trial
         }
       }
     }
-    eval $refresh
+    if {$insert} {
+      foreach driver $drivers {
+        set parent [flow::clock_parent $driver]
+        if {$parent ne ""} {
+          set input [$driver findITerm A]
+          set net [$input getNet]
+          $input disconnect
+          $input connect [[$parent findITerm A] getNet]
+          eval $refresh
+          set trial [flow::block_clock_cost $inst_name $clock_pin]
+          $input disconnect
+          $input connect $net
+          if {$trial < $cost - 0.001} {
+            set best [list raise "" $driver]
+            set cost $trial
+          }
+        }
+      }
+      set targets [list $load ""]
+      foreach driver $drivers {
+        lappend targets [flow::output_loads $driver] $driver
+      }
+      # a buffer behind a group's own buffer, with or without raising that
+      foreach {loads driver} $targets {
+        set at [expr {$driver eq "" ? $location : [flow::load_location $loads]}]
+        set parent [expr {$driver eq "" ? "" : [flow::clock_parent $driver]}]
+        foreach raise [expr {$parent eq "" ? {0} : {0 1}}] {
+          foreach cell $cells {
+            set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $at \
+              -buffer_name ${inst_name}_clock_delay$added -net_name ${inst_name}_clock$added]
+            if {$buffer eq ""} {
+              flow::fail "no clock buffer could be put ahead of [get_full_name [lindex $loads 0]]"
+            }
+            if {$raise} {
+              set input [$driver findITerm A]
+              set net [$input getNet]
+              $input disconnect
+              $input connect [[$parent findITerm A] getNet]
+            }
+            eval $refresh
+            set trial [flow::block_clock_cost $inst_name $clock_pin]
+            if {$raise} {
+              $input disconnect
+              $input connect $net
+            }
+            remove_buffers $buffer
+            if {$trial < $cost - 0.001} {
+              set best [list [expr {$raise ? "raise_insert" : "insert"}] $cell $driver $loads $at]
+              set cost $trial
+            }
+          }
+        }
+      }
+      eval $refresh
+    }
     if {$best eq ""} {
       break
     }
-    lassign $best action cell
+    lassign $best action cell driver loads at
     if {$action eq "size"} {
       replace_cell [$driver getName] $cell
+      lappend changes "size [string map {sky130_fd_sc_hd__ {}} $cell] at [$driver getName]"
+    } elseif {$action eq "raise"} {
+      set input [$driver findITerm A]
+      set parent [flow::clock_parent $driver]
+      $input disconnect
+      $input connect [[$parent findITerm A] getNet]
+      lappend changes "raise [$driver getName]"
     } else {
-      insert_buffer -buffer_cell $cell -load_pins $load -location $location \
-        -buffer_name ${inst_name}_clock_delay -net_name ${inst_name}_clock
+      if {$action eq "raise_insert"} {
+        set input [$driver findITerm A]
+        set parent [flow::clock_parent $driver]
+        $input disconnect
+        $input connect [[$parent findITerm A] getNet]
+      }
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $at \
+        -buffer_name ${inst_name}_clock_delay$added -net_name ${inst_name}_clock$added]
+      set first [lindex $loads 0]
+      set iterm [[$block findInst [get_full_name [get_cells -of_objects $first]]] findITerm [get_property $first lib_pin_name]]
+      set buffer [[flow::net_driver [$iterm getNet]] getInst]
+      incr added
+      if {$driver ne ""} {
+        set drivers [lreplace $drivers [lsearch -exact $drivers $driver] [lsearch -exact $drivers $driver] $buffer]
+      }
+      lappend changes "[string map {_ " and "} $action] [string map {sky130_fd_sc_hd__ {}} $cell][expr {$driver eq "" ? "" : " behind [$driver getName]"}]"
     }
     eval $refresh
-    lappend changes "$action [string map {sky130_fd_sc_hd__ {}} $cell]"
   }
-  puts [format "clock: %s %s, offset %+.3f ns at ss, %+.3f ns at ff" $inst_name \
-    [expr {$changes eq "" ? "as built" : [join $changes ", "]}] \
-    [flow::block_offset $inst_name $clock_pin ss] [flow::block_offset $inst_name $clock_pin ff]]
+  # later repairs keep the tuned buffers
+  foreach driver [concat $drivers [flow::block_clock_driver $inst_name $clock_pin]] {
+    set_dont_touch [$driver getName]
+  }
+  foreach corner {ss ff} {
+    lassign [flow::block_offset_range $inst_name $clock_pin $corner] low($corner) high($corner)
+  }
+  puts [format "clock: %s %s, pairs %+.3f to %+.3f ns at ss, %+.3f to %+.3f ns at ff" $inst_name \
+    [expr {$changes eq "" ? "as built" : [join $changes ", "]}] $low(ss) $high(ss) $low(ff) $high(ff)]
 }

@@ -57,13 +57,15 @@ proc flow::block_file {name {required 1}} {
 
 # Router-only commands and options live in hook files outside the flow. A
 # hook may add options to a step through router_args(STEP).
-proc flow::hook {name} {
+proc flow::hook {name {verbose 1}} {
   if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} {
     return
   }
   set file [flow::path [file join $::env(FLOW_HOOKS) pnr_$name.tcl]]
   if {[file exists $file]} {
-    puts "flow: hook $file"
+    if {$verbose} {
+      puts "flow: hook $file"
+    }
     uplevel #0 [list source $file]
   }
 }
