@@ -1,0 +1,70 @@
+Boundary clock offsets
+======================
+
+Every partition port other than the pass-through is registered at the partition's pin and at a top register 20 to 60 um away, in ``part_bcast[p]``, ``part_drain[p]`` or ``part_reset[p]``. The specification's clock plan asks that both registers of each such pair be clocked within 0.1 ns of each other at ss and at ff. Each instance has 246 pairs (195 broadcast, 50 drain, 1 reset), 984 in all. The flat clock check (``make flat-clocks``) compares the clock arrival at both registers of every pair across both levels, with extracted parasitics.
+
+Run flat-1, on a route of the top made before 027e94b, missed the target at ss:
+
+.. code-block:: text
+
+   PASS clock insertion delay at ss 4.283 ns, limit 6.000 ns
+   PASS core-domain skew at ss 0.425 ns, limit 0.800 ns
+   FAIL boundary register pairs at ss within 0.155 ns, limit 0.100 ns
+   PASS boundary register pairs at ff within 0.059 ns, limit 0.100 ns
+
+The top's tree allowed for each partition's insertion from its timing view while it was built, but nothing adjusted the ``clk`` pins afterwards, so routing and repair moved them away from their boundary registers. The fix in 027e94b tunes, at the clock stage and again in each ECO round, the clock buffer that drives each partition's ``clk`` pin, by sizing it or by inserting one, until the partition's registers are clocked at the mean arrival of its boundary registers:
+
+.. code-block:: text
+
+   clock: u_part0 size clkbuf_8, offset -0.015 ns at ss, -0.033 ns at ff
+   clock: u_part1 size clkbuf_4, offset +0.012 ns at ss, -0.005 ns at ff
+   clock: u_part2 insert clkbuf_16, offset -0.003 ns at ss, -0.030 ns at ff
+   clock: u_part3 size clkbuf_8, offset -0.010 ns at ss, -0.048 ns at ff
+
+After routing, before the ECO's tuning, the offsets had moved to as much as -0.204 ns at ss (``u_part2``). At the final stage of run top-route-1 they are +0.003, +0.032, -0.020 and +0.014 ns at ss and +0.015, +0.042, +0.028 and +0.007 ns at ff.
+
+Run flat-2, on the routed databases of 027e94b, still misses the target at ss, by more than before:
+
+.. code-block:: text
+
+   u_part1 part_bcast: 195 pairs, worst offset +0.159 ns
+   u_part1 part_drain: 50 pairs, worst offset +0.107 ns
+   u_part2 part_drain: 50 pairs, worst offset +0.221 ns
+   u_part2 part_reset: 1 pairs, worst offset +0.221 ns
+   u_part3 part_bcast: 195 pairs, worst offset +0.122 ns
+   FAIL boundary register pairs at ss within 0.221 ns, limit 0.100 ns
+   PASS boundary register pairs at ff within 0.037 ns, limit 0.100 ns
+
+79 of the 984 pairs lie beyond 0.1 ns at ss: 3 broadcast and 22 drain pairs of ``u_part1``, all 50 drain pairs and the reset pair of ``u_part2``, and 3 broadcast pairs of ``u_part3``. A positive offset means that the partition's register is clocked later.
+
+The tuning matches each partition's clock to the mean of its boundary registers, while the check takes every pair. The top registers of one partition sit on several leaves of the top's tree, and at ss their arrivals spread by more than the 0.2 ns that the target allows around the mean, so no single pin offset can meet it. In ``u_part2`` the top's drain and reset registers are clocked about 0.3 ns earlier than the top's broadcast registers of the same partition. A fix has to balance the leaves that feed a partition's boundary registers against one another, for example as one skew group per partition, or tune to the worst pair instead of the mean. Neither has been tried yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run flat-1
+     - run flat-2
+   * - worst boundary pair at ss
+     - 0.155 ns
+     - 0.221 ns
+   * - worst boundary pair at ff
+     - 0.059 ns
+     - 0.037 ns
+   * - pairs beyond 0.1 ns at ss
+     - not counted
+     - 79 of 984
+   * - partition pin against its boundary registers, final stage, ss
+     - not measured
+     - within 0.032 ns
+   * - insertion delay at ss
+     - 4.283 ns
+     - 4.500 ns
+   * - core-domain skew at ss, ff
+     - 0.425, 0.112 ns
+     - 0.398, 0.118 ns
+   * - flat hold at ff, worst
+     - +0.061 ns
+     - +0.050 ns
+
+The miss is against the clock plan and not a timing failure. In run flat-2 hold at ff is 0.178 ns or more on every path into the instances and 0.248 ns or more out of them, and setup at ss 2.2 ns or more. The clock check is one of the project's own scripts, so the sign-off command does not see the miss, and it stays open.

@@ -1,0 +1,185 @@
+Runs
+====
+
+Each row is a run that decided something, failed runs included. Slack and hold are in ns, overflow is the number of gcell edges over the adjusted capacity after the last global routing pass, and the violation count is that of the router's detailed route unless the row says otherwise. A dash marks a figure that the run does not make. Runs whose logs were later overwritten by a run of the same stage keep the figures noted when they were made, and say so. The records named in the last column give the failing lines, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 9 14 7 7 5 7 6 7 12 18
+
+   * - run
+     - date, commit
+     - what was run
+     - stage
+     - WNS, ss
+     - TNS, ss
+     - hold, ff
+     - overflow
+     - violations
+     - area
+     - outcome
+   * - synth-1
+     - 2026-12-22, RTL of 145cc63
+     - first synthesis of both levels at LANES = 8 (``make synth``), with the synthesis script later committed in 2e74ecd
+     - synthesis
+     - -0.677 partition, -2.850 top, ideal clocks, before repair
+     - -16.602, -82.865
+     - —
+     - —
+     - —
+     - partition 6,347 cells, 2,474 flops, 80,515 um2; top 5,275 cells with the 8 macros, 2,699 flops
+     - LANES stays at 8, outline sized from the counts. Record First synthesis and lane count.
+   * - part-layout-1
+     - 2026-12-22, b9ab83a
+     - first pass of the partition through the layout flow to GDS and views
+     - GDS, views
+     - +0.30
+     - not noted
+     - +0.09
+     - not noted
+     - 0
+     - die 491.28 x 410.72 um
+     - reached GDS and views. Logs overwritten, figures as noted at the time.
+   * - top-place-1
+     - 2026-12-22, d24ed06
+     - top floorplan and placement on the partition's views
+     - placement
+     - +0.177, before the clock tree
+     - not noted
+     - -0.006
+     - 39, after placement
+     - —
+     - die 2,267.34 x 1,150.56 um
+     - reached placement. Logs overwritten, figures as noted at the time.
+   * - part-signoff-1
+     - 2026-12-22 23:17, d24ed06
+     - first full sign-off of the partition (``signoff run signoff/hsr_part.toml``)
+     - sign-off
+     - +0.544
+     - —
+     - -0.020, shift mode
+     - —
+     - 0, and 0 DRC
+     - die 201,779 um2
+     - FAIL. 23 checks passed, gatesim, slack, electrical and record failed, mutants open at 25 of 30. Record Partition sign-off, first run and its fixes.
+   * - gatesim-fix
+     - 2026-12-22 23:20, c0efad6
+     - gate-level simulation of the partition alone (``--only gatesim``), after the assertions were made to wait for a reset held four cycles
+     - sign-off, gatesim only
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - PASS. ``+test=workload`` on the synthesized and final netlists from seeds 1 to 3 and from all ones.
+   * - mutants-1
+     - 2026-12-22 23:09, work tree of 7d58015
+     - CI's sign-off job (``--only lock,design,bench,mutants``) with the early bench
+     - RTL simulation
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - partition 25 of 30 mutants caught (83.3%, at least 85% needed), top 23 of 30. Earlier draws at 22:49 and 22:57 caught 25 of 30 at the top. Record Mutant survivors.
+   * - own-1
+     - 2026-12-22 23:24, work tree of de1a493
+     - the project's own checks (``make own-checks``) and their bad inputs (``make own-bad-inputs``), on the routed partition and the placed top of the time
+     - scan shift, four-state and pass-through simulation
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - 3 passed, 0 failed. All 40 chains (12,595 flops) flushed without a miss, no control output unknown after reset, pass-through latency 6 cycles. Each check failed on its bad input.
+   * - flat-1
+     - 2026-12-22 23:43, ca7f0a4, on a route of the top made before 027e94b
+     - flat timing and clock targets across both levels at ss and ff (``make flat``)
+     - flat timing
+     - +0.057
+     - 0.000
+     - +0.061
+     - —
+     - —
+     - —
+     - timing PASS at ss and ff. Clock targets FAIL, boundary pairs within 0.155 ns at ss (0.1 ns allowed), 0.059 ns at ff. Record Boundary clock offsets.
+   * - mutants-2
+     - 2026-12-22 23:59, 8512ea3
+     - mutants of both levels with all ten bench runs (``--only mutants``)
+     - RTL simulation
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - partition 26 of 30 caught (86.7%), which passes, top 25 of 30 (83.3%), open. Record Mutant survivors.
+   * - ci-1
+     - 2026-12-23 00:16, clean clone of 7b1f6b9
+     - CI rehearsal (``make ci``)
+     - partition placement, equivalence, early sign-off
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - 6 passed, 0 failed. Partition mutants pass, top mutants open at 25 of 30, placed partition proved equivalent to the RTL.
+   * - part-layout-2
+     - 2026-12-23 00:02, 027e94b
+     - partition layout flow to GDS and views, with port buffers (``make layout-views BLOCK=hsr_part``)
+     - GDS, views
+     - +0.404
+     - 0.000
+     - +0.091
+     - 7
+     - 0, and 0 antenna
+     - die 491.28 x 410.72 um, 57.1%
+     - views used by the top. None of the overflowed edges lies in the pass-through band.
+   * - top-route-1
+     - 2026-12-23 00:18, 027e94b
+     - top clock tree, route, three ECO rounds, final stage and GDS (``make layout-gds BLOCK=hsr_top``), then sign-off checks of the routed top one group at a time
+     - GDS
+     - +0.045 flow, +0.192 sign-off
+     - 0.000
+     - +0.049 flow, +0.045 sign-off
+     - 3, against 1,124 on a route before the fixes, whose log was overwritten
+     - 0, and 0 antenna
+     - die 2.609 mm2, 10,782 placed cells, 66.9%
+     - routed checks PASS, static IR drop 0.099% on VGND and 0.081% on VPWR. Record Top route, antenna and ECO.
+   * - flat-2
+     - 2026-12-23 00:25, 027e94b
+     - flat timing, clock targets and budget record on the routed databases of both levels (``make flat``, ``make flat-record``)
+     - flat timing
+     - +0.045
+     - 0.000
+     - +0.050
+     - —
+     - —
+     - —
+     - timing PASS, every partition port nonnegative in all four instances. Clock targets FAIL, boundary pairs within 0.221 ns at ss, 0.037 ns at ff. Record Boundary clock offsets.
+   * - part-signoff-2
+     - 2026-12-23 00:27, 027e94b
+     - full sign-off of the partition (``signoff run signoff/hsr_part.toml -j 8 --record``), 2 min 37 s
+     - sign-off
+     - +0.583
+     - —
+     - +0.094
+     - —
+     - 0, and 0 DRC
+     - die 201,779 um2, 7,883 placed cells, 57.1%
+     - FAIL. 26 checks passed, gatesim failed from the all-ones start in all 20 runs. Static IR drop 0.033% and 0.032%. Record Full sign-off of both levels.
+   * - top-signoff-1
+     - 2026-12-23 00:34, 027e94b with the bench's eleventh run (``+test=planes``) in the work tree, not yet committed
+     - full sign-off of the top (``signoff run signoff/hsr_top.toml -j 8 --record``), 7 min 0 s
+     - sign-off
+     - +0.192
+     - —
+     - +0.045
+     - —
+     - 0, and 0 DRC, 0 antenna
+     - die 2.609 mm2, 10,782 placed cells, 66.9%
+     - FAIL. 26 checks passed, mutants (28 of 30 caught, the pending row left over), gatesim, lvs and levels failed. Record Full sign-off of both levels.
