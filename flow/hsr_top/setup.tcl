@@ -99,6 +99,16 @@ set end_stages {u_pt_west pt_in u_pt_east pt_out}
 # clock tree and repair
 set hold_margin 0.05
 
+# The boundary registers behind no clock gate are split into clusters of
+# registers within 100 um of each other, each with its own clock buffer.
+set clock_group_reach 100
+
+# Sign-off holds register clock pins to 150 ps at the typical corner, which
+# on the routed top read 0.63 times the flow's slew at the slow corner. The
+# clock tuning keeps the boundary registers to 0.21 ns at the slow corner,
+# about 133 ps at the typical one.
+set clock_slew_limit 0.21
+
 # Setup repair after the tree and at global route changes only the paths
 # that fail. A repair of the whole design rebuffered the broadcast into the
 # rows beside the boundary registers, which then overflowed.
@@ -118,5 +128,5 @@ set route_hold_margin -0.001
 set eco_hold_margin 0.02
 set eco_setup_margin 0.05
 set eco_slew_margin 20
-set eco_rounds 3
+set eco_rounds 6
 set antenna_buffer sky130_fd_sc_hd__buf_16

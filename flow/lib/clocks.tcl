@@ -190,19 +190,37 @@ proc flow::block_clock_driver {inst_name clock_pin} {
 
 # Worst pair offset of a block at either corner. A fiftieth of the mean
 # offset is added, so that a change that draws the other groups in counts
-# even where the worst stays.
+# even where the worst stays. Every ns by which a boundary register's clock
+# slew at the slow corner exceeds clock_slew_limit costs as much as a ns of
+# offset, so that no size or buffer is taken that leaves a weak leaf.
 proc flow::block_clock_cost {inst_name clock_pin} {
   set worst 0.0
   set sum 0.0
   set count 0
+  set excess 0.0
   foreach corner {ss ff} {
+    set seen [dict create]
     foreach {register_pin offset} [flow::block_pairs $inst_name $clock_pin $corner] {
       set worst [expr {max($worst, abs($offset))}]
       set sum [expr {$sum + abs($offset)}]
       incr count
+      if {$corner eq "ss" && ![dict exists $seen $register_pin]} {
+        dict set seen $register_pin 1
+        set slew [expr {max([get_property $register_pin slew_max_rise], [get_property $register_pin slew_max_fall])}]
+        set excess [expr {$excess + max(0.0, $slew - $::clock_slew_limit)}]
+      }
     }
   }
-  return [expr {$worst + 0.02 * $sum / $count}]
+  return [expr {$worst + 0.02 * $sum / $count + $excess}]
+}
+
+# worst clock slew of the boundary registers of a block
+proc flow::block_clock_slew {inst_name clock_pin} {
+  set worst 0.0
+  foreach {register_pin offset} [flow::block_pairs $inst_name $clock_pin ss] {
+    set worst [expr {max($worst, [get_property $register_pin slew_max_rise], [get_property $register_pin slew_max_fall])}]
+  }
+  return $worst
 }
 
 proc flow::net_driver {net} {
@@ -305,10 +323,49 @@ proc flow::block_clock_drivers {inst_name clock_pin} {
   set drivers {}
   set index 0
   dict for {gate iterms} $groups {
-    lappend drivers [flow::own_clock_driver ${inst_name}_boundary$index [lsort -unique $iterms]]
-    incr index
+    set clusters [list [lsort -unique $iterms]]
+    if {$gate eq ""} {
+      set clusters [flow::location_clusters [lindex $clusters 0] $::clock_group_reach]
+    }
+    foreach cluster $clusters {
+      lappend drivers [flow::own_clock_driver ${inst_name}_boundary$index $cluster]
+      incr index
+    }
   }
   return $drivers
+}
+
+# Registers in clusters by location: each is within reach (um, along x
+# plus along y) of another in its cluster. The registers behind no gate sit
+# at both ends of a partition's north edge, some 370 um apart, and a single
+# buffer between them left its clock pins over the slew limit.
+proc flow::location_clusters {iterms reach} {
+  set points {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend points [list $iterm [flow::um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [flow::um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  set clusters {}
+  while {[llength $points] > 0} {
+    set cluster [list [lindex $points 0]]
+    set points [lrange $points 1 end]
+    for {set k 0} {$k < [llength $cluster]} {incr k} {
+      lassign [lindex $cluster $k] -> x y
+      set rest {}
+      foreach point $points {
+        lassign $point -> px py
+        if {abs($px - $x) + abs($py - $y) <= $reach} {
+          lappend cluster $point
+        } else {
+          lappend rest $point
+        }
+      }
+      set points $rest
+    }
+    lappend clusters [lmap point $cluster {lindex $point 0}]
+  }
+  return $clusters
 }
 
 # The clock buffer that drives the net at a buffer's input, where the
@@ -489,6 +546,7 @@ proc flow::tune_block_clock {inst_name clock_pin cells insert refresh} {
   foreach corner {ss ff} {
     lassign [flow::block_offset_range $inst_name $clock_pin $corner] low($corner) high($corner)
   }
-  puts [format "clock: %s %s, pairs %+.3f to %+.3f ns at ss, %+.3f to %+.3f ns at ff" $inst_name \
-    [expr {$changes eq "" ? "as built" : [join $changes ", "]}] $low(ss) $high(ss) $low(ff) $high(ff)]
+  puts [format "clock: %s %s, pairs %+.3f to %+.3f ns at ss, %+.3f to %+.3f ns at ff, clock slew up to %.3f ns at ss" \
+    $inst_name [expr {$changes eq "" ? "as built" : [join $changes ", "]}] $low(ss) $high(ss) $low(ff) $high(ff) \
+    [flow::block_clock_slew $inst_name $clock_pin]]
 }

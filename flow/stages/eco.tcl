@@ -32,7 +32,9 @@ file mkdir [flow::results eco]
 
 # Each round repairs the design on its own extracted wires, the slow
 # corner's for setup and the fast corner's for hold, and routes what it
-# changed. Later rounds take up what the new routes of the one before left.
+# changed. Later rounds take up what the new routes of the one before left:
+# the wires of a new buffer were seen to extract a third slower than their
+# estimate.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   foreach corner $corners {
     flow::extract $corner
@@ -135,6 +137,53 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$changed == 0} {
     break
   }
+}
+
+# The last round's new wires are extracted once more. Every pin on a net
+# that a cell of this level drives must keep a tenth of its slew limit, so
+# that sign-off's extraction, which reads some long nets slower, cannot push
+# it over. Nets that a partition or a port drives are only reported, since
+# their drivers lie outside this level.
+foreach corner $corners {
+  flow::extract $corner
+  write_spef [flow::results eco/final.$corner.spef]
+}
+foreach corner $corners {
+  read_spef -corner $corner [flow::results eco/final.$corner.spef]
+}
+flow::report_timing 4_eco_final
+set slew_report [flow::report_file 4_eco_final.slew_reserve.rpt]
+set slew_limit [sta::max_slew_check_limit]
+set_max_transition [expr {0.9 * $slew_limit}] [current_design]
+report_check_types -max_slew -violators -digits 3 > $slew_report
+set channel [open $slew_report]
+set own {}
+set outside {}
+foreach line [split [read $channel] \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} {
+    continue
+  }
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  set reach 0
+  foreach candidate [get_pins -of_objects $net] {
+    if {[get_property $candidate direction] eq "output"} {
+      set reach [expr {![[[$block findInst [get_full_name [get_cells -of_objects $candidate]]] getMaster] isBlock]}]
+    }
+  }
+  if {!$reach} {
+    lappend outside "$pin_name $slew"
+  } else {
+    lappend own "$pin_name $slew"
+  }
+}
+close $channel
+set_max_transition $slew_limit [current_design]
+puts "flow: eco leaves [llength $own] pins driven at this level and [llength $outside] driven from outside it above 90% of the slew limit"
+foreach item $outside {
+  puts "flow: above 90% of the slew limit, driven from outside this level: $item"
+}
+if {[llength $own] > 0} {
+  flow::fail "[llength $own] pins keep less than a tenth of their slew limit after the ECO, see $slew_report"
 }
 global_connect
 check_placement -verbose

@@ -22,5 +22,8 @@ foreach corner $corners {
   report_clock_skew -corner $corner > [flow::report_file 5_final.skew.rpt.$corner]
   report_clock_latency -include_internal_latency -corner $corner > [flow::report_file 5_final.latency.rpt.$corner]
 }
+foreach corner $corners {
+  read_spef -corner $corner [flow::results 5_final.$corner.spef]
+}
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [flow::report_file 5_final.drv.rpt]
