@@ -68,3 +68,23 @@ The tuning matches each partition's clock to the mean of its boundary registers,
      - +0.050 ns
 
 The miss is against the clock plan and not a timing failure. In run flat-2 hold at ff is 0.178 ns or more on every path into the instances and 0.248 ns or more out of them, and setup at ss 2.2 ns or more. The clock check is one of the project's own scripts, so the sign-off command does not see the miss, and it stays open.
+
+Run flat-3, on the routed databases of 9d3df10, meets the target. The clock paths of the late pairs showed that a partition's boundary registers sit on three branches of the top's tree, behind the ``part_bcast[p]`` gate, behind the ``part_drain[p]`` gate, and on shared ungated leaves, one of which fed two partitions. No single ``clk`` pin setting could bring all three within 0.1 ns. In 9d3df10 each group gets its own clock buffer, and the tuning measures every pair, with each partition port register's own clock taken from a table that the partition's views now carry. The tree stage's wire estimate uses each corner's extraction rules while it tunes.
+
+.. code-block:: text
+
+   PASS clock insertion delay at ss 4.639 ns, limit 6.000 ns
+   PASS core-domain skew at ss 0.497 ns, limit 0.800 ns
+   PASS boundary register pairs at ss within 0.088 ns, limit 0.100 ns
+   PASS boundary register pairs at ff within 0.062 ns, limit 0.100 ns
+
+=============================== ============= =============
+figure                          flat-2        flat-3
+=============================== ============= =============
+pairs over 0.1 ns at ss         79 of 984     0 of 984
+worst pair at ss, ff            0.221, 0.037  0.088, 0.062
+insertion delay at ss           4.500 ns      4.639 ns
+core-domain skew at ss, ff      0.398, 0.118  0.497, 0.191
+=============================== ============= =============
+
+The margin at ss is 12 ps, and the tree stage now takes about seven minutes. The weaker group buffers that this tuning chose left 12 register clock pins above the sign-off command's 150 ps clock slew limit at the typical corner, which run top-signoff-2 shows.

@@ -69,3 +69,20 @@ The mutant check itself passes at the top, with 28 of 30 caught, so the pending 
      - 2,608,711 um2, 10,782, 66.9%
 
 Both runs wrote their figures into the sign-off record with ``--record``, 15 for the partition and 16 for the top. The DRC runs checked no density. The top was timed with the partition's Liberty views, and paths through the SRAMs rest on their typical-only Liberty. The boundary clock pairs, which the sign-off command does not check, miss their target at ss in run flat-2.
+
+Runs part-signoff-4 and top-signoff-3, on the layouts of 19e159d, give SIGNOFF PASS at both levels. Between them and the failing runs, the GDS merge was made to take the SRAM's drawn layout (its LEF has no FOREIGN line, so the reader had drawn the macro from its LEF, which LVS found), the bench's clocks were made to start once both resets have fallen, the planes run was added, and the top's clock tuning was given per-group buffers and a slew bound.
+
+.. code-block:: text
+
+   SIGNOFF PASS hsr_part: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS hsr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=================== ================ ================
+figure              top-signoff-1    top-signoff-3
+=================== ================ ================
+checks failed       4                0
+setup at ss         +0.192 ns        +0.182 ns
+hold at ff          +0.045 ns        +0.055 ns
+clock pin slew, tt  not reached      134.16 ps
+IR drop             0.099%           0.104%
+=================== ================ ================

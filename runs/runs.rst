@@ -183,3 +183,80 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - 0, and 0 DRC, 0 antenna
      - die 2.609 mm2, 10,782 placed cells, 66.9%
      - FAIL. 26 checks passed, mutants (28 of 30 caught, the pending row left over), gatesim, lvs and levels failed. Record Full sign-off of both levels.
+   * - part-signoff-3
+     - 2026-12-23 01:28, 9d3df10
+     - full sign-off of the partition with the planes run and the bench's reset start fixed
+     - sign-off
+     - +0.583
+     - —
+     - +0.094
+     - —
+     - 0, and 0 DRC
+     - die 201,779 um2, 7,883 placed cells, 57.1%
+     - PASS, 27 checks.
+   * - top-signoff-2
+     - 2026-12-23 01:33, 9d3df10
+     - full sign-off of the top after the pair-by-pair clock tuning
+     - sign-off
+     - +0.226
+     - —
+     - +0.059
+     - —
+     - 0, and 0 DRC
+     - die 2.609 mm2, 11,083 placed cells, 67.0%
+     - FAIL, 28 checks passed. clocks: 12 of 2699 register clock pins over 150 ps at tt (211.53 ps at ``part_reset_n[1]``); electrical: 2 pins over 0.5 ns at ss (0.5106 ns). Record Boundary clock offsets.
+   * - flat-3
+     - 2026-12-23 01:09, 9d3df10
+     - ``make flat`` on the tuned top
+     - flat timing
+     - +0.057
+     - —
+     - +0.059
+     - —
+     - —
+     - —
+     - PASS. Boundary pairs 0.088 ns at ss, 0.062 ns at ff, 0 of 984 over. Record Boundary clock offsets.
+   * - flat-4
+     - 2026-12-23 02:45, 19e159d
+     - ``make flat`` and ``make flat-record`` after the slew fixes
+     - flat timing
+     - +0.082
+     - —
+     - +0.061
+     - —
+     - —
+     - —
+     - PASS. Insertion 4.487 ns, skew 0.382 ns at ss and 0.168 ns at ff, boundary pairs 0.100 ns at ss and 0.046 ns at ff, no partition port bit below zero.
+   * - part-signoff-4
+     - 2026-12-23 02:51, 19e159d
+     - full sign-off of the partition (``signoff run signoff/hsr_part.toml -j 12 --record``)
+     - sign-off
+     - +0.583
+     - —
+     - +0.094
+     - —
+     - 0, and 0 DRC
+     - die 201,779 um2, 7,883 placed cells, 57.1%
+     - SIGNOFF PASS, 27 checks. IR drop 0.033%.
+   * - top-signoff-3
+     - 2026-12-23 02:55, 19e159d
+     - full sign-off of the top (``signoff run signoff/hsr_top.toml -j 12 --record``)
+     - sign-off
+     - +0.182
+     - —
+     - +0.055
+     - 3 gcell edges, one track each, after placement
+     - 0, and 0 DRC
+     - die 2.609 mm2, 11,186 placed cells, 67.0%
+     - SIGNOFF PASS, 30 checks. Clock pin slew 134.16 ps at tt, IR drop 0.104% (estimate), 86.8 mW. Record Full sign-off of both levels.
+   * - ci-2
+     - 2026-12-23 01:54, c583c4a
+     - ``.ci/run`` on a clean clone with an empty HOME, 4 threads
+     - CI
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - "6 passed, 0 failed" in 4 min 0 s, coverage included, the top's early run with the placed partition's views.

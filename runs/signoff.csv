@@ -17,16 +17,16 @@ hsr_part,wire_length_um,382365
 hsr_top,bench_drain_cycles,32
 hsr_top,bench_pt_latency,6
 hsr_top,bench_tile_cycles,208
-hsr_top,cell_area_um2,136068
+hsr_top,cell_area_um2,136904
 hsr_top,core_area_um2,2.57146e+06
 hsr_top,die_area_um2,2.60871e+06
-hsr_top,excepted_endpoints,292
+hsr_top,excepted_endpoints,294
 hsr_top,exceptions,13
-hsr_top,hold_slack_ns,0.059221
+hsr_top,hold_slack_ns,0.055142
 hsr_top,max_delays_ns,12
 hsr_top,period_ns,12
-hsr_top,power_mw,86.8942
-hsr_top,setup_slack_ns,0.226075
+hsr_top,power_mw,86.7636
+hsr_top,setup_slack_ns,0.182096
 hsr_top,synth_cells,5267
-hsr_top,timed_endpoints,14848
-hsr_top,wire_length_um,1.26139e+06
+hsr_top,timed_endpoints,14849
+hsr_top,wire_length_um,1.26157e+06
