@@ -82,7 +82,7 @@ budget after                       the same after the revision, in ns
 ``u_part0`` to ``u_part3``         flat setup slack at ss and hold slack at ff, extracted, in ns
 ================================== ===============================================================
 
-The record is kept with the run records under the title Partition port budgets. It is generated from each flat run by ``make flat-record`` and copied into the hand-off by ``make handoff``. Its last form comes from run flat-2 and holds the first budgets only, because the single revision has not been made yet. In that run every timed port bit has nonnegative flat setup slack at ss and hold slack at ff in all four instances.
+The record is kept with the run records under the title Partition port budgets. It is generated from each flat run by ``make flat-record`` and copied into the hand-off by ``make handoff``. Its last form comes from run flat-4 and holds the first budgets only, because the single revision has not been made yet. In that run every timed port bit has nonnegative flat setup slack at ss and hold slack at ff in all four instances.
 
 Pin orders
 ----------
