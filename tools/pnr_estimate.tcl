@@ -1,7 +1,7 @@
 # laypnr's estimates foretell its extraction once they are given the
-# extraction rules, which hold for every corner at once. The clock tuning
-# asks for each corner's rules before that corner's estimate, and for none
-# after the last, which leaves later steps on the platform's wire values.
+# extraction rules, which hold for every corner at once. The flow names the
+# corner whose rules apply, the slow one unless the clock tuning asks for
+# each corner in turn; with none named, the platform's wire values apply.
 if {$flow::estimate_corner ne ""} {
   set_estimate_model forecast
   set_extraction_rules_file \
