@@ -163,7 +163,7 @@ proc flow::estimate_corners {} {
     set spef($corner) [flow::results estimate_$corner.spef]
     file rename -force $spef($corner) [flow::results estimate.$corner.spef]
   }
-  set estimate_corner ""
+  set estimate_corner ss
   flow::hook estimate 0
   foreach corner $::corners {
     read_spef -corner $corner [flow::results estimate.$corner.spef]

@@ -2,6 +2,7 @@ namespace eval flow {
   variable root [file normalize [file join [file dirname [info script]] .. ..]]
   variable kit_cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
   variable platform $::env(FLOW_HOME)/platforms/sky130hd
+  variable estimate_corner ""
   variable corner_rc
   array set corner_rc {ss max tt nom ff min}
   variable corner_lib
@@ -241,10 +242,18 @@ proc flow::read_constraints {{patterns {}}} {
   }
 }
 
+# Estimates follow the slow corner's extraction rules where the router can
+# take them, so that the repairs ahead of routing see the wire values that
+# the routed design is judged by. The platform's plain values read long
+# nets up to a third faster, and the routed repair then had hundreds of
+# slew faults to mend.
 proc flow::set_rc {} {
   variable platform
+  variable estimate_corner
   source $platform/setRC.tcl
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set estimate_corner ss
+  flow::hook estimate 0
 }
 
 proc flow::load {stage} {
@@ -299,6 +308,7 @@ proc flow::route_setup {} {
 
 # extraction rules of the kit for a corner: slow with max RC, fast with min
 proc flow::extract {corner} {
+  variable estimate_corner ""
   variable corner_rc
   extract_parasitics -ext_model_file \
     $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$corner_rc($corner).calibre \
