@@ -5,10 +5,10 @@ proc record_error {message} {
   exit 1
 }
 
-if {[llength $argv] != 2} {
-  record_error "usage: budget_record.tcl FLAT_DIR RECORD"
+if {[llength $argv] != 3} {
+  record_error "usage: budget_record.tcl BEFORE_DIR FLAT_DIR RECORD"
 }
-lassign $argv flat_dir record
+lassign $argv before_dir flat_dir record
 
 # rows of a tab-separated table with a known header
 proc read_table {file header} {
@@ -50,99 +50,115 @@ proc split_port {port} {
   return [list $port ""]
 }
 
-# the run
-set run_file $flat_dir/run.txt
-if {![file isfile $run_file]} {
-  record_error "$run_file is missing"
-}
-set channel [open $run_file]
-set run [dict create note ""]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^(date|note): ?(.*)$} $line -> key value]} {
-    dict set run $key $value
-  } elseif {[regexp {^([0-9a-f]{64})  (\S+)$} $line -> sum path]} {
-    dict set run inputs $path $sum
-  } elseif {[string trim $line] ne ""} {
-    record_error "$run_file: unparsed line: $line"
+# date, note and input sums of a run
+proc read_run {flat_dir} {
+  set run_file $flat_dir/run.txt
+  if {![file isfile $run_file]} {
+    record_error "$run_file is missing"
   }
+  set channel [open $run_file]
+  set run [dict create note ""]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(date|note): ?(.*)$} $line -> key value]} {
+      dict set run $key $value
+    } elseif {[regexp {^([0-9a-f]{64})  (\S+)$} $line -> sum path]} {
+      dict set run inputs $path $sum
+    } elseif {[string trim $line] ne ""} {
+      record_error "$run_file: unparsed line: $line"
+    }
+  }
+  close $channel
+  if {![dict exists $run date] || ![dict exists $run inputs]} {
+    record_error "$run_file names no date or no inputs"
+  }
+  return $run
 }
-close $channel
-if {![dict exists $run date] || ![dict exists $run inputs]} {
-  record_error "$run_file names no date or no inputs"
-}
+set runs(before) [read_run $before_dir]
+set runs(after) [read_run $flat_dir]
 
 # budgets as the constraints set them, by bus
-set budget_file $flat_dir/budgets.tsv
-set buses {}
-foreach row [read_table $budget_file {port direction max_ns min_ns}] {
-  lassign $row port direction late early
-  lassign [split_port $port] bus bit
-  if {![dict exists $buses $bus]} {
-    dict set buses $bus [dict create direction $direction max {} min {} bits 0]
-  } elseif {[dict get $buses $bus direction] ne $direction} {
-    record_error "$budget_file: bits of $bus differ in direction"
+proc read_budgets {flat_dir} {
+  set budget_file $flat_dir/budgets.tsv
+  set buses {}
+  foreach row [read_table $budget_file {port direction max_ns min_ns}] {
+    lassign $row port direction late early
+    lassign [split_port $port] bus bit
+    if {![dict exists $buses $bus]} {
+      dict set buses $bus [dict create direction $direction max {} min {} bits 0]
+    } elseif {[dict get $buses $bus direction] ne $direction} {
+      record_error "$budget_file: bits of $bus differ in direction"
+    }
+    dict update buses $bus facts {
+      dict lappend facts max [number $late $budget_file]
+      dict lappend facts min [number $early $budget_file]
+      dict incr facts bits
+    }
   }
-  dict update buses $bus facts {
-    dict lappend facts max [number $late $budget_file]
-    dict lappend facts min [number $early $budget_file]
-    dict incr facts bits
-  }
+  return $buses
+}
+set budgets(before) [read_budgets $before_dir]
+set budgets(after) [read_budgets $flat_dir]
+if {[lsort [dict keys $budgets(before)]] ne [lsort [dict keys $budgets(after)]]} {
+  record_error "the two runs' constraint sets name different ports"
 }
 
 # in the order of the interface's port table, other ports after them
 set order {rst_n scan_mode scan_en scan_in scan_out part_index bc_valid bc_start bc_end bc_data dr_pull dr_valid dr_data pt_in pt_out}
 set ranked {}
-dict for {bus facts} $buses {
+dict for {bus facts} $budgets(after) {
   set rank [lsearch -exact $order $bus]
-  lappend ranked [list [expr {$rank < 0 ? [llength $order] : $rank}] $bus $facts]
+  lappend ranked [list [expr {$rank < 0 ? [llength $order] : $rank}] $bus]
 }
-set buses [dict create]
-foreach entry [lsort -integer -index 0 [lsort -index 1 $ranked]] {
-  dict set buses [lindex $entry 1] [lindex $entry 2]
-}
+set bus_order [lmap entry [lsort -integer -index 0 [lsort -index 1 $ranked]] {lindex $entry 1}]
 
 # worst bit of each bus and instance, setup from ss and hold from ff
 set instances {u_part0 u_part1 u_part2 u_part3}
-set negative {}
-foreach {side corner} {setup ss hold ff} {
-  set file $flat_dir/timing/$corner/ports.tsv
-  set count 0
-  foreach row [read_table $file {instance port direction setup_ns hold_ns state}] {
-    lassign $row instance port direction setup hold state
-    lassign [split_port $port] bus bit
-    if {$instance ni $instances || ![dict exists $buses $bus]} {
-      record_error "$file names $instance/$port, which has no budget"
-    }
-    incr count
-    set key [list $side $bus $instance]
-    if {$state eq "constant"} {
-      if {![info exists worst($key)]} {
-        set worst($key) constant
+proc read_slacks {flat_dir buses name} {
+  upvar worst worst
+  set negative {}
+  foreach {side corner} {setup ss hold ff} {
+    set file $flat_dir/timing/$corner/ports.tsv
+    set count 0
+    foreach row [read_table $file {instance port direction setup_ns hold_ns state}] {
+      lassign $row instance port direction setup hold state
+      lassign [split_port $port] bus bit
+      if {$instance ni $::instances || ![dict exists $buses $bus]} {
+        record_error "$file names $instance/$port, which has no budget"
       }
-      continue
+      incr count
+      set key [list $name $side $bus $instance]
+      if {$state eq "constant"} {
+        if {![info exists worst($key)]} {
+          set worst($key) constant
+        }
+        continue
+      }
+      if {$state ne "timed"} {
+        set worst($key) untimed
+        lappend negative "$instance/$port has no timed $side path"
+        continue
+      }
+      set slack [number [set $side] $file]
+      if {$slack < 0} {
+        lappend negative [format "%s/%s %s %.3f ns" $instance $port $side $slack]
+      }
+      if {![info exists worst($key)] || $worst($key) eq "constant" ||
+          ($worst($key) ne "untimed" && $slack < [lindex $worst($key) 0])} {
+        set worst($key) [list $slack $bit]
+      }
     }
-    if {$state ne "timed"} {
-      set worst($key) untimed
-      lappend negative "$instance/$port has no timed $side path"
-      continue
+    set expected 0
+    dict for {bus facts} $buses {
+      incr expected [expr {[dict get $facts bits] * [llength $::instances]}]
     }
-    set slack [number [set $side] $file]
-    if {$slack < 0} {
-      lappend negative [format "%s/%s %s %.3f ns" $instance $port $side $slack]
-    }
-    if {![info exists worst($key)] || $worst($key) eq "constant" ||
-        ($worst($key) ne "untimed" && $slack < [lindex $worst($key) 0])} {
-      set worst($key) [list $slack $bit]
+    if {$count != $expected} {
+      record_error "$file holds $count port bits, not the $expected that the budgets and four instances give"
     }
   }
-  set expected 0
-  dict for {bus facts} $buses {
-    incr expected [expr {[dict get $facts bits] * [llength $instances]}]
-  }
-  if {$count != $expected} {
-    record_error "$file holds $count port bits, not the $expected that the budgets and four instances give"
-  }
+  return $negative
 }
+set negatives(before) [read_slacks $before_dir $budgets(before) before]
+set negatives(after) [read_slacks $flat_dir $budgets(after) after]
 
 proc budget_text {values} {
   set low [tcl::mathfunc::min {*}$values]
@@ -158,7 +174,7 @@ proc slack_text {entry} {
     return $entry
   }
   lassign $entry slack bit
-  return [format "%.3f%s" $slack [expr {$bit eq "" ? "" : " (bit $bit)"}]]
+  return [format "%.3f%s" $slack [expr {$bit eq "" ? "" : " ($bit)"}]]
 }
 
 proc bus_name {bus bits} {
@@ -168,23 +184,30 @@ proc bus_name {bus bits} {
   return "``$bus``"
 }
 
+proc input_table {run} {
+  set text {}
+  set width [tcl::mathfunc::max 40 {*}[lmap path [dict keys [dict get $run inputs]] {expr {[string length $path] + 4}}]]
+  set rule "[string repeat = $width] ================"
+  lappend text $rule [format "%-${width}s %s" file "SHA-256, first 16"] $rule
+  dict for {path sum} [dict get $run inputs] {
+    lappend text [format "%-${width}s %s" "``$path``" [string range $sum 0 15]]
+  }
+  lappend text $rule ""
+  return $text
+}
+
 # the record
 set text {}
 lappend text "Partition port budgets" "======================" ""
-lappend text "This record is generated by ``scripts/budget_record.tcl`` from the flat run of [dict get $run date] (``make flat-timing``). It is regenerated with ``make flat-record`` and not edited by hand." ""
-lappend text "Each row gives a port of ``hsr_part`` with its budget from the partition constraint set as first set, before the single revision given in Specification, section Timing budgets. Beside it stands the flat slack of the port in each of the four instances, taken from both levels' netlists with extracted parasitics and the top's functional constraints. An input is judged at its loads inside the instance and an output at its loads outside, so only paths through the port count. For a bus the worst bit is given. Slack is in ns."
+lappend text "This record is generated by ``scripts/budget_record.tcl`` (``make flat-record``) from two flat runs and is not edited by hand. The first is the run that the single revision of the partition's budgets came from, [dict get $runs(before) date], whose tables are kept in ``runs/flat-before/``. The second is the flat run of [dict get $runs(after) date] on the layouts built with the revised constraint set. The revision itself is given in Specification, section Timing budgets." ""
+lappend text "Each row gives a port of ``hsr_part`` with its budget before and after the revision, and beside each the flat slack of the port in each of the four instances, taken from both levels' netlists with extracted parasitics and the top's functional constraints. An input is judged at its loads inside the instance and an output at its loads outside, so only paths through the port count. For a bus the worst bit is given, with its index. Slack is in ns."
 lappend text ""
-if {[dict get $run note] ne ""} {
-  lappend text [dict get $run note] ""
+foreach name {before after} title {"Inputs of the run before the revision:" "Inputs of the run after the revision:"} {
+  if {[dict get $runs($name) note] ne ""} {
+    lappend text [dict get $runs($name) note] ""
+  }
+  lappend text $title "" {*}[input_table $runs($name)]
 }
-lappend text "Inputs of the run:" ""
-set width [tcl::mathfunc::max 40 {*}[lmap path [dict keys [dict get $run inputs]] {expr {[string length $path] + 4}}]]
-set rule "[string repeat = $width] ================"
-lappend text $rule [format "%-${width}s %s" file "SHA-256, first 16"] $rule
-dict for {path sum} [dict get $run inputs] {
-  lappend text [format "%-${width}s %s" "``$path``" [string range $sum 0 15]]
-}
-lappend text $rule ""
 
 foreach {side title budget_side budget_title} {
   setup "Setup at ss" max "``-max``"
@@ -192,15 +215,24 @@ foreach {side title budget_side budget_title} {
 } {
   lappend text $title [string repeat - [string length $title]] ""
   lappend text ".. list-table::" "   :header-rows: 1" ""
-  lappend text "   * - port" "     - direction" "     - budget $budget_title"
+  lappend text "   * - port" "     - budget $budget_title before"
   foreach instance $instances {
-    lappend text "     - ``$instance``"
+    lappend text "     - ``$instance`` before"
   }
-  dict for {bus facts} $buses {
-    lappend text "   * - [bus_name $bus [dict get $facts bits]]" "     - [dict get $facts direction]" \
-      "     - [budget_text [dict get $facts $budget_side]]"
+  lappend text "     - budget $budget_title after"
+  foreach instance $instances {
+    lappend text "     - ``$instance`` after"
+  }
+  foreach bus $bus_order {
+    set facts [dict get $budgets(after) $bus]
+    lappend text "   * - [bus_name $bus [dict get $facts bits]], [dict get $facts direction]" \
+      "     - [budget_text [dict get $budgets(before) $bus $budget_side]]"
     foreach instance $instances {
-      lappend text "     - [slack_text $worst([list $side $bus $instance])]"
+      lappend text "     - [slack_text $worst([list before $side $bus $instance])]"
+    }
+    lappend text "     - [budget_text [dict get $facts $budget_side]]"
+    foreach instance $instances {
+      lappend text "     - [slack_text $worst([list after $side $bus $instance])]"
     }
   }
   lappend text ""
@@ -209,19 +241,23 @@ foreach {side title budget_side budget_title} {
 lappend text "Result" "------" ""
 lappend text "The specification's exit criterion asks for nonnegative flat slack on every partition port in all four instances. Ports shown as constant are held by the top's case analysis or tied, and have no timed path in functional mode."
 lappend text ""
-if {[llength $negative] == 0} {
-  lappend text "In this run every timed port bit has nonnegative setup slack at ss and hold slack at ff in all four instances."
-} else {
-  lappend text "In this run [llength $negative] [expr {[llength $negative] == 1 ? "port bit misses" : "port bits miss"}] it:" ""
-  foreach miss [lrange $negative 0 49] {
-    lappend text "- $miss"
+foreach name {before after} {
+  set negative $negatives($name)
+  if {[llength $negative] == 0} {
+    lappend text "In the run $name the revision every timed port bit has nonnegative setup slack at ss and hold slack at ff in all four instances."
+  } else {
+    lappend text "In the run $name the revision [llength $negative] [expr {[llength $negative] == 1 ? "port bit misses" : "port bits miss"}] it:" ""
+    foreach miss [lrange $negative 0 49] {
+      lappend text "- $miss"
+    }
+    if {[llength $negative] > 50} {
+      lappend text "- and [expr {[llength $negative] - 50}] more, listed in the run's port tables"
+    }
   }
-  if {[llength $negative] > 50} {
-    lappend text "- and [expr {[llength $negative] - 50}] more, listed in the run's port tables"
-  }
+  lappend text ""
 }
 
 set channel [open $record w]
-puts $channel [join $text \n]
+puts $channel [join [lrange $text 0 end-1] \n]
 close $channel
-puts "record: $record from the run of [dict get $run date], [llength $negative] port bits with negative or no slack"
+puts "record: $record, [llength $negatives(after)] port bits with negative or no slack after the revision"

@@ -17,6 +17,8 @@ FLAT_PART ?= $(PNR_ROOT)/hsr_part/5_final
 FLAT_SDC ?= constraints/hsr_top.func.sdc
 FLAT_PART_SDC ?= constraints/hsr_part.func.sdc
 FLAT_RECORD ?= runs/budgets.rst
+# tables of the flat run that the budget revision came from
+FLAT_BEFORE_DIR ?= runs/flat-before
 FLAT_RUN_NOTE ?=
 
 # the specification's clock targets
@@ -73,7 +75,7 @@ flat-clocks:
 # from the last flat-timing run; a session that stopped early left no port
 # table, and the record then fails
 flat-record:
-	@$(TCLSH) scripts/budget_record.tcl $(FLAT_DIR) $(FLAT_RECORD)
+	@$(TCLSH) scripts/budget_record.tcl $(FLAT_BEFORE_DIR) $(FLAT_DIR) $(FLAT_RECORD)
 
 flat:
 	@status=0; \

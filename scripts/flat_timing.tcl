@@ -213,6 +213,78 @@ foreach row $port_rows {
 }
 close $channel
 
+# Top-side figures of each partition port bit, counted as the partition's
+# budgets count them, from the mean clock arrival at the instance's
+# registers: for an input, the latest and earliest arrival at the pin, and
+# for an output, the delay that the outside takes, as an output delay would
+# give it, beside the arrival of the partition's own data at the pin. The
+# clock uncertainty is taken off, since the partition's own constraints add
+# it again.
+set period [get_property [get_clocks clk] period]
+set channel [open $::env(FLAT_SDC)]
+set sdc_text [read $channel]
+close $channel
+foreach side {setup hold} {
+  if {![regexp "set_clock_uncertainty\\s+-$side\\s+(\\S+)\\s+\\\[get_clocks clk\\\]" $sdc_text -> uncertainty($side)]} {
+    flat_error "$::env(FLAT_SDC) sets no $side uncertainty on clk"
+  }
+}
+set channel [open $out_dir/outside.tsv w]
+puts $channel [join {instance port direction mean_clock_ns outside_max_ns outside_min_ns own_max_ns own_min_ns} \t]
+foreach instance $partitions {
+  set latencies {}
+  foreach clock_pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    if {![string match $instance/* [get_full_name $clock_pin]]} {
+      continue
+    }
+    set late [get_property $clock_pin arrival_max_rise]
+    set early [get_property $clock_pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) >= 1e29} {
+      flat_error "no clock arrival at [get_full_name $clock_pin]"
+    }
+    lappend latencies [expr {($late + $early) / 2.0}]
+  }
+  if {[llength $latencies] == 0} {
+    flat_error "no register of $instance is clocked by clk"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  foreach row $port_rows {
+    lassign $row row_instance port direction setup hold state
+    if {$row_instance ne $instance || $state ne "timed"} {
+      continue
+    }
+    set pin [get_pins $instance/$port]
+    set outside {}
+    set own {}
+    foreach side {max min} {
+      set figures {}
+      set arrivals {}
+      foreach transition {rise fall} {
+        set arrival [get_property $pin arrival_${side}_$transition]
+        set slack [get_property $pin slack_${side}_$transition]
+        if {![string is double -strict $arrival] || abs($arrival) >= 1e29 || ![string is double -strict $slack] || abs($slack) >= 1e29} {
+          continue
+        }
+        lappend arrivals [expr {$arrival - $mean}]
+        if {$direction eq "input"} {
+          lappend figures [expr {$arrival - $mean}]
+        } elseif {$side eq "max"} {
+          lappend figures [expr {$period + $mean - $uncertainty(setup) - ($arrival + $slack)}]
+        } else {
+          lappend figures [expr {$mean + $uncertainty(hold) - ($arrival - $slack)}]
+        }
+      }
+      if {[llength $figures] == 0} {
+        flat_error "$instance/$port has no $side arrival and slack at its pin"
+      }
+      lappend outside [format %.4f [tcl::mathfunc::$side {*}$figures]]
+      lappend own [expr {$direction eq "input" ? "-" : [format %.4f [tcl::mathfunc::$side {*}$arrivals]]}]
+    }
+    puts $channel [join [list $instance $port $direction [format %.4f $mean] {*}$outside {*}$own] \t]
+  }
+}
+close $channel
+
 # worst bit of each bus
 set buses {}
 set worst [dict create setup {} hold {}]
