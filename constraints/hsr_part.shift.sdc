@@ -13,16 +13,30 @@ set_timing_derate -late 1.05
 
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
-set_load 0.010 [all_outputs]
+# The output loads are the top-side wire and pins of the heaviest of the
+# four instances in run flat-5 (24 fF on dr_data) with a quarter more. The
+# top holds every net to 0.5 ns, so the outputs keep a fifth of that in
+# hand for the top-side wire.
+set_load 0.030 [get_ports {dr_valid dr_data* pt_out*}]
+set_load 0.015 [get_ports scan_out*]
+set_max_transition 0.4 [all_outputs]
 
 # port budgets
-# The maximum is 40% of the shift period. The minimum is the functional
-# mode's, because the top registers at the pins and their clocks are the
-# same in both modes.
+# The maximum stays at its first 40% of the shift period, which leaves more
+# than 11 ns over the latest top-side figure of the functional flat run. The
+# minimum is the functional mode's as revised, because the top registers at
+# the pins and their clocks are the same in both modes.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_input_delay {*}$core -max 20.0 $inputs
-set_input_delay {*}$core -min 0.1 $inputs
 set_output_delay {*}$core -max 20.0 [all_outputs]
-set_output_delay {*}$core -min -0.1 [all_outputs]
+
+# minimum, by port group
+set_input_delay {*}$core -min -0.05 [get_ports bc_data*]
+set_input_delay {*}$core -min 0.0 [get_ports {bc_valid bc_start bc_end dr_pull pt_in* rst_n scan_in*}]
+set_input_delay {*}$core -min 0.1 [get_ports {part_index* scan_mode scan_en}]
+set_output_delay {*}$core -min -0.1 [get_ports dr_data*]
+set_output_delay {*}$core -min -0.05 [get_ports dr_valid]
+set_output_delay {*}$core -min -0.15 [get_ports pt_out*]
+set_output_delay {*}$core -min 0.1 [get_ports scan_out*]

@@ -461,7 +461,35 @@ all ports in ``shift``                              both           40% of 50 ns
 
 The two clocks are asynchronous. Each signal that crosses between them passes through a two-flop synchronizer or is held stable by the bridge for longer than the synchronizer delay, so the crossings are bounded by a maximum delay of one core period (12.0 ns) instead of being timed as synchronous paths, and their hold checks are removed.
 
-One partition constraint set serves all four instances. Its port budgets start at half the period of their clock on each side, 6.0 ns in ``func``. The ``-min`` input delays are taken from the ``u_part0`` context, where ``pt_in`` comes from the edge stage ``u_pt_west`` next to the pin rather than from the middle of another partition. The budgets are revised once from flat timing with extracted parasitics across both levels, and not again. The budget record keeps the budget of each port before and after the revision, with its flat setup slack at ss and hold slack at ff in each of the four instances. Its location is given in Integration.
+One partition constraint set serves all four instances. Its port budgets were first set to half the period of their clock on each side, 6.0 ns in ``func``, with ``-min`` input delays of 0.1 ns and ``-min`` output delays of -0.1 ns taken from the ``u_part0`` context. They were then revised once, from flat timing with extracted parasitics across both levels (run flat-5, on the layouts of commit 19e159d), and are not revised again. The budget record keeps each port's budget before and after the revision, with its flat setup slack at ss and hold slack at ff in each of the four instances, before and after. Its location is given in Integration.
+
+The revision reads, for each port bit and instance, the top-side figure as the partition's budgets count it, from the mean clock arrival at the instance's registers. For an input it is the latest arrival at the pin at ss and the earliest at ff. For an output it is the delay that the outside takes up to its capture register, as an output delay gives it, with the clock uncertainty taken off because the partition's constraints add it again. The revised ``-max`` is the latest figure of the four instances plus a setup margin of 0.5 ns, rounded up to 0.05 ns. The revised ``-min`` is the earliest figure less a hold margin of 0.1 ns, rounded down to 0.05 ns.
+
+The setup margin covers the top's later layouts, which move the top-side path by up to the boundary clock offset (0.1 ns), the difference between the mean clock arrival and the late arrival of the reference register (5% of the partition's 2.0 ns insertion, 0.1 ns), and a change of the top-side wire and buffers of about 13% of the largest figure (0.3 ns). The hold margin is the limit on the boundary clock offset, 0.1 ns, which the top's clock tree holds.
+
+``pt_out`` of one instance drives ``pt_in`` of the next, so its maximum is set by the neighbour's input budget rather than by the measured figure. The data must reach the neighbour's pin within its ``pt_in`` budget of 2.8 ns, and the wire between the instances, less their clock offset, took at most 0.12 ns in run flat-5. With 0.2 ns for that term, the output delay is 12.0 - 0.36 - 2.8 + 0.2 = 9.04 ns, set to 9.2 ns. On the hold side, ``pt_out`` changes no earlier than 0.2 ns after the mean arrival under its ``-min`` of -0.15 ns, and reaches the next ``pt_in`` at least 0.15 ns after that instance's mean arrival, which meets its ``-min`` of 0.0 ns.
+
+========================================== === ========== ======================== ============ ========== ======================== ============
+port group                                 dir first -max flat at ss, u_part0 to 3 revised -max first -min flat at ff, u_part0 to 3 revised -min
+========================================== === ========== ======================== ============ ========== ======================== ============
+``bc_data``                                in  6.0        1.50 1.67 1.40 1.17      2.2          0.1        0.11 0.13 0.09 0.14      -0.05
+``bc_valid``, ``bc_start``, ``bc_end``     in  6.0        0.97 1.03 1.01 1.14      1.65         0.1        0.12 0.15 0.12 0.17      0.0
+``dr_pull``                                in  6.0        1.01 1.08 1.05 1.03      1.6          0.1        0.14 0.16 0.19 0.18      0.0
+``dr_valid``                               out 6.0        1.27 1.27 1.34 1.39      1.9          -0.1       0.06 0.10 0.09 0.08      -0.05
+``dr_data``                                out 6.0        0.91 0.76 1.39 0.92      1.9          -0.1       0.03 0.03 0.02 0.01      -0.1
+``pt_in``                                  in  6.0        1.47 2.11 2.29 2.04      2.8          0.1        0.15 0.29 0.34 0.26      0.0
+``pt_out``                                 out 6.0        1.08 1.20 0.98 0.85      9.2          -0.1       0.11 0.18 0.09 -0.02     -0.15
+``rst_n``                                  in  6.0        0.99 1.13 0.97 0.93      1.65         0.1        0.12 0.15 0.15 0.14      0.0
+``scan_in``                                in  6.0        7.40 7.63 7.52 7.37      8.15         0.1        0.13 0.15 0.17 0.12      0.0
+``scan_out``                               out 6.0        7.37 8.33 8.58 7.61      9.1          -0.1       0.26 0.29 0.25 0.30      0.1
+``part_index``, ``scan_mode``, ``scan_en`` in  6.0        constant                 6.0          0.1        constant                 0.1
+========================================== === ========== ======================== ============ ========== ======================== ============
+
+All figures are in ns. The first ``-min`` of 0.1 ns on inputs rested on a clock-to-output of 0.2 ns at ff less the 0.1 ns offset, and ``bc_data`` of ``u_part2`` arrived 0.093 ns after the mean in run flat-5, below it. The flat slack through every port stayed nonnegative, since the partition's own paths held more hold margin than the budget asked. The scan ports carry the top's chain links, which the shift mode's hold repair lengthens, so they arrive late in ``func``. ``part_index`` is tied in each instance, and ``scan_mode`` and ``scan_en`` are held by case analysis, so these keep their first budgets.
+
+The partition's outputs drive top nets, which the top holds to a slew of 0.5 ns. The revised set therefore also gives each output the load that the heaviest of the four instances presented in run flat-5 with a quarter more (30 fF on ``dr_*`` and ``pt_out``, 15 fF on ``scan_out``), and holds the outputs to a slew of 0.4 ns. Under the first set's 10 fF, the output buffers were sized down to ``clkbuf_1``, and ``dr_data[15]`` of ``u_part2`` reached 0.47 ns at the top's extraction.
+
+The shift constraint set takes the revised ``-min`` delays of the functional set, because the top registers at the pins and their clocks are the same in both modes. Its ``-max`` delays keep their first value, 40% of the 50 ns shift period, which leaves more than 11 ns over the latest top-side figure of run flat-5 (8.58 ns, ``scan_out``). The flat run times the functional mode only.
 
 Memories
 --------

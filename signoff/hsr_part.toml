@@ -17,22 +17,90 @@ sdc = ["constraints/hsr_part.func.sdc"]
 name = "shift"
 sdc = ["constraints/hsr_part.shift.sdc"]
 
-# port budgets, half the period on each side of the boundary
-# The minimum delays are set from the u_part0 context, where the top
-# register is 20 to 60 um from the pin and clocked within 0.1 ns of the
-# partition's registers.
+# port budgets as revised from flat timing, see the constraint set; the
+# entry for all ports holds the loosest of them, and each group its own
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.1, 6.0]
-output_ns = [-0.1, 6.0]
+input_ns = [0.1, 1.6]
+output_ns = [0.1, 1.9]
+
+[[timing.port]]
+name = ["bc_data*"]
+modes = ["func"]
+input_ns = [-0.05, 2.2]
+
+[[timing.port]]
+name = ["bc_valid", "bc_start", "bc_end", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 1.65]
+
+[[timing.port]]
+name = ["dr_pull"]
+modes = ["func"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["dr_data*"]
+modes = ["func"]
+output_ns = [-0.1, 1.9]
+
+[[timing.port]]
+name = ["dr_valid"]
+modes = ["func"]
+output_ns = [-0.05, 1.9]
+
+[[timing.port]]
+name = ["pt_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = ["pt_out*"]
+modes = ["func"]
+output_ns = [-0.15, 9.2]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 8.15]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.1, 9.1]
 
 # in shift, 40% of the period, with the functional minimum delays
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.1, 20.0]
+output_ns = [0.1, 20.0]
+
+[[timing.port]]
+name = ["bc_data*"]
+modes = ["shift"]
+input_ns = [-0.05, 20.0]
+
+[[timing.port]]
+name = ["bc_valid", "bc_start", "bc_end", "dr_pull", "pt_in*", "rst_n", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["dr_data*"]
+modes = ["shift"]
 output_ns = [-0.1, 20.0]
+
+[[timing.port]]
+name = ["dr_valid"]
+modes = ["shift"]
+output_ns = [-0.05, 20.0]
+
+[[timing.port]]
+name = ["pt_out*"]
+modes = ["shift"]
+output_ns = [-0.15, 20.0]
 
 # drivers and loads, the clock included
 [[timing.port]]
