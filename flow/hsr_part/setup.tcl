@@ -17,6 +17,12 @@ set test_ports {scan_en}
 set view_clock_port clk
 set view_register_ports {bc_* dr_* rst_n}
 
+# The registers behind the ports are clocked within 50 ps of each other,
+# because the offset of each boundary pair at the top comes on top of their
+# spread, and the pairs are held to 0.1 ns. With 150 ps the spread at ss
+# reached 0.16 ns.
+set clock_max_skew 0.05
+
 # routing
 set signal_layers met1-met4
 set clock_layers met3-met4

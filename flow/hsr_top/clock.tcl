@@ -4,7 +4,7 @@
 clock_tree_synthesis \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -max_skew 0.15
+  {*}$router_args(cts)
 
 estimate_parasitics -placement
 
