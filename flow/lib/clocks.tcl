@@ -407,7 +407,8 @@ proc flow::load_location {loads} {
 # input one level up the tree, or get a buffer behind it, and its clock
 # gate, if any, can be sized. The buffer that
 # drives the block's clock pin alone can be sized, and with insert, clock
-# buffers go ahead of the pin. Each candidate is tried and taken back.
+# buffers go ahead of the pin, or with insert "pin" there alone. Each
+# candidate is tried and taken back.
 # refresh updates the parasitics after a change of the wires.
 proc flow::tune_block_clock {inst_name clock_pin cells insert refresh} {
   set block [ord::get_db_block]
@@ -451,7 +452,24 @@ proc flow::tune_block_clock {inst_name clock_pin cells insert refresh} {
         }
       }
     }
-    if {$insert} {
+    if {$insert eq "pin"} {
+      # a buffer ahead of the clock pin alone, next to it
+      foreach cell $cells {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $load -location $location \
+          -buffer_name ${inst_name}_clock_delay$added -net_name ${inst_name}_clock$added]
+        if {$buffer eq ""} {
+          flow::fail "no clock buffer could be put ahead of $inst_name/$clock_pin"
+        }
+        eval $refresh
+        set trial [flow::block_clock_cost $inst_name $clock_pin]
+        remove_buffers $buffer
+        if {$trial < $cost - 0.001} {
+          set best [list insert $cell "" $load $location]
+          set cost $trial
+        }
+      }
+      eval $refresh
+    } elseif {$insert} {
       foreach driver $drivers {
         set parent [flow::clock_parent $driver]
         if {$parent ne ""} {
