@@ -88,3 +88,24 @@ core-domain skew at ss, ff      0.398, 0.118  0.497, 0.191
 =============================== ============= =============
 
 The margin at ss is 12 ps, and the tree stage now takes about seven minutes. The weaker group buffers that this tuning chose left 12 register clock pins above the sign-off command's 150 ps clock slew limit at the typical corner, which run top-signoff-2 shows.
+
+Branch per partition, trials top-branch-1 to top-branch-4
+---------------------------------------------------------
+
+Four trials, on the partition built with the revised constraint set, tried to make the boundary clocks a structure of the tree rather than a tuning after it. Each partition's ``clk`` pin, its ``part_bcast`` and ``part_drain`` gates and its six ungated boundary registers were put on one net of their own, driven by a ``clkbuf_16`` 30 um above the partition, and the tree builder built the gated trees first, then the four branches against the insertion of the partition's timing view, then the trunk. No tuning followed. The offsets below are those of the flow's own extraction of each routed trial, with the partition's register behind each port taken from its views as in the flat check. The scripts of the trials are not committed.
+
+========================================================= ================== ==================
+trial                                                     pairs at ss, ns    pairs at ff, ns
+========================================================= ================== ==================
+top-branch-1, the branch against the slow view as read    +0.03 to +0.37     -0.01 to +0.09
+top-branch-2, the clock stage reads a copy of the slow    +0.05 to +0.19     -0.01 to +0.08
+view with early and late insertion exchanged
+top-branch-2 repeated after the estimate change           +0.16 to +0.44     +0.02 to +0.10
+top-branch-3, as 2 with each clk pin taken one cell up    -0.10 to +0.17     -0.07 to +0.01
+top-branch-4, as 3 with each 192-register broadcast gate  -0.02 to +0.33     -0.03 to +0.07
+split into four gates of 48 registers
+========================================================= ================== ==================
+
+Within one group behind a gate the branch held its registers to 0.04 to 0.15 ns of each other. Across groups, partitions and repeats it did not hold. The tree builder balances a branch on its own delay model, and on extracted wires the same branch came out up to 0.3 ns away from that at ss, by different amounts in each partition and each repeat, while the estimates on placed wires were up to 0.3 ns off the extraction in the other direction. The partition's own tree, of ``clkbuf_4`` and ``clkbuf_8`` cells, also slows about 2.9 times from ff to ss (0.71 to 2.04 ns), so a branch centred at ff sits 0.2 to 0.3 ns off at ss.
+
+The branch was therefore not adopted, and the layouts keep the tree of runs flat-3 and flat-4, in which each group of boundary registers has its own clock buffer and the group buffers and the partition's ``clk`` driver are tuned on both corners' extraction rules. Its worst pair sits within the 0.1 ns limit without margin, and the offset stays listed as a weak spot. Holding it with margin needs the branch to be judged on extracted wires, or a register side built from the same cells and loads as the partition's own tree, and neither was tried.
