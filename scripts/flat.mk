@@ -75,10 +75,40 @@ flat-clocks:
 flat-record:
 	@$(TCLSH) scripts/budget_record.tcl $(FLAT_DIR) $(FLAT_RECORD)
 
+# Worst setup path at ss and worst hold path at ff of each path class, for
+# the partition alone, the top on the partition's views, and flat. Each
+# session runs to its end, and the record is written only when all passed.
+WORST_DIR ?= $(FLAT_DIR)/worst_paths
+WORST_RECORD ?= runs/worst_paths.rst
+WORST_VIEWS ?= $(dir $(FLAT_PART))views
+WORST_RUN_NOTE ?=
+WORST_INPUTS = $(FLAT_PART).v $(FLAT_TOP).v $(foreach corner,$(FLAT_CORNERS),$(FLAT_PART).$(corner).spef \
+  $(FLAT_TOP).$(corner).spef $(WORST_VIEWS)/hsr_part_$(corner).lib) $(FLAT_PART_SDC) $(FLAT_SDC) \
+  scripts/flat_load.tcl scripts/worst_paths.tcl
+
+worst-paths:
+	@rm -rf $(WORST_DIR)
+	@mkdir -p $(WORST_DIR)/logs
+	@status=0; \
+	{ echo "date: $$(date -u '+%Y-%m-%d %H:%M UTC')"; echo "note: $(WORST_RUN_NOTE)"; \
+	  sha256sum $(WORST_INPUTS); } > $(WORST_DIR)/run.txt || status=1; \
+	for level in hsr_part hsr_top flat; do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(WORST_DIR)/logs/$$level.$$corner.log; \
+	    echo "worst paths: $$level at $$corner, see $$log"; \
+	    $(call flat_env,$$corner,$(WORST_DIR)/$$level/$$corner) WORST_LEVEL=$$level FLAT_PART_SDC=$(FLAT_PART_SDC) \
+	      WORST_PART_VIEW=$(WORST_VIEWS)/hsr_part_$$corner.lib $(FLAT_TIMER) scripts/worst_paths.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(worst: |ERROR)' $$log || tail -n 5 $$log; \
+	    grep -qE '^worst: .* each worst path in a class$$' $$log && ! grep -q '^ERROR' $$log || status=1; \
+	  done; \
+	done; \
+	test $$status -eq 0 || { echo "worst paths: failed, $(WORST_RECORD) is left as it was"; exit 1; }
+	@$(TCLSH) scripts/worst_paths.tcl $(WORST_DIR) $(WORST_RECORD)
+
 flat:
 	@status=0; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory flat-clocks || status=1; \
 	exit $$status
 
-.PHONY: flat flat-timing flat-clocks flat-record
+.PHONY: flat flat-timing flat-clocks flat-record worst-paths
