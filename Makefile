@@ -44,9 +44,11 @@ help:
 	@echo "layout:      make layout-place BLOCK=hsr_part (floorplan, place, cts, route, final, gds, views)"
 	@echo "equivalence: make equiv-part"
 	@echo "sign-off:    make signoff-ci | signoff-early | signoff"
-	@echo "hand-off:    make handoff (GDS, LEF, Liberty, netlist, SPEF, SDC, pin tables)"
+	@echo "hand-off:    make handoff HANDOFF_RUN=name (views, SPEF, SDC, pin tables, manifest), make pin-orders,"
+	@echo "             make handoff-bad-inputs"
 	@echo "own checks:  make own-checks (scan shift, four-state, pass-through latency)"
 	@echo "flat timing: make flat (flat-timing, flat-clocks), make flat-record"
+	@echo "worst paths: make worst-paths (worst path of each class at each level and flat)"
 	@echo "CI:          make ci"
 
 # synthesis
@@ -171,22 +173,4 @@ ci:
   floorplan-check signoff ci
 
 # hand-off views of both levels for chip integration
-HANDOFF := $(BUILD)/handoff
-
-handoff: $(PNR_ROOT)/hsr_part/views/done $(PNR_ROOT)/hsr_top/5_final.gds
-	$(MAKE) layout-views BLOCK=hsr_top
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	@for block in hsr_part hsr_top; do \
-	  cp $(PNR_ROOT)/$$block/5_final.gds $(HANDOFF)/$$block.gds; \
-	  cp $(PNR_ROOT)/$$block/5_final.v $(HANDOFF)/$$block.v; \
-	  cp $(PNR_ROOT)/$$block/5_final.def $(HANDOFF)/$$block.def; \
-	  for corner in ss ff; do cp $(PNR_ROOT)/$$block/5_final.$$corner.spef $(HANDOFF)/$$block.$$corner.spef; done; \
-	  cp $(PNR_ROOT)/$$block/views/$$block.lef $(HANDOFF)/; \
-	  for corner in ss tt ff; do cp $(PNR_ROOT)/$$block/views/$${block}_$$corner.lib $(HANDOFF)/; done; \
-	  for mode in func shift; do cp constraints/$$block.$$mode.sdc $(HANDOFF)/; done; \
-	  $(PYTHON) scripts/pin_table.py $(PNR_ROOT)/$$block/5_final.def $(HANDOFF)/$$block.pins.csv; \
-	done
-	@cp runs/budgets.rst $(HANDOFF)/
-	@ls $(HANDOFF)
-
-.PHONY: handoff
+include scripts/handoff.mk

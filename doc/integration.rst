@@ -1,12 +1,118 @@
 Integration
 ===========
 
-``hsr_top`` is delivered to chip integration as a hardened block. It contains four placed copies of one partition layout, four ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros from the kit and the top logic. It routes on met1 to met5, so the chip routes no signal over it. Its own signals and clocks keep to met1 to met4, and met5 carries only the grid, because long met5 runs into small gates broke the side-area antenna rule (see Specification, section Power grid). The supplies are ``VPWR`` and ``VGND``, reached on the block's met5 straps. The static IR drop limit of the block, given in Specification, section Power grid, counts from those straps, and the chip's own drop to them comes on top.
+``hsr_top`` is delivered to chip integration as a hardened block. It contains four placed copies of one partition layout, ``hsr_part``, four ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros from the kit and the top logic. It routes on met1 to met5, so the chip routes no signal over it. Its own signals and clocks keep to met1 to met4, and met5 carries only the grid, because long met5 runs into small gates broke the side-area antenna rule (see Specification, section Power grid). Everything that the block shows at its ports is given in Interface.
 
-Hand-off views
---------------
+Placement and orientation
+-------------------------
 
-The views are built by make from a clean checkout, through the per-block targets of the layout stages (``make layout-gds BLOCK=<block>``, ``make layout-views BLOCK=<block>``). ``make handoff`` builds the top's views as well and copies the views of both levels, their pin tables (``<block>.pins.csv``) and the budget record into ``build/handoff/``. Liberty views are written for three corners of the kit.
+The block is placed in R0, with its north edge toward the geometry block, the register port host, the clock and reset source and the test controller, its west edge toward the shading array, and its east edge toward the compositor and the memory controller. No other orientation keeps the pins on the sides of their neighbours. The signal pins are on met2 along the north edge and on met3 along the west and east edges, at the die edge, and no pin lies on the south edge. The pass-through bus enters on the west edge and leaves on the east edge in a band near the south edge, and ``pt_out[i]`` is at the height of ``pt_in[i]``, so the shading array and the memory controller see the same bit order at the same heights. The outline, and the partitions in R0 in a row along the south edge with the SRAMs in MX above them, are given in Specification, section Floorplan. The pin positions are listed in `Pin orders`_.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - requirement
+   * - ``clk``
+     - 12.0 ns in ``func``, 50.0 ns in ``shift``
+   * - ``cfg_clk``
+     - 40.0 ns in ``func``, asynchronous to ``clk``, 50.0 ns in ``shift``
+   * - ``rst_n``
+     - active low, asserted and released at any time, synchronized inside the block, at least 4 ``clk`` cycles long
+   * - ``cfg_rst_n``
+     - active low, asserted and released at any time, synchronized inside the block, at least 6 ``cfg_clk`` cycles long
+   * - clocks during a reset
+     - both clocks running, whichever reset is asserted
+   * - ``func`` mode
+     - ``scan_mode`` and ``scan_en`` low
+   * - ``shift`` mode
+     - ``scan_mode`` and ``scan_en`` high, ``rst_n`` and ``cfg_rst_n`` held high
+   * - after scan
+     - a reset of both domains before functional operation
+   * - drivers and loads assumed at the ports
+     - ``sky130_fd_sc_hd__buf_4`` and 10 fF
+
+The reset lengths and what each reset does alone are specified in Interface, section Resets. The block's clock tree starts at the ``clk`` and ``cfg_clk`` pins and reaches the registers of both levels. Its insertion is given in the Liberty views as the clock tree path of each clock pin, and the mean arrival at the port registers is given in `Figures`_.
+
+Port budgets
+------------
+
+Every port budget of the constraint sets is an input or output delay counted from the mean clock arrival at the block's registers, not from the clock edge at the ``clk`` pin. In the source set the budgets name ``at_mean_arrival``, which returns the clock and the register whose arrival lies nearest the mean at every corner (``-reference_pin``), and the timer counts each budget from that register's clock. The data on ``prim_data``, for example, must be at its pin at most 4.8 ns after the clock edge reaches the block's registers, which is later than the edge at ``clk`` by the mean arrival given in `Figures`_. The budgets of each port group are given in Specification, section Timing budgets.
+
+The chip meets these budgets when its registers on each link are clocked together with the block's registers. The chip's tree must therefore reach the block's ``clk`` pin earlier than its own registers on the link by the block's mean arrival, as the block's own tree does for its partitions. Any difference between the chip's register clocks and the block's mean arrival is taken from or added to the budget. The register port and top chain 7 count from the mean arrival of ``cfg_clk`` in the same way.
+
+Constraints
+-----------
+
+Each level has a source set for each mode (``constraints/<block>.func.sdc`` and ``constraints/<block>.shift.sdc``). The source sets give a written reason for every timing exception. They source ``/opt/signoff/sdc.tcl`` of the sign-off installation and pick their reference registers when they are read, so they must be read after the extracted parasitics, with the Tcl variable ``clock_tree_built`` set to 1. They serve the sign-off and any rebuild of a layout.
+
+The hand-off also carries an expanded copy of each set (``<block>.<mode>.expanded.sdc``). It is written by the timer from the final database, with propagated clocks and the extracted parasitics of ss, tt and ff read, and holds plain SDC in which every reference register is named. It reads in a plain OpenSTA session, without the sign-off installation, with the Liberty of any one corner. The reasons of the exceptions are not in it. Its reference registers belong to this layout, so it is written again whenever the layout changes, which ``make handoff`` does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - task
+     - constraints
+   * - chip timing with the block as a Liberty view
+     - the chip's own constraints, with propagated clocks
+   * - chip timing with the block's netlist and SPEF
+     - the chip's own constraints, with the block's exceptions between ``clk`` and ``cfg_clk`` and on ``rst_n`` and ``cfg_rst_n`` carried over from the expanded copy of the top
+   * - timing the block alone in a plain timer
+     - the expanded copy of the mode
+   * - sign-off, or a rebuild of a layout
+     - the source set, with the sign-off installation
+
+Chip integration needs the top's constraints only. The partition's set is needed to rebuild or time a partition alone. One partition set serves all four instances. Its port budgets start at half the period and are revised once from flat timing with extracted parasitics, as given in Specification, section Timing budgets, and the set is not changed after that revision. The revision has not been made yet, so the partition set may change once more.
+
+Timing the top's netlist with the kit's SRAM Liberty reports a 0.04 ns slew limit on the address and mask pins of every SRAM, which no cell meets. These pins are listed with that reason in the sign-off configuration and held to 0.5 ns by the constraints.
+
+Hand-off package
+----------------
+
+``make handoff HANDOFF_RUN=<name>`` writes the package of both levels into ``build/handoff/`` from the final databases in ``build/pnr/``. It runs no layout stage, so the layouts and views of both levels are built first (``make layout-gds BLOCK=<block>`` and ``make layout-views BLOCK=<block>``, which ``make signoff`` runs for all but the top's views). It stops if a view is missing, if the views of a level were not made from its final database and GDS, or if a netlist, DEF or SPEF file is older than the final database. The recipe is in ``scripts/handoff.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - content
+   * - ``<block>.gds``
+     - layout, for ``hsr_top`` with the partitions and the SRAMs merged in
+   * - ``<block>.lef``
+     - abstract with pins, obstructions on every layer and antenna data
+   * - ``<block>_<corner>.lib``
+     - timing view at ss, tt and ff (see `Liberty corners`_)
+   * - ``<block>.v``, ``<block>.def``
+     - final netlist without fill and tap cells, and final DEF
+   * - ``<block>.<corner>.spef``
+     - parasitics at ss (maximum RC), tt (nominal) and ff (minimum RC)
+   * - ``<block>.<mode>.sdc``
+     - source set of the mode, as committed
+   * - ``<block>.<mode>.expanded.sdc``
+     - expanded copy of the source set
+   * - ``<block>.pins.csv``
+     - every signal pin with its edge, layer and centre, from the final DEF (``scripts/pin_table.py``)
+   * - ``pin_orders.rst``
+     - the pin order tables of `Pin orders`_, made from the same DEFs
+   * - ``budgets.rst``
+     - the budget record (see `Budget record`_)
+   * - ``sdc_checks.txt``
+     - the outcome of the check of each expanded copy
+   * - ``manifest.tsv``
+     - every file with its SHA-256, size and source, the run name, the commit and whether the work tree was clean
+
+The final stage of the flow extracts ss and ff. The tt SPEF is extracted by the hand-off from the final database with the kit's nominal rules, in a session of its own (``scripts/extract_spef.tcl``). The expanded copies are written by ``scripts/expand_sdc.tcl``. The run name comes from ``HANDOFF_RUN`` and is ``unnamed`` without it. Logs are kept in ``build/handoff-logs/``.
+
+Each expanded copy is checked in OpenSTA (``sta``) at ss, tt and ff by ``scripts/check_sdc.tcl``, on the package's netlist and SPEF. One session reads the source set with the sign-off installation. A second reads the expanded copy with ``source`` disabled, and fails on any warning or error while it is read. The constraints that the timer writes back from both sessions must match line for line, apart from the name of the reference register. The worst setup and hold slack and the setup and hold slack at every port must agree within 5 ps, which covers the different reference registers that one corner and three corners pick. ``make handoff-bad-inputs`` runs each check of the hand-off once more on a bad input, on which it must fail: the source set in place of the expanded copy, an expanded copy without its slew limit, with an unknown reference register or held to a zero tolerance, a source set that names a missing port, a partition view changed after its stamp, a pin that no neighbour takes, and a file in the package that no step made.
+
+Liberty corners
+~~~~~~~~~~~~~~~
 
 ====== ================================================
 corner Liberty of the kit's cells
@@ -16,37 +122,7 @@ tt     ``sky130_fd_sc_hd__tt_025C_1v80``
 ff     ``sky130_fd_sc_hd__ff_n40C_1v95``
 ====== ================================================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 43 43
-
-   * - view
-     - ``hsr_part``
-     - ``hsr_top``
-   * - GDS
-     - ``build/pnr/hsr_part/views/hsr_part.gds``
-     - ``build/pnr/hsr_top/5_final.gds``, with the partitions and the SRAMs merged in
-   * - LEF
-     - ``build/pnr/hsr_part/views/hsr_part.lef``
-     - ``build/pnr/hsr_top/views/hsr_top.lef``, written by ``make handoff``
-   * - Liberty, ss, tt and ff
-     - ``build/pnr/hsr_part/views/hsr_part_<corner>.lib``
-     - ``build/pnr/hsr_top/views/hsr_top_<corner>.lib``, written by ``make handoff``
-   * - netlist
-     - ``build/pnr/hsr_part/5_final.v``
-     - ``build/pnr/hsr_top/5_final.v``
-   * - SPEF, ss and ff
-     - ``build/pnr/hsr_part/5_final.ss.spef``, ``build/pnr/hsr_part/5_final.ff.spef``
-     - ``build/pnr/hsr_top/5_final.ss.spef``, ``build/pnr/hsr_top/5_final.ff.spef``
-   * - SDC, by mode
-     - ``constraints/hsr_part.func.sdc``, ``constraints/hsr_part.shift.sdc``
-     - ``constraints/hsr_top.func.sdc``, ``constraints/hsr_top.shift.sdc``
-
-The partition's views and GDS were built by run part-layout-2 of the runs table, and the top's GDS and the SPEF files of both levels by runs part-layout-2 and top-route-1. No run has built the top's LEF and Liberty views or filled ``build/handoff/`` yet. The final stage extracts parasitics at ss and ff only, so there is no typical SPEF.
-
-The SRAM views are the kit's, read from the PDK where they lie, apart from the run-time copies given below. The SRAM has a typical Liberty only, so the timing of the top's paths through it, in every corner's view, is an estimate. Which views a run has built, and from which database, is recorded in the runs table.
-
-The layout reads run-time copies of three kit views, written into the build folder by the flow.
+The SRAM has a typical Liberty only, so the top's views time the paths through it with that view at every corner, and those paths are estimates. The layout reads run-time copies of three kit views, written into the build folder by the flow.
 
 .. list-table::
    :header-rows: 1
@@ -61,15 +137,10 @@ The layout reads run-time copies of three kit views, written into the build fold
    * - SRAM Liberty
      - The 0.04 ns slew limit of the address and mask pins is removed, because no cell meets it. The constraint set holds those pins to 0.5 ns.
 
-The GDS of the block takes the SRAM from the kit's GDS. The LVS check of run top-signoff-1 reports that the SRAM cell in the merged GDS differs from the kit's GDS file. This is open.
-
-Partition constraint set
-------------------------
-
-One constraint set, in the two files of the table above, serves all four partition instances. Its port budgets start at half the period and are revised once from flat timing with extracted parasitics, as given in Specification, section Timing budgets. After that revision the set is not changed. Chip integration times the block with the top's set, and needs the partition's set only to rebuild or time a partition on its own.
+The GDS of the block takes the SRAM from the kit's GDS.
 
 Budget record
--------------
+~~~~~~~~~~~~~
 
 The budget record lists each partition port with the following columns.
 
@@ -82,131 +153,17 @@ budget after                       the same after the revision, in ns
 ``u_part0`` to ``u_part3``         flat setup slack at ss and hold slack at ff, extracted, in ns
 ================================== ===============================================================
 
-The record is kept with the run records under the title Partition port budgets. It is generated from each flat run by ``make flat-record`` and copied into the hand-off by ``make handoff``. Its last form comes from run flat-4 and holds the first budgets only, because the single revision has not been made yet. In that run every timed port bit has nonnegative flat setup slack at ss and hold slack at ff in all four instances.
+The record is kept with the run records under the title Partition port budgets. It is generated from each flat run by ``make flat-record`` and copied into the package by ``make handoff``. Its last form comes from run flat-4 and holds the first budgets only, because the single revision has not been made yet. In that run every timed port bit has nonnegative flat setup slack at ss and hold slack at ff in all four instances.
 
-Pin orders
-----------
+Power
+-----
 
-Each bus is placed in ascending bit order, from west to east on the north edge and from south to north on the west and east edges. The pass-through bus enters on the west edge and leaves on the east edge on met3, and ``pt_out[i]`` is at the same height as ``pt_in[i]``, at the top and in each partition, so each bit runs straight across the block.
+The supplies are ``VPWR`` and ``VGND``. The block's only supply pins are its horizontal met5 straps, given in `Supply pins`_. The chip's grid joins the block on met5 alone, with met5 straps that meet the block's straps at their west and east ends or overlap them, because the block uses met1 to met4 for its own wires and grid. Inside the block the met5 straps reach the top's vertical met4 straps (1.6 um wide, every 55.2 um for each net), the vertical met4 straps that are each partition's supply pins, and the met4 ring of each SRAM, through met4 to met5 vias where they cross. The SRAMs' ``vccd1`` and ``vssd1`` are connected to ``VPWR`` and ``VGND``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 60
+The static IR drop limit of the specification, 3% a rail, is shared between the levels because their drops add. The partition's own grid takes 1.0% from its met4 straps and the top's grid 2.0% from the block's met5 straps, as given in Specification, section Power grid. Each SRAM is taken as 8 mW, so the top's drop is an estimate. The drop of the chip's grid up to the block's met5 straps comes on top of the 3%. The measured drops are in `Figures`_.
 
-   * - neighbour
-     - edge
-     - ports, in order
-   * - shading array
-     - west, in the pass-through band
-     - ``pt_in[0]`` to ``pt_in[143]`` from the foot of the band, on consecutive met3 tracks
-   * - memory controller
-     - east, in the pass-through band
-     - ``pt_out[0]`` to ``pt_out[143]``, each at the height of ``pt_in`` with the same index
-   * - compositor
-     - east, above the band
-     - ``res_valid``, ``res_first``, ``res_last``, ``res_ready``, ``res_tile[12:0]``, ``res_data[47:0]``
-   * - geometry block
-     - north, middle
-     - ``prim_valid``, ``prim_sot``, ``prim_ready``, ``prim_data[63:0]``
-   * - clock and reset source
-     - north, middle, west of the primitive link
-     - ``rst_n``, ``clk``
-   * - register port host
-     - north, west of the middle
-     - ``cfg_rst_n``, ``cfg_clk``, ``cfg_req``, ``cfg_we``, ``cfg_ack``, ``cfg_addr[15:0]``, ``cfg_wdata[31:0]``, ``cfg_rdata[31:0]``
-   * - test controller
-     - north, east of the primitive link
-     - ``scan_mode``, ``scan_en``
-   * - test controller
-     - north, over partition p
-     - the chains of ``u_part<p>``, each ``scan_in`` beside its ``scan_out`` (see `Test ports`_)
-   * - test controller
-     - north, spread along the edge
-     - top chains 0 to 6 over the seven columns in which they are stitched, chain 7 just east of the register port, each ``scan_in`` beside its ``scan_out``
-
-From west to east the north edge therefore carries top chain 0, the chains of ``u_part0``, the register port with top chain 1, top chains 7 and 2, the chains of ``u_part1``, the clock and reset, the primitive link with top chain 3, the test controls, the chains of ``u_part2``, top chains 4 and 5, the chains of ``u_part3`` and top chain 6. The pins of top chains 1 and 3 stand between bits of ``cfg_addr`` and of ``prim_data``, whose bits are still in ascending order.
-
-The pin coordinates of each level are written by ``make handoff`` from the final DEF as a table (``hsr_top.pins.csv``, ``hsr_part.pins.csv``). The ranges below were read from such a table, made from the final DEFs of runs top-route-1 and part-layout-2 (589 top pins, 555 partition pins). Heights are from the south edge of the die and positions along the north edge from its west end, at pin centres, in um.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 14 12 40
-
-   * - ports
-     - edge
-     - layer
-     - range (um)
-   * - ``pt_in[0]`` to ``pt_in[143]``
-     - west
-     - met3
-     - 11.90 to 109.14
-   * - ``pt_out[0]`` to ``pt_out[143]``
-     - east
-     - met3
-     - 11.90 to 109.14
-   * - ``res_valid``, ``res_first``, ``res_last``, ``res_ready``, ``res_tile``, ``res_data``
-     - east
-     - met3
-     - 296.82 to 411.06
-   * - ``cfg_rst_n`` to ``cfg_rdata[31]``
-     - north
-     - met2
-     - 453.33 to 761.07
-   * - ``rst_n``, ``clk``
-     - north
-     - met2
-     - 975.89, 980.49
-   * - ``prim_valid`` to ``prim_data[63]``
-     - north
-     - met2
-     - 985.09 to 1,282.25
-   * - ``scan_mode``, ``scan_en``
-     - north
-     - met2
-     - 1,286.85, 1,291.45
-   * - chains of ``u_part0`` to ``u_part3``
-     - north
-     - met2
-     - 295.09 to 407.79, 806.61 to 919.31, 1,318.13 to 1,430.83, 1,829.65 to 1,942.35
-   * - top chains 0 to 7, ``scan_in``
-     - north
-     - met2
-     - 161.69, 484.15, 805.69, 1,128.15, 1,451.07, 1,773.53, 2,095.53, 778.09
-
-Inside each partition the pass-through pins lie at 6.46 to 103.70 um above its south edge on both sides, so at the top's heights once the row is placed at y = 5.44 um.
-
-Clocks and resets at the boundary
----------------------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - item
-     - requirement
-   * - ``clk``
-     - 12.0 ns in ``func``, 50.0 ns in ``shift``
-   * - ``cfg_clk``
-     - 40.0 ns in ``func``, asynchronous to ``clk``, 50.0 ns in ``shift``
-   * - ``rst_n``, ``cfg_rst_n``
-     - active low, asserted and released at any time, synchronized inside the block
-   * - minimum reset lengths
-     - as given in Interface, section Resets
-   * - clocks during a reset
-     - both clocks running, whichever reset is asserted
-   * - ``func`` mode
-     - ``scan_mode`` and ``scan_en`` low
-   * - ``shift`` mode
-     - ``scan_mode`` and ``scan_en`` high, ``rst_n`` and ``cfg_rst_n`` held high
-   * - after scan
-     - a reset of both domains before functional operation
-   * - drivers and loads assumed at the ports
-     - ``sky130_fd_sc_hd__buf_4`` and 10 fF
-   * - port budgets
-     - as given in Specification, section Timing budgets
-
-Test ports
-----------
+Test
+----
 
 The block has 40 scan chains of mux-D scan flops, each at most 500 flops long and each on one clock.
 
@@ -221,4 +178,65 @@ bits 31:24                 ``u_part2``, chains 0 to 7 ``clk``      309 or 310
 bits 39:32                 ``u_part3``, chains 0 to 7 ``clk``      309 or 310
 ========================== ========================== ============ ==================================================
 
-The lengths are those stitched in runs part-layout-2 and top-route-1. The scan shift simulation (``make own-scan``) traced the same lengths through all 40 chains (12,595 flops) on an earlier placement in run own-1. Partition p's chain c is on ``scan_in[8 + 8p + c]`` and ``scan_out[8 + 8p + c]``. The partition chains reach the top ports with no top logic between. Shift is the only test mode that is timed at sign-off, with 40% of the 50 ns period as the budget on each port. The hand-off contains no test patterns.
+Partition p's chain c is on ``scan_in[8 + 8p + c]`` and ``scan_out[8 + 8p + c]``, and the partition chains reach the top ports with no top logic between. The lengths are those given in Specification, section Scan and clock gating, and the scan shift simulation (``make own-scan``) traces every chain from ``scan_in`` to ``scan_out``. The modes are ``func`` and ``shift`` as given in `Clocks and resets`_, and ``scan_mode`` is static in both. Shift is the only test mode that is timed at sign-off, with 40% of the 50 ns period as the budget on each port. Capture, with ``scan_mode`` high and ``scan_en`` low, is not one of the specified modes and is not timed.
+
+Figures
+-------
+
+The figures below are those of the layouts of 19e159d: the partition's from sign-off run part-signoff-4, the top's from sign-off run top-signoff-3, and the flat figures from run flat-4, which times both levels' netlists together with extracted parasitics. The runs are listed in the runs table. They will be replaced by those of the final runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - ``hsr_part``
+     - ``hsr_top``
+     - flat
+   * - setup slack at ss, ``func``
+     - +0.583 ns
+     - +0.182 ns (SRAM paths estimated)
+     - +0.082 ns
+   * - hold slack at ff
+     - +0.094 ns
+     - +0.055 ns (SRAM paths estimated)
+     - +0.061 ns
+   * - mean clock arrival at the port registers, from the clock pin, ss
+     - 2.210 ns
+     - 4.181 ns
+     -
+   * - clock insertion across both levels, ss
+     -
+     -
+     - 4.487 ns
+   * - core-domain skew, ss and ff
+     -
+     -
+     - 0.382 and 0.168 ns
+   * - static IR drop, worst rail
+     - 0.033%
+     - 0.104%, an estimate
+     -
+   * - power, bench workload at tt
+     - 7.13 mW
+     - 86.8 mW with the partitions and SRAMs, an estimate
+     -
+
+What was not checked
+--------------------
+
+- No metal fill has been inserted, and the sign-off DRC of both levels ran the kit's front-end, back-end and off-grid rules without the density rules, because density is judged over the whole die and fill is inserted once at chip level. Fill adds wire capacitance that none of the SPEF files holds, so the block must be timed again on the filled layout.
+- No test patterns exist. No pattern generator is part of the flow, so only the shift through every chain has been simulated, and capture has been neither simulated nor timed.
+- Every figure that rests on the SRAM's typical-only Liberty is an estimate: the timing of paths through the SRAMs at every corner, the SRAM power and the top's IR drop.
+- The tt SPEF is extracted by the hand-off and is used by no sign-off figure. The sign-off extracts its own parasitics.
+- The hand-off copies the GDS, LEF, Liberty views and netlists as the flow left them and checks only that the views were made from the final database. Their content is checked by the sign-off runs alone.
+- The expanded constraints are checked in OpenSTA against the source set only, on the flow's extraction. They were not read into the router or into sign-off.
+- No timing with crosstalk was run, because neither the specification nor the sign-off asks for it.
+- The open items of the README (the partition budget revision, the boundary register pair at its 0.1 ns limit, and the slew margin of one partition output) apply to the package too.
+
+Pin orders
+----------
+
+Each bus is placed in ascending bit order, from west to east on the north edge and from south to north on the west and east edges. The pass-through bus enters on the west edge and leaves on the east edge on met3, and ``pt_out[i]`` is at the same height as ``pt_in[i]``, at the top and in each partition, so each bit runs straight across the block. The chains of each partition stand over it on the north edge, each ``scan_in`` beside its ``scan_out``, and the top chains are spread along the edge over the columns in which they are stitched. The tables below are generated by ``scripts/pin_orders.py`` from the final DEFs of both levels and are rewritten with ``make pin-orders``.
+
+.. include:: pin_orders.rst

@@ -1,0 +1,204 @@
+# Included by the Makefile after tools/tools.mk and flow/flow.mk. The
+# hand-off reads the final databases in $(PNR_ROOT) and never runs a layout
+# stage, so a missing or stale view fails it.
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LOGS := $(BUILD)/handoff-logs
+HANDOFF_SOURCES := $(HANDOFF_LOGS)/sources.tsv
+HANDOFF_RUN ?= unnamed
+HANDOFF_MODES := func shift
+HANDOFF_STA ?= sta -no_init -no_splash -exit -threads $(THREADS)
+PIN_ORDERS := doc/pin_orders.rst
+PIN_ORDER_DEFS := $(PNR_ROOT)/hsr_top/5_final.def $(PNR_ROOT)/hsr_part/5_final.def
+
+# corners and the kit's cell library of each
+HANDOFF_CORNERS := ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
+
+# The expanded constraints pick one reference register for all corners,
+# and the source set one for each corner, so port slacks may differ by the
+# spread of the registers nearest the mean arrival.
+HANDOFF_SDC_TOLERANCE_NS := 0.005
+
+# macro views timed with each level, CORNER standing for the corner
+HANDOFF_SRAM_LIB := $(KIT_SRAM)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+handoff_macros_hsr_part :=
+handoff_macros_hsr_top := $(HANDOFF)/hsr_part_CORNER.lib $(HANDOFF_SRAM_LIB)
+
+handoff_inputs = $(addprefix $(PNR_ROOT)/$(1)/,5_final.odb 5_final.def 5_final.v 5_final.gds 5_final.ss.spef \
+  5_final.ff.spef stamps/views.sum views/done views/$(1).lef views/$(1)_ss.lib views/$(1)_tt.lib \
+  views/$(1)_ff.lib) $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc)
+
+# $(call handoff_copy,SOURCE,NAME) copies a file into the hand-off and
+# records where it came from
+handoff_copy = cp $(1) $(HANDOFF)/$(2) && printf '%s\t%s\n' "$(2)" "$(1)" >> $(HANDOFF_SOURCES)
+handoff_made = printf '%s\t%s\n' "$(1)" "$(2)" >> $(HANDOFF_SOURCES)
+
+define handoff_block
+	@echo "handoff: $(1)"
+	@for file in $(call handoff_inputs,$(1)); do \
+	  test -f $$file || { echo "handoff: $$file is missing, see make layout-gds and layout-views BLOCK=$(1)"; exit 1; }; \
+	done
+	@grep -q ' $(PNR_ROOT)/$(1)/5_final.odb$$' $(PNR_ROOT)/$(1)/stamps/views.sum && \
+	  grep ' $(PNR_ROOT)/' $(PNR_ROOT)/$(1)/stamps/views.sum | sha256sum --quiet -c - && \
+	  (cd $(PNR_ROOT)/$(1)/views && sha256sum --quiet -c done) || \
+	  { echo "handoff: the views of $(1) were not made from its final database and GDS"; exit 1; }
+	@for file in 5_final.def 5_final.v 5_final.ss.spef 5_final.ff.spef; do \
+	  test ! $(PNR_ROOT)/$(1)/$$file -ot $(PNR_ROOT)/$(1)/5_final.odb || \
+	    { echo "handoff: $(PNR_ROOT)/$(1)/$$file is older than the final database"; exit 1; }; \
+	done
+
+	@$(call handoff_copy,$(PNR_ROOT)/$(1)/5_final.gds,$(1).gds)
+	@$(call handoff_copy,$(PNR_ROOT)/$(1)/views/$(1).lef,$(1).lef)
+	@$(call handoff_copy,$(PNR_ROOT)/$(1)/5_final.v,$(1).v)
+	@$(call handoff_copy,$(PNR_ROOT)/$(1)/5_final.def,$(1).def)
+	@for corner in ss tt ff; do \
+	  $(call handoff_copy,$(PNR_ROOT)/$(1)/views/$(1)_$$corner.lib,$(1)_$$corner.lib); \
+	done
+	@for corner in ss ff; do \
+	  $(call handoff_copy,$(PNR_ROOT)/$(1)/5_final.$$corner.spef,$(1).$$corner.spef); \
+	done
+
+	@echo "handoff: $(1) extraction at tt"
+	@$(call flow_env,$(1)) HANDOFF_CORNER=tt HANDOFF_SPEF=$(HANDOFF)/$(1).tt.spef \
+	  $(PNR) scripts/extract_spef.tcl > $(HANDOFF_LOGS)/$(1).extract_tt.log 2>&1 || \
+	  { tail -n 20 $(HANDOFF_LOGS)/$(1).extract_tt.log; echo "handoff: extraction of $(1) failed"; exit 1; }
+	@$(call handoff_made,$(1).tt.spef,scripts/extract_spef.tcl on $(PNR_ROOT)/$(1)/5_final.odb)
+
+	@for mode in $(HANDOFF_MODES); do \
+	  echo "handoff: $(1) $$mode constraints, expanded"; \
+	  $(call handoff_copy,constraints/$(1).$$mode.sdc,$(1).$$mode.sdc); \
+	  log=$(HANDOFF_LOGS)/$(1).$$mode.expand.log; \
+	  $(call flow_env,$(1)) HANDOFF_SDC=constraints/$(1).$$mode.sdc HANDOFF_EXPANDED=$(HANDOFF)/$(1).$$mode.expanded.sdc \
+	    HANDOFF_SPEF=$(HANDOFF)/$(1).CORNER.spef HANDOFF_MACRO_LIBS="$(handoff_macros_$(1))" \
+	    $(PNR) scripts/expand_sdc.tcl > $$log 2>&1 || \
+	    { tail -n 20 $$log; echo "handoff: expansion of constraints/$(1).$$mode.sdc failed"; exit 1; }; \
+	  $(call handoff_made,$(1).$$mode.expanded.sdc,scripts/expand_sdc.tcl from constraints/$(1).$$mode.sdc on $(PNR_ROOT)/$(1)/5_final.odb); \
+	done
+
+	@status=0; \
+	macros="$(handoff_macros_$(1))"; \
+	for mode in $(HANDOFF_MODES); do \
+	  for entry in $(HANDOFF_CORNERS); do \
+	    corner=$${entry%%:*}; \
+	    log=$(HANDOFF_LOGS)/$(1).$$mode.$$corner; \
+	    export CHECK_BLOCK=$(1) CHECK_CORNER=$$corner CHECK_NETLIST=$(HANDOFF)/$(1).v \
+	      CHECK_SPEF=$(HANDOFF)/$(1).$$corner.spef \
+	      CHECK_LIBS="$(KIT_CELLS)/lib/sky130_fd_sc_hd__$${entry#*:}.lib $${macros//CORNER/$$corner}"; \
+	    CHECK_ROLE=source CHECK_SDC=constraints/$(1).$$mode.sdc CHECK_OUT=$$log.source \
+	      $(HANDOFF_STA) scripts/check_sdc.tcl > $$log.source.log 2>&1 || \
+	      { status=1; tail -n 5 $$log.source.log; continue; }; \
+	    CHECK_ROLE=expanded CHECK_SDC=$(HANDOFF)/$(1).$$mode.expanded.sdc CHECK_OUT=$$log.expanded \
+	      CHECK_REFERENCE=$$log.source CHECK_TOLERANCE_NS=$(HANDOFF_SDC_TOLERANCE_NS) \
+	      $(HANDOFF_STA) scripts/check_sdc.tcl > $$log.expanded.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)' $$log.expanded.log | tee -a $(HANDOFF)/sdc_checks.txt || \
+	      { status=1; tail -n 5 $$log.expanded.log; }; \
+	  done; \
+	done; \
+	test $$status -eq 0 || { echo "handoff: the expanded constraints of $(1) do not stand in for the source set"; exit 1; }
+
+	@$(PYTHON) scripts/pin_table.py $(HANDOFF)/$(1).def $(HANDOFF)/$(1).pins.csv
+	@$(call handoff_made,$(1).pins.csv,scripts/pin_table.py on $(PNR_ROOT)/$(1)/5_final.def)
+endef
+
+handoff:
+	@rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF) $(HANDOFF_LOGS) && : > $(HANDOFF_SOURCES)
+	$(call handoff_block,hsr_part)
+	$(call handoff_block,hsr_top)
+	@$(call handoff_made,sdc_checks.txt,scripts/check_sdc.tcl in OpenSTA on the hand-off's netlists and SPEF)
+	@$(call handoff_copy,runs/budgets.rst,budgets.rst)
+	@$(PYTHON) scripts/pin_orders.py $(PIN_ORDER_DEFS) $(HANDOFF)/pin_orders.rst
+	@$(call handoff_made,pin_orders.rst,scripts/pin_orders.py on $(PIN_ORDER_DEFS))
+	@cmp -s $(HANDOFF)/pin_orders.rst $(PIN_ORDERS) || \
+	  echo "handoff: note: $(PIN_ORDERS) was not made from these DEFs, make pin-orders rewrites it"
+	@$(PYTHON) scripts/manifest.py $(HANDOFF) $(HANDOFF_SOURCES) "$(HANDOFF_RUN)"
+
+# Each hand-off check once more on a bad input, where it must fail with its
+# own message, on the files of the last make handoff: the top's source set
+# in place of its expanded copy, an expanded copy without its slew limit,
+# with an unknown reference register or held to a zero tolerance, a source
+# set with a port that does not exist, a partition view changed after its
+# stamp, a pin that no neighbour takes, and a file in the hand-off that no
+# step made.
+HANDOFF_BAD := $(HANDOFF_LOGS)/bad
+handoff_bad_sdc_check = CHECK_BLOCK=hsr_top CHECK_CORNER=ss CHECK_NETLIST=$(HANDOFF)/hsr_top.v \
+  CHECK_SPEF=$(HANDOFF)/hsr_top.ss.spef CHECK_ROLE=expanded CHECK_REFERENCE=$(HANDOFF_LOGS)/hsr_top.func.ss.source \
+  CHECK_LIBS="$(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(HANDOFF)/hsr_part_ss.lib $(HANDOFF_SRAM_LIB)" \
+  CHECK_SDC=$(HANDOFF_BAD)/$(1).sdc CHECK_OUT=$(HANDOFF_BAD)/$(1) CHECK_TOLERANCE_NS=$(2) \
+  $(HANDOFF_STA) scripts/check_sdc.tcl
+
+handoff-bad-prepare:
+	@test -f $(HANDOFF)/manifest.tsv || { echo "handoff-bad: no complete hand-off in $(HANDOFF), make handoff first"; exit 2; }
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+
+handoff-bad-sdc-source: handoff-bad-prepare
+	@cp constraints/hsr_top.func.sdc $(HANDOFF_BAD)/sdc_source.sdc
+	@$(call handoff_bad_sdc_check,sdc_source,$(HANDOFF_SDC_TOLERANCE_NS))
+
+handoff-bad-sdc-slew: handoff-bad-prepare
+	@grep -v '^set_max_transition' $(HANDOFF)/hsr_top.func.expanded.sdc > $(HANDOFF_BAD)/sdc_slew.sdc || true
+	@! cmp -s $(HANDOFF)/hsr_top.func.expanded.sdc $(HANDOFF_BAD)/sdc_slew.sdc || { echo "handoff-bad: no slew limit to take out"; exit 2; }
+	@$(call handoff_bad_sdc_check,sdc_slew,$(HANDOFF_SDC_TOLERANCE_NS))
+
+handoff-bad-sdc-register: handoff-bad-prepare
+	@sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {no_such_register\/CLK}]/' \
+	  $(HANDOFF)/hsr_top.func.expanded.sdc > $(HANDOFF_BAD)/sdc_register.sdc
+	@grep -q no_such_register $(HANDOFF_BAD)/sdc_register.sdc || { echo "handoff-bad: no reference pin to rename"; exit 2; }
+	@$(call handoff_bad_sdc_check,sdc_register,$(HANDOFF_SDC_TOLERANCE_NS))
+
+handoff-bad-sdc-tolerance: handoff-bad-prepare
+	@cp $(HANDOFF)/hsr_top.func.expanded.sdc $(HANDOFF_BAD)/sdc_tolerance.sdc
+	@$(call handoff_bad_sdc_check,sdc_tolerance,0)
+
+handoff-bad-expand: handoff-bad-prepare
+	@{ cat constraints/hsr_part.func.sdc; echo 'set_load 0.010 [get_ports no_such_port]'; } > $(HANDOFF_BAD)/expand.sdc
+	@$(call flow_env,hsr_part) HANDOFF_SDC=$(abspath $(HANDOFF_BAD))/expand.sdc HANDOFF_EXPANDED=$(HANDOFF_BAD)/expand.expanded.sdc \
+	  HANDOFF_SPEF=$(HANDOFF)/hsr_part.CORNER.spef $(PNR) scripts/expand_sdc.tcl
+
+handoff-bad-views: handoff-bad-prepare
+	@mkdir -p $(HANDOFF_BAD)/pnr && cp -rs $(abspath $(PNR_ROOT))/hsr_part $(HANDOFF_BAD)/pnr/
+	@sed 's| $(PNR_ROOT)/| $(HANDOFF_BAD)/pnr/|' $(PNR_ROOT)/hsr_part/stamps/views.sum > $(HANDOFF_BAD)/views.sum
+	@rm $(HANDOFF_BAD)/pnr/hsr_part/stamps/views.sum && mv $(HANDOFF_BAD)/views.sum $(HANDOFF_BAD)/pnr/hsr_part/stamps/views.sum
+	@rm $(HANDOFF_BAD)/pnr/hsr_part/views/hsr_part_tt.lib
+	@{ cat $(PNR_ROOT)/hsr_part/views/hsr_part_tt.lib; echo "/* changed after the views were stamped */"; } \
+	  > $(HANDOFF_BAD)/pnr/hsr_part/views/hsr_part_tt.lib
+	@$(MAKE) --no-print-directory handoff PNR_ROOT=$(HANDOFF_BAD)/pnr HANDOFF=$(HANDOFF_BAD)/views \
+	  HANDOFF_LOGS=$(HANDOFF_BAD)/views_logs
+
+handoff-bad-pin-orders: handoff-bad-prepare
+	@sed 's/^\(\s*- \)scan_mode /\1debug_mode /' $(HANDOFF)/hsr_top.def > $(HANDOFF_BAD)/hsr_top.def
+	@grep -q 'debug_mode' $(HANDOFF_BAD)/hsr_top.def || { echo "handoff-bad: no scan_mode pin to rename"; exit 2; }
+	@$(PYTHON) scripts/pin_orders.py $(HANDOFF_BAD)/hsr_top.def $(HANDOFF)/hsr_part.def $(HANDOFF_BAD)/pin_orders.rst
+
+handoff-bad-manifest: handoff-bad-prepare
+	@mkdir -p $(HANDOFF_BAD)/manifest && cp $(HANDOFF)/budgets.rst $(HANDOFF)/sdc_checks.txt $(HANDOFF_BAD)/manifest/
+	@printf 'budgets.rst\truns/budgets.rst\n' > $(HANDOFF_BAD)/manifest_sources.tsv
+	@$(PYTHON) scripts/manifest.py $(HANDOFF_BAD)/manifest $(HANDOFF_BAD)/manifest_sources.tsv bad-input
+
+HANDOFF_BAD_INPUTS := handoff-bad-sdc-source handoff-bad-sdc-slew handoff-bad-sdc-register handoff-bad-sdc-tolerance \
+  handoff-bad-expand handoff-bad-views handoff-bad-pin-orders handoff-bad-manifest
+handoff_expect_handoff-bad-sdc-source := ^FAIL: reading .*the constraints source
+handoff_expect_handoff-bad-sdc-slew := ^FAIL: hsr_top ss: the constraints differ
+handoff_expect_handoff-bad-sdc-register := ^FAIL: reading .*no_such_register
+handoff_expect_handoff-bad-sdc-tolerance := ^FAIL: hsr_top ss: [0-9]+ figures differ
+handoff_expect_handoff-bad-expand := ^FLOW-FAIL: constraints .*no_such_port
+handoff_expect_handoff-bad-views := ^handoff: the views of hsr_part were not made
+handoff_expect_handoff-bad-pin-orders := ^pin_orders: top pins without a neighbour
+handoff_expect_handoff-bad-manifest := ^manifest: no source is recorded
+
+handoff-bad-inputs:
+	@missed=0; \
+	$(foreach check,$(HANDOFF_BAD_INPUTS),\
+	  log=$(HANDOFF_LOGS)/$(check).log; \
+	  if $(MAKE) --no-print-directory $(check) > $$log 2>&1; then \
+	    missed=$$((missed + 1)); echo "MISS: $(check) passed on its bad input, see $$log"; \
+	  elif grep -qE '$(handoff_expect_$(check))' $$log; then \
+	    echo "ok: $(check) fails on its bad input"; grep -m 1 -E '$(handoff_expect_$(check))' $$log | cut -c1-160 | sed 's/^/  /'; \
+	  else missed=$$((missed + 1)); echo "MISS: $(check) failed for another reason, see $$log"; tail -n 3 $$log; fi;) \
+	test $$missed -eq 0
+
+# the pin order tables of the integration notes, from the final DEFs
+pin-orders:
+	@for file in $(PIN_ORDER_DEFS); do test -f $$file || { echo "pin orders: $$file is missing"; exit 1; }; done
+	@$(PYTHON) scripts/pin_orders.py $(PIN_ORDER_DEFS) $(PIN_ORDERS)
+
+.PHONY: handoff pin-orders handoff-bad-prepare handoff-bad-inputs $(HANDOFF_BAD_INPUTS)
