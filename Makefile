@@ -41,15 +41,19 @@ endef
 help:
 	@echo "synthesis:   make synth | synth-part | synth-top"
 	@echo "simulation:  make sim"
-	@echo "layout:      make layout-place BLOCK=hsr_part (floorplan, place, cts, route, final, gds, views)"
+	@echo "layout:      make layout-STAGE BLOCK=hsr_part|hsr_top, STAGE one of floorplan, place, cts, route,"
+	@echo "             eco, final, gds, views; make layout-picture BLOCK=... PICTURE_STAGE=5_final;"
+	@echo "             make layout-check BLOCK=... (floorplan and scan targets)"
 	@echo "equivalence: make equiv-part"
-	@echo "sign-off:    make signoff-ci | signoff-early | signoff"
+	@echo "sign-off:    make signoff-ci | signoff-early | signoff (every level from a clean checkout,"
+	@echo "             SIGNOFF_ARGS=--record to record the figures)"
+	@echo "own checks:  make own-checks (scan shift, four-state, pass-through latency), make own-bad-inputs"
+	@echo "flat timing: make flat (flat-timing, flat-clocks), make flat-record (budget record)"
+	@echo "worst paths: make worst-paths (worst path of each class at each level and flat)"
 	@echo "hand-off:    make handoff HANDOFF_RUN=name (views, SPEF, SDC, pin tables, manifest), make pin-orders,"
 	@echo "             make handoff-bad-inputs"
-	@echo "own checks:  make own-checks (scan shift, four-state, pass-through latency)"
-	@echo "flat timing: make flat (flat-timing, flat-clocks), make flat-record"
-	@echo "worst paths: make worst-paths (worst path of each class at each level and flat)"
-	@echo "CI:          make ci"
+	@echo "CI:          make ci (what .ci/run calls)"
+	@echo "options:     THREADS=N (default 3), BUILD and PNR_ROOT for another build folder"
 
 # synthesis
 SYNTH_FILES_hsr_part := $(PART_RTL)
@@ -143,15 +147,19 @@ floorplan-check: $(PNR_ROOT)/hsr_part/2_place.odb
 # and of the top, and the project's own checks. The partition's views feed
 # the top's layout, and the top's run is made whatever the partition's
 # verdict, which it reads.
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) synth
 	$(MAKE) $(PNR_ROOT)/hsr_part/5_final.gds $(PNR_ROOT)/hsr_part/views/done
-	$(MAKE) $(PNR_ROOT)/hsr_top/5_final.gds
+	$(MAKE) $(PNR_ROOT)/hsr_top/5_final.gds $(PNR_ROOT)/hsr_top/views/done
 	@status=0; \
-	$(SIGNOFF_RUN) signoff/hsr_part.toml || status=1; \
-	$(SIGNOFF_RUN) signoff/hsr_top.toml || status=1; \
+	$(SIGNOFF_RUN) signoff/hsr_part.toml $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_RUN) signoff/hsr_top.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory flat || status=1; \
+	$(MAKE) --no-print-directory flat-record || status=1; \
+	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory layout-check BLOCK=hsr_part || status=1; \
 	$(MAKE) --no-print-directory layout-check BLOCK=hsr_top || status=1; \
 	exit $$status
