@@ -88,8 +88,7 @@ if {$role eq "source"} {
 }
 
 # The constraints that the timer writes back must match line for line,
-# apart from the reference register, which the expanded copy picks for
-# all corners at once.
+# apart from the name of the reference register.
 set reference [check_setting CHECK_REFERENCE]
 proc constraint_lines {path} {
   set channel [open $path]

@@ -4,7 +4,9 @@ set_thread_count [flow::env FLOW_THREADS 4]
 array set ::router_args {cts {} extract {} repair_design {} repair_setup {} sdc_notes {}}
 flow::hook setup
 
-set corners {ss tt ff}
+# one corner a session, so that each reference register is the one that
+# the source set picks at that corner
+set corners [list [flow::env HANDOFF_CORNER]]
 set source_sdc [flow::env HANDOFF_SDC]
 set expanded [flow::env HANDOFF_EXPANDED]
 

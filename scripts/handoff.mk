@@ -14,9 +14,10 @@ PIN_ORDER_DEFS := $(PNR_ROOT)/hsr_top/5_final.def $(PNR_ROOT)/hsr_part/5_final.d
 # corners and the kit's cell library of each
 HANDOFF_CORNERS := ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
 
-# The expanded constraints pick one reference register for all corners,
-# and the source set one for each corner, so port slacks may differ by the
-# spread of the registers nearest the mean arrival.
+# Each expanded copy is written at one corner and names the reference
+# register that the source set picks there. An earlier copy for all three
+# corners at once picked one register for all, and the top's port slacks at
+# ss then moved by 6 ps.
 HANDOFF_SDC_TOLERANCE_NS := 0.005
 
 # macro views timed with each level, CORNER standing for the corner
@@ -65,14 +66,18 @@ define handoff_block
 	@$(call handoff_made,$(1).tt.spef,scripts/extract_spef.tcl on $(PNR_ROOT)/$(1)/5_final.odb)
 
 	@for mode in $(HANDOFF_MODES); do \
-	  echo "handoff: $(1) $$mode constraints, expanded"; \
 	  $(call handoff_copy,constraints/$(1).$$mode.sdc,$(1).$$mode.sdc); \
-	  log=$(HANDOFF_LOGS)/$(1).$$mode.expand.log; \
-	  $(call flow_env,$(1)) HANDOFF_SDC=constraints/$(1).$$mode.sdc HANDOFF_EXPANDED=$(HANDOFF)/$(1).$$mode.expanded.sdc \
-	    HANDOFF_SPEF=$(HANDOFF)/$(1).CORNER.spef HANDOFF_MACRO_LIBS="$(handoff_macros_$(1))" \
-	    $(PNR) scripts/expand_sdc.tcl > $$log 2>&1 || \
-	    { tail -n 20 $$log; echo "handoff: expansion of constraints/$(1).$$mode.sdc failed"; exit 1; }; \
-	  $(call handoff_made,$(1).$$mode.expanded.sdc,scripts/expand_sdc.tcl from constraints/$(1).$$mode.sdc on $(PNR_ROOT)/$(1)/5_final.odb); \
+	  for entry in $(HANDOFF_CORNERS); do \
+	    corner=$${entry%%:*}; \
+	    echo "handoff: $(1) $$mode constraints at $$corner, expanded"; \
+	    log=$(HANDOFF_LOGS)/$(1).$$mode.$$corner.expand.log; \
+	    $(call flow_env,$(1)) HANDOFF_SDC=constraints/$(1).$$mode.sdc HANDOFF_CORNER=$$corner \
+	      HANDOFF_EXPANDED=$(HANDOFF)/$(1).$$mode.$$corner.expanded.sdc \
+	      HANDOFF_SPEF=$(HANDOFF)/$(1).CORNER.spef HANDOFF_MACRO_LIBS="$(handoff_macros_$(1))" \
+	      $(PNR) scripts/expand_sdc.tcl > $$log 2>&1 || \
+	      { tail -n 20 $$log; echo "handoff: expansion of constraints/$(1).$$mode.sdc at $$corner failed"; exit 1; }; \
+	    $(call handoff_made,$(1).$$mode.$$corner.expanded.sdc,scripts/expand_sdc.tcl from constraints/$(1).$$mode.sdc at $$corner on $(PNR_ROOT)/$(1)/5_final.odb); \
+	  done; \
 	done
 
 	@status=0; \
@@ -87,7 +92,7 @@ define handoff_block
 	    CHECK_ROLE=source CHECK_SDC=constraints/$(1).$$mode.sdc CHECK_OUT=$$log.source \
 	      $(HANDOFF_STA) scripts/check_sdc.tcl > $$log.source.log 2>&1 || \
 	      { status=1; tail -n 5 $$log.source.log; continue; }; \
-	    CHECK_ROLE=expanded CHECK_SDC=$(HANDOFF)/$(1).$$mode.expanded.sdc CHECK_OUT=$$log.expanded \
+	    CHECK_ROLE=expanded CHECK_SDC=$(HANDOFF)/$(1).$$mode.$$corner.expanded.sdc CHECK_OUT=$$log.expanded \
 	      CHECK_REFERENCE=$$log.source CHECK_TOLERANCE_NS=$(HANDOFF_SDC_TOLERANCE_NS) \
 	      $(HANDOFF_STA) scripts/check_sdc.tcl > $$log.expanded.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL)' $$log.expanded.log | tee -a $(HANDOFF)/sdc_checks.txt || \
@@ -135,23 +140,23 @@ handoff-bad-sdc-source: handoff-bad-prepare
 	@$(call handoff_bad_sdc_check,sdc_source,$(HANDOFF_SDC_TOLERANCE_NS))
 
 handoff-bad-sdc-slew: handoff-bad-prepare
-	@grep -v '^set_max_transition' $(HANDOFF)/hsr_top.func.expanded.sdc > $(HANDOFF_BAD)/sdc_slew.sdc || true
-	@! cmp -s $(HANDOFF)/hsr_top.func.expanded.sdc $(HANDOFF_BAD)/sdc_slew.sdc || { echo "handoff-bad: no slew limit to take out"; exit 2; }
+	@grep -v '^set_max_transition' $(HANDOFF)/hsr_top.func.ss.expanded.sdc > $(HANDOFF_BAD)/sdc_slew.sdc || true
+	@! cmp -s $(HANDOFF)/hsr_top.func.ss.expanded.sdc $(HANDOFF_BAD)/sdc_slew.sdc || { echo "handoff-bad: no slew limit to take out"; exit 2; }
 	@$(call handoff_bad_sdc_check,sdc_slew,$(HANDOFF_SDC_TOLERANCE_NS))
 
 handoff-bad-sdc-register: handoff-bad-prepare
 	@sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {no_such_register\/CLK}]/' \
-	  $(HANDOFF)/hsr_top.func.expanded.sdc > $(HANDOFF_BAD)/sdc_register.sdc
+	  $(HANDOFF)/hsr_top.func.ss.expanded.sdc > $(HANDOFF_BAD)/sdc_register.sdc
 	@grep -q no_such_register $(HANDOFF_BAD)/sdc_register.sdc || { echo "handoff-bad: no reference pin to rename"; exit 2; }
 	@$(call handoff_bad_sdc_check,sdc_register,$(HANDOFF_SDC_TOLERANCE_NS))
 
 handoff-bad-sdc-tolerance: handoff-bad-prepare
-	@cp $(HANDOFF)/hsr_top.func.expanded.sdc $(HANDOFF_BAD)/sdc_tolerance.sdc
+	@cp $(HANDOFF)/hsr_top.func.ss.expanded.sdc $(HANDOFF_BAD)/sdc_tolerance.sdc
 	@$(call handoff_bad_sdc_check,sdc_tolerance,0)
 
 handoff-bad-expand: handoff-bad-prepare
 	@{ cat constraints/hsr_part.func.sdc; echo 'set_load 0.010 [get_ports no_such_port]'; } > $(HANDOFF_BAD)/expand.sdc
-	@$(call flow_env,hsr_part) HANDOFF_SDC=$(abspath $(HANDOFF_BAD))/expand.sdc HANDOFF_EXPANDED=$(HANDOFF_BAD)/expand.expanded.sdc \
+	@$(call flow_env,hsr_part) HANDOFF_SDC=$(abspath $(HANDOFF_BAD))/expand.sdc HANDOFF_CORNER=ss HANDOFF_EXPANDED=$(HANDOFF_BAD)/expand.expanded.sdc \
 	  HANDOFF_SPEF=$(HANDOFF)/hsr_part.CORNER.spef $(PNR) scripts/expand_sdc.tcl
 
 handoff-bad-views: handoff-bad-prepare
