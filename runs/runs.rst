@@ -260,3 +260,201 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - "6 passed, 0 failed" in 4 min 0 s, coverage included, the top's early run with the placed partition's views.
+   * - flat-5
+     - 2026-12-23 03:52, layouts of 19e159d, scripts of 21a4a4a
+     - flat timing with the top-side figure of every partition port bit (``make flat-timing``), the source of the budget revision
+     - flat timing
+     - +0.082
+     - —
+     - +0.061
+     - —
+     - —
+     - —
+     - PASS, the same figures as flat-4. Tables kept in ``runs/flat-before/``. Record Budget revision and closure.
+   * - paths-1
+     - 2026-12-23 04:01, layouts of 19e159d
+     - worst path of each class at each level and flat (``make worst-paths``)
+     - timing
+     - +0.082 flat
+     - —
+     - +0.061 flat
+     - —
+     - —
+     - —
+     - every class named, no endpoint below zero. Superseded by paths-2.
+   * - mutants-3 to mutants-6
+     - 2026-12-23 03:52 to 04:09, 33e5298
+     - mutants of both levels, default draw and seeds 2 and 3, then bench, coverage and mutants with the default draw
+     - RTL simulation
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - default draw and seed 2 pass at both levels, seed 3 catches 25 of 30 at both. Record Mutant survivors.
+   * - part-layout-3
+     - 2026-12-23 04:38, content of 6c2971e
+     - partition with the revised constraint set, its tree held to 50 ps, estimates on the slow corner's extraction rules, to GDS and views
+     - GDS, views
+     - +0.664 flow
+     - 0.000
+     - +0.124 flow
+     - —
+     - 0
+     - die 491.28 x 410.72 um
+     - port registers within 0.048 ns at ss. Record Budget revision and closure.
+   * - top-branch-1 to top-branch-4
+     - 2026-12-23 03:58 to 04:30, trial scripts not committed
+     - top with one clock branch per partition built by the tree builder, routed and extracted by the flow
+     - route
+     - +0.16 to +0.26, global route
+     - —
+     - —
+     - —
+     - —
+     - —
+     - not adopted, pairs up to 0.44 ns at ss. Record Boundary clock offsets.
+   * - top-layout-3
+     - 2026-12-23 04:38, content of 6c2971e
+     - top on the views of part-layout-3 to GDS, with the short routed repair
+     - GDS
+     - +0.176 flow
+     - 0.000
+     - +0.052 flow
+     - —
+     - 0
+     - die 2267.34 x 1150.56 um
+     - repair rounds 583, 14, 0 cells, no pin above 90% of the slew limit. Record Budget revision and closure.
+   * - flat-6
+     - 2026-12-23 04:38, content of 6c2971e
+     - flat timing and clock targets on part-layout-3 and top-layout-3, budget record
+     - flat timing
+     - +0.260
+     - 0.000
+     - +0.051
+     - —
+     - —
+     - —
+     - PASS. Boundary pairs 0.097 ns at ss and 0.051 ns at ff, insertion 4.101 ns, no partition port bit below zero after the revision.
+   * - part-signoff-5
+     - 2026-12-23 04:42, content of 6c2971e
+     - full sign-off of the partition (``-j 6``), 2 min 57 s
+     - sign-off
+     - +0.807
+     - —
+     - +0.119
+     - —
+     - 0, and 0 DRC
+     - die 201,779 um2, 109,676 um2 of cells
+     - FAIL on record alone (cell area and power moved by over 2%), 28 passed. A trial with ``--release`` gave the same.
+   * - top-signoff-4
+     - 2026-12-23 04:47, content of 6c2971e
+     - full sign-off of the top (``-j 8``), 5 min 15 s
+     - sign-off
+     - +0.422
+     - —
+     - +0.051
+     - —
+     - 0, and 0 DRC
+     - die 2.609 mm2
+     - FAIL on record (moved figures) and levels (the partition's verdict), 29 passed.
+   * - own-6
+     - 2026-12-23 04:48, content of 6c2971e
+     - ``make own-checks`` on part-layout-3 and top-layout-3
+     - scan shift, four-state and pass-through simulation
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - 3 passed, 0 failed, pass-through latency 6 cycles.
+   * - paths-2
+     - 2026-12-23 04:49, content of 6c2971e
+     - ``make worst-paths`` on part-layout-3 and top-layout-3
+     - timing
+     - +0.260 flat
+     - —
+     - +0.051 flat
+     - —
+     - —
+     - —
+     - worst setup flat inside the loader (``tile_y[3]`` to ``product_y[16]``). Record Worst path of each class.
+   * - handoff-1
+     - 2026-12-23 04:20, layouts of 19e159d, work tree of 33e5298
+     - ``make handoff HANDOFF_RUN=handoff-1`` with the expanded constraint sets and their checks
+     - hand-off
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - 34 files, every expanded set within 5 ps of its source set at ss, tt and ff, each bad input failed (``make handoff-bad-inputs``).
+   * - ci-3
+     - 2026-12-23 05:04, b2bf531
+     - ``.ci/run`` on a clean clone with an empty HOME, 4 threads
+     - CI
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - "6 passed, 0 failed" in 3 min 50 s.
+   * - release-1
+     - 2026-12-23 05:04, clean clone of b2bf531, empty build folder
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--record``, 13 min 25 s
+     - sign-off, own checks, flat timing
+     - +0.807 partition, +0.422 top, +0.260 flat
+     - 0.000
+     - +0.119 partition, +0.051 top, +0.051 flat
+     - —
+     - 0, and 0 DRC
+     - die 201,779 and 2,608,711 um2
+     - all passed: sign-off runs part-signoff-6 and top-signoff-5, own checks, flat timing and clock targets (pairs 0.097 ns at ss), budget record, worst paths, floorplan checks. Figures equal to those of flat-6, part-signoff-5 and top-signoff-4.
+   * - part-signoff-6
+     - 2026-12-23 05:06, b2bf531
+     - sign-off of the partition within release-1, with ``--record``
+     - sign-off
+     - +0.807
+     - —
+     - +0.119
+     - —
+     - 0, and 0 DRC
+     - die 201,779 um2, 8,032 placed cells, 58.8%
+     - SIGNOFF PASS, 28 checks. IR drop 0.034%, 7.44 mW.
+   * - top-signoff-5
+     - 2026-12-23 05:09, b2bf531
+     - sign-off of the top within release-1, with ``--record``
+     - sign-off
+     - +0.422
+     - —
+     - +0.051
+     - —
+     - 0, and 0 DRC, 0 antenna
+     - die 2.609 mm2, 10,138 placed cells, 66.9%
+     - SIGNOFF PASS, 30 checks with the partition's verdict. IR drop 0.102% (estimate), 88.0 mW.
+   * - handoff-2
+     - 2026-12-23 05:19, layouts of release-1
+     - ``make handoff HANDOFF_RUN=release-1``
+     - hand-off
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - FAIL. The top's expanded sets at ss differed from the source sets by up to 6.3 ps on the ``prim_*`` ports, over the 5 ps allowed, because one copy for three corners named one reference register for all. Each set is now expanded at each corner.
+   * - part-release-1, top-release-1
+     - 2026-12-23 05:19, layouts of release-1
+     - ``signoff run signoff/NAME.toml --release``
+     - sign-off
+     - +0.807, +0.422
+     - —
+     - +0.119, +0.051
+     - —
+     - 0
+     - —
+     - SIGNOFF PASS at both levels, 29 and 31 checks with record.
