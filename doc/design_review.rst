@@ -22,8 +22,8 @@ A case is high when the block misses a requirement in ordinary use, medium when 
    * - O2
      - medium
      - A top register 20 to 60 um from a partition's input register gives about 0.2 ns of data delay at ff, while the partition's register is clocked later by the partition's insertion delay of 0.3 ns or more. Hold fails on the boundary endpoints of each instance.
-     - The top's tree drives each partition's ``clk`` pin early by the partition's mean insertion delay, and both registers of a boundary pair are clocked within 0.1 ns at ss and ff. The ``-min`` input budgets come from the ``u_part0`` context.
-     - ``make flat`` (flat hold at ff on each boundary endpoint of the four instances, and the clock pair check) and the budget record. In run flat-2 hold at ff is 0.178 ns or more into the instances and 0.248 ns or more out of them, and every partition port has nonnegative slack. After the pair-by-pair clock tuning, run flat-4 has every pair within 0.100 ns at ss and 0.046 ns at ff (record Boundary clock offsets).
+     - The top's tree drives each partition's ``clk`` pin early by the partition's mean insertion delay, and both registers of a boundary pair are clocked within 0.1 ns at ss and ff. The ``-min`` budgets were first taken from the ``u_part0`` context and then revised from flat timing with a margin of 0.1 ns, the pair limit.
+     - ``make flat`` (flat hold at ff on each boundary endpoint of the four instances, and the clock pair check) and the budget record. In run flat-2 hold at ff is 0.178 ns or more into the instances and 0.248 ns or more out of them, and every partition port has nonnegative slack. After the pair-by-pair clock tuning, run flat-4 has every pair within 0.100 ns at ss and 0.046 ns at ff (record Boundary clock offsets). With the partition's tree held to 50 ps and the budgets revised, run release-1 has every pair within 0.097 ns at ss and 0.051 ns at ff, and hold at ff is 0.381 ns or more into the instances (record Budget revision and closure).
    * - O3
      - low
      - The tile period ran from one first store read to the next, so a 50-primitive tile followed by an empty one measured 216 cycles and a watchdog set to 208 tagged a legal tile.

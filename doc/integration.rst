@@ -50,7 +50,7 @@ Constraints
 
 Each level has a source set for each mode (``constraints/<block>.func.sdc`` and ``constraints/<block>.shift.sdc``). The source sets give a written reason for every timing exception. They source ``/opt/signoff/sdc.tcl`` of the sign-off installation and pick their reference registers when they are read, so they must be read after the extracted parasitics, with the Tcl variable ``clock_tree_built`` set to 1. They serve the sign-off and any rebuild of a layout.
 
-The hand-off also carries an expanded copy of each set (``<block>.<mode>.expanded.sdc``). It is written by the timer from the final database, with propagated clocks and the extracted parasitics of ss, tt and ff read, and holds plain SDC in which every reference register is named. It reads in a plain OpenSTA session, without the sign-off installation, with the Liberty of any one corner. The reasons of the exceptions are not in it. Its reference registers belong to this layout, so it is written again whenever the layout changes, which ``make handoff`` does.
+The hand-off also carries an expanded copy of each set for each corner (``<block>.<mode>.<corner>.expanded.sdc``). It is written by the timer from the final database, with propagated clocks and the extracted parasitics of that corner read, and holds plain SDC in which every reference register is named, the one that the source set picks at that corner. It reads in a plain OpenSTA session, without the sign-off installation. The reasons of the exceptions are not in it. Its reference registers belong to this layout, so it is written again whenever the layout changes, which ``make handoff`` does.
 
 .. list-table::
    :header-rows: 1
@@ -63,11 +63,11 @@ The hand-off also carries an expanded copy of each set (``<block>.<mode>.expande
    * - chip timing with the block's netlist and SPEF
      - the chip's own constraints, with the block's exceptions between ``clk`` and ``cfg_clk`` and on ``rst_n`` and ``cfg_rst_n`` carried over from the expanded copy of the top
    * - timing the block alone in a plain timer
-     - the expanded copy of the mode
+     - the expanded copy of the mode and corner
    * - sign-off, or a rebuild of a layout
      - the source set, with the sign-off installation
 
-Chip integration needs the top's constraints only. The partition's set is needed to rebuild or time a partition alone. One partition set serves all four instances. Its port budgets start at half the period and are revised once from flat timing with extracted parasitics, as given in Specification, section Timing budgets, and the set is not changed after that revision. The revision has not been made yet, so the partition set may change once more.
+Chip integration needs the top's constraints only. The partition's set is needed to rebuild or time a partition alone. One partition set serves all four instances. Its port budgets start at half the period and are revised once from flat timing with extracted parasitics, as given in Specification, section Timing budgets, and the set is not changed after that revision. The revision is made, and the set does not change again.
 
 Timing the top's netlist with the kit's SRAM Liberty reports a 0.04 ns slew limit on the address and mask pins of every SRAM, which no cell meets. These pins are listed with that reason in the sign-off configuration and held to 0.5 ns by the constraints.
 
@@ -94,8 +94,8 @@ Hand-off package
      - parasitics at ss (maximum RC), tt (nominal) and ff (minimum RC)
    * - ``<block>.<mode>.sdc``
      - source set of the mode, as committed
-   * - ``<block>.<mode>.expanded.sdc``
-     - expanded copy of the source set
+   * - ``<block>.<mode>.<corner>.expanded.sdc``
+     - expanded copy of the source set at ss, tt or ff
    * - ``<block>.pins.csv``
      - every signal pin with its edge, layer and centre, from the final DEF (``scripts/pin_table.py``)
    * - ``pin_orders.rst``
@@ -109,7 +109,7 @@ Hand-off package
 
 The final stage of the flow extracts ss and ff. The tt SPEF is extracted by the hand-off from the final database with the kit's nominal rules, in a session of its own (``scripts/extract_spef.tcl``). The expanded copies are written by ``scripts/expand_sdc.tcl``. The run name comes from ``HANDOFF_RUN`` and is ``unnamed`` without it. Logs are kept in ``build/handoff-logs/``.
 
-Each expanded copy is checked in OpenSTA (``sta``) at ss, tt and ff by ``scripts/check_sdc.tcl``, on the package's netlist and SPEF. One session reads the source set with the sign-off installation. A second reads the expanded copy with ``source`` disabled, and fails on any warning or error while it is read. The constraints that the timer writes back from both sessions must match line for line, apart from the name of the reference register. The worst setup and hold slack and the setup and hold slack at every port must agree within 5 ps, which covers the different reference registers that one corner and three corners pick. ``make handoff-bad-inputs`` runs each check of the hand-off once more on a bad input, on which it must fail: the source set in place of the expanded copy, an expanded copy without its slew limit, with an unknown reference register or held to a zero tolerance, a source set that names a missing port, a partition view changed after its stamp, a pin that no neighbour takes, and a file in the package that no step made.
+Each expanded copy is checked in OpenSTA (``sta``) at ss, tt and ff by ``scripts/check_sdc.tcl``, on the package's netlist and SPEF. One session reads the source set with the sign-off installation. A second reads the expanded copy with ``source`` disabled, and fails on any warning or error while it is read. The constraints that the timer writes back from both sessions must match line for line, apart from the name of the reference register. The worst setup and hold slack and the setup and hold slack at every port must agree within 5 ps. ``make handoff-bad-inputs`` runs each check of the hand-off once more on a bad input, on which it must fail: the source set in place of the expanded copy, an expanded copy without its slew limit, with an unknown reference register or held to a zero tolerance, a source set that names a missing port, a partition view changed after its stamp, a pin that no neighbour takes, and a file in the package that no step made.
 
 Liberty corners
 ~~~~~~~~~~~~~~~
@@ -183,7 +183,7 @@ Partition p's chain c is on ``scan_in[8 + 8p + c]`` and ``scan_out[8 + 8p + c]``
 Figures
 -------
 
-The figures below are those of the layouts of 19e159d: the partition's from sign-off run part-signoff-4, the top's from sign-off run top-signoff-3, and the flat figures from run flat-4, which times both levels' netlists together with extracted parasitics. The runs are listed in the runs table. They will be replaced by those of the final runs.
+The figures below are those of release 1.0, from run release-1: ``make signoff`` on a clean clone of commit b2bf531 with an empty build folder, with the sign-off runs part-signoff-6 and top-signoff-5 that it made (``signoff run signoff/NAME.toml --record``) and its flat timing of both levels' netlists with extracted parasitics. The runs are listed in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -194,32 +194,36 @@ The figures below are those of the layouts of 19e159d: the partition's from sign
      - ``hsr_top``
      - flat
    * - setup slack at ss, ``func``
-     - +0.583 ns
-     - +0.182 ns (SRAM paths estimated)
-     - +0.082 ns
+     - +0.807 ns
+     - +0.422 ns (SRAM paths estimated)
+     - +0.260 ns
    * - hold slack at ff
-     - +0.094 ns
-     - +0.055 ns (SRAM paths estimated)
-     - +0.061 ns
+     - +0.119 ns
+     - +0.051 ns (SRAM paths estimated)
+     - +0.051 ns
    * - mean clock arrival at the port registers, from the clock pin, ss
-     - 2.210 ns
-     - 4.181 ns
+     - 2.120 ns
+     - 3.797 ns
      -
    * - clock insertion across both levels, ss
      -
      -
-     - 4.487 ns
+     - 4.101 ns
    * - core-domain skew, ss and ff
      -
      -
-     - 0.382 and 0.168 ns
+     - 0.407 and 0.146 ns
+   * - boundary register pairs, ss and ff
+     -
+     -
+     - within 0.097 and 0.051 ns
    * - static IR drop, worst rail
-     - 0.033%
-     - 0.104%, an estimate
+     - 0.034%
+     - 0.102%, an estimate
      -
    * - power, bench workload at tt
-     - 7.13 mW
-     - 86.8 mW with the partitions and SRAMs, an estimate
+     - 7.44 mW
+     - 88.0 mW with the partitions and SRAMs, an estimate
      -
 
 What was not checked
@@ -232,7 +236,7 @@ What was not checked
 - The hand-off copies the GDS, LEF, Liberty views and netlists as the flow left them and checks only that the views were made from the final database. Their content is checked by the sign-off runs alone.
 - The expanded constraints are checked in OpenSTA against the source set only, on the flow's extraction. They were not read into the router or into sign-off.
 - No timing with crosstalk was run, because neither the specification nor the sign-off asks for it.
-- The open items of the README (the partition budget revision, the boundary register pair at its 0.1 ns limit, and the slew margin of one partition output) apply to the package too.
+- The open items of the README apply to the package too, among them the boundary register pairs, which lie within 0.097 ns of the 0.1 ns limit at ss.
 
 Pin orders
 ----------

@@ -417,18 +417,18 @@ partition ``clk`` pin, ahead of the top's registers   the partition's mean inser
 
 The partition's timing views of run part-layout-2 give an insertion of 1.81 to 1.99 ns at ss and 0.66 to 0.72 ns at ff for a sharp clock edge, rising to 2.38 to 2.56 ns at ss at the slowest input slew of the table. The flat run flat-2 measures 2.08 to 2.21 ns at ss and 0.68 to 0.70 ns at ff from each instance's ``clk`` pin to the mean of its registers.
 
-The flat run flat-4, on the layouts of 19e159d, measures the targets as follows.
+The flat run of release 1.0 (run release-1, on the layouts of b2bf531) measures the targets as follows.
 
 ================================= ================ ======================
-quantity                          target           run flat-4
+quantity                          target           run release-1
 ================================= ================ ======================
-insertion delay at ss             at most 6.0 ns   4.487 ns
-core-domain skew, ss and ff       at most 0.8 ns   0.382 and 0.168 ns
-boundary register pairs at ss     within 0.1 ns    0.100 ns
-boundary register pairs at ff     within 0.1 ns    0.046 ns
+insertion delay at ss             at most 6.0 ns   4.101 ns
+core-domain skew, ss and ff       at most 0.8 ns   0.407 and 0.146 ns
+boundary register pairs at ss     within 0.1 ns    0.097 ns
+boundary register pairs at ff     within 0.1 ns    0.051 ns
 ================================= ================ ======================
 
-Driving each ``clk`` pin early by the mean insertion alone does not hold every pair within 0.1 ns, because the top's boundary registers of one partition sit on different branches of the tree (behind the ``part_bcast[p]`` gate, behind the ``part_drain[p]`` gate, and ungated), and the partition's port registers lie up to 0.08 ns from its mean insertion. Each such group therefore has a clock buffer of its own, and the flow tunes the buffers pair by pair against a table of the partition's port register clocks that its views carry. The margin at ss is nil in run flat-4. The record Boundary clock offsets gives the history.
+Driving each ``clk`` pin early by the mean insertion alone does not hold every pair within 0.1 ns, because the top's boundary registers of one partition sit on different branches of the tree (behind the ``part_bcast[p]`` gate, behind the ``part_drain[p]`` gate, and ungated). Each such group therefore has a clock buffer of its own, and the flow tunes the buffers pair by pair against a table of the partition's port register clocks that its views carry, at the clock stage on each corner's estimates and once more, by sizing alone, on the routed design's extraction. The partition's own tree is held to 50 ps of skew, so that its port registers lie within 0.05 ns of each other and leave the rest of the 0.1 ns to the top. The record Boundary clock offsets gives the history, including a tree with one branch for each partition that was tried and not adopted.
 
 Each partition port other than the pass-through is registered next to its pin, and the top register at the other end sits next to the partition, 20 to 60 um away. At ff such a pair has about 0.2 ns of data delay (a clock-to-output of about 0.17 ns in the kit's ff Liberty and a short wire), which would not cover a capture clock that lags by the insertion delay inside the partition. The top's tree therefore drives each partition's ``clk`` pin early by the partition's mean insertion delay, taken from its timing view, so that both registers of a pair are clocked together. The four instances share one layout and one figure.
 
