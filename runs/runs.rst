@@ -458,3 +458,14 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - 0
      - —
      - SIGNOFF PASS at both levels, 29 and 31 checks with record.
+   * - handoff-3
+     - 2026-12-23 05:27, clean clone at v1.0 (7c704a2), layouts of release-1
+     - ``make handoff HANDOFF_RUN=handoff-3``, then ``make handoff-bad-inputs``
+     - hand-off
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - 41 files with their SHA-256 in the manifest, work tree clean. All 12 expanded sets within 3.0 ps of their source sets at ss, tt and ff. Each of the 8 checks failed on its bad input. No layout stage ran.
