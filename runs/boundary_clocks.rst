@@ -109,3 +109,5 @@ split into four gates of 48 registers
 Within one group behind a gate the branch held its registers to 0.04 to 0.15 ns of each other. Across groups, partitions and repeats it did not hold. The tree builder balances a branch on its own delay model, and on extracted wires the same branch came out up to 0.3 ns away from that at ss, by different amounts in each partition and each repeat, while the estimates on placed wires were up to 0.3 ns off the extraction in the other direction. The partition's own tree, of ``clkbuf_4`` and ``clkbuf_8`` cells, also slows about 2.9 times from ff to ss (0.71 to 2.04 ns), so a branch centred at ff sits 0.2 to 0.3 ns off at ss.
 
 The branch was therefore not adopted, and the layouts keep the tree of runs flat-3 and flat-4, in which each group of boundary registers has its own clock buffer and the group buffers and the partition's ``clk`` driver are tuned on both corners' extraction rules. Its worst pair sits within the 0.1 ns limit without margin, and the offset stays listed as a weak spot. Holding it with margin needs the branch to be judged on extracted wires, or a register side built from the same cells and loads as the partition's own tree, and neither was tried.
+
+A further trial, eco-insert-1 on the layouts of release-1, let the routed repair's first round also add and raise clock buffers, on the extracted wires of the round before. The new buffers' nets have no extraction until the next round, and the round predicted pairs within -0.067 to +0.039 ns in ``u_part0`` at ss, which the next extraction read as -0.087 to +0.088 ns. Its flat check failed at 0.113 ns at ss, and it was not adopted.
