@@ -470,7 +470,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - 41 files with their SHA-256 in the manifest, work tree clean. All 12 expanded sets within 3.0 ps of their source sets at ss, tt and ff. Each of the 8 checks failed on its bad input. No layout stage ran.
    * - eco-insert-1
-     - 2026-12-23 05:40, layouts of release-1 with a trial repair script, not committed
+     - 2026-12-23 05:32, layouts of release-1 with a trial repair script, not committed
      - routed repair whose first round also adds and raises clock buffers, then ``make flat``
      - flat timing
      - —
@@ -481,7 +481,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - FAIL, boundary pairs 0.113 ns at ss. Not adopted. Record Boundary clock offsets.
    * - ci-4
-     - 2026-12-23 05:31, 0d9d2db
+     - 2026-12-23 05:30, 0d9d2db
      - ``.ci/run`` on a clean clone with an empty HOME, 4 threads
      - CI
      - —
