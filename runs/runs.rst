@@ -305,7 +305,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - die 491.28 x 410.72 um
      - port registers within 0.048 ns at ss. Record Budget revision and closure.
    * - top-branch-1 to top-branch-4
-     - 2026-12-23 03:58 to 04:30, trial scripts not committed
+     - 2026-12-23 04:00 to 04:15, trial scripts not committed
      - top with one clock branch per partition built by the tree builder, routed and extracted by the flow
      - route
      - +0.16 to +0.26, global route
@@ -338,7 +338,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - PASS. Boundary pairs 0.097 ns at ss and 0.051 ns at ff, insertion 4.101 ns, no partition port bit below zero after the revision.
    * - part-signoff-5
-     - 2026-12-23 04:42, content of 6c2971e
+     - 2026-12-23 04:40, content of 6c2971e
      - full sign-off of the partition (``-j 6``), 2 min 57 s
      - sign-off
      - +0.807
@@ -382,7 +382,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - worst setup flat inside the loader (``tile_y[3]`` to ``product_y[16]``). Record Worst path of each class.
    * - handoff-1
-     - 2026-12-23 04:20, layouts of 19e159d, work tree of 33e5298
+     - 2026-12-23 04:16, layouts of 19e159d, work tree of 33e5298
      - ``make handoff HANDOFF_RUN=handoff-1`` with the expanded constraint sets and their checks
      - hand-off
      - —
@@ -415,7 +415,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - die 201,779 and 2,608,711 um2
      - all passed: sign-off runs part-signoff-6 and top-signoff-5, own checks, flat timing and clock targets (pairs 0.097 ns at ss), budget record, worst paths, floorplan checks. Figures equal to those of flat-6, part-signoff-5 and top-signoff-4.
    * - part-signoff-6
-     - 2026-12-23 05:06, b2bf531
+     - 2026-12-23 05:08, b2bf531
      - sign-off of the partition within release-1, with ``--record``
      - sign-off
      - +0.807
@@ -426,7 +426,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - die 201,779 um2, 8,032 placed cells, 58.8%
      - SIGNOFF PASS, 28 checks. IR drop 0.034%, 7.44 mW.
    * - top-signoff-5
-     - 2026-12-23 05:09, b2bf531
+     - 2026-12-23 05:11, b2bf531
      - sign-off of the top within release-1, with ``--record``
      - sign-off
      - +0.422
@@ -437,7 +437,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - die 2.609 mm2, 10,138 placed cells, 66.9%
      - SIGNOFF PASS, 30 checks with the partition's verdict. IR drop 0.102% (estimate), 88.0 mW.
    * - handoff-2
-     - 2026-12-23 05:19, layouts of release-1
+     - 2026-12-23 05:20, layouts of release-1
      - ``make handoff HANDOFF_RUN=release-1``
      - hand-off
      - —
@@ -448,7 +448,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - FAIL. The top's expanded sets at ss differed from the source sets by up to 6.3 ps on the ``prim_*`` ports, over the 5 ps allowed, because one copy for three corners named one reference register for all. Each set is now expanded at each corner.
    * - part-release-1, top-release-1
-     - 2026-12-23 05:19, layouts of release-1
+     - 2026-12-23 05:18, layouts of release-1
      - ``signoff run signoff/NAME.toml --release``
      - sign-off
      - +0.807, +0.422
