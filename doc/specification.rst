@@ -397,8 +397,8 @@ The static IR drop limit of 3% a rail is shared between the levels, because thei
 =========================== =================== ======================================================
 level                       IR drop share       static drop, VGND and VPWR
 =========================== =================== ======================================================
-``hsr_part``                1.0%                0.033% and 0.032% (run part-signoff-2)
-``hsr_top``, own grid       2.0%                0.099% and 0.081%, an estimate (run top-signoff-1)
+``hsr_part``                1.0%                0.034% and 0.034% (run part-signoff-6)
+``hsr_top``, own grid       2.0%                0.102% and 0.086%, an estimate (run top-signoff-5)
 =========================== =================== ======================================================
 
 Clock plan
