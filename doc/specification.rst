@@ -415,7 +415,7 @@ boundary register pairs, at ss and ff                clocked within 0.1 ns of ea
 partition ``clk`` pin, ahead of the top's registers   the partition's mean insertion delay, about 2.0 ns at ss and 0.7 ns at ff
 ==================================================== ======================================
 
-The partition's timing views of run part-layout-2 give an insertion of 1.81 to 1.99 ns at ss and 0.66 to 0.72 ns at ff for a sharp clock edge, rising to 2.38 to 2.56 ns at ss at the slowest input slew of the table. The flat run flat-2 measures 2.08 to 2.21 ns at ss and 0.68 to 0.70 ns at ff from each instance's ``clk`` pin to the mean of its registers.
+The partition's timing views of release 1.0 (run release-1) give an insertion of 1.90 to 2.04 ns at ss and 0.69 to 0.74 ns at ff for a sharp clock edge, rising to 2.41 to 2.55 ns at ss at the slowest input slew of the table. The flat run flat-2 measures 2.08 to 2.21 ns at ss and 0.68 to 0.70 ns at ff from each instance's ``clk`` pin to the mean of its registers.
 
 The flat run of release 1.0 (run release-1, on the layouts of b2bf531) measures the targets as follows.
 
