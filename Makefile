@@ -47,7 +47,7 @@ help:
 	@echo "equivalence: make equiv-part"
 	@echo "sign-off:    make signoff-ci | signoff-early | signoff (every level from a clean checkout,"
 	@echo "             SIGNOFF_ARGS=--record to record the figures)"
-	@echo "own checks:  make own-checks (scan shift, four-state, pass-through latency), make own-bad-inputs"
+	@echo "own checks:  make own-checks (own-scan, own-xcheck, own-pt-latency), make own-bad-inputs"
 	@echo "flat timing: make flat (flat-timing, flat-clocks), make flat-record (budget record)"
 	@echo "worst paths: make worst-paths (worst path of each class at each level and flat)"
 	@echo "hand-off:    make handoff HANDOFF_RUN=name (views, SPEF, SDC, pin tables, manifest), make pin-orders,"
