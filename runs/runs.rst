@@ -491,3 +491,14 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - "6 passed, 0 failed" in 4 min 6 s.
+   * - ci-5
+     - 2026-12-23 05:41, 0d9d374
+     - ``.ci/run`` on a clean clone with an empty HOME, 4 threads
+     - CI
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - "6 passed, 0 failed" in 4 min 1 s.
