@@ -24,7 +24,7 @@ Output drivers
 Partition port registers
 ------------------------
 
-The partition's first layout with the revised set spread the clock arrivals of its port registers over 0.16 ns at ss (-0.060 to +0.099 ns about the mean insertion), against 0.05 ns in the layout of 19e159d. The boundary pairs at the top take that spread on top of their own offset, and run top-layout-3's first pass read pairs up to 0.128 ns at ss. The partition's tree is now held to 50 ps of skew, and its port registers lie within +0.002 to +0.049 ns at ss and -0.017 to +0.003 ns at ff. The tighter tree also raised the partition's setup slack at the flow's final stage from +0.387 to +0.664 ns.
+The partition's first layout with the revised set spread the clock arrivals of its port registers over 0.16 ns at ss (-0.060 to +0.099 ns about the mean insertion), against 0.05 ns in the layout of 19e159d. The boundary pairs at the top take that spread on top of their own offset, and run top-layout-3a, the first pass of the top on that partition, read pairs up to 0.128 ns at ss. The partition's tree is now held to 50 ps of skew, and its port registers lie within +0.002 to +0.049 ns at ss and -0.017 to +0.003 ns at ff. The tighter tree also raised the partition's setup slack at the flow's final stage from +0.387 to +0.664 ns.
 
 Estimates and the routed repair
 -------------------------------
@@ -43,7 +43,7 @@ clock stage                        about 6 minutes                   about 4 min
 Boundary clocks
 ---------------
 
-The tree of runs flat-3 and flat-4 stays, with its group buffers tuned at the clock stage and sized once more on extracted wires in the repair's first round. A branch per partition, built by the tree builder alone, was tried four times and not adopted (record Boundary clock offsets). With the partition's port registers held together, the worst pair of run flat-6 lies 0.097 ns from its partner at ss and 0.051 ns at ff, inside the 0.1 ns limit with only 3 ps of margin at ss. At ss the spread in ``u_part0`` and ``u_part2`` comes from the ungated ``valid`` and ``pull`` registers of the drain against the gated ``data`` registers, whose buffers the sizing cannot move apart far enough. The ``-min`` budgets rest on the 0.1 ns limit and keep their margin whatever the offset within it.
+The tree of runs flat-3 and flat-4 stays, with its group buffers tuned at the clock stage and sized once more on extracted wires in the repair's first round. A branch per partition, built by the tree builder alone, was tried four times and not adopted (record Boundary clock offsets). With the partition's port registers held together, the worst pair of run flat-6 lies 0.097 ns from its partner at ss and 0.051 ns at ff, inside the 0.1 ns limit with only 3 ps of margin at ss. A tighter skew bound of 80 ps on the top's tree (trial skew-trial-1) left the tree and every figure unchanged, because the tree's skew is on purpose, toward each partition's ``clk`` pin. At ss the spread in ``u_part0`` and ``u_part2`` comes from the ungated ``valid`` and ``pull`` registers of the drain against the gated ``data`` registers, whose buffers the sizing cannot move apart far enough. The ``-min`` budgets rest on the 0.1 ns limit and keep their margin whatever the offset within it.
 
 Worst paths
 -----------

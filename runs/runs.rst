@@ -502,3 +502,25 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - "6 passed, 0 failed" in 4 min 1 s.
+   * - top-layout-3a
+     - 2026-12-23 04:16, work tree of 6d7fe7c with the estimate change
+     - partition with the revised set and its first tree (150 ps), top on its views to GDS with the short routed repair, then ``make flat``
+     - flat timing
+     - +0.175
+     - 0.000
+     - +0.055
+     - —
+     - 0
+     - —
+     - FAIL, boundary pairs 0.128 ns at ss (0.058 ns at ff), every pair of ``u_part0`` shifted alike. The partition's port registers spread 0.16 ns at ss, and its tree is now held to 50 ps. Record Budget revision and closure.
+   * - skew-trial-1
+     - 2026-12-23 04:45, content of 6c2971e with the top's skew bound at 80 ps, not committed
+     - top to GDS and ``make flat`` with a tighter skew bound on the top's tree
+     - flat timing
+     - +0.260
+     - 0.000
+     - +0.051
+     - —
+     - —
+     - —
+     - the same tree and figures as top-layout-3 (pairs 0.097 ns at ss), since the bound does not bind a tree whose skew is on purpose. Not adopted. Record Budget revision and closure.

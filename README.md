@@ -29,7 +29,7 @@ Open, none of them a failing check:
 
 ## Targets and results
 
-Every figure comes from run release-1 on the layouts of commit b2bf531, and the sign-off figures are kept in `runs/signoff.csv`. The runs are listed in `runs/runs.rst`.
+Every figure comes from run release-1 on the layouts of commit b2bf531, and the sign-off figures are kept in `runs/signoff.csv`. The commits after b2bf531, up to the tag `v1.0` (7c704a2) and past it to the current head, change no input of a synthesis or layout stage, so the layouts of release-1 are those of every one of them. The runs are listed in `runs/runs.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
