@@ -524,3 +524,14 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - the same tree and figures as top-layout-3 (pairs 0.097 ns at ss), since the bound does not bind a tree whose skew is on purpose. Not adopted. Record Budget revision and closure.
+   * - ci-6
+     - 2026-12-23 05:45, 1f58fa2
+     - ``.ci/run`` on a clean clone with an empty HOME, 4 threads
+     - CI
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - "6 passed, 0 failed" in 3 min 46 s.
