@@ -174,23 +174,43 @@ address    name             access function
 0x0010     OVERRUNS         RO     tiles that overran
 0x0014     PARITY_ERRORS    RO     primitives dropped for a parity error
 0x0018     LAST_TAGGED      RO     31 valid, 12:0 position of the last tagged tile (``tile_y`` 12:6, ``tile_x`` 5:0)
+0x001C     SIG_TILE         RW     31 enable, 12:0 position of the tile to sign, as in LAST_TAGGED (reset 0), release 1.1
+0x0020     SIGNATURE        RO     CRC-32 of the last complete output of the selected tile, release 1.1
+0x0024     SIG_COUNT        RO     signatures stored since the core reset, wraps at 2\ :sup:`32`, release 1.1
 ========== ================ ====== ==================================================================
 
+In release 1.0 the addresses 0x001C to 0x0024 are unmapped. Release 1.1 adds the tile signature there.
+
+A core access takes effect at the third rising ``clk`` edge after the rising ``cfg_clk`` edge at which the port takes ``cfg_req``. A write changes its register at that edge, and a read returns the register's value from just before it.
+
 Writing 1 to CTRL bit 1 flips one parity bit of the next primitive that the sequencer reads, so that it fails its check. The bit reads as 1 until that primitive has been read, and then clears itself. Writing 0 to it leaves a pending injection in place. With the parity check disabled, the injection is used up without a drop, a fault bit or a count. Only ID is on the register port side. Every other register is in the core domain and is cleared by a core reset.
+
+Tile signature
+~~~~~~~~~~~~~~
+
+A safety monitor outside the block selects one tile position in SIG_TILE, computes the output that it expects for that tile, and compares it with SIGNATURE whenever SIG_COUNT has stepped.
+
+The signature is a CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection and no final inversion, the parameters of CRC-32/MPEG-2 (0x0376E6E7 over the ASCII bytes ``123456789``). The 1,536 bits of a tile enter as its 32 output beats, one beat per output transfer, beat 0 first and bit 47 of each beat first. For each bit ``d`` the register takes ``crc = (crc << 1) ^ (crc[31] ^ d ? 0x04C11DB7 : 0)``, kept to 32 bits. A tile whose 32 beats are all zero (no primitive, no tag) has the signature 0xB0EF002E, and a tagged tile with no primitive, whose beats are all 0x800800800800, has 0x2AEB74BF.
+
+A tile is signed when SIG_TILE bit 31 is set and ``res_tile`` equals SIG_TILE[12:0] at its ``res_first`` transfer. At the ``res_last`` transfer of a signed tile, SIGNATURE takes the tile's CRC and SIG_COUNT steps by one, both in that cycle. A write to SIG_TILE ends a signature in progress without storing it, so SIGNATURE only ever holds a tile at the position that SIG_TILE held from the tile's first beat to its last. A tile whose output is cut by a core reset is not signed. The three registers are in the core domain and a core reset clears them.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-============================================================ ==========================================================
-case                                                         outcome
-============================================================ ==========================================================
-a fault recorded in the cycle of a write that clears its bit the bit stays set
-a counter read in the cycle of its increment                 the read returns the value before the increment
-a write to CTRL bit 1 while an injection is pending          one injection
-loader writes and sequencer reads of the store               never the same bank, so never the same address
-drain of a tile and the end of the next tile                 the sequencer holds the next ``bc_end`` until every drain buffer is empty
-the four partitions' drain buffers                           always pulled in order ``u_part0`` to ``u_part3``
-============================================================ ==========================================================
+============================================================================================== ================================================================================
+case                                                                                           outcome
+============================================================================================== ================================================================================
+a fault recorded in the cycle of a write that clears its bit                                   the bit stays set
+a counter read in the cycle of its increment                                                   the read returns the value before the increment
+a write to CTRL bit 1 while an injection is pending                                            one injection
+loader writes and sequencer reads of the store                                                 never the same bank, so never the same address
+drain of a tile and the end of the next tile                                                   the sequencer holds the next ``bc_end`` until every drain buffer is empty
+the four partitions' drain buffers                                                             always pulled in order ``u_part0`` to ``u_part3``
+a SIG_TILE write in the cycle of a ``res_first`` transfer                                      the tile that starts is not signed, and the new value applies from the next tile
+a SIG_TILE write after a signed tile's ``res_first`` transfer, up to its ``res_last`` transfer the signature is dropped, and SIGNATURE and SIG_COUNT keep their values
+a read of SIGNATURE or SIG_COUNT in the cycle of the ``res_last`` transfer that stores         the read returns the value before the store
+a core reset in the middle of a signed tile                                                    no signature is stored, and all three registers read zero after it
+============================================================================================== ================================================================================
 
 Resets
 ------
