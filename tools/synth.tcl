@@ -58,10 +58,15 @@ if {$block eq "hsr_top"} {
 # SRAM wrappers and the per-partition registers by their instance paths.
 # The partition is built flat.
 if {$block eq "hsr_top"} {
-  set_keep_hierarchy {
+  set units {
     hsr_loader hsr_store hsr_sram_256x32 hsr_sequencer hsr_watchdog
     hsr_merger hsr_regs hsr_cfg_bridge hsr_pt_stage
   }
+  # the tile signature of release 1.1 is a unit of its own
+  if {[lsearch -glob $sources */hsr_signature.sv] >= 0} {
+    lappend units hsr_signature
+  }
+  set_keep_hierarchy $units
 }
 
 read_sdc -read_dir /opt/signoff constraints/$block.func.sdc
