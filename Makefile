@@ -16,9 +16,29 @@ FLOW_HOOKS := $(PNR_HOOKS)
 
 # the top is laid out against the partition's final views
 FLOW_INPUTS_hsr_top := build/pnr/hsr_part/views/done
+
+# the top of release 1.1 is the routed top of release 1.0 with the
+# functional ECO of scripts/eco1.mk
+FLOW_INPUTS_hsr_top_eco1 := flow/hsr_top/setup.tcl build/pnr/hsr_part/views/done
+FLOW_NETLIST_hsr_top_eco1 := build/synth/hsr_top_eco1/hsr_top.v
+FLOW_SDC_hsr_top_eco1 := constraints/hsr_top.func.sdc
+FLOW_DESIGN_hsr_top_eco1 := hsr_top
+FLOW_ECO_SCRIPT_hsr_top_eco1 := flow/stages/functional_eco.tcl
+FLOW_ECO_INPUTS_hsr_top_eco1 := build/pnr/hsr_top/4_eco.odb build/pnr/hsr_top/4_eco.def build/eco1/edits.tcl \
+  build/pnr/hsr_top/eco/final.ss.spef build/pnr/hsr_top/eco/final.ff.spef \
+  build/synth/hsr_top_eco1/hsr_top.v scripts/eco_box_nets.py
 include flow/flow.mk
+
+# TOP_ECO=eco1 points the own checks, flat timing and hand-off at the ECO'd
+# top in build/pnr/hsr_top_eco1 and the patched copy in build/eco1, and
+# each writes into folders of its own beside those of release 1.0
+TOP_ECO ?=
+eco_name = $(1)$(if $(TOP_ECO),-$(TOP_ECO))
+eco_file = $(1)$(if $(TOP_ECO),_$(TOP_ECO))
+TOP_LAYOUT = $(call eco_file,$(PNR_ROOT)/hsr_top)
 include scripts/own.mk
 include scripts/flat.mk
+include scripts/eco1.mk
 
 # design files, read from the designs' descriptions
 json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
@@ -52,6 +72,12 @@ help:
 	@echo "worst paths: make worst-paths (worst path of each class at each level and flat)"
 	@echo "hand-off:    make handoff HANDOFF_RUN=name (views, SPEF, SDC, pin tables, manifest), make pin-orders,"
 	@echo "             make handoff-bad-inputs"
+	@echo "release 1.1: make eco1-source (patched copy of the sources), synth-eco1, eco1-edits (cones of the"
+	@echo "             changed registers), eco1 (the ECO'd top hsr_top_eco1 to GDS and views; its stages also as"
+	@echo "             make layout-STAGE BLOCK=hsr_top_eco1), eco1-frozen-check, eco1-bad-frozen"
+	@echo "ECO'd top:   make own-checks-eco1, flat-eco1, flat-record-eco1, worst-paths-eco1,"
+	@echo "             handoff-eco1 HANDOFF_RUN=name (pins held to 1.0's), own-bad-inputs-eco1, handoff-bad-inputs-eco1;"
+	@echo "             each runs its 1.0 target with TOP_ECO=eco1 on build/pnr/hsr_top_eco1 and build/eco1"
 	@echo "CI:          make ci (what .ci/run calls)"
 	@echo "options:     THREADS=N (default 3), BUILD and PNR_ROOT for another build folder"
 
@@ -120,12 +146,15 @@ SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
 signoff-validate:
 	$(SIGNOFF) validate signoff/hsr_part.toml
 	$(SIGNOFF) validate signoff/hsr_top.toml
+	$(SIGNOFF) validate signoff/hsr_top_eco1.toml
 
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
-signoff-ci: signoff-validate
+# the top of release 1.1 on the patched copy of the sources
+signoff-ci: signoff-validate $(BUILD)/eco1/design.json
 	$(SIGNOFF_RUN) signoff/hsr_part.toml --only $(SIGNOFF_CI_CHECKS)
 	$(SIGNOFF_RUN) signoff/hsr_top.toml --only $(SIGNOFF_CI_CHECKS)
+	$(SIGNOFF_RUN) signoff/hsr_top_eco1.toml --only $(SIGNOFF_CI_CHECKS)
 
 # The top's early run times the partition by its views, taken from the
 # placed partition where no routed one exists, as in CI.
@@ -153,13 +182,15 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) $(PNR_ROOT)/hsr_part/5_final.gds $(PNR_ROOT)/hsr_part/views/done
 	$(MAKE) $(PNR_ROOT)/hsr_top/5_final.gds $(PNR_ROOT)/hsr_top/views/done
+	$(MAKE) eco1
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/hsr_part.toml $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF_RUN) signoff/hsr_top.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory flat || status=1; \
-	$(MAKE) --no-print-directory flat-record || status=1; \
-	$(MAKE) --no-print-directory worst-paths || status=1; \
+	$(SIGNOFF_RUN) signoff/hsr_top_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	for check in own-checks flat flat-record worst-paths own-checks-eco1 flat-eco1 flat-record-eco1 worst-paths-eco1 \
+	    eco1-frozen-check; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	$(MAKE) --no-print-directory layout-check BLOCK=hsr_part || status=1; \
 	$(MAKE) --no-print-directory layout-check BLOCK=hsr_top || status=1; \
 	exit $$status
@@ -182,3 +213,15 @@ ci:
 
 # hand-off views of both levels for chip integration
 include scripts/handoff.mk
+
+# The ECO'd top's checks are the 1.0 targets run again with TOP_ECO set.
+# Those that read the patched RTL or bench need its copy in build/eco1.
+ECO_TARGETS := own-checks own-scan-top own-xcheck own-pt-latency own-bad-inputs flat flat-timing flat-clocks \
+  flat-record worst-paths handoff handoff-bad-inputs
+
+$(addsuffix -eco1,$(ECO_TARGETS)): %-eco1:
+	@$(MAKE) --no-print-directory $* TOP_ECO=eco1
+
+$(addsuffix -eco1,own-checks own-xcheck own-pt-latency own-bad-inputs): $(BUILD)/eco1/design.json
+
+.PHONY: $(addsuffix -eco1,$(ECO_TARGETS))

@@ -14,15 +14,17 @@ VIEW_SOURCE ?= 5_final
 VIEW_CORNERS ?= ss tt ff
 
 # scratch runs may point the blocks at another netlist or constraint file
-flow_netlist = $(if $(FLOW_NETLIST),$(FLOW_NETLIST),build/synth/$(1)/$(1).v)
-flow_sdc = $(if $(FLOW_SDC),$(FLOW_SDC),constraints/$(1).func.sdc)
+flow_netlist = $(if $(FLOW_NETLIST),$(FLOW_NETLIST),$(or $(FLOW_NETLIST_$(1)),build/synth/$(1)/$(1).v))
+flow_sdc = $(if $(FLOW_SDC),$(FLOW_SDC),$(or $(FLOW_SDC_$(1)),constraints/$(1).func.sdc))
 
 # A block with an ECO script is finished from the repaired copy of its
-# routed database, unless ECO=0 is given.
+# routed database, unless ECO=0 is given. A block made by a functional ECO
+# names its own stage script and start files in FLOW_ECO_SCRIPT_BLOCK and
+# FLOW_ECO_INPUTS_BLOCK.
 ECO ?= 1
 flow_routed = $(if $(and $(wildcard flow/$(1)/eco.tcl),$(filter-out 0,$(ECO))),4_eco,4_route)
 
-flow_env = FLOW_BLOCK=$(1) FLOW_RESULTS=$(PNR_ROOT)/$(1) FLOW_THREADS=$(FLOW_THREADS) \
+flow_env = FLOW_BLOCK=$(1) FLOW_DESIGN=$(or $(FLOW_DESIGN_$(1)),$(1)) FLOW_RESULTS=$(PNR_ROOT)/$(1) FLOW_THREADS=$(FLOW_THREADS) \
   FLOW_HOOKS=$(FLOW_HOOKS) FLOW_NETLIST=$(call flow_netlist,$(1)) FLOW_SDC=$(call flow_sdc,$(1)) \
   FLOW_ROUTED=$(call flow_routed,$(1))
 
@@ -55,8 +57,9 @@ $(1)_inputs_2_place := flow/stages/place.tcl $(wildcard $(addprefix flow/$(1)/,p
   $(PNR_ROOT)/$(1)/1_floorplan.odb
 $(1)_inputs_3_cts := flow/stages/cts.tcl flow/$(1)/clock.tcl $(PNR_ROOT)/$(1)/2_place.odb
 $(1)_inputs_4_route := flow/stages/route.tcl $(wildcard flow/$(1)/route.tcl) $(PNR_ROOT)/$(1)/3_cts.odb
-$(1)_inputs_4_eco := flow/stages/eco.tcl $(wildcard flow/$(1)/eco.tcl) $(PNR_ROOT)/$(1)/4_route.odb \
-  $(PNR_ROOT)/$(1)/reports/4_route.antenna_check.rpt
+$(1)_eco_script := $(or $(FLOW_ECO_SCRIPT_$(1)),flow/stages/eco.tcl)
+$(1)_inputs_4_eco := $$($(1)_eco_script) $(wildcard flow/$(1)/eco.tcl) \
+  $(or $(FLOW_ECO_INPUTS_$(1)),$(PNR_ROOT)/$(1)/4_route.odb $(PNR_ROOT)/$(1)/reports/4_route.antenna_check.rpt)
 $(1)_inputs_5_final := flow/stages/finish.tcl $(PNR_ROOT)/$(1)/$(call flow_routed,$(1)).odb
 
 $(PNR_ROOT)/$(1)/stamps/%.sum: $$$$($(1)_common) $$$$($(1)_inputs_$$$$*) FORCE
@@ -75,7 +78,7 @@ $(PNR_ROOT)/$(1)/4_route.odb: $(PNR_ROOT)/$(1)/stamps/4_route.sum
 	$$(call flow_run,$(1),flow/stages/route.tcl,$(PNR_ROOT)/$(1)/logs/4_route.log)
 
 $(PNR_ROOT)/$(1)/4_eco.odb: $(PNR_ROOT)/$(1)/stamps/4_eco.sum
-	$$(call flow_run,$(1),flow/stages/eco.tcl,$(PNR_ROOT)/$(1)/logs/4_eco.log)
+	$$(call flow_run,$(1),$$($(1)_eco_script),$(PNR_ROOT)/$(1)/logs/4_eco.log)
 
 $(PNR_ROOT)/$(1)/5_final.odb: $(PNR_ROOT)/$(1)/stamps/5_final.sum
 	$$(call flow_run,$(1),flow/stages/finish.tcl,$(PNR_ROOT)/$(1)/logs/5_final.log)
@@ -114,7 +117,7 @@ $(PNR_ROOT)/$(1)/views/done: $(PNR_ROOT)/$(1)/stamps/views.sum
 	  $$(call flow_env,$(1)) FLOW_CORNER=$$$$corner FLOW_VIEW_SOURCE=$$(VIEW_SOURCE) $$(PNR) flow/stages/views.tcl > $$$$log 2>&1 || \
 	    { tail -n 40 $$$$log; echo "layout: $(1) views failed, see $$$$log"; exit 1; }; \
 	done
-	@cd $$(@D) && sha256sum $(1)* > done
+	@cd $$(@D) && sha256sum $(or $(FLOW_DESIGN_$(1)),$(1))* > done
 
 $(PNR_ROOT)/$(1)/%.png: $(PNR_ROOT)/$(1)/%.odb flow/stages/picture.tcl
 	@mkdir -p $(PNR_ROOT)/.runtime

@@ -12,6 +12,8 @@ def env(name):
 
 
 block = env("FLOW_BLOCK")
+# a block made by an ECO keeps the design name of the block that it came from
+design = os.environ.get("FLOW_DESIGN") or block
 results = env("FLOW_RESULTS")
 kit = os.path.join(env("PDK_ROOT"), "sky130A", "libs.ref", "sky130_fd_sc_hd")
 platform = os.path.join(env("FLOW_HOME"), "platforms", "sky130hd")
@@ -57,8 +59,8 @@ lefdef.produce_placement_blockages = False
 layout = db.Layout()
 layout.read(os.path.join(results, "5_final.def"), options)
 top = layout.top_cell()
-if top is None or top.name != block:
-    sys.exit(f"gds: the DEF's top cell is not {block}")
+if top is None or top.name != design:
+    sys.exit(f"gds: the DEF's top cell is not {design}")
 
 # Every cell that the DEF names must have its drawn layout by now.
 empty = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell() or
