@@ -1,6 +1,7 @@
 # Flat timing of the top with its four partition instances, the clock
 # targets across both levels and the budget record. Included by the
-# Makefile after tools/tools.mk and flow/flow.mk.
+# Makefile after tools/tools.mk and flow/flow.mk. The Makefile's TOP_LAYOUT
+# names the top's layout folder.
 
 # The scripts use OpenSTA commands only, and run in the router's timer like
 # the layout stages. Note that on a port budget with a reference pin the
@@ -10,13 +11,13 @@
 # width of that window. Paths between registers agree within a few ps.
 FLAT_TIMER ?= $(PNR)
 TCLSH ?= tclsh
-FLAT_DIR ?= build/flat
+FLAT_DIR ?= $(call eco_name,build/flat)
 FLAT_CORNERS := ss ff
-FLAT_TOP ?= $(PNR_ROOT)/hsr_top/5_final
+FLAT_TOP ?= $(TOP_LAYOUT)/5_final
 FLAT_PART ?= $(PNR_ROOT)/hsr_part/5_final
 FLAT_SDC ?= constraints/hsr_top.func.sdc
 FLAT_PART_SDC ?= constraints/hsr_part.func.sdc
-FLAT_RECORD ?= runs/budgets.rst
+FLAT_RECORD ?= $(call eco_file,runs/budgets).rst
 # tables of the flat run that the budget revision came from
 FLAT_BEFORE_DIR ?= runs/flat-before
 FLAT_RUN_NOTE ?=
@@ -75,13 +76,13 @@ flat-clocks:
 # from the last flat-timing run; a session that stopped early left no port
 # table, and the record then fails
 flat-record:
-	@$(TCLSH) scripts/budget_record.tcl $(FLAT_BEFORE_DIR) $(FLAT_DIR) $(FLAT_RECORD)
+	@$(TCLSH) scripts/budget_record.tcl $(FLAT_BEFORE_DIR) $(FLAT_DIR) $(FLAT_RECORD) $(call eco_name,flat-record)
 
 # Worst setup path at ss and worst hold path at ff of each path class, for
 # the partition alone, the top on the partition's views, and flat. Each
 # session runs to its end, and the record is written only when all passed.
 WORST_DIR ?= $(FLAT_DIR)/worst_paths
-WORST_RECORD ?= runs/worst_paths.rst
+WORST_RECORD ?= $(call eco_file,runs/worst_paths).rst
 WORST_VIEWS ?= $(dir $(FLAT_PART))views
 WORST_RUN_NOTE ?=
 WORST_INPUTS = $(FLAT_PART).v $(FLAT_TOP).v $(foreach corner,$(FLAT_CORNERS),$(FLAT_PART).$(corner).spef \
@@ -105,7 +106,7 @@ worst-paths:
 	  done; \
 	done; \
 	test $$status -eq 0 || { echo "worst paths: failed, $(WORST_RECORD) is left as it was"; exit 1; }
-	@$(TCLSH) scripts/worst_paths.tcl $(WORST_DIR) $(WORST_RECORD)
+	@$(TCLSH) scripts/worst_paths.tcl $(WORST_DIR) $(WORST_RECORD) $(call eco_name,worst-paths)
 
 flat:
 	@status=0; \

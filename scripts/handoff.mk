@@ -2,14 +2,15 @@
 # hand-off reads the final databases in $(PNR_ROOT) and never runs a layout
 # stage, so a missing or stale view fails it.
 
-HANDOFF := $(BUILD)/handoff
-HANDOFF_LOGS := $(BUILD)/handoff-logs
+HANDOFF := $(call eco_name,$(BUILD)/handoff)
+HANDOFF_LOGS := $(call eco_name,$(BUILD)/handoff-logs)
 HANDOFF_SOURCES := $(HANDOFF_LOGS)/sources.tsv
 HANDOFF_RUN ?= unnamed
 HANDOFF_MODES := func shift
 HANDOFF_STA ?= sta -no_init -no_splash -exit -threads $(THREADS)
 PIN_ORDERS := doc/pin_orders.rst
-PIN_ORDER_DEFS := $(PNR_ROOT)/hsr_top/5_final.def $(PNR_ROOT)/hsr_part/5_final.def
+PIN_ORDER_DEFS := $(TOP_LAYOUT)/5_final.def $(PNR_ROOT)/hsr_part/5_final.def
+HANDOFF_BUDGETS := $(call eco_file,runs/budgets).rst
 
 # corners and the kit's cell library of each
 HANDOFF_CORNERS := ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
@@ -25,7 +26,10 @@ HANDOFF_SRAM_LIB := $(KIT_SRAM)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25
 handoff_macros_hsr_part :=
 handoff_macros_hsr_top := $(HANDOFF)/hsr_part_CORNER.lib $(HANDOFF_SRAM_LIB)
 
-handoff_inputs = $(addprefix $(PNR_ROOT)/$(1)/,5_final.odb 5_final.def 5_final.v 5_final.gds 5_final.ss.spef \
+# $(call handoff_block,BLOCK,LAYOUT_DIR), since an ECO'd top has a layout
+# folder of its own
+handoff_env = $(call flow_env,$(1)) FLOW_RESULTS=$(2)
+handoff_inputs = $(addprefix $(2)/,5_final.odb 5_final.def 5_final.v 5_final.gds 5_final.ss.spef \
   5_final.ff.spef stamps/views.sum views/done views/$(1).lef views/$(1)_ss.lib views/$(1)_tt.lib \
   views/$(1)_ff.lib) $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc)
 
@@ -36,34 +40,34 @@ handoff_made = printf '%s\t%s\n' "$(1)" "$(2)" >> $(HANDOFF_SOURCES)
 
 define handoff_block
 	@echo "handoff: $(1)"
-	@for file in $(call handoff_inputs,$(1)); do \
+	@for file in $(call handoff_inputs,$(1),$(2)); do \
 	  test -f $$file || { echo "handoff: $$file is missing, see make layout-gds and layout-views BLOCK=$(1)"; exit 1; }; \
 	done
-	@grep -q ' $(PNR_ROOT)/$(1)/5_final.odb$$' $(PNR_ROOT)/$(1)/stamps/views.sum && \
-	  grep ' $(PNR_ROOT)/' $(PNR_ROOT)/$(1)/stamps/views.sum | sha256sum --quiet -c - && \
-	  (cd $(PNR_ROOT)/$(1)/views && sha256sum --quiet -c done) || \
+	@grep -q ' $(2)/5_final.odb$$' $(2)/stamps/views.sum && \
+	  grep ' $(PNR_ROOT)/' $(2)/stamps/views.sum | sha256sum --quiet -c - && \
+	  (cd $(2)/views && sha256sum --quiet -c done) || \
 	  { echo "handoff: the views of $(1) were not made from its final database and GDS"; exit 1; }
 	@for file in 5_final.def 5_final.v 5_final.ss.spef 5_final.ff.spef; do \
-	  test ! $(PNR_ROOT)/$(1)/$$file -ot $(PNR_ROOT)/$(1)/5_final.odb || \
-	    { echo "handoff: $(PNR_ROOT)/$(1)/$$file is older than the final database"; exit 1; }; \
+	  test ! $(2)/$$file -ot $(2)/5_final.odb || \
+	    { echo "handoff: $(2)/$$file is older than the final database"; exit 1; }; \
 	done
 
-	@$(call handoff_copy,$(PNR_ROOT)/$(1)/5_final.gds,$(1).gds)
-	@$(call handoff_copy,$(PNR_ROOT)/$(1)/views/$(1).lef,$(1).lef)
-	@$(call handoff_copy,$(PNR_ROOT)/$(1)/5_final.v,$(1).v)
-	@$(call handoff_copy,$(PNR_ROOT)/$(1)/5_final.def,$(1).def)
+	@$(call handoff_copy,$(2)/5_final.gds,$(1).gds)
+	@$(call handoff_copy,$(2)/views/$(1).lef,$(1).lef)
+	@$(call handoff_copy,$(2)/5_final.v,$(1).v)
+	@$(call handoff_copy,$(2)/5_final.def,$(1).def)
 	@for corner in ss tt ff; do \
-	  $(call handoff_copy,$(PNR_ROOT)/$(1)/views/$(1)_$$corner.lib,$(1)_$$corner.lib); \
+	  $(call handoff_copy,$(2)/views/$(1)_$$corner.lib,$(1)_$$corner.lib); \
 	done
 	@for corner in ss ff; do \
-	  $(call handoff_copy,$(PNR_ROOT)/$(1)/5_final.$$corner.spef,$(1).$$corner.spef); \
+	  $(call handoff_copy,$(2)/5_final.$$corner.spef,$(1).$$corner.spef); \
 	done
 
 	@echo "handoff: $(1) extraction at tt"
-	@$(call flow_env,$(1)) HANDOFF_CORNER=tt HANDOFF_SPEF=$(HANDOFF)/$(1).tt.spef \
+	@$(call handoff_env,$(1),$(2)) HANDOFF_CORNER=tt HANDOFF_SPEF=$(HANDOFF)/$(1).tt.spef \
 	  $(PNR) scripts/extract_spef.tcl > $(HANDOFF_LOGS)/$(1).extract_tt.log 2>&1 || \
 	  { tail -n 20 $(HANDOFF_LOGS)/$(1).extract_tt.log; echo "handoff: extraction of $(1) failed"; exit 1; }
-	@$(call handoff_made,$(1).tt.spef,scripts/extract_spef.tcl on $(PNR_ROOT)/$(1)/5_final.odb)
+	@$(call handoff_made,$(1).tt.spef,scripts/extract_spef.tcl on $(2)/5_final.odb)
 
 	@for mode in $(HANDOFF_MODES); do \
 	  $(call handoff_copy,constraints/$(1).$$mode.sdc,$(1).$$mode.sdc); \
@@ -71,12 +75,12 @@ define handoff_block
 	    corner=$${entry%%:*}; \
 	    echo "handoff: $(1) $$mode constraints at $$corner, expanded"; \
 	    log=$(HANDOFF_LOGS)/$(1).$$mode.$$corner.expand.log; \
-	    $(call flow_env,$(1)) HANDOFF_SDC=constraints/$(1).$$mode.sdc HANDOFF_CORNER=$$corner \
+	    $(call handoff_env,$(1),$(2)) HANDOFF_SDC=constraints/$(1).$$mode.sdc HANDOFF_CORNER=$$corner \
 	      HANDOFF_EXPANDED=$(HANDOFF)/$(1).$$mode.$$corner.expanded.sdc \
 	      HANDOFF_SPEF=$(HANDOFF)/$(1).CORNER.spef HANDOFF_MACRO_LIBS="$(handoff_macros_$(1))" \
 	      $(PNR) scripts/expand_sdc.tcl > $$log 2>&1 || \
 	      { tail -n 20 $$log; echo "handoff: expansion of constraints/$(1).$$mode.sdc at $$corner failed"; exit 1; }; \
-	    $(call handoff_made,$(1).$$mode.$$corner.expanded.sdc,scripts/expand_sdc.tcl from constraints/$(1).$$mode.sdc at $$corner on $(PNR_ROOT)/$(1)/5_final.odb); \
+	    $(call handoff_made,$(1).$$mode.$$corner.expanded.sdc,scripts/expand_sdc.tcl from constraints/$(1).$$mode.sdc at $$corner on $(2)/5_final.odb); \
 	  done; \
 	done
 
@@ -102,19 +106,48 @@ define handoff_block
 	test $$status -eq 0 || { echo "handoff: the expanded constraints of $(1) do not stand in for the source set"; exit 1; }
 
 	@$(PYTHON) scripts/pin_table.py $(HANDOFF)/$(1).def $(HANDOFF)/$(1).pins.csv
-	@$(call handoff_made,$(1).pins.csv,scripts/pin_table.py on $(PNR_ROOT)/$(1)/5_final.def)
+	@$(call handoff_made,$(1).pins.csv,scripts/pin_table.py on $(2)/5_final.def)
+endef
+
+# An ECO must leave the top's pins as they are, so the hand-off of an
+# ECO'd top holds its pin table to that of release 1.0's hand-off, and its
+# pin orders to those of the integration notes and of 1.0's hand-off.
+# Their head comment names the DEFs and their sums, and is left out.
+PIN_REFERENCE := $(BUILD)/handoff
+pin_text = sed '/^\.\. Generated by /,/^$$/d' $(1)
+
+# $(call handoff_same_pins,PIN_TABLE,PIN_ORDERS)
+define handoff_same_pins
+	@test -f $(PIN_REFERENCE)/manifest.tsv || { echo "FAIL pins: no complete hand-off of release 1.0 in $(PIN_REFERENCE)"; exit 1; }
+	@status=0; \
+	for pair in $(1):$(PIN_REFERENCE)/hsr_top.pins.csv $(2):$(PIN_ORDERS) $(2):$(PIN_REFERENCE)/pin_orders.rst; do \
+	  file=$${pair%%:*}; reference=$${pair#*:}; \
+	  if [ ! -s $$file ] || [ ! -s $$reference ]; then \
+	    status=1; echo "FAIL pins: $$file or $$reference is missing or empty"; \
+	  elif diff <($(call pin_text,$$file)) <($(call pin_text,$$reference)) > $(HANDOFF_LOGS)/pins.diff; then \
+	    echo "PASS pins: $$file equals $$reference"; \
+	  else \
+	    status=1; echo "FAIL pins: $$file differs from $$reference"; head -n 8 $(HANDOFF_LOGS)/pins.diff | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	test $$status -eq 0 || { echo "handoff: the top's pins differ from those of release 1.0"; exit 1; }
 endef
 
 handoff:
+	@test -f $(HANDOFF_BUDGETS) || { echo "handoff: $(HANDOFF_BUDGETS) is missing, see make $(call eco_name,flat-record)"; exit 1; }
 	@rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF) $(HANDOFF_LOGS) && : > $(HANDOFF_SOURCES)
-	$(call handoff_block,hsr_part)
-	$(call handoff_block,hsr_top)
+	$(call handoff_block,hsr_part,$(PNR_ROOT)/hsr_part)
+	$(call handoff_block,hsr_top,$(TOP_LAYOUT))
 	@$(call handoff_made,sdc_checks.txt,scripts/check_sdc.tcl in OpenSTA on the hand-off's netlists and SPEF)
-	@$(call handoff_copy,runs/budgets.rst,budgets.rst)
+	@$(call handoff_copy,$(HANDOFF_BUDGETS),budgets.rst)
 	@$(PYTHON) scripts/pin_orders.py $(PIN_ORDER_DEFS) $(HANDOFF)/pin_orders.rst
 	@$(call handoff_made,pin_orders.rst,scripts/pin_orders.py on $(PIN_ORDER_DEFS))
+ifeq ($(TOP_ECO),)
 	@cmp -s $(HANDOFF)/pin_orders.rst $(PIN_ORDERS) || \
 	  echo "handoff: note: $(PIN_ORDERS) was not made from these DEFs, make pin-orders rewrites it"
+else
+	$(call handoff_same_pins,$(HANDOFF)/hsr_top.pins.csv,$(HANDOFF)/pin_orders.rst)
+endif
 	@$(PYTHON) scripts/manifest.py $(HANDOFF) $(HANDOFF_SOURCES) "$(HANDOFF_RUN)"
 
 # Each hand-off check once more on a bad input, where it must fail with its
@@ -123,7 +156,8 @@ handoff:
 # with an unknown reference register or held to a zero tolerance, a source
 # set with a port that does not exist, a partition view changed after its
 # stamp, a pin that no neighbour takes, and a file in the hand-off that no
-# step made.
+# step made. The hand-off of an ECO'd top adds two pins of the top
+# exchanged, which its pins must not match.
 HANDOFF_BAD := $(HANDOFF_LOGS)/bad
 handoff_bad_sdc_check = CHECK_BLOCK=hsr_top CHECK_CORNER=ss CHECK_NETLIST=$(HANDOFF)/hsr_top.v \
   CHECK_SPEF=$(HANDOFF)/hsr_top.ss.spef CHECK_ROLE=expanded CHECK_REFERENCE=$(HANDOFF_LOGS)/hsr_top.func.ss.source \
@@ -174,13 +208,24 @@ handoff-bad-pin-orders: handoff-bad-prepare
 	@grep -q 'debug_mode' $(HANDOFF_BAD)/hsr_top.def || { echo "handoff-bad: no scan_mode pin to rename"; exit 2; }
 	@$(PYTHON) scripts/pin_orders.py $(HANDOFF_BAD)/hsr_top.def $(HANDOFF)/hsr_part.def $(HANDOFF_BAD)/pin_orders.rst
 
+handoff-bad-pin-exchange: handoff-bad-prepare
+	@sed -e 's/^\(\s*- \)prim_data\[0\] + NET prim_data\[0\] /\1exchanged + NET exchanged /' \
+	  -e 's/^\(\s*- \)prim_data\[1\] + NET prim_data\[1\] /\1prim_data[0] + NET prim_data[0] /' \
+	  -e 's/^\(\s*- \)exchanged + NET exchanged /\1prim_data[1] + NET prim_data[1] /' \
+	  $(HANDOFF)/hsr_top.def > $(HANDOFF_BAD)/exchanged.def
+	@test "$$(cmp -l $(HANDOFF)/hsr_top.def $(HANDOFF_BAD)/exchanged.def | wc -l)" -eq 4 || \
+	  { echo "handoff-bad: prim_data[0] and prim_data[1] were not exchanged"; exit 2; }
+	@$(PYTHON) scripts/pin_table.py $(HANDOFF_BAD)/exchanged.def $(HANDOFF_BAD)/exchanged.pins.csv
+	@$(PYTHON) scripts/pin_orders.py $(HANDOFF_BAD)/exchanged.def $(HANDOFF)/hsr_part.def $(HANDOFF_BAD)/exchanged_pin_orders.rst
+	$(call handoff_same_pins,$(HANDOFF_BAD)/exchanged.pins.csv,$(HANDOFF_BAD)/exchanged_pin_orders.rst)
+
 handoff-bad-manifest: handoff-bad-prepare
 	@mkdir -p $(HANDOFF_BAD)/manifest && cp $(HANDOFF)/budgets.rst $(HANDOFF)/sdc_checks.txt $(HANDOFF_BAD)/manifest/
 	@printf 'budgets.rst\truns/budgets.rst\n' > $(HANDOFF_BAD)/manifest_sources.tsv
 	@$(PYTHON) scripts/manifest.py $(HANDOFF_BAD)/manifest $(HANDOFF_BAD)/manifest_sources.tsv bad-input
 
 HANDOFF_BAD_INPUTS := handoff-bad-sdc-source handoff-bad-sdc-slew handoff-bad-sdc-register handoff-bad-sdc-tolerance \
-  handoff-bad-expand handoff-bad-views handoff-bad-pin-orders handoff-bad-manifest
+  handoff-bad-expand handoff-bad-views handoff-bad-pin-orders handoff-bad-manifest $(if $(TOP_ECO),handoff-bad-pin-exchange)
 handoff_expect_handoff-bad-sdc-source := ^FAIL: reading .*the constraints source
 handoff_expect_handoff-bad-sdc-slew := ^FAIL: hsr_top ss: the constraints differ
 handoff_expect_handoff-bad-sdc-register := ^FAIL: reading .*no_such_register
@@ -189,6 +234,7 @@ handoff_expect_handoff-bad-expand := ^FLOW-FAIL: constraints .*no_such_port
 handoff_expect_handoff-bad-views := ^handoff: the views of hsr_part were not made
 handoff_expect_handoff-bad-pin-orders := ^pin_orders: top pins without a neighbour
 handoff_expect_handoff-bad-manifest := ^manifest: no source is recorded
+handoff_expect_handoff-bad-pin-exchange := ^FAIL pins: .*exchanged.pins.csv differs from
 
 handoff-bad-inputs:
 	@missed=0; \
@@ -206,4 +252,4 @@ pin-orders:
 	@for file in $(PIN_ORDER_DEFS); do test -f $$file || { echo "pin orders: $$file is missing"; exit 1; }; done
 	@$(PYTHON) scripts/pin_orders.py $(PIN_ORDER_DEFS) $(PIN_ORDERS)
 
-.PHONY: handoff pin-orders handoff-bad-prepare handoff-bad-inputs $(HANDOFF_BAD_INPUTS)
+.PHONY: handoff pin-orders handoff-bad-prepare handoff-bad-inputs $(HANDOFF_BAD_INPUTS) handoff-bad-pin-exchange

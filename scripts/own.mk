@@ -1,13 +1,23 @@
 # Included by the Makefile after tools/tools.mk and flow/flow.mk. The
-# recipes use the Makefile's TOP_RTL and BENCH_FILES.
+# recipes use the Makefile's TOP_RTL, BENCH_FILES, json_list, TOP_ECO and
+# TOP_LAYOUT.
 
 include tools/sim_checks.mk
 
 BUILD ?= build
 PNR_ROOT ?= build/pnr
 TCLSH ?= tclsh
-OWN_DIR := $(BUILD)/checks
+OWN_DIR := $(call eco_name,$(BUILD)/checks)
 OWN_SEED ?= 1
+
+# An ECO'd top is checked with its patched copy of rtl/, tb/ and model/,
+# and of tests/ where the patch holds one.
+OWN_SOURCE := $(if $(TOP_ECO),$(BUILD)/$(TOP_ECO)/src/)
+OWN_DESIGN := $(if $(TOP_ECO),$(BUILD)/$(TOP_ECO)/design.json,design.json)
+OWN_TOP_RTL = $(if $(TOP_ECO),$(call json_list,$(OWN_DESIGN),["files"]),$(TOP_RTL))
+OWN_BENCH_FILES = $(if $(TOP_ECO),$(call json_list,$(OWN_DESIGN),["bench"]["files"]),$(BENCH_FILES))
+OWN_TESTS = $(or $(wildcard $(OWN_SOURCE)tests),tests)
+own_files_read = test -n "$(strip $(1))" || { echo "FAIL $(2): no file list read from $(OWN_DESIGN)"; exit 1; }
 
 # The checks read the netlists that the layout flow left and never run a
 # layout stage, so a missing netlist fails the check. The top is taken
@@ -15,10 +25,10 @@ OWN_SEED ?= 1
 # chain length limit of the specification
 SCAN_MAX_LENGTH := 500
 SCAN_PART_NETLIST ?= $(PNR_ROOT)/hsr_part/5_final.v
-SCAN_TOP_STAGE ?= $(if $(wildcard $(PNR_ROOT)/hsr_top/5_final.v),5_final,2_place)
-SCAN_TOP_NETLIST ?= $(PNR_ROOT)/hsr_top/$(SCAN_TOP_STAGE).v
+SCAN_TOP_STAGE ?= $(if $(wildcard $(TOP_LAYOUT)/5_final.v),5_final,2_place)
+SCAN_TOP_NETLIST ?= $(TOP_LAYOUT)/$(SCAN_TOP_STAGE).v
 SCAN_PART_REPORT ?= $(PNR_ROOT)/hsr_part/logs/2_place.log
-SCAN_TOP_REPORT ?= $(PNR_ROOT)/hsr_top/logs/2_place.log
+SCAN_TOP_REPORT ?= $(TOP_LAYOUT)/logs/$(if $(TOP_ECO),4_eco,2_place).log
 
 PT_LATENCY_BOUND := 7
 
@@ -28,7 +38,7 @@ define own_scan
 	@echo "scan: $(1), $(4)"
 	@$(TCLSH) scripts/scan_shift.tcl prepare $(1) $(2) $(SCAN_MAX_LENGTH) $(3)
 	@status=0; \
-	$(call check_sim,scan_shift_tb,$(OWN_SEED),$(2),$(2)/sim.args,$(4) tests/scan_shift_tb.sv) $(5) \
+	$(call check_sim,scan_shift_tb,$(OWN_SEED),$(2),$(2)/sim.args,$(4) $(OWN_TESTS)/scan_shift_tb.sv) $(5) \
 	  > $(2)/sim.log 2>&1 || status=$$?; \
 	$(TCLSH) scripts/scan_shift.tcl judge $(2) $(2)/sim.log $$status | tee $(2)/verdict.txt
 endef
@@ -48,18 +58,19 @@ own-scan:
 
 # four-state outputs after reset: the RTL, the RTL top with the partition's
 # netlist, and the top's netlist with the partition's
-XCHECK_FILES_rtl = $(TOP_RTL)
-XCHECK_FILES_part = $(filter-out rtl/hsr_part.sv,$(TOP_RTL)) $(SCAN_PART_NETLIST)
-XCHECK_FILES_netlist = rtl/hsr_pkg.sv $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST)
+XCHECK_FILES_rtl = $(OWN_TOP_RTL)
+XCHECK_FILES_part = $(filter-out $(OWN_SOURCE)rtl/hsr_part.sv,$(OWN_TOP_RTL)) $(SCAN_PART_NETLIST)
+XCHECK_FILES_netlist = $(OWN_SOURCE)rtl/hsr_pkg.sv $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST)
 XCHECK_VARIANTS := rtl part netlist
 
 # $(call own_xcheck,NAME,DIR,FILES)
 define own_xcheck
 	@rm -rf $(2) && mkdir -p $(2)
 	@echo "xcheck: $(1)"
+	@$(call own_files_read,$(3),xcheck $(1))
 	@for file in $(3); do test -f $$file || { echo "FAIL xcheck $(1): $$file is missing"; exit 1; }; done
 	@status=0; \
-	$(call check_sim,xcheck_tb,$(OWN_SEED),,,$(3) tests/xcheck_tb.sv) > $(2)/sim.log 2>&1 || status=$$?; \
+	$(call check_sim,xcheck_tb,$(OWN_SEED),,,$(3) $(OWN_TESTS)/xcheck_tb.sv) > $(2)/sim.log 2>&1 || status=$$?; \
 	$(TCLSH) scripts/xcheck.tcl $(1) $(2)/sim.log $$status
 endef
 
@@ -77,12 +88,15 @@ own-xcheck:
 own-pt-latency:
 	@rm -rf $(OWN_DIR)/pt_latency && mkdir -p $(OWN_DIR)/pt_latency
 	@echo "pt_latency: passthrough run"
+	@$(call own_files_read,$(OWN_TOP_RTL) $(OWN_BENCH_FILES),pt_latency)
 	@status=0; \
-	$(call check_sim,hsr_tb,$(OWN_SEED),,,$(TOP_RTL) $(BENCH_FILES)) +test=passthrough +period_ns=12.0 \
+	$(call check_sim,hsr_tb,$(OWN_SEED),,,$(OWN_TOP_RTL) $(OWN_BENCH_FILES)) +test=passthrough +period_ns=12.0 \
 	  > $(OWN_DIR)/pt_latency/sim.log 2>&1 || status=$$?; \
 	$(TCLSH) scripts/pt_latency.tcl $(OWN_DIR)/pt_latency/sim.log $$status $(PT_LATENCY_BOUND)
 
-OWN_CHECKS := own-scan own-xcheck own-pt-latency
+# An ECO leaves the partition as it is, so an ECO'd top shifts its own
+# chains alone, which run through all four instances.
+OWN_CHECKS := $(if $(TOP_ECO),own-scan-top,own-scan) own-xcheck own-pt-latency
 
 own-checks:
 	@passed=0; failed=0; \
@@ -109,9 +123,9 @@ own-bad-scan-mode:
 
 own-bad-xcheck:
 	@mkdir -p $(dir $(BAD_MERGER))
-	@sed "/res_first <= 1'b0;/d" rtl/hsr_merger.sv > $(BAD_MERGER)
-	@! cmp -s rtl/hsr_merger.sv $(BAD_MERGER) || { echo "own-bad-xcheck: the merger's res_first reset was not found"; exit 2; }
-	$(call own_xcheck,merger_without_res_first_reset,$(BAD_DIR)/xcheck,$(patsubst rtl/hsr_merger.sv,$(BAD_MERGER),$(TOP_RTL)))
+	@sed "/res_first <= 1'b0;/d" $(OWN_SOURCE)rtl/hsr_merger.sv > $(BAD_MERGER)
+	@! cmp -s $(OWN_SOURCE)rtl/hsr_merger.sv $(BAD_MERGER) || { echo "own-bad-xcheck: the merger's res_first reset was not found"; exit 2; }
+	$(call own_xcheck,merger_without_res_first_reset,$(BAD_DIR)/xcheck,$(patsubst $(OWN_SOURCE)rtl/hsr_merger.sv,$(BAD_MERGER),$(OWN_TOP_RTL)))
 
 own-bad-pt-latency:
 	@$(MAKE) --no-print-directory own-pt-latency PT_LATENCY_BOUND=5
