@@ -99,3 +99,53 @@ A case is high when the block misses a requirement in ordinary use, medium when 
      - An asynchronous reset assertion changes ``prim_ready``, ``res_valid`` and ``cfg_ack`` between clock edges, inside the setup window of the neighbouring blocks.
      - Each reset is synchronized on assertion as well as on release, and the handshake outputs take it as data. The minimum reset lengths include the synchronizer stages.
      - ``+test=core_reset`` and ``+test=cfg_reset`` assert the resets between clock edges and check that those outputs change only at clock edges. ``+test=reset_length`` applies the resets at their minimum length, alone and together (61 core resets). All three pass.
+
+Release 1.1
+-----------
+
+The plan's section on the tile signature and its ECO was reviewed by reading, with the same aim, before the patch was written. Cases E1 to E4 come from that review. Its further notes, given without a failing case, are the last three rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - cover
+   * - E1
+     - high
+     - The early top of release 1.0 placed 1,215 cells in the east strip and its global route left 362 edges over capacity at the north-east corner of ``u_part3``, until the merger's FIFO moved out. Another 500 to 900 cells and about 95 nets there, with every start cell locked, would overflow the same corner.
+     - The unit's cells are fenced in a box beside the FIFO's fence, west of it and above the boundary register columns of ``u_part3``, and no new cell may enter the east strip. The CRC takes its beats at the FIFO head, whose existing gates the patch taps for equal function in place of doubling them.
+     - Run release11-1: no new cell east of ``u_part3``, and the patch's global route with its congestion report (record ECO 1, with the map). The first spread of the patch into a box with its cells at the mean of their neighbours packed them and left 8,339 router violations at the box (run eco1-layout-3), which the global placer's spread cured.
+   * - E2
+     - medium
+     - Tile Q is signed from its ``res_first``. A write selecting P lands in mid-tile, and at Q's ``res_last`` SIG_COUNT steps and the monitor compares Q's CRC with its own of P, a false fault.
+     - A write to SIG_TILE drops a signature in progress, and a write in the cycle of a ``res_first`` transfer applies from the following tile (Interface, sections Tile signature and Where requests meet).
+     - ``+test=signature`` aims writes at beat 12, at the ``res_first`` transfer, one edge before it, at the ``res_last`` transfer and one edge after it, under ``res_ready`` stalls, and checks each outcome against the model. It passes on the patched RTL (36 signatures compared) and fails on release 1.0.
+   * - E3
+     - medium
+     - The final top is filled, so new cells need fill removed, and removed start cells fail the frozen placement.
+     - The ECO and its frozen start are the routed top of release 1.0 before fill, and fill comes after the ECO.
+     - The frozen check of ``hsr_top_eco1`` passes with no fill exception, and ``make eco1-frozen-check`` holds the stage's list of removed cells to the configuration's exceptions (four buffers of the replaced read data path).
+   * - E4
+     - low
+     - A step order of route, repair, fill leaves repaired buffers unwired.
+     - Repair and incremental routing in rounds, with antenna repair after each route, until a round changes nothing; then fill and extraction.
+     - The routing, antenna and LVS checks of ``hsr_top_eco1`` in run release11-1.
+   * - note
+     - low
+     - New flops hung on a tuned boundary clock buffer would move the boundary pairs, which stood at 0.097 ns against 0.1 ns.
+     - New flops and clock gates join only nets of the tree whose whole subtree serves no boundary register group. The patch's wires still coupled onto the trunk and made it slower at ss, which put one group of ``u_part2`` 0.125 ns late; a clock buffer in front of that group, tuned on extracted wires, brings it back.
+     - ``make flat-eco1`` in run release11-1, and the record ECO 1 for the three attempts.
+   * - note
+     - low
+     - Synthesis gives plain flops, which the chains cannot take.
+     - The ECO makes every new flop its scan twin and stitches it into an existing chain of its clock, no chain above 500 flops and no new scan port.
+     - ``make own-checks-eco1`` shifts through every chain of the ECO'd top.
+   * - note
+     - low
+     - The copied list of unread ``cfg_wdata`` bits would let bits that are now read pass as unread.
+     - The list of ``hsr_top_eco1`` holds bits 30:13.
+     - The structure check of ``hsr_top_eco1``.

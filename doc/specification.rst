@@ -521,3 +521,38 @@ pins                                                           place
 ============================================================== ==============================================
 
 The read address from the sequencer therefore climbs the gap east of each macro to its north face, and the write address from the loader descends the gap west of it.
+
+Release 1.1: tile signature
+---------------------------
+
+Release 1.1 adds the tile signature of Interface, section Tile signature, to the top. It is made as a functional ECO on the routed top of release 1.0, so the partition, its layout, views and sign-off, the pins and every placed cell of release 1.0 stay as they are. ``rtl/``, ``tb/``, ``model/`` and the layout scripts of release 1.0 are unchanged, and ``make`` still rebuilds the release 1.0 databases from them. The RTL, model and testbench changes are the one patch ``eco/eco1.patch``, which ``make eco1-source`` applies to a copy in ``build/eco1/src``, with its own design description ``build/eco1/design.json``.
+
+Unit
+~~~~
+
+============================= =====================================================================================
+item                          change
+============================= =====================================================================================
+``hsr_signature``             new unit ``u_signature``: SIG_TILE (14 flops), SIGNATURE, SIG_COUNT, the CRC accumulator (32 flops each), the signing flag and the read multiplexer of the three addresses, behind three clock gates
+``hsr_merger``                three output ports only: the pop strobe, whether the popped beat is beat 0, and the FIFO head
+``hsr_cfg_bridge``            holds ``cfg_wdata`` bits 31 and 12:0 (it held 3:0); bits 3:0 keep their registers
+``hsr_top``                   instantiates the unit, and ORs its read data with that of ``hsr_regs`` ahead of the bridge
+``hsr_pkg``                   the three addresses
+============================= =====================================================================================
+
+The CRC accumulator takes each beat as it leaves the merger's FIFO. The output register takes a beat only when it is empty or transferring, so beats leave the FIFO one for one and in transfer order, and beat 31 leaves before its own transfer. At the ``res_last`` transfer the accumulator therefore holds exactly the tile's 32 beats, also when the next tile's beat 0 leaves the FIFO in the same cycle. Each bit of the next CRC value is the parity of fixed bits of the beat and of the CRC, computed by a constant function, so the update is a tree of XOR gates. ``hsr_regs`` is unchanged.
+
+ECO method
+~~~~~~~~~~
+
+The ECO is the layout stage ``4_eco`` of the block ``hsr_top_eco1``. It starts from the routed top of release 1.0 before fill (``build/pnr/hsr_top/4_eco.odb``), and its fill and extraction follow in ``5_final`` as for every block.
+
+#. The patched RTL is synthesized with the script and constraints of release 1.0. Synthesis optimizes the whole design at once, so the unchanged units come out as other gates than in release 1.0, although their registers keep their names.
+#. ``scripts/eco_cones.py`` compares the two syntheses at every input pin of a register, clock gate and macro, and at every output port. A unit whose source the patch leaves alone keeps its registers, as long as each of its inputs is unchanged. Every other end point is compared by the structure of its fan-in cone, and where that differs, by evaluating both cones over every assignment of their registers, ports and unit outputs (at most 22). An end point whose function differs, or that only the new synthesis has, is changed. The cone of each changed end point is copied from the new synthesis down to nets that the routed database already has: register outputs, ports, outputs of kept units, and gate outputs of equal function, such as the merger's FIFO head.
+#. The stage creates the copied gates and the new registers (as their scan twins), joins the changed end points, and removes the gates that then drive nothing. It places the new cells with every start cell locked: the unit's cells are held in a box beside the merger's FIFO fence, west of it and above the boundary register columns of ``u_part3``, and no new cell goes into the east strip. The global placer spreads them from positions at the mean of their neighbours, and the legalizer keeps them off the grid's via stacks and off clock wires. Routed li1 and met1 wires of other nets that run over a new cell are taken up and laid again.
+#. Each new clock gate takes its clock from a net of the tree that serves no boundary register group and arrives about ``eco_gate_delay`` ahead of the registers' median arrival, and drives its flops through clock buffers beside it, twelve flops at most to a buffer. New flops behind the bridge's existing hold gate join its leaf. The new flops join the existing chains of their clock, ahead of the nearest chain flop, and no chain passes 500 flops.
+#. Every clock net of the start design is held as routed unless the patch adds a pin to it. The patch is routed incrementally, and then repaired and routed in rounds on its own extraction, with antenna repair, until a round changes nothing. Start cells keep their size and place, so repair works with new cells and buffers alone.
+#. The wires of the patch couple onto the clock trunk and make it slower at the slow corner, which pushes the boundary registers with the longest branches late against their partition. Where an offset passes 0.09 ns, the clock buffer of that register's group (or the register itself) joins a nearby net of the tree that brings the offset to about 0.06 ns.
+#. The last extraction must leave every pin that a cell of this level drives within 90% of its slew limit, as in release 1.0.
+
+The sign-off configuration ``signoff/hsr_top_eco1.toml`` takes the limits of ``hsr_top`` and the goal ``bench_signature_checks``, the patched copy's design description, the resynthesized netlist as the reference of equivalence, and a frozen start at the routed top of release 1.0 before fill, which keeps ports, pins, pin order, outline and placement. The only cells removed are buffers that the routed repair of release 1.0 had put on the read data path of the register file, which the new read data multiplexer no longer uses.

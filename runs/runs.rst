@@ -535,3 +535,80 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - "6 passed, 0 failed" in 3 min 46 s.
+   * - eco1-function-1
+     - 2026-12-23, working tree
+     - ``signoff run signoff/hsr_top_eco1.toml --only lock,design,bench,coverage,mutants`` on the patched copy
+     - RTL
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - all passed; 36 signatures compared; mutants 2 survivors in the partition (record ECO 1)
+   * - eco1-layout-1, 2
+     - 2026-12-23, working tree
+     - ECO stage, new scan flops under grid via stacks; wires over the box taken up
+     - 4_eco
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - placement check: 44 and 42 flops blocked; via columns kept free since (record ECO 1)
+   * - eco1-layout-3
+     - 2026-12-23, working tree
+     - cells at their neighbours' mean, 892 nets taken up
+     - 4_eco
+     - —
+     - —
+     - —
+     - 5,986 tracks
+     - 8,339
+     - —
+     - stopped, packed box (record ECO 1)
+   * - eco1-layout-4 to 6
+     - 2026-12-23, working tree
+     - global placer spread, FIFO head taps, clock buffers, clock nets held
+     - 4_eco, 5_final
+     - -0.202 to +0.135 (flow)
+     - 0
+     - +0.049 to +0.058 (flow)
+     - 0
+     - 0
+     - patch 839 cells
+     - slew reserve 145, 3 then 0 pins; eco1-signoff-1 29 of 31 checks (electrical, clocks); eco1-flat-1 skew 1.727 ns, pairs 0.117 ns
+   * - eco1-layout-7 to 11
+     - 2026-12-23, working tree
+     - new gates on tree nets by arrival; pair trims by estimate and by chained buffers
+     - 4_eco to flat
+     - +0.063 flat
+     - 0
+     - +0.038 to +0.040 flat
+     - 0
+     - 0
+     - —
+     - skew 0.884, 0.969, 0.565 ns; pairs 0.125, 0.121, 0.131, 0.110 ns (record ECO 1)
+   * - eco1-layout-12
+     - 2026-12-23, working tree
+     - measured pair trim with take-back
+     - 4_eco to flat
+     - +0.063 flat
+     - 0
+     - +0.040 flat
+     - 0
+     - 0
+     - —
+     - flat passed, pairs 0.092 ns; eco1-try7-check slack, electrical, clocks passed
+   * - release11-1
+     - 2026-12-23, 77220ca
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone, empty build folder, 19 min 57 s
+     - all, three configurations
+     - part +0.807, top +0.422, eco1 +0.156; flat eco1 +0.063
+     - 0
+     - part +0.119, top +0.051, eco1 +0.042; flat eco1 +0.040
+     - 0
+     - 0
+     - eco1 1,923 cells added, 4 removed
+     - SIGNOFF PASS hsr_part 28, hsr_top 30, hsr_top_eco1 31 (eco1-signoff-2); own checks, flat, records, frozen check passed

@@ -30,3 +30,20 @@ hsr_top,setup_slack_ns,0.422162
 hsr_top,synth_cells,5267
 hsr_top,timed_endpoints,14848
 hsr_top,wire_length_um,1.23072e+06
+hsr_top_eco1,bench_drain_cycles,32
+hsr_top_eco1,bench_pt_latency,6
+hsr_top_eco1,bench_signature_checks,36
+hsr_top_eco1,bench_tile_cycles,208
+hsr_top_eco1,cell_area_um2,149872
+hsr_top_eco1,core_area_um2,2.57146e+06
+hsr_top_eco1,die_area_um2,2.60871e+06
+hsr_top_eco1,excepted_endpoints,360
+hsr_top_eco1,exceptions,13
+hsr_top_eco1,hold_slack_ns,0.041804
+hsr_top_eco1,max_delays_ns,12
+hsr_top_eco1,period_ns,12
+hsr_top_eco1,power_mw,88.4494
+hsr_top_eco1,setup_slack_ns,0.156001
+hsr_top_eco1,synth_cells,6099
+hsr_top_eco1,timed_endpoints,15417
+hsr_top_eco1,wire_length_um,1.44221e+06

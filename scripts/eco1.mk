@@ -86,3 +86,16 @@ eco1-bad-frozen:
 	@echo "ok: the frozen check fails on a removed cell that no exception names"
 
 .PHONY: eco1-source synth-eco1 eco1-edits eco1 eco1-frozen-check eco1-bad-frozen
+
+# map of the cells that the ECO added and of the gcells that its global
+# route reported full, over the routed top
+ECO1_MAP_LEFS := $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef $(PNR_ROOT)/hsr_top/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+  $(PNR_ROOT)/hsr_part/views/hsr_part.lef
+
+$(PNR_ROOT)/hsr_top_eco1/eco1_map.png: $(PNR_ROOT)/hsr_top_eco1/5_final.odb scripts/eco_map.py
+	@$(PYTHON) scripts/eco_map.py $(PNR_ROOT)/hsr_top_eco1/5_final.def \
+	  $(PNR_ROOT)/hsr_top_eco1/reports/4_eco_patch.congestion.rpt $(PNR_ROOT)/hsr_top/4_eco.def $@ $(ECO1_MAP_LEFS)
+
+eco1-map: $(PNR_ROOT)/hsr_top_eco1/eco1_map.png
+
+.PHONY: eco1-map

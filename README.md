@@ -4,30 +4,66 @@ Sualocin-HSR is the deferred visibility resolver of a cockpit display graphics c
 
 ![hsr_top, routed](doc/images/hsr_top.png)
 
-The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SRAMs in MX along the north edge and the four partitions in R0 along the south edge. It is written by `make layout-picture BLOCK=hsr_top PICTURE_STAGE=5_final`, and `doc/images/hsr_part.png` is the routed partition from the same target.
+The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SRAMs in MX along the north edge and the four partitions in R0 along the south edge. It is written by `make layout-picture BLOCK=hsr_top PICTURE_STAGE=5_final`, and `doc/images/hsr_part.png` is the routed partition from the same target. The ECO'd top of release 1.1 looks the same at this scale (`doc/images/hsr_top_eco1.png`); `doc/images/hsr_top_eco1_map.png` shows where the ECO's cells went.
 
 ## Status
 
-Release 1.0 is signed off. On a clean clone of commit b2bf531 with an empty build folder, `make signoff` (run release-1) rebuilt both levels to GDS and gave SIGNOFF PASS for `hsr_part` (28 checks passed) and for `hsr_top` (30 checks passed, the partition's verdict among them), and the project's own checks and flat timing passed on the same databases. `signoff run --release` then passed on both levels on those layouts (runs part-release-1 and top-release-1). `signoff/pending` is empty, and no limit was found to misstate the requirements.
-
-The specification's exit criteria and their evidence:
-
-| exit criterion | evidence |
-|---|---|
-| both levels signed off, one partition layout placed four times | SIGNOFF PASS in runs part-signoff-6 and top-signoff-5 (part of release-1). The top's GDS places the one `hsr_part` layout four times, its DRC reads the merged layout, and its LVS takes the partition as a black box that passed its own LVS, as the top's levels check confirms |
-| flat setup and hold met with extracted parasitics at ss and ff | release-1: setup +0.260 ns at ss and hold +0.051 ns at ff over 26,224 endpoints, every path class and every instance (`make flat`) |
-| nonnegative flat slack on every partition port in all four contexts | `runs/budgets.rst` from release-1, before and after the single revision |
-| pass-through latency within its bound, watchdog firing on an overrunning tile | bench runs `passthrough` (6 cycles, bound 7) and `overrun` (51st primitive cut, tile tagged), and `make own-pt-latency` on the final netlist |
-| hand-over of both GDS, the partition constraint set, the budget record and the pin orders | `make handoff` of run handoff-3, with a manifest of SHA-256 sums, and the pin orders in the integration notes |
-| every target met by the flat run with the constraint set unchanged after its single revision | the revision is commit 6d7fe7c, and `constraints/hsr_part.func.sdc` and `constraints/hsr_part.shift.sdc` have not changed since; release-1 meets every target below |
+Release 1.1 (commit 77220ca) adds the tile signature (SIG_TILE, SIGNATURE, SIG_COUNT; Interface, section Tile signature) to the routed top of release 1.0 by a functional ECO, and is signed off. On a clean clone of 77220ca with an empty build folder, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release11-1, 19 min 57 s) rebuilt release 1.0 at both levels, made the ECO'd top `hsr_top_eco1` from the routed top of release 1.0, and gave SIGNOFF PASS for `hsr_part` (28 checks), `hsr_top` (30) and `hsr_top_eco1` (31, its frozen check among them), with the own checks, flat timing, budget records, worst paths and the frozen-exception check passing on both tops. The ECO kept every start cell in place and size and removed four buffers of the replaced read data path; the record ECO 1 (`runs/eco1.rst`) gives the patch, the changes, the runs and what stays open. `signoff/pending` is empty, and no limit was found to misstate the requirements.
 
 Open, none of them a failing check:
-- The worst boundary register pair lies 0.097 ns from its partner at ss, inside the 0.1 ns limit by 3 ps. A clock branch for each partition was tried four times and not adopted, as the record Boundary clock offsets explains. The partitions' `-min` budgets take the full 0.1 ns into account.
-- The draw of `--seed 3` catches 25 of 30 mutants at both levels, one short of the bar. The default draw, which the sign-off uses, passes, and so does `--seed 2`. No test written from the specification reaches the survivors, for the reasons given in the record Mutant survivors.
-- The design is far smaller than the plan's estimate (30,733 cells over both levels at sign-off against about 74,000). LANES stays at its largest allowed value, 8, since nothing is padded to reach a size.
-- No metal fill and no test patterns are part of the hand-off, as the integration notes say, and the figures that rest on the SRAM's typical-only Liberty are estimates.
+- The boundary register pairs of release 1.1 lie within 0.092 ns at ss, 8 ps inside the limit, after a clock buffer in front of one group of `u_part2` (record ECO 1). Those of release 1.0 lie within 0.097 ns.
+- About 1,040 of the 1,923 added cells are slew and hold buffers of the whole design's repair, not only of the patch's nets.
+- The draw of `--seed 3` catches 25 of 30 mutants at both levels of release 1.0 (record Mutant survivors) and was not run on `hsr_top_eco1`; the default draw passes at all three.
+- The design is far smaller than the plan's estimate (31,565 cells over both levels in release 1.1 against about 74,000). No metal fill and no test patterns are part of the hand-off, and figures that rest on the SRAM's typical-only Liberty are estimates.
 
-## Targets and results
+## Releases
+
+| release | commit | layouts from | sign-off |
+|---|---|---|---|
+| 1.1 | 77220ca | run release11-1 | SIGNOFF PASS `hsr_part`, `hsr_top`, `hsr_top_eco1` |
+| 1.0 | 7c704a2 | run release-1 on b2bf531 | SIGNOFF PASS `hsr_part`, `hsr_top`, and `--release` at both |
+
+No commit after 77220ca changes an input of a synthesis or layout stage.
+
+## Targets and results, release 1.1
+
+Every figure comes from run release11-1 on commit 77220ca; the sign-off figures are in `runs/signoff.csv`. The partition is that of release 1.0.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup at ss, 12.0 ns with OCV | slack >= 0 | partition +0.807 ns, top +0.156 ns; flat +0.063 ns | release11-1 |
+| hold at ff | slack >= 0 | partition +0.119 ns, top +0.042 ns; flat +0.040 ns | release11-1 |
+| signatures compared with the model | >= 8 | 36 | bench signature (FIGURE signature_checks) |
+| tile period, 50 primitives | <= 208 cycles | 208 | bench workload |
+| pass-through latency | <= 7 cycles | 6 | bench passthrough, `make own-pt-latency-eco1` |
+| clock insertion, flat | <= 6.0 ns | 4.282 ns at ss | `make flat-eco1` |
+| core-domain skew, flat | <= 0.8 ns | 0.566 ns at ss, 0.168 ns at ff | `make flat-eco1` |
+| boundary register pairs | <= 0.1 ns | 0.092 ns at ss, 0.051 ns at ff | `make flat-eco1` |
+| partition port flat slack, four instances | >= 0 | no port bit below zero | `runs/budgets_eco1.rst` |
+| static IR drop, top | 2.0% | 0.105% (estimate) | release11-1 |
+| outline | top 2,660,000 um2 | 2,608,711 um2, unchanged | release11-1 |
+| cells | top 20,000 at most | 6,089 logic cells | release11-1 |
+| scan chains | at most 500 flops | top 376 to 487 and 73 (cfg_clk) | `make own-checks-eco1` |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; lines 99.7%, branches 99.0% | release11-1 |
+| frozen start | ports, pins, pin order, outline, placement kept | 1,923 cells added, 4 removed (excepted), 0 resized or moved, 3,484 nets routed again | release11-1 |
+
+## Release 1.1
+
+Release 1.1 is commit 77220ca. Its layouts are those of run release11-1, which also rebuilt release 1.0 from its unchanged sources, with the same figures as release-1 (flat setup +0.260 ns at ss, pairs 0.097 ns). Its runs: release11-1 (`make signoff` from the clean clone), the sign-off runs of hsr_part, hsr_top and hsr_top_eco1 within it (eco1-signoff-2 for the ECO'd top), the layout runs eco1-layout-1 to 12 that shaped the ECO stage, and the hand-off and CI runs listed in `runs/runs.rst`.
+
+## Release 1.0
+
+Release 1.0 is commit 7c704a2 (tagged `v1.0` where the tag was kept). The figures below are those of release 1.0. Its layouts are those of run release-1, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of b2bf531 with an empty build folder, which took 13 min 25 s. The tagged commit adds to b2bf531 only the figures of that run, documents and the hand-off's scripts, and no input of a synthesis or layout stage, so `make signoff` on it finds every stage up to date. The release rests on these runs, all listed in `runs/runs.rst`:
+
+| run | what | verdict |
+|---|---|---|
+| release-1 | `make signoff` from the clean clone: both levels to GDS and views, sign-off of each, own checks, flat timing, budget record, worst paths, floorplan checks | all passed |
+| part-signoff-6, top-signoff-5 | the sign-off runs of release-1, with `--record` | SIGNOFF PASS, 28 and 30 checks |
+| part-release-1, top-release-1 | `signoff run signoff/NAME.toml --release` on the layouts of release-1 | SIGNOFF PASS |
+| handoff-3 | `make handoff HANDOFF_RUN=handoff-3` on the layouts of release-1, from the tagged commit | every file and check of the package |
+| ci-3 | `.ci/run` on a clean clone with an empty HOME | 6 passed, 0 failed, in 3 min 50 s |
+
+### Targets and results, release 1.0
 
 Every figure comes from run release-1 on the layouts of commit b2bf531, and the sign-off figures are kept in `runs/signoff.csv`. The commits after b2bf531, up to the tag `v1.0` (7c704a2) and past it to the current head, change no input of a synthesis or layout stage, so the layouts of release-1 are those of every one of them. The runs are listed in `runs/runs.rst`.
 
@@ -52,25 +88,13 @@ Every figure comes from run release-1 on the layouts of commit b2bf531, and the 
 
 Figures that rest on the SRAM's typical-only Liberty (its read path, power and IR drop) are estimates.
 
-## Release 1.0
-
-Release 1.0 is the commit tagged `v1.0`. Its layouts are those of run release-1, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of b2bf531 with an empty build folder, which took 13 min 25 s. The tagged commit adds to b2bf531 only the figures of that run, documents and the hand-off's scripts, and no input of a synthesis or layout stage, so `make signoff` on it finds every stage up to date. The release rests on these runs, all listed in `runs/runs.rst`:
-
-| run | what | verdict |
-|---|---|---|
-| release-1 | `make signoff` from the clean clone: both levels to GDS and views, sign-off of each, own checks, flat timing, budget record, worst paths, floorplan checks | all passed |
-| part-signoff-6, top-signoff-5 | the sign-off runs of release-1, with `--record` | SIGNOFF PASS, 28 and 30 checks |
-| part-release-1, top-release-1 | `signoff run signoff/NAME.toml --release` on the layouts of release-1 | SIGNOFF PASS |
-| handoff-3 | `make handoff HANDOFF_RUN=handoff-3` on the layouts of release-1, from the tagged commit | every file and check of the package |
-| ci-3 | `.ci/run` on a clean clone with an empty HOME | 6 passed, 0 failed, in 3 min 50 s |
-
 ## Use
 
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs or checks what it needs and runs `make ci` |
 | `make ci` | sign-off checks lock, design, bench, coverage and mutants on both levels, the partition's flow through placement with its gate, equivalence of that netlist with the RTL, the early sign-off of both levels, and the floorplan check |
-| `make signoff` | both levels from a clean checkout to GDS and views, the sign-off command on each (`SIGNOFF_ARGS=--record` records the figures), the own checks, flat timing, the budget record and the worst-path record |
+| `make signoff` | both levels from a clean checkout to GDS and views, the ECO'd top of release 1.1, the sign-off command on each of the three (`SIGNOFF_ARGS=--record` records the figures), the own checks, flat timing, the budget record and the worst-path record |
 | `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, DEF, SPEF at each corner, source and expanded SDC of both modes, pin tables, the budget record, the pin orders and a manifest, in `build/handoff/` |
 | `make help` | every other target |
 
