@@ -612,3 +612,25 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - 0
      - eco1 1,923 cells added, 4 removed
      - SIGNOFF PASS hsr_part 28, hsr_top 30, hsr_top_eco1 31 (eco1-signoff-2); own checks, flat, records, frozen check passed
+   * - ci-7
+     - 2026-12-23, 41d05e6
+     - ``.ci/run`` on a clean clone with an empty HOME, with ``hsr_top_eco1`` in the lock, design, bench, coverage and mutant checks
+     - CI
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - "6 passed, 0 failed" in 4 min 9 s
+   * - handoff-eco1-1
+     - 2026-12-23, 41d05e6
+     - ``make handoff-eco1 HANDOFF_RUN=handoff-eco1-1`` on the layouts of release11-1
+     - hand-off
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - failed: the expanded SDC of the ECO'd top at ss differs from the source set by up to 8 ps on port figures (``prim_ready`` 4.5877 against 4.5799 ns), against 3.0 ps allowed; tt and ff passed; pin comparison not reached. Open

@@ -10,7 +10,8 @@ The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SR
 
 Release 1.1 (commit 77220ca) adds the tile signature (SIG_TILE, SIGNATURE, SIG_COUNT; Interface, section Tile signature) to the routed top of release 1.0 by a functional ECO, and is signed off. On a clean clone of 77220ca with an empty build folder, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release11-1, 19 min 57 s) rebuilt release 1.0 at both levels, made the ECO'd top `hsr_top_eco1` from the routed top of release 1.0, and gave SIGNOFF PASS for `hsr_part` (28 checks), `hsr_top` (30) and `hsr_top_eco1` (31, its frozen check among them), with the own checks, flat timing, budget records, worst paths and the frozen-exception check passing on both tops. The ECO kept every start cell in place and size and removed four buffers of the replaced read data path; the record ECO 1 (`runs/eco1.rst`) gives the patch, the changes, the runs and what stays open. `signoff/pending` is empty, and no limit was found to misstate the requirements.
 
-Open, none of them a failing check:
+Open:
+- The hand-off of release 1.1 is not complete: `make handoff-eco1` (run handoff-eco1-1) stops at its own check of the expanded constraint set, which at ss differs from the source set by up to 8 ps on port figures of the ECO'd top, against the 3.0 ps it allows; tt and ff pass, and the comparison of pin tables and pin orders with release 1.0 was not reached. The cause has not been found. The sign-off's frozen check does show ports, pins and pin order unchanged. The hand-off of release 1.0 stands.
 - The boundary register pairs of release 1.1 lie within 0.092 ns at ss, 8 ps inside the limit, after a clock buffer in front of one group of `u_part2` (record ECO 1). Those of release 1.0 lie within 0.097 ns.
 - About 1,040 of the 1,923 added cells are slew and hold buffers of the whole design's repair, not only of the patch's nets.
 - The draw of `--seed 3` catches 25 of 30 mutants at both levels of release 1.0 (record Mutant survivors) and was not run on `hsr_top_eco1`; the default draw passes at all three.
