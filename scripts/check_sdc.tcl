@@ -107,8 +107,69 @@ if {$expected_lines ne $written_lines} {
     [lrange $missing 0 2] and [llength $extra] added such as [lrange $extra 0 2]"
 }
 
+# The two sessions can name different reference registers. The source set,
+# read in plain OpenSTA, counts the clock pins of the partitions and SRAMs
+# among the tree's sinks, since without a database it cannot tell a macro;
+# the expanded copy names the register that the router picks on the
+# database, where the macros are left out. A figure may then differ by the
+# gap between the two registers' clock arrivals, measured here at both
+# edges of the corner, and that gap is held to CHECK_GAP_NS.
+proc reference_pins {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  regsub -all {\\\n\s*} $text { } text
+  set pins {}
+  foreach line [split $text \n] {
+    if {[string first -reference_pin $line] < 0} {
+      continue
+    }
+    if {![regexp {\-clock \[get_clocks \{([^\}]*)\}\].*\-reference_pin \[get_pins \{([^\}]*)\}\]} $line -> clock pin]} {
+      check_fail "$path: a reference register that is not read: $line"
+    }
+    if {![dict exists $pins $clock] || $pin ni [dict get $pins $clock]} {
+      dict lappend pins $clock $pin
+    }
+  }
+  return $pins
+}
+proc clock_arrival {pin side} {
+  set found [get_pins -quiet $pin]
+  if {[llength $found] != 1} {
+    check_fail "reference register $pin is not in the netlist"
+  }
+  set value [get_property $found arrival_${side}_rise]
+  if {![string is double -strict $value]} {
+    check_fail "reference register $pin has no $side arrival: $value"
+  }
+  return $value
+}
+set gap_limit [check_setting CHECK_GAP_NS]
+set source_pins [reference_pins [check_file $reference.sdc]]
+set expanded_pins [reference_pins $out.sdc]
+if {[lsort [dict keys $source_pins]] ne [lsort [dict keys $expanded_pins]]} {
+  check_fail "reference registers are given for clocks [dict keys $source_pins] in the source set and [dict keys $expanded_pins] in the expanded copy"
+}
+set gap 0.0
+set gap_notes {}
+dict for {clock pins} $source_pins {
+  set others [dict get $expanded_pins $clock]
+  if {[llength $pins] != 1 || [llength $others] != 1} {
+    check_fail "clock $clock has reference registers $pins in the source set and $others in the expanded copy, not one each"
+  }
+  set clock_gap 0.0
+  foreach side {max min} {
+    set clock_gap [expr {max($clock_gap, abs([clock_arrival $pins $side] - [clock_arrival $others $side]))}]
+  }
+  if {$clock_gap > $gap_limit} {
+    check_fail [format "%s %s: the reference registers of %s, %s in the source set and %s in the expanded copy, differ in clock arrival by %.4f ns, over the %.4f ns allowed" \
+      $block $corner $clock $pins $others $clock_gap $gap_limit]
+  }
+  set gap [expr {max($gap, $clock_gap)}]
+}
+
 # the expanded copy against the source set
-set tolerance [check_setting CHECK_TOLERANCE_NS]
+set tolerance [expr {[check_setting CHECK_TOLERANCE_NS] + $gap}]
 set channel [open [check_file $reference.tsv]]
 set reference {}
 foreach line [split [string trim [read $channel]] \n] {
@@ -143,5 +204,5 @@ foreach row $rows {
 if {[llength $differing] > 0} {
   check_fail "$block $corner: [llength $differing] figures differ from the source set, such as [lrange $differing 0 4]"
 }
-puts [format "PASS %s %s: %s read without the sign-off procedures, %d constraints as the source set, %d figures within %.4f ns of it" \
-  $block $corner [file tail $sdc] [llength $written_lines] [llength $rows] $largest]
+puts [format "PASS %s %s: %s read without the sign-off procedures, %d constraints as the source set, %d figures within %.4f ns of it, whose reference registers differ in clock arrival by %.4f ns" \
+  $block $corner [file tail $sdc] [llength $written_lines] [llength $rows] $largest $gap]

@@ -19,7 +19,14 @@ HANDOFF_CORNERS := ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
 # register that the source set picks there. An earlier copy for all three
 # corners at once picked one register for all, and the top's port slacks at
 # ss then moved by 6 ps.
-HANDOFF_SDC_TOLERANCE_NS := 0.005
+# The source set read in plain OpenSTA may pick another register than the
+# router on the database, since it counts the macros' clock pins among the
+# sinks (12 of about 2,760 at the top, near 2 ns early at ss, which moves the
+# mean by about 4 ps). The check allows each figure the measured gap
+# between the two registers' clock arrivals plus the tolerance, and holds
+# the gap to a tenth of the 0.1 ns boundary-pair limit.
+HANDOFF_SDC_TOLERANCE_NS := 0.0005
+HANDOFF_SDC_GAP_NS := 0.010
 
 # macro views timed with each level, CORNER standing for the corner
 HANDOFF_SRAM_LIB := $(KIT_SRAM)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
@@ -97,7 +104,7 @@ define handoff_block
 	      $(HANDOFF_STA) scripts/check_sdc.tcl > $$log.source.log 2>&1 || \
 	      { status=1; tail -n 5 $$log.source.log; continue; }; \
 	    CHECK_ROLE=expanded CHECK_SDC=$(HANDOFF)/$(1).$$mode.$$corner.expanded.sdc CHECK_OUT=$$log.expanded \
-	      CHECK_REFERENCE=$$log.source CHECK_TOLERANCE_NS=$(HANDOFF_SDC_TOLERANCE_NS) \
+	      CHECK_REFERENCE=$$log.source CHECK_TOLERANCE_NS=$(HANDOFF_SDC_TOLERANCE_NS) CHECK_GAP_NS=$(HANDOFF_SDC_GAP_NS) \
 	      $(HANDOFF_STA) scripts/check_sdc.tcl > $$log.expanded.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL)' $$log.expanded.log | tee -a $(HANDOFF)/sdc_checks.txt || \
 	      { status=1; tail -n 5 $$log.expanded.log; }; \
@@ -153,17 +160,20 @@ endif
 # Each hand-off check once more on a bad input, where it must fail with its
 # own message, on the files of the last make handoff: the top's source set
 # in place of its expanded copy, an expanded copy without its slew limit,
-# with an unknown reference register or held to a zero tolerance, a source
-# set with a port that does not exist, a partition view changed after its
+# with an unknown reference register or a clock buffer's output as the
+# reference of clk, a source set whose figure at one port moved by 0.1 ns, a
+# source set with a port that does not exist, a partition view changed after its
 # stamp, a pin that no neighbour takes, and a file in the hand-off that no
 # step made. The hand-off of an ECO'd top adds two pins of the top
 # exchanged, which its pins must not match.
 HANDOFF_BAD := $(HANDOFF_LOGS)/bad
+# $(call handoff_bad_sdc_check,NAME,EXPANDED_SDC,SOURCE_FIGURES)
 handoff_bad_sdc_check = CHECK_BLOCK=hsr_top CHECK_CORNER=ss CHECK_NETLIST=$(HANDOFF)/hsr_top.v \
-  CHECK_SPEF=$(HANDOFF)/hsr_top.ss.spef CHECK_ROLE=expanded CHECK_REFERENCE=$(HANDOFF_LOGS)/hsr_top.func.ss.source \
+  CHECK_SPEF=$(HANDOFF)/hsr_top.ss.spef CHECK_ROLE=expanded CHECK_REFERENCE=$(3) \
   CHECK_LIBS="$(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(HANDOFF)/hsr_part_ss.lib $(HANDOFF_SRAM_LIB)" \
-  CHECK_SDC=$(HANDOFF_BAD)/$(1).sdc CHECK_OUT=$(HANDOFF_BAD)/$(1) CHECK_TOLERANCE_NS=$(2) \
-  $(HANDOFF_STA) scripts/check_sdc.tcl
+  CHECK_SDC=$(2) CHECK_OUT=$(HANDOFF_BAD)/$(1) CHECK_TOLERANCE_NS=$(HANDOFF_SDC_TOLERANCE_NS) \
+  CHECK_GAP_NS=$(HANDOFF_SDC_GAP_NS) $(HANDOFF_STA) scripts/check_sdc.tcl
+HANDOFF_BAD_SOURCE := $(HANDOFF_LOGS)/hsr_top.func.ss.source
 
 handoff-bad-prepare:
 	@test -f $(HANDOFF)/manifest.tsv || { echo "handoff-bad: no complete hand-off in $(HANDOFF), make handoff first"; exit 2; }
@@ -171,22 +181,35 @@ handoff-bad-prepare:
 
 handoff-bad-sdc-source: handoff-bad-prepare
 	@cp constraints/hsr_top.func.sdc $(HANDOFF_BAD)/sdc_source.sdc
-	@$(call handoff_bad_sdc_check,sdc_source,$(HANDOFF_SDC_TOLERANCE_NS))
+	@$(call handoff_bad_sdc_check,sdc_source,$(HANDOFF_BAD)/sdc_source.sdc,$(HANDOFF_BAD_SOURCE))
 
 handoff-bad-sdc-slew: handoff-bad-prepare
 	@grep -v '^set_max_transition' $(HANDOFF)/hsr_top.func.ss.expanded.sdc > $(HANDOFF_BAD)/sdc_slew.sdc || true
 	@! cmp -s $(HANDOFF)/hsr_top.func.ss.expanded.sdc $(HANDOFF_BAD)/sdc_slew.sdc || { echo "handoff-bad: no slew limit to take out"; exit 2; }
-	@$(call handoff_bad_sdc_check,sdc_slew,$(HANDOFF_SDC_TOLERANCE_NS))
+	@$(call handoff_bad_sdc_check,sdc_slew,$(HANDOFF_BAD)/sdc_slew.sdc,$(HANDOFF_BAD_SOURCE))
 
 handoff-bad-sdc-register: handoff-bad-prepare
 	@sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {no_such_register\/CLK}]/' \
 	  $(HANDOFF)/hsr_top.func.ss.expanded.sdc > $(HANDOFF_BAD)/sdc_register.sdc
 	@grep -q no_such_register $(HANDOFF_BAD)/sdc_register.sdc || { echo "handoff-bad: no reference pin to rename"; exit 2; }
-	@$(call handoff_bad_sdc_check,sdc_register,$(HANDOFF_SDC_TOLERANCE_NS))
+	@$(call handoff_bad_sdc_check,sdc_register,$(HANDOFF_BAD)/sdc_register.sdc,$(HANDOFF_BAD_SOURCE))
 
-handoff-bad-sdc-tolerance: handoff-bad-prepare
-	@cp $(HANDOFF)/hsr_top.func.ss.expanded.sdc $(HANDOFF_BAD)/sdc_tolerance.sdc
-	@$(call handoff_bad_sdc_check,sdc_tolerance,0)
+# the clock root buffer's output, a clock pin far ahead of any register, as
+# the reference of clk
+handoff-bad-sdc-gap: handoff-bad-prepare
+	@sed '/get_clocks {clk}/s/-reference_pin \[get_pins {[^}]*}\]/-reference_pin [get_pins {clkbuf_0_clk\/X}]/' \
+	  $(HANDOFF)/hsr_top.func.ss.expanded.sdc > $(HANDOFF_BAD)/sdc_gap.sdc
+	@grep -q 'clkbuf_0_clk/X' $(HANDOFF_BAD)/sdc_gap.sdc || { echo "handoff-bad: no reference pin of clk to replace"; exit 2; }
+	@$(call handoff_bad_sdc_check,sdc_gap,$(HANDOFF_BAD)/sdc_gap.sdc,$(HANDOFF_BAD_SOURCE))
+
+# the source set's setup slack at prim_ready 0.1 ns larger, beyond any gap
+# that the check allows
+handoff-bad-sdc-figure: handoff-bad-prepare
+	@cp $(HANDOFF_BAD_SOURCE).sdc $(HANDOFF_BAD)/figure_source.sdc
+	@awk -F '\t' 'BEGIN { OFS = "\t" } $$1 == "port" && $$2 == "prim_ready" { $$3 = sprintf("%.6f", $$3 + 0.1); moved = 1 } { print } \
+	  END { exit !moved }' $(HANDOFF_BAD_SOURCE).tsv > $(HANDOFF_BAD)/figure_source.tsv || \
+	  { echo "handoff-bad: no figure of prim_ready to move"; exit 2; }
+	@$(call handoff_bad_sdc_check,sdc_figure,$(HANDOFF)/hsr_top.func.ss.expanded.sdc,$(HANDOFF_BAD)/figure_source)
 
 handoff-bad-expand: handoff-bad-prepare
 	@{ cat constraints/hsr_part.func.sdc; echo 'set_load 0.010 [get_ports no_such_port]'; } > $(HANDOFF_BAD)/expand.sdc
@@ -224,12 +247,13 @@ handoff-bad-manifest: handoff-bad-prepare
 	@printf 'budgets.rst\truns/budgets.rst\n' > $(HANDOFF_BAD)/manifest_sources.tsv
 	@$(PYTHON) scripts/manifest.py $(HANDOFF_BAD)/manifest $(HANDOFF_BAD)/manifest_sources.tsv bad-input
 
-HANDOFF_BAD_INPUTS := handoff-bad-sdc-source handoff-bad-sdc-slew handoff-bad-sdc-register handoff-bad-sdc-tolerance \
+HANDOFF_BAD_INPUTS := handoff-bad-sdc-source handoff-bad-sdc-slew handoff-bad-sdc-register handoff-bad-sdc-gap handoff-bad-sdc-figure \
   handoff-bad-expand handoff-bad-views handoff-bad-pin-orders handoff-bad-manifest $(if $(TOP_ECO),handoff-bad-pin-exchange)
 handoff_expect_handoff-bad-sdc-source := ^FAIL: reading .*the constraints source
 handoff_expect_handoff-bad-sdc-slew := ^FAIL: hsr_top ss: the constraints differ
 handoff_expect_handoff-bad-sdc-register := ^FAIL: reading .*no_such_register
-handoff_expect_handoff-bad-sdc-tolerance := ^FAIL: hsr_top ss: [0-9]+ figures differ
+handoff_expect_handoff-bad-sdc-gap := ^FAIL: hsr_top ss: the reference registers of clk
+handoff_expect_handoff-bad-sdc-figure := ^FAIL: hsr_top ss: 1 figures differ .*prim_ready
 handoff_expect_handoff-bad-expand := ^FLOW-FAIL: constraints .*no_such_port
 handoff_expect_handoff-bad-views := ^handoff: the views of hsr_part were not made
 handoff_expect_handoff-bad-pin-orders := ^pin_orders: top pins without a neighbour
