@@ -163,7 +163,7 @@ dict for {clock pins} $source_pins {
   }
   if {$clock_gap > $gap_limit} {
     check_fail [format "%s %s: the reference registers of %s, %s in the source set and %s in the expanded copy, differ in clock arrival by %.4f ns, over the %.4f ns allowed" \
-      $block $corner $clock $pins $others $clock_gap $gap_limit]
+      $block $corner $clock [lindex $pins 0] [lindex $others 0] $clock_gap $gap_limit]
   }
   set gap [expr {max($gap, $clock_gap)}]
 }
