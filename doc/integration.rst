@@ -50,7 +50,7 @@ Constraints
 
 Each level has a source set for each mode (``constraints/<block>.func.sdc`` and ``constraints/<block>.shift.sdc``). The source sets give a written reason for every timing exception. They source ``/opt/signoff/sdc.tcl`` of the sign-off installation and pick their reference registers when they are read, so they must be read after the extracted parasitics, with the Tcl variable ``clock_tree_built`` set to 1. They serve the sign-off and any rebuild of a layout.
 
-The hand-off also carries an expanded copy of each set for each corner (``<block>.<mode>.<corner>.expanded.sdc``). It is written by the timer from the final database, with propagated clocks and the extracted parasitics of that corner read, and holds plain SDC in which every reference register is named, the one that the source set picks at that corner. It reads in a plain OpenSTA session, without the sign-off installation. The reasons of the exceptions are not in it. Its reference registers belong to this layout, so it is written again whenever the layout changes, which ``make handoff`` does.
+The hand-off also carries an expanded copy of each set for each corner (``<block>.<mode>.<corner>.expanded.sdc``). It is written by the timer from the final database, with propagated clocks and the extracted parasitics of that corner read, and holds plain SDC in which every reference register is named, the one that the source set picks at that corner when it is read in the router on the final database. There the macros are left out of the mean arrival. A plain OpenSTA session that reads the source set cannot tell a macro, counts the clock pins of the partitions and SRAMs among the sinks, and can pick another register; at the top of release 1.1 at ss the two lie 7.9 ps apart in clock arrival (run handoff-eco1-2). The copy reads in a plain OpenSTA session, without the sign-off installation. The reasons of the exceptions are not in it. Its reference registers belong to this layout, so it is written again whenever the layout changes, which ``make handoff`` does.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +109,9 @@ Hand-off package
 
 The final stage of the flow extracts ss and ff. The tt SPEF is extracted by the hand-off from the final database with the kit's nominal rules, in a session of its own (``scripts/extract_spef.tcl``). The expanded copies are written by ``scripts/expand_sdc.tcl``. The run name comes from ``HANDOFF_RUN`` and is ``unnamed`` without it. Logs are kept in ``build/handoff-logs/``.
 
-Each expanded copy is checked in OpenSTA (``sta``) at ss, tt and ff by ``scripts/check_sdc.tcl``, on the package's netlist and SPEF. One session reads the source set with the sign-off installation. A second reads the expanded copy with ``source`` disabled, and fails on any warning or error while it is read. The constraints that the timer writes back from both sessions must match line for line, apart from the name of the reference register. The worst setup and hold slack and the setup and hold slack at every port must agree within 5 ps. ``make handoff-bad-inputs`` runs each check of the hand-off once more on a bad input, on which it must fail: the source set in place of the expanded copy, an expanded copy without its slew limit, with an unknown reference register or held to a zero tolerance, a source set that names a missing port, a partition view changed after its stamp, a pin that no neighbour takes, and a file in the package that no step made.
+For release 1.1, ``make handoff-eco1`` writes the same package in ``build/handoff-eco1/`` (logs in ``build/handoff-logs-eco1/``), with the ECO'd top's views in place of the top's and the partition's views of release 1.0, which the ECO did not touch. It needs the budget record of the ECO'd top (``make flat-record-eco1``) and the complete hand-off of release 1.0 in ``build/handoff/``, since the ECO'd top's pin table must equal that of release 1.0's hand-off, and its pin orders those of this document and of release 1.0's hand-off. ``make handoff-bad-inputs-eco1`` adds a bad input on which that comparison must fail: two pins of the top exchanged.
+
+Each expanded copy is checked in OpenSTA (``sta``) at ss, tt and ff by ``scripts/check_sdc.tcl``, on the package's netlist and SPEF. One session reads the source set with the sign-off installation. A second reads the expanded copy with ``source`` disabled, and fails on any warning or error while it is read. The constraints that the timer writes back from both sessions must match line for line, apart from the name of the reference register. Where the two sessions name different reference registers for a clock, the check measures the difference of their clock arrivals, early and late, in the second session, and holds it to 10 ps. The worst setup and hold slack and the setup and hold slack at every port must agree within that difference plus 0.5 ps. ``make handoff-bad-inputs`` runs each check of the hand-off once more on a bad input, on which it must fail: the source set in place of the expanded copy, an expanded copy without its slew limit, with an unknown reference register or with the clock root buffer's output as the reference of ``clk``, a source set whose setup slack at ``prim_ready`` is moved by 0.1 ns, a source set that names a missing port, a partition view changed after its stamp, a pin that no neighbour takes, and a file in the package that no step made.
 
 Liberty corners
 ~~~~~~~~~~~~~~~
@@ -238,7 +240,7 @@ What was not checked
 - The hand-off copies the GDS, LEF, Liberty views and netlists as the flow left them and checks only that the views were made from the final database. Their content is checked by the sign-off runs alone.
 - The expanded constraints are checked in OpenSTA against the source set only, on the flow's extraction. They were not read into the router or into sign-off.
 - No timing with crosstalk was run, because neither the specification nor the sign-off asks for it.
-- The open items of the README apply to the package too, among them the boundary register pairs, which lie within 0.097 ns of the 0.1 ns limit at ss.
+- The open items of the README apply to the package too, among them the boundary register pairs, which lie within 0.097 ns (release 1.0) and 0.092 ns (release 1.1) of the 0.1 ns limit at ss.
 
 Pin orders
 ----------

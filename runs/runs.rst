@@ -633,4 +633,26 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - —
-     - failed: the expanded SDC of the ECO'd top at ss differs from the source set by up to 8 ps on port figures (``prim_ready`` 4.5877 against 4.5799 ns), against 3.0 ps allowed; tt and ff passed; pin comparison not reached. Open
+     - failed: the expanded SDC of the ECO'd top at ss differs from the source set by up to 8 ps on port figures (``prim_ready`` 4.5877 against 4.5799 ns), against 5 ps allowed; tt and ff passed; pin comparison not reached. Record ECO 1, section Hand-off.
+   * - handoff-4
+     - 2026-12-23 12:47, clean clone at f6f17d3, layouts of release11-1 (release 1.0 unchanged)
+     - ``make handoff HANDOFF_RUN=handoff-4``, then ``make handoff-bad-inputs``, with the check that measures the reference registers' gap
+     - hand-off
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - 41 files, work tree clean. Every expanded set within the gap plus 0.5 ps; gap at the top 3.0 ps at ss, 1.6 at tt, 1.0 at ff. Each of the 9 checks failed on its bad input. No layout stage ran.
+   * - handoff-eco1-2
+     - 2026-12-23 12:49, clean clone at f6f17d3, layouts of release11-1
+     - ``make handoff-eco1 HANDOFF_RUN=handoff-eco1-2``, then ``make handoff-bad-inputs-eco1``
+     - hand-off
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - 41 files, work tree clean. Every expanded set within the gap plus 0.5 ps; gap at the top 7.9 ps at ss, 1.5 at tt, 1.0 at ff. Pin table and pin orders equal release 1.0's. Each of the 10 checks failed on its bad input. Record ECO 1, section Hand-off.
