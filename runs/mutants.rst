@@ -174,3 +174,19 @@ Apart from top mutant 7 of ``--seed 3``, a long counter, none of these changes w
 Two trial benches were run outside the repository. The first added a run with a core reset of the minimum length at each of the first 110 cycles after a header, on tiles of 0, 1, 2 and 65 records with and without a pending injection, followed by a tile and a read of every register. It passed on the unchanged RTL and caught none of the 24 survivors of the six draws, so it was not added to the bench. The second counted the cycles of the last column from inside the design, which the bench may not do.
 
 Run mutants-6 (2026-12-23 04:09, ``--only bench,coverage,mutants`` with the default draw) passed at both levels with the figures and survivors of mutants-3. Coverage stayed at 99.7% of lines and 99.0% of branches at the top and 100% of both in the partition, and the eleven runs of the top's bench took 4.1 s together in Verilator. The default draw thus passes at both levels and the draw of ``--seed 2`` passes too. The draw of ``--seed 3`` stays at 25 of 30 at both levels, one short of the bar, and no test can raise it. The draws of ``--seed 2`` and ``--seed 3`` were not run again, because neither the bench nor the RTL changed.
+
+Release 1.1
+-----------
+
+The patched copy of release 1.1 is drawn as ``hsr_top_eco1``. In run release11-1 its default draw caught 28 of 30 and 20 of 20 control mutants. Its two survivors are top mutants 7 and 23 of the default draw above, now numbered 8 and 24: record 27 of ``u_part3`` clocked on the falling edge, and the partition setup's data enable held open. The table above gives the reason for each.
+
+Run mutants-eco1-1 (2026-12-23 12:51, clean clone at f6f17d3, ``signoff run signoff/hsr_top_eco1.toml --only mutants --seed 3``, 92 s) caught 27 of 30, with one more set aside by the sign-off's rule, and 19 of 20 control mutants, which passes both bars. Two mutants of the new signature unit were drawn: ``access_address == ADDR_SIG_TILE`` stuck at 0 (all) and ``res_tile == sig_tile_pos`` stuck at 0 (control). ``+test=signature`` caught both. The survivors all appear in the table above:
+
+.. code-block:: text
+
+   survivor 8 (all): rtl/hsr_regs.sv:89: u_regs.tiles[24] stuck at 0 in 'tiles + 32'd1'
+   survivor 14 (all): rtl/hsr_watchdog.sv:33: bit 1 of a constant inverted in 'count <= 8'(LAST_READ)'
+   survivor 17 (all): rtl/hsr_sync.sv:11: u_cfg_bridge.u_acknowledge_sync.stage1 is never reset
+   survivor 108 (control): rtl/hsr_part_setup.sv:75: u_part1.u_setup.tile_open_next stuck at 1
+
+They are top mutants 7, 13 and 16 and control mutant 107 of the ``--seed 3`` draw of release 1.0. The sign-off draws again from the patched RTL, so the numbers moved. The draw of ``--seed 2`` was not run on ``hsr_top_eco1``.

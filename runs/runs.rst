@@ -656,3 +656,14 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - 41 files, work tree clean. Every expanded set within the gap plus 0.5 ps; gap at the top 7.9 ps at ss, 1.5 at tt, 1.0 at ff. Pin table and pin orders equal release 1.0's. Each of the 10 checks failed on its bad input. Record ECO 1, section Hand-off.
+   * - mutants-eco1-1
+     - 2026-12-23 12:51, clean clone at f6f17d3
+     - ``signoff run signoff/hsr_top_eco1.toml --only mutants --seed 3``
+     - RTL simulation
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - 27 of 30 caught, 1 set aside, control 19 of 20; passes. Survivors as in release 1.0's draw. Record Mutant survivors, section Release 1.1.

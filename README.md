@@ -14,7 +14,7 @@ Open:
 - The hand-off's check of the expanded constraints allows each figure the clock-arrival gap between the reference registers that the two sessions pick, up to 10 ps (7.9 ps at ss for release 1.1), because the source set read in plain OpenSTA counts the macros' clock pins among the sinks and the router on the database does not (record ECO 1, section Hand-off). The expanded copies were not read into sign-off.
 - The boundary register pairs of release 1.1 lie within 0.092 ns at ss, 8 ps inside the limit, after a clock buffer in front of one group of `u_part2` (record ECO 1). Those of release 1.0 lie within 0.097 ns.
 - About 1,040 of the 1,923 added cells are slew and hold buffers of the whole design's repair, not only of the patch's nets.
-- The draw of `--seed 3` catches 25 of 30 mutants at both levels of release 1.0 (record Mutant survivors) and was not run on `hsr_top_eco1`; the default draw passes at all three.
+- The draw of `--seed 3` catches 25 of 30 mutants at both levels of release 1.0, one short of the bar, and 27 of 30 on `hsr_top_eco1` (run mutants-eco1-1); the default draw passes at all three. The survivors and the reasons why no port shows them are in the record Mutant survivors.
 - The design is far smaller than the plan's estimate (31,565 cells over both levels in release 1.1 against about 74,000). No metal fill and no test patterns are part of the hand-off, and figures that rest on the SRAM's typical-only Liberty are estimates.
 
 ## Releases
