@@ -667,3 +667,36 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - 27 of 30 caught, 1 set aside, control 19 of 20; passes. Survivors as in release 1.0's draw. Record Mutant survivors, section Release 1.1.
+   * - release11-2
+     - 2026-12-23 12:50, 2c21fb4
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone, empty build folder, 20 min 28 s
+     - all, three configurations
+     - part +0.807, top +0.422, eco1 +0.156; flat +0.260, eco1 +0.063
+     - 0
+     - part +0.119, top +0.051, eco1 +0.042
+     - 0
+     - 0
+     - as release11-1
+     - SIGNOFF PASS hsr_part 28, hsr_top 30, hsr_top_eco1 31; own checks, flat, records and frozen check passed. DEF, netlists, SPEF and views equal those of release11-1 by SHA-256; the GDS files differ only in their time stamps (816 bytes). ``runs/signoff.csv`` unchanged; the generated records differ only in the run's time.
+   * - part-release-2, top-release-2, eco1-release-1
+     - 2026-12-23 13:12, layouts of release11-2
+     - ``signoff run signoff/NAME.toml --release -j 4``, the three side by side
+     - sign-off
+     - as release11-2
+     - —
+     - as release11-2
+     - —
+     - —
+     - —
+     - SIGNOFF PASS with the release bars: hsr_part 29, hsr_top 31, hsr_top_eco1 32 checks (6 min 10 s for the ECO'd top)
+   * - ci-8
+     - 2026-12-23 13:03, 463b76a
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - CI
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - "6 passed, 0 failed" in 4 min 32 s

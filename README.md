@@ -8,7 +8,7 @@ The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SR
 
 ## Status
 
-Release 1.1 (commit f6f17d3) adds the tile signature (SIG_TILE, SIGNATURE, SIG_COUNT; Interface, section Tile signature) to the routed top of release 1.0 by a functional ECO, and is signed off and handed off. On a clean clone of 77220ca with an empty build folder, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release11-1, 19 min 57 s) rebuilt release 1.0 at both levels, made the ECO'd top `hsr_top_eco1` from the routed top of release 1.0, and gave SIGNOFF PASS for `hsr_part` (28 checks), `hsr_top` (30) and `hsr_top_eco1` (31, its frozen check among them), with the own checks, flat timing, budget records, worst paths and the frozen-exception check passing on both tops. The commits from 77220ca to f6f17d3 change the hand-off's check of expanded constraints, records and documents, and no input of a synthesis or layout stage. On those layouts, `make handoff-eco1` (run handoff-eco1-2, clean clone of f6f17d3) wrote the package of release 1.1 and showed the ECO'd top's pin table and pin orders equal to those of release 1.0. The ECO kept every start cell in place and size and removed four buffers of the replaced read data path; the record ECO 1 (`runs/eco1.rst`) gives the patch, the changes, the runs, the hand-off and what stays open. `signoff/pending` is empty, and no limit was found to misstate the requirements.
+Release 1.1 (commit f6f17d3) adds the tile signature (SIG_TILE, SIGNATURE, SIG_COUNT; Interface, section Tile signature) to the routed top of release 1.0 by a functional ECO, and is signed off and handed off. On a clean clone of 77220ca with an empty build folder, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release11-1, 19 min 57 s) rebuilt release 1.0 at both levels, made the ECO'd top `hsr_top_eco1` from the routed top of release 1.0, and gave SIGNOFF PASS for `hsr_part` (28 checks), `hsr_top` (30) and `hsr_top_eco1` (31, its frozen check among them), with the own checks, flat timing, budget records, worst paths and the frozen-exception check passing on both tops. The commits from 77220ca to f6f17d3 change the hand-off's check of expanded constraints, records and documents, and no input of a synthesis or layout stage. A second clean-clone `make signoff` (run release11-2, on 2c21fb4) rebuilt DEF, netlists, SPEF and views equal by SHA-256, and `signoff run --release` passed at all three on its layouts. On the layouts of release11-1, `make handoff-eco1` (run handoff-eco1-2, clean clone of f6f17d3) wrote the package of release 1.1 and showed the ECO'd top's pin table and pin orders equal to those of release 1.0. The ECO kept every start cell in place and size and removed four buffers of the replaced read data path; the record ECO 1 (`runs/eco1.rst`) gives the patch, the changes, the runs, the hand-off and what stays open. `signoff/pending` is empty, and no limit was found to misstate the requirements.
 
 Open:
 - The hand-off's check of the expanded constraints allows each figure the clock-arrival gap between the reference registers that the two sessions pick, up to 10 ps (7.9 ps at ss for release 1.1), because the source set read in plain OpenSTA counts the macros' clock pins among the sinks and the router on the database does not (record ECO 1, section Hand-off). The expanded copies were not read into sign-off.
@@ -21,7 +21,7 @@ Open:
 
 | release | commit | layouts from | sign-off |
 |---|---|---|---|
-| 1.1 | f6f17d3 | run release11-1 on 77220ca | SIGNOFF PASS `hsr_part`, `hsr_top`, `hsr_top_eco1`; hand-off handoff-eco1-2 |
+| 1.1 | f6f17d3 | run release11-1 on 77220ca, rebuilt equal in release11-2 | SIGNOFF PASS `hsr_part`, `hsr_top`, `hsr_top_eco1`, and `--release` at all three; hand-off handoff-eco1-2 |
 | 1.0 | 7c704a2 | run release-1 on b2bf531 | SIGNOFF PASS `hsr_part`, `hsr_top`, and `--release` at both |
 
 No commit after 77220ca changes an input of a synthesis or layout stage.
