@@ -634,6 +634,17 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - failed: the expanded SDC of the ECO'd top at ss differs from the source set by up to 8 ps on port figures (``prim_ready`` 4.5877 against 4.5799 ns), against 5 ps allowed; tt and ff passed; pin comparison not reached. Record ECO 1, section Hand-off.
+   * - sdc-gap-1
+     - 2026-12-23 12:40, 668b7b3, files of handoff-eco1-1
+     - the sinks of the sign-off's mean-arrival procedure listed in plain OpenSTA and in the router on the ECO'd top's netlist and ss SPEF; the source set read in the router with the LEFs as a trial reference
+     - hand-off check
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - cause found: OpenSTA counts 2,759 sinks (mean 3.7700 ns) with the 12 macro clock pins, the router 2,747 (3.7739 ns); picks 7.5 ps apart. The router as reference read port figures up to 0.3 ns off (reconvergence credit), rejected. The check now measures the gap. Record ECO 1, section Hand-off.
    * - handoff-4
      - 2026-12-23 12:47, clean clone at f6f17d3, layouts of release11-1 (release 1.0 unchanged)
      - ``make handoff HANDOFF_RUN=handoff-4``, then ``make handoff-bad-inputs``, with the check that measures the reference registers' gap
@@ -677,7 +688,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - 0
      - 0
      - as release11-1
-     - SIGNOFF PASS hsr_part 28, hsr_top 30, hsr_top_eco1 31; own checks, flat, records and frozen check passed. DEF, netlists, SPEF and views equal those of release11-1 by SHA-256; the GDS files differ only in their time stamps (816 bytes). ``runs/signoff.csv`` unchanged; the generated records differ only in the run's time.
+     - SIGNOFF PASS hsr_part 28, hsr_top 30, hsr_top_eco1 31; own checks, flat, records and frozen check passed. DEF, netlists, SPEF and views equal those of release11-1 by SHA-256; the GDS files differ only in their time stamps (816 bytes). ``runs/signoff.csv`` unchanged; the generated records differ only in the run's time. Record ECO 1, section Release runs.
    * - part-release-2, top-release-2, eco1-release-1
      - 2026-12-23 13:12, layouts of release11-2
      - ``signoff run signoff/NAME.toml --release -j 4``, the three side by side
@@ -688,7 +699,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - —
-     - SIGNOFF PASS with the release bars: hsr_part 29, hsr_top 31, hsr_top_eco1 32 checks (6 min 10 s for the ECO'd top)
+     - SIGNOFF PASS with the release bars: hsr_part 29, hsr_top 31, hsr_top_eco1 32 checks (6 min 10 s for the ECO'd top). Record ECO 1, section Release runs.
    * - ci-8
      - 2026-12-23 13:03, 463b76a
      - ``.ci/run`` on a clean clone with an empty HOME
@@ -699,4 +710,4 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - —
-     - "6 passed, 0 failed" in 4 min 32 s
+     - "6 passed, 0 failed" in 4 min 32 s. Record ECO 1, section Release runs.

@@ -28,7 +28,7 @@ No commit after 77220ca changes an input of a synthesis or layout stage.
 
 ## Targets and results, release 1.1
 
-Every figure comes from run release11-1 on commit 77220ca; the sign-off figures are in `runs/signoff.csv`. The partition is that of release 1.0.
+Every figure comes from run release11-1 on commit 77220ca and was made again, equal, by run release11-2 on 2c21fb4; the sign-off figures are in `runs/signoff.csv`. No commit since 77220ca, up to a368476 and the records after it, changes an input of a synthesis or layout stage. The partition is that of release 1.0.
 
 | target | specification | measured | run |
 |---|---|---|---|
