@@ -711,3 +711,14 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - "6 passed, 0 failed" in 4 min 32 s. Record ECO 1, section Release runs.
+   * - ci-9
+     - 2026-12-23 13:19, 7b1d27b
+     - ``.ci/run`` on a clean clone with an empty HOME, PDK_ROOT unset
+     - CI
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - "6 passed, 0 failed" in 4 min 18 s. Record ECO 1, section Release runs.
