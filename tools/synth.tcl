@@ -1,4 +1,7 @@
-lassign $argv block out threads file_list
+lassign $argv block out threads file_list sdc
+if {$sdc eq ""} {
+  set sdc constraints/$block.func.sdc
+}
 if {$block ni {hsr_part hsr_top}} {
   error "synth.tcl: block must be hsr_part or hsr_top, not '$block'"
 }
@@ -69,7 +72,7 @@ if {$block eq "hsr_top"} {
   set_keep_hierarchy $units
 }
 
-read_sdc -read_dir /opt/signoff constraints/$block.func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # the kit clock gates of hsr_clock_gate stay, also one whose enable is constant
 set gates [get_cells -hierarchical *u_cell]
