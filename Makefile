@@ -27,6 +27,7 @@ FLOW_ECO_SCRIPT_hsr_top_eco1 := flow/stages/functional_eco.tcl
 FLOW_ECO_INPUTS_hsr_top_eco1 := build/pnr/hsr_top/4_eco.odb build/pnr/hsr_top/4_eco.def build/eco1/edits.tcl \
   build/pnr/hsr_top/eco/final.ss.spef build/pnr/hsr_top/eco/final.ff.spef \
   build/synth/hsr_top_eco1/hsr_top.v scripts/eco_box_nets.py
+include flow/grade100.mk
 include flow/flow.mk
 
 # TOP_ECO=eco1 points the own checks, flat timing and hand-off at the ECO'd
@@ -39,6 +40,8 @@ TOP_LAYOUT = $(call eco_file,$(PNR_ROOT)/hsr_top)
 include scripts/own.mk
 include scripts/flat.mk
 include scripts/eco1.mk
+include scripts/grade100.mk
+include scripts/grade100_checks.mk
 
 # design files, read from the designs' descriptions
 json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
@@ -101,15 +104,19 @@ synth-top: $(BUILD)/synth/hsr_top/hsr_top.v
 synth: synth-part synth-top
 
 # simulation of the top-level testbench, one run for each entry of the
-# bench's plusargs in design.json
+# bench's plusargs in the design description
+DESIGN_JSON ?= design.json
+SIM_PERIOD ?= 12.0
+SIM_DIR ?= $(BUILD)/sim
+
 sim:
-	@mkdir -p $(BUILD)/sim
-	@runs=$$($(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	@mkdir -p $(SIM_DIR)
+	@runs=$$($(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON)); \
 	failed=0; count=0; \
 	while read -r args; do \
-	  count=$$((count + 1)); log=$(BUILD)/sim/run$$count.log; \
+	  count=$$((count + 1)); log=$(SIM_DIR)/run$$count.log; \
 	  echo "simulation: $$args"; \
-	  if $(SIM) $(TOP_RTL) $(BENCH_FILES) --top hsr_tb --seed 1 $$args +period_ns=12.0 > $$log 2> $$log.err && \
+	  if $(SIM) $(TOP_RTL) $(BENCH_FILES) --top hsr_tb --seed 1 $$args +period_ns=$(SIM_PERIOD) > $$log 2> $$log.err && \
 	     [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then echo "  passed"; \
 	  else failed=$$((failed + 1)); tail -n 20 $$log $$log.err; echo "  failed, see $$log"; fi; \
 	done <<< "$$runs"; \

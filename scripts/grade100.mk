@@ -1,0 +1,70 @@
+# The 100 MHz grade: the 1.1 copy of the sources with the grade's own
+# patch, which touches the RTL and the design descriptions only. Included
+# by the Makefile after scripts/eco1.mk.
+
+GRADE_DIR := $(BUILD)/grade100
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_PATCH := grade/grade100.patch
+
+# patched copy of the 1.1 copy and of the partition's description
+$(GRADE_DIR)/source.sum: $(ECO1_DIR)/design.json FORCE
+	$(call stamp,$(ECO1_DIR)/source.sum designs/hsr_part.json $(GRADE_PATCH) scripts/grade_design.py,grade100 source)
+
+$(GRADE_DIR)/design.json: $(GRADE_DIR)/source.sum
+	@echo "grade100: patched copy in $(GRADE_SRC)"
+	@if grep -E '^\+\+\+ b/(tb|model)/' $(GRADE_PATCH); then echo "grade100: the patch touches the bench or model"; exit 1; fi
+	@rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)/designs
+	@cp -r $(ECO1_SRC)/. $(GRADE_SRC)/
+	@cp designs/hsr_part.json $(GRADE_SRC)/designs/
+	@patch -p1 --forward --no-backup-if-mismatch -r - -s -d $(GRADE_SRC) < $(GRADE_PATCH) || \
+	  { echo "grade100: $(GRADE_PATCH) does not apply to the 1.1 copy"; exit 1; }
+	@$(PYTHON) scripts/grade_design.py $(GRADE_SRC) $(GRADE_DIR)
+
+$(GRADE_DIR)/hsr_part.json: $(GRADE_DIR)/design.json
+
+grade100-source: $(GRADE_DIR)/design.json
+
+# the bench and model of the grade copy are those of the 1.1 copy
+grade100-bench-equal: $(GRADE_DIR)/design.json
+	@cd $(ECO1_SRC) && find tb model -type f | sort | xargs sha256sum > $(abspath $(GRADE_DIR))/bench.eco1.sha256
+	@cd $(GRADE_SRC) && find tb model -type f | sort | xargs sha256sum > $(abspath $(GRADE_DIR))/bench.grade100.sha256
+	@cat $(GRADE_DIR)/bench.grade100.sha256
+	@cmp -s $(GRADE_DIR)/bench.eco1.sha256 $(GRADE_DIR)/bench.grade100.sha256 && \
+	  echo "PASS grade100 bench: tb/ and model/ of the grade copy equal those of the 1.1 copy" || \
+	  { echo "FAIL grade100 bench: tb/ or model/ differ from the 1.1 copy"; \
+	    diff $(GRADE_DIR)/bench.eco1.sha256 $(GRADE_DIR)/bench.grade100.sha256; exit 1; }
+
+# synthesis of both grade levels with the grade's constraint sets
+GRADE_PART_SYNTH := $(BUILD)/synth/hsr_part_100mhz
+GRADE_TOP_SYNTH := $(BUILD)/synth/hsr_top_100mhz
+grade_files = $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(1)
+
+$(GRADE_PART_SYNTH)/synth.sum: $(GRADE_DIR)/design.json FORCE
+	$(call stamp,$(GRADE_DIR)/source.sum constraints/hsr_part_100mhz.func.sdc tools/synth.tcl,$(SYNTH_VERSION))
+
+$(GRADE_TOP_SYNTH)/synth.sum: $(GRADE_DIR)/design.json FORCE
+	$(call stamp,$(GRADE_DIR)/source.sum constraints/hsr_top_100mhz.func.sdc tools/synth.tcl,$(SYNTH_VERSION))
+
+$(GRADE_PART_SYNTH)/hsr_part.v: $(GRADE_PART_SYNTH)/synth.sum
+	@echo "synthesis: hsr_part of the 100 MHz grade"
+	@$(call grade_files,$(GRADE_DIR)/hsr_part.json) > $(@D)/files.f
+	@$(SYNTH) hsr_part $(@D) $(THREADS) $(@D)/files.f constraints/hsr_part_100mhz.func.sdc > $(@D)/synth.log 2>&1 || \
+	  { tail -n 30 $(@D)/synth.log; echo "synthesis: hsr_part of the grade failed, see $(@D)/synth.log"; exit 1; }
+	@cat $(@D)/summary.rpt
+
+$(GRADE_TOP_SYNTH)/hsr_top.v: $(GRADE_TOP_SYNTH)/synth.sum
+	@echo "synthesis: hsr_top of the 100 MHz grade"
+	@$(call grade_files,$(GRADE_DIR)/design.json) > $(@D)/files.f
+	@$(SYNTH) hsr_top $(@D) $(THREADS) $(@D)/files.f constraints/hsr_top_100mhz.func.sdc > $(@D)/synth.log 2>&1 || \
+	  { tail -n 30 $(@D)/synth.log; echo "synthesis: hsr_top of the grade failed, see $(@D)/synth.log"; exit 1; }
+	@cat $(@D)/summary.rpt
+
+synth-grade100: $(GRADE_PART_SYNTH)/hsr_part.v $(GRADE_TOP_SYNTH)/hsr_top.v
+
+# the locked bench on the grade copy, at the grade's period
+sim-grade100: $(GRADE_DIR)/design.json
+	@$(MAKE) --no-print-directory sim TOP_RTL="$$($(call grade_files,$(GRADE_DIR)/design.json) | tr '\n' ' ')" \
+	  BENCH_FILES="$(addprefix $(GRADE_SRC)/,model/hsr_model_pkg.sv tb/hsr_tb_pkg.sv tb/hsr_tb.sv)" \
+	  SIM_PERIOD=10.0 SIM_DIR=$(GRADE_DIR)/sim DESIGN_JSON=$(GRADE_DIR)/design.json
+
+.PHONY: grade100-source grade100-bench-equal synth-grade100 sim-grade100
