@@ -123,29 +123,35 @@ sim:
 	test $$failed -eq 0
 
 # equivalence of the partition's placed netlist with its RTL, with the scan
-# enable held low and the scan outputs left out of both
+# enable held low and the scan outputs left out of both;
+# $(call equiv_rules,NAME,LAYOUT_BLOCK,SYNTH_DIR,FILE_LIST_COMMAND,EXTRA_INPUTS)
+define equiv_rules
+$(BUILD)/equiv/$(1)/inputs.sum: $(PNR_ROOT)/$(2)/2_place.odb $(3)/hsr_part.v $(5) FORCE
+	$$(call stamp,$$$$($$($(4))) $(PNR_ROOT)/$(2)/2_place.v $(3)/hsr_part.v \
+	  $$(EQUIV_SCRIPTS),$$(SYNTH_VERSION) $$(EQUIV_VERSION) $$(EQUIV_BUDGET_S))
+
+$(BUILD)/equiv/$(1)/equivalent: $(BUILD)/equiv/$(1)/inputs.sum
+	@echo "equivalence: $(2) placed netlist against the RTL"
+	@rm -rf $$(@D)/in $$@ && mkdir -p $$(@D)/in
+	@$$(EQUIV_REF) --top hsr_part --remove-port scan_out --findings $$(@D)/in/ref.findings -o $$(@D)/in/ref.v \
+	  $$$$($$($(4))) > $$(@D)/ref.log 2>&1 || { cat $$(@D)/ref.log; exit 1; }
+	@$$(EQUIV_DROP_PORTS) $(PNR_ROOT)/$(2)/2_place.v $$(@D)/in/net.v hsr_part scan_out
+	@cp -r $(3)/stages $$(@D)/in/stages
+	@$$(EQUIV_JOB) $$(@D)/job.yaml hsr_part $$(SLOW_LIB) $$(THREADS) $$(EQUIV_BUDGET_S)
+	@cd $$$$(readlink -f $$(@D)) && $$(EQUIV) job.yaml > run.log 2>&1 || \
+	  { tail -n 5 run.log; echo "equivalence: failed, see $$(@D)/run.log"; exit 1; }
+	@grep -m 1 'Verdict' $$(@D)/run.log | sed 's/.*Verdict/equivalence: verdict/' | cut -c1-100
+	@touch $$@
+endef
+
 EQUIV_DIR := $(BUILD)/equiv/hsr_part
+part_rtl_list = echo $(PART_RTL)
+grade_part_rtl_list = $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(BUILD)/grade100/hsr_part.json"))["files"]))'
+$(eval $(call equiv_rules,hsr_part,hsr_part,$(BUILD)/synth/hsr_part,part_rtl_list,))
+$(eval $(call equiv_rules,hsr_part_100mhz,hsr_part_100mhz,$(BUILD)/synth/hsr_part_100mhz,grade_part_rtl_list,$(BUILD)/grade100/design.json))
 
-$(EQUIV_DIR)/inputs.sum: FORCE
-	$(call stamp,$(PART_RTL) $(PNR_ROOT)/hsr_part/2_place.v $(BUILD)/synth/hsr_part/hsr_part.v \
-	  $(EQUIV_SCRIPTS),$(SYNTH_VERSION) $(EQUIV_VERSION) $(EQUIV_BUDGET_S))
-
-$(EQUIV_DIR)/inputs.sum: $(PNR_ROOT)/hsr_part/2_place.odb $(BUILD)/synth/hsr_part/hsr_part.v
-
-$(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sum
-	@echo "equivalence: hsr_part placed netlist against the RTL"
-	@rm -rf $(@D)/in $@ && mkdir -p $(@D)/in
-	@$(EQUIV_REF) --top hsr_part --remove-port scan_out --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v \
-	  $(PART_RTL) > $(@D)/ref.log 2>&1 || { cat $(@D)/ref.log; exit 1; }
-	@$(EQUIV_DROP_PORTS) $(PNR_ROOT)/hsr_part/2_place.v $(@D)/in/net.v hsr_part scan_out
-	@cp -r $(BUILD)/synth/hsr_part/stages $(@D)/in/stages
-	@$(EQUIV_JOB) $(@D)/job.yaml hsr_part $(SLOW_LIB) $(THREADS) $(EQUIV_BUDGET_S)
-	@cd $$(readlink -f $(@D)) && $(EQUIV) job.yaml > run.log 2>&1 || \
-	  { tail -n 5 run.log; echo "equivalence: failed, see $(@D)/run.log"; exit 1; }
-	@grep -m 1 'Verdict' $(@D)/run.log | sed 's/.*Verdict/equivalence: verdict/' | cut -c1-100
-	@touch $@
-
-equiv-part: $(EQUIV_DIR)/equivalent
+equiv-part: $(BUILD)/equiv/hsr_part/equivalent
+equiv-part-grade100: $(BUILD)/equiv/hsr_part_100mhz/equivalent
 
 # sign-off
 SIGNOFF := signoff
@@ -204,7 +210,8 @@ signoff:
 	exit $$status
 
 # CI runs each check, goes on past a failure and fails at the end
-CI_CHECKS := tools-check signoff-ci layout-place equiv-part signoff-early floorplan-check
+CI_CHECKS := tools-check signoff-ci layout-place equiv-part signoff-early floorplan-check \
+  signoff-ci-grade100 layout-place-grade100 equiv-part-grade100 signoff-early-grade100
 
 ci:
 	@passed=0; failed=0; \
@@ -216,7 +223,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: tools-check help synth synth-part synth-top sim equiv-part signoff-validate signoff-ci signoff-early \
+.PHONY: tools-check help synth synth-part synth-top sim equiv-part equiv-part-grade100 signoff-validate signoff-ci signoff-early \
   floorplan-check signoff ci
 
 # hand-off views of both levels for chip integration

@@ -68,3 +68,27 @@ sim-grade100: $(GRADE_DIR)/design.json
 	  SIM_PERIOD=10.0 SIM_DIR=$(GRADE_DIR)/sim DESIGN_JSON=$(GRADE_DIR)/design.json
 
 .PHONY: grade100-source grade100-bench-equal synth-grade100 sim-grade100
+
+# the grade's part of CI
+GRADE_CONFIGS := signoff/hsr_part_100mhz.toml signoff/hsr_top_100mhz.toml
+
+signoff-ci-grade100: grade100-bench-equal
+	@for config in $(GRADE_CONFIGS); do $(SIGNOFF) validate $$config; done
+	@status=0; \
+	for config in $(GRADE_CONFIGS); do \
+	  $(SIGNOFF_RUN) $$config --only $(SIGNOFF_CI_CHECKS) || status=1; \
+	done; \
+	exit $$status
+
+layout-place-grade100:
+	@$(MAKE) --no-print-directory layout-place BLOCK=hsr_part_100mhz
+
+# the top's early run times the grade partition by views of its placed
+# netlist where no routed one exists
+signoff-early-grade100: $(PNR_ROOT)/hsr_part_100mhz/2_place.odb $(GRADE_TOP_SYNTH)/hsr_top.v
+	@test -f $(PNR_ROOT)/hsr_part_100mhz/views/done || \
+	  $(MAKE) --no-print-directory layout-views BLOCK=hsr_part_100mhz VIEW_SOURCE=2_place
+	$(SIGNOFF_RUN) signoff/hsr_part_100mhz.toml --early $(PNR_ROOT)/hsr_part_100mhz/2_place.def
+	$(SIGNOFF_RUN) signoff/hsr_top_100mhz.toml --early $(GRADE_TOP_SYNTH)/hsr_top.v
+
+.PHONY: signoff-ci-grade100 layout-place-grade100 signoff-early-grade100
