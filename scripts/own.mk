@@ -32,11 +32,20 @@ SCAN_TOP_REPORT ?= $(TOP_LAYOUT)/logs/$(if $(TOP_ECO),4_eco,2_place).log
 
 PT_LATENCY_BOUND := 7
 
+# core clock period of the simulations
+OWN_PERIOD_NS ?= 12.0
+
+# Where a block's chain clocks are given, one clock port a chain in order,
+# the chain count and the clock of every chain are held to them.
+SCAN_CLOCKS_hsr_part ?=
+SCAN_CLOCKS_hsr_top ?=
+scan_plan = $(if $(SCAN_CLOCKS_$(1)),SCAN_CLOCKS="$(SCAN_CLOCKS_$(1))" SCAN_PART_CLOCKS="$(SCAN_CLOCKS_hsr_part)")
+
 # $(call own_scan,BLOCK,DIR,PREPARE_ARGUMENTS,NETLISTS,PLUSARGS)
 define own_scan
 	@rm -rf $(2) && mkdir -p $(2)
 	@echo "scan: $(1), $(4)"
-	@$(TCLSH) scripts/scan_shift.tcl prepare $(1) $(2) $(SCAN_MAX_LENGTH) $(3)
+	@$(call scan_plan,$(1)) $(TCLSH) scripts/scan_shift.tcl prepare $(1) $(2) $(SCAN_MAX_LENGTH) $(3)
 	@status=0; \
 	$(call check_sim,scan_shift_tb,$(OWN_SEED),$(2),$(2)/sim.args,$(4) $(OWN_TESTS)/scan_shift_tb.sv) $(5) \
 	  > $(2)/sim.log 2>&1 || status=$$?; \
@@ -70,7 +79,8 @@ define own_xcheck
 	@$(call own_files_read,$(3),xcheck $(1))
 	@for file in $(3); do test -f $$file || { echo "FAIL xcheck $(1): $$file is missing"; exit 1; }; done
 	@status=0; \
-	$(call check_sim,xcheck_tb,$(OWN_SEED),,,$(3) $(OWN_TESTS)/xcheck_tb.sv) > $(2)/sim.log 2>&1 || status=$$?; \
+	$(call check_sim,xcheck_tb,$(OWN_SEED),,,$(3) $(OWN_TESTS)/xcheck_tb.sv) +period_ns=$(OWN_PERIOD_NS) \
+	  > $(2)/sim.log 2>&1 || status=$$?; \
 	$(TCLSH) scripts/xcheck.tcl $(1) $(2)/sim.log $$status
 endef
 
@@ -90,7 +100,7 @@ own-pt-latency:
 	@echo "pt_latency: passthrough run"
 	@$(call own_files_read,$(OWN_TOP_RTL) $(OWN_BENCH_FILES),pt_latency)
 	@status=0; \
-	$(call check_sim,hsr_tb,$(OWN_SEED),,,$(OWN_TOP_RTL) $(OWN_BENCH_FILES)) +test=passthrough +period_ns=12.0 \
+	$(call check_sim,hsr_tb,$(OWN_SEED),,,$(OWN_TOP_RTL) $(OWN_BENCH_FILES)) +test=passthrough +period_ns=$(OWN_PERIOD_NS) \
 	  > $(OWN_DIR)/pt_latency/sim.log 2>&1 || status=$$?; \
 	$(TCLSH) scripts/pt_latency.tcl $(OWN_DIR)/pt_latency/sim.log $$status $(PT_LATENCY_BOUND)
 
@@ -139,7 +149,7 @@ own-bad-inputs:
 	  log=$(BAD_DIR)/logs/$$check.log; \
 	  if $(MAKE) --no-print-directory $$check > $$log 2>&1; then \
 	    missed=$$((missed + 1)); echo "MISS: $$check passed on its bad input, see $$log"; \
-	  else echo "ok: $$check fails on its bad input"; grep -E '^FAIL' $$log | head -n 4 | cut -c1-160 | sed 's/^/  /'; fi; \
+	  else echo "ok: $$check fails on its bad input"; sed -nE '/^(FAIL|MISS|ERROR)/p' $$log | head -n 4 | cut -c1-160 | sed 's/^/  /'; fi; \
 	done; \
 	test $$missed -eq 0
 

@@ -259,6 +259,78 @@ proc trace_chain {tag out_net in_net part_chains} {
   }
 }
 
+# The clock port that a flop's clock pin comes from, through clock
+# buffers, inverters and clock gates. Returns the port and an error.
+proc clock_root {tag net} {
+  global cells pins driver port_nets
+  set seen [dict create]
+  while {![dict exists $seen $net]} {
+    dict set seen $net 1
+    if {![info exists driver($tag,$net)]} {
+      if {[lsearch -exact $port_nets($tag) $net] >= 0} {
+        return [list $net ""]
+      }
+      return [list "" "net $net has no driver"]
+    }
+    lassign $driver($tag,$net) instance pin
+    if {$instance eq ""} {
+      set net $pin
+      continue
+    }
+    set base [cell_base $cells($tag,$instance)]
+    if {[regexp {^(buf|clkbuf|clkdlybuf[a-z0-9]*|inv|clkinv|clkinvlp)$} $base]} {
+      set next A
+    } elseif {[regexp {^s?dlclkp$} $base] && $pin eq "GCLK"} {
+      set next CLK
+    } else {
+      return [list "" "clock passes through $cells($tag,$instance) $instance"]
+    }
+    if {![dict exists $pins($tag,$instance) $next]} {
+      return [list "" "$instance pin $next is open"]
+    }
+    set net [dict get $pins($tag,$instance) $next]
+  }
+  return [list "" "clock loop at net $net"]
+}
+
+proc flop_clock {tag flop} {
+  global pins
+  foreach pin {CLK CLK_N} {
+    if {[dict exists $pins($tag,$flop) $pin]} {
+      return [clock_root $tag [dict get $pins($tag,$flop) $pin]]
+    }
+  }
+  return [list "" "$flop has no clock pin"]
+}
+
+# flops of a chain by the clock port that they come from, and the errors
+# of the trace; a partition flop is clocked through its instance's pin
+proc chain_clocks {flops partitions} {
+  global pins
+  set counts [dict create]
+  set errors {}
+  foreach flop $flops {
+    set hierarchy [flop_hierarchy $flop $partitions]
+    if {[llength $hierarchy] == 2} {
+      lassign $hierarchy instance local
+      lassign [flop_clock part $local] root error
+      if {$error eq "" && [dict exists $pins(main,$instance) $root]} {
+        lassign [clock_root main [dict get $pins(main,$instance) $root]] root error
+      } elseif {$error eq ""} {
+        set error "$instance pin $root is open"
+      }
+    } else {
+      lassign [flop_clock main $flop] root error
+    }
+    if {$error ne ""} {
+      lappend errors "[regsub -all {\\} $flop {}]: $error"
+    } else {
+      dict incr counts $root
+    }
+  }
+  return [list $counts $errors]
+}
+
 # lengths from the flow's log line of the scan stitch
 proc report_lengths {path} {
   if {![file readable $path]} {
@@ -364,9 +436,11 @@ proc prepare {block out_dir max_length netlist report {part_netlist ""} {part_re
   set rows {}
   set plusargs [list "+chains=$count"]
   set chained [dict create]
+  set chain_flops [dict create]
   set static_misses 0
   for {set chain 0} {$chain < $count} {incr chain} {
     lassign [trace_chain main "scan_out\[$chain\]" "scan_in\[$chain\]" $part_chains] flops inverted error through
+    dict set chain_flops $chain $flops
     set traced [llength $flops]
     set notes {}
     if {$error ne ""} {
@@ -427,6 +501,75 @@ proc prepare {block out_dir max_length netlist report {part_netlist ""} {part_re
     if {![dict exists $chained $flop]} {
       lappend off_chain "$flop ($cell)"
     }
+  }
+
+  # Where a plan is given, the chain count and the clock of every chain are
+  # held to it: SCAN_CLOCKS names the clock of each of the block's own
+  # chains in order, SCAN_PART_CLOCKS that of each partition chain.
+  if {[info exists ::env(SCAN_CLOCKS)] && $::env(SCAN_CLOCKS) ne ""} {
+    set plan_lines {}
+    set own_plan $::env(SCAN_CLOCKS)
+    set part_plan {}
+    if {[llength $partitions] > 0} {
+      if {![info exists ::env(SCAN_PART_CLOCKS)] || $::env(SCAN_PART_CLOCKS) eq ""} {
+        stop "SCAN_PART_CLOCKS is not set for a block with partitions"
+      }
+      set part_plan $::env(SCAN_PART_CLOCKS)
+    }
+    set counted "$own_count chains of $block's own"
+    set planned "[llength $own_plan]"
+    if {[llength $partitions] > 0} {
+      append counted " and $part_count in each of [llength $partitions] partition instances"
+      append planned " and [llength $part_plan]"
+    }
+    if {$own_count == [llength $own_plan] && ([llength $partitions] == 0 || $part_count == [llength $part_plan])} {
+      lappend plan_lines "PASS chain count: $counted, as planned"
+    } else {
+      lappend plan_lines "FAIL chain count: $counted, the plan $planned"
+    }
+    set on_clock [dict create]
+    set clock_misses 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+      if {$chain < $own_count} {
+        set clock [lindex $own_plan $chain]
+      } else {
+        set clock [lindex $part_plan [expr {($chain - $own_count) % $part_count}]]
+      }
+      lassign [chain_clocks [dict get $chain_flops $chain] $partitions] counts errors
+      set found {}
+      dict for {root number} $counts {
+        lappend found "$number [expr {$number == 1 ? "flop" : "flops"}] on $root"
+      }
+      if {[llength $found] == 0} {
+        set found [list "no flops"]
+      }
+      set miss ""
+      if {[llength $errors] > 0} {
+        set miss "[llength $errors] flops trace to no clock port, first [lindex $errors 0]"
+      } elseif {$clock eq ""} {
+        set miss "[join $found {, }], no clock planned"
+      } elseif {[dict keys $counts] ne [list $clock]} {
+        set miss "[join $found {, }], the plan $clock"
+      }
+      if {$miss eq ""} {
+        dict lappend on_clock $clock $chain
+      } else {
+        lappend plan_lines "FAIL chain $chain clock: $miss"
+        incr clock_misses
+      }
+    }
+    set summary {}
+    dict for {clock chains} $on_clock {
+      if {[llength $chains] <= 2} {
+        lappend summary "[expr {[llength $chains] == 1 ? "chain" : "chains"}] [join $chains { and }] on $clock"
+      } else {
+        lappend summary "[llength $chains] chains on $clock"
+      }
+    }
+    if {$clock_misses == 0} {
+      lappend plan_lines "PASS chain clocks: [join $summary {, }], as planned"
+    }
+    write_text [file join $out_dir plan.txt] "[join $plan_lines \n]\n"
   }
 
   set table "chain\treport\ttraced\tinverted\tsource\tlast\tstatic\tnote\n"
@@ -547,6 +690,15 @@ proc judge {out_dir sim_log sim_status} {
     }
   }
 
+  set plan_file [file join $out_dir plan.txt]
+  if {[file exists $plan_file]} {
+    foreach line [split [string trim [read_text $plan_file]] "\n"] {
+      puts $line
+      if {[string match "FAIL *" $line]} {
+        incr misses
+      }
+    }
+  }
   if {$flop_chained != $flop_total || $off_chain ne ""} {
     puts "FAIL full scan: $flop_chained of $flop_total flops on chains, first off chain: [lindex [split $off_chain \n] 0]"
     incr misses
@@ -611,6 +763,38 @@ proc swap {netlist out chain first second} {
   write_text $out $text
 }
 
+# A copy of a netlist in which one flop of a chain takes its clock from the
+# net that clocks the first flop of another chain, as a bad input for the
+# chain clocks.
+proc reclock {netlist out chain position donor} {
+  global pins
+  read_netlist main $netlist
+  set flops {}
+  foreach index [list $chain $donor] {
+    lassign [trace_chain main "scan_out\[$index\]" "scan_in\[$index\]" {}] traced inverted error
+    if {$error ne ""} {
+      stop "chain $index does not trace: $error"
+    }
+    lappend flops [lreverse $traced]
+  }
+  set flop [lindex $flops 0 [expr {$position - 1}]]
+  set donor_flop [lindex $flops 1 0]
+  if {$flop eq "" || $donor_flop eq ""} {
+    stop "chain $chain has no flop at position $position, or chain $donor has none"
+  }
+  set net [dict get $pins(main,$donor_flop) CLK]
+  if {[string index $net 0] eq "\\"} {
+    append net " "
+  }
+  set pattern "(\\s[regsub -all {[][\\$.()*+?^{}|]} $flop {\\&}]\\s+\\(\[^;\]*?\\.CLK\\()\[^)\]*(\\))"
+  set text [read_text $netlist]
+  if {[regsub $pattern $text "\\1[string map {\\ \\\\ & \\&} $net]\\2" text] != 1} {
+    stop "cannot rewrite the CLK pin of $flop"
+  }
+  puts "scan: $flop (position $position of chain $chain) now takes its clock from $net"
+  write_text $out $text
+}
+
 set command [lindex $argv 0]
 switch -- $command {
   prepare {
@@ -631,7 +815,13 @@ switch -- $command {
     }
     swap {*}[lrange $argv 1 end]
   }
+  reclock {
+    if {[llength $argv] != 6} {
+      stop "reclock NETLIST OUT_NETLIST CHAIN POSITION DONOR_CHAIN"
+    }
+    reclock {*}[lrange $argv 1 end]
+  }
   default {
-    stop "unknown command '$command', use prepare, judge or swap"
+    stop "unknown command '$command', use prepare, judge, swap or reclock"
   }
 }

@@ -4,7 +4,6 @@ module xcheck_tb;
 
   import hsr_pkg::*;
 
-  localparam realtime CLK_PERIOD = 12.0;
   localparam realtime CFG_PERIOD = 40.0;
 
   // minimum reset lengths, and the edge after the reset's fall from which
@@ -70,7 +69,12 @@ module xcheck_tb;
   );
 
   // clocks, the register port clock at a phase of its own
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  realtime clk_period = 12.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2) clk = ~clk;
+  end
 
   initial begin
     #3.1;
