@@ -1,0 +1,5 @@
+source [file join [file dirname [info script]] .. hsr_part setup.tcl]
+
+# the grade's netlist and constraint set
+set netlist_file build/synth/hsr_part_100mhz/hsr_part.v
+set sdc_file constraints/hsr_part_100mhz.func.sdc
