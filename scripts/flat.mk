@@ -85,9 +85,11 @@ WORST_DIR ?= $(FLAT_DIR)/worst_paths
 WORST_RECORD ?= $(call eco_file,runs/worst_paths).rst
 WORST_VIEWS ?= $(dir $(FLAT_PART))views
 WORST_RUN_NOTE ?=
+# scripts/worst_named.tcl adds named paths to the sessions and the record
+WORST_SCRIPT ?= scripts/worst_paths.tcl
 WORST_INPUTS = $(FLAT_PART).v $(FLAT_TOP).v $(foreach corner,$(FLAT_CORNERS),$(FLAT_PART).$(corner).spef \
   $(FLAT_TOP).$(corner).spef $(WORST_VIEWS)/hsr_part_$(corner).lib) $(FLAT_PART_SDC) $(FLAT_SDC) \
-  scripts/flat_load.tcl scripts/worst_paths.tcl
+  scripts/flat_load.tcl scripts/worst_paths.tcl $(filter-out scripts/worst_paths.tcl,$(WORST_SCRIPT))
 
 worst-paths:
 	@rm -rf $(WORST_DIR)
@@ -100,13 +102,13 @@ worst-paths:
 	    log=$(WORST_DIR)/logs/$$level.$$corner.log; \
 	    echo "worst paths: $$level at $$corner, see $$log"; \
 	    $(call flat_env,$$corner,$(WORST_DIR)/$$level/$$corner) WORST_LEVEL=$$level FLAT_PART_SDC=$(FLAT_PART_SDC) \
-	      WORST_PART_VIEW=$(WORST_VIEWS)/hsr_part_$$corner.lib $(FLAT_TIMER) scripts/worst_paths.tcl > $$log 2>&1 || status=1; \
+	      WORST_PART_VIEW=$(WORST_VIEWS)/hsr_part_$$corner.lib $(FLAT_TIMER) $(WORST_SCRIPT) > $$log 2>&1 || status=1; \
 	    grep -E '^(worst: |ERROR)' $$log || tail -n 5 $$log; \
 	    grep -qE '^worst: .* each worst path in a class$$' $$log && ! grep -q '^ERROR' $$log || status=1; \
 	  done; \
 	done; \
 	test $$status -eq 0 || { echo "worst paths: failed, $(WORST_RECORD) is left as it was"; exit 1; }
-	@$(TCLSH) scripts/worst_paths.tcl $(WORST_DIR) $(WORST_RECORD) $(call eco_name,worst-paths)
+	@$(TCLSH) $(WORST_SCRIPT) $(WORST_DIR) $(WORST_RECORD) $(call eco_name,worst-paths)
 
 flat:
 	@status=0; \
