@@ -266,7 +266,11 @@ if {$level in $named_levels} {
   }
   set row [named_row "registered copies" $copies]
   lappend rows $row
-  puts [format "worst: named %-44s %8s  %d endpoints" "registered copies of $named_ports" [lindex $row 3] [dict size $copies]]
+  if {[dict size $copies] > 0} {
+    puts [format "worst: named %-44s %8.3f  %d endpoints" "registered copies of $named_ports" [lindex $row 3] [dict size $copies]]
+  } else {
+    puts "worst: named registered copies of $named_ports: none"
+  }
 
   set others [dict create]
   dict for {key end} [class_paths $delay [list [list [list -from $start_ports] "" 0]]] {
