@@ -1,1 +1,103 @@
-source [file join [file dirname [info script]] .. hsr_top eco.tcl]
+# The first round tunes the boundary pairs on extracted wires as in release
+# 1.0, but may also raise and insert buffers, and has the kit's clock delay
+# buffers besides the clock buffers. The groups of three registers behind
+# no gate hang one buffer below a leaf of the tree, and once extracted they
+# came out 0.13 to 0.15 ns late at ss. No size of their own buffer and no
+# buffer at the partition's pin brought them within 0.1 ns, and taking
+# their buffer up a level made them 0.4 ns early. A delay buffer behind it
+# fills that step (u_part1 from -0.128 to -0.073 ns at worst), and the
+# stronger variants keep the registers' clock slew at that of the clock
+# buffers.
+set clock_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+if {$round == 1} {
+  foreach {inst_name clock_pin} $clock_blocks {
+    flow::tune_block_clock $inst_name $clock_pin $clock_cells 1 {}
+  }
+}
+
+# The wires of the new cells moved the pairs by up to 0.15 ns once routed,
+# so the second round sizes the cells that clock the boundary registers
+# again, and the buffers that feed those alone, each within its own kind,
+# on that round's extracted wires. The library's tuning cannot take this
+# round, since it wants a clock buffer at the head of every group.
+proc size_boundary_clock {inst_name clock_pin families} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  foreach {register_pin offset} [flow::block_pairs $inst_name $clock_pin ss] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $register_pin]]]
+    set driver [flow::net_driver [[$inst findITerm [get_property $register_pin lib_pin_name]] getNet]]
+    while {$driver ne "" && [[[$driver getInst] getMaster] getName] in [concat {*}$families]} {
+      set cell [$driver getInst]
+      dict set drivers [$cell getName] $cell
+      set input [$cell findITerm A]
+      if {$input eq "NULL"} {
+        break
+      }
+      set driver [flow::net_driver [$input getNet]]
+      if {$driver eq "" || [llength [[$driver getNet] getITerms]] != 2} {
+        break
+      }
+    }
+  }
+  foreach name [dict keys $drivers] {
+    unset_dont_touch $name
+  }
+  set cost [flow::block_clock_cost $inst_name $clock_pin]
+  set changes {}
+  for {set step 0} {$step < 10} {incr step} {
+    set best ""
+    foreach driver [dict values $drivers] {
+      set original [[$driver getMaster] getName]
+      foreach family $families {
+        if {$original ni $family} {
+          continue
+        }
+        foreach cell $family {
+          if {$cell eq $original} {
+            continue
+          }
+          replace_cell [$driver getName] $cell
+          set trial [flow::block_clock_cost $inst_name $clock_pin]
+          replace_cell [$driver getName] $original
+          if {$trial < $cost - 0.001} {
+            set best [list $driver $cell]
+            set cost $trial
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best driver cell
+    replace_cell [$driver getName] $cell
+    lappend changes "size [string map {sky130_fd_sc_hd__ {}} $cell] at [$driver getName]"
+  }
+  foreach name [dict keys $drivers] {
+    set_dont_touch $name
+  }
+  foreach corner {ss ff} {
+    lassign [flow::block_offset_range $inst_name $clock_pin $corner] low($corner) high($corner)
+  }
+  puts [format "clock: %s %s, pairs %+.3f to %+.3f ns at ss, %+.3f to %+.3f ns at ff" $inst_name \
+    [expr {$changes eq "" ? "as routed" : [join $changes ", "]}] $low(ss) $high(ss) $low(ff) $high(ff)]
+}
+
+if {$round == 2} {
+  set families [list [lrange $clock_cells 0 4] [lrange $clock_cells 5 end] \
+    {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}]
+  foreach {inst_name clock_pin} $clock_blocks {
+    size_boundary_clock $inst_name $clock_pin $families
+  }
+}
+
+# repairs as in release 1.0
+if {$round == 1} {
+  repair_design -slew_margin $eco_slew_margin {*}$::router_args(repair_design)
+  repair_timing -hold -hold_margin $eco_hold_margin
+} else {
+  repair_design -slew_margin 10 {*}$::router_args(repair_design)
+  repair_timing -hold -hold_margin -0.001
+}
+repair_timing -setup -setup_margin $eco_setup_margin {*}$::router_args(repair_setup)
