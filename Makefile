@@ -82,6 +82,10 @@ help:
 	@echo "ECO'd top:   make own-checks-eco1, flat-eco1, flat-record-eco1, worst-paths-eco1,"
 	@echo "             handoff-eco1 HANDOFF_RUN=name (pins held to 1.0's), own-bad-inputs-eco1, handoff-bad-inputs-eco1;"
 	@echo "             each runs its 1.0 target with TOP_ECO=eco1 on build/pnr/hsr_top_eco1 and build/eco1"
+	@echo "grade 100:   make grade100-source (grade copy), grade100-bench-equal, synth-grade100, sim-grade100,"
+	@echo "             make layout-STAGE BLOCK=hsr_part_100mhz|hsr_top_100mhz, equiv-part-grade100,"
+	@echo "             signoff-ci-grade100, signoff-early-grade100; own-checks-grade100, flat-grade100,"
+	@echo "             flat-record-grade100, worst-paths-grade100, own-bad-inputs-grade100"
 	@echo "CI:          make ci (what .ci/run calls)"
 	@echo "options:     THREADS=N (default 3), BUILD and PNR_ROOT for another build folder"
 
@@ -186,10 +190,10 @@ floorplan-check: $(PNR_ROOT)/hsr_part/2_place.odb
 	@$(call flow_env,hsr_part) $(PNR) $(FLOORPLAN_CHECK) > $(PNR_ROOT)/hsr_part/logs/check_floorplan.log 2>&1 || \
 	  { grep -E 'MISS|FAIL' $(PNR_ROOT)/hsr_part/logs/check_floorplan.log; tail -n 5 $(PNR_ROOT)/hsr_part/logs/check_floorplan.log; exit 1; }
 
-# Every level from its sources to GDS, then the sign-off of the partition
-# and of the top, and the project's own checks. The partition's views feed
-# the top's layout, and the top's run is made whatever the partition's
-# verdict, which it reads.
+# Every level of releases 1.0 and 1.1 and of the 100 MHz grade from its
+# sources to GDS, then the sign-off of all five configurations and the
+# project's own checks. A partition's views feed its top's layout, and the
+# top's run is made whatever the partition's verdict, which it reads.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -197,16 +201,21 @@ signoff:
 	$(MAKE) $(PNR_ROOT)/hsr_part/5_final.gds $(PNR_ROOT)/hsr_part/views/done
 	$(MAKE) $(PNR_ROOT)/hsr_top/5_final.gds $(PNR_ROOT)/hsr_top/views/done
 	$(MAKE) eco1
+	$(MAKE) synth-grade100
+	$(MAKE) $(PNR_ROOT)/hsr_part_100mhz/5_final.gds $(PNR_ROOT)/hsr_part_100mhz/views/done
+	$(MAKE) $(PNR_ROOT)/hsr_top_100mhz/5_final.gds $(PNR_ROOT)/hsr_top_100mhz/views/done
 	@status=0; \
-	$(SIGNOFF_RUN) signoff/hsr_part.toml $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF_RUN) signoff/hsr_top.toml $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF_RUN) signoff/hsr_top_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	for config in hsr_part hsr_top hsr_top_eco1 hsr_part_100mhz hsr_top_100mhz; do \
+	  $(SIGNOFF_RUN) signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	for check in own-checks flat flat-record worst-paths own-checks-eco1 flat-eco1 flat-record-eco1 worst-paths-eco1 \
-	    eco1-frozen-check; do \
+	    eco1-frozen-check grade100-bench-equal own-checks-grade100 flat-grade100 flat-record-grade100 \
+	    worst-paths-grade100; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(MAKE) --no-print-directory layout-check BLOCK=hsr_part || status=1; \
-	$(MAKE) --no-print-directory layout-check BLOCK=hsr_top || status=1; \
+	for block in hsr_part hsr_top hsr_part_100mhz hsr_top_100mhz; do \
+	  $(MAKE) --no-print-directory layout-check BLOCK=$$block || status=1; \
+	done; \
 	exit $$status
 
 # CI runs each check, goes on past a failure and fails at the end
