@@ -72,6 +72,8 @@ Primitive link
 
 A tile arrives as one header beat (``prim_sot`` high) followed by its records, three beats each, with record bit 63:0 in the first beat. The loader holds ``prim_ready`` low while no bank of the parameter store is free and while the core is in reset.
 
+In the 100 MHz grade ``prim_ready`` comes straight from a register. A header that finds no free bank is taken, up to two more beats are taken behind it, and ``prim_ready`` falls at the second rising edge after the header's transfer when ``prim_valid`` stays high. A streaming link sees ``prim_ready`` low for one cycle a tile (Specification, section 100 MHz grade).
+
 Header beat:
 
 ============= ============================================

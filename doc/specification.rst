@@ -556,3 +556,44 @@ The ECO is the layout stage ``4_eco`` of the block ``hsr_top_eco1``. It starts f
 #. The last extraction must leave every pin that a cell of this level drives within 90% of its slew limit, as in release 1.0.
 
 The sign-off configuration ``signoff/hsr_top_eco1.toml`` takes the limits of ``hsr_top`` and the goal ``bench_signature_checks``, the patched copy's design description, the resynthesized netlist as the reference of equivalence, and a frozen start at the routed top of release 1.0 before fill, which keeps ports, pins, pin order, outline and placement. The only cells removed are buffers that the routed repair of release 1.0 had put on the read data path of the register file, which the new read data multiplexer no longer uses.
+
+100 MHz grade
+-------------
+
+The 100 MHz grade (release 2.0 when it is signed off) is a new implementation of both levels with the function of release 1.1 and a core clock of 10.0 ns. It serves the same 1024x768 display at 75 Hz, so a frame of 6,144 tiles must pass in 13.3 ms, an average of 217 core cycles a tile against the tile cap of 208. The tile formats, LANES = 8, the tile period of 8 + 4N cycles, the watchdog cap, the pass-through latency of 6 cycles, the port protocols, modes, scan plan, clock gating and floorplan rules stay as in release 1.1.
+
+The grade's RTL is the 1.1 copy with the grade's own patch ``grade/grade100.patch``, which ``make grade100-source`` applies to a copy in ``build/grade100/src``. The patch touches the RTL and the design descriptions only. ``make grade100-bench-equal`` shows that the bench and model files of the grade copy equal those of the 1.1 copy (SHA-256), and the bench runs unchanged at 10.0 ns. ``rtl/``, ``tb/``, ``model/``, ``eco/eco1.patch`` and the constraint sets and layout scripts of releases 1.0 and 1.1 are untouched.
+
+================================ ===============================================================
+item                             grade
+================================ ===============================================================
+core clock ``clk``               10.0 ns
+register port clock ``cfg_clk``  40.0 ns, asynchronous
+scan shift                       50.0 ns
+crossings between the clocks     bounded by 10.0 ns
+primitive link budget            4.0 ns in and out
+resolved output budget           5.0 ns in and out
+pass-through budget              5.5 ns in, 4.5 ns out
+register port budget             16.0 ns on ``cfg_clk``
+test pins on ``clk``             5.0 ns, half the period
+SRAM power                       9.6 mW a macro
+frame time, all tiles at cap     6,144 x 208 x 10.0 ns = 12.8 ms
+================================ ===============================================================
+
+Timing in the RTL
+~~~~~~~~~~~~~~~~~
+
+At 10.0 ns a register-to-register path has about 9.0 ns of data delay, after uncertainty, OCV, setup and clock skew. The patch moves the long paths of release 1.1 into more stages without moving a port-visible edge that the bench checks.
+
+============================= ==========================================================================================================
+unit                          change
+============================= ==========================================================================================================
+``hsr_loader``                ``prim_valid``, ``prim_sot`` and ``prim_data`` go straight into an input register, whose data flops are gated by ``prim_ready``. The loader reads the link register, which is followed by two skid entries, and the 2:1 select between the input register and the skid entries lies ahead of the link register. ``prim_ready`` is a flop that is set only while every beat in flight still fits.
+``hsr_loader``                The rebase multiplies run in two stages. The first registers the partial products of the low four factor bits and of the rest at the beat, and the second adds them into the products on the edge of release 1.1, so a record still takes three beat cycles.
+``hsr_part_setup``            The partition offsets take two stages. The setup stage registers the row part of the offset, and each pass steps from the one before.
+``hsr_merger``                The FIFO and pull counts take the pop a cycle late, from registered copies of ``res_ready``, ``res_valid`` and the FIFO's not-empty flag. In its own cycle ``res_ready`` reaches only the output register's enable and the signature's store gate.
+``hsr_regs``                  The read and write select is decoded from the held address into a register, which loads on every ``clk`` edge outside an access, so its last load is at the edge where the synchronized request rises. The read multiplexer is built from that register.
+``hsr_signature``             The same select register as ``hsr_regs``. The CRC takes a registered copy of each popped beat, and SIGNATURE loads the accumulator's next value, so beat 31 is in it at the ``res_last`` transfer.
+============================= ==========================================================================================================
+
+Beats now spend one more cycle between the link and the store, and a streaming link sees ``prim_ready`` low for one cycle a tile. A header that finds no free bank is taken and waits in the loader, up to two more beats are taken behind it, and ``prim_ready`` then falls. It rises one cycle after the bank's loaded flag clears, one cycle later than in release 1.1. In reset ``prim_ready`` behaves as in release 1.1. The tile period and the output framing are unchanged.
