@@ -31,7 +31,7 @@ FLAT_INPUTS = $(FLAT_TOP).v $(FLAT_PART).v $(foreach corner,$(FLAT_CORNERS),$(FL
   $(FLAT_PART).$(corner).spef) $(FLAT_SDC) $(FLAT_PART_SDC) $(wildcard scripts/flat_*.tcl scripts/port_budgets.tcl)
 
 # $(call flat_env,CORNER,OUTPUT_DIR)
-flat_env = FLAT_CORNER=$(1) FLAT_OUT=$(2) FLAT_SDC=$(FLAT_SDC) \
+flat_env = FLAT_CORNER=$(1) FLAT_OUT=$(2) FLAT_SDC=$(FLAT_SDC) FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) \
   FLAT_TOP_NETLIST=$(FLAT_TOP).v FLAT_TOP_SPEF=$(FLAT_TOP).$(1).spef \
   FLAT_PART_NETLIST=$(FLAT_PART).v FLAT_PART_SPEF=$(FLAT_PART).$(1).spef \
   FLAT_MAX_INSERTION_NS=$(FLAT_MAX_INSERTION_NS) FLAT_MAX_SKEW_NS=$(FLAT_MAX_SKEW_NS) \

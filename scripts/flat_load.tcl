@@ -99,9 +99,13 @@ read_parasitics
 # The port budgets of the constraints count from the mean arrival of the
 # built tree. The wires are read again after the constraints, because the
 # timer takes a port load set after them as it stands until the next read.
-set ::clock_tree_built 1
+# A placed design has no tree yet, and is timed with ideal clocks.
+set ideal_clocks [expr {[info exists ::env(FLAT_IDEAL_CLOCKS)] && $::env(FLAT_IDEAL_CLOCKS) eq "1"}]
+set ::clock_tree_built [expr {!$ideal_clocks}]
 read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+if {!$ideal_clocks} {
+  set_propagated_clock [all_clocks]
+}
 read_parasitics
 
 # Every net that drives a load must have wires. Unloaded drivers and nets
@@ -133,6 +137,10 @@ foreach line [split $annotation \n] {
   }
   if {[llength $object] != 1} {
     flat_error "the parasitic annotation report names $name, which is no pin or port"
+  }
+  # with ideal clocks the clock nets carry no wires
+  if {$ideal_clocks && [llength [get_property $object clocks]] > 0} {
+    continue
   }
   set loads [lsearch -all -inline -not -exact [flat_names [get_fanout -from $object -pin_levels 1 -flat]] [get_full_name $object]]
   if {[llength $loads] > 0} {

@@ -92,3 +92,16 @@ signoff-early-grade100: $(PNR_ROOT)/hsr_part_100mhz/2_place.odb $(GRADE_TOP_SYNT
 	$(SIGNOFF_RUN) signoff/hsr_top_100mhz.toml --early $(GRADE_TOP_SYNTH)/hsr_top.v
 
 .PHONY: signoff-ci-grade100 layout-place-grade100 signoff-early-grade100
+
+# flat timing of both grade levels as placed, before routing, on the
+# placement's parasitics and ideal clocks
+GRADE_PLACED_INPUTS := $(PNR_ROOT)/hsr_part_100mhz/2_place.odb $(PNR_ROOT)/hsr_top_100mhz/2_place.odb flow/stages/placed_spef.tcl
+
+flat-placed-grade100: $(GRADE_PLACED_INPUTS)
+	$(call flow_run,hsr_part_100mhz,flow/stages/placed_spef.tcl,$(PNR_ROOT)/hsr_part_100mhz/logs/placed_spef.log)
+	$(call flow_run,hsr_top_100mhz,flow/stages/placed_spef.tcl,$(PNR_ROOT)/hsr_top_100mhz/logs/placed_spef.log)
+	@$(MAKE) --no-print-directory flat-timing TOP_ECO=grade100 FLAT_DIR=$(BUILD)/flat-grade100-placed \
+	  FLAT_TOP=$(PNR_ROOT)/hsr_top_100mhz/placed/2_place FLAT_PART=$(PNR_ROOT)/hsr_part_100mhz/placed/2_place \
+	  FLAT_SDC=constraints/hsr_top_100mhz.func.sdc FLAT_PART_SDC=constraints/hsr_part_100mhz.func.sdc FLAT_IDEAL_CLOCKS=1
+
+.PHONY: flat-placed-grade100
