@@ -149,3 +149,48 @@ The plan's section on the tile signature and its ECO was reviewed by reading, wi
      - The copied list of unread ``cfg_wdata`` bits would let bits that are now read pass as unread.
      - The list of ``hsr_top_eco1`` holds bits 30:13.
      - The structure check of ``hsr_top_eco1``.
+
+100 MHz grade
+-------------
+
+The plan's section on the 100 MHz grade was reviewed by reading, against the locked bench of release 1.1 and the grade's locked limits, before the grade's patch was written. Cases S1 to S5 come from that review, and its further note is the last row. The grade's bench outcomes are those of the sign-off runs of both grade levels (runs part-grade-signoff-1 and top-grade-signoff-1), in which every run of the locked bench passed at 10.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - cover
+   * - S1
+     - high
+     - A display of 1280x800 has 80 tile columns, which need a seventh bit of ``tile_x``. The header, ``res_tile``, LAST_TAGGED and SIG_TILE carry six, so the tile at column 70 is resolved and reported as column 6.
+     - The grade serves the 1024x768 display at 75 Hz, 6,144 tiles a frame and 217 cycles a tile at 10.0 ns, and the formats stay.
+     - The bench's tile period figure against the goal ``bench_tile_cycles`` of at most 208 cycles: 208 in the goals check of ``hsr_top_100mhz``.
+   * - S2
+     - high
+     - A read select registered ahead of ``core_rdata``, with the acknowledge a cycle later, moves every register access to the fourth edge after the request is taken, where the bench expects the third, and a read at the storing ``res_last`` transfer sees the new SIGNATURE.
+     - The select is decoded from the held address into a register that loads on every ``clk`` edge outside an access, so its last load is at the edge where the synchronized request rises, in ``hsr_regs`` and in ``hsr_signature``. Reads, writes and the acknowledge keep their edges.
+     - ``+test=registers`` and ``+test=signature`` pass on the grade in the sign-off of ``hsr_top_100mhz``. With the register file and signature changes alone, a trace of the ports and of FAULT, SIGNATURE, SIG_COUNT and SIG_TILE at every edge of all twelve runs equalled that of the 1.1 copy. The crossing's bound of 10.0 ns is in the grade's constraint sets, and the crossings, constrained and exceptions checks of ``hsr_top_100mhz`` pass.
+   * - S3
+     - high
+     - With the beat registered ahead of the CRC, the accumulator takes beat 31 only at the ``res_last`` transfer, so a store of the accumulator then holds beats 0 to 30.
+     - SIGNATURE loads the accumulator's next value.
+     - ``+test=signature`` (plain and empty tiles, 36 signatures compared) passes on the grade. Storing the accumulator instead of its next value fails that run.
+   * - S4
+     - medium
+     - The output register's enable and the signature's store strobe must see ``res_ready`` in the transfer cycle, so ``res_ready`` cannot feed only flops.
+     - The FIFO and pull counts take a registered copy, and the output register's enable and the store gate are the only loads of ``res_ready`` in its cycle.
+     - The worst-path record of the grade times both paths at the top level and flat and lists every other load in the cycle (none). Flat at ss the output register's enable keeps +0.696 ns and the store gate +0.664 ns against the 5.0 ns budget.
+   * - S5
+     - low
+     - The locked open-item row ``*`` also covers the configurations of releases 1.0 and 1.1.
+     - The project's open-item list narrows the row to the grade's own failing items, so no row names ``hsr_part``, ``hsr_top`` or ``hsr_top_eco1``.
+     - ``hsr_part``, ``hsr_top`` and ``hsr_top_eco1`` give SIGNOFF PASS in the clean-clone run grade20-2 with no row of theirs.
+   * - note
+     - low
+     - The register-to-register data budget at 10.0 ns is about 9.0 ns, not 9.2 ns, since the worst paths of release 1.1 spend 0.9 to 1.1 ns outside the data path.
+     - The fixes aim at 9.0 ns of data delay.
+     - Placed timing of both levels before routing, in the record 100 MHz grade, first full pass.

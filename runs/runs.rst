@@ -722,3 +722,102 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - "6 passed, 0 failed" in 4 min 18 s. Record ECO 1, section Release runs.
+   * - grade-synth-1
+     - 2026-12-23, 2a2aba9
+     - first synthesis of the grade (``make synth-grade100``): the 1.1 copy with the patch's design descriptions alone, at 10.0 ns with the grade's constraint sets
+     - synthesis
+     - -1.042 partition, -2.166 top, before repair
+     - -25.321, -48.699
+     - —
+     - —
+     - —
+     - partition 6,684 cells, 2,474 flops, 81,498 um2; top 6,248 cells, 2,820 flops
+     - Partition outline sized from it at 50%. Record 100 MHz grade, first full pass.
+   * - grade-synth-2
+     - 2026-12-23, dc2744b
+     - synthesis of the frozen grade patch (link input register, multiplies, offsets, merger, select registers, signature)
+     - synthesis
+     - -1.068 partition, -1.695 top, before repair
+     - -18.844, -43.366
+     - —
+     - —
+     - —
+     - partition 6,902 cells, 2,349 flops, 80,641 um2; top 6,874 cells, 3,237 flops, 856,739 um2
+     - Cell counts of the RTL freeze.
+   * - grade-layout-1
+     - 2026-12-23, e03b92f
+     - both grade levels to GDS and views (``make layout-gds layout-views BLOCK=hsr_part_100mhz`` and ``hsr_top_100mhz``)
+     - GDS, views
+     - partition +0.557 placed, +0.460 final; top -0.329 placed, -0.689 after the tree, +0.072 final
+     - 0.000 final
+     - partition +0.096, top -0.025 (flow's own extraction)
+     - partition 6 derated edges, top 16, none over the tracks
+     - 0 DRC, 0 antenna
+     - partition die 501.40 x 418.88 um, top 2,307.82 x 1,158.72 um
+     - First full pass; and2_0 padding removed the one npc.2 fault of the earlier partition.
+   * - part-grade-signoff-1
+     - 2026-12-23, e03b92f
+     - ``signoff run signoff/hsr_part_100mhz.toml --record`` on grade-layout-1
+     - sign-off
+     - +0.599
+     - —
+     - +0.093
+     - —
+     - —
+     - die 210,026 um2
+     - SIGNOFF PASS, 27 checks.
+   * - top-grade-signoff-1
+     - 2026-12-23, e03b92f
+     - ``signoff run signoff/hsr_top_100mhz.toml --record`` on grade-layout-1
+     - sign-off
+     - +0.126
+     - —
+     - +0.046
+     - —
+     - —
+     - die 2,674,115 um2
+     - SIGNOFF PASS, 30 checks.
+   * - grade-checks-1
+     - 2026-12-23, e03b92f
+     - ``make own-checks-grade100 flat-grade100 flat-record-grade100 worst-paths-grade100`` on grade-layout-1
+     - own checks, flat
+     - flat +0.072
+     - —
+     - flat +0.061
+     - —
+     - —
+     - —
+     - All pass: insertion 5.432 ns, skew 0.623/0.197 ns, pairs 0.085/0.045 ns, res_ready paths +0.696/+0.664 ns.
+   * - grade-flat-placed-1
+     - 2026-12-23, d34ec4e
+     - ``make flat-placed-grade100``: flat timing of both placed levels with placement parasitics and ideal clocks
+     - placement, flat
+     - -0.279
+     - 7 endpoints below zero
+     - +0.041
+     - —
+     - —
+     - —
+     - Within the 0.5 ns goal before routing; the target's zero-slack verdict fails, as expected before routing.
+   * - grade20-1
+     - 2026-12-23, ec7d18e
+     - ``make signoff THREADS=8`` on a clean clone: releases 1.0 and 1.1 and the grade
+     - all
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - hsr_part, hsr_top, hsr_top_eco1 SIGNOFF PASS (29, 31, 32); their DEF, netlists, SPEF and views equal to release11-2 by SHA-256, GDS by time stamps only. Own checks, flat timing and records of all three passed. The grade partition failed DRC (npc.2, before the padding) and record (no row yet), and the grade top failed DRC (the partition's fault), LVS and levels through the partition's verdict, and record. 49 min 44 s.
+   * - ci-10
+     - 2026-12-23, 92a453f
+     - ``.ci/run`` on a clean clone with an empty HOME and an empty environment
+     - CI
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - "10 passed, 0 failed" in 9 min 38 s, the grade's lock, design, bench, coverage and mutants, partition placement, equivalence and early sign-off of both grade levels among them.

@@ -1,0 +1,158 @@
+100 MHz grade, first full pass
+==============================
+
+The 100 MHz grade is a new implementation of both levels at a 10.0 ns core clock with the function of release 1.1 (Specification, section 100 MHz grade). This record gives the grade's patch, its first synthesis, the RTL timing fixes, the floorplan, placed timing and the first full pass through sign-off, with what failed or went unchecked. The runs are those of ``runs/runs.rst``.
+
+Patch
+-----
+
+``grade/grade100.patch`` is applied to the 1.1 copy by ``make grade100-source``. It changes no file of ``tb/`` or ``model/``, and ``make grade100-bench-equal`` holds the grade copy's bench and model files equal to those of the 1.1 copy by SHA-256.
+
+======================== ===== ======= ==========================================================
+file                     added removed change
+======================== ===== ======= ==========================================================
+``design.json``          3     3       clock 10.0 ns, the grade's layout setup and constraints
+``designs/hsr_part.json`` 5    4       the same, and the signature unit and run in its bench
+``rtl/hsr_loader.sv``    174   49      link input register and skid entries, two-stage multiplies
+``rtl/hsr_merger.sv``    46    15      counts on a registered copy of ``res_ready``, popped beat copy
+``rtl/hsr_part_setup.sv`` 40   42      partition offsets in two stages
+``rtl/hsr_regs.sv``      52    11      registered read and write select
+``rtl/hsr_signature.sv`` 79    25      registered select, CRC behind the popped beat copy, SIGNATURE from the next value
+``rtl/hsr_top.sv``       12    9       wiring of the popped beat copy
+======================== ===== ======= ==========================================================
+
+First synthesis
+---------------
+
+The first synthesis of the grade (run grade-synth-1) took the 1.1 copy with the design descriptions of the patch alone, at 10.0 ns with the grade's constraint sets. It set the partition outline. Run grade-synth-2 is the synthesis of the frozen patch (commit dc2744b). Release 1.1 is the partition of release 1.0 and the resynthesized top of the ECO, both at 12.0 ns.
+
+======================= ============= ============= ============= ===============
+level                   release 1.1   grade-synth-1 grade-synth-2 change to 1.1
+======================= ============= ============= ============= ===============
+``hsr_part`` cells      6,378         6,684         6,902         +524 (+8.2%)
+``hsr_part`` flops      2,474         2,474         2,349         -125
+``hsr_part`` area, um2  81,240        81,498        80,641        -0.7%
+``hsr_top`` cells       6,107         6,248         6,874         +767 (+12.6%)
+``hsr_top`` flops       2,820         2,820         3,237         +417
+``hsr_top`` area, um2   845,409       not recorded  856,739       +1.4%
+======================= ============= ============= ============= ===============
+
+The top's area counts the four SRAMs. The top gains the link input register and skid entries (about 200 flops) and the partial products of the multiplies (117 flops). The partition loses the setup stage's full offset and its two operand copies.
+
+RTL timing fixes
+----------------
+
+Each fix was judged by synthesis of the same script before and after, since the top's layout did not yet run on the grade netlist, and the partition's by its placement in the flow of release 1.0 (scratch runs). The synthesis figures are the tool's own path report before repair, which reads long ripple chains of size-1 cells pessimistically, so only before and after of one row compare.
+
+=========================================== ==================================================== ====================================================
+class                                       before (1.1 copy at 10.0 ns)                         after
+=========================================== ==================================================== ====================================================
+link input                                  ``prim_valid`` to ``u_loader/index[4]``, -0.344 ns   ``prim_valid`` to ``in_valid`` D, +5.334 ns
+link input into a clock gate enable         ``prim_valid`` to ``bank_table[0].u_gate``, +1.355   none, every ``prim_*`` bit has one load, a flop D pin
+``prim_ready`` out                          flop to port, +4.847 ns                              flop to port, +4.750 ns
+rebase multiply                             ``tile_x[2]`` to ``product_x[16]``, -0.824 ns        stage 1 -0.56 ns, stage 2 -0.324 ns
+``res_ready`` into the merger               to ``fifo_count[2]``, +0.912 ns                      to ``res_last``, +2.820 ns, and no count in its cycle
+held address to read data (10.0 ns bound)   ``access_address[8]`` to ``core_rdata[4]``, +2.868   to ``u_regs/select[5]``, +5.839 ns
+signature CRC                               ``read_pointer[0]`` to ``crc[29]``, +0.866 ns        ``popped_first`` to ``crc[4]``, +2.905 ns
+partition offsets (placed, flow of 1.0)     ``pin_index[0]`` to ``setup_offset[22]``, +0.704     ``pin_data[148]`` to ``setup_offset_y[13]``, +0.561
+lanes (placed, flow of 1.0)                 ``pass_base[76]`` to ``eval_depth[24]``, +0.675      ``pass_a[24]`` to ``eval_inside``, +0.441
+=========================================== ==================================================== ====================================================
+
+The loader alone, synthesized at a 5.0 ns stress period to show the multiply split, went from -1.123 ns to -0.393 ns on its worst multiply path. At 10.0 ns the partition placed within +0.44 to +0.68 ns with or without the offset split: synthesis aims every path at the period, so a shorter path comes out as a smaller adder rather than as slack, and the scan flops that layout swaps in cost about 0.33 ns of setup on every path. The lanes, the broadcast (+3.42 ns), the drain (+3.04 ns out, +3.80 ns in) and the pass-through (+2.26 ns out) were read at that placement and needed no change.
+
+Floorplan
+---------
+
+The partition outline comes from grade-synth-1: 81,498 um2 of cells, 15,477 um2 more for the scan flops that replace plain ones, and about 1.7% of the core for taps, which needs a core of about 200,600 um2 at 50% utilization. Release 1.0's aspect of 1.2 gives 408.7 x 490.4 um, rounded to 150 rows and 1,066 sites, so the core is 490.36 x 408.00 um and the die 501.40 x 418.88 um, with margins of 12 sites and 2 rows. On the frozen patch the partition fills 49.3% of its core at placement.
+
+The top follows with release 1.0's arrangement: the four partitions in R0 along the south edge from x = 105.80 um on a 521.64 um pitch (channels of 20.24 um), the four SRAMs in MX from y = 624.50 to 1,022.00 um with gaps of 94.42 um, and an east strip of 130 um, which gives a die of 2,307.82 x 1,158.72 um (2,674,115 um2). Pins keep their edges and the pass-through band stays on met3. Both floorplan checks pass (``make layout-check``).
+
+Layout changes against release 1.0's flow, all in the grade's own block files:
+
+- The boundary register search fenced the top's four broadcast clock gates at the partitions' ``scan_en`` pin by chance in release 1.0, where one net drove both. In the grade that net is split, so the gates are fenced with their registers at the mean pin position. Left free, they sat at their shared enable, and the enable reached them with 6.3 ns of slew; with the gates fenced the top's placed slack went from -0.712 to -0.169 ns and the placed global route from 353 edges over to 8.
+- The clock tuning at the tree runs its insertion round twice, because tuning ``u_part1`` had pushed ``u_part0``'s pairs through a shared branch.
+- Six met2 straps over the SRAM row reach down onto a rail's vias, which the grade die had put 0.095 um from them.
+- The ECO rounds may insert buffers and delay cells into the clock in the first round and resize the clocking cells in the second.
+- ``and2_0`` keeps a site from its neighbours in the partition, because its NPC layer stops 0.16 um short of one side, and the first pass had one npc.2 fault where a neighbour's NPC met that side.
+
+Placed timing
+-------------
+
+Worst slack in ns at ss (setup) and ff (hold), with scan flops, clock gates, OCV of 5% and 0.36 ns of uncertainty, on the layouts of commit e03b92f (run grade-layout-1). The flat figure comes from ``make flat-placed-grade100`` (run grade-flat-placed-1) on both levels' placed netlists and placement parasitics with ideal clocks.
+
+====================== ============ ============ ============ ============
+level                  placed       after tree   global route final
+====================== ============ ============ ============ ============
+``hsr_part_100mhz``    +0.557       +0.456       +0.493       +0.460
+``hsr_top_100mhz``     -0.329       -0.689       +0.056       +0.072
+flat                   -0.279       not run      not run      +0.072
+====================== ============ ============ ============ ============
+
+Placed timing is within 0.5 ns of the period at both levels and flat. The seven flat endpoints below zero are top register paths (-0.142 ns) and SRAM write paths (-0.279 ns); every partition class and port class keeps more than +0.6 ns. After the tree the top drops to -0.689 ns on 18 loader ends, because the setup repair after the tree, which changes only failing paths as in release 1.0, made no change; the repair at global route clears them. Flat placed by class at ss:
+
+====================================== ========= =========
+class                                  setup     hold (ss)
+====================================== ========= =========
+inside a partition                     +0.645    +0.324
+into a partition                       +2.058    +0.927
+out of a partition                     +1.373    +1.063
+top register to register, ``clk``      -0.142    +0.689
+SRAM read                              +3.440    +5.420
+SRAM write                             -0.279    +0.821
+input ports                            +1.985    +0.271
+output ports                           +1.373    +0.768
+====================================== ========= =========
+
+Sign-off of the first pass
+--------------------------
+
+``signoff run`` on both grade configurations, each with its modes ``func`` and ``shift``, on the layouts of e03b92f, with ``--record`` (runs part-grade-signoff-1 and top-grade-signoff-1):
+
+.. code-block:: text
+
+   SIGNOFF PASS hsr_part_100mhz: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+   figures: bench_tile_cycles=208 bench_pt_latency=6 synth_cells=6902 die_area_um2=2.1003e+05
+     power_mw=9.3723 period_ns=10 setup_slack_ns=0.59922 hold_slack_ns=0.092856
+   SIGNOFF PASS hsr_top_100mhz: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: bench_tile_cycles=208 bench_pt_latency=6 bench_signature_checks=36 synth_cells=6866
+     die_area_um2=2.6741e+06 power_mw=110.58 period_ns=10 setup_slack_ns=0.12574 hold_slack_ns=0.045726
+
+================================ ======================================== ========================================
+item                             ``hsr_part_100mhz``                      ``hsr_top_100mhz``
+================================ ======================================== ========================================
+setup at ss, hold at ff          +0.599 ns, +0.093 ns                     +0.126 ns, +0.046 ns
+clock slew at tt                 109 ps                                   129 ps
+static IR drop                   0.040% (limit 1.0%)                      0.122% (limit 2.0%, estimate)
+power, workload at tt            9.37 mW                                  110.6 mW (SRAMs at 9.6 mW each)
+coverage, lines and branches     100%, 100%                               99.7%, 99.2%
+mutants, all and control         26 of 30, 16 of 20                       28 of 30, 20 of 20
+goals                            none                                     tile 208, latency 6, signatures 36
+================================ ======================================== ========================================
+
+The project's own checks on the same layouts (run grade-checks-1):
+
+===================================== ============================== ==============================================
+check                                 target                         result
+===================================== ============================== ==============================================
+scan shift, partition                 8 chains, at most 500 flops    8 chains of 293 to 294, all 2,349 flops, pass
+scan shift, top                       8 chains, chain 7 on cfg_clk   7 of 452 and 73 on ``cfg_clk``, pass
+four-state reset check                no control output unknown      pass
+pass-through latency                  at most 7 cycles               6
+flat setup at ss, hold at ff          slack >= 0                     +0.072 ns, +0.061 ns
+clock insertion, flat                 at most 6.0 ns                 5.432 ns at ss
+core-domain skew, flat                at most 0.8 ns                 0.623 ns at ss, 0.197 ns at ff
+boundary register pairs               within 0.1 ns                  0.085 ns at ss, 0.045 ns at ff
+partition port flat slack             >= 0 on the first budgets      no port bit below zero (``runs/budgets_grade100.rst``)
+``res_ready`` paths (S4), flat at ss  >= 0                           output register enable +0.696 ns, store gate +0.664 ns
+===================================== ============================== ==============================================
+
+The worst path of each class at each level and flat is in ``runs/worst_paths_grade100.rst``, with the two ``res_ready`` paths in a section of their own. The budget record holds the first budgets alone, since their single revision from the grade's flat timing belongs to closure.
+
+Failed or unchecked
+-------------------
+
+- The locked bench's ``registers`` run failed at 10.0 ns on the 1.1 copy with seeds 1 and 3 ("the bit is clear with the fault 6 cycles after the write, but set a cycle earlier"). Its fault-clear sweep places the clearing write by real time, and at 10.0 ns the write lands 6, 9 or 10 edges after the aimed cycle from one step to the next, so the expected single switch of the outcome can come twice. The RTL leaves the bit set exactly when the fault lands at or after the clear. On the frozen patch the extra link cycle moves the phases, and the run passes with seeds 1 to 6, but the weakness of the sweep stays.
+- Placed flat timing is the only flat figure before routing. Flat timing after the tree and at global route was not run.
+- The top's setup repair after the tree changes nothing (see Placed timing); it is kept as in release 1.0 for its congestion reason.
+- Mutant survivors of the partition: 9 (``lane[2].old_key[0]`` stuck at 0), 11 (``eval_end`` never reset), 17 (``tile_open`` stuck at 1), 29 (``eval_pass`` never reset), and in the control draw 90, 99, 101 (``pin_start``, ``pass_valid``, ``pin_valid`` never reset) and 107 (a ``tile_open_next`` term stuck at 1). Of the top: 8 (a partition record gate's clock inverted) and 28 (``u_setup.data_enable`` stuck at 1). These are the kinds of survivors of release 1.0 (record Mutant survivors); no grade bench was written for them yet.
+- The floorplan check reads the limits of ``hsr_part`` for the grade partition, by design name. The top layer is met4 in both, so the result is the same.

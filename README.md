@@ -1,12 +1,25 @@
 # Sualocin-HSR
 
-Sualocin-HSR is the deferred visibility resolver of a cockpit display graphics chip. For every 16 x 8 pixel tile it takes the tile's primitives from the geometry block, finds the visible primitive at each pixel by layer, depth and ID, and sends the resolved tile to the compositor before shading. The block, `hsr_top`, holds four instances of one hardened lane partition, `hsr_part`, and four `sky130_sram_1kbyte_1rw1r_32x256_8` macros as its parameter store. It is built in sky130A with the sky130_fd_sc_hd cells for an 83.3 MHz core clock (12.0 ns) and carries the shading array's 144-bit frame-buffer write bus across from west to east.
+Sualocin-HSR is the deferred visibility resolver of a cockpit display graphics chip. For every 16 x 8 pixel tile it takes the tile's primitives from the geometry block, finds the visible primitive at each pixel by layer, depth and ID, and sends the resolved tile to the compositor before shading. The block, `hsr_top`, holds four instances of one hardened lane partition, `hsr_part`, and four `sky130_sram_1kbyte_1rw1r_32x256_8` macros as its parameter store. It is built in sky130A with the sky130_fd_sc_hd cells for an 83.3 MHz core clock (12.0 ns) and carries the shading array's 144-bit frame-buffer write bus across from west to east. The 100 MHz grade (10.0 ns) is a new implementation of both levels with the function of release 1.1, now past its first full pass and its RTL freeze.
 
 ![hsr_top, routed](doc/images/hsr_top.png)
 
 The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SRAMs in MX along the north edge and the four partitions in R0 along the south edge. It is written by `make layout-picture BLOCK=hsr_top PICTURE_STAGE=5_final`, and `doc/images/hsr_part.png` is the routed partition from the same target. The ECO'd top of release 1.1 looks the same at this scale (`doc/images/hsr_top_eco1.png`); `doc/images/hsr_top_eco1_map.png` shows where the ECO's cells went.
 
 ## Status
+
+### 100 MHz grade (open)
+
+The grade `hsr_part_100mhz` and `hsr_top_100mhz` (Specification, section 100 MHz grade) is the 1.1 copy with the patch `grade/grade100.patch`, laid out with its own constraint sets and block settings. Its first full pass is done and its RTL is frozen; closure and release 2.0 are still to come. On the layouts of commit e03b92f (run grade-layout-1), `signoff run` gave SIGNOFF PASS for `hsr_part_100mhz` (27 checks, run part-grade-signoff-1) and `hsr_top_100mhz` (30 checks, run top-grade-signoff-1), each in its modes `func` and `shift`, and the own checks, flat timing, budget record and worst paths of the grade passed (run grade-checks-1). Placed timing at ss was +0.557 ns for the partition, -0.329 ns for the top and -0.279 ns flat (run grade-flat-placed-1), within the 0.5 ns goal. The record 100 MHz grade, first full pass (`runs/grade100.rst`) gives the patch, the cell counts, each RTL fix with its paths, the floorplan, placed timing and the sign-off lines. No check of the grade failed, so the open-item list `signoff/pending` has no row.
+
+Open for the grade:
+- The partition port budgets are the first ones, half the period on each side; their single revision from the grade's flat timing is not made yet.
+- The top's setup after the clock tree is -0.689 ns on 18 loader ends, because the repair after the tree changes nothing there; the repair at global route clears them (+0.056 ns).
+- The locked bench's `registers` run has a sweep whose outcome depends on where the register port write lands against `clk`. It failed at 10.0 ns with seeds 1 and 3 on the 1.1 copy and passes with seeds 1 to 6 on the grade, but the weakness stays (record 100 MHz grade, section Failed or unchecked).
+- Mutant survivors of the grade (4 of 30 and 4 of 20 at the partition, 2 of 30 at the top) have no sharper test in a grade bench yet.
+- Flat timing was run as placed and as routed, not after the tree or at global route.
+
+### Releases 1.0 and 1.1
 
 Release 1.1 (commit f6f17d3) adds the tile signature (SIG_TILE, SIGNATURE, SIG_COUNT; Interface, section Tile signature) to the routed top of release 1.0 by a functional ECO, and is signed off and handed off. On a clean clone of 77220ca with an empty build folder, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release11-1, 19 min 57 s) rebuilt release 1.0 at both levels, made the ECO'd top `hsr_top_eco1` from the routed top of release 1.0, and gave SIGNOFF PASS for `hsr_part` (28 checks), `hsr_top` (30) and `hsr_top_eco1` (31, its frozen check among them), with the own checks, flat timing, budget records, worst paths and the frozen-exception check passing on both tops. The commits from 77220ca to f6f17d3 change the hand-off's check of expanded constraints, records and documents, and no input of a synthesis or layout stage. A second clean-clone `make signoff` (run release11-2, on 2c21fb4) rebuilt DEF, netlists, SPEF and views equal by SHA-256, and `signoff run --release` passed at all three on its layouts. On the layouts of release11-1, `make handoff-eco1` (run handoff-eco1-2, clean clone of f6f17d3) wrote the package of release 1.1 and showed the ECO'd top's pin table and pin orders equal to those of release 1.0. The ECO kept every start cell in place and size and removed four buffers of the replaced read data path; the record ECO 1 (`runs/eco1.rst`) gives the patch, the changes, the runs, the hand-off and what stays open. `signoff/pending` is empty, and no limit was found to misstate the requirements.
 
@@ -25,6 +38,28 @@ Open:
 | 1.0 | 7c704a2 | run release-1 on b2bf531 | SIGNOFF PASS `hsr_part`, `hsr_top`, and `--release` at both |
 
 No commit after 77220ca changes an input of a synthesis or layout stage.
+
+## Targets and results, 100 MHz grade
+
+Every figure comes from the layouts of e03b92f (run grade-layout-1) and the runs named; the sign-off figures are in `runs/signoff.csv`.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup at ss, 10.0 ns with OCV | slack >= 0 | partition +0.599 ns, top +0.126 ns; flat +0.072 ns | part-grade-signoff-1, top-grade-signoff-1, grade-checks-1 |
+| hold at ff | slack >= 0 | partition +0.093 ns, top +0.046 ns; flat +0.061 ns | same |
+| placed setup at ss, before routing | slack >= -0.5 ns | partition +0.557 ns, top -0.329 ns, flat -0.279 ns | grade-layout-1, grade-flat-placed-1 |
+| tile period, 50 primitives | <= 208 cycles | 208 | bench workload |
+| pass-through latency | <= 7 cycles | 6 | bench passthrough, `make own-pt-latency-grade100` |
+| signatures compared with the model | >= 8 | 36 | bench signature |
+| clock insertion, flat | <= 6.0 ns | 5.432 ns at ss | grade-checks-1 |
+| core-domain skew, flat | <= 0.8 ns | 0.623 ns at ss, 0.197 ns at ff | grade-checks-1 |
+| boundary register pairs | <= 0.1 ns | 0.085 ns at ss, 0.045 ns at ff | grade-checks-1 |
+| `res_ready` into the output register and the store gate, flat at ss | slack >= 0 | +0.696 ns, +0.664 ns | grade-checks-1 |
+| static IR drop | partition 1.0%, top 2.0% | 0.040%, 0.122% (estimate, 9.6 mW an SRAM) | part-grade-signoff-1, top-grade-signoff-1 |
+| outline | about twice as wide as tall | partition 501.40 x 418.88 um (210,026 um2), top 2,307.82 x 1,158.72 um (2,674,115 um2) | grade-layout-1 |
+| cells at synthesis | partition 32,000, top 20,000 at most | 6,902 and 6,874 | grade-synth-2 |
+| scan chains | at most 500 flops | partition 293 to 294, top 452 and 73 (cfg_clk) | grade-checks-1 |
+| mutants, coverage | 85% of 30, 70% of 20; 90% | partition 26 of 30, 16 of 20, lines and branches 100%; top 28 of 30, 20 of 20, lines 99.7%, branches 99.2% | part-grade-signoff-1, top-grade-signoff-1 |
 
 ## Targets and results, release 1.1
 
@@ -94,8 +129,8 @@ Figures that rest on the SRAM's typical-only Liberty (its read path, power and I
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs or checks what it needs and runs `make ci` |
-| `make ci` | sign-off checks lock, design, bench, coverage and mutants on both levels, the partition's flow through placement with its gate, equivalence of that netlist with the RTL, the early sign-off of both levels, and the floorplan check |
-| `make signoff` | both levels from a clean checkout to GDS and views, the ECO'd top of release 1.1, the sign-off command on each of the three (`SIGNOFF_ARGS=--record` records the figures), the own checks, flat timing, the budget record and the worst-path record |
+| `make ci` | sign-off checks lock, design, bench, coverage and mutants on both levels of releases 1.0 and 1.1 and of the grade, the flow of both partitions through placement with its gate, equivalence of each placed partition with its RTL, the early sign-off of both levels and of both grade levels, and the floorplan check |
+| `make signoff` | both levels from a clean checkout to GDS and views, the ECO'd top of release 1.1 and both levels of the 100 MHz grade, the sign-off command on each of the five configurations (`SIGNOFF_ARGS=--record` records the figures), the own checks, flat timing, the budget record and the worst-path record of each top |
 | `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, DEF, SPEF at each corner, source and expanded SDC of both modes, pin tables, the budget record, the pin orders and a manifest, in `build/handoff/` |
 | `make handoff-eco1` | the same package for release 1.1 in `build/handoff-eco1/`, with the ECO'd top's pin table and pin orders held to those of `make handoff`; needs `make handoff` and `make flat-record-eco1` first |
 | `make help` | every other target |
@@ -117,8 +152,11 @@ Required tools: the installed sign-off command, `signoff`, which is the project'
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, integration |
 | `runs/` | runs table, run records, budget record, worst-path record, recorded sign-off figures, and in `runs/flat-before/` the tables of the flat run that the budget revision came from |
+| `grade/` | the 100 MHz grade's patch of the 1.1 copy |
 | `tools/` | tool command lines, synthesis script and hooks |
 
 ## RTL freeze
 
 The RTL was frozen at commit c0efad6, and `rtl/` has not changed since. Later RTL changes need a reason from a report, a review or a failing test, given in their commit message. Coverage is part of CI from the freeze on.
+
+The RTL of the 100 MHz grade was frozen at commit dc2744b, with `grade/grade100.patch` unchanged since. At the freeze the grade synthesizes to 6,902 cells for `hsr_part_100mhz` and 6,874 for `hsr_top_100mhz` (run grade-synth-2), and its outlines are 501.40 x 418.88 um (210,026 um2) and 2,307.82 x 1,158.72 um (2,674,115 um2); these are the die-area goals that closure holds. Later changes to the grade patch need a reason from a report, a review or a failing test, given in their commit message.
