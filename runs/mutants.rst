@@ -190,3 +190,23 @@ Run mutants-eco1-1 (2026-12-23 12:51, clean clone at f6f17d3, ``signoff run sign
    survivor 108 (control): rtl/hsr_part_setup.sv:75: u_part1.u_setup.tile_open_next stuck at 1
 
 They are top mutants 7, 13 and 16 and control mutant 107 of the ``--seed 3`` draw of release 1.0. The sign-off draws again from the patched RTL, so the numbers moved. The draw of ``--seed 2`` was not run on ``hsr_top_eco1``.
+
+100 MHz grade
+-------------
+
+The grade copy is drawn as ``hsr_part_100mhz`` and ``hsr_top_100mhz`` with the default draw, in runs part-grade-signoff-1 and top-grade-signoff-1. The partition caught 26 of 30 and 16 of 20 control mutants, and the top 28 of 30 and 20 of 20, which passes both bars at both levels. The survivors:
+
+.. code-block:: text
+
+   hsr_part_100mhz, survivor 9 (all): rtl/hsr_lane.sv:105: lane[2].u_lane.old_key[0] stuck at 0
+   hsr_part_100mhz, survivor 11 (all): rtl/hsr_part_setup.sv:254: u_setup.eval_end is never reset
+   hsr_part_100mhz, survivor 17 (all): rtl/hsr_part_setup.sv:79: u_setup.tile_open stuck at 1
+   hsr_part_100mhz, survivor 29 (all): rtl/hsr_part_setup.sv:254: u_setup.eval_pass is never reset
+   hsr_part_100mhz, survivor 90 (control): rtl/hsr_part_setup.sv:50: u_setup.pin_start is never reset
+   hsr_part_100mhz, survivor 99 (control): rtl/hsr_part_setup.sv:235: u_setup.pass_valid is never reset
+   hsr_part_100mhz, survivor 101 (control): rtl/hsr_part_setup.sv:50: u_setup.pin_valid is never reset
+   hsr_part_100mhz, survivor 107 (control): rtl/hsr_part_setup.sv:76: 'tile_open & ~pin_end' stuck at 1, in the logic of u_setup.tile_open_next
+   hsr_top_100mhz, survivor 8 (all): rtl/hsr_clock_gate.sv:8: record[27] gate of u_part3's pixel state clocked inverted
+   hsr_top_100mhz, survivor 28 (all): rtl/hsr_part_setup.sv:77: u_part0.u_setup.data_enable stuck at 1
+
+Each is a mutant of release 1.0's draws in the table above, on the same signal and of the same kind, in lines of the partition setup that the grade's offset change moved. ``eval_pass`` never reset is new in the default draw and belongs to the table's group of flops that are loaded again before they are read after a reset. No bench of the grade's own was written for them, and they stay listed for the same reasons as in release 1.0, which rest on reading the RTL and were not proved.
