@@ -209,4 +209,4 @@ The grade copy is drawn as ``hsr_part_100mhz`` and ``hsr_top_100mhz`` with the d
    hsr_top_100mhz, survivor 8 (all): rtl/hsr_clock_gate.sv:8: record[27] gate of u_part3's pixel state clocked inverted
    hsr_top_100mhz, survivor 28 (all): rtl/hsr_part_setup.sv:77: u_part0.u_setup.data_enable stuck at 1
 
-Each is a mutant of release 1.0's draws in the table above, on the same signal and of the same kind, in lines of the partition setup that the grade's offset change moved. ``eval_pass`` never reset is new in the default draw and belongs to the table's group of flops that are loaded again before they are read after a reset. No bench of the grade's own was written for them, and they stay listed for the same reasons as in release 1.0, which rest on reading the RTL and were not proved.
+Each is a mutant of release 1.0's draws in the table above, on the same signal and of the same kind, in lines of the partition setup that the grade's offset change moved. ``eval_pass`` never reset is new in the default draw. It is of the kind of the table's group of flops that miss their reset, and was not examined further. No bench of the grade's own was written for them, and they stay listed for the same reasons as in release 1.0, which rest on reading the RTL and were not proved.
