@@ -187,8 +187,8 @@ The plan's section on the 100 MHz grade was reviewed by reading, against the loc
    * - S5
      - low
      - The locked open-item row ``*`` also covers the configurations of releases 1.0 and 1.1.
-     - The project's open-item list narrows the row to the grade's own failing items, so no row names ``hsr_part``, ``hsr_top`` or ``hsr_top_eco1``.
-     - ``hsr_part``, ``hsr_top`` and ``hsr_top_eco1`` give SIGNOFF PASS in the clean-clone run grade20-2 with no row of theirs.
+     - The project keeps its own open-item list, ``signoff/pending``, which may drop or narrow the locked row. It holds a row only for a failing item of the grade, so none names ``hsr_part``, ``hsr_top`` or ``hsr_top_eco1``. In the first pass no grade check failed, so the list is empty.
+     - ``hsr_part``, ``hsr_top`` and ``hsr_top_eco1`` give SIGNOFF PASS in the clean-clone run grade20-2 (29, 31 and 32 checks), and the open-item list is empty.
    * - note
      - low
      - The register-to-register data budget at 10.0 ns is about 9.0 ns, not 9.2 ns, since the worst paths of release 1.1 spend 0.9 to 1.1 ns outside the data path.

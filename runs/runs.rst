@@ -821,3 +821,25 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - "10 passed, 0 failed" in 9 min 38 s, the grade's lock, design, bench, coverage and mutants, partition placement, equivalence and early sign-off of both grade levels among them.
+   * - grade20-2
+     - 2026-12-23, 92a453f
+     - ``make signoff THREADS=8`` on a clean clone: releases 1.0 and 1.1 and the grade, five configurations
+     - all
+     - grade top +0.126, grade partition +0.599
+     - —
+     - +0.046, +0.093
+     - —
+     - —
+     - —
+     - SIGNOFF PASS hsr_part 29, hsr_top 31, hsr_top_eco1 32, hsr_part_100mhz 28 (record included), hsr_top_100mhz 31; own checks, flat timing, records and floorplan checks of all three tops pass; exit 0 in 49 min 33 s. DEF, netlists and SPEF of 1.0 and 1.1 equal to release11-2 and those of the grade equal to grade-layout-1 by SHA-256. Records came out equal but for their dates. On the same clone pulled to 700a764, make flat and flat-eco1 gave the same figures with the changed flat loader, and make flat-placed-grade100 the same as grade-flat-placed-1.
+   * - ci-11
+     - 2026-12-23, 700a764
+     - ``.ci/run`` on a clean clone with an empty HOME and an empty environment, THREADS=4
+     - CI
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - "10 passed, 0 failed" in 11 min 26 s.
