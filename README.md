@@ -37,7 +37,7 @@ Open:
 | 1.1 | f6f17d3 | run release11-1 on 77220ca, rebuilt equal in release11-2 | SIGNOFF PASS `hsr_part`, `hsr_top`, `hsr_top_eco1`, and `--release` at all three; hand-off handoff-eco1-2 |
 | 1.0 | 7c704a2 | run release-1 on b2bf531 | SIGNOFF PASS `hsr_part`, `hsr_top`, and `--release` at both |
 
-No commit after 77220ca changes an input of a synthesis or layout stage.
+No commit after 77220ca changes an input of a synthesis or layout stage of releases 1.0 and 1.1, apart from the synthesis script (b764f11), which gained an optional argument for the grade's constraint sets. With it the netlists, DEF, SPEF and views of both releases came out equal by SHA-256 to run release11-2 in the clean-clone run grade20-2.
 
 ## Targets and results, 100 MHz grade
 
@@ -63,7 +63,7 @@ Every figure comes from the layouts of e03b92f (run grade-layout-1) and the runs
 
 ## Targets and results, release 1.1
 
-Every figure comes from run release11-1 on commit 77220ca and was made again, equal, by run release11-2 on 2c21fb4; the sign-off figures are in `runs/signoff.csv`. No commit since 77220ca, up to a368476 and the records after it, changes an input of a synthesis or layout stage. The partition is that of release 1.0.
+Every figure comes from run release11-1 on commit 77220ca and was made again, equal, by run release11-2 on 2c21fb4; the sign-off figures are in `runs/signoff.csv`. No commit since 77220ca changes an input of a synthesis or layout stage of release 1.1 but the synthesis script's optional argument (b764f11), and run grade20-2 rebuilt its layouts equal. The partition is that of release 1.0.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -101,7 +101,7 @@ Release 1.0 is commit 7c704a2 (tagged `v1.0` where the tag was kept). The figure
 
 ### Targets and results, release 1.0
 
-Every figure comes from run release-1 on the layouts of commit b2bf531, and the sign-off figures are kept in `runs/signoff.csv`. The commits after b2bf531, up to the tag `v1.0` (7c704a2) and past it to the current head, change no input of a synthesis or layout stage, so the layouts of release-1 are those of every one of them. The runs are listed in `runs/runs.rst`.
+Every figure comes from run release-1 on the layouts of commit b2bf531, and the sign-off figures are kept in `runs/signoff.csv`. The commits after b2bf531, up to the tag `v1.0` (7c704a2) and past it to the current head, change no input of a synthesis or layout stage but the synthesis script's optional argument (b764f11), and the layouts rebuilt from it in run grade20-2 equal those of run release11-2 by SHA-256. The runs are listed in `runs/runs.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
