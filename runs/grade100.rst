@@ -148,6 +148,15 @@ partition port flat slack             >= 0 on the first budgets      no port bit
 
 The worst path of each class at each level and flat is in ``runs/worst_paths_grade100.rst``, with the two ``res_ready`` paths in a section of their own. The budget record holds the first budgets alone, since their single revision from the grade's flat timing belongs to closure.
 
+Clean-clone runs
+----------------
+
+Run grade20-1 (clean clone of ec7d18e, ``make signoff THREADS=8``, 49 min 44 s) came before the ``and2_0`` padding. Releases 1.0 and 1.1 passed at all three levels and rebuilt equal to run release11-2. The grade partition failed DRC on its one npc.2 fault and record, which had no row yet, and the grade top failed DRC, LVS and levels through the partition's verdict, and record.
+
+Run grade20-2 (clean clone of 92a453f, the same command, 49 min 33 s, exit 0) gave SIGNOFF PASS at all five configurations (``hsr_part`` 29, ``hsr_top`` 31, ``hsr_top_eco1`` 32, ``hsr_part_100mhz`` 28 with its record, ``hsr_top_100mhz`` 31 checks), and the own checks, flat timing, records and floorplan checks of all three tops passed. DEF, netlists and SPEF of releases 1.0 and 1.1 equal those of run release11-2 by SHA-256, and the GDS differs in time stamps only. The grade's equal those of grade-layout-1. The regenerated records differ from the committed ones in their dates alone. On the same clone pulled to 700a764, ``make flat`` and ``make flat-eco1`` gave the same figures with the changed flat loader, and ``make flat-placed-grade100`` those of grade-flat-placed-1.
+
+CI with the grade in it passed on clean clones with an empty HOME and environment: run ci-10 on 92a453f (10 passed, 0 failed, 9 min 38 s) and run ci-11 on 700a764 (the same, 11 min 26 s, four threads).
+
 Failed or unchecked
 -------------------
 

@@ -733,6 +733,17 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - partition 6,684 cells, 2,474 flops, 81,498 um2; top 6,248 cells, 2,820 flops
      - Partition outline sized from it at 50%. Record 100 MHz grade, first full pass.
+   * - grade-rtl-1
+     - 2026-12-23, work trees of dc2744b
+     - synthesis of each RTL fix before and after with the grade's constraints, the loader alone at a 5.0 ns stress period, and the partition placed with release 1.0's flow (scratch runs), with the locked bench after each step
+     - synthesis, placement
+     - partition placed +0.675 before, +0.441 after the offset split
+     - —
+     - partition placed +0.129, +0.128
+     - —
+     - —
+     - —
+     - Each fix kept: link and multiply, offsets, merger, select registers, signature. Record 100 MHz grade, first full pass, section RTL timing fixes.
    * - grade-synth-2
      - 2026-12-23, dc2744b
      - synthesis of the frozen grade patch (link input register, multiplies, offsets, merger, select registers, signature)
@@ -743,7 +754,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - partition 6,902 cells, 2,349 flops, 80,641 um2; top 6,874 cells, 3,237 flops, 856,739 um2
-     - Cell counts of the RTL freeze.
+     - Cell counts of the RTL freeze. Record 100 MHz grade, first full pass.
    * - grade-layout-1
      - 2026-12-23, e03b92f
      - both grade levels to GDS and views (``make layout-gds layout-views BLOCK=hsr_part_100mhz`` and ``hsr_top_100mhz``)
@@ -754,7 +765,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - partition 6 derated edges, top 16, none over the tracks
      - 0 DRC, 0 antenna
      - partition die 501.40 x 418.88 um, top 2,307.82 x 1,158.72 um
-     - First full pass; and2_0 padding removed the one npc.2 fault of the earlier partition.
+     - First full pass; and2_0 padding removed the one npc.2 fault of the earlier partition. Record 100 MHz grade, first full pass.
    * - part-grade-signoff-1
      - 2026-12-23, e03b92f
      - ``signoff run signoff/hsr_part_100mhz.toml --record`` on grade-layout-1
@@ -765,7 +776,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - die 210,026 um2
-     - SIGNOFF PASS, 27 checks.
+     - SIGNOFF PASS, 27 checks. Record 100 MHz grade, first full pass.
    * - top-grade-signoff-1
      - 2026-12-23, e03b92f
      - ``signoff run signoff/hsr_top_100mhz.toml --record`` on grade-layout-1
@@ -776,7 +787,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - die 2,674,115 um2
-     - SIGNOFF PASS, 30 checks.
+     - SIGNOFF PASS, 30 checks. Record 100 MHz grade, first full pass.
    * - grade-checks-1
      - 2026-12-23, e03b92f
      - ``make own-checks-grade100 flat-grade100 flat-record-grade100 worst-paths-grade100`` on grade-layout-1
@@ -787,7 +798,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - —
-     - All pass: insertion 5.432 ns, skew 0.623/0.197 ns, pairs 0.085/0.045 ns, res_ready paths +0.696/+0.664 ns.
+     - All pass: insertion 5.432 ns, skew 0.623/0.197 ns, pairs 0.085/0.045 ns, res_ready paths +0.696/+0.664 ns. Record 100 MHz grade, first full pass.
    * - grade-flat-placed-1
      - 2026-12-23, d34ec4e
      - ``make flat-placed-grade100``: flat timing of both placed levels with placement parasitics and ideal clocks
@@ -798,7 +809,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - —
-     - Within the 0.5 ns goal before routing; the target's zero-slack verdict fails, as expected before routing.
+     - Within the 0.5 ns goal before routing; the target's zero-slack verdict fails, as expected before routing. Record 100 MHz grade, first full pass.
    * - grade20-1
      - 2026-12-23, ec7d18e
      - ``make signoff THREADS=8`` on a clean clone: releases 1.0 and 1.1 and the grade
@@ -809,7 +820,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - —
-     - hsr_part, hsr_top, hsr_top_eco1 SIGNOFF PASS (29, 31, 32); their DEF, netlists, SPEF and views equal to release11-2 by SHA-256, GDS by time stamps only. Own checks, flat timing and records of all three passed. The grade partition failed DRC (npc.2, before the padding) and record (no row yet), and the grade top failed DRC (the partition's fault), LVS and levels through the partition's verdict, and record. 49 min 44 s.
+     - hsr_part, hsr_top, hsr_top_eco1 SIGNOFF PASS (29, 31, 32); their DEF, netlists, SPEF and views equal to release11-2 by SHA-256, GDS by time stamps only. Own checks, flat timing and records of all three passed. The grade partition failed DRC (npc.2, before the padding) and record (no row yet), and the grade top failed DRC (the partition's fault), LVS and levels through the partition's verdict, and record. 49 min 44 s. Record 100 MHz grade, first full pass.
    * - ci-10
      - 2026-12-23, 92a453f
      - ``.ci/run`` on a clean clone with an empty HOME and an empty environment
@@ -820,7 +831,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - —
-     - "10 passed, 0 failed" in 9 min 38 s, the grade's lock, design, bench, coverage and mutants, partition placement, equivalence and early sign-off of both grade levels among them.
+     - "10 passed, 0 failed" in 9 min 38 s, the grade's lock, design, bench, coverage and mutants, partition placement, equivalence and early sign-off of both grade levels among them. Record 100 MHz grade, first full pass, section Sign-off of the first pass.
    * - grade20-2
      - 2026-12-23, 92a453f
      - ``make signoff THREADS=8`` on a clean clone: releases 1.0 and 1.1 and the grade, five configurations
@@ -831,7 +842,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - —
-     - SIGNOFF PASS hsr_part 29, hsr_top 31, hsr_top_eco1 32, hsr_part_100mhz 28 (record included), hsr_top_100mhz 31; own checks, flat timing, records and floorplan checks of all three tops pass; exit 0 in 49 min 33 s. DEF, netlists and SPEF of 1.0 and 1.1 equal to release11-2 and those of the grade equal to grade-layout-1 by SHA-256. Records came out equal but for their dates. On the same clone pulled to 700a764, make flat and flat-eco1 gave the same figures with the changed flat loader, and make flat-placed-grade100 the same as grade-flat-placed-1.
+     - SIGNOFF PASS hsr_part 29, hsr_top 31, hsr_top_eco1 32, hsr_part_100mhz 28 (record included), hsr_top_100mhz 31; own checks, flat timing, records and floorplan checks of all three tops pass; exit 0 in 49 min 33 s. DEF, netlists and SPEF of 1.0 and 1.1 equal to release11-2 and those of the grade equal to grade-layout-1 by SHA-256. Records came out equal but for their dates. On the same clone pulled to 700a764, make flat and flat-eco1 gave the same figures with the changed flat loader, and make flat-placed-grade100 the same as grade-flat-placed-1. Record 100 MHz grade, first full pass.
    * - ci-11
      - 2026-12-23, 700a764
      - ``.ci/run`` on a clean clone with an empty HOME and an empty environment, THREADS=4
@@ -842,4 +853,4 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - —
-     - "10 passed, 0 failed" in 11 min 26 s.
+     - "10 passed, 0 failed" in 11 min 26 s. Record 100 MHz grade, first full pass, section Sign-off of the first pass.
