@@ -20,6 +20,15 @@ if {[info exists ::repair_failing_paths_only] && $::repair_failing_paths_only} {
   set router_args(repair_setup) {-few_cells}
 }
 
+# On the placement's estimates after the tree, -few_cells makes no move at
+# all: the repair's table holds only its first and final rows, and 18 ends
+# stayed at -0.84 ns on the grade's top. Where a block asks for it, that one
+# repair sizes cells and swaps pins alone, which adds no buffer beside the
+# boundary registers.
+if {$::flow::stage eq "3_cts" && [info exists ::tree_repair_sizing_only] && $::tree_repair_sizing_only} {
+  set router_args(repair_setup) {-sequence size,swap}
+}
+
 # laypnr's repair_design leaves the nets of ports under case analysis
 # unbuffered (RSZ-9702); sign-off holds their slew to the limit all the same
 set router_args(repair_design) {-case_ports}
