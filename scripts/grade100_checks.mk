@@ -14,14 +14,15 @@ GRADE_TOP_REPORT ?= $(GRADE_TOP_LAYOUT)/logs/2_place.log
 GRADE_PART_CHAIN_CLOCKS := clk clk clk clk clk clk clk clk
 GRADE_TOP_CHAIN_CLOCKS := clk clk clk clk clk clk clk cfg_clk
 
-# The budget record holds the first budgets alone until their revision.
+# The budget record compares the first budgets of run grade-flat-1, whose
+# tables are kept in runs/flat-before-grade100, with the revised ones.
 GRADE_CHECK_SETTINGS = TOP_ECO=grade100 TOP_LAYOUT=$(GRADE_TOP_LAYOUT) OWN_PERIOD_NS=10.0 \
   OWN_CHECKS="own-scan own-xcheck own-pt-latency" OWN_BAD_INPUTS="$(GRADE_BAD_INPUTS)" \
   SCAN_PART_NETLIST=$(GRADE_PART_LAYOUT)/5_final.v SCAN_PART_REPORT=$(GRADE_PART_REPORT) \
   SCAN_TOP_REPORT=$(GRADE_TOP_REPORT) \
   SCAN_CLOCKS_hsr_part="$(GRADE_PART_CHAIN_CLOCKS)" SCAN_CLOCKS_hsr_top="$(GRADE_TOP_CHAIN_CLOCKS)" \
   FLAT_PART=$(GRADE_PART_LAYOUT)/5_final FLAT_SDC=constraints/hsr_top_100mhz.func.sdc \
-  FLAT_PART_SDC=constraints/hsr_part_100mhz.func.sdc FLAT_BEFORE_DIR=- WORST_SCRIPT=scripts/worst_named.tcl
+  FLAT_PART_SDC=constraints/hsr_part_100mhz.func.sdc FLAT_BEFORE_DIR=runs/flat-before-grade100 WORST_SCRIPT=scripts/worst_named.tcl
 
 GRADE_CHECK_TARGETS := own-checks own-scan own-scan-part own-scan-top own-xcheck own-pt-latency own-bad-inputs \
   flat flat-timing flat-clocks flat-record worst-paths
