@@ -85,7 +85,8 @@ help:
 	@echo "grade 100:   make grade100-source (grade copy), grade100-bench-equal, synth-grade100, sim-grade100,"
 	@echo "             make layout-STAGE BLOCK=hsr_part_100mhz|hsr_top_100mhz, equiv-part-grade100,"
 	@echo "             signoff-ci-grade100, signoff-early-grade100; own-checks-grade100, flat-grade100,"
-	@echo "             flat-record-grade100, worst-paths-grade100, own-bad-inputs-grade100"
+	@echo "             flat-record-grade100, worst-paths-grade100, own-bad-inputs-grade100, flat-placed-grade100 and"
+	@echo "             flat-grt-grade100 (flat timing as placed and at global route)"
 	@echo "CI:          make ci (what .ci/run calls)"
 	@echo "options:     THREADS=N (default 3), BUILD and PNR_ROOT for another build folder"
 

@@ -105,3 +105,14 @@ flat-placed-grade100: $(GRADE_PLACED_INPUTS)
 	  FLAT_SDC=constraints/hsr_top_100mhz.func.sdc FLAT_PART_SDC=constraints/hsr_part_100mhz.func.sdc FLAT_IDEAL_CLOCKS=1
 
 .PHONY: flat-placed-grade100
+
+# flat timing of both grade levels at global route, on the global router's
+# parasitics after its repair and on the built clock trees
+GRADE_GRT_INPUTS := $(PNR_ROOT)/hsr_part_100mhz/4_route.odb $(PNR_ROOT)/hsr_top_100mhz/4_route.odb
+
+flat-grt-grade100: $(GRADE_GRT_INPUTS)
+	@$(MAKE) --no-print-directory flat-timing TOP_ECO=grade100 FLAT_DIR=$(BUILD)/flat-grade100-grt \
+	  FLAT_TOP=$(PNR_ROOT)/hsr_top_100mhz/grt/4_grt FLAT_PART=$(PNR_ROOT)/hsr_part_100mhz/grt/4_grt \
+	  FLAT_SDC=constraints/hsr_top_100mhz.func.sdc FLAT_PART_SDC=constraints/hsr_part_100mhz.func.sdc
+
+.PHONY: flat-grt-grade100

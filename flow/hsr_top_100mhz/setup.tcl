@@ -114,6 +114,10 @@ set clock_slew_limit 0.21
 # rows beside the boundary registers, which then overflowed.
 set repair_failing_paths_only 1
 
+# The repair after the tree sizes cells and swaps pins, since the repair of
+# failing paths alone makes no move on placement estimates there.
+set tree_repair_sizing_only 1
+
 # On global routes the top's clock to the partitions reads 0.1 to 0.2 ns off
 # its extracted arrival, and a margin there padded some 280 drain paths that
 # keep 0.25 ns of hold once extracted. Hold at global route is therefore

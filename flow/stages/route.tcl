@@ -24,6 +24,16 @@ check_placement -verbose
 estimate_parasitics -global_routing
 flow::report_timing 4_grt
 
+# global-route parasitics of each corner, for flat timing at this stage
+set grt_dir [flow::results grt]
+file delete -force $grt_dir
+file mkdir $grt_dir
+estimate_parasitics -global_routing -spef_file $grt_dir/estimate.spef
+foreach corner $corners {
+  file rename $grt_dir/estimate_$corner.spef $grt_dir/4_grt.$corner.spef
+}
+write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_*} $grt_dir/4_grt.v
+
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc [flow::report_file 4_route.drc.rpt]
