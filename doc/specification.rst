@@ -597,3 +597,30 @@ unit                          change
 ============================= ==========================================================================================================
 
 Beats now spend one more cycle between the link and the store, and a streaming link sees ``prim_ready`` low for one cycle a tile. A header that finds no free bank is taken and waits in the loader, up to two more beats are taken behind it, and ``prim_ready`` then falls. It rises one cycle after the bank's loaded flag clears, one cycle later than in release 1.1. In reset ``prim_ready`` behaves as in release 1.1. The tile period and the output framing are unchanged.
+
+Grade port budgets
+~~~~~~~~~~~~~~~~~~
+
+The grade partition has one constraint set for all four instances, as release 1.0 has. Its budgets were first set to half the 10.0 ns period on each side, 5.0 ns, with ``-min`` delays of 0.1 ns on inputs and -0.1 ns on outputs from the ``u_part0`` context. They were revised once, from flat timing with extracted parasitics across both levels on the first-pass layouts (run grade-flat-1), by the method of release 1.0 given in `Timing budgets`_: the revised ``-max`` is the latest top-side figure of the four instances at ss plus 0.5 ns, rounded up to 0.05 ns, and the revised ``-min`` is the earliest at ff less 0.1 ns, rounded down to 0.05 ns. ``scripts/budget_revision.tcl`` derives the figures below from the run's tables, which are kept in ``runs/flat-before-grade100``. They are not revised again.
+
+========================================== === ========== ======================== ============ ========== ========================= ============
+port group                                 dir first -max flat at ss, u_part0 to 3 revised -max first -min flat at ff, u_part0 to 3  revised -min
+========================================== === ========== ======================== ============ ========== ========================= ============
+``bc_data``                                in  5.0        1.24 1.65 1.41 1.41      2.2          0.1        0.13 0.10 0.12 0.11       -0.05
+``bc_valid``, ``bc_start``, ``bc_end``     in  5.0        1.04 1.36 1.26 1.10      1.9          0.1        0.15 0.14 0.09 0.10       -0.05
+``dr_pull``                                in  5.0        1.14 1.08 1.20 1.08      1.7          0.1        0.18 0.16 0.18 0.14       0.0
+``dr_valid``                               out 5.0        1.24 1.39 1.20 1.18      1.9          -0.1       0.08 0.12 0.10 0.10       -0.05
+``dr_data``                                out 5.0        0.98 1.15 0.67 0.71      1.65         -0.1       -0.00 -0.00 0.02 0.03     -0.15
+``pt_in``                                  in  5.0        1.23 2.58 2.80 2.78      3.3          0.1        0.15 0.27 0.32 0.33       0.0
+``pt_out``                                 out 5.0        1.56 1.81 1.70 0.61      6.55         -0.1       0.09 0.14 0.18 0.02       -0.1
+``rst_n``                                  in  5.0        1.13 1.09 1.20 1.08      1.7          0.1        0.16 0.14 0.15 0.12       0.0
+``scan_in``                                in  5.0        7.14 6.85 6.77 7.21      7.75         0.1        0.16 0.21 0.14 0.10       -0.05
+``scan_out``                               out 5.0        6.51 6.98 7.39 6.92      7.9          -0.1       0.20 0.27 0.33 0.28       0.05
+``part_index``, ``scan_mode``, ``scan_en`` in  5.0        constant                 5.0          0.1        constant                  0.1
+========================================== === ========== ======================== ============ ========== ========================= ============
+
+All figures are in ns. ``pt_out`` of one instance drives ``pt_in`` of the next, so its maximum follows from the neighbour's ``pt_in`` budget of 3.3 ns. The wire between neighbours, less their clock offset, took at most 0.026 ns in run grade-flat-1, and 0.2 ns is kept for it, so the output delay is 10.0 - 0.36 - 3.3 + 0.2 = 6.54 ns, set to 6.55 ns. The scan ports carry the top's chain links, which the shift mode's hold repair lengthens, so they arrive late in ``func``. ``dr_data`` reaches its top capture register within a few ps of the mean clock arrival at ff, so its hold budget of -0.15 ns is the lowest of the set.
+
+The output loads are the heaviest top-side load of the four instances at the top's extraction in run grade-flat-1, taken by ``scripts/port_loads.tcl``, with a quarter more: 35 fF on ``dr_valid`` (26.6 fF measured), 25 fF on ``dr_data`` (18.9 fF), 30 fF on ``pt_out`` (21.1 fF, ``u_part3``, which drives the top's east stage) and 45 fF on ``scan_out`` (33.2 fF). The first set carried release 1.0's 30 fF and 15 fF, and the grade top's scan links are longer. Outputs are held to a slew of 0.4 ns, as in release 1.0.
+
+The shift set takes the revised ``-min`` delays and keeps its first ``-max`` of 40% of the 50 ns period, which leaves more than 12 ns over the latest top-side figure of run grade-flat-1 (7.39 ns, ``scan_out``).
