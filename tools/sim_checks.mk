@@ -1,4 +1,5 @@
-# simulator command lines of the project's own checks in scripts/own.mk
+# simulator command lines of the project's own checks in scripts/own.mk and
+# scripts/fault_clear.mk
 
 CHECK_THREADS ?= 2
 CHECK_SIM_EXE := poppy
