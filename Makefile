@@ -42,6 +42,7 @@ include scripts/flat.mk
 include scripts/eco1.mk
 include scripts/grade100.mk
 include scripts/grade100_checks.mk
+include scripts/fault_clear.mk
 
 # design files, read from the designs' descriptions
 json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
@@ -71,6 +72,8 @@ help:
 	@echo "sign-off:    make signoff-ci | signoff-early | signoff (every level from a clean checkout,"
 	@echo "             SIGNOFF_ARGS=--record to record the figures)"
 	@echo "own checks:  make own-checks (own-scan, own-xcheck, own-pt-latency), make own-bad-inputs"
+	@echo "FAULT clear: make own-fault-clear (the 1.1 and grade copies, each also as own-fault-clear-eco1 and"
+	@echo "             own-fault-clear-grade100), own-bad-fault-clear (a clear that wins, which must fail)"
 	@echo "flat timing: make flat (flat-timing, flat-clocks), make flat-record (budget record)"
 	@echo "worst paths: make worst-paths (worst path of each class at each level and flat)"
 	@echo "hand-off:    make handoff HANDOFF_RUN=name (views, SPEF, SDC, pin tables, manifest), make pin-orders,"
@@ -220,7 +223,8 @@ signoff:
 
 # CI runs each check, goes on past a failure and fails at the end
 CI_CHECKS := tools-check signoff-ci layout-place equiv-part signoff-early floorplan-check \
-  signoff-ci-grade100 layout-place-grade100 equiv-part-grade100 signoff-early-grade100
+  signoff-ci-grade100 layout-place-grade100 equiv-part-grade100 signoff-early-grade100 \
+  own-fault-clear own-bad-fault-clear
 
 ci:
 	@passed=0; failed=0; \
