@@ -220,6 +220,24 @@ The register map and the outcome of requests that meet are in Interface, section
 
 The bridge is a four-phase handshake of levels, request and acknowledge, each through a two-flop ``hsr_sync`` into the other domain. Only the request, acknowledge and synchronizer flops are reset. The held address, write flag, write data and read data have no reset and load only when an access starts, and ``cfg_rdata`` comes from a register on the register port side. A reset of one domain therefore does not clear data that the other domain is still using. An access to a core register is not acknowledged while the core is in reset, and an access that a core reset interrupts is carried out once after it.
 
+FAULT clear against a fault of the same cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The own testbench ``tests/fault_clear_tb.sv`` checks the first row of Interface, section Where requests meet, with every access placed by ``cfg_clk`` edge instead of by time. The bench raises ``cfg_req`` at the falling ``cfg_clk`` edge before a chosen rising edge, so that the idle port takes it there, and counts the third rising ``clk`` edge after it as the access's landing edge. The fault is a link error, made by one beat with ``prim_sot`` low where a header is due, whose transfer edge the bench places by ``clk`` cycle. A header of no records after each case ends the run of discarded beats, and FAULT is cleared and read back as zero before the next case.
+
+At each setting the bench first finds the link error's landing edge from the ports. It sends the beat again for FAULT reads that land 0 to 12 edges after its transfer edge, and since a read returns the value from just before its edge, the first read that shows bit 2 lies one edge after the landing edge. The reads must switch once, from clear to set, or the run fails. Each case then lands a W1C write of bit 2 at an edge from 6 before the link error's landing edge to 6 after it. The read that follows must show bit 2 set exactly when the link error lands at or after the clear's edge. The bench also follows the FAULT flop inside the RTL (``u_regs.fault``), which must rise at the found landing edge and fall at the clear's edge where the clear lands later than the fault. A run prints a PASS line with its case count, and it fails with the first mismatch named, on a calibration that does not switch once, on zero cases, or where the port acknowledges requests at different distances from their planned edges.
+
+=========== ======================================= ====== =======
+``cfg_clk`` rising edge after a rising ``clk`` edge rounds cases
+=========== ======================================= ====== =======
+40.0 ns     1/8, 3/8, 5/8 and 7/8 of the period     1 each 13 each
+37.0 ns     1/8 of the period at the first edge     3      39
+=========== ======================================= ====== =======
+
+A run therefore has 91 cases. At a 10.0 ns ``clk`` the four 40.0 ns settings hold the edge at 1.25, 3.75, 6.25 and 8.75 ns, and the 37.0 ns setting moves it by 7.0 ns from one edge to the next. ``make own-fault-clear`` runs the bench on the 1.1 copy at 10.0 and 12.0 ns and on the grade copy at 10.0 ns. ``make own-bad-fault-clear`` runs it on a copy of the grade's RTL in which a clear wins over a fault of the same cycle, and passes only when the bench fails there on a mismatch. Runs fault-clear-1 and fault-clear-bad-1 give the results.
+
+No ``cfg_clk`` edge meets a ``clk`` edge in these settings, and the bench fails if one would, since the rule leaves the count open there. The clear is swept against the link error alone, so the other three FAULT bits are cleared and read but not placed against a clear. The port-level part of the check is relative, because the landing edge is found with reads that follow the same rule as the write. A design that moved reads and writes to another edge by the same amount would pass at the ports, and only the probe of the FAULT flop holds the third edge itself, in RTL simulation. The bench runs in the simulator of the own checks and not in Verilator.
+
 Clocks, resets and modes
 ------------------------
 

@@ -160,7 +160,7 @@ CI with the grade in it passed on clean clones with an empty HOME and environmen
 Failed or unchecked
 -------------------
 
-- The locked bench's ``registers`` run failed at 10.0 ns on the 1.1 copy with seeds 1 and 3 ("the bit is clear with the fault 6 cycles after the write, but set a cycle earlier"). Its fault-clear sweep places the clearing write by real time, and at 10.0 ns the write lands 6, 9 or 10 edges after the aimed cycle from one step to the next, so the expected single switch of the outcome can come twice. The RTL leaves the bit set exactly when the fault lands at or after the clear. On the frozen patch the extra link cycle moves the phases, and the run passes with seeds 1 to 6, but the weakness of the sweep stays.
+- The locked bench's ``registers`` run failed at 10.0 ns on the 1.1 copy with seeds 1 and 3 ("the bit is clear with the fault 6 cycles after the write, but set a cycle earlier"). Its fault-clear sweep places the clearing write by real time, and at 10.0 ns the write lands 6, 9 or 10 edges after the aimed cycle from one step to the next, so the expected single switch of the outcome can come twice. The RTL leaves the bit set exactly when the fault lands at or after the clear. On the frozen patch the extra link cycle moves the phases, and the run passes with seeds 1 to 6, but the weakness of the sweep stays. The own bench of the FAULT clear places every access by clock edge and passed on both copies (run fault-clear-1). Its own limits are in the Specification, section FAULT clear against a fault of the same cycle.
 - Placed flat timing is the only flat figure before routing. Flat timing after the tree and at global route was not run.
 - The top's setup repair after the tree changes nothing (see Placed timing); it is kept as in release 1.0 for its congestion reason.
 - Mutant survivors of the partition: 9 (``lane[2].old_key[0]`` stuck at 0), 11 (``eval_end`` never reset), 17 (``tile_open`` stuck at 1), 29 (``eval_pass`` never reset), and in the control draw 90, 99, 101 (``pin_start``, ``pass_valid``, ``pin_valid`` never reset) and 107 (a ``tile_open_next`` term stuck at 1). Of the top: 8 (a partition record gate's clock inverted) and 28 (``u_setup.data_enable`` stuck at 1). These are the kinds of survivors of release 1.0 (record Mutant survivors); no grade bench was written for them yet.

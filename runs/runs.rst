@@ -854,3 +854,25 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - "10 passed, 0 failed" in 11 min 26 s. Record 100 MHz grade, first full pass, section Sign-off of the first pass.
+   * - fault-clear-1
+     - 2026-12-23, 03fdc65
+     - ``make own-fault-clear``: the FAULT clear bench on the 1.1 copy at ``clk`` 10.0 and 12.0 ns and on the grade copy at 10.0 ns, four phases of a 40.0 ns ``cfg_clk`` and a 37.0 ns ``cfg_clk`` each
+     - simulation
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - PASS on all three, 91 cases each (49 with the bit left set, 42 cleared). The link error landed 1 edge after the beat's transfer edge on the 1.1 copy and 3 edges after it on the grade copy, at every setting, where the FAULT flop rose. The bit stayed set exactly when the link error landed at or after the clear's edge. The locked bench's ``registers`` sweep stays listed as a weakness (record 100 MHz grade, section Failed or unchecked).
+   * - fault-clear-bad-1
+     - 2026-12-23, 03fdc65
+     - ``make own-bad-fault-clear``: the same bench on a copy of the grade's RTL in which FAULT takes ``(fault | fault_set) & ~clear``
+     - simulation
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - The bench failed at case 7, the first case with both at one edge: "clear at clk edge 4670, link error at 4670, FAULT reads 00000000, expected 00000004", so the bad input is caught and the check passes.

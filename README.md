@@ -15,7 +15,7 @@ The grade `hsr_part_100mhz` and `hsr_top_100mhz` (Specification, section 100 MHz
 Open for the grade:
 - The partition port budgets are the first ones, half the period on each side; their single revision from the grade's flat timing is not made yet.
 - The top's setup after the clock tree is -0.689 ns on 18 loader ends, because the repair after the tree changes nothing there; the repair at global route clears them (+0.056 ns).
-- The locked bench's `registers` run has a sweep whose outcome depends on where the register port write lands against `clk`. It failed at 10.0 ns with seeds 1 and 3 on the 1.1 copy and passes with seeds 1 to 6 on the grade, but the weakness stays (record 100 MHz grade, section Failed or unchecked).
+- The locked bench's `registers` run has a sweep whose outcome depends on where the register port write lands against `clk`. It failed at 10.0 ns with seeds 1 and 3 on the 1.1 copy and passes with seeds 1 to 6 on the grade, but the weakness stays (record 100 MHz grade, section Failed or unchecked). The own FAULT clear bench (`make own-fault-clear`, Specification, section FAULT clear against a fault of the same cycle) checks the same rule cycle by cycle and passed 91 cases on each copy in run fault-clear-1.
 - Mutant survivors of the grade (4 of 30 and 4 of 20 at the partition, 2 of 30 at the top) have no sharper test in a grade bench yet.
 - Flat timing was run as placed and as routed, not after the tree or at global route.
 
@@ -129,7 +129,7 @@ Figures that rest on the SRAM's typical-only Liberty (its read path, power and I
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs or checks what it needs and runs `make ci` |
-| `make ci` | sign-off checks lock, design, bench, coverage and mutants on both levels of releases 1.0 and 1.1 and of the grade, the flow of both partitions through placement with its gate, equivalence of each placed partition with its RTL, the early sign-off of both levels and of both grade levels, and the floorplan check |
+| `make ci` | sign-off checks lock, design, bench, coverage and mutants on both levels of releases 1.0 and 1.1 and of the grade, the flow of both partitions through placement with its gate, equivalence of each placed partition with its RTL, the early sign-off of both levels and of both grade levels, the floorplan check, and the FAULT clear bench on the 1.1 and grade copies with its bad input |
 | `make signoff` | both levels from a clean checkout to GDS and views, the ECO'd top of release 1.1 and both levels of the 100 MHz grade, the sign-off command on each of the five configurations (`SIGNOFF_ARGS=--record` records the figures), the own checks, flat timing, the budget record and the worst-path record of each top |
 | `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, DEF, SPEF at each corner, source and expanded SDC of both modes, pin tables, the budget record, the pin orders and a manifest, in `build/handoff/` |
 | `make handoff-eco1` | the same package for release 1.1 in `build/handoff-eco1/`, with the ECO'd top's pin table and pin orders held to those of `make handoff`; needs `make handoff` and `make flat-record-eco1` first |
