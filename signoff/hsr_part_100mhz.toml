@@ -17,19 +17,96 @@ sdc = ["constraints/hsr_part_100mhz.func.sdc"]
 name = "shift"
 sdc = ["constraints/hsr_part_100mhz.shift.sdc"]
 
-# first port budgets, half the period on each side, see the constraint set
+# port budgets as revised from flat timing (run grade-flat-1), see the
+# constraint set; the entry for all ports holds the tightest of them, and
+# each group its own
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.1, 5.0]
-output_ns = [-0.1, 5.0]
+input_ns = [0.1, 1.7]
+output_ns = [0.1, 1.65]
+
+[[timing.port]]
+name = ["bc_data*"]
+modes = ["func"]
+input_ns = [-0.05, 2.2]
+
+[[timing.port]]
+name = ["bc_valid", "bc_start", "bc_end"]
+modes = ["func"]
+input_ns = [-0.05, 1.9]
+
+[[timing.port]]
+name = ["dr_pull", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 1.7]
+
+[[timing.port]]
+name = ["dr_valid"]
+modes = ["func"]
+output_ns = [-0.05, 1.9]
+
+[[timing.port]]
+name = ["dr_data*"]
+modes = ["func"]
+output_ns = [-0.15, 1.65]
+
+[[timing.port]]
+name = ["pt_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["pt_out*"]
+modes = ["func"]
+output_ns = [-0.1, 6.55]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [-0.05, 7.75]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.05, 7.9]
 
 # in shift, 40% of the period, with the functional minimum delays
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.1, 20.0]
+output_ns = [0.1, 20.0]
+
+[[timing.port]]
+name = ["bc_data*", "bc_valid", "bc_start", "bc_end", "scan_in*"]
+modes = ["shift"]
+input_ns = [-0.05, 20.0]
+
+[[timing.port]]
+name = ["dr_pull", "pt_in*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["dr_data*"]
+modes = ["shift"]
+output_ns = [-0.15, 20.0]
+
+[[timing.port]]
+name = ["dr_valid"]
+modes = ["shift"]
+output_ns = [-0.05, 20.0]
+
+[[timing.port]]
+name = ["pt_out*"]
+modes = ["shift"]
 output_ns = [-0.1, 20.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.05, 20.0]
 
 # drivers and loads, the clock included
 [[timing.port]]
