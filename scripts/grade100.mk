@@ -40,22 +40,22 @@ GRADE_TOP_SYNTH := $(BUILD)/synth/hsr_top_100mhz
 grade_files = $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(1)
 
 $(GRADE_PART_SYNTH)/synth.sum: $(GRADE_DIR)/design.json FORCE
-	$(call stamp,$(GRADE_DIR)/source.sum constraints/hsr_part_100mhz.func.sdc tools/synth.tcl,$(SYNTH_VERSION))
+	$(call stamp,$(GRADE_DIR)/source.sum constraints/hsr_part_100mhz.func.sdc constraints/hsr_part_100mhz.synth.sdc tools/synth.tcl,$(SYNTH_VERSION))
 
 $(GRADE_TOP_SYNTH)/synth.sum: $(GRADE_DIR)/design.json FORCE
-	$(call stamp,$(GRADE_DIR)/source.sum constraints/hsr_top_100mhz.func.sdc tools/synth.tcl,$(SYNTH_VERSION))
+	$(call stamp,$(GRADE_DIR)/source.sum constraints/hsr_top_100mhz.func.sdc constraints/hsr_top_100mhz.synth.sdc tools/synth.tcl,$(SYNTH_VERSION))
 
 $(GRADE_PART_SYNTH)/hsr_part.v: $(GRADE_PART_SYNTH)/synth.sum
 	@echo "synthesis: hsr_part of the 100 MHz grade"
 	@$(call grade_files,$(GRADE_DIR)/hsr_part.json) > $(@D)/files.f
-	@$(SYNTH) hsr_part $(@D) $(THREADS) $(@D)/files.f constraints/hsr_part_100mhz.func.sdc > $(@D)/synth.log 2>&1 || \
+	@$(SYNTH) hsr_part $(@D) $(THREADS) $(@D)/files.f constraints/hsr_part_100mhz.synth.sdc > $(@D)/synth.log 2>&1 || \
 	  { tail -n 30 $(@D)/synth.log; echo "synthesis: hsr_part of the grade failed, see $(@D)/synth.log"; exit 1; }
 	@cat $(@D)/summary.rpt
 
 $(GRADE_TOP_SYNTH)/hsr_top.v: $(GRADE_TOP_SYNTH)/synth.sum
 	@echo "synthesis: hsr_top of the 100 MHz grade"
 	@$(call grade_files,$(GRADE_DIR)/design.json) > $(@D)/files.f
-	@$(SYNTH) hsr_top $(@D) $(THREADS) $(@D)/files.f constraints/hsr_top_100mhz.func.sdc > $(@D)/synth.log 2>&1 || \
+	@$(SYNTH) hsr_top $(@D) $(THREADS) $(@D)/files.f constraints/hsr_top_100mhz.synth.sdc > $(@D)/synth.log 2>&1 || \
 	  { tail -n 30 $(@D)/synth.log; echo "synthesis: hsr_top of the grade failed, see $(@D)/synth.log"; exit 1; }
 	@cat $(@D)/summary.rpt
 
