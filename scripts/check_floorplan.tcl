@@ -83,17 +83,77 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 
-# routing layers, from the specification's limits
-set limits [flow::path signoff/$design_name.limits.toml]
+# The limits are those of the configuration being checked, named as its
+# block, because the grade partition keeps the design name of release 1.0.
+set configuration [flow::env CHECK_CONFIGURATION [flow::env FLOW_BLOCK]]
+set limits [flow::path signoff/$configuration.limits.toml]
+if {![file exists $limits]} {
+  flow::fail "signoff/$configuration.limits.toml is missing"
+}
+puts "check_floorplan: $configuration against signoff/$configuration.limits.toml"
+
 set top_layer ""
+set goals {}
+set in_goal 0
 set channel [open $limits]
 foreach line [split [read $channel] \n] {
   regexp {^\s*top_layer\s*=\s*"([^"]+)"} $line -> top_layer
+  if {[regexp {^\s*\[\[goal\]\]} $line]} {
+    lappend goals [dict create]
+    set in_goal 1
+  } elseif {[regexp {^\s*\[} $line]} {
+    set in_goal 0
+  } elseif {!$in_goal || [regexp {^\s*(#.*)?$} $line]} {
+    continue
+  } elseif {[regexp {^\s*figure\s*=\s*"([^"]+)"\s*(#.*)?$} $line -> figure]} {
+    lset goals end [dict replace [lindex $goals end] figure $figure]
+  } elseif {[regexp {^\s*(max|min)\s*=\s*([0-9_]+(\.[0-9_]+)?)\s*(#.*)?$} $line -> bound value]} {
+    lset goals end [dict replace [lindex $goals end] $bound [string map {_ {}} $value]]
+  } else {
+    flow::fail "unparsed line in a goal of $limits: $line"
+  }
 }
 close $channel
 if {$top_layer eq ""} {
   flow::fail "no top_layer in $limits"
 }
+
+# outline against the specification's goal, where the limits give one
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+foreach goal $goals {
+  if {![dict exists $goal figure] || [dict get $goal figure] ne "die_area_um2"} {
+    continue
+  }
+  if {![dict exists $goal max] && ![dict exists $goal min]} {
+    flow::fail "the die_area_um2 goal of $limits has no bound"
+  }
+  set outside {}
+  set within {}
+  if {[dict exists $goal max]} {
+    set bound [dict get $goal max]
+    if {$die_area > $bound} {
+      lappend outside "more than the goal of $bound"
+    } else {
+      lappend within "at most $bound"
+    }
+  }
+  if {[dict exists $goal min]} {
+    set bound [dict get $goal min]
+    if {$die_area < $bound} {
+      lappend outside "less than the goal of $bound"
+    } else {
+      lappend within "at least $bound"
+    }
+  }
+  set outline [format "die area %.0f um2 (%.2f by %.2f um)" $die_area [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+  if {[llength $outside] > 0} {
+    miss "$outline, [join $outside { and }] um2"
+  } else {
+    pass "$outline, goal [join $within { and }] um2"
+  }
+}
+
+# routing layers, from the specification's limits
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 foreach {kind range} [list signal $signal_layers clock $clock_layers] {
   lassign [split $range -] low high
@@ -473,7 +533,7 @@ if {[info exists end_stages]} {
 }
 
 if {$misses > 0} {
-  puts "check_floorplan: $design_name: $misses misses"
+  puts "check_floorplan: $configuration: $misses misses"
   exit 1
 }
-puts "check_floorplan: $design_name: all targets met"
+puts "check_floorplan: $configuration: all targets met"
