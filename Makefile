@@ -85,7 +85,8 @@ help:
 	@echo "grade 100:   make grade100-source (grade copy), grade100-bench-equal, synth-grade100, sim-grade100,"
 	@echo "             make layout-STAGE BLOCK=hsr_part_100mhz|hsr_top_100mhz, equiv-part-grade100,"
 	@echo "             signoff-ci-grade100, signoff-early-grade100; own-checks-grade100, flat-grade100,"
-	@echo "             flat-record-grade100, worst-paths-grade100, own-bad-inputs-grade100"
+	@echo "             flat-record-grade100, worst-paths-grade100, own-bad-inputs-grade100,"
+	@echo "             floorplan-check-grade100, floorplan-bad-outline-grade100 (a die over the outline goal)"
 	@echo "CI:          make ci (what .ci/run calls)"
 	@echo "options:     THREADS=N (default 3), BUILD and PNR_ROOT for another build folder"
 
@@ -220,7 +221,8 @@ signoff:
 
 # CI runs each check, goes on past a failure and fails at the end
 CI_CHECKS := tools-check signoff-ci layout-place equiv-part signoff-early floorplan-check \
-  signoff-ci-grade100 layout-place-grade100 equiv-part-grade100 signoff-early-grade100
+  signoff-ci-grade100 layout-place-grade100 floorplan-check-grade100 floorplan-bad-outline-grade100 \
+  equiv-part-grade100 signoff-early-grade100
 
 ci:
 	@passed=0; failed=0; \

@@ -164,4 +164,3 @@ Failed or unchecked
 - Placed flat timing is the only flat figure before routing. Flat timing after the tree and at global route was not run.
 - The top's setup repair after the tree changes nothing (see Placed timing); it is kept as in release 1.0 for its congestion reason.
 - Mutant survivors of the partition: 9 (``lane[2].old_key[0]`` stuck at 0), 11 (``eval_end`` never reset), 17 (``tile_open`` stuck at 1), 29 (``eval_pass`` never reset), and in the control draw 90, 99, 101 (``pin_start``, ``pass_valid``, ``pin_valid`` never reset) and 107 (a ``tile_open_next`` term stuck at 1). Of the top: 8 (a partition record gate's clock inverted) and 28 (``u_setup.data_enable`` stuck at 1). These are the kinds of survivors of release 1.0 (record Mutant survivors); no grade bench was written for them yet.
-- The floorplan check reads the limits of ``hsr_part`` for the grade partition, by design name. The top layer is met4 in both, so the result is the same.

@@ -83,6 +83,31 @@ signoff-ci-grade100: grade100-bench-equal
 layout-place-grade100:
 	@$(MAKE) --no-print-directory layout-place BLOCK=hsr_part_100mhz
 
+# floorplan and scan targets of the placed grade partition, held to its own limits
+floorplan-check-grade100:
+	@$(MAKE) --no-print-directory layout-check BLOCK=hsr_part_100mhz
+
+# The bad input stretches the die of both DEFs by a tenth in y, over the
+# outline goal, and passes only where the check reports that miss.
+GRADE_BAD_OUTLINE := $(BUILD)/floorplan-bad/outline-grade100
+
+floorplan-bad-outline-grade100: $(PNR_ROOT)/hsr_part_100mhz/2_place.odb
+	@rm -rf $(GRADE_BAD_OUTLINE) && mkdir -p $(GRADE_BAD_OUTLINE)
+	@for stage in 1_floorplan 2_place; do \
+	  awk '/^DIEAREA \( 0 0 \) \( [0-9]+ [0-9]+ \) ;$$/ { $$8 = int($$8 * 1.1) } { print }' \
+	    $(PNR_ROOT)/hsr_part_100mhz/$$stage.def > $(GRADE_BAD_OUTLINE)/$$stage.def; \
+	  ! cmp -s $(PNR_ROOT)/hsr_part_100mhz/$$stage.def $(GRADE_BAD_OUTLINE)/$$stage.def || \
+	    { echo "floorplan-bad-outline-grade100: no rectangular DIEAREA in $$stage.def"; exit 2; }; \
+	done
+	@echo "floorplan check: hsr_part_100mhz with a die a tenth taller"
+	@status=0; \
+	$(call flow_env,hsr_part_100mhz) CHECK_FLOORPLAN_DEF=$(GRADE_BAD_OUTLINE)/1_floorplan.def \
+	  CHECK_PLACED_DEF=$(GRADE_BAD_OUTLINE)/2_place.def $(PNR) $(FLOORPLAN_CHECK) > $(GRADE_BAD_OUTLINE)/check_floorplan.log 2>&1 || status=$$?; \
+	grep -E '^(MISS: die area|check_floorplan|FLOW-FAIL)' $(GRADE_BAD_OUTLINE)/check_floorplan.log || true; \
+	if [ $$status -ne 0 ] && grep -q '^MISS: die area' $(GRADE_BAD_OUTLINE)/check_floorplan.log; then \
+	  echo "ok: the floorplan check fails on the stretched outline"; \
+	else echo "MISS: the floorplan check reports no die-area miss on the stretched outline"; exit 1; fi
+
 # the top's early run times the grade partition by views of its placed
 # netlist where no routed one exists
 signoff-early-grade100: $(PNR_ROOT)/hsr_part_100mhz/2_place.odb $(GRADE_TOP_SYNTH)/hsr_top.v
@@ -91,7 +116,8 @@ signoff-early-grade100: $(PNR_ROOT)/hsr_part_100mhz/2_place.odb $(GRADE_TOP_SYNT
 	$(SIGNOFF_RUN) signoff/hsr_part_100mhz.toml --early $(PNR_ROOT)/hsr_part_100mhz/2_place.def
 	$(SIGNOFF_RUN) signoff/hsr_top_100mhz.toml --early $(GRADE_TOP_SYNTH)/hsr_top.v
 
-.PHONY: signoff-ci-grade100 layout-place-grade100 signoff-early-grade100
+.PHONY: signoff-ci-grade100 layout-place-grade100 floorplan-check-grade100 floorplan-bad-outline-grade100 \
+  signoff-early-grade100
 
 # flat timing of both grade levels as placed, before routing, on the
 # placement's parasitics and ideal clocks
