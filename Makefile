@@ -42,6 +42,7 @@ include scripts/flat.mk
 include scripts/eco1.mk
 include scripts/grade100.mk
 include scripts/grade100_checks.mk
+include scripts/trace.mk
 
 # design files, read from the designs' descriptions
 json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
@@ -86,7 +87,9 @@ help:
 	@echo "             make layout-STAGE BLOCK=hsr_part_100mhz|hsr_top_100mhz, equiv-part-grade100,"
 	@echo "             signoff-ci-grade100, signoff-early-grade100; own-checks-grade100, flat-grade100,"
 	@echo "             flat-record-grade100, worst-paths-grade100, own-bad-inputs-grade100,"
-	@echo "             floorplan-check-grade100, floorplan-bad-outline-grade100 (a die over the outline goal)"
+	@echo "             floorplan-check-grade100, floorplan-bad-outline-grade100 (a die over the outline goal),"
+	@echo "             trace-eval-pass-grade100 (survivor 29 against the grade copy, edge by edge),"
+	@echo "             trace-bad-eval-pass-grade100"
 	@echo "CI:          make ci (what .ci/run calls)"
 	@echo "options:     THREADS=N (default 3), BUILD and PNR_ROOT for another build folder"
 

@@ -145,10 +145,10 @@ Required tools: the installed sign-off command, `signoff`, which is the project'
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, `hsr_pkg.sv` first |
 | `model/`, `tb/` | reference model and self-checking testbench (eleven runs) |
-| `tests/` | benches of the own checks (scan shift, four-state reset check) |
+| `tests/` | benches of the own checks (scan shift, four-state reset check) and the trace wrapper of the locked bench |
 | `constraints/` | constraint sets by level and mode |
 | `flow/` | layout flow: stage drivers, library and per-block scripts |
-| `scripts/` | floorplan check, flat timing, clock targets, budget record, worst paths, scan shift, pin tables and pin orders, hand-off |
+| `scripts/` | floorplan check, trace comparison, flat timing, clock targets, budget record, worst paths, scan shift, pin tables and pin orders, hand-off |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, integration |
 | `runs/` | runs table, run records, budget record, worst-path record, recorded sign-off figures, and in `runs/flat-before/` the tables of the flat run that the budget revision came from |
