@@ -74,7 +74,8 @@ def main():
     for name in names + ["ports"]:
         if name in counts:
             edge, part, value, other = first[name]
-            print(f"  {name} differs at {counts[name]} edges, first at edge {edge} in {part}: {value[:60]} against {other[:60]}")
+            verb = "differ" if name == "ports" else "differs"
+            print(f"  {name} {verb} at {counts[name]} edges, first at edge {edge} in {part}: {value[:60]} against {other[:60]}")
         else:
             print(f"  {name} equal at every edge")
     for phase, count in sorted(phases.items()):
