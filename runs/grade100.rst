@@ -65,6 +65,21 @@ Floorplan
 
 The partition outline comes from grade-synth-1: 81,498 um2 of cells, 15,477 um2 more for the scan flops that replace plain ones, and about 1.7% of the core for taps, which needs a core of about 200,600 um2 at 50% utilization. Release 1.0's aspect of 1.2 gives 408.7 x 490.4 um, rounded to 150 rows and 1,066 sites, so the core is 490.36 x 408.00 um and the die 501.40 x 418.88 um, with margins of 12 sites and 2 rows. On the frozen patch the partition fills 49.3% of its core at placement.
 
+The floorplan check holds each block to the limits of its own configuration. In run grade-floorplan-1 (``make floorplan-check-grade100``) the placed grade partition gave these lines among its targets, all met:
+
+.. code-block:: text
+
+   check_floorplan: hsr_part_100mhz against signoff/hsr_part_100mhz.limits.toml
+   ok: die area 210026 um2 (501.40 by 418.88 um), goal at most 212000 um2
+   check_floorplan: hsr_part_100mhz: all targets met
+
+The grade top (``make layout-check BLOCK=hsr_top_100mhz``) gave a die area of 2,674,117 um2 against its goal of 2,700,000 um2, and the partition of release 1.0, placed again for the run, 201,779 um2 (491.28 by 410.72 um) against 208,000 um2. The check was seen to fail on a copy of the grade partition's DEFs with the die a tenth taller (``make floorplan-bad-outline-grade100``):
+
+.. code-block:: text
+
+   MISS: die area 231029 um2 (501.40 by 460.77 um), more than the goal of 212000 um2
+   check_floorplan: hsr_part_100mhz: 11 misses
+
 The top follows with release 1.0's arrangement: the four partitions in R0 along the south edge from x = 105.80 um on a 521.64 um pitch (channels of 20.24 um), the four SRAMs in MX from y = 624.50 to 1,022.00 um with gaps of 94.42 um, and an east strip of 130 um, which gives a die of 2,307.82 x 1,158.72 um (2,674,115 um2). Pins keep their edges and the pass-through band stays on met3. Both floorplan checks pass (``make layout-check``).
 
 Layout changes against release 1.0's flow, all in the grade's own block files:
@@ -163,4 +178,4 @@ Failed or unchecked
 - The locked bench's ``registers`` run failed at 10.0 ns on the 1.1 copy with seeds 1 and 3 ("the bit is clear with the fault 6 cycles after the write, but set a cycle earlier"). Its fault-clear sweep places the clearing write by real time, and at 10.0 ns the write lands 6, 9 or 10 edges after the aimed cycle from one step to the next, so the expected single switch of the outcome can come twice. The RTL leaves the bit set exactly when the fault lands at or after the clear. On the frozen patch the extra link cycle moves the phases, and the run passes with seeds 1 to 6, but the weakness of the sweep stays.
 - Placed flat timing is the only flat figure before routing. Flat timing after the tree and at global route was not run.
 - The top's setup repair after the tree changes nothing (see Placed timing); it is kept as in release 1.0 for its congestion reason.
-- Mutant survivors of the partition: 9 (``lane[2].old_key[0]`` stuck at 0), 11 (``eval_end`` never reset), 17 (``tile_open`` stuck at 1), 29 (``eval_pass`` never reset), and in the control draw 90, 99, 101 (``pin_start``, ``pass_valid``, ``pin_valid`` never reset) and 107 (a ``tile_open_next`` term stuck at 1). Of the top: 8 (a partition record gate's clock inverted) and 28 (``u_setup.data_enable`` stuck at 1). These are the kinds of survivors of release 1.0 (record Mutant survivors); no grade bench was written for them yet.
+- Mutant survivors of the partition: 9 (``lane[2].old_key[0]`` stuck at 0), 11 (``eval_end`` never reset), 17 (``tile_open`` stuck at 1), 29 (``eval_pass`` never reset), and in the control draw 90, 99, 101 (``pin_start``, ``pass_valid``, ``pin_valid`` never reset) and 107 (a ``tile_open_next`` term stuck at 1). Of the top: 8 (a partition record gate's clock inverted) and 28 (``u_setup.data_enable`` stuck at 1). These are the kinds of survivors of release 1.0 (record Mutant survivors), and no grade bench was written for them yet. Survivor 29 was traced in run grade-mutant-trace-1 and differs only in the first cycle of a partition reset, with no pixel write or port changed (record Mutant survivors, section 100 MHz grade).

@@ -209,4 +209,42 @@ The grade copy is drawn as ``hsr_part_100mhz`` and ``hsr_top_100mhz`` with the d
    hsr_top_100mhz, survivor 8 (all): rtl/hsr_clock_gate.sv:8: record[27] gate of u_part3's pixel state clocked inverted
    hsr_top_100mhz, survivor 28 (all): rtl/hsr_part_setup.sv:77: u_part0.u_setup.data_enable stuck at 1
 
-Each is a mutant of release 1.0's draws in the table above, on the same signal and of the same kind, in lines of the partition setup that the grade's offset change moved. ``eval_pass`` never reset is new in the default draw. It is of the kind of the table's group of flops that miss their reset, and was not examined further. No bench of the grade's own was written for them, and they stay listed for the same reasons as in release 1.0, which rest on reading the RTL and were not proved.
+All but survivor 29 are mutants of release 1.0's draws in the table above, on the same signal and of the same kind, in lines of the partition setup that the grade's offset change moved. No bench of the grade's own was written for them, and they stay listed for the same reasons as in release 1.0, which rest on reading the RTL and were not proved.
+
+Survivor 29, ``eval_pass`` never reset, is new in the default draw. The mutant holds the reset of the register inactive, so ``eval_pass`` takes ``pass_index`` at every clock edge, in reset too. The partition's internal reset is its pin register ``reset_pin``, which falls just after a clock edge, and ``pass_index`` is cleared with it. At that edge the mutant has loaded the ``pass_index`` of the primitive in flight, where the design is cleared. At the next edge both load the cleared ``pass_index``. The two therefore differ during the first cycle of a partition reset alone, and only where the reset cut a primitive in its passes 1 to 3. At power-up the mutant holds X for that same first cycle. From the reset release on, both load ``pass_index`` at every edge and never differ. The first non-zero value after a release comes with the second pass of the tile's first primitive, in both.
+
+The lanes are the only readers of ``eval_pass``. It selects the stored record for the compare (``old_covered`` and ``old_key``, so ``win``) and the pass slot of ``write``, and ``write`` is gated by ``eval_valid``. ``eval_valid`` is cleared by the same reset, so no pixel record is written in the cycle in which the mutant differs, and no port of ``hsr_part`` or ``hsr_top`` can show it. No test from the specification would fail on it, so none was added.
+
+Run grade-mutant-trace-1 (``make trace-eval-pass-grade100``) ran the locked bench's twelve runs on the grade copy and on a build copy of it in which ``eval_pass`` is loaded at every edge without the clear, at 10.0 ns with seed 1 in the four-state simulator. A wrapper bench prints, at every core clock edge and before the edge's updates, each partition's reset, ``eval_valid``, ``eval_pass``, ``pass_index``, the lanes' ``old_covered`` and ``win`` and the 32 pixel writes, and every output port of the top. Both versions passed every run, and the comparison found these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - edges that differ, all runs, four partitions
+     - where
+   * - ``eval_pass``
+     - 156
+     - first edge of a partition reset: 48 at power-up, 108 at the 27 resets of 127 that cut a primitive in passes 1 to 3 (2 in ``+test=passthrough``, 4 in ``+test=core_reset``, 21 in ``+test=reset_length``)
+   * - ``old_covered``, ``win``
+     - 57 and 32
+     - among those edges, with ``eval_valid`` low
+   * - ``eval_valid``, ``pass_index``, partition reset
+     - 0
+     -
+   * - pixel writes
+     - 0
+     -
+   * - output ports, bench verdict
+     - 0
+     -
+
+The first such edge in ``+test=core_reset`` shows the mechanism (fields: reset, ``eval_valid``, ``eval_pass``, ``pass_index``, ``old_covered``, ``win``, pixel writes of ``u_part0``):
+
+.. code-block:: text
+
+   edge 1245  design  1 1 1 2 00 ff 0000ff00   mutant  1 1 1 2 00 ff 0000ff00
+   edge 1246  design  0 0 0 0 ff 00 00000000   mutant  0 0 2 0 03 fe 00000000
+   edge 1247  design  0 0 0 0 ff 00 00000000   mutant  0 0 0 0 ff 00 00000000
+
+The comparison was seen to fail once on a bad input (``make trace-bad-eval-pass-grade100``): a copy in which ``eval_pass`` takes the neighbouring pass gave pixel writes that differ at 3,193 edges and ports at 4,519 in ``+test=workload``, whose bench failed. The trace covers the locked bench's stimulus and seed 1 alone. No own stimulus was written, the control draw and the other seeds were not traced, and the argument that no input can show the mutant rests on the RTL and was not proved. The sign-off's proof did not replace the mutant, and no proof of the project's own was run.

@@ -854,3 +854,25 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - "10 passed, 0 failed" in 11 min 26 s. Record 100 MHz grade, first full pass, section Sign-off of the first pass.
+   * - grade-floorplan-1
+     - 2026-12-23, 88dfc0d
+     - ``make floorplan-check``, ``make floorplan-check-grade100``, ``make layout-check BLOCK=hsr_top_100mhz`` and ``make floorplan-bad-outline-grade100``, each block held to its own limits
+     - placement
+     - —
+     - —
+     - —
+     - —
+     - —
+     - die 201,779, 210,026 and 2,674,117 um2
+     - all targets met against the goals of 208,000, 212,000 and 2,700,000 um2. The bad input, a die a tenth taller, gave the die-area miss. Release 1.0's partition was placed again for the run. Record 100 MHz grade, section Floorplan.
+   * - grade-mutant-trace-1
+     - 2026-12-23, ac35e29
+     - ``make trace-eval-pass-grade100`` and ``make trace-bad-eval-pass-grade100``: the twelve runs of the locked bench on the grade copy and on a copy without the reset of ``eval_pass``, seed 1, 10.0 ns
+     - RTL
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - ports and pixel writes equal in every run. ``eval_pass`` differs at 156 edges, each the first edge of a partition reset. The bad input gave port differences at 4,519 edges. Record Mutant survivors, section 100 MHz grade.
