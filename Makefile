@@ -43,6 +43,7 @@ include scripts/eco1.mk
 include scripts/grade100.mk
 include scripts/grade100_checks.mk
 include scripts/fault_clear.mk
+include scripts/trace.mk
 
 # design files, read from the designs' descriptions
 json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
@@ -89,7 +90,10 @@ help:
 	@echo "             make layout-STAGE BLOCK=hsr_part_100mhz|hsr_top_100mhz, equiv-part-grade100,"
 	@echo "             signoff-ci-grade100, signoff-early-grade100; own-checks-grade100, flat-grade100,"
 	@echo "             flat-record-grade100, worst-paths-grade100, own-bad-inputs-grade100, flat-placed-grade100 and"
-	@echo "             flat-grt-grade100 (flat timing as placed and at global route)"
+	@echo "             flat-grt-grade100 (flat timing as placed and at global route),"
+	@echo "             floorplan-check-grade100, floorplan-bad-outline-grade100 (a die over the outline goal),"
+	@echo "             trace-eval-pass-grade100 (survivor 29 against the grade copy, edge by edge),"
+	@echo "             trace-bad-eval-pass-grade100"
 	@echo "CI:          make ci (what .ci/run calls)"
 	@echo "options:     THREADS=N (default 3), BUILD and PNR_ROOT for another build folder"
 
@@ -224,8 +228,8 @@ signoff:
 
 # CI runs each check, goes on past a failure and fails at the end
 CI_CHECKS := tools-check signoff-ci layout-place equiv-part signoff-early floorplan-check \
-  signoff-ci-grade100 layout-place-grade100 equiv-part-grade100 signoff-early-grade100 \
-  own-fault-clear own-bad-fault-clear
+  signoff-ci-grade100 layout-place-grade100 floorplan-check-grade100 floorplan-bad-outline-grade100 \
+  equiv-part-grade100 signoff-early-grade100 own-fault-clear own-bad-fault-clear
 
 ci:
 	@passed=0; failed=0; \

@@ -129,7 +129,7 @@ Figures that rest on the SRAM's typical-only Liberty (its read path, power and I
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs or checks what it needs and runs `make ci` |
-| `make ci` | sign-off checks lock, design, bench, coverage and mutants on both levels of releases 1.0 and 1.1 and of the grade, the flow of both partitions through placement with its gate, equivalence of each placed partition with its RTL, the early sign-off of both levels and of both grade levels, the floorplan check, and the FAULT clear bench on the 1.1 and grade copies with its bad input |
+| `make ci` | sign-off checks lock, design, bench, coverage and mutants on both levels of releases 1.0 and 1.1 and of the grade, the flow of both partitions through placement with its gate, equivalence of each placed partition with its RTL, the early sign-off of both levels and of both grade levels, the floorplan check of both placed partitions against their own limits, with the grade's once more on a die over its outline goal, and the FAULT clear bench on the 1.1 and grade copies with its bad input |
 | `make signoff` | both levels from a clean checkout to GDS and views, the ECO'd top of release 1.1 and both levels of the 100 MHz grade, the sign-off command on each of the five configurations (`SIGNOFF_ARGS=--record` records the figures), the own checks, flat timing, the budget record and the worst-path record of each top |
 | `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, DEF, SPEF at each corner, source and expanded SDC of both modes, pin tables, the budget record, the pin orders and a manifest, in `build/handoff/` |
 | `make handoff-eco1` | the same package for release 1.1 in `build/handoff-eco1/`, with the ECO'd top's pin table and pin orders held to those of `make handoff`; needs `make handoff` and `make flat-record-eco1` first |
@@ -145,10 +145,10 @@ Required tools: the installed sign-off command, `signoff`, which is the project'
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, `hsr_pkg.sv` first |
 | `model/`, `tb/` | reference model and self-checking testbench (eleven runs) |
-| `tests/` | benches of the own checks (scan shift, four-state reset check) |
+| `tests/` | benches of the own checks (scan shift, four-state reset check) and the trace wrapper of the locked bench |
 | `constraints/` | constraint sets by level and mode |
 | `flow/` | layout flow: stage drivers, library and per-block scripts |
-| `scripts/` | floorplan check, flat timing, clock targets, budget record, worst paths, scan shift, pin tables and pin orders, hand-off |
+| `scripts/` | floorplan check, trace comparison, flat timing, clock targets, budget record, worst paths, scan shift, pin tables and pin orders, hand-off |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, integration |
 | `runs/` | runs table, run records, budget record, worst-path record, recorded sign-off figures, and in `runs/flat-before/` the tables of the flat run that the budget revision came from |
