@@ -86,6 +86,8 @@ help:
 	@echo "             make layout-STAGE BLOCK=hsr_part_100mhz|hsr_top_100mhz, equiv-part-grade100,"
 	@echo "             signoff-ci-grade100, signoff-early-grade100; own-checks-grade100, flat-grade100,"
 	@echo "             flat-record-grade100, worst-paths-grade100, own-bad-inputs-grade100"
+	@echo "release 2.0: make handoff-grade100 HANDOFF_RUN=name (the grade's package, pins listed against release 1.1's"
+	@echo "             in pins_against_1.1.tsv), handoff-bad-inputs-grade100; both need the layouts of release 1.1"
 	@echo "CI:          make ci (what .ci/run calls)"
 	@echo "options:     THREADS=N (default 3), BUILD and PNR_ROOT for another build folder"
 

@@ -8,9 +8,21 @@ HANDOFF_SOURCES := $(HANDOFF_LOGS)/sources.tsv
 HANDOFF_RUN ?= unnamed
 HANDOFF_MODES := func shift
 HANDOFF_STA ?= sta -no_init -no_splash -exit -threads $(THREADS)
-PIN_ORDERS := doc/pin_orders.rst
-PIN_ORDER_DEFS := $(TOP_LAYOUT)/5_final.def $(PNR_ROOT)/hsr_part/5_final.def
 HANDOFF_BUDGETS := $(call eco_file,runs/budgets).rst
+
+# layout block of each level, whose flow setup and constraint sets the
+# hand-off reads; the ECO'd top keeps those of release 1.0
+HANDOFF_PART_BLOCK ?= hsr_part
+HANDOFF_TOP_BLOCK ?= hsr_top
+HANDOFF_PART_LAYOUT = $(PNR_ROOT)/$(HANDOFF_PART_BLOCK)
+PIN_ORDERS := doc/pin_orders.rst
+PIN_ORDER_DEFS = $(TOP_LAYOUT)/5_final.def $(HANDOFF_PART_LAYOUT)/5_final.def
+
+# pins of the ECO'd top are held to release 1.0's, and those of a new
+# implementation are listed against the release named here
+HANDOFF_PIN_CHECK ?= $(if $(TOP_ECO),same,note)
+HANDOFF_PIN_RELEASE ?=
+HANDOFF_PIN_DEFS ?=
 
 # corners and the kit's cell library of each
 HANDOFF_CORNERS := ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
@@ -33,12 +45,13 @@ HANDOFF_SRAM_LIB := $(KIT_SRAM)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25
 handoff_macros_hsr_part :=
 handoff_macros_hsr_top := $(HANDOFF)/hsr_part_CORNER.lib $(HANDOFF_SRAM_LIB)
 
-# $(call handoff_block,BLOCK,LAYOUT_DIR), since an ECO'd top has a layout
-# folder of its own
-handoff_env = $(call flow_env,$(1)) FLOW_RESULTS=$(2)
+# $(call handoff_block,DESIGN,LAYOUT_DIR,BLOCK), since an ECO'd top has a
+# layout folder of its own and a grade a layout block of its own; the
+# package names its files by design
+handoff_env = $(call flow_env,$(3)) FLOW_RESULTS=$(2)
 handoff_inputs = $(addprefix $(2)/,5_final.odb 5_final.def 5_final.v 5_final.gds 5_final.ss.spef \
   5_final.ff.spef stamps/views.sum views/done views/$(1).lef views/$(1)_ss.lib views/$(1)_tt.lib \
-  views/$(1)_ff.lib) $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc)
+  views/$(1)_ff.lib) $(foreach mode,$(HANDOFF_MODES),constraints/$(3).$(mode).sdc)
 
 # $(call handoff_copy,SOURCE,NAME) copies a file into the hand-off and
 # records where it came from
@@ -47,8 +60,8 @@ handoff_made = printf '%s\t%s\n' "$(1)" "$(2)" >> $(HANDOFF_SOURCES)
 
 define handoff_block
 	@echo "handoff: $(1)"
-	@for file in $(call handoff_inputs,$(1),$(2)); do \
-	  test -f $$file || { echo "handoff: $$file is missing, see make layout-gds and layout-views BLOCK=$(1)"; exit 1; }; \
+	@for file in $(call handoff_inputs,$(1),$(2),$(3)); do \
+	  test -f $$file || { echo "handoff: $$file is missing, see make layout-gds and layout-views BLOCK=$(notdir $(2))"; exit 1; }; \
 	done
 	@grep -q ' $(2)/5_final.odb$$' $(2)/stamps/views.sum && \
 	  grep ' $(PNR_ROOT)/' $(2)/stamps/views.sum | sha256sum --quiet -c - && \
@@ -71,23 +84,23 @@ define handoff_block
 	done
 
 	@echo "handoff: $(1) extraction at tt"
-	@$(call handoff_env,$(1),$(2)) HANDOFF_CORNER=tt HANDOFF_SPEF=$(HANDOFF)/$(1).tt.spef \
+	@$(call handoff_env,$(1),$(2),$(3)) HANDOFF_CORNER=tt HANDOFF_SPEF=$(HANDOFF)/$(1).tt.spef \
 	  $(PNR) scripts/extract_spef.tcl > $(HANDOFF_LOGS)/$(1).extract_tt.log 2>&1 || \
 	  { tail -n 20 $(HANDOFF_LOGS)/$(1).extract_tt.log; echo "handoff: extraction of $(1) failed"; exit 1; }
 	@$(call handoff_made,$(1).tt.spef,scripts/extract_spef.tcl on $(2)/5_final.odb)
 
 	@for mode in $(HANDOFF_MODES); do \
-	  $(call handoff_copy,constraints/$(1).$$mode.sdc,$(1).$$mode.sdc); \
+	  $(call handoff_copy,constraints/$(3).$$mode.sdc,$(1).$$mode.sdc); \
 	  for entry in $(HANDOFF_CORNERS); do \
 	    corner=$${entry%%:*}; \
 	    echo "handoff: $(1) $$mode constraints at $$corner, expanded"; \
 	    log=$(HANDOFF_LOGS)/$(1).$$mode.$$corner.expand.log; \
-	    $(call handoff_env,$(1),$(2)) HANDOFF_SDC=constraints/$(1).$$mode.sdc HANDOFF_CORNER=$$corner \
+	    $(call handoff_env,$(1),$(2),$(3)) HANDOFF_SDC=constraints/$(3).$$mode.sdc HANDOFF_CORNER=$$corner \
 	      HANDOFF_EXPANDED=$(HANDOFF)/$(1).$$mode.$$corner.expanded.sdc \
 	      HANDOFF_SPEF=$(HANDOFF)/$(1).CORNER.spef HANDOFF_MACRO_LIBS="$(handoff_macros_$(1))" \
 	      $(PNR) scripts/expand_sdc.tcl > $$log 2>&1 || \
-	      { tail -n 20 $$log; echo "handoff: expansion of constraints/$(1).$$mode.sdc at $$corner failed"; exit 1; }; \
-	    $(call handoff_made,$(1).$$mode.$$corner.expanded.sdc,scripts/expand_sdc.tcl from constraints/$(1).$$mode.sdc at $$corner on $(2)/5_final.odb); \
+	      { tail -n 20 $$log; echo "handoff: expansion of constraints/$(3).$$mode.sdc at $$corner failed"; exit 1; }; \
+	    $(call handoff_made,$(1).$$mode.$$corner.expanded.sdc,scripts/expand_sdc.tcl from constraints/$(3).$$mode.sdc at $$corner on $(2)/5_final.odb); \
 	  done; \
 	done
 
@@ -100,7 +113,7 @@ define handoff_block
 	    export CHECK_BLOCK=$(1) CHECK_CORNER=$$corner CHECK_NETLIST=$(HANDOFF)/$(1).v \
 	      CHECK_SPEF=$(HANDOFF)/$(1).$$corner.spef \
 	      CHECK_LIBS="$(KIT_CELLS)/lib/sky130_fd_sc_hd__$${entry#*:}.lib $${macros//CORNER/$$corner}"; \
-	    CHECK_ROLE=source CHECK_SDC=constraints/$(1).$$mode.sdc CHECK_OUT=$$log.source \
+	    CHECK_ROLE=source CHECK_SDC=constraints/$(3).$$mode.sdc CHECK_OUT=$$log.source \
 	      $(HANDOFF_STA) scripts/check_sdc.tcl > $$log.source.log 2>&1 || \
 	      { status=1; tail -n 5 $$log.source.log; continue; }; \
 	    CHECK_ROLE=expanded CHECK_SDC=$(HANDOFF)/$(1).$$mode.$$corner.expanded.sdc CHECK_OUT=$$log.expanded \
@@ -140,20 +153,41 @@ define handoff_same_pins
 	test $$status -eq 0 || { echo "handoff: the top's pins differ from those of release 1.0"; exit 1; }
 endef
 
+# The pins of a new implementation are listed against those of a release,
+# read from that release's final DEFs, with its pin orders made again from
+# them. The listing fails only where a pin is added, dropped or moved to
+# another edge or layer.
+HANDOFF_PIN_RESULT = $(HANDOFF)/pins_against_$(HANDOFF_PIN_RELEASE).tsv
+
+# $(call handoff_pins_against,DEFS,PIN_ORDERS,OUT)
+define handoff_pins_against
+	@for file in $(HANDOFF_PIN_DEFS); do \
+	  test -f $$file || { echo "FAIL pins: $$file of release $(HANDOFF_PIN_RELEASE) is missing"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/pin_orders.py $(HANDOFF_PIN_DEFS) $(HANDOFF_LOGS)/pin_orders_$(HANDOFF_PIN_RELEASE).rst
+	@$(PYTHON) scripts/pin_compare.py $(HANDOFF_PIN_RELEASE) $(HANDOFF_PIN_DEFS) $(HANDOFF_LOGS)/pin_orders_$(HANDOFF_PIN_RELEASE).rst \
+	  $(1) $(2) $(3)
+endef
+
 handoff:
+	@case "$(HANDOFF_PIN_CHECK):$(words $(HANDOFF_PIN_RELEASE) $(HANDOFF_PIN_DEFS))" in note:* | same:* | against:3) ;; \
+	  *) echo "handoff: HANDOFF_PIN_CHECK must be note, same, or against with a release and its two DEFs"; exit 1;; esac
 	@test -f $(HANDOFF_BUDGETS) || { echo "handoff: $(HANDOFF_BUDGETS) is missing, see make $(call eco_name,flat-record)"; exit 1; }
 	@rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF) $(HANDOFF_LOGS) && : > $(HANDOFF_SOURCES)
-	$(call handoff_block,hsr_part,$(PNR_ROOT)/hsr_part)
-	$(call handoff_block,hsr_top,$(TOP_LAYOUT))
+	$(call handoff_block,hsr_part,$(HANDOFF_PART_LAYOUT),$(HANDOFF_PART_BLOCK))
+	$(call handoff_block,hsr_top,$(TOP_LAYOUT),$(HANDOFF_TOP_BLOCK))
 	@$(call handoff_made,sdc_checks.txt,scripts/check_sdc.tcl in OpenSTA on the hand-off's netlists and SPEF)
 	@$(call handoff_copy,$(HANDOFF_BUDGETS),budgets.rst)
 	@$(PYTHON) scripts/pin_orders.py $(PIN_ORDER_DEFS) $(HANDOFF)/pin_orders.rst
 	@$(call handoff_made,pin_orders.rst,scripts/pin_orders.py on $(PIN_ORDER_DEFS))
-ifeq ($(TOP_ECO),)
+ifeq ($(HANDOFF_PIN_CHECK),note)
 	@cmp -s $(HANDOFF)/pin_orders.rst $(PIN_ORDERS) || \
 	  echo "handoff: note: $(PIN_ORDERS) was not made from these DEFs, make pin-orders rewrites it"
-else
+else ifeq ($(HANDOFF_PIN_CHECK),same)
 	$(call handoff_same_pins,$(HANDOFF)/hsr_top.pins.csv,$(HANDOFF)/pin_orders.rst)
+else
+	$(call handoff_pins_against,$(HANDOFF)/hsr_top.def $(HANDOFF)/hsr_part.def,$(HANDOFF)/pin_orders.rst,$(HANDOFF_PIN_RESULT))
+	@$(call handoff_made,$(notdir $(HANDOFF_PIN_RESULT)),scripts/pin_compare.py against release $(HANDOFF_PIN_RELEASE) on $(HANDOFF_PIN_DEFS))
 endif
 	@$(PYTHON) scripts/manifest.py $(HANDOFF) $(HANDOFF_SOURCES) "$(HANDOFF_RUN)"
 
@@ -165,7 +199,9 @@ endif
 # source set with a port that does not exist, a partition view changed after its
 # stamp, a pin that no neighbour takes, and a file in the hand-off that no
 # step made. The hand-off of an ECO'd top adds two pins of the top
-# exchanged, which its pins must not match.
+# exchanged, which its pins must not match, and that of a new
+# implementation a top pin renamed, which its listing of the pins against
+# the earlier release must reject.
 HANDOFF_BAD := $(HANDOFF_LOGS)/bad
 # $(call handoff_bad_sdc_check,NAME,EXPANDED_SDC,SOURCE_FIGURES)
 handoff_bad_sdc_check = CHECK_BLOCK=hsr_top CHECK_CORNER=ss CHECK_NETLIST=$(HANDOFF)/hsr_top.v \
@@ -180,7 +216,7 @@ handoff-bad-prepare:
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 
 handoff-bad-sdc-source: handoff-bad-prepare
-	@cp constraints/hsr_top.func.sdc $(HANDOFF_BAD)/sdc_source.sdc
+	@cp constraints/$(HANDOFF_TOP_BLOCK).func.sdc $(HANDOFF_BAD)/sdc_source.sdc
 	@$(call handoff_bad_sdc_check,sdc_source,$(HANDOFF_BAD)/sdc_source.sdc,$(HANDOFF_BAD_SOURCE))
 
 handoff-bad-sdc-slew: handoff-bad-prepare
@@ -212,17 +248,19 @@ handoff-bad-sdc-figure: handoff-bad-prepare
 	@$(call handoff_bad_sdc_check,sdc_figure,$(HANDOFF)/hsr_top.func.ss.expanded.sdc,$(HANDOFF_BAD)/figure_source)
 
 handoff-bad-expand: handoff-bad-prepare
-	@{ cat constraints/hsr_part.func.sdc; echo 'set_load 0.010 [get_ports no_such_port]'; } > $(HANDOFF_BAD)/expand.sdc
-	@$(call flow_env,hsr_part) HANDOFF_SDC=$(abspath $(HANDOFF_BAD))/expand.sdc HANDOFF_CORNER=ss HANDOFF_EXPANDED=$(HANDOFF_BAD)/expand.expanded.sdc \
+	@{ cat constraints/$(HANDOFF_PART_BLOCK).func.sdc; echo 'set_load 0.010 [get_ports no_such_port]'; } > $(HANDOFF_BAD)/expand.sdc
+	@$(call flow_env,$(HANDOFF_PART_BLOCK)) HANDOFF_SDC=$(abspath $(HANDOFF_BAD))/expand.sdc HANDOFF_CORNER=ss HANDOFF_EXPANDED=$(HANDOFF_BAD)/expand.expanded.sdc \
 	  HANDOFF_SPEF=$(HANDOFF)/hsr_part.CORNER.spef $(PNR) scripts/expand_sdc.tcl
 
+BAD_PART_LAYOUT = $(HANDOFF_BAD)/pnr/$(HANDOFF_PART_BLOCK)
+
 handoff-bad-views: handoff-bad-prepare
-	@mkdir -p $(HANDOFF_BAD)/pnr && cp -rs $(abspath $(PNR_ROOT))/hsr_part $(HANDOFF_BAD)/pnr/
-	@sed 's| $(PNR_ROOT)/| $(HANDOFF_BAD)/pnr/|' $(PNR_ROOT)/hsr_part/stamps/views.sum > $(HANDOFF_BAD)/views.sum
-	@rm $(HANDOFF_BAD)/pnr/hsr_part/stamps/views.sum && mv $(HANDOFF_BAD)/views.sum $(HANDOFF_BAD)/pnr/hsr_part/stamps/views.sum
-	@rm $(HANDOFF_BAD)/pnr/hsr_part/views/hsr_part_tt.lib
-	@{ cat $(PNR_ROOT)/hsr_part/views/hsr_part_tt.lib; echo "/* changed after the views were stamped */"; } \
-	  > $(HANDOFF_BAD)/pnr/hsr_part/views/hsr_part_tt.lib
+	@mkdir -p $(HANDOFF_BAD)/pnr && cp -rs $(abspath $(HANDOFF_PART_LAYOUT)) $(HANDOFF_BAD)/pnr/
+	@sed 's| $(PNR_ROOT)/| $(HANDOFF_BAD)/pnr/|' $(HANDOFF_PART_LAYOUT)/stamps/views.sum > $(HANDOFF_BAD)/views.sum
+	@rm $(BAD_PART_LAYOUT)/stamps/views.sum && mv $(HANDOFF_BAD)/views.sum $(BAD_PART_LAYOUT)/stamps/views.sum
+	@rm $(BAD_PART_LAYOUT)/views/hsr_part_tt.lib
+	@{ cat $(HANDOFF_PART_LAYOUT)/views/hsr_part_tt.lib; echo "/* changed after the views were stamped */"; } \
+	  > $(BAD_PART_LAYOUT)/views/hsr_part_tt.lib
 	@$(MAKE) --no-print-directory handoff PNR_ROOT=$(HANDOFF_BAD)/pnr HANDOFF=$(HANDOFF_BAD)/views \
 	  HANDOFF_LOGS=$(HANDOFF_BAD)/views_logs
 
@@ -242,13 +280,22 @@ handoff-bad-pin-exchange: handoff-bad-prepare
 	@$(PYTHON) scripts/pin_orders.py $(HANDOFF_BAD)/exchanged.def $(HANDOFF)/hsr_part.def $(HANDOFF_BAD)/exchanged_pin_orders.rst
 	$(call handoff_same_pins,$(HANDOFF_BAD)/exchanged.pins.csv,$(HANDOFF_BAD)/exchanged_pin_orders.rst)
 
+# a top pin renamed, which the listing against the earlier release must
+# count as one pin dropped and one added
+handoff-bad-pin-against: handoff-bad-prepare
+	@sed 's/^\(\s*- \)scan_mode /\1debug_mode /' $(HANDOFF)/hsr_top.def > $(HANDOFF_BAD)/renamed.def
+	@grep -q 'debug_mode' $(HANDOFF_BAD)/renamed.def || { echo "handoff-bad: no scan_mode pin to rename"; exit 2; }
+	@$(PYTHON) scripts/pin_compare.py $(HANDOFF_PIN_RELEASE) $(HANDOFF_PIN_DEFS) $(HANDOFF_LOGS)/pin_orders_$(HANDOFF_PIN_RELEASE).rst \
+	  $(HANDOFF_BAD)/renamed.def $(HANDOFF)/hsr_part.def $(HANDOFF)/pin_orders.rst $(HANDOFF_BAD)/renamed_pins.tsv
+
 handoff-bad-manifest: handoff-bad-prepare
 	@mkdir -p $(HANDOFF_BAD)/manifest && cp $(HANDOFF)/budgets.rst $(HANDOFF)/sdc_checks.txt $(HANDOFF_BAD)/manifest/
 	@printf 'budgets.rst\truns/budgets.rst\n' > $(HANDOFF_BAD)/manifest_sources.tsv
 	@$(PYTHON) scripts/manifest.py $(HANDOFF_BAD)/manifest $(HANDOFF_BAD)/manifest_sources.tsv bad-input
 
 HANDOFF_BAD_INPUTS := handoff-bad-sdc-source handoff-bad-sdc-slew handoff-bad-sdc-register handoff-bad-sdc-gap handoff-bad-sdc-figure \
-  handoff-bad-expand handoff-bad-views handoff-bad-pin-orders handoff-bad-manifest $(if $(TOP_ECO),handoff-bad-pin-exchange)
+  handoff-bad-expand handoff-bad-views handoff-bad-pin-orders handoff-bad-manifest \
+  $(if $(filter same,$(HANDOFF_PIN_CHECK)),handoff-bad-pin-exchange) $(if $(filter against,$(HANDOFF_PIN_CHECK)),handoff-bad-pin-against)
 handoff_expect_handoff-bad-sdc-source := ^FAIL: reading .*the constraints source
 handoff_expect_handoff-bad-sdc-slew := ^FAIL: hsr_top ss: the constraints differ
 handoff_expect_handoff-bad-sdc-register := ^FAIL: reading .*no_such_register
@@ -259,6 +306,7 @@ handoff_expect_handoff-bad-views := ^handoff: the views of hsr_part were not mad
 handoff_expect_handoff-bad-pin-orders := ^pin_orders: top pins without a neighbour
 handoff_expect_handoff-bad-manifest := ^manifest: no source is recorded
 handoff_expect_handoff-bad-pin-exchange := ^FAIL pins: .*exchanged.pins.csv differs from
+handoff_expect_handoff-bad-pin-against := ^FAIL pins: 2 pins added, dropped or moved .*debug_mode
 
 handoff-bad-inputs:
 	@missed=0; \
@@ -276,4 +324,5 @@ pin-orders:
 	@for file in $(PIN_ORDER_DEFS); do test -f $$file || { echo "pin orders: $$file is missing"; exit 1; }; done
 	@$(PYTHON) scripts/pin_orders.py $(PIN_ORDER_DEFS) $(PIN_ORDERS)
 
-.PHONY: handoff pin-orders handoff-bad-prepare handoff-bad-inputs $(HANDOFF_BAD_INPUTS) handoff-bad-pin-exchange
+.PHONY: handoff pin-orders handoff-bad-prepare handoff-bad-inputs $(HANDOFF_BAD_INPUTS) handoff-bad-pin-exchange \
+  handoff-bad-pin-against
