@@ -74,7 +74,7 @@ help:
 	@echo "flat timing: make flat (flat-timing, flat-clocks), make flat-record (budget record)"
 	@echo "worst paths: make worst-paths (worst path of each class at each level and flat)"
 	@echo "hand-off:    make handoff HANDOFF_RUN=name (views, SPEF, SDC, pin tables, manifest), make pin-orders,"
-	@echo "             make handoff-bad-inputs"
+	@echo "             make handoff-bad-inputs, handoff-arrival (clock arrival at the reference registers)"
 	@echo "release 1.1: make eco1-source (patched copy of the sources), synth-eco1, eco1-edits (cones of the"
 	@echo "             changed registers), eco1 (the ECO'd top hsr_top_eco1 to GDS and views; its stages also as"
 	@echo "             make layout-STAGE BLOCK=hsr_top_eco1), eco1-frozen-check, eco1-bad-frozen, eco1-map (added"
@@ -87,7 +87,8 @@ help:
 	@echo "             signoff-ci-grade100, signoff-early-grade100; own-checks-grade100, flat-grade100,"
 	@echo "             flat-record-grade100, worst-paths-grade100, own-bad-inputs-grade100"
 	@echo "release 2.0: make handoff-grade100 HANDOFF_RUN=name (the grade's package, pins listed against release 1.1's"
-	@echo "             in pins_against_1.1.tsv), handoff-bad-inputs-grade100; both need the layouts of release 1.1"
+	@echo "             in pins_against_1.1.tsv), handoff-arrival-grade100, handoff-bad-inputs-grade100; the package"
+	@echo "             and its bad inputs need the layouts of release 1.1"
 	@echo "CI:          make ci (what .ci/run calls)"
 	@echo "options:     THREADS=N (default 3), BUILD and PNR_ROOT for another build folder"
 

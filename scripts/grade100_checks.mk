@@ -89,10 +89,10 @@ GRADE_HANDOFF_SETTINGS = $(GRADE_CHECK_SETTINGS) HANDOFF_PART_BLOCK=hsr_part_100
   HANDOFF_PIN_CHECK=against HANDOFF_PIN_RELEASE=1.1 \
   HANDOFF_PIN_DEFS="$(PNR_ROOT)/hsr_top_eco1/5_final.def $(PNR_ROOT)/hsr_part/5_final.def"
 
-handoff-grade100 handoff-bad-inputs-grade100: %-grade100:
+handoff-grade100 handoff-arrival-grade100 handoff-bad-inputs-grade100: %-grade100:
 	@$(MAKE) --no-print-directory $* $(GRADE_HANDOFF_SETTINGS)
 
-.PHONY: handoff-grade100 handoff-bad-inputs-grade100
+.PHONY: handoff-grade100 handoff-arrival-grade100 handoff-bad-inputs-grade100
 
 .PHONY: $(addsuffix -grade100,$(GRADE_CHECK_TARGETS)) own-bad-scan-count own-bad-scan-clock own-bad-flat-clocks \
   own-bad-budget-record own-bad-named-late own-bad-named-missing

@@ -197,8 +197,9 @@ endif
 # with an unknown reference register or a clock buffer's output as the
 # reference of clk, a source set whose figure at one port moved by 0.1 ns, a
 # source set with a port that does not exist, a partition view changed after its
-# stamp, a pin that no neighbour takes, and a file in the hand-off that no
-# step made. The hand-off of an ECO'd top adds two pins of the top
+# stamp, a pin that no neighbour takes, an expanded copy without the
+# reference register of clk for the arrival, and a file in the hand-off
+# that no step made. The hand-off of an ECO'd top adds two pins of the top
 # exchanged, which its pins must not match, and that of a new
 # implementation a top pin renamed, which its listing of the pins against
 # the earlier release must reject.
@@ -288,13 +289,21 @@ handoff-bad-pin-against: handoff-bad-prepare
 	@$(PYTHON) scripts/pin_compare.py $(HANDOFF_PIN_RELEASE) $(HANDOFF_PIN_DEFS) $(HANDOFF_LOGS)/pin_orders_$(HANDOFF_PIN_RELEASE).rst \
 	  $(HANDOFF_BAD)/renamed.def $(HANDOFF)/hsr_part.def $(HANDOFF)/pin_orders.rst $(HANDOFF_BAD)/renamed_pins.tsv
 
+# an expanded copy whose budgets on clk name no reference register
+handoff-bad-arrival: handoff-bad-prepare
+	@sed '/get_clocks {clk}/s/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF)/hsr_top.func.ss.expanded.sdc > $(HANDOFF_BAD)/arrival.sdc
+	@! grep -q 'get_clocks {clk}.*-reference_pin' $(HANDOFF_BAD)/arrival.sdc || { echo "handoff-bad: a reference pin of clk is left"; exit 2; }
+	@ARRIVAL_CORNER=ss ARRIVAL_NETLIST=$(HANDOFF)/hsr_top.v ARRIVAL_SPEF=$(HANDOFF)/hsr_top.ss.spef ARRIVAL_SDC=$(HANDOFF_BAD)/arrival.sdc \
+	  ARRIVAL_LIBS="$(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(HANDOFF)/hsr_part_ss.lib $(HANDOFF_SRAM_LIB)" \
+	  $(HANDOFF_STA) scripts/reference_arrival.tcl
+
 handoff-bad-manifest: handoff-bad-prepare
 	@mkdir -p $(HANDOFF_BAD)/manifest && cp $(HANDOFF)/budgets.rst $(HANDOFF)/sdc_checks.txt $(HANDOFF_BAD)/manifest/
 	@printf 'budgets.rst\truns/budgets.rst\n' > $(HANDOFF_BAD)/manifest_sources.tsv
 	@$(PYTHON) scripts/manifest.py $(HANDOFF_BAD)/manifest $(HANDOFF_BAD)/manifest_sources.tsv bad-input
 
 HANDOFF_BAD_INPUTS := handoff-bad-sdc-source handoff-bad-sdc-slew handoff-bad-sdc-register handoff-bad-sdc-gap handoff-bad-sdc-figure \
-  handoff-bad-expand handoff-bad-views handoff-bad-pin-orders handoff-bad-manifest \
+  handoff-bad-expand handoff-bad-views handoff-bad-pin-orders handoff-bad-arrival handoff-bad-manifest \
   $(if $(filter same,$(HANDOFF_PIN_CHECK)),handoff-bad-pin-exchange) $(if $(filter against,$(HANDOFF_PIN_CHECK)),handoff-bad-pin-against)
 handoff_expect_handoff-bad-sdc-source := ^FAIL: reading .*the constraints source
 handoff_expect_handoff-bad-sdc-slew := ^FAIL: hsr_top ss: the constraints differ
@@ -304,6 +313,7 @@ handoff_expect_handoff-bad-sdc-figure := ^FAIL: hsr_top ss: 1 figures differ .*p
 handoff_expect_handoff-bad-expand := ^FLOW-FAIL: constraints .*no_such_port
 handoff_expect_handoff-bad-views := ^handoff: the views of hsr_part were not made
 handoff_expect_handoff-bad-pin-orders := ^pin_orders: top pins without a neighbour
+handoff_expect_handoff-bad-arrival := ^FAIL: .*arrival.sdc names no reference register of clk
 handoff_expect_handoff-bad-manifest := ^manifest: no source is recorded
 handoff_expect_handoff-bad-pin-exchange := ^FAIL pins: .*exchanged.pins.csv differs from
 handoff_expect_handoff-bad-pin-against := ^FAIL pins: 2 pins added, dropped or moved .*debug_mode
@@ -319,10 +329,26 @@ handoff-bad-inputs:
 	  else missed=$$((missed + 1)); echo "MISS: $(check) failed for another reason, see $$log"; tail -n 3 $$log; fi;) \
 	test $$missed -eq 0
 
+# Clock arrival at the reference register of each clock of the top, as
+# its expanded copies name them, derated as the constraint sets derate it.
+# The chip's tree must reach the block's clock pins early by about this.
+handoff-arrival:
+	@test -f $(HANDOFF)/manifest.tsv || { echo "handoff-arrival: no complete hand-off in $(HANDOFF), make handoff first"; exit 1; }
+	@for entry in $(HANDOFF_CORNERS); do \
+	  corner=$${entry%%:*}; \
+	  log=$(HANDOFF_LOGS)/arrival.$$corner.log; \
+	  ARRIVAL_CORNER=$$corner ARRIVAL_NETLIST=$(HANDOFF)/hsr_top.v ARRIVAL_SPEF=$(HANDOFF)/hsr_top.$$corner.spef \
+	    ARRIVAL_SDC=$(HANDOFF)/hsr_top.func.$$corner.expanded.sdc \
+	    ARRIVAL_LIBS="$(KIT_CELLS)/lib/sky130_fd_sc_hd__$${entry#*:}.lib $(HANDOFF)/hsr_part_$$corner.lib $(HANDOFF_SRAM_LIB)" \
+	    $(HANDOFF_STA) scripts/reference_arrival.tcl > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+	  test "$$(grep -c '^arrival' $$log)" -eq 2 || { tail -n 5 $$log; echo "handoff-arrival: no arrivals at $$corner"; exit 1; }; \
+	  grep '^arrival' $$log; \
+	done
+
 # the pin order tables of the integration notes, from the final DEFs
 pin-orders:
 	@for file in $(PIN_ORDER_DEFS); do test -f $$file || { echo "pin orders: $$file is missing"; exit 1; }; done
 	@$(PYTHON) scripts/pin_orders.py $(PIN_ORDER_DEFS) $(PIN_ORDERS)
 
-.PHONY: handoff pin-orders handoff-bad-prepare handoff-bad-inputs $(HANDOFF_BAD_INPUTS) handoff-bad-pin-exchange \
+.PHONY: handoff handoff-arrival pin-orders handoff-bad-prepare handoff-bad-inputs $(HANDOFF_BAD_INPUTS) handoff-bad-pin-exchange \
   handoff-bad-pin-against
