@@ -111,7 +111,9 @@ The final stage of the flow extracts ss and ff. The tt SPEF is extracted by the 
 
 For release 1.1, ``make handoff-eco1`` writes the same package in ``build/handoff-eco1/`` (logs in ``build/handoff-logs-eco1/``), with the ECO'd top's views in place of the top's and the partition's views of release 1.0, which the ECO did not touch. It needs the budget record of the ECO'd top (``make flat-record-eco1``) and the complete hand-off of release 1.0 in ``build/handoff/``, since the ECO'd top's pin table must equal that of release 1.0's hand-off, and its pin orders those of this document and of release 1.0's hand-off. ``make handoff-bad-inputs-eco1`` adds a bad input on which that comparison must fail: two pins of the top exchanged.
 
-Each expanded copy is checked in OpenSTA (``sta``) at ss, tt and ff by ``scripts/check_sdc.tcl``, on the package's netlist and SPEF. One session reads the source set with the sign-off installation. A second reads the expanded copy with ``source`` disabled, and fails on any warning or error while it is read. The constraints that the timer writes back from both sessions must match line for line, apart from the name of the reference register. Where the two sessions name different reference registers for a clock, the check measures the difference of their clock arrivals, early and late, in the second session, and holds it to 10 ps. The worst setup and hold slack and the setup and hold slack at every port must agree within that difference plus 0.5 ps. ``make handoff-bad-inputs`` runs each check of the hand-off once more on a bad input, on which it must fail: the source set in place of the expanded copy, an expanded copy without its slew limit, with an unknown reference register or with the clock root buffer's output as the reference of ``clk``, a source set whose setup slack at ``prim_ready`` is moved by 0.1 ns, a source set that names a missing port, a partition view changed after its stamp, a pin that no neighbour takes, and a file in the package that no step made.
+Each expanded copy is checked in OpenSTA (``sta``) at ss, tt and ff by ``scripts/check_sdc.tcl``, on the package's netlist and SPEF. One session reads the source set with the sign-off installation. A second reads the expanded copy with ``source`` disabled, and fails on any warning or error while it is read. The constraints that the timer writes back from both sessions must match line for line, apart from the name of the reference register. Where the two sessions name different reference registers for a clock, the check measures the difference of their clock arrivals, early and late, in the second session, and holds it to 10 ps. The worst setup and hold slack and the setup and hold slack at every port must agree within that difference plus 0.5 ps. ``make handoff-bad-inputs`` runs each check of the hand-off once more on a bad input, on which it must fail: the source set in place of the expanded copy, an expanded copy without its slew limit, with an unknown reference register or with the clock root buffer's output as the reference of ``clk``, a source set whose setup slack at ``prim_ready`` is moved by 0.1 ns, a source set that names a missing port, a partition view changed after its stamp, a pin that no neighbour takes, an expanded copy without the reference register of ``clk`` (read by ``make handoff-arrival``), and a file in the package that no step made.
+
+``make handoff-arrival`` reads, on the package in OpenSTA, the clock arrival at the reference register of ``clk`` and ``cfg_clk`` that each expanded copy of the top's ``func`` set names, late and early with the derates of the set, at ss, tt and ff (``scripts/reference_arrival.tcl``). The source set picks as reference the register whose arrival lies nearest the mean at the block's registers, so this arrival stands for the lead that the chip's tree must give the block's clock pins (see `Port budgets`_).
 
 Liberty corners
 ~~~~~~~~~~~~~~~
@@ -241,6 +243,224 @@ What was not checked
 - The expanded constraints are checked in OpenSTA against the source set only, on the flow's extraction. They were not read into the router or into sign-off.
 - No timing with crosstalk was run, because neither the specification nor the sign-off asks for it.
 - The open items of the README apply to the package too, among them the boundary register pairs, which lie within 0.097 ns (release 1.0) and 0.092 ns (release 1.1) of the 0.1 ns limit at ss.
+
+100 MHz grade
+-------------
+
+The 100 MHz grade is release 2.0 once it is signed off. It has the function, ports, modes, scan plan and pin sides of release 1.1 and a core clock of 10.0 ns (Specification, section 100 MHz grade). Its layout blocks are ``hsr_part_100mhz`` and ``hsr_top_100mhz``, with the designs ``hsr_part`` and ``hsr_top``. ``make handoff-grade100 HANDOFF_RUN=<name>`` writes its package into ``build/handoff-grade100/`` (logs in ``build/handoff-logs-grade100/``) with the rules and checks of release 1.0, from ``build/pnr/hsr_part_100mhz`` and ``build/pnr/hsr_top_100mhz``. The package names its files by design as in release 1.1, so ``hsr_top.func.sdc`` in it is a copy of ``constraints/hsr_top_100mhz.func.sdc``, and the manifest gives the source of every file. The package adds ``pins_against_1.1.tsv`` (see `Pins of the grade`_). ``make handoff-bad-inputs-grade100`` runs the bad inputs of release 1.0 on the grade's package, and adds a top pin renamed, which the pin listing must reject.
+
+The integrator changes the items below against release 1.1. Each figure names its run. The runs of the first pass (grade-layout-1, part-grade-signoff-1, top-grade-signoff-1, grade-checks-1) and the hand-off trial on those layouts (handoff-grade-trial-1) precede timing closure of the grade, so their layout figures are replaced by those of the release run.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - release 1.1
+     - 100 MHz grade
+   * - ``clk`` in ``func``
+     - 12.0 ns
+     - 10.0 ns
+   * - ``clk`` and ``cfg_clk`` in ``shift``
+     - 50.0 ns
+     - 50.0 ns
+   * - ``cfg_clk`` in ``func``, asynchronous to ``clk``
+     - 40.0 ns
+     - 40.0 ns
+   * - bound on paths between ``clk`` and ``cfg_clk``, both modes
+     - 12.0 ns
+     - 10.0 ns
+   * - bound on paths from ``rst_n`` and ``cfg_rst_n``, ``func``
+     - 12.0 ns
+     - 10.0 ns
+   * - clock uncertainty, setup and hold
+     - 0.36 and 0.05 ns
+     - 0.36 and 0.05 ns
+
+The values are those of the grade's constraint sets (``constraints/hsr_top_100mhz.func.sdc`` and ``.shift.sdc``), and the sign-off of the first pass timed the top at 10.0 ns (run top-grade-signoff-1, ``period_ns=10``). The reset lengths stay at 4 ``clk`` and 6 ``cfg_clk`` cycles, so the core reset is at least 40 ns long. The chip's constraints must time the links to the block at the 10.0 ns period.
+
+The block's clock tree is deeper, so the chip's tree must reach the block's ``clk`` pin earlier than in release 1.1. The figures below are the arrival at the reference register of each clock, late with the 5% derate of the constraint set, from ``make handoff-arrival-grade100`` on the package of run handoff-grade-trial-1 and ``make handoff-arrival-eco1`` on that of run handoff-eco1-3. The flat insertion of ``clk`` across both levels was 5.432 ns at ss on the first pass (run grade-checks-1), against 4.101 ns in release 1.0 (run release-1).
+
+=========== ====== ============= ============= ==============
+clock       corner release 1.1   first pass    change
+=========== ====== ============= ============= ==============
+``clk``     ss     3.965 ns      5.058 ns      +1.093 ns
+``clk``     tt     2.167 ns      2.755 ns      +0.588 ns
+``clk``     ff     1.440 ns      1.819 ns      +0.379 ns
+``cfg_clk`` ss     1.348 ns      2.016 ns      +0.668 ns
+=========== ====== ============= ============= ==============
+
+Port budgets at 10.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ``-max`` budget on ``clk`` is scaled to the 10.0 ns period, and every ``-min`` budget stays at 0.0 ns. The budgets count from the mean clock arrival at the block's registers as in release 1.1. The budgets on ``cfg_clk`` and those of ``shift`` mode, 40% of 50.0 ns, do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 18 18
+
+   * - ports
+     - clock
+     - release 1.1
+     - grade
+   * - ``prim_valid``, ``prim_sot``, ``prim_data`` in
+     - ``clk``
+     - 4.8 ns
+     - 4.0 ns
+   * - ``prim_ready`` out
+     - ``clk``
+     - 4.8 ns
+     - 4.0 ns
+   * - ``res_ready`` in
+     - ``clk``
+     - 6.0 ns
+     - 5.0 ns
+   * - ``res_valid``, ``res_first``, ``res_last``, ``res_tile``, ``res_data`` out
+     - ``clk``
+     - 6.0 ns
+     - 5.0 ns
+   * - ``pt_in`` in
+     - ``clk``
+     - 6.6 ns
+     - 5.5 ns
+   * - ``pt_out`` out
+     - ``clk``
+     - 5.4 ns
+     - 4.5 ns
+   * - ``scan_mode``, ``scan_en``, and ``scan_in`` and ``scan_out`` but bit 7
+     - ``clk``
+     - 6.0 ns
+     - 5.0 ns
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` in, ``cfg_ack``, ``cfg_rdata`` out
+     - ``cfg_clk``
+     - 16.0 ns
+     - 16.0 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``cfg_clk``
+     - 20.0 ns
+     - 20.0 ns
+
+Primitive link
+~~~~~~~~~~~~~~
+
+In the grade ``prim_ready`` is driven straight from a flop, and ``prim_valid``, ``prim_sot`` and ``prim_data`` go straight into an input register, so each link input has one load inside the block, a flop's D pin. The handshake is that of release 1.1, but ``prim_ready`` now answers a cycle later. A header that finds no free bank is taken, up to two more beats are taken behind it, and ``prim_ready`` falls at the second rising edge after the header's transfer while ``prim_valid`` stays high. It rises one cycle after the bank is free, one cycle later than in release 1.1. A streaming link therefore sees ``prim_ready`` low for one cycle a tile. A geometry block that follows the handshake needs no change, but one that times its beats from the stalls of release 1.1 must allow for the extra cycle. In reset ``prim_ready`` behaves as in release 1.1 (Interface, section Resets). The tile period of 8 + 4N cycles, the output framing and the pass-through latency of 6 cycles do not change, and the bench measured a tile of 208 cycles and a latency of 6 at 10.0 ns (runs part-grade-signoff-1 and top-grade-signoff-1). The behaviour is given in Interface and in Specification, section 100 MHz grade, and the RTL change is in the grade's patch (``grade/grade100.patch``, ``rtl/hsr_loader.sv``).
+
+In the hand-off's check of the top's source set at ss (run handoff-grade-trial-1), ``prim_ready`` keeps 3.756 ns of setup slack beyond its 4.0 ns budget and the link inputs keep 3.188 ns, against 4.580 and 0.496 ns in release 1.1 (run handoff-eco1-3).
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - release 1.1
+     - 100 MHz grade
+   * - top die
+     - 2,267.34 x 1,150.56 um
+     - 2,307.82 x 1,158.72 um
+   * - partition die
+     - 491.28 x 410.72 um
+     - 501.40 x 418.88 um
+   * - partition row, x of ``u_part0`` to ``u_part3``
+     - 105.80, 617.32, 1,128.84, 1,640.36 um
+     - 105.80, 627.44, 1,149.08, 1,670.72 um
+   * - partition row, y and channels
+     - 5.44 um, 20.24 um
+     - 5.44 um, 20.24 um
+
+The grade's outlines and row are given in the record 100 MHz grade, first full pass, section Floorplan, and the figures above are read from the final DEFs of the first pass (run grade-layout-1) and of release 1.1 (run release11-layouts-1). The block stays in R0 with the same neighbours on each edge, and the chip must keep a site of 2,307.82 x 1,158.72 um free for it, 40.48 um wider and 8.16 um taller than in release 1.1.
+
+Pins of the grade
+~~~~~~~~~~~~~~~~~
+
+``scripts/pin_compare.py`` lists every difference of the package's pins against those of release 1.1, read from the final DEFs of the ECO'd top ``hsr_top_eco1`` and of the partition ``hsr_part`` of release 1.0, with the pin orders of both made by ``scripts/pin_orders.py``. It fails where a pin is added, dropped or moved to another edge or layer. The listing is ``pins_against_1.1.tsv`` in the package.
+
+========================= ============================================================================
+column                    content
+========================= ============================================================================
+``level``                 ``hsr_top``, ``hsr_part`` or ``pin orders``
+``item``                  ``die``, ``pin``, ``supply``, ``partition``, ``table row`` or ``text``
+``name``                  pin, strap group (net, layer, direction), instance, or table and first cell
+``field``                 the value that differs, for a pin ``along_um`` (position along its edge,
+                          measured as in `Pin orders`_), ``inset_um`` (distance from its edge) or
+                          ``rank on edge``
+``release_1.1``, ``this`` the value in release 1.1 and in the package
+``change``                the difference, or ``changed``, ``added`` or ``dropped``
+========================= ============================================================================
+
+In run handoff-grade-trial-1 the listing holds 651 rows, against the DEFs of run release11-layouts-1. Every signal pin of release 1.1 is kept with its name, edge and layer, 589 at the top and 555 in the partition, and every pin stays at the die edge. The differences follow from the larger outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - level
+     - differences against release 1.1
+   * - ``hsr_top``
+     - The 144 ``pt_in`` pins on the west edge and the 144 ``pt_out`` pins on the east edge keep their heights, so the pass-through band is unchanged. The 65 ``res_*`` pins on the east edge are 8.16 um higher. The 236 north-edge pins are 2.76 to 37.72 um further east, and ``scan_in[1]`` and ``cfg_addr[4]`` change places in the order along the edge. The met5 straps reach x = 2,302.30 um instead of 2,261.82 um, and ``VPWR`` gains a 21st strap at y = 1,147.84 um on the same 54.40 um pitch.
+   * - ``hsr_part``
+     - The ``pt_in`` and ``pt_out`` pins keep their heights. The 260 north-edge pins move by -1.38 to +11.50 um along the edge, and ``scan_in[0]`` with ``bc_data[6]`` and ``dr_data[38]`` with ``scan_out[7]`` change places. The met4 straps keep their count and centres and reach y = 413.68 um instead of 405.52 um.
+   * - pin orders
+     - 71 rows differ, 67 in position alone and 4 in the supply table. No row changes its layer, edge or neighbour.
+
+The pin orders of the grade are those of the package's ``pin_orders.rst``. The tables in `Pin orders`_ remain those of release 1.0 and 1.1.
+
+Figures of the first pass
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - ``hsr_part_100mhz``
+     - ``hsr_top_100mhz``
+     - run
+   * - setup slack at ss, ``func``
+     - +0.599 ns
+     - +0.126 ns (SRAM paths estimated)
+     - part-grade-signoff-1, top-grade-signoff-1
+   * - hold slack at ff
+     - +0.093 ns
+     - +0.046 ns (SRAM paths estimated)
+     - part-grade-signoff-1, top-grade-signoff-1
+   * - flat setup at ss and hold at ff
+     -
+     - +0.072 and +0.061 ns
+     - grade-checks-1
+   * - core-domain skew, ss and ff
+     -
+     - 0.623 and 0.197 ns
+     - grade-checks-1
+   * - boundary register pairs, ss and ff
+     -
+     - within 0.085 and 0.045 ns
+     - grade-checks-1
+   * - static IR drop, worst rail
+     - 0.040%
+     - 0.122%, an estimate
+     - part-grade-signoff-1, top-grade-signoff-1
+   * - power, bench workload at tt
+     - 9.37 mW
+     - 110.6 mW with the SRAMs at 9.6 mW each, an estimate
+     - part-grade-signoff-1, top-grade-signoff-1
+   * - expanded constraint sets against the source sets, reference register gap at ss, tt, ff
+     - 0.1, 0.1, 0.0 ps
+     - 4.6, 2.0, 1.2 ps
+     - handoff-grade-trial-1
+
+Not checked for the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The package of run handoff-grade-trial-1 was made on the layouts of the first pass, before timing closure, and its views, SPEF, expanded sets and pin listing are written again by the release run.
+- The grade top's views were made for that run (run grade-top-views-1), since the first pass had made the partition's views alone.
+- The listing compares pins and straps, not the LEF obstructions or antenna data of the two releases.
+- The arrival figures are those of one reference register, read in plain OpenSTA, and not the mean that the sign-off measures.
 
 Pin orders
 ----------

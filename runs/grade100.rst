@@ -157,6 +157,32 @@ Run grade20-2 (clean clone of 92a453f, the same command, 49 min 33 s, exit 0) ga
 
 CI with the grade in it passed on clean clones with an empty HOME and environment: run ci-10 on 92a453f (10 passed, 0 failed, 9 min 38 s) and run ci-11 on 700a764 (the same, 11 min 26 s, four threads).
 
+Hand-off trial
+--------------
+
+``make handoff-grade100`` runs the hand-off rules of release 1.0 with the grade's layout blocks and constraint sets, and lists both levels' pins against release 1.1. Its trial on the layouts of grade-layout-1 (run handoff-grade-trial-1) first needed the top's views, which the first pass had not made (run grade-top-views-1). Release 1.1's layouts were rebuilt in the same build folder for the listing (run release11-layouts-1).
+
+.. code-block:: text
+
+   PASS hsr_top ss: hsr_top.func.ss.expanded.sdc read without the sign-off procedures, 1783 constraints as the
+     source set, 592 figures within 0.0046 ns of it, whose reference registers differ in clock arrival by 0.0046 ns
+   pin_compare:   north edge, 236 pins moved along it by +2.760 to +37.720 um
+   pin_compare:   die width_um 2267.340 to 2307.820 um
+   PASS pins: every pin of release 1.1 is kept on its edge and layer; 651 differences in
+     build/handoff-grade100/pins_against_1.1.tsv
+   manifest: 42 files of run handoff-grade-trial-1, commit 797084512c96, work tree clean
+
+============================================ ==================== ====================
+item                                         release 1.1          handoff-grade-trial-1
+============================================ ==================== ====================
+files in the package                         41                   42
+reference register gap at the top, ss        7.9 ps               4.6 ps
+arrival of ``clk`` at its reference, ss      3.965 ns             5.058 ns
+top die                                      2,267.34 x 1,150.56  2,307.82 x 1,158.72
+============================================ ==================== ====================
+
+The release 1.1 column comes from runs handoff-eco1-3 and release11-layouts-1. The package's content is that of the first pass and is made again by the release run. The hand-off's bad inputs all failed on the grade's package as they must (run handoff-bad-grade100-1).
+
 Failed or unchecked
 -------------------
 

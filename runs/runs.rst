@@ -854,3 +854,58 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - "10 passed, 0 failed" in 11 min 26 s. Record 100 MHz grade, first full pass, section Sign-off of the first pass.
+   * - release11-layouts-1
+     - 2026-12-23 20:49, 53b53f3
+     - ``make layout-views BLOCK=hsr_part``, ``make layout-gds layout-views BLOCK=hsr_top`` and ``make eco1``, THREADS=4, in the hand-off's build folder, to have release 1.1's final DEFs to list the grade's pins against
+     - all, to views
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - Both levels of release 1.0 and the ECO'd top to GDS and views in 13 min. The DEFs of release 1.0 match the SHA-256 that ``doc/pin_orders.rst`` names, and the pin orders made from the ECO'd top equal that file. Integration, section 100 MHz grade.
+   * - grade-top-views-1
+     - 2026-12-23 20:40, 53b53f3
+     - ``make layout-views BLOCK=hsr_top_100mhz`` on the layouts of grade-layout-1
+     - views
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - The first pass had made the partition's views alone, and the hand-off needs the top's. Only the antenna reports and the views were made, and no earlier stage ran.
+   * - handoff-grade-trial-1
+     - 2026-12-23 20:56, 7970845
+     - ``make handoff-grade100 HANDOFF_RUN=handoff-grade-trial-1`` on the layouts of grade-layout-1, then ``make handoff-arrival-grade100`` on its package
+     - hand-off
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - 42 files, work tree clean, 1 min 24 s, no file in ``build/pnr`` touched. Every expanded set within the gap plus 0.5 ps; gap at the top 4.6 ps at ss, 2.0 at tt, 1.2 at ff. Pins against release11-layouts-1: every pin kept on its edge and layer, 651 differences listed. Arrival at the reference register of ``clk`` 5.058 ns late at ss. Integration, section 100 MHz grade.
+   * - handoff-5, handoff-eco1-3
+     - 2026-12-23 21:06, 7970845, layouts of release11-layouts-1
+     - ``make handoff HANDOFF_RUN=handoff-5``, ``make handoff-bad-inputs``, ``make handoff-eco1 HANDOFF_RUN=handoff-eco1-3``, ``make handoff-bad-inputs-eco1``, after the hand-off rules took the layout blocks as variables, then ``make handoff-arrival`` and ``handoff-arrival-eco1``
+     - hand-off
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - 41 files each, work tree clean. Gaps at the top 3.0, 1.6, 1.0 ps (1.0) and 7.9, 1.5, 1.1 ps (1.1) at ss, tt and ff, as in handoff-4 and handoff-eco1-2 but 1.1 ps at ff where 1.0 was noted. Pins of 1.1 equal to 1.0's. Each of the 9 and 10 bad inputs of that commit failed. Arrival of ``clk`` at ss 3.886 ns (1.0) and 3.965 ns (1.1).
+   * - handoff-bad-grade100-1
+     - 2026-12-23 21:11, b2bd22d
+     - ``make handoff-bad-inputs-grade100``, ``make handoff-bad-inputs`` and ``make handoff-bad-inputs-eco1`` on the packages of handoff-grade-trial-1, handoff-5 and handoff-eco1-3
+     - hand-off
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - Each of the 11, 10 and 11 checks failed on its bad input with its own message, the renamed top pin of the grade with "FAIL pins: 2 pins added, dropped or moved" and the expanded copy without the reference of ``clk`` with "names no reference register of clk". Integration, section 100 MHz grade.
