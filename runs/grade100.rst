@@ -8,18 +8,18 @@ Patch
 
 ``grade/grade100.patch`` is applied to the 1.1 copy by ``make grade100-source``. It changes no file of ``tb/`` or ``model/``, and ``make grade100-bench-equal`` holds the grade copy's bench and model files equal to those of the 1.1 copy by SHA-256.
 
-======================== ===== ======= ==========================================================
-file                     added removed change
-======================== ===== ======= ==========================================================
-``design.json``          3     3       clock 10.0 ns, the grade's layout setup and constraints
-``designs/hsr_part.json`` 5    4       the same, and the signature unit and run in its bench
-``rtl/hsr_loader.sv``    174   49      link input register and skid entries, two-stage multiplies
-``rtl/hsr_merger.sv``    46    15      counts on a registered copy of ``res_ready``, popped beat copy
-``rtl/hsr_part_setup.sv`` 40   42      partition offsets in two stages
-``rtl/hsr_regs.sv``      52    11      registered read and write select
-``rtl/hsr_signature.sv`` 79    25      registered select, CRC behind the popped beat copy, SIGNATURE from the next value
-``rtl/hsr_top.sv``       12    9       wiring of the popped beat copy
-======================== ===== ======= ==========================================================
+========================= ===== ======= =================================================================================
+file                      added removed change
+========================= ===== ======= =================================================================================
+``design.json``           3     3       clock 10.0 ns, the grade's layout setup and constraints
+``designs/hsr_part.json`` 5     4       the same, and the signature unit and run in its bench
+``rtl/hsr_loader.sv``     174   49      link input register and skid entries, two-stage multiplies
+``rtl/hsr_merger.sv``     46    15      counts on a registered copy of ``res_ready``, popped beat copy
+``rtl/hsr_part_setup.sv`` 40    42      partition offsets in two stages
+``rtl/hsr_regs.sv``       52    11      registered read and write select
+``rtl/hsr_signature.sv``  79    25      registered select, CRC behind the popped beat copy, SIGNATURE from the next value
+``rtl/hsr_top.sv``        12    9       wiring of the popped beat copy
+========================= ===== ======= =================================================================================
 
 First synthesis
 ---------------
