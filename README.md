@@ -133,6 +133,7 @@ Figures that rest on the SRAM's typical-only Liberty (its read path, power and I
 | `make signoff` | both levels from a clean checkout to GDS and views, the ECO'd top of release 1.1 and both levels of the 100 MHz grade, the sign-off command on each of the five configurations (`SIGNOFF_ARGS=--record` records the figures), the own checks, flat timing, the budget record and the worst-path record of each top |
 | `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, DEF, SPEF at each corner, source and expanded SDC of both modes, pin tables, the budget record, the pin orders and a manifest, in `build/handoff/` |
 | `make handoff-eco1` | the same package for release 1.1 in `build/handoff-eco1/`, with the ECO'd top's pin table and pin orders held to those of `make handoff`; needs `make handoff` and `make flat-record-eco1` first |
+| `make handoff-grade100` | the package of the 100 MHz grade (release 2.0) in `build/handoff-grade100/`, from the grade's layouts, with both levels' pins listed against release 1.1 in `pins_against_1.1.tsv`; needs the layouts of release 1.1 (`make eco1` and the partition's views) |
 | `make help` | every other target |
 
 `build/` may be a link to a folder elsewhere; everything in it is rebuilt from the committed files. A stage is redone when the content of its inputs changes.
