@@ -84,12 +84,102 @@ proc size_boundary_clock {inst_name clock_pin families} {
     [expr {$changes eq "" ? "as routed" : [join $changes ", "]}] $low(ss) $high(ss) $low(ff) $high(ff)]
 }
 
-if {$round == 2} {
-  set families [list [lrange $clock_cells 0 4] [lrange $clock_cells 5 end] \
-    {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}]
-  foreach {inst_name clock_pin} $clock_blocks {
-    size_boundary_clock $inst_name $clock_pin $families
+# A raise in the first round can hang a boundary driver on a long new
+# wire, which extracted far slower than its estimate: u_part1's pairs went
+# from -0.038 to -0.285 ns at ss once routed, with the driver's input at
+# 0.457 ns of slew, and no size won them back. A block whose pairs miss
+# 0.09 ns on the second round's wires is therefore tuned again, insertions
+# and raises included, and sized on the third round's.
+proc boundary_pairs_miss {inst_name clock_pin} {
+  foreach corner {ss ff} {
+    lassign [flow::block_offset_range $inst_name $clock_pin $corner] low high
+    if {$low < -0.09 || $high > 0.09} {
+      return 1
+    }
   }
+  return 0
+}
+
+set families [list [lrange $clock_cells 0 4] [lrange $clock_cells 5 end] \
+  {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}]
+if {$round == 2} {
+  set ::retuned_blocks {}
+  foreach {inst_name clock_pin} $clock_blocks {
+    if {[boundary_pairs_miss $inst_name $clock_pin]} {
+      flow::tune_block_clock $inst_name $clock_pin $clock_cells 1 {}
+      lappend ::retuned_blocks $inst_name
+    } else {
+      size_boundary_clock $inst_name $clock_pin $families
+    }
+  }
+}
+if {$round == 3} {
+  foreach {inst_name clock_pin} $clock_blocks {
+    if {$inst_name in $::retuned_blocks} {
+      size_boundary_clock $inst_name $clock_pin $families
+    }
+  }
+}
+
+# The tuning's raises hang clock buffers on long trunk nets, whose sinks
+# then read up to 0.466 ns of slew once routed, over the 90% of the 0.5 ns
+# limit that the stage holds (run top-rev-3). From the second round on, the
+# driver of such a net is sized up within the clock buffers, one size at a
+# time, as long as every block's pairs stay within 0.09 ns.
+proc size_slow_clock_nets {clock_blocks cells limit} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $cells} {
+      continue
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/A]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} {
+      continue
+    }
+    set driver [flow::net_driver [$input getNet]]
+    if {$driver ne "" && [[[$driver getInst] getMaster] getName] in $cells} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  set buffers [lrange $cells 0 4]
+  foreach name [dict keys $drivers] {
+    set inst [dict get $drivers $name]
+    set original [[$inst getMaster] getName]
+    set index [lsearch $buffers $original]
+    if {$index < 0 || $index == [llength $buffers] - 1} {
+      puts "clock: $name ($original) drives a slow clock net and has no larger clock buffer"
+      continue
+    }
+    unset_dont_touch $name
+    set larger [lindex $buffers [expr {$index + 1}]]
+    replace_cell $name $larger
+    set miss 0
+    foreach {inst_name clock_pin} $clock_blocks {
+      if {[boundary_pairs_miss $inst_name $clock_pin]} {
+        set miss 1
+      }
+    }
+    if {$miss} {
+      replace_cell $name $original
+      puts "clock: $name kept at [string map {sky130_fd_sc_hd__ {}} $original], a larger size moves the pairs past 0.09 ns"
+    } else {
+      puts "clock: $name sized to [string map {sky130_fd_sc_hd__ {}} $larger] for the slew of its net"
+    }
+    set_dont_touch $name
+  }
+}
+
+if {$round >= 2} {
+  size_slow_clock_nets $clock_blocks $clock_cells 0.44
 }
 
 # repairs as in release 1.0
