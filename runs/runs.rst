@@ -953,3 +953,102 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - Each of the 11, 10 and 11 checks failed on its bad input with its own message, the renamed top pin of the grade with "FAIL pins: 2 pins added, dropped or moved" and the expanded copy without the reference of ``clk`` with "names no reference register of clk". Integration, section 100 MHz grade.
+   * - grade-flat-1
+     - 2026-12-23 20:29, 53b53f3
+     - ``make flat-grade100`` on the first-pass layouts of e03b92f, rebuilt on this machine equal to grade-layout-1 (netlists 981550ce and 6159635d)
+     - flat, final
+     - +0.072
+     - 0.000
+     - +0.061
+     - —
+     - —
+     - —
+     - PASS at ss and ff, insertion 5.432 ns, skew 0.623 and 0.197 ns, pairs 0.085 and 0.045 ns. Its port tables are kept in ``runs/flat-before-grade100`` and gave the single budget revision (Specification, section Grade port budgets). Record 100 MHz grade, section Budget revision.
+   * - cts-repair-1
+     - 2026-12-23 21:20, 53b53f3
+     - trials of the setup repair after the tree on the first-pass top's ``3_cts`` database, each taken back: the flow's repair of failing paths alone with several options, a full repair, and sizing with pin swaps alone
+     - clock tree
+     - -0.778 as loaded
+     - -3.851
+     - —
+     - —
+     - —
+     - —
+     - The repair of failing paths alone made no move under any option (its table holds the first and final rows only). A full repair reached +0.630 ns with 1,579 buffers removed, 3,141 inserted and 3,870 cells sized; sizing and pin swaps alone reached +0.035 ns with 3,451 cells sized and no buffer. Record 100 MHz grade, section Closure.
+   * - part-rev-1
+     - 2026-12-23 21:00, cb7f2bf
+     - grade partition on the revised budgets, synthesis to views, THREADS=8
+     - all, to views
+     - +0.214
+     - 0.000
+     - +0.114
+     - —
+     - —
+     - 7,029 cells
+     - placed +0.084, after the tree +0.246, global route +0.242. The worst path is the setup offset adder (``pin_data`` to ``pass_base``), which synthesis had met with 0.04 ns to spare by its estimate.
+   * - part-grade-signoff-2
+     - 2026-12-23 21:45, 89815e4
+     - ``signoff run signoff/hsr_part_100mhz.toml`` on part-rev-1
+     - sign-off
+     - +0.244
+     - —
+     - +0.112
+     - —
+     - —
+     - die 210,026 um2
+     - SIGNOFF FAIL, 27 passed: sdc (the configuration still named the first budgets, so every revised port failed its entry) and record (figures changed). Run part-sdc-1 passes sdc on the configuration with the revised budgets.
+   * - top-rev-1
+     - 2026-12-23 21:40, 89815e4
+     - grade top on part-rev-1's views, the repair after the tree sizing cells and swapping pins
+     - all, to GDS
+     - -0.249
+     - -0.312
+     - +0.072
+     - —
+     - —
+     - —
+     - placed -0.698, after the tree -0.306 ns (3,667 cells sized, against -0.689 in the first pass), global route -0.272, final -0.249 ns on ``partial_x_low[4]`` to ``product_x[16]``: nine ``fa_2`` in a ripple chain (7.3 ns) and the capture clock 0.28 ns early. The repair at global route made no move. Not signed off.
+   * - synth-grade-3
+     - 2026-12-23 22:15, 602272a
+     - ``make synth-grade100`` with the synthesis sets, 0.3 ns more setup uncertainty
+     - synthesis
+     - +0.02 by the estimate
+     - —
+     - —
+     - —
+     - —
+     - partition 6,954 cells, top 6,907
+     - The product adder's arrival by the estimate fell from 9.363 to 9.092 ns against a required time 0.28 ns earlier. The partition's latest path moved to the lanes.
+   * - part-rev-2
+     - 2026-12-23 22:25, 602272a
+     - grade partition on synth-grade-3, to views
+     - all, to views
+     - +0.281
+     - 0.000
+     - +0.082
+     - —
+     - —
+     - 6,954 cells
+     - placed -0.093, after the tree +0.310, global route +0.277. The worst path is ``scan_in`` into ``u_setup`` in ``func``, whose revised budget of 7.75 ns leaves 1.89 ns inside.
+   * - part-grade-signoff-3
+     - 2026-12-23 22:35, 602272a
+     - ``signoff run signoff/hsr_part_100mhz.toml`` on part-rev-2
+     - sign-off
+     - +0.321
+     - —
+     - +0.083
+     - —
+     - —
+     - die 210,026 um2
+     - 28 passed, record failed alone (setup and power changed from the recorded first pass), to be recorded by the release run.
+   * - top-rev-2
+     - 2026-12-23 22:45, 602272a
+     - grade top on part-rev-2's views
+     - all, to the ECO
+     - +0.218 after the ECO
+     - 0.000
+     - +0.028
+     - —
+     - —
+     - —
+     - placed -0.217, after the tree +0.139, global route +0.196. The ECO failed: u_part1's boundary pairs went from -0.038 to -0.285 ns at ss once the first round's raised clock buffer was routed, and five clock pins kept under a tenth of their slew limit (0.457 ns against 0.45 at ``u_part1_boundary3_clock_driver/A``). Record 100 MHz grade, section Closure.
