@@ -121,12 +121,36 @@ if {$round == 3} {
   }
 }
 
-# The tuning's raises hang clock buffers on long trunk nets, whose sinks
-# then read up to 0.466 ns of slew once routed, over the 90% of the 0.5 ns
-# limit that the stage holds (run top-rev-3). From the second round on, the
-# driver of such a net is sized up within the clock buffers, one size at a
-# time, as long as every block's pairs stay within 0.09 ns.
-proc size_slow_clock_nets {clock_blocks cells limit} {
+# The tuning's raises hang boundary drivers of several blocks on one trunk
+# net: clknet_5_6__f_clk carried those of u_part1 and u_part2 beside a leaf
+# buffer, behind a clkbuf_8, and read 0.461 ns of slew once routed (run
+# top-rev-5). Its whole subtree came late, u_regs' gated counters and an
+# SRAM's capture flops among it, and the flat core-domain skew rose to
+# 0.810 ns. From the second round on, the driver of such a net is sized up
+# within the clock buffers, and the blocks' boundary drivers are sized
+# again where the pairs then miss 0.09 ns. The move is taken back where
+# they still miss.
+proc clock_cell_masters {families} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in [concat {*}$families]} {
+      dict set masters [$inst getName] $master
+    }
+  }
+  return $masters
+}
+
+proc any_pairs_miss {clock_blocks} {
+  foreach {inst_name clock_pin} $clock_blocks {
+    if {[boundary_pairs_miss $inst_name $clock_pin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc size_slow_clock_nets {clock_blocks cells families limit} {
   set block [ord::get_db_block]
   set drivers [dict create]
   foreach inst [$block getInsts] {
@@ -159,27 +183,121 @@ proc size_slow_clock_nets {clock_blocks cells limit} {
       puts "clock: $name ($original) drives a slow clock net and has no larger clock buffer"
       continue
     }
+    set saved [clock_cell_masters $families]
     unset_dont_touch $name
     set larger [lindex $buffers [expr {$index + 1}]]
     replace_cell $name $larger
-    set miss 0
-    foreach {inst_name clock_pin} $clock_blocks {
-      if {[boundary_pairs_miss $inst_name $clock_pin]} {
-        set miss 1
+    set_dont_touch $name
+    if {[any_pairs_miss $clock_blocks]} {
+      foreach {inst_name clock_pin} $clock_blocks {
+        if {[boundary_pairs_miss $inst_name $clock_pin]} {
+          size_boundary_clock $inst_name $clock_pin $families
+        }
       }
     }
-    if {$miss} {
-      replace_cell $name $original
-      puts "clock: $name kept at [string map {sky130_fd_sc_hd__ {}} $original], a larger size moves the pairs past 0.09 ns"
+    if {[any_pairs_miss $clock_blocks]} {
+      dict for {cell master} $saved {
+        if {[[[$block findInst $cell] getMaster] getName] ne $master} {
+          unset_dont_touch $cell
+          replace_cell $cell $master
+          set_dont_touch $cell
+        }
+      }
+      puts "clock: $name kept at [string map {sky130_fd_sc_hd__ {}} $original], the pairs miss 0.09 ns with a larger size"
     } else {
       puts "clock: $name sized to [string map {sky130_fd_sc_hd__ {}} $larger] for the slew of its net"
     }
-    set_dont_touch $name
   }
 }
 
 if {$round >= 2} {
-  size_slow_clock_nets $clock_blocks $clock_cells 0.44
+  size_slow_clock_nets $clock_blocks $clock_cells $families 0.44
+}
+
+# Neither a larger trunk driver nor larger clock gates (run top-rev-7,
+# skew 0.818 ns) brought that subtree in. In the second round the boundary
+# drivers that hang on such a slow net are moved behind a buffer of their
+# own, so that the net keeps its tree buffers alone. The blocks whose pairs
+# then miss 0.09 ns are tuned again, and sized in the third round. The
+# buffer is taken out again where a pair still misses.
+proc split_slow_clock_nets {clock_blocks cells families limit} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $cells} {
+      continue
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/A]
+    if {$pin ne "" && max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $limit} {
+      dict set nets [[$input getNet] getName] [$input getNet]
+    }
+  }
+  set split 0
+  dict for {net_name net} $nets {
+    set moved {}
+    set kept 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set name [[$iterm getInst] getName]
+      if {[regexp {_boundary[0-9]+_clock_driver$|_clock_delay[0-9]+$} $name]} {
+        lappend moved [get_pins $name/[[$iterm getMTerm] getName]]
+      } else {
+        incr kept
+      }
+    }
+    if {[llength $moved] == 0 || $kept == 0} {
+      continue
+    }
+    set saved [clock_cell_masters $families]
+    foreach pin $moved {
+      unset_dont_touch [get_full_name [get_cells -of_objects $pin]]
+    }
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $moved \
+      -location [flow::load_location $moved] -buffer_name clock_trunk_split$split -net_name clock_trunk_split$split]
+    if {$buffer eq ""} {
+      flow::fail "no buffer could be put ahead of the boundary drivers on $net_name"
+    }
+    foreach pin $moved {
+      set_dont_touch [get_full_name [get_cells -of_objects $pin]]
+    }
+    foreach {inst_name clock_pin} $clock_blocks {
+      if {[boundary_pairs_miss $inst_name $clock_pin]} {
+        flow::tune_block_clock $inst_name $clock_pin $cells 1 {}
+        if {$inst_name ni $::retuned_blocks} {
+          lappend ::retuned_blocks $inst_name
+        }
+      }
+    }
+    if {[any_pairs_miss $clock_blocks]} {
+      foreach pin $moved {
+        unset_dont_touch [get_full_name [get_cells -of_objects $pin]]
+      }
+      remove_buffers $buffer
+      dict for {cell master} $saved {
+        set inst [$block findInst $cell]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+          unset_dont_touch $cell
+          replace_cell $cell $master
+          set_dont_touch $cell
+        }
+      }
+      puts "clock: $net_name keeps its [llength $moved] boundary drivers, a pair misses 0.09 ns behind a buffer"
+    } else {
+      set_dont_touch clock_trunk_split$split
+      puts "clock: [llength $moved] boundary drivers of $net_name moved behind clock_trunk_split$split"
+      incr split
+    }
+  }
+}
+
+if {$round == 2} {
+  split_slow_clock_nets $clock_blocks $clock_cells $families 0.44
 }
 
 # repairs as in release 1.0

@@ -134,18 +134,3 @@ set eco_setup_margin 0.05
 set eco_slew_margin 20
 set eco_rounds 6
 set antenna_buffer sky130_fd_sc_hd__buf_16
-
-# Six clock pins on two trunk nets, on which the boundary tuning hangs its
-# raised buffers, keep less than a tenth of the 0.5 ns slew limit after the
-# ECO (0.459 to 0.466 ns at ss, run top-rev-4). A larger driver of either
-# net moves the boundary pairs past 0.09 ns, so they are waived from the
-# stage's reserve and left to sign-off's check of the limit itself.
-set slew_reserve_waived {
-  u_part1_boundary3_clock_driver/A
-  u_merger/u_part1_clock_delay039322/A
-  u_part2_boundary2_clock_driver/A
-  u_sequencer/u_part2_clock_delay037960/A
-  clkbuf_leaf_10_clk/A
-  clkbuf_5_6__f_clk/X
-}
-

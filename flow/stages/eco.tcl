@@ -178,23 +178,6 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 set_max_transition $slew_limit [current_design]
-
-# pins that a block's setup waives, each with its reason there
-set waived {}
-if {[info exists ::slew_reserve_waived]} {
-  set kept {}
-  foreach item $own {
-    if {[lindex $item 0] in $::slew_reserve_waived} {
-      lappend waived $item
-    } else {
-      lappend kept $item
-    }
-  }
-  set own $kept
-}
-foreach item $waived {
-  puts "flow: above 90% of the slew limit, waived in the block's setup: $item"
-}
 puts "flow: eco leaves [llength $own] pins driven at this level and [llength $outside] driven from outside it above 90% of the slew limit"
 foreach item $outside {
   puts "flow: above 90% of the slew limit, driven from outside this level: $item"
