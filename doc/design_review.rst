@@ -193,4 +193,4 @@ The plan's section on the 100 MHz grade was reviewed by reading, against the loc
      - low
      - The register-to-register data budget at 10.0 ns is about 9.0 ns, not 9.2 ns, since the worst paths of release 1.1 spend 0.9 to 1.1 ns outside the data path.
      - The fixes aim at 9.0 ns of data delay.
-     - Placed timing of both levels before routing, in the record 100 MHz grade, first full pass.
+     - Placed timing of both levels before routing, in the record 100 MHz grade.

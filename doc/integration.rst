@@ -373,7 +373,7 @@ Outline
      - 5.44 um, 20.24 um
      - 5.44 um, 20.24 um
 
-The grade's outlines and row are given in the record 100 MHz grade, first full pass, section Floorplan, and the figures above are read from the final DEFs of the first pass (run grade-layout-1) and of release 1.1 (run release11-layouts-1). The block stays in R0 with the same neighbours on each edge, and the chip must keep a site of 2,307.82 x 1,158.72 um free for it, 40.48 um wider and 8.16 um taller than in release 1.1.
+The grade's outlines and row are given in the record 100 MHz grade, section Floorplan, and the figures above are read from the final DEFs of the first pass (run grade-layout-1) and of release 1.1 (run release11-layouts-1). The block stays in R0 with the same neighbours on each edge, and the chip must keep a site of 2,307.82 x 1,158.72 um free for it, 40.48 um wider and 8.16 um taller than in release 1.1.
 
 Pins of the grade
 ~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
-100 MHz grade, first full pass
-==============================
+100 MHz grade
+=============
 
-The 100 MHz grade is a new implementation of both levels at a 10.0 ns core clock with the function of release 1.1 (Specification, section 100 MHz grade). This record gives the grade's patch, its first synthesis, the RTL timing fixes, the floorplan, placed timing and the first full pass through sign-off, with what failed or went unchecked. The runs are those of ``runs/runs.rst``.
+The 100 MHz grade is a new implementation of both levels at a 10.0 ns core clock with the function of release 1.1 (Specification, section 100 MHz grade). This record gives the grade's patch, its first synthesis, the RTL timing fixes, the floorplan, placed timing, the first full pass through sign-off, the single budget revision, closure and release 2.0, with what failed or went unchecked. The runs are those of ``runs/runs.rst``.
 
 Patch
 -----
@@ -198,10 +198,73 @@ top die                                      2,267.34 x 1,150.56  2,307.82 x 1,1
 
 The release 1.1 column comes from runs handoff-eco1-3 and release11-layouts-1. The package's content is that of the first pass and is made again by the release run. The hand-off's bad inputs all failed on the grade's package as they must (run handoff-bad-grade100-1).
 
+Budget revision
+---------------
+
+The grade partition's port budgets were revised once, from flat timing of the first-pass layouts with extracted parasitics at ss and ff (run grade-flat-1, which rebuilt the layouts of grade-layout-1 with equal netlists and gave the same figures as grade-checks-1). The method is release 1.0's: the latest top-side figure of the four instances at ss plus 0.5 ns, and the earliest at ff less 0.1 ns, on a 0.05 ns grid, with ``pt_out`` from the neighbour's ``pt_in`` budget. ``scripts/budget_revision.tcl`` derives the figures from the run's tables, kept in ``runs/flat-before-grade100``, and ``scripts/port_loads.tcl`` reads the top-side loads. The derivation table is in Specification, section Grade port budgets, and the constraint sets carry the figures by group.
+
+.. code-block:: text
+
+   pt wire: at most 0.026 ns at ss (u_part1.pt_out[101] to u_part2.pt_in[101]), allowance 0.20 ns
+   pt_out -max: 10.00 - 0.36 - 3.30 + 0.20 = 6.54 ns
+   u_part3  scan_out  8  33.2  u_part3/scan_out[4]
+   u_part2  dr_valid  1  26.6  u_part2/dr_valid
+
+Every input budget but the scan links fell from 5.0 ns to between 1.7 and 3.3 ns, and the outputs ``dr_*`` to 1.65 and 1.9 ns. The scan links rose to 7.75 ns in and 7.9 ns out, because the top's chain links, lengthened by the shift mode's hold repair, arrive late in ``func``, and ``pt_out`` rose to 6.55 ns. The ``scan_out`` load rose from 15 to 45 fF. The first sign-off of the revised partition (run part-grade-signoff-2) failed its ``sdc`` check, because the configuration still named the first budgets. The configuration now holds the revised figures by group in both modes (run part-sdc-1).
+
+The budget record ``runs/budgets_grade100.rst`` gives each port with its first and revised budget and its flat slack in each instance before and after.
+
+Closure
+-------
+
+Both levels were laid out again on the revised set. Four causes were found and fixed in turn, each at its source, and the runs are those of ``runs/runs.rst``.
+
+Setup repair after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the tree the first-pass top stood at -0.689 ns on 18 loader ends, and the repair after the tree changed nothing. Its own output shows why. The top's repair is limited to the cells of failing paths (``repair_failing_paths_only``, kept since release 1.0 because a repair of the whole design rebuffered the broadcast into the rows beside the boundary registers). On the placement's estimates that mode made no move at all. Its table held only the first and the final row, whatever else was given (run cts-repair-1, five trials on the first pass's database, each taken back):
+
+.. code-block:: text
+
+        0 |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.778 |       -3.9 |     14 | u_store/u_sram3/u_macro/din0[24]
+    final |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.778 |       -3.9 |     14 | u_store/u_sram3/u_macro/din0[24]
+
+The failing paths were of three kinds: the write path to an SRAM, whose slew buffers ran 2.7 mm for 0.9 mm of distance, with the SRAM's clock 0.43 ns early; the loader's multiply adders, bound by logic, with the capture clock 0.2 ns early; and ``res_ready`` into the signature's store gate, which sits 1.44 ns early in the tree. A full repair met timing (+0.630 ns) but replaced 1,579 buffers with 3,141 and sized 3,870 cells. Sizing with pin swaps alone met it too (+0.035 ns) with 3,451 cells sized and no buffer added, which leaves the rows beside the boundary registers as they were. The grade top's repair after the tree therefore sizes and swaps pins alone (``tree_repair_sizing_only``), and the repair at global route stays limited to failing paths, where it works.
+
+=========================== ============= ============= =============
+top, worst setup at ss      first pass    top-rev-1     top-rev-2
+=========================== ============= ============= =============
+placed                      -0.329        -0.698        -0.217
+after the tree              -0.689        -0.306        +0.139
+global route                +0.056        -0.272        +0.196
+final                       +0.072        -0.249        +0.218
+=========================== ============= ============= =============
+
+Synthesis margin
+~~~~~~~~~~~~~~~~
+
+Run top-rev-1 met the after-tree goal, but ended at -0.249 ns on ``partial_x_low[4]`` to ``product_x[16]``, a ripple of nine ``fa_2`` cells of 7.3 ns with the capture clock 0.28 ns early, which no repair at or after global route could shorten. Synthesis builds each adder as small as its timing allows, and by its own estimate of the layout it had met 10.0 ns with 0.03 ns to spare on this adder and 0.04 ns on the partition's offset adders. Both levels are now synthesized against the functional sets with 0.3 ns more setup uncertainty (``constraints/hsr_*_100mhz.synth.sdc``), which covers the skew that the tree puts on those ends. The product adder's estimated arrival fell from 9.363 to 9.092 ns (run synth-grade-3), at +33 cells at the top and -75 in the partition, and the top's final setup rose to +0.218 ns (run top-rev-2).
+
+Boundary clocks and core skew in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the new layouts the routed ECO first failed (run top-rev-2). Its first round tunes the boundary pairs on extracted wires and may raise a boundary driver one level up the tree. For ``u_part1`` it predicted pairs within 0.04 ns, but the raised driver hung on a long trunk net, and once routed the pairs read -0.285 ns at ss, which no size of the second round won back. Five clock pins on that net also kept under a tenth of their 0.5 ns slew limit, against the stage's reserve. A block whose pairs miss 0.09 ns on the second round's wires is now tuned again, raises and insertions included, and sized on the third round's (``u_part1`` from -0.285 to -0.043 ns, run top-rev-3).
+
+Flat timing on that layout (run grade-flat-2) then failed one target: the core-domain skew at ss was 0.810 ns against 0.8 ns. The latest registers were ``u_regs``' gated counters and the capture flops of ``u_sram2``, all below one trunk net, ``clknet_5_6__f_clk``. The tuning had hung four boundary drivers of ``u_part1`` and ``u_part2`` on it beside a leaf buffer, behind a ``clkbuf_8``, and it read 0.461 ns of slew. Three fixes were tried:
+
+================================================================= ==================== ===========================================
+fix                                                               run                  result
+================================================================= ==================== ===========================================
+a larger trunk driver, the boundary drivers sized again           top-rev-4, top-rev-6 pairs missed 0.09 ns in every round, taken back
+larger clock gates ahead of the late registers                    top-rev-7            skew 0.818 ns, the gates loaded the trunk more
+the boundary drivers behind a buffer of their own, blocks retuned top-rev-9            skew 0.731 ns, pairs 0.081 ns, no slow pin
+================================================================= ==================== ===========================================
+
+The third is kept. The first stays in the ECO script, since it may serve another layout, and takes itself back here. The second was removed. On the way, run top-rev-8 showed that the split's taking back failed while the moved drivers were under ``dont_touch``, which left ``u_part1``'s pairs at -0.440 ns. The flat check caught the fault (boundary pairs 0.439 ns at ss). The taking back now frees the drivers first; it was not exercised again, since the split held in run top-rev-9.
+
 Failed or unchecked
 -------------------
 
 - The locked bench's ``registers`` run failed at 10.0 ns on the 1.1 copy with seeds 1 and 3 ("the bit is clear with the fault 6 cycles after the write, but set a cycle earlier"). Its fault-clear sweep places the clearing write by real time, and at 10.0 ns the write lands 6, 9 or 10 edges after the aimed cycle from one step to the next, so the expected single switch of the outcome can come twice. The RTL leaves the bit set exactly when the fault lands at or after the clear. On the frozen patch the extra link cycle moves the phases, and the run passes with seeds 1 to 6, but the weakness of the sweep stays. The own bench of the FAULT clear places every access by clock edge and passed on both copies (run fault-clear-1). Its own limits are in the Specification, section FAULT clear against a fault of the same cycle.
-- Placed flat timing is the only flat figure before routing. Flat timing after the tree and at global route was not run.
-- The top's setup repair after the tree changes nothing (see Placed timing); it is kept as in release 1.0 for its congestion reason.
+- Flat timing is run as placed, at global route and final, not after the tree.
 - Mutant survivors of the partition: 9 (``lane[2].old_key[0]`` stuck at 0), 11 (``eval_end`` never reset), 17 (``tile_open`` stuck at 1), 29 (``eval_pass`` never reset), and in the control draw 90, 99, 101 (``pin_start``, ``pass_valid``, ``pin_valid`` never reset) and 107 (a ``tile_open_next`` term stuck at 1). Of the top: 8 (a partition record gate's clock inverted) and 28 (``u_setup.data_enable`` stuck at 1). These are the kinds of survivors of release 1.0 (record Mutant survivors), and no grade bench was written for them yet. Survivor 29 was traced in run grade-mutant-trace-1 and differs only in the first cycle of a partition reset, with no pixel write or port changed (record Mutant survivors, section 100 MHz grade).

@@ -732,7 +732,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - partition 6,684 cells, 2,474 flops, 81,498 um2; top 6,248 cells, 2,820 flops
-     - Partition outline sized from it at 50%. Record 100 MHz grade, first full pass.
+     - Partition outline sized from it at 50%. Record 100 MHz grade.
    * - grade-rtl-1
      - 2026-12-23, work trees of dc2744b
      - synthesis of each RTL fix before and after with the grade's constraints, the loader alone at a 5.0 ns stress period, and the partition placed with release 1.0's flow (scratch runs), with the locked bench after each step
@@ -743,7 +743,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - —
-     - Each fix kept: link and multiply, offsets, merger, select registers, signature. Record 100 MHz grade, first full pass, section RTL timing fixes.
+     - Each fix kept: link and multiply, offsets, merger, select registers, signature. Record 100 MHz grade, section RTL timing fixes.
    * - grade-synth-2
      - 2026-12-23, dc2744b
      - synthesis of the frozen grade patch (link input register, multiplies, offsets, merger, select registers, signature)
@@ -754,7 +754,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - partition 6,902 cells, 2,349 flops, 80,641 um2; top 6,874 cells, 3,237 flops, 856,739 um2
-     - Cell counts of the RTL freeze. Record 100 MHz grade, first full pass.
+     - Cell counts of the RTL freeze. Record 100 MHz grade.
    * - grade-layout-1
      - 2026-12-23, e03b92f
      - both grade levels to GDS and views (``make layout-gds layout-views BLOCK=hsr_part_100mhz`` and ``hsr_top_100mhz``)
@@ -765,7 +765,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - partition 6 derated edges, top 16, none over the tracks
      - 0 DRC, 0 antenna
      - partition die 501.40 x 418.88 um, top 2,307.82 x 1,158.72 um
-     - First full pass; and2_0 padding removed the one npc.2 fault of the earlier partition. Record 100 MHz grade, first full pass.
+     - First full pass; and2_0 padding removed the one npc.2 fault of the earlier partition. Record 100 MHz grade.
    * - part-grade-signoff-1
      - 2026-12-23, e03b92f
      - ``signoff run signoff/hsr_part_100mhz.toml --record`` on grade-layout-1
@@ -776,7 +776,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - die 210,026 um2
-     - SIGNOFF PASS, 27 checks. Record 100 MHz grade, first full pass.
+     - SIGNOFF PASS, 27 checks. Record 100 MHz grade.
    * - top-grade-signoff-1
      - 2026-12-23, e03b92f
      - ``signoff run signoff/hsr_top_100mhz.toml --record`` on grade-layout-1
@@ -787,7 +787,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - die 2,674,115 um2
-     - SIGNOFF PASS, 30 checks. Record 100 MHz grade, first full pass.
+     - SIGNOFF PASS, 30 checks. Record 100 MHz grade.
    * - grade-checks-1
      - 2026-12-23, e03b92f
      - ``make own-checks-grade100 flat-grade100 flat-record-grade100 worst-paths-grade100`` on grade-layout-1
@@ -798,7 +798,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - —
-     - All pass: insertion 5.432 ns, skew 0.623/0.197 ns, pairs 0.085/0.045 ns, res_ready paths +0.696/+0.664 ns. Record 100 MHz grade, first full pass.
+     - All pass: insertion 5.432 ns, skew 0.623/0.197 ns, pairs 0.085/0.045 ns, res_ready paths +0.696/+0.664 ns. Record 100 MHz grade.
    * - grade-flat-placed-1
      - 2026-12-23, d34ec4e
      - ``make flat-placed-grade100``: flat timing of both placed levels with placement parasitics and ideal clocks
@@ -809,7 +809,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - —
-     - Within the 0.5 ns goal before routing; the target's zero-slack verdict fails, as expected before routing. Record 100 MHz grade, first full pass.
+     - Within the 0.5 ns goal before routing; the target's zero-slack verdict fails, as expected before routing. Record 100 MHz grade.
    * - grade20-1
      - 2026-12-23, ec7d18e
      - ``make signoff THREADS=8`` on a clean clone: releases 1.0 and 1.1 and the grade
@@ -820,7 +820,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - —
-     - hsr_part, hsr_top, hsr_top_eco1 SIGNOFF PASS (29, 31, 32); their DEF, netlists, SPEF and views equal to release11-2 by SHA-256, GDS by time stamps only. Own checks, flat timing and records of all three passed. The grade partition failed DRC (npc.2, before the padding) and record (no row yet), and the grade top failed DRC (the partition's fault), LVS and levels through the partition's verdict, and record. 49 min 44 s. Record 100 MHz grade, first full pass.
+     - hsr_part, hsr_top, hsr_top_eco1 SIGNOFF PASS (29, 31, 32); their DEF, netlists, SPEF and views equal to release11-2 by SHA-256, GDS by time stamps only. Own checks, flat timing and records of all three passed. The grade partition failed DRC (npc.2, before the padding) and record (no row yet), and the grade top failed DRC (the partition's fault), LVS and levels through the partition's verdict, and record. 49 min 44 s. Record 100 MHz grade.
    * - ci-10
      - 2026-12-23, 92a453f
      - ``.ci/run`` on a clean clone with an empty HOME and an empty environment
@@ -831,7 +831,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - —
-     - "10 passed, 0 failed" in 9 min 38 s, the grade's lock, design, bench, coverage and mutants, partition placement, equivalence and early sign-off of both grade levels among them. Record 100 MHz grade, first full pass, section Sign-off of the first pass.
+     - "10 passed, 0 failed" in 9 min 38 s, the grade's lock, design, bench, coverage and mutants, partition placement, equivalence and early sign-off of both grade levels among them. Record 100 MHz grade, section Sign-off of the first pass.
    * - grade20-2
      - 2026-12-23, 92a453f
      - ``make signoff THREADS=8`` on a clean clone: releases 1.0 and 1.1 and the grade, five configurations
@@ -842,7 +842,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - —
-     - SIGNOFF PASS hsr_part 29, hsr_top 31, hsr_top_eco1 32, hsr_part_100mhz 28 (record included), hsr_top_100mhz 31; own checks, flat timing, records and floorplan checks of all three tops pass; exit 0 in 49 min 33 s. DEF, netlists and SPEF of 1.0 and 1.1 equal to release11-2 and those of the grade equal to grade-layout-1 by SHA-256. Records came out equal but for their dates. On the same clone pulled to 700a764, make flat and flat-eco1 gave the same figures with the changed flat loader, and make flat-placed-grade100 the same as grade-flat-placed-1. Record 100 MHz grade, first full pass.
+     - SIGNOFF PASS hsr_part 29, hsr_top 31, hsr_top_eco1 32, hsr_part_100mhz 28 (record included), hsr_top_100mhz 31; own checks, flat timing, records and floorplan checks of all three tops pass; exit 0 in 49 min 33 s. DEF, netlists and SPEF of 1.0 and 1.1 equal to release11-2 and those of the grade equal to grade-layout-1 by SHA-256. Records came out equal but for their dates. On the same clone pulled to 700a764, make flat and flat-eco1 gave the same figures with the changed flat loader, and make flat-placed-grade100 the same as grade-flat-placed-1. Record 100 MHz grade.
    * - ci-11
      - 2026-12-23, 700a764
      - ``.ci/run`` on a clean clone with an empty HOME and an empty environment, THREADS=4
@@ -853,7 +853,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - —
-     - "10 passed, 0 failed" in 11 min 26 s. Record 100 MHz grade, first full pass, section Sign-off of the first pass.
+     - "10 passed, 0 failed" in 11 min 26 s. Record 100 MHz grade, section Sign-off of the first pass.
    * - fault-clear-1
      - 2026-12-23, 03fdc65
      - ``make own-fault-clear``: the FAULT clear bench on the 1.1 copy at ``clk`` 10.0 and 12.0 ns and on the grade copy at 10.0 ns, four phases of a 40.0 ns ``cfg_clk`` and a 37.0 ns ``cfg_clk`` each
@@ -965,7 +965,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - PASS at ss and ff, insertion 5.432 ns, skew 0.623 and 0.197 ns, pairs 0.085 and 0.045 ns. Its port tables are kept in ``runs/flat-before-grade100`` and gave the single budget revision (Specification, section Grade port budgets). Record 100 MHz grade, section Budget revision.
    * - cts-repair-1
-     - 2026-12-23 21:20, 53b53f3
+     - 2026-12-23 20:45, 53b53f3
      - trials of the setup repair after the tree on the first-pass top's ``3_cts`` database, each taken back: the flow's repair of failing paths alone with several options, a full repair, and sizing with pin swaps alone
      - clock tree
      - -0.778 as loaded
@@ -976,7 +976,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - The repair of failing paths alone made no move under any option (its table holds the first and final rows only). A full repair reached +0.630 ns with 1,579 buffers removed, 3,141 inserted and 3,870 cells sized; sizing and pin swaps alone reached +0.035 ns with 3,451 cells sized and no buffer. Record 100 MHz grade, section Closure.
    * - part-rev-1
-     - 2026-12-23 21:00, cb7f2bf
+     - 2026-12-23 20:41, cb7f2bf
      - grade partition on the revised budgets, synthesis to views, THREADS=8
      - all, to views
      - +0.214
@@ -987,7 +987,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - 7,029 cells
      - placed +0.084, after the tree +0.246, global route +0.242. The worst path is the setup offset adder (``pin_data`` to ``pass_base``), which synthesis had met with 0.04 ns to spare by its estimate.
    * - part-grade-signoff-2
-     - 2026-12-23 21:45, 89815e4
+     - 2026-12-23 20:55, 89815e4
      - ``signoff run signoff/hsr_part_100mhz.toml`` on part-rev-1
      - sign-off
      - +0.244
@@ -998,7 +998,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - die 210,026 um2
      - SIGNOFF FAIL, 27 passed: sdc (the configuration still named the first budgets, so every revised port failed its entry) and record (figures changed). Run part-sdc-1 passes sdc on the configuration with the revised budgets.
    * - top-rev-1
-     - 2026-12-23 21:40, 89815e4
+     - 2026-12-23 20:56, 89815e4
      - grade top on part-rev-1's views, the repair after the tree sizing cells and swapping pins
      - all, to GDS
      - -0.249
@@ -1009,7 +1009,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - placed -0.698, after the tree -0.306 ns (3,667 cells sized, against -0.689 in the first pass), global route -0.272, final -0.249 ns on ``partial_x_low[4]`` to ``product_x[16]``: nine ``fa_2`` in a ripple chain (7.3 ns) and the capture clock 0.28 ns early. The repair at global route made no move. Not signed off.
    * - synth-grade-3
-     - 2026-12-23 22:15, 602272a
+     - 2026-12-23 21:06, 602272a
      - ``make synth-grade100`` with the synthesis sets, 0.3 ns more setup uncertainty
      - synthesis
      - +0.02 by the estimate
@@ -1020,7 +1020,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - partition 6,954 cells, top 6,907
      - The product adder's arrival by the estimate fell from 9.363 to 9.092 ns against a required time 0.28 ns earlier. The partition's latest path moved to the lanes.
    * - part-rev-2
-     - 2026-12-23 22:25, 602272a
+     - 2026-12-23 21:07, 602272a
      - grade partition on synth-grade-3, to views
      - all, to views
      - +0.281
@@ -1031,7 +1031,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - 6,954 cells
      - placed -0.093, after the tree +0.310, global route +0.277. The worst path is ``scan_in`` into ``u_setup`` in ``func``, whose revised budget of 7.75 ns leaves 1.89 ns inside.
    * - part-grade-signoff-3
-     - 2026-12-23 22:35, 602272a
+     - 2026-12-23 21:21, 602272a
      - ``signoff run signoff/hsr_part_100mhz.toml`` on part-rev-2
      - sign-off
      - +0.321
@@ -1042,7 +1042,7 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - die 210,026 um2
      - 28 passed, record failed alone (setup and power changed from the recorded first pass), to be recorded by the release run.
    * - top-rev-2
-     - 2026-12-23 22:45, 602272a
+     - 2026-12-23 21:17, 602272a
      - grade top on part-rev-2's views
      - all, to the ECO
      - +0.218 after the ECO
@@ -1052,3 +1052,146 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - placed -0.217, after the tree +0.139, global route +0.196. The ECO failed: u_part1's boundary pairs went from -0.038 to -0.285 ns at ss once the first round's raised clock buffer was routed, and five clock pins kept under a tenth of their slew limit (0.457 ns against 0.45 at ``u_part1_boundary3_clock_driver/A``). Record 100 MHz grade, section Closure.
+   * - part-sdc-1
+     - 2026-12-23 20:58, 3b8c187
+     - ``signoff run signoff/hsr_part_100mhz.toml --only sdc`` on part-rev-1, the configuration with the revised budgets
+     - sign-off
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - PASS sdc, 20 of 20 items.
+   * - top-rev-3
+     - 2026-12-23 21:37, 602272a and a changed ECO script
+     - the grade top's ECO again: a block whose pairs miss 0.09 ns on the second round is tuned again, insertions and raises included
+     - ECO
+     - +0.218
+     - 0.000
+     - +0.028
+     - —
+     - —
+     - —
+     - ``u_part1``'s pairs from -0.285 to -0.043 ns at ss. The stage failed on six clock pins on one trunk net at 0.459 to 0.466 ns, above 90% of the 0.5 ns limit.
+   * - top-rev-4
+     - 2026-12-23 21:44, the same and a changed ECO script
+     - the ECO with the slow trunk net's driver sized up one step where the pairs allow
+     - ECO
+     - +0.218
+     - 0.000
+     - +0.028
+     - —
+     - —
+     - —
+     - the driver ``clkbuf_5_6__f_clk`` was kept at ``clkbuf_8``, since a larger one moved the pairs past 0.09 ns. The same six pins failed the stage.
+   * - top-rev-5
+     - 2026-12-23 21:59, 1abe85a
+     - the ECO with the six pins waived in the block's setup (the waiver was later dropped)
+     - all, to GDS
+     - +0.218
+     - 0.000
+     - +0.028
+     - —
+     - —
+     - —
+     - passed the stage. Its layouts gave grade-flat-2, grade-flat-grt-1, top-grade-signoff-2 and release20-1.
+   * - grade-flat-2
+     - 2026-12-23 22:05, 1abe85a
+     - ``make flat-grade100`` on top-rev-5 and part-rev-2
+     - flat, final
+     - +0.218
+     - 0.000
+     - +0.012
+     - —
+     - —
+     - —
+     - flat timing passed at ss and ff. Clocks: insertion 5.147 ns, pairs 0.081 and 0.047 ns, but core-domain skew 0.810 ns at ss against 0.8 ns, from ``u_regs/overruns[2]`` (5.147 ns) to ``u_part0/u_pt_stage.q[50]`` (4.337 ns).
+   * - grade-flat-grt-1
+     - 2026-12-23 22:08, 1abe85a
+     - ``make flat-grt-grade100``: both levels flat on their global-route netlists and parasitics after the repair there, propagated clocks
+     - flat, global route
+     - +0.196
+     - 0.000
+     - +0.019
+     - —
+     - —
+     - —
+     - PASS at ss and ff. The route stage was not run again after 1abe85a, so these are also the global routes of ebf4718.
+   * - grade-flat-placed-2
+     - 2026-12-23 22:26, 1abe85a
+     - ``make flat-placed-grade100`` on the placements of part-rev-2 and top-rev-2
+     - flat, placed
+     - -0.227
+     - —
+     - +0.040
+     - —
+     - —
+     - —
+     - 6 top register endpoints below zero at ss, within the placed goal of -0.5 ns; every partition and port class above +0.7 ns.
+   * - top-grade-signoff-2
+     - 2026-12-23 22:13, 1abe85a
+     - ``signoff run signoff/hsr_top_100mhz.toml`` on top-rev-5
+     - sign-off
+     - +0.277
+     - —
+     - +0.019
+     - —
+     - —
+     - die 2,674,118 um2
+     - 29 passed; failed levels (the partition's trial run failed its record alone) and record (cell area 173,450 against 164,810 um2 and wire length, changed from the first pass). Electrical, clocks, DRC, LVS, antennas, IR and every other check passed.
+   * - release20-1
+     - 2026-12-23 22:05 to 22:50, 1abe85a
+     - clean clone, ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
+     - all
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - SIGNOFF PASS at all five configurations (28, 30, 31, 28, 30 checks). Releases 1.0 and 1.1: DEF, netlists and SPEF equal by SHA-256 to the rebuild of 53b53f3 (run release11-layouts-1) and to the DEF sums in the pin orders. Exit 2 on the grade's flat clock check, core-domain skew 0.810 ns. 45 min. Not a release.
+   * - top-rev-6
+     - 2026-12-23 22:12, the ECO script of 1abe85a changed
+     - the trunk driver sized up together with the boundary drivers of the blocks that then miss
+     - ECO
+     - +0.218
+     - 0.000
+     - +0.028
+     - —
+     - —
+     - —
+     - taken back in every round, the pairs missed 0.09 ns. Layout as top-rev-5.
+   * - top-rev-7
+     - 2026-12-23 22:20, the same
+     - clock gates ahead of top registers more than 0.65 ns after the earliest partition clock sized up
+     - ECO, flat clocks
+     - +0.218
+     - 0.000
+     - +0.028
+     - —
+     - —
+     - —
+     - six gates sized to ``sdlclkp_2`` and ``_4``; core-domain skew 0.818 ns, worse, since the larger gates loaded the slow trunk net. Removed.
+   * - top-rev-8
+     - 2026-12-23 22:43, the same
+     - the boundary drivers on the slow trunk net behind a buffer of their own, boundary drivers sized again
+     - ECO, flat clocks
+     - +0.217
+     - 0.000
+     - +0.028
+     - —
+     - —
+     - —
+     - a syntax error and then ``insert_buffer`` refused the drivers under ``dont_touch``; on the third try the split was taken back, but its buffer stayed: skew 0.561 ns, pairs 0.439 ns at ss (``u_part1`` -0.440 ns), failed.
+   * - top-rev-9
+     - 2026-12-23 22:47, the same
+     - the split with the blocks that then miss tuned again
+     - ECO, flat clocks
+     - +0.217
+     - 0.000
+     - +0.028
+     - —
+     - —
+     - —
+     - four boundary drivers moved behind ``clock_trunk_split0``; no pin above 90% of the slew limit; flat insertion 5.068 ns, skew 0.731 and 0.221 ns, pairs 0.081 and 0.047 ns. Kept, committed as ebf4718.

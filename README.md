@@ -10,7 +10,7 @@ The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SR
 
 ### 100 MHz grade (open)
 
-The grade `hsr_part_100mhz` and `hsr_top_100mhz` (Specification, section 100 MHz grade) is the 1.1 copy with the patch `grade/grade100.patch`, laid out with its own constraint sets and block settings. Its first full pass is done and its RTL is frozen; closure and release 2.0 are still to come. On the layouts of commit e03b92f (run grade-layout-1), `signoff run` gave SIGNOFF PASS for `hsr_part_100mhz` (27 checks, run part-grade-signoff-1) and `hsr_top_100mhz` (30 checks, run top-grade-signoff-1), each in its modes `func` and `shift`, and the own checks, flat timing, budget record and worst paths of the grade passed (run grade-checks-1). Placed timing at ss was +0.557 ns for the partition, -0.329 ns for the top and -0.279 ns flat (run grade-flat-placed-1), within the 0.5 ns goal. The record 100 MHz grade, first full pass (`runs/grade100.rst`) gives the patch, the cell counts, each RTL fix with its paths, the floorplan, placed timing and the sign-off lines. No check of the grade failed, so the open-item list `signoff/pending` has no row. A clean-clone `make signoff THREADS=8` (run grade20-2, on 92a453f, 49 min 33 s) rebuilt all three levels of releases 1.0 and 1.1 with DEF, netlists and SPEF equal by SHA-256 to run release11-2, rebuilt the grade's layouts equal to grade-layout-1, and gave SIGNOFF PASS at all five configurations (`hsr_part` 29, `hsr_top` 31, `hsr_top_eco1` 32, `hsr_part_100mhz` 28, `hsr_top_100mhz` 31 checks) with every own check passing. CI with the grade in it passed on a clean clone with an empty HOME (run ci-11 on 700a764, 10 passed, 0 failed, 11 min 26 s).
+The grade `hsr_part_100mhz` and `hsr_top_100mhz` (Specification, section 100 MHz grade) is the 1.1 copy with the patch `grade/grade100.patch`, laid out with its own constraint sets and block settings. Its first full pass is done and its RTL is frozen; closure and release 2.0 are still to come. On the layouts of commit e03b92f (run grade-layout-1), `signoff run` gave SIGNOFF PASS for `hsr_part_100mhz` (27 checks, run part-grade-signoff-1) and `hsr_top_100mhz` (30 checks, run top-grade-signoff-1), each in its modes `func` and `shift`, and the own checks, flat timing, budget record and worst paths of the grade passed (run grade-checks-1). Placed timing at ss was +0.557 ns for the partition, -0.329 ns for the top and -0.279 ns flat (run grade-flat-placed-1), within the 0.5 ns goal. The record 100 MHz grade (`runs/grade100.rst`) gives the patch, the cell counts, each RTL fix with its paths, the floorplan, placed timing and the sign-off lines. No check of the grade failed, so the open-item list `signoff/pending` has no row. A clean-clone `make signoff THREADS=8` (run grade20-2, on 92a453f, 49 min 33 s) rebuilt all three levels of releases 1.0 and 1.1 with DEF, netlists and SPEF equal by SHA-256 to run release11-2, rebuilt the grade's layouts equal to grade-layout-1, and gave SIGNOFF PASS at all five configurations (`hsr_part` 29, `hsr_top` 31, `hsr_top_eco1` 32, `hsr_part_100mhz` 28, `hsr_top_100mhz` 31 checks) with every own check passing. CI with the grade in it passed on a clean clone with an empty HOME (run ci-11 on 700a764, 10 passed, 0 failed, 11 min 26 s).
 
 Open for the grade:
 - The partition port budgets are the first ones, half the period on each side; their single revision from the grade's flat timing is not made yet.
