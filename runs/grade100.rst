@@ -262,6 +262,37 @@ the boundary drivers behind a buffer of their own, blocks retuned top-rev-9     
 
 The third is kept. The first stays in the ECO script, since it may serve another layout, and takes itself back here. The second was removed. On the way, run top-rev-8 showed that the split's taking back failed while the moved drivers were under ``dont_touch``, which left ``u_part1``'s pairs at -0.440 ns. The flat check caught the fault (boundary pairs 0.439 ns at ss). The taking back now frees the drivers first; it was not exercised again, since the split held in run top-rev-9.
 
+Results by stage
+~~~~~~~~~~~~~~~~
+
+Worst slack in ns at ss (setup) and ff (hold) on the layouts of ebf4718. The levels' own figures are the flow's, the final ones sign-off's (run release20-2). Flat timing runs on both levels' netlists: as placed on placement parasitics with ideal clocks (``make flat-placed-grade100``, run grade-flat-placed-2), at global route on the global router's parasitics after its repair with propagated clocks (``make flat-grt-grade100``, run grade-flat-grt-1), and final on extracted parasitics (``make flat-grade100`` in run release20-2). Before extraction the flow's wire estimate takes the slow corner's rules at both corners, so the ff figures there are of that kind.
+
+====================== ============ ============ ============ ============ ============
+level                  placed       after tree   global route final        final hold
+====================== ============ ============ ============ ============ ============
+``hsr_part_100mhz``    -0.093       +0.310       +0.277       +0.321       +0.083
+``hsr_top_100mhz``     -0.217       +0.139       +0.196       +0.277       +0.019
+flat                   -0.227       not run      +0.196       +0.218       +0.021
+====================== ============ ============ ============ ============ ============
+
+Flat setup at ss and hold at ff by class:
+
+====================================== ============ ============ ============ ============ ============ ============
+class                                  placed setup grt setup    final setup  placed hold  grt hold     final hold
+====================================== ============ ============ ============ ============ ============ ============
+inside a partition                     +0.734       +0.413       +0.428       +0.153       +0.123       +0.127
+into a partition                       +2.455       +1.275       +0.922       +0.247       +0.311       +0.311
+out of a partition                     +1.436       +1.341       +1.471       +0.299       +0.176       +0.229
+top register to register, ``clk``      -0.227       +0.196       +0.218       +0.161       +0.056       +0.027
+top register to register, ``cfg_clk``  +33.899      +31.272      +34.257      +0.089       +0.073       +0.109
+SRAM read                              +3.441       +3.416       +3.418       +5.298       +5.084       +5.008
+SRAM write                             +1.497       +1.584       +1.480       +0.288       +0.142       +0.197
+input ports                            +1.975       +0.829       +0.841       +0.040       +0.019       +0.021
+output ports                           +1.436       +1.341       +1.471       +0.224       +0.137       +0.111
+====================================== ============ ============ ============ ============ ============ ============
+
+Against the first pass the top gained setup (+0.126 to +0.277 ns) and flat setup rose from +0.072 to +0.218 ns. The partition gave up setup (+0.599 to +0.321 ns): its worst path is now ``scan_in`` into ``u_setup`` in ``func``, because the revised budget of 7.75 ns follows the top's late scan links and leaves 1.89 ns inside. Flat hold fell from +0.061 to +0.021 ns, on ``prim_data[11]`` into the link input register ``u_loader/in_data[11]``, whose clock arrives 0.24 ns after the mean at ff against an input ``-min`` of 0.0 ns; the hold repair keeps that end at its margin. The ``res_ready`` paths of review finding S4 rose to +0.841 ns (output register enable) and +1.031 ns (store gate) flat. The clock targets: insertion 5.068 ns, core-domain skew 0.731 ns at ss and 0.221 ns at ff, boundary pairs within 0.081 ns at ss and 0.047 ns at ff.
+
 Failed or unchecked
 -------------------
 

@@ -20,6 +20,8 @@ FLAT_PART_SDC ?= constraints/hsr_part.func.sdc
 FLAT_RECORD ?= $(call eco_file,runs/budgets).rst
 # tables of the flat run that the budget revision came from
 FLAT_BEFORE_DIR ?= runs/flat-before
+# section of the specification that gives the revision
+FLAT_RECORD_SECTION ?= Timing budgets
 FLAT_RUN_NOTE ?=
 
 # the specification's clock targets
@@ -76,7 +78,7 @@ flat-clocks:
 # from the last flat-timing run; a session that stopped early left no port
 # table, and the record then fails
 flat-record:
-	@$(TCLSH) scripts/budget_record.tcl $(FLAT_BEFORE_DIR) $(FLAT_DIR) $(FLAT_RECORD) $(call eco_name,flat-record)
+	@FLAT_RECORD_SECTION="$(FLAT_RECORD_SECTION)" $(TCLSH) scripts/budget_record.tcl $(FLAT_BEFORE_DIR) $(FLAT_DIR) $(FLAT_RECORD) $(call eco_name,flat-record)
 
 # Worst setup path at ss and worst hold path at ff of each path class, for
 # the partition alone, the top on the partition's views, and flat. Each

@@ -22,7 +22,7 @@ GRADE_CHECK_SETTINGS = TOP_ECO=grade100 TOP_LAYOUT=$(GRADE_TOP_LAYOUT) OWN_PERIO
   SCAN_TOP_REPORT=$(GRADE_TOP_REPORT) \
   SCAN_CLOCKS_hsr_part="$(GRADE_PART_CHAIN_CLOCKS)" SCAN_CLOCKS_hsr_top="$(GRADE_TOP_CHAIN_CLOCKS)" \
   FLAT_PART=$(GRADE_PART_LAYOUT)/5_final FLAT_SDC=constraints/hsr_top_100mhz.func.sdc \
-  FLAT_PART_SDC=constraints/hsr_part_100mhz.func.sdc FLAT_BEFORE_DIR=runs/flat-before-grade100 WORST_SCRIPT=scripts/worst_named.tcl
+  FLAT_PART_SDC=constraints/hsr_part_100mhz.func.sdc FLAT_BEFORE_DIR=runs/flat-before-grade100 FLAT_RECORD_SECTION="Grade port budgets" WORST_SCRIPT=scripts/worst_named.tcl
 
 GRADE_CHECK_TARGETS := own-checks own-scan own-scan-part own-scan-top own-xcheck own-pt-latency own-bad-inputs \
   flat flat-timing flat-clocks flat-record worst-paths

@@ -1,6 +1,6 @@
 # Sualocin-HSR
 
-Sualocin-HSR is the deferred visibility resolver of a cockpit display graphics chip. For every 16 x 8 pixel tile it takes the tile's primitives from the geometry block, finds the visible primitive at each pixel by layer, depth and ID, and sends the resolved tile to the compositor before shading. The block, `hsr_top`, holds four instances of one hardened lane partition, `hsr_part`, and four `sky130_sram_1kbyte_1rw1r_32x256_8` macros as its parameter store. It is built in sky130A with the sky130_fd_sc_hd cells for an 83.3 MHz core clock (12.0 ns) and carries the shading array's 144-bit frame-buffer write bus across from west to east. The 100 MHz grade (10.0 ns) is a new implementation of both levels with the function of release 1.1, now past its first full pass and its RTL freeze.
+Sualocin-HSR is the deferred visibility resolver of a cockpit display graphics chip. For every 16 x 8 pixel tile it takes the tile's primitives from the geometry block, finds the visible primitive at each pixel by layer, depth and ID, and sends the resolved tile to the compositor before shading. The block, `hsr_top`, holds four instances of one hardened lane partition, `hsr_part`, and four `sky130_sram_1kbyte_1rw1r_32x256_8` macros as its parameter store. It is built in sky130A with the sky130_fd_sc_hd cells for an 83.3 MHz core clock (12.0 ns) and carries the shading array's 144-bit frame-buffer write bus across from west to east. The 100 MHz grade (10.0 ns) is a new implementation of both levels with the function of release 1.1, signed off as release 2.0.
 
 ![hsr_top, routed](doc/images/hsr_top.png)
 
@@ -8,16 +8,18 @@ The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SR
 
 ## Status
 
-### 100 MHz grade (open)
+### 100 MHz grade, release 2.0
 
-The grade `hsr_part_100mhz` and `hsr_top_100mhz` (Specification, section 100 MHz grade) is the 1.1 copy with the patch `grade/grade100.patch`, laid out with its own constraint sets and block settings. Its first full pass is done and its RTL is frozen; closure and release 2.0 are still to come. On the layouts of commit e03b92f (run grade-layout-1), `signoff run` gave SIGNOFF PASS for `hsr_part_100mhz` (27 checks, run part-grade-signoff-1) and `hsr_top_100mhz` (30 checks, run top-grade-signoff-1), each in its modes `func` and `shift`, and the own checks, flat timing, budget record and worst paths of the grade passed (run grade-checks-1). Placed timing at ss was +0.557 ns for the partition, -0.329 ns for the top and -0.279 ns flat (run grade-flat-placed-1), within the 0.5 ns goal. The record 100 MHz grade (`runs/grade100.rst`) gives the patch, the cell counts, each RTL fix with its paths, the floorplan, placed timing and the sign-off lines. No check of the grade failed, so the open-item list `signoff/pending` has no row. A clean-clone `make signoff THREADS=8` (run grade20-2, on 92a453f, 49 min 33 s) rebuilt all three levels of releases 1.0 and 1.1 with DEF, netlists and SPEF equal by SHA-256 to run release11-2, rebuilt the grade's layouts equal to grade-layout-1, and gave SIGNOFF PASS at all five configurations (`hsr_part` 29, `hsr_top` 31, `hsr_top_eco1` 32, `hsr_part_100mhz` 28, `hsr_top_100mhz` 31 checks) with every own check passing. CI with the grade in it passed on a clean clone with an empty HOME (run ci-11 on 700a764, 10 passed, 0 failed, 11 min 26 s).
+Release 2.0 is the 100 MHz grade, `hsr_part_100mhz` and `hsr_top_100mhz` (Specification, section 100 MHz grade): the 1.1 copy with the patch `grade/grade100.patch` at a 10.0 ns core clock, laid out with its own constraint sets and block settings. Its layouts come from commit ebf4718. On a clean clone of ebf4718, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release20-2, 43 min 14 s, exit 0) rebuilt all five configurations and gave SIGNOFF PASS for `hsr_part` (28 checks), `hsr_top` (30), `hsr_top_eco1` (31), `hsr_part_100mhz` (28) and `hsr_top_100mhz` (30), each grade level in its modes `func` and `shift`. The own checks, flat timing, budget records, worst paths and floorplan checks of every top passed. Releases 1.0 and 1.1 came out with DEF, netlists and SPEF equal by SHA-256 to the rebuild of 53b53f3 (run release11-layouts-1) and to the DEF sums that the pin orders name, and the grade's equal those of the trial layout run top-rev-10. `signoff run --release` then passed at both grade levels (runs part-grade-release-1 and top-grade-release-1), and `make handoff-grade100` wrote the package (run handoff-release20-1).
+
+The partition's port budgets were revised once, from the first pass's flat timing (run grade-flat-1), by release 1.0's method (Specification, section Grade port budgets), and the budget record `runs/budgets_grade100.rst` gives every port before and after in each instance, with no port bit below zero. Closure fixed four causes, each at its source (record 100 MHz grade, section Closure): the top's repair after the tree, which made no move and now sizes and swaps pins (-0.689 to +0.139 ns after the tree); synthesis, which met the period by 0.03 ns on the adders and now maps with 0.3 ns more setup uncertainty; the routed ECO's boundary clock tuning, which is run again where a block's pairs miss; and a slow trunk net, whose boundary drivers now stand behind a buffer of their own (core-domain skew 0.810 to 0.731 ns). `signoff/pending` has no row.
 
 Open for the grade:
-- The partition port budgets are the first ones, half the period on each side; their single revision from the grade's flat timing is not made yet.
-- The top's setup after the clock tree is -0.689 ns on 18 loader ends, because the repair after the tree changes nothing there; the repair at global route clears them (+0.056 ns).
-- The locked bench's `registers` run has a sweep whose outcome depends on where the register port write lands against `clk`. It failed at 10.0 ns with seeds 1 and 3 on the 1.1 copy and passes with seeds 1 to 6 on the grade, but the weakness stays (record 100 MHz grade, section Failed or unchecked). The own FAULT clear bench (`make own-fault-clear`, Specification, section FAULT clear against a fault of the same cycle) checks the same rule cycle by cycle and passed 91 cases on each copy in run fault-clear-1.
-- Mutant survivors of the grade (4 of 30 and 4 of 20 at the partition, 2 of 30 at the top) have no sharper test in a grade bench yet.
-- Flat timing was run as placed and as routed, not after the tree or at global route.
+- The partition gave up setup slack against the first pass (+0.321 against +0.599 ns): its worst path is now `scan_in` in `func`, whose revised budget of 7.75 ns follows the top's late scan links. Flat hold is +0.021 ns against +0.061 ns, on `prim_data[11]` into the link input register, whose clock arrives 0.24 ns after the mean at ff.
+- The locked bench's `registers` sweep places its fault-clear write by real time, and failed at 10.0 ns with seeds 1 and 3 on the 1.1 copy. The locked bench stays as it is. The own FAULT clear bench (`make own-fault-clear`, Specification, section FAULT clear against a fault of the same cycle) checks the rule cycle by cycle on both copies and is part of CI.
+- Grade mutant survivors (4 of 30 and 4 of 20 at the partition, 2 of 30 at the top) have no sharper test. Survivor 29 was traced: it differs only at the first edge of a partition reset, and no port shows it (record Mutant survivors).
+- Sign-off's equivalence check of the grade top proves all but 30 of 9,983 compare points, which rest on 20,000 random cycles (`u_loader.product_x` and kin); it passes with that note.
+- At placement and global route the flow's wire estimate uses the slow corner's rules at both corners, so the flat figures at ff before extraction are estimates of that kind.
 
 ### Releases 1.0 and 1.1
 
@@ -34,32 +36,36 @@ Open:
 
 | release | commit | layouts from | sign-off |
 |---|---|---|---|
+| 2.0 | ebf4718 | run release20-2 on ebf4718 | SIGNOFF PASS at all five configurations, and `--release` at `hsr_part_100mhz` and `hsr_top_100mhz`; hand-off handoff-release20-1 |
 | 1.1 | f6f17d3 | run release11-1 on 77220ca, rebuilt equal in release11-2 | SIGNOFF PASS `hsr_part`, `hsr_top`, `hsr_top_eco1`, and `--release` at all three; hand-off handoff-eco1-2 |
 | 1.0 | 7c704a2 | run release-1 on b2bf531 | SIGNOFF PASS `hsr_part`, `hsr_top`, and `--release` at both |
 
-No commit after 77220ca changes an input of a synthesis or layout stage of releases 1.0 and 1.1, apart from the synthesis script (b764f11), which gained an optional argument for the grade's constraint sets. With it the netlists, DEF, SPEF and views of both releases came out equal by SHA-256 to run release11-2 in the clean-clone run grade20-2.
+No commit after 77220ca changes an input of a synthesis or layout stage of releases 1.0 and 1.1 in a way that changes their output. The synthesis script gained an optional argument for the grade's constraint sets (b764f11), the router's setup gained a setting that only the grade top sets (cdeed8e), and the route stage writes its global-route parasitics for flat timing (89815e4). With these, the netlists, DEF and SPEF of both releases came out equal by SHA-256 in runs grade20-2, release20-1 and release20-2. No commit after ebf4718 changes an input of a synthesis or layout stage of release 2.0.
 
 ## Targets and results, 100 MHz grade
 
-Every figure comes from the layouts of e03b92f (run grade-layout-1) and the runs named; the sign-off figures are in `runs/signoff.csv`.
+Every figure comes from the layouts of ebf4718 in run release20-2 unless another run is named; the sign-off figures are in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at ss, 10.0 ns with OCV | slack >= 0 | partition +0.599 ns, top +0.126 ns; flat +0.072 ns | part-grade-signoff-1, top-grade-signoff-1, grade-checks-1 |
-| hold at ff | slack >= 0 | partition +0.093 ns, top +0.046 ns; flat +0.061 ns | same |
-| placed setup at ss, before routing | slack >= -0.5 ns | partition +0.557 ns, top -0.329 ns, flat -0.279 ns | grade-layout-1, grade-flat-placed-1 |
+| setup at ss, 10.0 ns with OCV | slack >= 0 | partition +0.321 ns, top +0.277 ns; flat +0.218 ns | release20-2 |
+| hold at ff | slack >= 0 | partition +0.083 ns, top +0.019 ns; flat +0.021 ns | release20-2 |
+| placed setup at ss, before routing | slack >= -0.5 ns | partition -0.093 ns, top -0.217 ns, flat -0.227 ns | part-rev-2, top-rev-2, grade-flat-placed-2 |
+| setup after the top's clock tree | within the placed goal of -0.5 ns | +0.139 ns (first pass -0.689 ns) | top-rev-2 |
+| flat setup at global route | judged there | +0.196 ns at ss, hold +0.019 ns at ff | grade-flat-grt-1 |
+| partition port bits, flat, every instance | slack >= 0 after the revision | no bit below zero (`runs/budgets_grade100.rst`) | release20-2 |
 | tile period, 50 primitives | <= 208 cycles | 208 | bench workload |
 | pass-through latency | <= 7 cycles | 6 | bench passthrough, `make own-pt-latency-grade100` |
 | signatures compared with the model | >= 8 | 36 | bench signature |
-| clock insertion, flat | <= 6.0 ns | 5.432 ns at ss | grade-checks-1 |
-| core-domain skew, flat | <= 0.8 ns | 0.623 ns at ss, 0.197 ns at ff | grade-checks-1 |
-| boundary register pairs | <= 0.1 ns | 0.085 ns at ss, 0.045 ns at ff | grade-checks-1 |
-| `res_ready` into the output register and the store gate, flat at ss | slack >= 0 | +0.696 ns, +0.664 ns | grade-checks-1 |
-| static IR drop | partition 1.0%, top 2.0% | 0.040%, 0.122% (estimate, 9.6 mW an SRAM) | part-grade-signoff-1, top-grade-signoff-1 |
-| outline | about twice as wide as tall | partition 501.40 x 418.88 um (210,026 um2), top 2,307.82 x 1,158.72 um (2,674,115 um2) | grade-layout-1 |
-| cells at synthesis | partition 32,000, top 20,000 at most | 6,902 and 6,874 | grade-synth-2 |
-| scan chains | at most 500 flops | partition 293 to 294, top 452 and 73 (cfg_clk) | grade-checks-1 |
-| mutants, coverage | 85% of 30, 70% of 20; 90% | partition 26 of 30, 16 of 20, lines and branches 100%; top 28 of 30, 20 of 20, lines 99.7%, branches 99.2% | part-grade-signoff-1, top-grade-signoff-1 |
+| clock insertion, flat | <= 6.0 ns | 5.068 ns at ss | release20-2 |
+| core-domain skew, flat | <= 0.8 ns | 0.731 ns at ss, 0.221 ns at ff | release20-2 |
+| boundary register pairs | <= 0.1 ns | 0.081 ns at ss, 0.047 ns at ff | release20-2 |
+| `res_ready` into the output register and the store gate, flat at ss | slack >= 0 | +0.841 ns, +1.031 ns | release20-2 |
+| static IR drop | partition 1.0%, top 2.0% | 0.040%, 0.121% (estimate, 9.6 mW an SRAM) | release20-2 |
+| die area | goals 212,000 and 2,700,000 um2 | partition 210,026 um2 (501.40 x 418.88 um), top 2,674,118 um2 (2,307.82 x 1,158.72 um) | release20-2 |
+| cells at synthesis | partition 32,000, top 20,000 at most | 6,954 and 6,907 (6,899 by the sign-off's own count) | synth-grade-3, release20-2 |
+| scan chains | at most 500 flops | partition 293 to 294, top 452 and 73 (cfg_clk) | release20-2 |
+| mutants, coverage | 85% of 30, 70% of 20; 90% | partition 26 of 30, 16 of 20, lines and branches 100%; top 28 of 30, 20 of 20, lines 99.7%, branches 99.2% | release20-2 |
 
 ## Targets and results, release 1.1
 
