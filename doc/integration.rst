@@ -249,7 +249,7 @@ What was not checked
 
 The 100 MHz grade is release 2.0 once it is signed off. It has the function, ports, modes, scan plan and pin sides of release 1.1 and a core clock of 10.0 ns (Specification, section 100 MHz grade). Its layout blocks are ``hsr_part_100mhz`` and ``hsr_top_100mhz``, with the designs ``hsr_part`` and ``hsr_top``. ``make handoff-grade100 HANDOFF_RUN=<name>`` writes its package into ``build/handoff-grade100/`` (logs in ``build/handoff-logs-grade100/``) with the rules and checks of release 1.0, from ``build/pnr/hsr_part_100mhz`` and ``build/pnr/hsr_top_100mhz``. The package names its files by design as in release 1.1, so ``hsr_top.func.sdc`` in it is a copy of ``constraints/hsr_top_100mhz.func.sdc``, and the manifest gives the source of every file. The package adds ``pins_against_1.1.tsv`` (see `Pins of the grade`_). ``make handoff-bad-inputs-grade100`` runs the bad inputs of release 1.0 on the grade's package, and adds a top pin renamed, which the pin listing must reject.
 
-The integrator changes the items below against release 1.1. Each figure names its run. The runs of the first pass (grade-layout-1, part-grade-signoff-1, top-grade-signoff-1, grade-checks-1) and the hand-off trial on those layouts (handoff-grade-trial-1) precede timing closure of the grade, so their layout figures are replaced by those of the release run.
+The integrator changes the items below against release 1.1. Each figure names its run. Layout figures come from the release run release20-2 and its hand-off handoff-release20-1, both on the layouts of commit ebf4718. The hand-off trial handoff-grade-trial-1 ran on the first pass's layouts, before the budget revision and closure.
 
 Clocks
 ~~~~~~
@@ -280,9 +280,9 @@ Clocks
      - 0.36 and 0.05 ns
      - 0.36 and 0.05 ns
 
-The values are those of the grade's constraint sets (``constraints/hsr_top_100mhz.func.sdc`` and ``.shift.sdc``), and the sign-off of the first pass timed the top at 10.0 ns (run top-grade-signoff-1, ``period_ns=10``). The reset lengths stay at 4 ``clk`` and 6 ``cfg_clk`` cycles, so the core reset is at least 40 ns long. The chip's constraints must time the links to the block at the 10.0 ns period.
+The values are those of the grade's constraint sets (``constraints/hsr_top_100mhz.func.sdc`` and ``.shift.sdc``), and the sign-off of release 2.0 timed the top at 10.0 ns (run release20-2, ``period_ns=10``). The reset lengths stay at 4 ``clk`` and 6 ``cfg_clk`` cycles, so the core reset is at least 40 ns long. The chip's constraints must time the links to the block at the 10.0 ns period.
 
-The block's clock tree is deeper, so the chip's tree must reach the block's ``clk`` pin earlier than in release 1.1. The figures below are the arrival at the reference register of each clock, late with the 5% derate of the constraint set, from ``make handoff-arrival-grade100`` on the package of run handoff-grade-trial-1 and ``make handoff-arrival-eco1`` on that of run handoff-eco1-3. The flat insertion of ``clk`` across both levels was 5.432 ns at ss on the first pass (run grade-checks-1), against 4.101 ns in release 1.0 (run release-1).
+The block's clock tree is deeper, so the chip's tree must reach the block's ``clk`` pin earlier than in release 1.1. The figures below are the arrival at the reference register of each clock, late with the 5% derate of the constraint set, from ``make handoff-arrival-grade100`` on the package of run handoff-grade-trial-1 and ``make handoff-arrival-eco1`` on that of run handoff-eco1-3. The flat insertion of ``clk`` across both levels is 5.068 ns at ss in release 2.0 (run release20-2), against 4.282 ns in release 1.1 (run release11-1).
 
 =========== ====== ============= ============= ==============
 clock       corner release 1.1   first pass    change
@@ -346,7 +346,7 @@ Every ``-max`` budget on ``clk`` is scaled to the 10.0 ns period, and every ``-m
 Primitive link
 ~~~~~~~~~~~~~~
 
-In the grade ``prim_ready`` is driven straight from a flop, and ``prim_valid``, ``prim_sot`` and ``prim_data`` go straight into an input register, so each link input has one load inside the block, a flop's D pin. The handshake is that of release 1.1, but ``prim_ready`` now answers a cycle later. A header that finds no free bank is taken, up to two more beats are taken behind it, and ``prim_ready`` falls at the second rising edge after the header's transfer while ``prim_valid`` stays high. It rises one cycle after the bank is free, one cycle later than in release 1.1. A streaming link therefore sees ``prim_ready`` low for one cycle a tile. A geometry block that follows the handshake needs no change, but one that times its beats from the stalls of release 1.1 must allow for the extra cycle. In reset ``prim_ready`` behaves as in release 1.1 (Interface, section Resets). The tile period of 8 + 4N cycles, the output framing and the pass-through latency of 6 cycles do not change, and the bench measured a tile of 208 cycles and a latency of 6 at 10.0 ns (runs part-grade-signoff-1 and top-grade-signoff-1). The behaviour is given in Interface and in Specification, section 100 MHz grade, and the RTL change is in the grade's patch (``grade/grade100.patch``, ``rtl/hsr_loader.sv``).
+In the grade ``prim_ready`` is driven straight from a flop, and ``prim_valid``, ``prim_sot`` and ``prim_data`` go straight into an input register, so each link input has one load inside the block, a flop's D pin. The handshake is that of release 1.1, but ``prim_ready`` now answers a cycle later. A header that finds no free bank is taken, up to two more beats are taken behind it, and ``prim_ready`` falls at the second rising edge after the header's transfer while ``prim_valid`` stays high. It rises one cycle after the bank is free, one cycle later than in release 1.1. A streaming link therefore sees ``prim_ready`` low for one cycle a tile. A geometry block that follows the handshake needs no change, but one that times its beats from the stalls of release 1.1 must allow for the extra cycle. In reset ``prim_ready`` behaves as in release 1.1 (Interface, section Resets). The tile period of 8 + 4N cycles, the output framing and the pass-through latency of 6 cycles do not change, and the bench measured a tile of 208 cycles and a latency of 6 at 10.0 ns (run release20-2). The behaviour is given in Interface and in Specification, section 100 MHz grade, and the RTL change is in the grade's patch (``grade/grade100.patch``, ``rtl/hsr_loader.sv``).
 
 In the hand-off's check of the top's source set at ss (run handoff-grade-trial-1), ``prim_ready`` keeps 3.756 ns of setup slack beyond its 4.0 ns budget and the link inputs keep 3.188 ns, against 4.580 and 0.496 ns in release 1.1 (run handoff-eco1-3).
 
@@ -373,7 +373,7 @@ Outline
      - 5.44 um, 20.24 um
      - 5.44 um, 20.24 um
 
-The grade's outlines and row are given in the record 100 MHz grade, section Floorplan, and the figures above are read from the final DEFs of the first pass (run grade-layout-1) and of release 1.1 (run release11-layouts-1). The block stays in R0 with the same neighbours on each edge, and the chip must keep a site of 2,307.82 x 1,158.72 um free for it, 40.48 um wider and 8.16 um taller than in release 1.1.
+The grade's outlines and row are given in the record 100 MHz grade, section Floorplan, and the figures above are read from the final DEFs of release 2.0 (run release20-2) and of release 1.1 (run release11-layouts-1). The block stays in R0 with the same neighbours on each edge, and the chip must keep a site of 2,307.82 x 1,158.72 um free for it, 40.48 um wider and 8.16 um taller than in release 1.1.
 
 Pins of the grade
 ~~~~~~~~~~~~~~~~~
@@ -410,8 +410,10 @@ In run handoff-grade-trial-1 the listing holds 651 rows, against the DEFs of run
 
 The pin orders of the grade are those of the package's ``pin_orders.rst``. The tables in `Pin orders`_ remain those of release 1.0 and 1.1.
 
-Figures of the first pass
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Figures of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from run release20-2, the clean-clone rebuild and sign-off of commit ebf4718, whose layouts are those of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -422,37 +424,37 @@ Figures of the first pass
      - ``hsr_top_100mhz``
      - run
    * - setup slack at ss, ``func``
-     - +0.599 ns
-     - +0.126 ns (SRAM paths estimated)
-     - part-grade-signoff-1, top-grade-signoff-1
+     - +0.321 ns
+     - +0.277 ns (SRAM paths estimated)
+     - release20-2
    * - hold slack at ff
-     - +0.093 ns
-     - +0.046 ns (SRAM paths estimated)
-     - part-grade-signoff-1, top-grade-signoff-1
+     - +0.083 ns
+     - +0.019 ns (SRAM paths estimated)
+     - release20-2
    * - flat setup at ss and hold at ff
      -
-     - +0.072 and +0.061 ns
-     - grade-checks-1
+     - +0.218 and +0.021 ns
+     - release20-2
+   * - clock insertion, flat, at ss
+     -
+     - 5.068 ns
+     - release20-2
    * - core-domain skew, ss and ff
      -
-     - 0.623 and 0.197 ns
-     - grade-checks-1
+     - 0.731 and 0.221 ns
+     - release20-2
    * - boundary register pairs, ss and ff
      -
-     - within 0.085 and 0.045 ns
-     - grade-checks-1
+     - within 0.081 and 0.047 ns
+     - release20-2
    * - static IR drop, worst rail
      - 0.040%
-     - 0.122%, an estimate
-     - part-grade-signoff-1, top-grade-signoff-1
+     - 0.121%, an estimate
+     - release20-2
    * - power, bench workload at tt
-     - 9.37 mW
-     - 110.6 mW with the SRAMs at 9.6 mW each, an estimate
-     - part-grade-signoff-1, top-grade-signoff-1
-   * - expanded constraint sets against the source sets, reference register gap at ss, tt, ff
-     - 0.1, 0.1, 0.0 ps
-     - 4.6, 2.0, 1.2 ps
-     - handoff-grade-trial-1
+     - 9.16 mW
+     - 110.4 mW with the SRAMs at 9.6 mW each, an estimate
+     - release20-2
 
 Not checked for the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~

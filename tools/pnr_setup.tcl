@@ -25,7 +25,7 @@ if {[info exists ::repair_failing_paths_only] && $::repair_failing_paths_only} {
 # stayed at -0.84 ns on the grade's top. Where a block asks for it, that one
 # repair sizes cells and swaps pins alone, which adds no buffer beside the
 # boundary registers.
-if {$::flow::stage eq "3_cts" && [info exists ::tree_repair_sizing_only] && $::tree_repair_sizing_only} {
+if {[info exists ::flow::stage] && $::flow::stage eq "3_cts" && [info exists ::tree_repair_sizing_only] && $::tree_repair_sizing_only} {
   set router_args(repair_setup) {-sequence size,swap}
 }
 
