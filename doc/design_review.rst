@@ -183,12 +183,12 @@ The plan's section on the 100 MHz grade was reviewed by reading, against the loc
      - medium
      - The output register's enable and the signature's store strobe must see ``res_ready`` in the transfer cycle, so ``res_ready`` cannot feed only flops.
      - The FIFO and pull counts take a registered copy, and the output register's enable and the store gate are the only loads of ``res_ready`` in its cycle.
-     - The worst-path record of the grade times both paths at the top level and flat and lists every other load in the cycle (none). Flat at ss the output register's enable keeps +0.696 ns and the store gate +0.664 ns against the 5.0 ns budget.
+     - The worst-path record of the grade times both paths at the top level and flat and lists every other load in the cycle (none). Flat at ss the output register's enable kept +0.696 ns and the store gate +0.664 ns against the 5.0 ns budget on the first pass, and +0.841 ns and +1.031 ns on the layouts of release 2.0 (run release20-2).
    * - S5
      - low
      - The locked open-item row ``*`` also covers the configurations of releases 1.0 and 1.1.
      - The project keeps its own open-item list, ``signoff/pending``, which may drop or narrow the locked row. It holds a row only for a failing item of the grade, so none names ``hsr_part``, ``hsr_top`` or ``hsr_top_eco1``. In the first pass no grade check failed, so the list is empty.
-     - ``hsr_part``, ``hsr_top`` and ``hsr_top_eco1`` give SIGNOFF PASS in the clean-clone run grade20-2 (29, 31 and 32 checks), and the open-item list is empty.
+     - ``hsr_part``, ``hsr_top`` and ``hsr_top_eco1`` give SIGNOFF PASS in the clean-clone runs grade20-2 (29, 31 and 32 checks) and release20-2 (28, 30 and 31), and the open-item list is empty.
    * - note
      - low
      - The register-to-register data budget at 10.0 ns is about 9.0 ns, not 9.2 ns, since the worst paths of release 1.1 spend 0.9 to 1.1 ns outside the data path.

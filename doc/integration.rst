@@ -282,15 +282,15 @@ Clocks
 
 The values are those of the grade's constraint sets (``constraints/hsr_top_100mhz.func.sdc`` and ``.shift.sdc``), and the sign-off of release 2.0 timed the top at 10.0 ns (run release20-2, ``period_ns=10``). The reset lengths stay at 4 ``clk`` and 6 ``cfg_clk`` cycles, so the core reset is at least 40 ns long. The chip's constraints must time the links to the block at the 10.0 ns period.
 
-The block's clock tree is deeper, so the chip's tree must reach the block's ``clk`` pin earlier than in release 1.1. The figures below are the arrival at the reference register of each clock, late with the 5% derate of the constraint set, from ``make handoff-arrival-grade100`` on the package of run handoff-grade-trial-1 and ``make handoff-arrival-eco1`` on that of run handoff-eco1-3. The flat insertion of ``clk`` across both levels is 5.068 ns at ss in release 2.0 (run release20-2), against 4.282 ns in release 1.1 (run release11-1).
+The block's clock tree is deeper, so the chip's tree must reach the block's ``clk`` pin earlier than in release 1.1. The figures below are the arrival at the reference register of each clock, late with the 5% derate of the constraint set, from ``make handoff-arrival-grade100`` on the package of run handoff-release20-1 and ``make handoff-arrival-eco1`` on that of run handoff-eco1-3. The flat insertion of ``clk`` across both levels is 5.068 ns at ss in release 2.0 (run release20-2), against 4.282 ns in release 1.1 (run release11-1).
 
 =========== ====== ============= ============= ==============
-clock       corner release 1.1   first pass    change
+clock       corner release 1.1   release 2.0   change
 =========== ====== ============= ============= ==============
-``clk``     ss     3.965 ns      5.058 ns      +1.093 ns
-``clk``     tt     2.167 ns      2.755 ns      +0.588 ns
-``clk``     ff     1.440 ns      1.819 ns      +0.379 ns
-``cfg_clk`` ss     1.348 ns      2.016 ns      +0.668 ns
+``clk``     ss     3.965 ns      4.586 ns      +0.621 ns
+``clk``     tt     2.167 ns      2.505 ns      +0.338 ns
+``clk``     ff     1.440 ns      1.656 ns      +0.216 ns
+``cfg_clk`` ss     1.348 ns      1.751 ns      +0.403 ns
 =========== ====== ============= ============= ==============
 
 Port budgets at 10.0 ns
@@ -348,7 +348,7 @@ Primitive link
 
 In the grade ``prim_ready`` is driven straight from a flop, and ``prim_valid``, ``prim_sot`` and ``prim_data`` go straight into an input register, so each link input has one load inside the block, a flop's D pin. The handshake is that of release 1.1, but ``prim_ready`` now answers a cycle later. A header that finds no free bank is taken, up to two more beats are taken behind it, and ``prim_ready`` falls at the second rising edge after the header's transfer while ``prim_valid`` stays high. It rises one cycle after the bank is free, one cycle later than in release 1.1. A streaming link therefore sees ``prim_ready`` low for one cycle a tile. A geometry block that follows the handshake needs no change, but one that times its beats from the stalls of release 1.1 must allow for the extra cycle. In reset ``prim_ready`` behaves as in release 1.1 (Interface, section Resets). The tile period of 8 + 4N cycles, the output framing and the pass-through latency of 6 cycles do not change, and the bench measured a tile of 208 cycles and a latency of 6 at 10.0 ns (run release20-2). The behaviour is given in Interface and in Specification, section 100 MHz grade, and the RTL change is in the grade's patch (``grade/grade100.patch``, ``rtl/hsr_loader.sv``).
 
-In the hand-off's check of the top's source set at ss (run handoff-grade-trial-1), ``prim_ready`` keeps 3.756 ns of setup slack beyond its 4.0 ns budget and the link inputs keep 3.188 ns, against 4.580 and 0.496 ns in release 1.1 (run handoff-eco1-3).
+In the hand-off's check of the top's source set at ss (run handoff-release20-1), ``prim_ready`` keeps 4.092 ns of setup slack beyond its 4.0 ns budget and the link inputs keep 3.353 ns, against 4.580 and 0.496 ns in release 1.1 (run handoff-eco1-3).
 
 Outline
 ~~~~~~~
@@ -393,7 +393,7 @@ column                    content
 ``change``                the difference, or ``changed``, ``added`` or ``dropped``
 ========================= ============================================================================
 
-In run handoff-grade-trial-1 the listing holds 651 rows, against the DEFs of run release11-layouts-1. Every signal pin of release 1.1 is kept with its name, edge and layer, 589 at the top and 555 in the partition, and every pin stays at the die edge. The differences follow from the larger outlines.
+In run handoff-release20-1 the listing holds 651 rows, as in the trial on the first pass (run handoff-grade-trial-1), against the DEFs of run release11-layouts-1. Every signal pin of release 1.1 is kept with its name, edge and layer, 589 at the top and 555 in the partition, and every pin stays at the die edge. The differences follow from the larger outlines.
 
 .. list-table::
    :header-rows: 1
@@ -459,10 +459,9 @@ The figures come from run release20-2, the clean-clone rebuild and sign-off of c
 Not checked for the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The package of run handoff-grade-trial-1 was made on the layouts of the first pass, before timing closure, and its views, SPEF, expanded sets and pin listing are written again by the release run.
-- The grade top's views were made for that run (run grade-top-views-1), since the first pass had made the partition's views alone.
 - The listing compares pins and straps, not the LEF obstructions or antenna data of the two releases.
 - The arrival figures are those of one reference register, read in plain OpenSTA, and not the mean that the sign-off measures.
+- The package holds no metal fill and no test patterns, and the figures that rest on the SRAM's typical-only Liberty are estimates.
 
 Pin orders
 ----------

@@ -293,9 +293,43 @@ output ports                           +1.436       +1.341       +1.471       +0
 
 Against the first pass the top gained setup (+0.126 to +0.277 ns) and flat setup rose from +0.072 to +0.218 ns. The partition gave up setup (+0.599 to +0.321 ns): its worst path is now ``scan_in`` into ``u_setup`` in ``func``, because the revised budget of 7.75 ns follows the top's late scan links and leaves 1.89 ns inside. Flat hold fell from +0.061 to +0.021 ns, on ``prim_data[11]`` into the link input register ``u_loader/in_data[11]``, whose clock arrives 0.24 ns after the mean at ff against an input ``-min`` of 0.0 ns; the hold repair keeps that end at its margin. The ``res_ready`` paths of review finding S4 rose to +0.841 ns (output register enable) and +1.031 ns (store gate) flat. The clock targets: insertion 5.068 ns, core-domain skew 0.731 ns at ss and 0.221 ns at ff, boundary pairs within 0.081 ns at ss and 0.047 ns at ff.
 
+Release 2.0
+-----------
+
+Release 2.0 was made from a clean clone of ebf4718 with an empty build folder (run release20-2, ``make signoff THREADS=8 SIGNOFF_ARGS=--record``, 43 min 14 s, exit 0). It rebuilt releases 1.0 and 1.1 and both grade levels from their sources, ran the sign-off of all five configurations with their figures recorded, and the own checks, flat timing, budget records, worst paths and floorplan checks of every top.
+
+.. code-block:: text
+
+   SIGNOFF PASS hsr_part: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS hsr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS hsr_top_eco1: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS hsr_part_100mhz: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS hsr_top_100mhz: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS clock insertion delay at ss 5.068 ns, limit 6.000 ns
+   PASS core-domain skew at ss 0.731 ns, limit 0.800 ns
+   PASS boundary register pairs at ss within 0.081 ns, limit 0.100 ns
+   record: runs/budgets_grade100.rst, 0 port bits with negative or no slack after the revision
+
+The DEF, netlists and SPEF at ss and ff of releases 1.0 and 1.1 came out equal by SHA-256 to those of run release11-layouts-1 (a rebuild of 53b53f3) and of run release20-1, and their DEFs carry the sums named in the pin orders (``hsr_part`` 0417b207, ``hsr_top`` 8a2616f6). The grade's equal those of the trial runs part-rev-2 and top-rev-10. The regenerated records of releases 1.0 and 1.1 differ from the committed ones in their dates and in the sum of the flat loader alone.
+
+On the same clone, ``signoff run --release`` passed at both grade levels (runs part-grade-release-1, 29 checks, and top-grade-release-1, 31 checks), each with its record. The clone was then brought to 0f6b09e, which changes records, documents, the budget record's generator and a guard in the router setup that the hand-off's extraction needed, and ``make handoff-grade100 HANDOFF_RUN=handoff-release20-1`` wrote the package: 42 files, every expanded constraint set within 1 ps of its source set, and the pins listed against release 1.1 with 651 differences, every pin kept on its edge and layer.
+
+.. code-block:: text
+
+   SIGNOFF PASS hsr_part_100mhz: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS hsr_top_100mhz: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS pins: every pin of release 1.1 is kept on its edge and layer; 651 differences in build/handoff-grade100/pins_against_1.1.tsv
+   manifest: 42 files of run handoff-release20-1, commit 0f6b09e5bcb5, work tree clean
+
+CI with the grade's new checks passed on a clean clone of 1b5062d with an empty HOME and environment (run ci-12, 14 passed, 0 failed, 9 min 33 s). The later commits change the hook guard, records and documents.
+
 Failed or unchecked
 -------------------
 
 - The locked bench's ``registers`` run failed at 10.0 ns on the 1.1 copy with seeds 1 and 3 ("the bit is clear with the fault 6 cycles after the write, but set a cycle earlier"). Its fault-clear sweep places the clearing write by real time, and at 10.0 ns the write lands 6, 9 or 10 edges after the aimed cycle from one step to the next, so the expected single switch of the outcome can come twice. The RTL leaves the bit set exactly when the fault lands at or after the clear. On the frozen patch the extra link cycle moves the phases, and the run passes with seeds 1 to 6, but the weakness of the sweep stays. The own bench of the FAULT clear places every access by clock edge and passed on both copies (run fault-clear-1). Its own limits are in the Specification, section FAULT clear against a fault of the same cycle.
 - Flat timing is run as placed, at global route and final, not after the tree.
 - Mutant survivors of the partition: 9 (``lane[2].old_key[0]`` stuck at 0), 11 (``eval_end`` never reset), 17 (``tile_open`` stuck at 1), 29 (``eval_pass`` never reset), and in the control draw 90, 99, 101 (``pin_start``, ``pass_valid``, ``pin_valid`` never reset) and 107 (a ``tile_open_next`` term stuck at 1). Of the top: 8 (a partition record gate's clock inverted) and 28 (``u_setup.data_enable`` stuck at 1). These are the kinds of survivors of release 1.0 (record Mutant survivors), and no grade bench was written for them yet. Survivor 29 was traced in run grade-mutant-trace-1 and differs only in the first cycle of a partition reset, with no pixel write or port changed (record Mutant survivors, section 100 MHz grade).
+- Sign-off's equivalence check of the grade top proves all but 30 of 9,983 compare points, which rest on 20,000 random cycles (``u_loader.product_x`` and kin). It passes with that note, and no other proof of those points was made.
+- At placement and global route the flow's wire estimate takes the slow corner's rules at both corners, so the flat ff figures there are estimates of that kind, and the ff parasitics files equal the ss ones.
+- The ECO's trunk-driver sizing never held in this layout; it stays in the script and takes itself back. The taking back of the trunk split was not exercised after its fix.
+- No metal fill and no test patterns. SRAM-based figures (SRAM path slack, power, the top's IR drop) are estimates.

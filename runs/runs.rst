@@ -1195,3 +1195,69 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - four boundary drivers moved behind ``clock_trunk_split0``; no pin above 90% of the slew limit; flat insertion 5.068 ns, skew 0.731 and 0.221 ns, pairs 0.081 and 0.047 ns. Kept, committed as ebf4718.
+   * - top-rev-10
+     - 2026-12-23 23:15, ebf4718
+     - the grade top from its floorplan on the committed flow, without the slew waiver, THREADS=5
+     - all, to views
+     - +0.218
+     - 0.000
+     - +0.028
+     - —
+     - —
+     - —
+     - DEF, netlist and SPEF equal to those of release20-2. Its global-route netlist and parasitics equal those of grade-flat-grt-1. Routed picture of the grade top.
+   * - release20-2
+     - 2026-12-23 22:53 to 23:37, ebf4718
+     - clean clone, ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
+     - all
+     - top +0.277, partition +0.321, flat +0.218
+     - 0.000
+     - top +0.019, partition +0.083, flat +0.021
+     - —
+     - —
+     - partition 210,026 um2, top 2,674,118 um2
+     - exit 0 in 43 min 14 s. SIGNOFF PASS at all five (28, 30, 31, 28, 30 checks), own checks, flat timing (insertion 5.068 ns, skew 0.731 and 0.221 ns, pairs 0.081 and 0.047 ns), budget and worst-path records and floorplan checks passed. Releases 1.0 and 1.1 equal by SHA-256 to release11-layouts-1 and release20-1. The layouts of release 2.0. Record 100 MHz grade, section Release 2.0.
+   * - part-grade-release-1
+     - 2026-12-23 23:42, ebf4718
+     - ``signoff run signoff/hsr_part_100mhz.toml --release`` on release20-2's layouts
+     - sign-off
+     - +0.321
+     - —
+     - +0.083
+     - —
+     - —
+     - —
+     - SIGNOFF PASS, 29 checks, record included.
+   * - top-grade-release-1
+     - 2026-12-23 23:50, ebf4718
+     - ``signoff run signoff/hsr_top_100mhz.toml --release`` on release20-2's layouts
+     - sign-off
+     - +0.277
+     - —
+     - +0.019
+     - —
+     - —
+     - —
+     - SIGNOFF PASS, 31 checks, record and levels included.
+   * - handoff-release20-1
+     - 2026-12-24 00:30, 0f6b09e
+     - ``make handoff-grade100 HANDOFF_RUN=handoff-release20-1`` and ``make handoff-arrival-grade100`` on release20-2's layouts
+     - hand-off
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - The first call on 1b5062d stopped in the partition's extraction: the router setup read the flow's stage where no stage was set, fixed in 0f6b09e. Then 42 files, work tree clean, every expanded set within 1 ps of its source set, 651 pin differences against release 1.1 with every pin kept on its edge and layer. ``clk`` arrives at its reference register at 4.586, 2.505 and 1.656 ns (ss, tt, ff).
+   * - ci-12
+     - 2026-12-23 23:47, 1b5062d
+     - ``.ci/run`` on a clean clone, empty HOME and environment
+     - CI
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - "14 passed, 0 failed" in 9 min 33 s, with the floorplan check of the grade, its bad outline and the FAULT clear bench and its bad input.
