@@ -321,7 +321,7 @@ On the same clone, ``signoff run --release`` passed at both grade levels (runs p
    PASS pins: every pin of release 1.1 is kept on its edge and layer; 651 differences in build/handoff-grade100/pins_against_1.1.tsv
    manifest: 42 files of run handoff-release20-1, commit 0f6b09e5bcb5, work tree clean
 
-CI with the grade's new checks passed on a clean clone of 1b5062d with an empty HOME and environment (run ci-12, 14 passed, 0 failed, 9 min 33 s). The later commits change the hook guard, records and documents.
+CI with the grade's new checks passed on a clean clone of 1b5062d with an empty HOME and environment (run ci-12, 14 passed, 0 failed, 9 min 33 s), and again on fb666e9, after the hook guard, records and documents (run ci-13, the same in 9 min 59 s).
 
 Failed or unchecked
 -------------------

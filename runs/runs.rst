@@ -1261,3 +1261,14 @@ Each row is a run that decided something, failed runs included. Slack and hold a
      - —
      - —
      - "14 passed, 0 failed" in 9 min 33 s, with the floorplan check of the grade, its bad outline and the FAULT clear bench and its bad input.
+   * - ci-13
+     - 2026-12-24 00:46, fb666e9
+     - ``.ci/run`` on a clean clone, empty HOME and environment
+     - CI
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - "14 passed, 0 failed" in 9 min 59 s, on the commit after the release's hook guard and documents.
