@@ -10,7 +10,7 @@ The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SR
 
 ### 100 MHz grade, release 2.0
 
-Release 2.0 is the 100 MHz grade, `hsr_part_100mhz` and `hsr_top_100mhz` (Specification, section 100 MHz grade): the 1.1 copy with the patch `grade/grade100.patch` at a 10.0 ns core clock, laid out with its own constraint sets and block settings. Release 2.0 is commit 0f6b09e (tag v2.0), and its layouts come from commit ebf4718; the commits between them change records, documents, the budget record's generator and a guard in the router setup that the hand-off needed, which gives every layout stage the same commands. On a clean clone of ebf4718, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release20-2, 43 min 14 s, exit 0) rebuilt all five configurations and gave SIGNOFF PASS for `hsr_part` (28 checks), `hsr_top` (30), `hsr_top_eco1` (31), `hsr_part_100mhz` (28) and `hsr_top_100mhz` (30), each grade level in its modes `func` and `shift`. The own checks, flat timing, budget records, worst paths and floorplan checks of every top passed. Releases 1.0 and 1.1 came out with DEF, netlists and SPEF equal by SHA-256 to the rebuild of 53b53f3 (run release11-layouts-1) and to the DEF sums that the pin orders name, and the grade's equal those of the trial layout run top-rev-10. `signoff run --release` then passed at both grade levels (runs part-grade-release-1 and top-grade-release-1), and `make handoff-grade100` wrote the package on 0f6b09e (run handoff-release20-1, 42 files, pins listed against release 1.1 with every pin kept on its edge and layer). CI passed on clean clones with an empty HOME (run ci-12 on 1b5062d, 14 passed, 0 failed, 9 min 33 s, and run ci-13 on fb666e9, the same in 9 min 59 s).
+Release 2.0 is the 100 MHz grade, `hsr_part_100mhz` and `hsr_top_100mhz` (Specification, section 100 MHz grade): the 1.1 copy with the patch `grade/grade100.patch` at a 10.0 ns core clock, laid out with its own constraint sets and block settings. Release 2.0 is commit 0f6b09e (tag v2.0), and its layouts come from commit ebf4718; the commits between them change records, documents, the budget record's generator and a guard in the router setup that the hand-off needed, which gives every layout stage the same commands. The commits on main after 0f6b09e add records, documents and run rows alone. On a clean clone of ebf4718, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release20-2, 43 min 14 s, exit 0) rebuilt all five configurations and gave SIGNOFF PASS for `hsr_part` (28 checks), `hsr_top` (30), `hsr_top_eco1` (31), `hsr_part_100mhz` (28) and `hsr_top_100mhz` (30), each grade level in its modes `func` and `shift`. The own checks, flat timing, budget records, worst paths and floorplan checks of every top passed. Releases 1.0 and 1.1 came out with DEF, netlists and SPEF equal by SHA-256 to the rebuild of 53b53f3 (run release11-layouts-1) and to the DEF sums that the pin orders name, and the grade's equal those of the trial layout run top-rev-10. `signoff run --release` then passed at both grade levels (runs part-grade-release-1 and top-grade-release-1), and `make handoff-grade100` wrote the package on 0f6b09e (run handoff-release20-1, 42 files, pins listed against release 1.1 with every pin kept on its edge and layer). CI passed on clean clones with an empty HOME (run ci-12 on 1b5062d, 14 passed, 0 failed, 9 min 33 s, and run ci-13 on fb666e9, the same in 9 min 59 s).
 
 The partition's port budgets were revised once, from the first pass's flat timing (run grade-flat-1), by release 1.0's method (Specification, section Grade port budgets), and the budget record `runs/budgets_grade100.rst` gives every port before and after in each instance, with no port bit below zero. Closure fixed four causes, each at its source (record 100 MHz grade, section Closure): the top's repair after the tree, which made no move and now sizes and swaps pins (-0.689 to +0.139 ns after the tree); synthesis, which met the period by 0.03 ns on the adders and now maps with 0.3 ns more setup uncertainty; the routed ECO's boundary clock tuning, which is run again where a block's pairs miss; and a slow trunk net, whose boundary drivers now stand behind a buffer of their own (core-domain skew 0.810 to 0.731 ns). `signoff/pending` has no row.
 
