@@ -65,7 +65,10 @@ set scan_clocks {clk 7 cfg_clk 1}
 set scan_max_length 500
 set scan_in_format {scan_in[%d]}
 set scan_out_format {scan_out[%d]}
-set scan_end_avoid {sync[./\\]+stage1}
+# Neither a synchronizer's first stage nor a spare flop ends a chain: a fix
+# may make a spare the first stage of a synchronizer (Specification, section
+# Spare cells).
+set scan_end_avoid {sync[./\\]+stage1|^spare_}
 
 # placement
 set output_buffer sky130_fd_sc_hd__buf_4

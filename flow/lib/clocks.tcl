@@ -242,8 +242,11 @@ proc flow::own_clock_driver {name iterms} {
     dict incr counts [$iterm getNet]
   }
   set net [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  # A tuning round may have left a clock delay buffer there, which is taken
+  # as a clock buffer too (the grade top's second round met one once the
+  # spare flops joined the tree).
   set driver [flow::net_driver $net]
-  if {$driver eq "" || ![string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "" || ![regexp {__clk(buf|dlybuf4s[0-9]+)_} [[[$driver getInst] getMaster] getName]]} {
     flow::fail "the clock of $name is not driven by a clock buffer"
   }
   set buffer [$driver getInst]

@@ -13,7 +13,7 @@ namespace eval flow {
   }
 }
 
-foreach library {scan pins checks clocks} {
+foreach library {scan pins checks clocks spares} {
   source [file join $flow::root flow lib $library.tcl]
 }
 

@@ -7,6 +7,7 @@ flow::hook cts
 
 estimate_parasitics -placement
 flow::block_file clock
+flow::spare_hold_flops
 set_propagated_clock [all_clocks]
 
 # port budgets count from the mean arrival of the built tree

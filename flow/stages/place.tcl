@@ -9,6 +9,9 @@ flow::hook place
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 \
   -keep_resize_below_overflow $place_keep_repairs
 
+# spare islands, where the block has them, join the chains with the rest
+flow::block_file spares 0
+
 flow::scan_stitch $scan_clocks $scan_max_length $scan_in_format $scan_out_format $scan_end_avoid
 eliminate_dead_logic
 
