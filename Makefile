@@ -44,6 +44,7 @@ include scripts/grade100.mk
 include scripts/grade100_checks.mk
 include scripts/fault_clear.mk
 include scripts/trace.mk
+include scripts/spares.mk
 
 # design files, read from the designs' descriptions
 json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
@@ -221,7 +222,7 @@ signoff:
 	done; \
 	for check in own-checks flat flat-record worst-paths own-checks-eco1 flat-eco1 flat-record-eco1 worst-paths-eco1 \
 	    eco1-frozen-check grade100-bench-equal own-checks-grade100 flat-grade100 flat-record-grade100 \
-	    worst-paths-grade100; do \
+	    worst-paths-grade100 spare-check-grade100; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	for block in hsr_part hsr_top hsr_part_100mhz hsr_top_100mhz; do \
@@ -232,7 +233,8 @@ signoff:
 # CI runs each check, goes on past a failure and fails at the end
 CI_CHECKS := tools-check signoff-ci layout-place equiv-part signoff-early floorplan-check \
   signoff-ci-grade100 layout-place-grade100 floorplan-check-grade100 floorplan-bad-outline-grade100 \
-  equiv-part-grade100 signoff-early-grade100 own-fault-clear own-bad-fault-clear
+  equiv-part-grade100 signoff-early-grade100 own-fault-clear own-bad-fault-clear \
+  spare-check-placed-grade100 spare-bad-inputs-grade100
 
 ci:
 	@passed=0; failed=0; \

@@ -1,0 +1,597 @@
+# Own check of the spare cells on a placed or routed database of a grade
+# level (Specification, section Spare cells), run in the router:
+#
+#   SPARE_DB=...odb SPARE_LEVEL=part|top [SPARE_TABLE=out.tsv] ROUTER spare_check.tcl
+#
+# It checks the island count and each island's content against the
+# specification's table, every spare input on its island's tie (flops: D on
+# the low tie, RESET_B on the high tie, SCE on the scan enable), every gate
+# output open, each flop's Q into the chain alone, each flop's clock (an
+# ungated branch of clk, or of cfg_clk for the register-port island), each
+# flop's chain and position (never a chain's last), each island clear of the
+# pass-through band and of every fence, and the wire length (along x plus
+# along y) from every standard cell to the centre of its nearest island
+# against the distance rule, naming the worst cell of each class. With
+# SPARE_TABLE it writes the spare table of the hand-off. Any miss, or a
+# database that it cannot read as expected, ends it with exit status 1.
+
+set misses 0
+proc miss {message} {
+  incr ::misses
+  puts "MISS spare: $message"
+}
+proc fail {message} {
+  puts "FAIL spare: $message"
+  exit 1
+}
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set db_file [env_or SPARE_DB ""]
+set level [env_or SPARE_LEVEL ""]
+if {$db_file eq "" || ![file exists $db_file]} {
+  fail "no database given or found ($db_file)"
+}
+
+# the specification's table, section Spare cells: cells of one island by
+# kind, and the islands and distance rules of each level
+set island_cells {inv inv_2 4 nand2 nand2_2 2 nor2 nor2_2 2 a21oi a21oi_2 1 o21ai o21ai_2 1
+  mux2 mux2_2 1 xor2 xor2_2 1 buf buf_4 1 ff sdfrtp_1 2 tie conb_1 1}
+switch -- $level {
+  part {
+    set expect_islands 16
+    set clock_port clk
+    set register_port_island ""
+    set limit_above 100.0
+    set limit_band 205.0
+  }
+  top {
+    set expect_islands 45
+    set clock_port clk
+    set register_port_island rp
+    set limit_above 200.0
+    set limit_band 200.0
+  }
+  default {
+    fail "SPARE_LEVEL must be part or top, not '$level'"
+  }
+}
+
+read_db $db_file
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  fail "$db_file holds no block"
+}
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc cell_of {inst} {
+  return [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
+}
+
+# --- islands and their content
+set islands [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  if {![regexp {^spare_([a-z0-9]+)_(?:tie|([a-z0-9]+)_([0-9]+))$} $name -> island kind number]} {
+    miss "$name does not follow the naming spare_ISLAND_KIND_N"
+    continue
+  }
+  if {$kind eq ""} {
+    set kind tie
+  }
+  dict lappend islands $island [list $kind $inst]
+}
+if {[dict size $islands] != $expect_islands} {
+  miss "[dict size $islands] islands, the specification's table gives $expect_islands"
+} else {
+  puts "ok spare: $expect_islands islands"
+}
+set content_misses 0
+dict for {island members} $islands {
+  set found [dict create]
+  foreach member $members {
+    lassign $member kind inst
+    dict lappend found $kind [cell_of $inst]
+  }
+  foreach {kind cell count} $island_cells {
+    set cells [expr {[dict exists $found $kind] ? [dict get $found $kind] : {}}]
+    if {[llength $cells] != $count || [llength [lsort -unique $cells]] > 1 || ($count > 0 && [lindex $cells 0] ne $cell)} {
+      miss "island $island holds [llength $cells] $kind ($cells), the table gives $count $cell"
+      incr content_misses
+    }
+  }
+  if {[llength $members] != 16} {
+    miss "island $island holds [llength $members] cells, not 16"
+    incr content_misses
+  }
+}
+if {$content_misses == 0} {
+  puts "ok spare: every island holds the table's 16 cells"
+}
+
+# --- nets: drivers and loads through buffers
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc is_buffer {inst} {
+  return [regexp {^(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} [cell_of $inst]]
+}
+proc is_scan_flop {inst} {
+  return [regexp {^s(e?)df[a-z]+_[0-9]+$} [cell_of $inst]]
+}
+# a cell whose outputs reach nothing, such as a load for antenna repair
+proc drives_nothing {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+        [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The sinks of a net through buffers: {scd_iterms out_bterms other_iterms}
+proc chain_sinks {net} {
+  set scd {}
+  set ports {}
+  set other {}
+  set todo [list $net]
+  while {[llength $todo] > 0} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^diode} [cell_of $inst]]} {
+        # an antenna diode is no load
+        continue
+      }
+      if {[is_scan_flop $inst] && $pin eq "SCD"} {
+        lappend scd $iterm
+      } elseif {[is_buffer $inst] && $pin eq "A"} {
+        set out [$inst findITerm X]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend todo [$out getNet]
+        }
+      } else {
+        lappend other $iterm
+      }
+    }
+  }
+  return [list $scd $ports $other]
+}
+
+# The port that a net comes from through buffers, or "" with the gate met
+proc source_port {net {gates_var ""}} {
+  if {$gates_var ne ""} {
+    upvar $gates_var gates
+  }
+  set gates {}
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [$bterm getName]
+        }
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set cell [cell_of $inst]
+    if {[regexp {dlclkp} $cell]} {
+      lappend gates [$inst getName]
+      set input [$inst findITerm CLK]
+    } elseif {[regexp {^(buf|clkbuf|clkinv|inv|dlygate|clkdlybuf)[a-z0-9]*_[0-9]+$} $cell]} {
+      set input [$inst findITerm A]
+    } else {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# --- ties, open outputs, flops
+set tie_misses 0
+set scan_enable_port scan_en
+dict for {island members} $islands {
+  set lo ""
+  set hi ""
+  foreach member $members {
+    lassign $member kind inst
+    if {$kind eq "tie"} {
+      set lo [[$inst findITerm LO] getNet]
+      set hi [[$inst findITerm HI] getNet]
+    }
+  }
+  if {$lo eq "" || $lo eq "NULL" || $hi eq "" || $hi eq "NULL"} {
+    miss "island $island: its tie drives no low or no high net"
+    incr tie_misses
+    continue
+  }
+  foreach member $members {
+    lassign $member kind inst
+    if {$kind eq "tie"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set type [[$iterm getMTerm] getSigType]
+      if {$type eq "POWER" || $type eq "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$kind eq "ff"} {
+          continue
+        }
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          miss "[$inst getName]/$pin drives a load"
+          incr tie_misses
+        }
+        continue
+      }
+      if {$kind eq "ff"} {
+        switch -- $pin {
+          D { set want $lo }
+          RESET_B { set want $hi }
+          SCE {
+            if {$net eq "NULL" || [source_port $net] ne $scan_enable_port} {
+              miss "[$inst getName]/SCE is not on the scan enable"
+              incr tie_misses
+            }
+            continue
+          }
+          default { continue }
+        }
+      } else {
+        set want $lo
+      }
+      if {$net ne $want} {
+        miss "[$inst getName]/$pin is not on its island's tie ([expr {$net eq "NULL" ? "open" : [$net getName]}])"
+        incr tie_misses
+      }
+    }
+  }
+  # the tie nets hold only the island's own cells
+  foreach net [list $lo $hi] {
+    foreach iterm [$net getITerms] {
+      if {![string match spare_${island}_* [[$iterm getInst] getName]]} {
+        miss "tie net [$net getName] of island $island reaches [[$iterm getInst] getName]"
+        incr tie_misses
+      }
+    }
+  }
+}
+if {$tie_misses == 0} {
+  puts "ok spare: every spare input on its island's tie, every gate output open"
+}
+
+# --- chains: from each scan input to its scan output
+set position [dict create]
+set chains {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} {
+    lappend chains $chain
+  }
+}
+set chains [lsort -integer $chains]
+if {[llength $chains] == 0} {
+  fail "no scan_in port found"
+}
+set chain_misses 0
+set passing {}
+foreach chain $chains {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set end ""
+  while {1} {
+    if {$net eq "NULL"} {
+      miss "chain $chain is cut after [llength $flops] flops"
+      incr chain_misses
+      break
+    }
+    lassign [chain_sinks $net] scd ports other
+    # at the top, the partitions' chains only pass through to a block pin
+    set blocks {}
+    foreach o $other {
+      if {[[[$o getInst] getMaster] isBlock]} {
+        lappend blocks [[$o getInst] getName]
+      } elseif {![drives_nothing [$o getInst]]} {
+        set blocks {}
+        break
+      }
+    }
+    if {[llength $flops] == 0 && [llength $scd] + [llength $ports] == 0 && [llength $blocks] == 1} {
+      set end "block [lindex $blocks 0]"
+      break
+    }
+    if {[llength $scd] + [llength $ports] != 1} {
+      miss "chain $chain: a link after [llength $flops] flops reaches [llength $scd] scan inputs and [llength $ports] ports\
+        (other loads: [lrange [lmap o $other {string cat [[$o getInst] getName] / [[$o getMTerm] getName]}] 0 3])"
+      incr chain_misses
+      break
+    }
+    if {[llength $ports] == 1} {
+      set end [lindex $ports 0]
+      break
+    }
+    set flop [[lindex $scd 0] getInst]
+    if {[llength $flops] > 5000} {
+      fail "chain $chain does not end"
+    }
+    lappend flops $flop
+    set net [[$flop findITerm Q] getNet]
+  }
+  if {[string match "block *" $end]} {
+    lappend passing $chain
+    continue
+  }
+  if {$end ne "scan_out\[$chain\]"} {
+    miss "chain $chain ends at '$end'"
+    incr chain_misses
+  }
+  if {[llength $flops] > 500} {
+    miss "chain $chain holds [llength $flops] flops, over 500"
+    incr chain_misses
+  }
+  set index 0
+  foreach flop $flops {
+    incr index
+    if {[string match spare_* [$flop getName]]} {
+      dict set position [$flop getName] [list $chain $index [llength $flops]]
+    }
+  }
+  puts [format "chain %d: %d flops, ends at %s" $chain [llength $flops] $end]
+}
+
+if {[llength $passing] > 0} {
+  puts "chains [lindex $passing 0] to [lindex $passing end]: [llength $passing] chains of the partitions, passing to their pins"
+}
+set flop_misses 0
+set clocks [dict create]
+dict for {island members} $islands {
+  foreach member $members {
+    lassign $member kind inst
+    if {$kind ne "ff"} {
+      continue
+    }
+    set name [$inst getName]
+    # Q into the chain alone
+    set q [[$inst findITerm Q] getNet]
+    if {$q eq "NULL"} {
+      miss "$name/Q is open, not in a chain"
+      incr flop_misses
+    } else {
+      lassign [chain_sinks $q] scd ports other
+      if {[llength $other] > 0 || [llength $scd] + [llength $ports] != 1} {
+        miss "$name/Q reaches [llength $other] other loads besides the chain"
+        incr flop_misses
+      }
+    }
+    # position: in a chain, never last
+    if {![dict exists $position $name]} {
+      miss "$name is in no chain"
+      incr flop_misses
+    } else {
+      lassign [dict get $position $name] chain index length
+      if {$index == $length} {
+        miss "$name ends chain $chain"
+        incr flop_misses
+      }
+    }
+    # clock: an ungated branch of its domain's port
+    set want [expr {$island eq $register_port_island ? "cfg_clk" : $clock_port}]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set port [expr {$clock_net eq "NULL" ? "" : [source_port $clock_net gates]}]
+    if {$port ne $want || [llength $gates] > 0} {
+      miss "$name is clocked from '$port' through gates {$gates}, not from an ungated branch of $want"
+      incr flop_misses
+    } else {
+      dict incr clocks $want
+    }
+  }
+}
+if {$flop_misses == 0 && $chain_misses == 0} {
+  set text {}
+  dict for {port count} $clocks {
+    lappend text "$count on $port"
+  }
+  puts "ok spare: every spare flop clocked from an ungated branch ([join $text {, }]), in a chain, Q into the chain alone, none at a chain's end"
+}
+
+# --- bands and fences
+set core [$block getCoreArea]
+set band_high ""
+if {$level eq "part"} {
+  foreach bterm [$block getBTerms] {
+    if {[string match pt_in* [$bterm getName]]} {
+      set y [[$bterm getBBox] yMax]
+      if {$band_high eq "" || $y > $band_high} {
+        set band_high $y
+      }
+    }
+  }
+  set band_low [$core yMin]
+} else {
+  set part [$block findInst u_part0]
+  if {$part eq "NULL"} {
+    fail "u_part0 not found"
+  }
+  foreach iterm [$part getITerms] {
+    if {[string match pt_in* [[$iterm getMTerm] getName]]} {
+      set y [[$iterm getBBox] yMax]
+      if {$band_high eq "" || $y > $band_high} {
+        set band_high $y
+      }
+    }
+  }
+  set band_low [[$part getBBox] yMin]
+}
+if {$band_high eq ""} {
+  fail "no pass-through pin found to place the band"
+}
+# the band ends at the first row edge 1 um above the highest bus pin
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band_top [expr {[$core yMin] + (($band_high + $dbu - [$core yMin] + $row_height - 1) / $row_height) * $row_height}]
+puts [format "band: %.2f to %.2f um" [um $band_low] [um $band_top]]
+
+set fences {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend fences [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set centres [dict create]
+set place_misses 0
+dict for {island members} $islands {
+  set x1 ""
+  foreach member $members {
+    set box [[lindex $member 1] getBBox]
+    if {$x1 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    } else {
+      set x1 [expr {min($x1, [$box xMin])}]
+      set y1 [expr {min($y1, [$box yMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+      set y2 [expr {max($y2, [$box yMax])}]
+    }
+  }
+  dict set centres $island [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  if {$y1 < $band_top && $y2 > $band_low} {
+    miss [format "island %s (%.1f to %.1f um high) lies in the pass-through band" $island [um $y1] [um $y2]]
+    incr place_misses
+  }
+  foreach fence $fences {
+    lassign $fence name fx1 fy1 fx2 fy2
+    if {$x1 < $fx2 && $x2 > $fx1 && $y1 < $fy2 && $y2 > $fy1} {
+      miss "island $island overlaps fence $name"
+      incr place_misses
+    }
+  }
+  if {[um [expr {$x2 - $x1}]] > 80 || [um [expr {$y2 - $y1}]] > 20} {
+    miss [format "island %s spreads over %.1f x %.1f um" $island [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]]]
+    incr place_misses
+  }
+}
+if {$place_misses == 0} {
+  puts "ok spare: no island in the pass-through band or a fence"
+}
+
+# --- distance from every standard cell to its nearest island
+set worst [dict create above {0 ""} band {0 ""}]
+set counted [dict create above 0 band 0]
+set over [dict create above 0 band 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" && ![string match CORE_TIE* [$master getType]]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[string match spare_* $name] || [regexp {^(decap|fill|tapvpwrvgnd|diode)} [cell_of $inst]]} {
+    continue
+  }
+  lassign [center $inst] x y
+  set best ""
+  dict for {island point} $centres {
+    set d [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$best eq "" || $d < $best} {
+      set best $d
+      set nearest $island
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  set class [expr {$y < $band_top ? "band" : "above"}]
+  set limit [expr {$class eq "band" ? $limit_band : $limit_above}]
+  dict incr counted $class
+  set d_um [um $best]
+  if {$d_um > $limit} {
+    dict incr over $class
+    if {[dict get $over $class] <= 10} {
+      miss [format "%s (%s at %.1f, %.1f um) lies %.1f um from island %s, over %.0f um" \
+        $name $class [um $x] [um $y] $d_um $nearest $limit]
+    }
+  }
+  if {$d_um > [lindex [dict get $worst $class] 0]} {
+    dict set worst $class [list $d_um $name $nearest [um $x] [um $y]]
+  }
+}
+foreach class {above band} {
+  set limit [expr {$class eq "band" ? $limit_band : $limit_above}]
+  lassign [dict get $worst $class] d name nearest x y
+  set label [expr {$class eq "band" ? "in the pass-through band" : ($level eq "part" ? "above the band" : "outside the band")}]
+  if {[dict get $counted $class] == 0} {
+    if {$class eq "above"} {
+      miss "no standard cell counted"
+    }
+    continue
+  }
+  puts [format "distance %s: %d cells, worst %s at %.1f, %.1f um, %.1f um from island %s (limit %.0f um), %d over" \
+    $label [dict get $counted $class] $name $x $y $d $nearest $limit [dict get $over $class]]
+}
+
+# --- the spare table of the hand-off
+if {[env_or SPARE_TABLE ""] ne ""} {
+  set out [open $::env(SPARE_TABLE) w]
+  puts $out "# spare cells of [$block getName] ($level), from [file tail $db_file], written by scripts/spare_check.tcl"
+  puts $out "island\tinstance\tcell\tx_um\ty_um\torient\tclock_net\tchain\tposition"
+  foreach island [lsort [dict keys $islands]] {
+    foreach member [lsort -index 1 [lmap m [dict get $islands $island] {list [lindex $m 0] [[lindex $m 1] getName] [lindex $m 1]}]] {
+      lassign $member kind name inst
+      lassign [$inst getLocation] x y
+      set clock_net "-"
+      set chain "-"
+      set index "-"
+      if {$kind eq "ff"} {
+        set net [[$inst findITerm CLK] getNet]
+        set clock_net [expr {$net eq "NULL" ? "open" : [$net getName]}]
+        if {[dict exists $position $name]} {
+          lassign [dict get $position $name] chain index length
+          set index "$index of $length"
+        }
+      }
+      puts $out [format "%s\t%s\t%s\t%.2f\t%.2f\t%s\t%s\t%s\t%s" $island $name [cell_of $inst] [um $x] [um $y] \
+        [$inst getOrient] $clock_net $chain $index]
+    }
+  }
+  close $out
+  puts "spare table: $::env(SPARE_TABLE)"
+}
+
+if {$misses > 0} {
+  puts "FAIL spare: $misses misses on $level"
+  exit 1
+}
+puts "PASS spare: $level"
