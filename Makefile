@@ -45,6 +45,7 @@ include scripts/grade100_checks.mk
 include scripts/fault_clear.mk
 include scripts/trace.mk
 include scripts/spares.mk
+include scripts/release20.mk
 
 # design files, read from the designs' descriptions
 json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))

@@ -83,12 +83,14 @@ own-bad-named-missing:
 	  WORST_DIR=$(BAD_DIR)/named_missing WORST_RECORD=$(BAD_DIR)/worst_paths_missing.rst || true
 	@if grep -h "^ERROR: no cell of .* matches u_signature/" $(BAD_DIR)/named_missing/logs/*.log; then exit 1; fi
 
-# The hand-off of release 2.0 reads the grade's layout blocks and
-# constraint sets, and lists the pins of both levels against those of
-# release 1.1: the ECO'd top and the partition of release 1.0.
+# The hand-off of release 2.1 reads the grade's layout blocks and
+# constraint sets, adds a spare table for each level, and lists the pins of
+# both levels against those of release 2.0, built from its commit by make
+# release20-layouts, where no difference is allowed. (Release 2.0's own
+# hand-off listed them against release 1.1.)
 GRADE_HANDOFF_SETTINGS = $(GRADE_CHECK_SETTINGS) HANDOFF_PART_BLOCK=hsr_part_100mhz HANDOFF_TOP_BLOCK=hsr_top_100mhz \
-  HANDOFF_PIN_CHECK=against HANDOFF_PIN_RELEASE=1.1 \
-  HANDOFF_PIN_DEFS="$(PNR_ROOT)/hsr_top_eco1/5_final.def $(PNR_ROOT)/hsr_part/5_final.def"
+  HANDOFF_PIN_CHECK=against HANDOFF_PIN_RELEASE=2.0 HANDOFF_PIN_NONE=1 HANDOFF_SPARES=1 \
+  HANDOFF_PIN_DEFS="$(RELEASE20_DEFS)"
 
 handoff-grade100 handoff-arrival-grade100 handoff-bad-inputs-grade100: %-grade100:
 	@$(MAKE) --no-print-directory $* $(GRADE_HANDOFF_SETTINGS)

@@ -169,6 +169,21 @@ define handoff_pins_against
 	  $(1) $(2) $(3)
 endef
 
+# $(call handoff_pins_none,TSV): a listing against the earlier release that
+# must hold no difference at all, its header alone
+handoff_pins_none = test "$$(wc -l < $(1))" -eq 1 || { echo "FAIL pins: $$(($$(wc -l < $(1)) - 1)) differences against release $(HANDOFF_PIN_RELEASE), none allowed, see $(1)"; exit 1; }; \
+  echo "PASS pins: no difference against release $(HANDOFF_PIN_RELEASE)"
+
+# $(call handoff_spares,DESIGN,LAYOUT_DIR,LEVEL): the spare table of a level,
+# written by the spare-cell check, which must pass on the final database
+define handoff_spares
+	@SPARE_DB=$(2)/5_final.odb SPARE_LEVEL=$(3) SPARE_TABLE=$(HANDOFF)/$(1).spares.tsv $(PNR) scripts/spare_check.tcl \
+	  > $(HANDOFF_LOGS)/spares_$(3).log 2>&1 || { grep -E '^(MISS|FAIL)' $(HANDOFF_LOGS)/spares_$(3).log | head; \
+	  echo "handoff: the spare-cell check failed on $(2)/5_final.odb"; exit 1; }
+	@$(call handoff_made,$(1).spares.tsv,scripts/spare_check.tcl on $(2)/5_final.odb)
+	@grep -E '^(PASS|distance)' $(HANDOFF_LOGS)/spares_$(3).log
+endef
+
 handoff:
 	@case "$(HANDOFF_PIN_CHECK):$(words $(HANDOFF_PIN_RELEASE) $(HANDOFF_PIN_DEFS))" in note:* | same:* | against:3) ;; \
 	  *) echo "handoff: HANDOFF_PIN_CHECK must be note, same, or against with a release and its two DEFs"; exit 1;; esac
@@ -188,6 +203,13 @@ else ifeq ($(HANDOFF_PIN_CHECK),same)
 else
 	$(call handoff_pins_against,$(HANDOFF)/hsr_top.def $(HANDOFF)/hsr_part.def,$(HANDOFF)/pin_orders.rst,$(HANDOFF_PIN_RESULT))
 	@$(call handoff_made,$(notdir $(HANDOFF_PIN_RESULT)),scripts/pin_compare.py against release $(HANDOFF_PIN_RELEASE) on $(HANDOFF_PIN_DEFS))
+ifeq ($(HANDOFF_PIN_NONE),1)
+	@$(call handoff_pins_none,$(HANDOFF_PIN_RESULT))
+endif
+endif
+ifeq ($(HANDOFF_SPARES),1)
+	$(call handoff_spares,hsr_part,$(HANDOFF_PART_LAYOUT),part)
+	$(call handoff_spares,hsr_top,$(TOP_LAYOUT),top)
 endif
 	@$(PYTHON) scripts/manifest.py $(HANDOFF) $(HANDOFF_SOURCES) "$(HANDOFF_RUN)"
 
@@ -289,6 +311,13 @@ handoff-bad-pin-against: handoff-bad-prepare
 	@$(PYTHON) scripts/pin_compare.py $(HANDOFF_PIN_RELEASE) $(HANDOFF_PIN_DEFS) $(HANDOFF_LOGS)/pin_orders_$(HANDOFF_PIN_RELEASE).rst \
 	  $(HANDOFF_BAD)/renamed.def $(HANDOFF)/hsr_part.def $(HANDOFF)/pin_orders.rst $(HANDOFF_BAD)/renamed_pins.tsv
 
+# a listing against the earlier release with one difference, where none is
+# allowed
+handoff-bad-pin-none: handoff-bad-prepare
+	@cp $(HANDOFF_PIN_RESULT) $(HANDOFF_BAD)/pins_one_difference.tsv
+	@printf 'hsr_top\tpin\tscan_mode\talong_um\t10.000\t10.460\t0.460\n' >> $(HANDOFF_BAD)/pins_one_difference.tsv
+	@$(call handoff_pins_none,$(HANDOFF_BAD)/pins_one_difference.tsv)
+
 # an expanded copy whose budgets on clk name no reference register
 handoff-bad-arrival: handoff-bad-prepare
 	@sed '/get_clocks {clk}/s/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF)/hsr_top.func.ss.expanded.sdc > $(HANDOFF_BAD)/arrival.sdc
@@ -304,7 +333,8 @@ handoff-bad-manifest: handoff-bad-prepare
 
 HANDOFF_BAD_INPUTS := handoff-bad-sdc-source handoff-bad-sdc-slew handoff-bad-sdc-register handoff-bad-sdc-gap handoff-bad-sdc-figure \
   handoff-bad-expand handoff-bad-views handoff-bad-pin-orders handoff-bad-arrival handoff-bad-manifest \
-  $(if $(filter same,$(HANDOFF_PIN_CHECK)),handoff-bad-pin-exchange) $(if $(filter against,$(HANDOFF_PIN_CHECK)),handoff-bad-pin-against)
+  $(if $(filter same,$(HANDOFF_PIN_CHECK)),handoff-bad-pin-exchange) $(if $(filter against,$(HANDOFF_PIN_CHECK)),handoff-bad-pin-against) \
+  $(if $(filter 1,$(HANDOFF_PIN_NONE)),handoff-bad-pin-none)
 handoff_expect_handoff-bad-sdc-source := ^FAIL: reading .*the constraints source
 handoff_expect_handoff-bad-sdc-slew := ^FAIL: hsr_top ss: the constraints differ
 handoff_expect_handoff-bad-sdc-register := ^FAIL: reading .*no_such_register
@@ -317,6 +347,7 @@ handoff_expect_handoff-bad-arrival := ^FAIL: .*arrival.sdc names no reference re
 handoff_expect_handoff-bad-manifest := ^manifest: no source is recorded
 handoff_expect_handoff-bad-pin-exchange := ^FAIL pins: .*exchanged.pins.csv differs from
 handoff_expect_handoff-bad-pin-against := ^FAIL pins: 2 pins added, dropped or moved .*debug_mode
+handoff_expect_handoff-bad-pin-none := ^FAIL pins: 1 differences against release
 
 handoff-bad-inputs:
 	@missed=0; \
