@@ -194,3 +194,43 @@ The plan's section on the 100 MHz grade was reviewed by reading, against the loc
      - The register-to-register data budget at 10.0 ns is about 9.0 ns, not 9.2 ns, since the worst paths of release 1.1 spend 0.9 to 1.1 ns outside the data path.
      - The fixes aim at 9.0 ns of data delay.
      - Placed timing of both levels before routing, in the record 100 MHz grade.
+
+Spare cells
+-----------
+
+The plan's section on spare cells for release 2.1 was reviewed by reading, against the grade's floorplan and region scripts and the grade's locked limits, before the spare stage was written. Cases P1 to P3 come from that review, and its further notes are the last rows. The figures are those of the spare-cell check on the routed levels of release 2.1 (run spare-check-1, on runs spare-part-1 and spare-top-3, made again in the release run release21-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - cover
+   * - P1
+     - high
+     - With one island every 250 um along the top's control strip, which is 200 um tall and holds cells at both edges, a capture flop lies 214 um in wire length from the nearest island, over a 150 um rule. A 4 x 4 grid over the whole partition core leaves each grid cell's corners 112 um from an island, over 100 um. An island point in the merger FIFO fence cannot be legalized, and repeaters in the SRAM gaps lie 264 um from both strips.
+     - Distance is wire length along x plus y. The top has two island rows in the control strip, one in the loader strip, islands in each SRAM gap and in the edge stages, points moved clear of the fences, and every top cell within 200 um. The partition grid covers the rows above the band at 122.6 x 76.2 um, every cell there within 100 um (Specification, section Spare cells).
+     - The spare-cell check's distance figures on both levels: in the partition every cell above the band lies within 99.3 um of an island (worst ``clkbuf_leaf_3__00028_``) and the band's cells within 199.4 um (``input1188``, limit 205 um); at the top every cell lies within 192.0 um (``output39446`` in the loader strip) and the edge stages' band cells within 171.8 um. No cell is over its limit. Its bad inputs fail as they should (run spare-bad-1, and in CI).
+   * - P2
+     - high
+     - The partition grid's bottom row falls in the pass-through band, where the bus takes 144 of about 148 met3 tracks, so the clock, scan and every later fix wire to those islands must push a bus bit off its track or run 50 um of met2.
+     - No island in a pass-through band at either level; the band's cells are served from the lowest island row at up to 205 um.
+     - The spare-cell check's band test on both levels and its bad input with an island moved into the band. No island lies in a band or fence at either level. The re-laid partition's band uses 27.4% of its routed track length against 27.2% in release 2.0 (met3 46.1% against 47.1%), and its global route leaves no gcell edge over the tracks (3 edges over the adjusted capacity, 4 in release 2.0).
+   * - P3
+     - medium
+     - One flop with and one without reset in each island, and two ``cfg_clk`` spares in all, give no synchronizer in either direction across the bridge, and a spare flop could end a chain and become a synchronizer's first stage, which the crossing check rejects.
+     - Both flops of an island are ``sdfrtp_1`` with the reset tied inactive; an island stands on each side of ``hsr_cfg_bridge``, the register-port one on ``cfg_clk``; a spare flop never ends a chain.
+     - The spare tables list the flops by clock and chain position, and the spare-cell check fails a spare flop at a chain's end. The partition's 32 spare flops and the top's 88 are on ungated branches of ``clk`` and the top's 2 of island ``rp`` on ``cfg_clk``; none ends a chain, and the scan shift simulation flushed every chain with them (run spare-own-1). The check's chain-end test has no bad input of its own.
+   * - note
+     - low
+     - 256 spare cells are 3.7% of the partition's 6,954 synthesized cells.
+     - None needed; the outline holds with 1.3% more cell area.
+     - The die-area goal and the goals check of ``hsr_part_100mhz`` (run spare-part-so-2: 210,026 um2 against the goal of 212,000 um2).
+   * - note
+     - low
+     - Spare flops on an ungated leaf sit with the pass-through flops, so the flat skew must be checked again rather than assumed; their clock load and the new branches add power.
+     - The flat clock checks and power run again on the layouts with spares.
+     - ``make flat-grade100`` (run spare-flat-1): skew 0.464 ns at ss and 0.141 ns at ff, pairs within 0.094 and 0.039 ns. Power rose by 0.392 mW in the partition and 2.64 mW at the top, of which the clock tree and the spare flops' clock pins take almost all (record Spare cells, release 2.1).

@@ -642,3 +642,93 @@ All figures are in ns. ``pt_out`` of one instance drives ``pt_in`` of the next, 
 The output loads are the heaviest top-side load of the four instances at the top's extraction in run grade-flat-1, taken by ``scripts/port_loads.tcl``, with a quarter more: 35 fF on ``dr_valid`` (26.6 fF measured), 25 fF on ``dr_data`` (18.9 fF), 30 fF on ``pt_out`` (21.1 fF, ``u_part3``, which drives the top's east stage) and 45 fF on ``scan_out`` (33.2 fF). The first set carried release 1.0's 30 fF and 15 fF, and the grade top's scan links are longer. Outputs are held to a slew of 0.4 ns, as in release 1.0.
 
 The shift set takes the revised ``-min`` delays and keeps its first ``-max`` of 40% of the 50 ns period, which leaves more than 12 ns over the latest top-side figure of run grade-flat-1 (7.39 ns, ``scan_out``).
+
+Spare cells
+-----------
+
+Release 2.1 is the 100 MHz grade laid out again at both levels with spare cells designed in, so that a fix after tape-out can be made in the metal and via layers alone, from the routed databases of release 2.1. Function, RTL, constraint sets, port budgets, outlines, pins and pin orders stay those of release 2.0. The spare stage (``flow/lib/spares.tcl``, with each level's ``spares.tcl``) runs in the placement stage, after global placement and before the chains are stitched.
+
+Spare island
+~~~~~~~~~~~~
+
+An island is one group of 16 kit cells placed together, every input tied to the island's own tie cell and every output open. The gates are the kit's discrete cells, not its spare-cell macro, whose gates are wired inside the cell and cannot be reached by a change of routing.
+
+============================ ===== ==================================================
+cell                         count use in a fix
+============================ ===== ==================================================
+``inv_2``                    4     polarity, buffering
+``nand2_2``                  2     gating, conditions
+``nor2_2``                   2     gating, conditions
+``a21oi_2``                  1     a condition added to an existing term
+``o21ai_2``                  1     a condition added to an existing term
+``mux2_2``                   1     a select
+``xor2_2``                   1     a compare bit
+``buf_4``                    1     a long new wire
+``sdfrtp_1``                 2     a new state bit, or a two-flop synchronizer
+``conb_1``                   1     the tie of the island's inputs
+============================ ===== ==================================================
+
+An island takes 158.9 um2 of cells in three rows, the middle one on the island's point, and about 22 x 8 um. Its cells are fixed where they are packed, clear of the well taps and of the grid's met2 straps, with a free site on each side of the tie cell. Gates, the tie cell and its two nets are held against repair, resizing and removal (``dont_touch``). Every gate input is on the tie's low output. A fix cuts the tie in metal.
+
+Instances are named ``spare_<island>_<kind>_<n>`` (kinds ``inv``, ``nand2``, ``nor2``, ``a21oi``, ``o21ai``, ``mux2``, ``xor2``, ``buf``, ``ff``), the tie cell ``spare_<island>_tie`` and its nets ``spare_<island>_lo`` and ``spare_<island>_hi``. Partition islands are ``i<row><column>`` from the south-west; top islands are named by their place below.
+
+Spare flops
+~~~~~~~~~~~
+
+Both flops of an island are working registers of their clock domain, so that a fix only reconnects D and Q:
+
+- The clock is the domain's ungated root net (``clk``, or ``cfg_clk`` for the register-port island), on which the tree builder places them as sinks, so each hangs on a leaf of the ungated tree near its island. A gated clock, where a fix needs one, is made from a spare flop's enable logic in the fix.
+- ``RESET_B`` is on the tie's high output (inactive). A fix that needs the reset connects it to the domain's synchronized reset net, so an island's two flops can form a synchronizer of the design's own kind.
+- ``D`` is on the tie's low output, ``SCE`` on the scan enable. The flops are stitched with the others by location, so each sits in the chain of its column at the place nearest its island, and a spare flop never ends a chain: a fix that makes one the first stage of a synchronizer leaves the chain ends as the crossing check expects. Chains stay within 500 flops and the scan ports stay as they are.
+- The flops are left free for the tree builder, which stops on a flop it may not touch, and are held once the tree is built.
+
+Distance rule
+~~~~~~~~~~~~~
+
+Distance is wire length, along x plus along y, from a cell's centre to the centre of its nearest island's bounding box, as an ECO wire runs. It is counted for every placed kit cell except well taps, fill, decap, antenna diodes and the spares themselves.
+
+- Partition: every cell above the pass-through band within 100 um. The band's cells, the pass-through stage and its buffers, are served from the lowest row of islands, at up to 205 um.
+- Top: every cell within 200 um.
+
+The partition's limits follow from the grid. The rows above the band number 113, whose centres span 112 row pitches (304.64 um), so four spans of 28 rows put each island row on a row centre with every cell centre within 38.08 um of it in y. The core is 490.36 um wide, so four columns put every cell within 61.29 um in x: 99.4 um at worst. A cell in the band's lowest row lies 138.72 um below the lowest island row, so 61.29 + 138.72 = 200.0 um at a column boundary; the limit of 205 um leaves the islands' centring (within a site) and the plan's "about 200 um".
+
+Island points
+~~~~~~~~~~~~~
+
+Each level's points are found in the spare stage from the floorplan's own objects, never typed in: the core and its rows, the partitions and SRAMs (block instances), the fences (regions), the pass-through bands (partial placement blockages) and the channels (hard blockages). A point whose island would touch a fence, a band, a channel or a block is moved in steps of a row, along y first, to the nearest clear place. Partition points must stand clear as found.
+
+Partition: a 4 x 4 grid over the rows above the band, pitch 122.59 x 76.16 um, points at x = 66.81, 189.41, 312.00, 434.58 um and y = 145.52, 221.68, 297.84, 374.00 um (16 islands, ``i00`` to ``i33``). No island lies in the band, whose met3 tracks carry the bus.
+
+Top (45 islands):
+
+======================= ======= ================================================================================
+place                   islands point
+======================= ======= ================================================================================
+control strip, south    9       ``a0`` to ``a8``, 50 um above the partitions, at a pitch of 255.2 um; moved above the boundary register fences (y = 487.9 um), ``a7`` below them (436.2 um) since the merger FIFO fence lies above, ``a8`` east of the last column fence
+control strip, north    9       ``b0`` to ``b8``, 50 um below the SRAMs (y = 574.5 um), ``b7`` and ``b8`` moved above the merger FIFO fence (582.7 um)
+loader strip            9       ``l0`` to ``l8``, on the strip's middle (y = 1086.6 um)
+SRAM gaps               10      ``g00`` to ``g41``, two in each of the three gaps between SRAMs and the two outer gaps to the core's edges, at a quarter and three quarters of the SRAMs' height; five rows in the outer gaps, which are 47.4 um wide
+west edge stage         3       ``w0`` just above the pass-through band, ``w2`` 50 um below the partitions' top, ``w1`` between them, as the two stand over 200 um apart
+east edge stage         3       ``e0``, ``e1``, ``e2`` as in the west, ``e2`` moved above the merger's output fence
+register-port bridge    2       ``rp`` at the mean of ``u_cfg_bridge``'s ``cfg_clk`` flops in the strip of the ``cfg_clk`` pin (the loader strip), its flops on ``cfg_clk``; ``rc`` at the mean of its ``clk`` flops in the strip that holds most of them (the control strip)
+======================= ======= ================================================================================
+
+One island in the middle of each SRAM gap, as planned, left the cells at the gaps' ends over 200 um from every island, and a single island in the east stage left the merger's output cells over it; both were found by the spare-cell check on the placed top.
+
+Counts
+~~~~~~
+
+========= ======= ====== ============ ================================= ==================================
+level     islands cells  spare flops  cell area                         share
+========= ======= ====== ============ ================================= ==================================
+partition 16      256    32 on clk    2,542 um2                         1.3% of the core (200,067 um2)
+top       45      720    88 on clk,   7,151 um2                         0.7% of the top's standard-cell area
+                         2 on cfg_clk                                   outside the blocks and SRAMs
+========= ======= ====== ============ ================================= ==================================
+
+The outlines do not change. With the spare flops the partition's eight chains hold 297 or 298 flops (2,381 in all, 32 of them spares), and the top's chains 0 to 6 hold 464 or 465 flops on ``clk`` and chain 7 holds 75 on ``cfg_clk`` (3,327 in all, 90 spares), all within 500 (runs spare-part-1 and spare-top-3, record Spare cells, release 2.1).
+
+Checks
+~~~~~~
+
+``scripts/spare_check.tcl`` checks a placed or routed database of either level: the island count and each island's cells against the tables above, every spare input on its island's tie (the flops' ``D`` low, ``RESET_B`` high, ``SCE`` on the scan enable), every gate output open, each flop's ``Q`` into its chain alone, its clock from an ungated branch of its domain's port, its chain and position (never last), each island clear of the band and the fences, and the distance rule, naming the worst cell of each class. ``make spare-check-grade100`` runs it on the routed levels in ``make signoff``; CI runs it on the placed partition and on three bad inputs (an island removed, a spare input untied, an island moved into the band), each of which must fail with its own miss.

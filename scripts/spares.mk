@@ -38,3 +38,15 @@ spare-bad-inputs-grade100: $(PNR_ROOT)/hsr_part_100mhz/2_place.odb
 	exit $$status
 
 .PHONY: spare-check-grade100 spare-check-placed-grade100 spare-bad-inputs-grade100
+
+# maps of the islands with their distance lines, from the spare tables of
+# make spare-check-grade100, for doc/images
+SPARE_MAP_LEFS = $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef $(PNR_ROOT)/hsr_part_100mhz/views/hsr_part.lef \
+  $(wildcard $(PNR_ROOT)/hsr_top_100mhz/sram/*.lef)
+spare-maps-grade100: spare-check-grade100
+	@$(PYTHON) scripts/spare_map.py $(PNR_ROOT)/hsr_part_100mhz/5_final.def $(SPARE_DIR)/hsr_part_spares.tsv 100 \
+	  doc/images/hsr_part_100mhz_spares.png $(SPARE_MAP_LEFS)
+	@$(PYTHON) scripts/spare_map.py $(PNR_ROOT)/hsr_top_100mhz/5_final.def $(SPARE_DIR)/hsr_top_spares.tsv 200 \
+	  doc/images/hsr_top_100mhz_spares.png $(SPARE_MAP_LEFS)
+
+.PHONY: spare-maps-grade100
