@@ -247,7 +247,7 @@ What was not checked
 100 MHz grade
 -------------
 
-The 100 MHz grade is release 2.0 once it is signed off. It has the function, ports, modes, scan plan and pin sides of release 1.1 and a core clock of 10.0 ns (Specification, section 100 MHz grade). Its layout blocks are ``hsr_part_100mhz`` and ``hsr_top_100mhz``, with the designs ``hsr_part`` and ``hsr_top``. ``make handoff-grade100 HANDOFF_RUN=<name>`` writes its package into ``build/handoff-grade100/`` (logs in ``build/handoff-logs-grade100/``) with the rules and checks of release 1.0, from ``build/pnr/hsr_part_100mhz`` and ``build/pnr/hsr_top_100mhz``. The package names its files by design as in release 1.1, so ``hsr_top.func.sdc`` in it is a copy of ``constraints/hsr_top_100mhz.func.sdc``, and the manifest gives the source of every file. The package adds ``pins_against_1.1.tsv`` (see `Pins of the grade`_). ``make handoff-bad-inputs-grade100`` runs the bad inputs of release 1.0 on the grade's package, and adds a top pin renamed, which the pin listing must reject.
+The 100 MHz grade is release 2.0 once it is signed off. It has the function, ports, modes, scan plan and pin sides of release 1.1 and a core clock of 10.0 ns (Specification, section 100 MHz grade). Its layout blocks are ``hsr_part_100mhz`` and ``hsr_top_100mhz``, with the designs ``hsr_part`` and ``hsr_top``. ``make handoff-grade100 HANDOFF_RUN=<name>`` writes its package into ``build/handoff-grade100/`` (logs in ``build/handoff-logs-grade100/``) with the rules and checks of release 1.0, from ``build/pnr/hsr_part_100mhz`` and ``build/pnr/hsr_top_100mhz``. The package names its files by design as in release 1.1, so ``hsr_top.func.sdc`` in it is a copy of ``constraints/hsr_top_100mhz.func.sdc``, and the manifest gives the source of every file. Release 2.0's package, made on commit 0f6b09e, adds ``pins_against_1.1.tsv`` (see `Pins of the grade`_); from release 2.1 on, the package lists the pins against release 2.0 instead and adds the spare tables (see `Release 2.1`_). ``make handoff-bad-inputs-grade100`` runs the bad inputs of release 1.0 on the grade's package, and adds a top pin renamed, which the pin listing must reject, and a listing with one difference, which release 2.1's check must reject.
 
 The integrator changes the items below against release 1.1. Each figure names its run. Layout figures come from the release run release20-2 and its hand-off handoff-release20-1, both on the layouts of commit ebf4718. The hand-off trial handoff-grade-trial-1 ran on the first pass's layouts, before the budget revision and closure.
 
@@ -462,6 +462,34 @@ Not checked for the grade
 - The listing compares pins and straps, not the LEF obstructions or antenna data of the two releases.
 - The arrival figures are those of one reference register, read in plain OpenSTA, and not the mean that the sign-off measures.
 - The package holds no metal fill and no test patterns, and the figures that rest on the SRAM's typical-only Liberty are estimates.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 100 MHz grade laid out again with spare cells for a metal-only fix (Specification, section Spare cells). ``make handoff-grade100 HANDOFF_RUN=<name>`` writes its package into ``build/handoff-grade100/`` as for release 2.0, after ``make release20-layouts``, which builds release 2.0's grade layouts from commit 0f6b09e in ``build/release20/src``.
+
+The boundary is unchanged. The package lists both levels' pins, supply straps, partition placement and pin orders against those of release 2.0 in ``pins_against_2.0.tsv``, and the hand-off fails unless that file holds no difference (run handoff-release21-1: no difference). The die areas, constraint sets, port budgets, modes and scan ports are those of release 2.0, so the chip's constraints and floorplan need no change. What moves is inside the block: the clock tree reaches 90 more flops at the top and 32 in each partition, and the arrival at the reference register of each clock, which the chip's tree must allow for, changes as below (``make handoff-arrival-grade100``, late with the 5% derate).
+
+=========== ====== ============= ============= ==============
+clock       corner release 2.0   release 2.1   change
+=========== ====== ============= ============= ==============
+``clk``     ss     4.586 ns      4.233 ns      -0.353 ns
+``clk``     tt     2.505 ns      2.323 ns      -0.182 ns
+``clk``     ff     1.656 ns      1.546 ns      -0.110 ns
+``cfg_clk`` ss     1.751 ns      1.741 ns      -0.010 ns
+=========== ====== ============= ============= ==============
+
+The release 2.0 figures are those of run handoff-release20-1, the release 2.1 figures those of the package of run handoff-release21-1, made on the layouts of run release21-1. The flat insertion of ``clk`` is 4.517 ns at ss against 5.068 ns in release 2.0.
+
+The spare tables are ``hsr_part.spares.tsv`` and ``hsr_top.spares.tsv`` in the package, written by ``scripts/spare_check.tcl`` on the final databases, which must pass its own check first. Each row is one spare instance: island, instance, cell, lower-left location in um, orientation, and for each flop its clock net, chain and position in the chain (first flop after ``scan_in`` is 1). The partition's table holds 256 rows, which apply to each of the four instances under their instance path; the top's holds 720.
+
+A fix may use:
+
+- any gate of an island, after cutting its inputs from the island's tie nets (``spare_<island>_lo`` and ``_hi``) in metal, with its output routed to the new loads; an unused input stays on the tie;
+- a spare flop as a new state bit: connect ``D`` and ``Q``, keep ``CLK``, ``SCE`` and the chain link through ``SCD`` and ``Q`` as they are, so that the chain stays whole. A flop that needs the reset takes ``RESET_B`` off the high tie and onto the domain's synchronized reset net. The two flops of an island form a synchronizer of the design's kind; the register-port island ``rp`` is on ``cfg_clk`` and ``rc``, by the bridge's core side, on ``clk``. No spare flop ends a chain, so a synchronizer's first stage made from one does not end a chain either;
+- at the top, signal routing on met1 to met4 as the block routes; met5 carries the grid. In a partition, met1 to met4, with met4 shared with the supply straps.
+
+A fix must be timed and signed off again at its level, with the scan shift simulation of the changed chains. The spare gates and flops are held (``dont_touch``) in the database, so that the router's repair leaves them alone; a fix script lifts that on the cells that it uses.
 
 Pin orders
 ----------

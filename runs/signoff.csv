@@ -18,18 +18,18 @@ hsr_part_100mhz,bench_drain_cycles,32
 hsr_part_100mhz,bench_pt_latency,6
 hsr_part_100mhz,bench_signature_checks,36
 hsr_part_100mhz,bench_tile_cycles,208
-hsr_part_100mhz,cell_area_um2,108574
+hsr_part_100mhz,cell_area_um2,110714
 hsr_part_100mhz,core_area_um2,200067
 hsr_part_100mhz,die_area_um2,210026
 hsr_part_100mhz,excepted_endpoints,0
 hsr_part_100mhz,exceptions,4
-hsr_part_100mhz,hold_slack_ns,0.083251
+hsr_part_100mhz,hold_slack_ns,0.096993
 hsr_part_100mhz,period_ns,10
-hsr_part_100mhz,power_mw,9.15583
-hsr_part_100mhz,setup_slack_ns,0.321355
+hsr_part_100mhz,power_mw,9.54748
+hsr_part_100mhz,setup_slack_ns,0.27802
 hsr_part_100mhz,synth_cells,6954
-hsr_part_100mhz,timed_endpoints,9917
-hsr_part_100mhz,wire_length_um,398110
+hsr_part_100mhz,timed_endpoints,9981
+hsr_part_100mhz,wire_length_um,403189
 hsr_top,bench_drain_cycles,32
 hsr_top,bench_pt_latency,6
 hsr_top,bench_tile_cycles,208
@@ -50,19 +50,19 @@ hsr_top_100mhz,bench_drain_cycles,32
 hsr_top_100mhz,bench_pt_latency,6
 hsr_top_100mhz,bench_signature_checks,36
 hsr_top_100mhz,bench_tile_cycles,208
-hsr_top_100mhz,cell_area_um2,173461
+hsr_top_100mhz,cell_area_um2,181912
 hsr_top_100mhz,core_area_um2,2.63634e+06
 hsr_top_100mhz,die_area_um2,2.67412e+06
 hsr_top_100mhz,excepted_endpoints,272
 hsr_top_100mhz,exceptions,13
-hsr_top_100mhz,hold_slack_ns,0.019263
+hsr_top_100mhz,hold_slack_ns,0.041181
 hsr_top_100mhz,max_delays_ns,10
 hsr_top_100mhz,period_ns,10
-hsr_top_100mhz,power_mw,110.4
-hsr_top_100mhz,setup_slack_ns,0.277162
+hsr_top_100mhz,power_mw,113.042
+hsr_top_100mhz,setup_slack_ns,0.003448
 hsr_top_100mhz,synth_cells,6899
-hsr_top_100mhz,timed_endpoints,17109
-hsr_top_100mhz,wire_length_um,1.5372e+06
+hsr_top_100mhz,timed_endpoints,17289
+hsr_top_100mhz,wire_length_um,1.54125e+06
 hsr_top_eco1,bench_drain_cycles,32
 hsr_top_eco1,bench_pt_latency,6
 hsr_top_eco1,bench_signature_checks,36

@@ -1,6 +1,6 @@
 # Sualocin-HSR
 
-Sualocin-HSR is the deferred visibility resolver of a cockpit display graphics chip. For every 16 x 8 pixel tile it takes the tile's primitives from the geometry block, finds the visible primitive at each pixel by layer, depth and ID, and sends the resolved tile to the compositor before shading. The block, `hsr_top`, holds four instances of one hardened lane partition, `hsr_part`, and four `sky130_sram_1kbyte_1rw1r_32x256_8` macros as its parameter store. It is built in sky130A with the sky130_fd_sc_hd cells for an 83.3 MHz core clock (12.0 ns) and carries the shading array's 144-bit frame-buffer write bus across from west to east. The 100 MHz grade (10.0 ns) is a new implementation of both levels with the function of release 1.1, signed off as release 2.0.
+Sualocin-HSR is the deferred visibility resolver of a cockpit display graphics chip. For every 16 x 8 pixel tile it takes the tile's primitives from the geometry block, finds the visible primitive at each pixel by layer, depth and ID, and sends the resolved tile to the compositor before shading. The block, `hsr_top`, holds four instances of one hardened lane partition, `hsr_part`, and four `sky130_sram_1kbyte_1rw1r_32x256_8` macros as its parameter store. It is built in sky130A with the sky130_fd_sc_hd cells for an 83.3 MHz core clock (12.0 ns) and carries the shading array's 144-bit frame-buffer write bus across from west to east. The 100 MHz grade (10.0 ns) is a new implementation of both levels with the function of release 1.1, signed off as release 2.0, and laid out again with spare cells for a metal-only fix as release 2.1.
 
 ![hsr_top, routed](doc/images/hsr_top.png)
 
@@ -8,9 +8,29 @@ The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SR
 
 ## Status
 
+### 100 MHz grade with spare cells, release 2.1
+
+Release 2.1 is the 100 MHz grade laid out again at both levels with spare cells for a metal-only fix (Specification, section Spare cells; record Spare cells, release 2.1, `runs/spares.rst`). Its function, RTL, constraint sets, budgets, configurations, limits, outlines, pins and pin orders are those of release 2.0. The partition holds 16 islands of 16 kit cells on a 4 x 4 grid over the rows above its pass-through band, and the top 45, in its strips, SRAM gaps, edge stages and on both sides of the register-port bridge: 256 and 720 spare cells, with 32 and 90 spare flops, two of them on `cfg_clk`. Release 2.1 is commit @C21@, with its layouts from run release21-1 on 8a7bca3.
+
+Closed:
+- The spare stage (`flow/lib/spares.tcl` with each level's `spares.tcl`) runs after global placement, finds its points from the floorplan's objects, fixes and holds the islands, leaves their flops to the tree builder and holds them after it, and stitches them into the chains, never at a chain's end. Two other stage changes followed from runs: the boundary clock tuning takes a clock delay buffer as a group's driver, and the grade top keeps a site beside `and2_0`.
+- `doc/images/hsr_part_100mhz_spares.png` and `doc/images/hsr_top_100mhz_spares.png` show each level's islands in red with the line of their distance rule (`make spare-maps-grade100` on the layouts of runs spare-part-1 and spare-top-3, which equal those of release21-1).
+- The own spare-cell check (`scripts/spare_check.tcl`) passes on both routed levels in `make signoff` and on the placed partition in CI, and fails on each of its three bad inputs. Worst wire-length distance to an island: 99.3 um above the partition's band (limit 100), 199.4 um in the band (205), 192.0 um at the top (200).
+- On a clean clone of 8a7bca3, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release21-1, 41 min 43 s, no check failed) rebuilt all five configurations and gave SIGNOFF PASS for `hsr_part` (27 checks), `hsr_top` (29), `hsr_top_eco1` (30), `hsr_part_100mhz` (27) and `hsr_top_100mhz` (29), each grade level in `func` and `shift`; the lock check, not applicable in a clone without the lock beside it, passed at all five from the work tree (run lock21-1). The own checks, spare-cell checks, flat timing, budget and worst-path records and floorplan checks passed. Releases 1.0 and 1.1 came out equal by SHA-256 to release20-2 (their regenerated records differ in dates alone, and the DEFs carry the sums that the pin orders name), and the grade's layouts equal those of the trial runs spare-part-1 and spare-top-3. `signoff run --release` passed at both grade levels (runs part-grade-release21-1 and top-grade-release21-1).
+- The hand-off (`make handoff-grade100`, run handoff-release21-1) adds the spare tables of both levels and lists both levels' pins against release 2.0 with no difference. Integration, section Release 2.1, says what a fix may use.
+- Release 2.0 stays buildable from its commit: `make release20-layouts` exports 0f6b09e into `build/release20/src` and builds its grade layouts there with that commit's Makefile (`make signoff` in that folder signs it off); its netlists and SPEF came out equal by SHA-256 to those of run release20-2 (run release20-rebuild-1).
+
+Open for release 2.1:
+- The top's setup slack at ss is +0.003 ns (release 2.0: +0.277 ns), flat +0.022 ns (+0.218 ns), on the loader's rebase product adder (`partial_x_high[0]` to `product_x[14]`). With the spare flops in the tree, the loader's beat gate hangs on a leaf buffer in the third SRAM gap that drives 232 fF at 0.364 ns of slew, and the launch clock arrives 0.444 ns after the capture clock. A delay of about 0.2 ns ahead of the product gate would give the path margin, and the paths out of the product registers have 0.59 ns to give; it was not made.
+- The `res_ready` paths of review finding S4 fell to +0.516 and +0.536 ns flat (+0.841 and +1.031 ns in release 2.0), through a hold delay cell that the top's repair put on the `res_ready` input net.
+- The partition's setup is +0.278 ns against +0.321 ns, on `scan_in` in `func` as in release 2.0.
+- Global-route overflow over the adjusted capacity is 3 gcell edges in the partition and 360 at the top (release 2.0: 4 and 610); no edge is over its tracks, and detailed routing ends without a violation. The target of zero over the adjusted capacity is not met.
+- The spare-cell check's tests of clocks, chain ends and `Q` loads have no bad input of their own; its three bad inputs are an island removed, a spare input untied and an island in the band. The first sign-off of the partition with spares (run spare-part-so-1) stopped in lvs with an error of sign-off itself, which the same layout did not give again; its cause was not found.
+- Open items of release 2.0 stand: the locked bench's `registers` sweep, the grade's mutant survivors, the grade top's equivalence points on random simulation (64 of 11,597 points in release 2.1, `u_signature.crc` and kin), and the slow-corner wire rules of the estimates before extraction. No fill and no test patterns; SRAM-based figures are estimates. `signoff/pending` has no row, and no limit was found to misstate the requirements.
+
 ### 100 MHz grade, release 2.0
 
-Release 2.0 is the 100 MHz grade, `hsr_part_100mhz` and `hsr_top_100mhz` (Specification, section 100 MHz grade): the 1.1 copy with the patch `grade/grade100.patch` at a 10.0 ns core clock, laid out with its own constraint sets and block settings. Release 2.0 is commit 0f6b09e (tag v2.0), and its layouts come from commit ebf4718; the commits between them change records, documents, the budget record's generator and a guard in the router setup that the hand-off needed, which gives every layout stage the same commands. The commits on main after 0f6b09e add records, documents and run rows alone. On a clean clone of ebf4718, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release20-2, 43 min 14 s, exit 0) rebuilt all five configurations and gave SIGNOFF PASS for `hsr_part` (28 checks), `hsr_top` (30), `hsr_top_eco1` (31), `hsr_part_100mhz` (28) and `hsr_top_100mhz` (30), each grade level in its modes `func` and `shift`. The own checks, flat timing, budget records, worst paths and floorplan checks of every top passed. Releases 1.0 and 1.1 came out with DEF, netlists and SPEF equal by SHA-256 to the rebuild of 53b53f3 (run release11-layouts-1) and to the DEF sums that the pin orders name, and the grade's equal those of the trial layout run top-rev-10. `signoff run --release` then passed at both grade levels (runs part-grade-release-1 and top-grade-release-1), and `make handoff-grade100` wrote the package on 0f6b09e (run handoff-release20-1, 42 files, pins listed against release 1.1 with every pin kept on its edge and layer). CI passed on clean clones with an empty HOME (run ci-12 on 1b5062d, 14 passed, 0 failed, 9 min 33 s, and run ci-13 on fb666e9, the same in 9 min 59 s).
+Release 2.0 is the 100 MHz grade, `hsr_part_100mhz` and `hsr_top_100mhz` (Specification, section 100 MHz grade): the 1.1 copy with the patch `grade/grade100.patch` at a 10.0 ns core clock, laid out with its own constraint sets and block settings. Release 2.0 is commit 0f6b09e (tag v2.0), and its layouts come from commit ebf4718; the commits between them change records, documents, the budget record's generator and a guard in the router setup that the hand-off needed, which gives every layout stage the same commands. The commits on main after 0f6b09e up to cf2fdb0 add records, documents and run rows alone; from 61b95c7 on, main lays the grade out with spare cells (release 2.1), and release 2.0 is built from its own commit (`make release20-layouts`). On a clean clone of ebf4718, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release20-2, 43 min 14 s, exit 0) rebuilt all five configurations and gave SIGNOFF PASS for `hsr_part` (28 checks), `hsr_top` (30), `hsr_top_eco1` (31), `hsr_part_100mhz` (28) and `hsr_top_100mhz` (30), each grade level in its modes `func` and `shift`. The own checks, flat timing, budget records, worst paths and floorplan checks of every top passed. Releases 1.0 and 1.1 came out with DEF, netlists and SPEF equal by SHA-256 to the rebuild of 53b53f3 (run release11-layouts-1) and to the DEF sums that the pin orders name, and the grade's equal those of the trial layout run top-rev-10. `signoff run --release` then passed at both grade levels (runs part-grade-release-1 and top-grade-release-1), and `make handoff-grade100` wrote the package on 0f6b09e (run handoff-release20-1, 42 files, pins listed against release 1.1 with every pin kept on its edge and layer). CI passed on clean clones with an empty HOME (run ci-12 on 1b5062d, 14 passed, 0 failed, 9 min 33 s, and run ci-13 on fb666e9, the same in 9 min 59 s).
 
 The partition's port budgets were revised once, from the first pass's flat timing (run grade-flat-1), by release 1.0's method (Specification, section Grade port budgets), and the budget record `runs/budgets_grade100.rst` gives every port before and after in each instance, with no port bit below zero. Closure fixed four causes, each at its source (record 100 MHz grade, section Closure): the top's repair after the tree, which made no move and now sizes and swaps pins (-0.689 to +0.139 ns after the tree); synthesis, which met the period by 0.03 ns on the adders and now maps with 0.3 ns more setup uncertainty; the routed ECO's boundary clock tuning, which is run again where a block's pairs miss; and a slow trunk net, whose boundary drivers now stand behind a buffer of their own (core-domain skew 0.810 to 0.731 ns). `signoff/pending` has no row.
 
@@ -36,13 +56,40 @@ Open:
 
 | release | commit | layouts from | sign-off |
 |---|---|---|---|
+| 2.1 | @C21@ | run release21-1 on 8a7bca3 | SIGNOFF PASS at all five configurations, and `--release` at `hsr_part_100mhz` and `hsr_top_100mhz`; hand-off handoff-release21-1; release 2.0 is built from 0f6b09e by `make release20-layouts` |
 | 2.0 | 0f6b09e (tag v2.0) | run release20-2 on ebf4718 | SIGNOFF PASS at all five configurations, and `--release` at `hsr_part_100mhz` and `hsr_top_100mhz`; hand-off handoff-release20-1 |
 | 1.1 | f6f17d3 | run release11-1 on 77220ca, rebuilt equal in release11-2 | SIGNOFF PASS `hsr_part`, `hsr_top`, `hsr_top_eco1`, and `--release` at all three; hand-off handoff-eco1-2 |
 | 1.0 | 7c704a2 | run release-1 on b2bf531 | SIGNOFF PASS `hsr_part`, `hsr_top`, and `--release` at both |
 
-No commit after 77220ca changes an input of a synthesis or layout stage of releases 1.0 and 1.1 in a way that changes their output. The synthesis script gained an optional argument for the grade's constraint sets (b764f11), the router's setup gained a setting that only the grade top sets (cdeed8e), and the route stage writes its global-route parasitics for flat timing (89815e4). With these, the netlists, DEF and SPEF of both releases came out equal by SHA-256 in runs grade20-2, release20-1 and release20-2. No commit after ebf4718 changes a command of a synthesis or layout stage of release 2.0; 0f6b09e guards a line of the router setup that only the hand-off's scripts reached without a stage.
+No commit after 77220ca changes an input of a synthesis or layout stage of releases 1.0 and 1.1 in a way that changes their output. The synthesis script gained an optional argument for the grade's constraint sets (b764f11), the router's setup gained a setting that only the grade top sets (cdeed8e), and the route stage writes its global-route parasitics for flat timing (89815e4). With these, the netlists, DEF and SPEF of both releases came out equal by SHA-256 in runs grade20-2, release20-1 and release20-2. No commit from ebf4718 to cf2fdb0 changes a command of a synthesis or layout stage of release 2.0; 0f6b09e guards a line of the router setup that only the hand-off's scripts reached without a stage. The commits of release 2.1 change the grade's placement, tree and ECO stages and two lines of the layout library that releases 1.0 and 1.1 pass through without effect; their netlists, DEF and SPEF came out equal by SHA-256 in run release21-1.
 
-## Targets and results, 100 MHz grade
+## Targets and results, release 2.1
+
+Every figure comes from the layouts of 8a7bca3 in run release21-1 unless another run is named; the sign-off figures are in `runs/signoff.csv`, and the record Spare cells, release 2.1 gives each beside release 2.0's with the cause of every loss over 20 ps.
+
+| target | specification | measured | release 2.0 | run |
+|---|---|---|---|---|
+| setup at ss, 10.0 ns with OCV | slack >= 0 | partition +0.278 ns, top +0.003 ns; flat +0.022 ns | +0.321, +0.277; +0.218 ns | release21-1 |
+| hold at ff | slack >= 0 | partition +0.097 ns, top +0.041 ns; flat +0.044 ns | +0.083, +0.019; +0.021 ns | release21-1 |
+| partition port bits, flat, every instance | slack >= 0 | no bit below zero (`runs/budgets_grade100.rst`) | none below zero | release21-1 |
+| clock insertion, flat | <= 6.0 ns | 4.517 ns at ss | 5.068 ns | release21-1 |
+| core-domain skew, flat | <= 0.8 ns | 0.464 ns at ss, 0.141 ns at ff | 0.731, 0.221 ns | release21-1 |
+| boundary register pairs | <= 0.1 ns | 0.094 ns at ss, 0.039 ns at ff | 0.081, 0.047 ns | release21-1 |
+| `res_ready` into the output register and the store gate, flat at ss | slack >= 0 | +0.516 ns, +0.536 ns | +0.841, +1.031 ns | release21-1 |
+| spare islands | partition 16 on the grid, top at every strip, gap, edge stage and bridge side | 16 and 45 islands, 256 and 720 cells, every island as the table, clear of bands and fences | none | release21-1 (`make spare-check-grade100`) |
+| distance to an island, wire length | partition 100 um above the band and 205 um in it, top 200 um | 99.3 and 199.4 um; 192.0 um | none | release21-1 |
+| spare flops | ungated leaf or `cfg_clk`, reset tied, never a chain's end | 32; 88 on `clk` and 2 on `cfg_clk`; none at an end | none | release21-1 |
+| scan chains | at most 500 flops | partition 297 and 298, top 464 to 465 and 75 (cfg_clk) | 293 to 294; 452 and 73 | release21-1 |
+| pins, pin orders, die areas | those of release 2.0 | no difference (`pins_against_2.0.tsv`) | — | handoff-release21-1 |
+| power, bench workload at tt | rises by the spares' clock load and leakage | 9.548 mW, 113.04 mW (estimate) | 9.156, 110.4 mW | release21-1 |
+| static IR drop | partition 1.0%, top 2.0% | 0.040%, 0.118% (estimate) | 0.040%, 0.121% | release21-1 |
+| die area | goals 212,000 and 2,700,000 um2 | 210,026 and 2,674,118 um2, unchanged | the same | release21-1 |
+| global-route overflow, adjusted capacity | zero | 3 and 360 gcell edges, none over its tracks; not met | 4 and 610 | spare-part-1, spare-top-3 |
+| pass-through band, routed track use | beside release 2.0 | 27.4% | 27.2% | `scripts/band_usage.tcl` on release21-1 |
+| tile period, pass-through latency, signatures | <= 208, <= 7, >= 8 | 208, 6, 36 | the same | release21-1 |
+| mutants, coverage | 85% of 30, 70% of 20; 90% | partition 26 of 30, 16 of 20, 100%; top 28 of 30, 20 of 20, lines 99.7%, branches 99.2% | the same | release21-1 |
+
+## Targets and results, 100 MHz grade (release 2.0)
 
 Every figure comes from the layouts of ebf4718 in run release20-2 unless another run is named; the sign-off figures are in `runs/signoff.csv`.
 
@@ -135,11 +182,13 @@ Figures that rest on the SRAM's typical-only Liberty (its read path, power and I
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs or checks what it needs and runs `make ci` |
-| `make ci` | sign-off checks lock, design, bench, coverage and mutants on both levels of releases 1.0 and 1.1 and of the grade, the flow of both partitions through placement with its gate, equivalence of each placed partition with its RTL, the early sign-off of both levels and of both grade levels, the floorplan check of both placed partitions against their own limits, with the grade's once more on a die over its outline goal, and the FAULT clear bench on the 1.1 and grade copies with its bad input |
+| `make ci` | sign-off checks lock, design, bench, coverage and mutants on both levels of releases 1.0 and 1.1 and of the grade, the flow of both partitions through placement with its gate, equivalence of each placed partition (the grade's with its spare cells) with its RTL, the early sign-off of both levels and of both grade levels, the floorplan check of both placed partitions against their own limits, with the grade's once more on a die over its outline goal, the FAULT clear bench on the 1.1 and grade copies with its bad input, and the spare-cell check on the placed grade partition with its three bad inputs |
 | `make signoff` | both levels from a clean checkout to GDS and views, the ECO'd top of release 1.1 and both levels of the 100 MHz grade, the sign-off command on each of the five configurations (`SIGNOFF_ARGS=--record` records the figures), the own checks, flat timing, the budget record and the worst-path record of each top |
 | `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, DEF, SPEF at each corner, source and expanded SDC of both modes, pin tables, the budget record, the pin orders and a manifest, in `build/handoff/` |
 | `make handoff-eco1` | the same package for release 1.1 in `build/handoff-eco1/`, with the ECO'd top's pin table and pin orders held to those of `make handoff`; needs `make handoff` and `make flat-record-eco1` first |
-| `make handoff-grade100` | the package of the 100 MHz grade (release 2.0) in `build/handoff-grade100/`, from the grade's layouts, with both levels' pins listed against release 1.1 in `pins_against_1.1.tsv`; needs the layouts of release 1.1 (`make eco1` and the partition's views) |
+| `make handoff-grade100` | the package of the 100 MHz grade (release 2.1) in `build/handoff-grade100/`, from the grade's layouts, with the spare tables of both levels and both levels' pins listed against release 2.0 in `pins_against_2.0.tsv`, where no difference is allowed; needs `make release20-layouts` and `make flat-record-grade100` first |
+| `make release20-layouts` | release 2.0 built from its own commit, 0f6b09e: `git archive` of that commit into `build/release20/src`, then its own `make synth-grade100` and grade layouts there (about 10 minutes on 4 threads); the full sign-off of release 2.0 is `make signoff` in that folder |
+| `make spare-check-grade100` | the own spare-cell check on the routed grade levels (part of `make signoff`); `spare-check-placed-grade100` and `spare-bad-inputs-grade100` run it on the placed partition and on three bad inputs, in CI |
 | `make help` | every other target |
 
 `build/` may be a link to a folder elsewhere; everything in it is rebuilt from the committed files. A stage is redone when the content of its inputs changes.
@@ -155,7 +204,7 @@ Required tools: the installed sign-off command, `signoff`, which is the project'
 | `tests/` | benches of the own checks (scan shift, four-state reset check, the FAULT clear against a fault of the same cycle) and the trace wrapper of the locked bench |
 | `constraints/` | constraint sets by level and mode |
 | `flow/` | layout flow: stage drivers, library and per-block scripts |
-| `scripts/` | floorplan check, trace comparison, flat timing, clock targets, budget record, worst paths, scan shift, pin tables and pin orders, hand-off |
+| `scripts/` | floorplan check, trace comparison, flat timing, clock targets, budget record, worst paths, scan shift, pin tables and pin orders, hand-off, the spare-cell check with its bad inputs and maps, the pass-through band's track use, the build of release 2.0 from its commit |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, integration |
 | `runs/` | runs table, run records, budget record, worst-path record, recorded sign-off figures, and in `runs/flat-before/` and `runs/flat-before-grade100/` the tables of the flat runs that the budget revisions of release 1.0 and of the grade came from |
