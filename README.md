@@ -10,7 +10,7 @@ The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SR
 
 ### 100 MHz grade with spare cells, release 2.1
 
-Release 2.1 is the 100 MHz grade laid out again at both levels with spare cells for a metal-only fix (Specification, section Spare cells; record Spare cells, release 2.1, `runs/spares.rst`). Its function, RTL, constraint sets, budgets, configurations, limits, outlines, pins and pin orders are those of release 2.0. The partition holds 16 islands of 16 kit cells on a 4 x 4 grid over the rows above its pass-through band, and the top 45, in its strips, SRAM gaps, edge stages and on both sides of the register-port bridge: 256 and 720 spare cells, with 32 and 90 spare flops, two of them on `cfg_clk`. Release 2.1 is commit @C21@, with its layouts from run release21-1 on 8a7bca3.
+Release 2.1 is the 100 MHz grade laid out again at both levels with spare cells for a metal-only fix (Specification, section Spare cells; record Spare cells, release 2.1, `runs/spares.rst`). Its function, RTL, constraint sets, budgets, configurations, limits, outlines, pins and pin orders are those of release 2.0. The partition holds 16 islands of 16 kit cells on a 4 x 4 grid over the rows above its pass-through band, and the top 45, in its strips, SRAM gaps, edge stages and on both sides of the register-port bridge: 256 and 720 spare cells, with 32 and 90 spare flops, two of them on `cfg_clk`. Release 2.1 is commit 0d8b67b (tag v2.1 where tags are kept), with its layouts from run release21-1 on 8a7bca3; the commits between them add documents, records, the island maps' script and the tools' README, and no input of a synthesis or layout stage.
 
 Closed:
 - The spare stage (`flow/lib/spares.tcl` with each level's `spares.tcl`) runs after global placement, finds its points from the floorplan's objects, fixes and holds the islands, leaves their flops to the tree builder and holds them after it, and stitches them into the chains, never at a chain's end. Two other stage changes followed from runs: the boundary clock tuning takes a clock delay buffer as a group's driver, and the grade top keeps a site beside `and2_0`.
@@ -56,7 +56,7 @@ Open:
 
 | release | commit | layouts from | sign-off |
 |---|---|---|---|
-| 2.1 | @C21@ | run release21-1 on 8a7bca3 | SIGNOFF PASS at all five configurations, and `--release` at `hsr_part_100mhz` and `hsr_top_100mhz`; hand-off handoff-release21-1; release 2.0 is built from 0f6b09e by `make release20-layouts` |
+| 2.1 | 0d8b67b | run release21-1 on 8a7bca3 | SIGNOFF PASS at all five configurations, and `--release` at `hsr_part_100mhz` and `hsr_top_100mhz`; hand-off handoff-release21-1; release 2.0 is built from 0f6b09e by `make release20-layouts` |
 | 2.0 | 0f6b09e (tag v2.0) | run release20-2 on ebf4718 | SIGNOFF PASS at all five configurations, and `--release` at `hsr_part_100mhz` and `hsr_top_100mhz`; hand-off handoff-release20-1 |
 | 1.1 | f6f17d3 | run release11-1 on 77220ca, rebuilt equal in release11-2 | SIGNOFF PASS `hsr_part`, `hsr_top`, `hsr_top_eco1`, and `--release` at all three; hand-off handoff-eco1-2 |
 | 1.0 | 7c704a2 | run release-1 on b2bf531 | SIGNOFF PASS `hsr_part`, `hsr_top`, and `--release` at both |
