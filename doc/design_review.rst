@@ -213,7 +213,7 @@ The plan's section on spare cells for release 2.1 was reviewed by reading, again
      - high
      - With one island every 250 um along the top's control strip, which is 200 um tall and holds cells at both edges, a capture flop lies 214 um in wire length from the nearest island, over a 150 um rule. A 4 x 4 grid over the whole partition core leaves each grid cell's corners 112 um from an island, over 100 um. An island point in the merger FIFO fence cannot be legalized, and repeaters in the SRAM gaps lie 264 um from both strips.
      - Distance is wire length along x plus y. The top has two island rows in the control strip, one in the loader strip, islands in each SRAM gap and in the edge stages, points moved clear of the fences, and every top cell within 200 um. The partition grid covers the rows above the band at 122.6 x 76.2 um, every cell there within 100 um (Specification, section Spare cells).
-     - The spare-cell check's distance figures on both levels: in the partition every cell above the band lies within 99.3 um of an island (worst ``clkbuf_leaf_3__00028_``) and the band's cells within 199.4 um (``input1188``, limit 205 um); at the top every cell lies within 192.0 um (``output39446`` in the loader strip) and the edge stages' band cells within 171.8 um. No cell is over its limit. Its bad inputs fail as they should (run spare-bad-1, and in CI).
+     - The spare-cell check's distance figures on both levels: in the partition every cell above the band lies within 99.3 um of an island (worst ``clkbuf_leaf_3__00028_``) and the band's cells within 199.4 um (``input1188``, limit 205 um); at the top every cell lies within 192.0 um (``output39446`` in the loader strip) and the edge stages' band cells within 171.8 um. No cell is over its limit. Its bad inputs fail as they should (runs spare-bad-1 and spare-bad-2, and in CI).
    * - P2
      - high
      - The partition grid's bottom row falls in the pass-through band, where the bus takes 144 of about 148 met3 tracks, so the clock, scan and every later fix wire to those islands must push a bus bit off its track or run 50 um of met2.
@@ -223,7 +223,7 @@ The plan's section on spare cells for release 2.1 was reviewed by reading, again
      - medium
      - One flop with and one without reset in each island, and two ``cfg_clk`` spares in all, give no synchronizer in either direction across the bridge, and a spare flop could end a chain and become a synchronizer's first stage, which the crossing check rejects.
      - Both flops of an island are ``sdfrtp_1`` with the reset tied inactive; an island stands on each side of ``hsr_cfg_bridge``, the register-port one on ``cfg_clk``; a spare flop never ends a chain.
-     - The spare tables list the flops by clock and chain position, and the spare-cell check fails a spare flop at a chain's end. The partition's 32 spare flops and the top's 88 are on ungated branches of ``clk`` and the top's 2 of island ``rp`` on ``cfg_clk``; none ends a chain, and the scan shift simulation flushed every chain with them (run spare-own-1). The check's chain-end test has no bad input of its own.
+     - The spare tables list the flops by clock and chain position, and the spare-cell check fails a spare flop at a chain's end. The partition's 32 spare flops and the top's 88 are on ungated branches of ``clk`` and the top's 2 of island ``rp`` on ``cfg_clk``; none ends a chain, and the scan shift simulation flushed every chain with them (run spare-own-1). The check fails on a spare flop moved to a chain's end and on one clocked from a gate (run spare-bad-2).
    * - note
      - low
      - 256 spare cells are 3.7% of the partition's 6,954 synthesized cells.

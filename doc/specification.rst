@@ -731,4 +731,4 @@ The outlines do not change. With the spare flops the partition's eight chains ho
 Checks
 ~~~~~~
 
-``scripts/spare_check.tcl`` checks a placed or routed database of either level: the island count and each island's cells against the tables above, every spare input on its island's tie (the flops' ``D`` low, ``RESET_B`` high, ``SCE`` on the scan enable), every gate output open, each flop's ``Q`` into its chain alone, its clock from an ungated branch of its domain's port, its chain and position (never last), each island clear of the band and the fences, and the distance rule, naming the worst cell of each class. ``make spare-check-grade100`` runs it on the routed levels in ``make signoff``; CI runs it on the placed partition and on three bad inputs (an island removed, a spare input untied, an island moved into the band), each of which must fail with its own miss.
+``scripts/spare_check.tcl`` checks a placed or routed database of either level: the island count and each island's cells against the tables above, every spare input on its island's tie (the flops' ``D`` low, ``RESET_B`` high, ``SCE`` on the scan enable), every gate output open, each flop's ``Q`` into its chain alone, its clock from an ungated branch of its domain's port, its chain and position (never last), each island clear of the band and the fences, and the distance rule, naming the worst cell of each class. ``make spare-check-grade100`` runs it on the routed levels in ``make signoff``; CI runs it on the placed partition and on six bad inputs (an island removed, a spare input untied, an island moved into the band, a spare flop clocked from a clock gate, a spare flop's ``Q`` driving another load, a spare flop moved to a chain's end), each of which must fail with its own miss.

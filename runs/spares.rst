@@ -191,7 +191,7 @@ Not done or not checked
 - The top's setup slack at ss fell from +0.277 to +0.003 ns, and flat from +0.218 to +0.022 ns, on the loader's rebase product adder (section Results against release 2.0). The target of slack >= 0 holds. A delay of about 0.2 ns ahead of ``u_loader/u_product_gate`` would give the path margin, since the paths out of the product registers keep 0.59 ns and the hold into them 0.13 ns at ss; it was not made, and the margin at sign-off is 3 ps.
 - The global-route target of zero overflow is not met against the capacity that the layer adjustments leave: 3 gcell edges in the partition and 360 at the top, against 4 and 610 in release 2.0. The router reports free tracks on each, no edge is over its tracks, and detailed routing ends clean.
 - The ``res_ready`` paths of finding S4 keep +0.516 and +0.536 ns flat, against +0.841 and +1.031 ns.
-- The spare-cell check's tests of clocks, chain ends and ``Q`` loads have no bad input of their own. The island content, tie, band and distance tests do (an island removed, an input untied, an island in the band).
+- The spare-cell check's six bad inputs cover the island content, ties, band, clocks, ``Q`` loads and chain ends (runs spare-bad-1 and spare-bad-2); the distance test fails only through the island moved into the band, not on a cell placed too far.
 - Run spare-part-so-1 stopped in lvs with an error of sign-off itself, which the same layout did not give again in spare-part-so-2 or the release run. Its cause was not found.
 - The spare flops are held (``dont_touch``) after the tree, so the router's later hold repair cannot put a buffer ahead of a spare flop's scan input; the shift timing of those links passed without one.
 - No metal-only fix was made or tried on the release databases; the spare tables and Integration, section Release 2.1, describe what one may use.

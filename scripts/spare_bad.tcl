@@ -7,6 +7,9 @@
 #   untied   the first input of that island's nand2_0 moved off the tie to a
 #            net of its own
 #   band     that island moved down into the pass-through band
+#   clock    that island's ff_0 clocked from a clock gate's output
+#   q_load   that island's ff_0 driving a gate input of the next island as well
+#   chain_end that island's ff_0 moved to the end of its chain
 
 proc fail {message} {
   puts "FAIL spare_bad: $message"
@@ -77,8 +80,91 @@ switch -- $::env(SPARE_BAD) {
     }
     puts "spare_bad: island $island moved down by [expr {$shift / 1000.0}] um"
   }
+  clock {
+    set flop [$block findInst spare_${island}_ff_0]
+    set gated ""
+    foreach inst [$block getInsts] {
+      if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        break
+      }
+    }
+    if {$gated eq "" || $gated eq "NULL"} {
+      fail "no clock gate found"
+    }
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $gated
+    puts "spare_bad: [$flop getName] clocked from [$gated getName]"
+  }
+  q_load {
+    set flop [$block findInst spare_${island}_ff_0]
+    set other [expr {$island eq "i11" ? "i12" : "a5"}]
+    set gate [$block findInst spare_${other}_inv_0]
+    set pin [$gate findITerm A]
+    [$pin getNet] setDoNotTouch 0
+    $gate setDoNotTouch 0
+    $pin disconnect
+    $pin connect [[$flop findITerm Q] getNet]
+    puts "spare_bad: [$flop getName]/Q also drives [$gate getName]/A"
+  }
+  chain_end {
+    # the flop S between A and B is taken out (A's link goes on to B), put
+    # after the chain's last flop L, and drives the scan output
+    set flop [$block findInst spare_${island}_ff_0]
+    set scd [$flop findITerm SCD]
+    set in_net [$scd getNet]
+    set q_net [[$flop findITerm Q] getNet]
+    set next ""
+    foreach iterm [$q_net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set next $iterm
+      }
+    }
+    if {$next eq ""} {
+      fail "[$flop getName]/Q drives no scan input directly"
+    }
+    $next disconnect
+    $next connect $in_net
+    # the chain's end: the scan output whose net the walk reaches last
+    set chain ""
+    foreach bterm [$block getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        set port_net [$bterm getNet]
+        set driver ""
+        foreach iterm [$port_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        while {$driver ne "" && ![string match *__sdf* [[$driver getMaster] getName]]} {
+          set input [$driver findITerm A]
+          set driver ""
+          if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            foreach iterm [[$input getNet] getITerms] {
+              if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+              }
+            }
+          }
+        }
+        if {$driver ne ""} {
+          set chain $bterm
+          set last $driver
+          break
+        }
+      }
+    }
+    if {$chain eq ""} {
+      fail "no scan output driven by a flop found"
+    }
+    $scd disconnect
+    $scd connect [[$last findITerm Q] getNet]
+    $chain disconnect
+    $chain connect $q_net
+    puts "spare_bad: [$flop getName] moved after [$last getName] to end at [$chain getName]"
+  }
   default {
-    fail "SPARE_BAD must be removed, untied or band"
+    fail "SPARE_BAD must be removed, untied, band, clock, q_load or chain_end"
   }
 }
 write_db $::env(SPARE_OUT)

@@ -1,6 +1,6 @@
 # Own check of the spare cells of the grade (Specification, section Spare
 # cells), on the routed databases of both levels, on the placed partition in
-# CI, and against three bad inputs made from the placed partition.
+# CI, and against six bad inputs made from the placed partition.
 
 SPARE_DIR := $(BUILD)/spares
 SPARE_RUN = SPARE_DB=$(1) SPARE_LEVEL=$(2) SPARE_TABLE=$(3) $(PNR) scripts/spare_check.tcl > $(4) 2>&1; \
@@ -18,7 +18,8 @@ spare-check-placed-grade100: $(PNR_ROOT)/hsr_part_100mhz/2_place.odb
 	@$(call SPARE_RUN,$<,part,,$(SPARE_DIR)/part_placed.log)
 
 # each bad input must fail the check with the miss that it was made for
-SPARE_BAD_CASES := removed:'islands, the specification' untied:'is not on its island.s tie' band:'lies in the pass-through band'
+SPARE_BAD_CASES := removed:'islands, the specification' untied:'is not on its island.s tie' band:'lies in the pass-through band' \
+  clock:'not from an ungated branch' q_load:'other loads besides the chain' chain_end:'spare_i11_ff_0 ends chain'
 spare-bad-inputs-grade100: $(PNR_ROOT)/hsr_part_100mhz/2_place.odb
 	@mkdir -p $(SPARE_DIR)/bad
 	@status=0; \

@@ -15,7 +15,7 @@ Release 2.1 is the 100 MHz grade laid out again at both levels with spare cells 
 Closed:
 - The spare stage (`flow/lib/spares.tcl` with each level's `spares.tcl`) runs after global placement, finds its points from the floorplan's objects, fixes and holds the islands, leaves their flops to the tree builder and holds them after it, and stitches them into the chains, never at a chain's end. Two other stage changes followed from runs: the boundary clock tuning takes a clock delay buffer as a group's driver, and the grade top keeps a site beside `and2_0`.
 - `doc/images/hsr_part_100mhz_spares.png` and `doc/images/hsr_top_100mhz_spares.png` show each level's islands in red with the line of their distance rule (`make spare-maps-grade100` on the layouts of runs spare-part-1 and spare-top-3, which equal those of release21-1).
-- The own spare-cell check (`scripts/spare_check.tcl`) passes on both routed levels in `make signoff` and on the placed partition in CI, and fails on each of its three bad inputs. Worst wire-length distance to an island: 99.3 um above the partition's band (limit 100), 199.4 um in the band (205), 192.0 um at the top (200).
+- The own spare-cell check (`scripts/spare_check.tcl`) passes on both routed levels in `make signoff` and on the placed partition in CI, and fails on each of its six bad inputs (run spare-bad-2). Worst wire-length distance to an island: 99.3 um above the partition's band (limit 100), 199.4 um in the band (205), 192.0 um at the top (200).
 - On a clean clone of 8a7bca3, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release21-1, 41 min 43 s, no check failed) rebuilt all five configurations and gave SIGNOFF PASS for `hsr_part` (27 checks), `hsr_top` (29), `hsr_top_eco1` (30), `hsr_part_100mhz` (27) and `hsr_top_100mhz` (29), each grade level in `func` and `shift`; the lock check, not applicable in a clone without the lock beside it, passed at all five from the work tree (run lock21-1). The own checks, spare-cell checks, flat timing, budget and worst-path records and floorplan checks passed. Releases 1.0 and 1.1 came out equal by SHA-256 to release20-2 (their regenerated records differ in dates alone, and the DEFs carry the sums that the pin orders name), and the grade's layouts equal those of the trial runs spare-part-1 and spare-top-3. `signoff run --release` passed at both grade levels (runs part-grade-release21-1 and top-grade-release21-1).
 - The hand-off (`make handoff-grade100`, run handoff-release21-1) adds the spare tables of both levels and lists both levels' pins against release 2.0 with no difference. Integration, section Release 2.1, says what a fix may use.
 - CI passed on clean clones with an empty HOME: run ci-14 on 8a7bca3 (16 passed, 0 failed, 11 min 27 s on 4 threads) and run ci-15 on 0d2a724 (16 passed, 0 failed, 8 min 40 s).
@@ -26,7 +26,7 @@ Open for release 2.1:
 - The `res_ready` paths of review finding S4 fell to +0.516 and +0.536 ns flat (+0.841 and +1.031 ns in release 2.0), through a hold delay cell that the top's repair put on the `res_ready` input net.
 - The partition's setup is +0.278 ns against +0.321 ns, on `scan_in` in `func` as in release 2.0.
 - Global-route overflow over the adjusted capacity is 3 gcell edges in the partition and 360 at the top (release 2.0: 4 and 610); no edge is over its tracks, and detailed routing ends without a violation. The target of zero over the adjusted capacity is not met.
-- The spare-cell check's tests of clocks, chain ends and `Q` loads have no bad input of their own; its three bad inputs are an island removed, a spare input untied and an island in the band. The first sign-off of the partition with spares (run spare-part-so-1) stopped in lvs with an error of sign-off itself, which the same layout did not give again; its cause was not found.
+- The spare-cell check's distance test has no bad input of its own beyond the island moved into the band; its six bad inputs are an island removed, a spare input untied, an island in the band, a spare flop on a gated clock, a spare flop's `Q` with another load and a spare flop at a chain's end. The first sign-off of the partition with spares (run spare-part-so-1) stopped in lvs with an error of sign-off itself, which the same layout did not give again; its cause was not found.
 - Open items of release 2.0 stand: the locked bench's `registers` sweep, the grade's mutant survivors, the grade top's equivalence points on random simulation (64 of 11,597 points in release 2.1, `u_signature.crc` and kin), and the slow-corner wire rules of the estimates before extraction. No fill and no test patterns; SRAM-based figures are estimates. `signoff/pending` has no row, and no limit was found to misstate the requirements.
 
 ### 100 MHz grade, release 2.0
@@ -183,13 +183,13 @@ Figures that rest on the SRAM's typical-only Liberty (its read path, power and I
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs or checks what it needs and runs `make ci` |
-| `make ci` | sign-off checks lock, design, bench, coverage and mutants on both levels of releases 1.0 and 1.1 and of the grade, the flow of both partitions through placement with its gate, equivalence of each placed partition (the grade's with its spare cells) with its RTL, the early sign-off of both levels and of both grade levels, the floorplan check of both placed partitions against their own limits, with the grade's once more on a die over its outline goal, the FAULT clear bench on the 1.1 and grade copies with its bad input, and the spare-cell check on the placed grade partition with its three bad inputs |
+| `make ci` | sign-off checks lock, design, bench, coverage and mutants on both levels of releases 1.0 and 1.1 and of the grade, the flow of both partitions through placement with its gate, equivalence of each placed partition (the grade's with its spare cells) with its RTL, the early sign-off of both levels and of both grade levels, the floorplan check of both placed partitions against their own limits, with the grade's once more on a die over its outline goal, the FAULT clear bench on the 1.1 and grade copies with its bad input, and the spare-cell check on the placed grade partition with its six bad inputs |
 | `make signoff` | both levels from a clean checkout to GDS and views, the ECO'd top of release 1.1 and both levels of the 100 MHz grade, the sign-off command on each of the five configurations (`SIGNOFF_ARGS=--record` records the figures), the own checks, flat timing, the budget record and the worst-path record of each top |
 | `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, DEF, SPEF at each corner, source and expanded SDC of both modes, pin tables, the budget record, the pin orders and a manifest, in `build/handoff/` |
 | `make handoff-eco1` | the same package for release 1.1 in `build/handoff-eco1/`, with the ECO'd top's pin table and pin orders held to those of `make handoff`; needs `make handoff` and `make flat-record-eco1` first |
 | `make handoff-grade100` | the package of the 100 MHz grade (release 2.1) in `build/handoff-grade100/`, from the grade's layouts, with the spare tables of both levels and both levels' pins listed against release 2.0 in `pins_against_2.0.tsv`, where no difference is allowed; needs `make release20-layouts` and `make flat-record-grade100` first |
 | `make release20-layouts` | release 2.0 built from its own commit, 0f6b09e: `git archive` of that commit into `build/release20/src`, then its own `make synth-grade100` and grade layouts there (about 10 minutes on 4 threads); the full sign-off of release 2.0 is `make signoff` in that folder |
-| `make spare-check-grade100` | the own spare-cell check on the routed grade levels (part of `make signoff`); `spare-check-placed-grade100` and `spare-bad-inputs-grade100` run it on the placed partition and on three bad inputs, in CI |
+| `make spare-check-grade100` | the own spare-cell check on the routed grade levels (part of `make signoff`); `spare-check-placed-grade100` and `spare-bad-inputs-grade100` run it on the placed partition and on six bad inputs, in CI |
 | `make help` | every other target |
 
 `build/` may be a link to a folder elsewhere; everything in it is rebuilt from the committed files. A stage is redone when the content of its inputs changes.
