@@ -183,7 +183,7 @@ Run release21-1 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean c
 - ``signoff run signoff/NAME.toml --release`` passed at both grade levels on the layouts of release21-1 (runs part-grade-release21-1 and top-grade-release21-1).
 - ``make release20-layouts`` in the same clone built release 2.0 from 0f6b09e in 12 min 16 s on 4 threads, equal by SHA-256 to release20-rebuild-1. ``make handoff-grade100`` (run handoff-release21-1) then wrote 44 files: the 42 of release 2.0's package and the two spare tables. The pins of both levels, their straps, the partitions' placement and the pin orders showed no difference against release 2.0. ``make handoff-arrival-grade100`` gave the arrivals in Integration, section Release 2.1, and ``make handoff-bad-inputs-grade100`` failed each of its 12 bad inputs with its own message, the listing with one difference among them.
 
-CI passed on clean clones with an empty HOME: run ci-14 on 8a7bca3 (16 passed, 0 failed, 11 min 27 s on 4 threads) and run ci-15 on 0d2a724, the commit after the release's (16 passed, 0 failed, 8 min 40 s).
+CI passed on clean clones with an empty HOME: run ci-14 on 8a7bca3 (16 passed, 0 failed, 11 min 27 s on 4 threads) run ci-15 on 0d2a724, the commit after the release's (16 passed, 0 failed, 8 min 40 s), and run ci-16 on 1f42338 with the six bad inputs (16 passed, 0 failed, 9 min 7 s).
 
 Not done or not checked
 -----------------------

@@ -10,7 +10,7 @@ The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SR
 
 ### 100 MHz grade with spare cells, release 2.1
 
-Release 2.1 is the 100 MHz grade laid out again at both levels with spare cells for a metal-only fix (Specification, section Spare cells; record Spare cells, release 2.1, `runs/spares.rst`). Its function, RTL, constraint sets, budgets, configurations, limits, outlines, pins and pin orders are those of release 2.0. The partition holds 16 islands of 16 kit cells on a 4 x 4 grid over the rows above its pass-through band, and the top 45, in its strips, SRAM gaps, edge stages and on both sides of the register-port bridge: 256 and 720 spare cells, with 32 and 90 spare flops, two of them on `cfg_clk`. Release 2.1 is commit 0d8b67b (tag v2.1 where tags are kept), with its layouts from run release21-1 on 8a7bca3; the commits between them add documents, records, the island maps' script and the tools' README, and no input of a synthesis or layout stage.
+Release 2.1 is the 100 MHz grade laid out again at both levels with spare cells for a metal-only fix (Specification, section Spare cells; record Spare cells, release 2.1, `runs/spares.rst`). Its function, RTL, constraint sets, budgets, configurations, limits, outlines, pins and pin orders are those of release 2.0. The partition holds 16 islands of 16 kit cells on a 4 x 4 grid over the rows above its pass-through band, and the top 45, in its strips, SRAM gaps, edge stages and on both sides of the register-port bridge: 256 and 720 spare cells, with 32 and 90 spare flops, two of them on `cfg_clk`. Release 2.1 is commit 0d8b67b (tag v2.1 where tags are kept), with its layouts from run release21-1 on 8a7bca3; the commits between them add documents, records, the island maps' script and the tools' README, and the commits after 0d8b67b add run rows, the Makefile's help lines and three more bad inputs of the spare-cell check; none changes an input of a synthesis or layout stage.
 
 Closed:
 - The spare stage (`flow/lib/spares.tcl` with each level's `spares.tcl`) runs after global placement, finds its points from the floorplan's objects, fixes and holds the islands, leaves their flops to the tree builder and holds them after it, and stitches them into the chains, never at a chain's end. Two other stage changes followed from runs: the boundary clock tuning takes a clock delay buffer as a group's driver, and the grade top keeps a site beside `and2_0`.
@@ -18,7 +18,7 @@ Closed:
 - The own spare-cell check (`scripts/spare_check.tcl`) passes on both routed levels in `make signoff` and on the placed partition in CI, and fails on each of its six bad inputs (run spare-bad-2). Worst wire-length distance to an island: 99.3 um above the partition's band (limit 100), 199.4 um in the band (205), 192.0 um at the top (200).
 - On a clean clone of 8a7bca3, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release21-1, 41 min 43 s, no check failed) rebuilt all five configurations and gave SIGNOFF PASS for `hsr_part` (27 checks), `hsr_top` (29), `hsr_top_eco1` (30), `hsr_part_100mhz` (27) and `hsr_top_100mhz` (29), each grade level in `func` and `shift`; the lock check, not applicable in a clone without the lock beside it, passed at all five from the work tree (run lock21-1). The own checks, spare-cell checks, flat timing, budget and worst-path records and floorplan checks passed. Releases 1.0 and 1.1 came out equal by SHA-256 to release20-2 (their regenerated records differ in dates alone, and the DEFs carry the sums that the pin orders name), and the grade's layouts equal those of the trial runs spare-part-1 and spare-top-3. `signoff run --release` passed at both grade levels (runs part-grade-release21-1 and top-grade-release21-1).
 - The hand-off (`make handoff-grade100`, run handoff-release21-1) adds the spare tables of both levels and lists both levels' pins against release 2.0 with no difference. Integration, section Release 2.1, says what a fix may use.
-- CI passed on clean clones with an empty HOME: run ci-14 on 8a7bca3 (16 passed, 0 failed, 11 min 27 s on 4 threads) and run ci-15 on 0d2a724 (16 passed, 0 failed, 8 min 40 s).
+- CI passed on clean clones with an empty HOME: run ci-14 on 8a7bca3 (16 passed, 0 failed, 11 min 27 s on 4 threads) run ci-15 on 0d2a724 (16 passed, 0 failed, 8 min 40 s) and run ci-16 on 1f42338, with the six bad inputs of the spare-cell check (16 passed, 0 failed, 9 min 7 s).
 - Release 2.0 stays buildable from its commit: `make release20-layouts` exports 0f6b09e into `build/release20/src` and builds its grade layouts there with that commit's Makefile (`make signoff` in that folder signs it off); its netlists and SPEF came out equal by SHA-256 to those of run release20-2 (run release20-rebuild-1).
 
 Open for release 2.1:
