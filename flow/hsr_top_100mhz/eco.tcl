@@ -10,6 +10,28 @@
 # buffers.
 set clock_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
   sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+
+# Useful skew at the loader's rebase product. With the spare flops in the
+# tree, the loader's beat gate hangs on a slow leaf in an SRAM gap, and its
+# registers launch into the product adder 0.44 ns after the product
+# registers' clock: the top's setup fell to +0.003 ns on partial_x_high[0]
+# to product_x[14] (run spare-top-so-2). A clkbuf_2 ahead of the product
+# gate delays that capture clock by about 0.15 ns at ss. On the routed
+# database of that run it gave the path +0.18 ns, left the paths out of the
+# product registers +0.36 ns and hold into them +0.05 ns at ff, ahead of
+# this round's hold repair.
+if {$round == 1} {
+  set product_gate [$block findInst u_loader/u_product_gate.u_cell]
+  if {$product_gate eq "NULL"} {
+    flow::fail "u_loader/u_product_gate.u_cell is not in the design"
+  }
+  set product_box [$product_gate getBBox]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins u_loader/u_product_gate.u_cell/CLK] \
+    -location [list [flow::um [$product_box xMin]] [flow::um [$product_box yMin]]] \
+    -buffer_name product_clock_delay -net_name product_clock_delay
+  puts "clock: clkbuf_2 ahead of u_loader/u_product_gate.u_cell"
+}
+
 if {$round == 1} {
   foreach {inst_name clock_pin} $clock_blocks {
     flow::tune_block_clock $inst_name $clock_pin $clock_cells 1 {}
