@@ -198,7 +198,7 @@ The plan's section on the 100 MHz grade was reviewed by reading, against the loc
 Spare cells
 -----------
 
-The plan's section on spare cells for release 2.1 was reviewed by reading, against the grade's floorplan and region scripts and the grade's locked limits, before the spare stage was written. Cases P1 to P3 come from that review, and its further notes are the last rows. The figures are those of the spare-cell check on the routed levels of release 2.1 (run spare-check-1, on runs spare-part-1 and spare-top-3, made again in the release run release21-1).
+The plan's section on spare cells for release 2.1 was reviewed by reading, against the grade's floorplan and region scripts and the grade's locked limits, before the spare stage was written. Cases P1 to P3 come from that review, and its further notes are the last rows. The figures are those of the spare-cell check on the routed levels of release 2.1 (run spare-check-1, on runs spare-part-1 and spare-top-3, made again in the release run release21-2).
 
 .. list-table::
    :header-rows: 1
@@ -233,4 +233,4 @@ The plan's section on spare cells for release 2.1 was reviewed by reading, again
      - low
      - Spare flops on an ungated leaf sit with the pass-through flops, so the flat skew must be checked again rather than assumed; their clock load and the new branches add power.
      - The flat clock checks and power run again on the layouts with spares.
-     - ``make flat-grade100`` (run spare-flat-1): skew 0.464 ns at ss and 0.141 ns at ff, pairs within 0.094 and 0.039 ns. Power rose by 0.392 mW in the partition and 2.64 mW at the top, of which the clock tree and the spare flops' clock pins take almost all (record Spare cells, release 2.1).
+     - ``make flat-grade100`` (run spare-flat-2): skew 0.460 ns at ss and 0.140 ns at ff, pairs within 0.070 and 0.039 ns. Power rose by 0.392 mW in the partition and 2.65 mW at the top, of which the clock tree and the spare flops' clock pins take almost all (record Spare cells, release 2.1).

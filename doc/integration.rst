@@ -468,18 +468,18 @@ Release 2.1
 
 Release 2.1 is the 100 MHz grade laid out again with spare cells for a metal-only fix (Specification, section Spare cells). ``make handoff-grade100 HANDOFF_RUN=<name>`` writes its package into ``build/handoff-grade100/`` as for release 2.0, after ``make release20-layouts``, which builds release 2.0's grade layouts from commit 0f6b09e in ``build/release20/src``.
 
-The boundary is unchanged. The package lists both levels' pins, supply straps, partition placement and pin orders against those of release 2.0 in ``pins_against_2.0.tsv``, and the hand-off fails unless that file holds no difference (run handoff-release21-1: no difference). The die areas, constraint sets, port budgets, modes and scan ports are those of release 2.0, so the chip's constraints and floorplan need no change. What moves is inside the block: the clock tree reaches 90 more flops at the top and 32 in each partition, and the arrival at the reference register of each clock, which the chip's tree must allow for, changes as below (``make handoff-arrival-grade100``, late with the 5% derate).
+The boundary is unchanged. The package lists both levels' pins, supply straps, partition placement and pin orders against those of release 2.0 in ``pins_against_2.0.tsv``, and the hand-off fails unless that file holds no difference (run handoff-release21-2: no difference). The die areas, constraint sets, port budgets, modes and scan ports are those of release 2.0, so the chip's constraints and floorplan need no change. What moves is inside the block: the clock tree reaches 90 more flops at the top and 32 in each partition, and the arrival at the reference register of each clock, which the chip's tree must allow for, changes as below (``make handoff-arrival-grade100``, late with the 5% derate).
 
 =========== ====== ============= ============= ==============
 clock       corner release 2.0   release 2.1   change
 =========== ====== ============= ============= ==============
-``clk``     ss     4.586 ns      4.233 ns      -0.353 ns
+``clk``     ss     4.586 ns      4.232 ns      -0.354 ns
 ``clk``     tt     2.505 ns      2.323 ns      -0.182 ns
 ``clk``     ff     1.656 ns      1.546 ns      -0.110 ns
 ``cfg_clk`` ss     1.751 ns      1.741 ns      -0.010 ns
 =========== ====== ============= ============= ==============
 
-The release 2.0 figures are those of run handoff-release20-1, the release 2.1 figures those of the package of run handoff-release21-1, made on the layouts of run release21-1. The flat insertion of ``clk`` is 4.517 ns at ss against 5.068 ns in release 2.0.
+The release 2.0 figures are those of run handoff-release20-1, the release 2.1 figures those of the package of run handoff-release21-2, made on the layouts of run release21-2. The flat insertion of ``clk`` is 4.512 ns at ss against 5.068 ns in release 2.0.
 
 The spare tables are ``hsr_part.spares.tsv`` and ``hsr_top.spares.tsv`` in the package, written by ``scripts/spare_check.tcl`` on the final databases, which must pass its own check first. Each row is one spare instance: island, instance, cell, lower-left location in um, orientation, and for each flop its clock net, chain and position in the chain (first flop after ``scan_in`` is 1). The partition's table holds 256 rows, which apply to each of the four instances under their instance path; the top's holds 720.
 

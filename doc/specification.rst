@@ -726,7 +726,7 @@ top       45      720    88 on clk,   7,151 um2                         0.7% of 
                          2 on cfg_clk                                   outside the blocks and SRAMs
 ========= ======= ====== ============ ================================= ==================================
 
-The outlines do not change. With the spare flops the partition's eight chains hold 297 or 298 flops (2,381 in all, 32 of them spares), and the top's chains 0 to 6 hold 464 or 465 flops on ``clk`` and chain 7 holds 75 on ``cfg_clk`` (3,327 in all, 90 spares), all within 500 (runs spare-part-1 and spare-top-3, record Spare cells, release 2.1).
+The outlines do not change. With the spare flops the partition's eight chains hold 297 or 298 flops (2,381 in all, 32 of them spares), and the top's chains 0 to 6 hold 464 or 465 flops on ``clk`` and chain 7 holds 75 on ``cfg_clk`` (3,327 in all, 90 spares), all within 500 (runs spare-part-1 and spare-top-3, whose placement release21-2 keeps; record Spare cells, release 2.1).
 
 Checks
 ~~~~~~

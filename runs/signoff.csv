@@ -50,7 +50,7 @@ hsr_top_100mhz,bench_drain_cycles,32
 hsr_top_100mhz,bench_pt_latency,6
 hsr_top_100mhz,bench_signature_checks,36
 hsr_top_100mhz,bench_tile_cycles,208
-hsr_top_100mhz,cell_area_um2,181912
+hsr_top_100mhz,cell_area_um2,181953
 hsr_top_100mhz,core_area_um2,2.63634e+06
 hsr_top_100mhz,die_area_um2,2.67412e+06
 hsr_top_100mhz,excepted_endpoints,272
@@ -58,11 +58,11 @@ hsr_top_100mhz,exceptions,13
 hsr_top_100mhz,hold_slack_ns,0.041181
 hsr_top_100mhz,max_delays_ns,10
 hsr_top_100mhz,period_ns,10
-hsr_top_100mhz,power_mw,113.042
-hsr_top_100mhz,setup_slack_ns,0.003448
+hsr_top_100mhz,power_mw,113.052
+hsr_top_100mhz,setup_slack_ns,0.184695
 hsr_top_100mhz,synth_cells,6899
 hsr_top_100mhz,timed_endpoints,17289
-hsr_top_100mhz,wire_length_um,1.54125e+06
+hsr_top_100mhz,wire_length_um,1.54036e+06
 hsr_top_eco1,bench_drain_cycles,32
 hsr_top_eco1,bench_pt_latency,6
 hsr_top_eco1,bench_signature_checks,36

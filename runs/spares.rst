@@ -20,7 +20,10 @@ Plan as built
                                                     (run spare-top-1).
   grade top keeps a site beside ``and2_0``          One ``npc.2`` fault in sign-off's DRC, where an ``and2_0`` abutted a slew buffer in the
                                                     sequencer (run spare-top-so-1); the grade partition already keeps that site.
-  top's spare-flop chains                           None: the top's chains took the spare flops without change.
+  grade top's first ECO round puts a ``clkbuf_2``   With the spare flops in the tree the loader's beat gate hangs on a slow leaf in an SRAM
+  ahead of ``u_loader/u_product_gate``              gap, and the top's setup fell to +0.003 ns on ``partial_x_high[0]`` to ``product_x[14]``
+                                                    (run spare-top-so-2). The delayed capture clock gives that path +0.185 ns (run
+                                                    spare-top-so-3), with hold unchanged.
   ================================================ ============================================================================================
 
 Point finding
@@ -51,13 +54,20 @@ spare-top-so-1      Sign-off of spare-top-2: drc failed on one ``npc.2`` at (129
                     (``and2_0``), levels failed on the partition's record, record on ``cell_area_um2``, ``power_mw`` and
                     ``setup_slack_ns`` (+0.009 ns).
 spare-top-3         Top with the ``and2_0`` site (8a7bca3): to GDS and views.
-spare-top-so-2      Sign-off of spare-top-3: every check passes but levels (the partition's record) and record, which the release
-                    run's ``--record`` takes. Setup +0.003 ns, hold +0.041 ns.
+spare-top-so-2      Sign-off of spare-top-3: every check passes but levels (the partition's record) and record. Setup +0.003 ns on
+                    ``partial_x_high[0]`` to ``product_x[14]``, hold +0.041 ns.
 spare-flat-1        ``make flat-grade100`` on spare-part-1 and spare-top-3: setup +0.022 ns at ss, hold +0.044 ns at ff,
                     insertion 4.517 ns, skew 0.464 / 0.141 ns, pairs 0.094 / 0.039 ns. Budget record: no port bit below zero.
+release21-1         The first release run, on 8a7bca3 with the layouts of spare-part-1 and spare-top-3: every check passed (top
+                    setup +0.003 ns). Its records were committed as 0d8b67b; it is superseded by release21-2.
+spare-top-4         Top from its ECO stage with the ``clkbuf_2`` ahead of the product gate (306f5f6): flow setup +0.207 ns.
+spare-top-so-3      Sign-off of spare-top-4: every check passes but levels (the partition's record of spare-part-so-2). Setup
+                    +0.185 ns, hold +0.041 ns.
+spare-flat-2        ``make flat-grade100`` on spare-part-1 and spare-top-4: setup +0.205 ns at ss, hold +0.044 ns at ff,
+                    insertion 4.512 ns, skew 0.460 / 0.140 ns, pairs 0.070 / 0.039 ns.
 spare-own-1         ``make own-checks-grade100`` on spare-part-1 and spare-top-2: 3 passed; the scan shift simulation flushed
                     all 40 chains and 12,851 flops, spare flops included.
-spare-check-1       ``make spare-check-grade100`` on spare-part-1 and spare-top-3: PASS at both levels.
+spare-check-1       ``make spare-check-grade100`` on spare-part-1 and spare-top-3: PASS at both levels; the same on spare-top-4.
 release20-rebuild-1 ``git archive 0f6b09e`` into a folder of its own and that commit's ``make synth-grade100`` and grade layouts:
                     the netlists and SPEF at ss of both grade levels equal by SHA-256 those that ``runs/budgets_grade100.rst``
                     of release 2.0 names (run release20-2).
@@ -66,7 +76,7 @@ release20-rebuild-1 ``git archive 0f6b09e`` into a folder of its own and that co
 Results against release 2.0
 ---------------------------
 
-Figures of release 2.0 are those of run release20-2; figures of release 2.1 those of runs spare-part-so-2, spare-top-so-2, spare-flat-1 and the worst-path record, made again in the release run (section Release 2.1).
+Figures of release 2.0 are those of run release20-2; figures of release 2.1 those of the release run release21-2, whose layouts equal by SHA-256 those of runs spare-part-1 and spare-top-4 (section Release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -86,15 +96,15 @@ Figures of release 2.0 are those of run release20-2; figures of release 2.1 thos
      -
    * - top setup at ss
      - +0.277 ns
-     - +0.003 ns
-     - ``u_loader/partial_x_high[0]`` to ``u_loader/product_x[14]`` (2.0: the same adder, from ``partial_x_low[4]``, skew -0.126 ns). With 90 spare flops among its sinks the tree hangs the loader's beat gate on ``clkbuf_leaf_5_clk``, which stands in the third SRAM gap and drives 232 fF to four sinks up to 500 um apart at 0.364 ns of slew; the launch clock arrives at 4.346 ns and the capture clock, behind the product gate, at 3.902 ns: 0.444 ns of skew, 0.312 after reconvergence. The data path (nine ``fa_2``) is 9.08 ns.
+     - +0.185 ns
+     - ``u_loader/partial_x_high[0]`` to ``u_loader/product_x[14]`` (2.0: the same adder, from ``partial_x_low[4]``, skew -0.126 ns). With 90 spare flops among its sinks the tree hangs the loader's beat gate on ``clkbuf_leaf_5_clk``, which stands in the third SRAM gap and drives 232 fF to four sinks up to 500 um apart at 0.363 ns of slew; the launch clock arrives at 4.341 ns. The ``clkbuf_2`` that the ECO puts ahead of the product gate brings the capture clock to 4.079 ns (3.902 ns without it, +0.003 ns of slack in run spare-top-so-2): 0.262 ns of skew, 0.130 ns after reconvergence, against -0.126 ns in 2.0. The data path (nine ``fa_2``) is 9.09 ns.
    * - top hold at ff
      - +0.019 ns
      - +0.041 ns
      -
    * - flat setup at ss
      - +0.218 ns
-     - +0.022 ns
+     - +0.205 ns
      - the same path as the top's
    * - flat hold at ff
      - +0.021 ns
@@ -102,15 +112,15 @@ Figures of release 2.0 are those of run release20-2; figures of release 2.1 thos
      -
    * - clock insertion, flat at ss
      - 5.068 ns
-     - 4.517 ns
+     - 4.512 ns
      -
    * - core-domain skew, flat
      - 0.731 / 0.221 ns
-     - 0.464 / 0.141 ns
+     - 0.460 / 0.140 ns
      -
    * - boundary register pairs, flat
      - 0.081 / 0.047 ns
-     - 0.094 / 0.039 ns
+     - 0.070 / 0.039 ns
      -
    * - partition port bits, every instance
      - none below zero
@@ -118,19 +128,19 @@ Figures of release 2.0 are those of run release20-2; figures of release 2.1 thos
      -
    * - ``res_ready`` to the output enable, flat at ss
      - +0.841 ns
-     - +0.516 ns
-     - the top's hold repair put a delay cell (``dlygate4sd1_1``, 0.455 ns at ss) on the ``res_ready`` input net ahead of both loads; the enable's clock is 0.08 ns later than in 2.0
+     - +0.517 ns
+     - the top's hold repair put a delay cell (``dlygate4sd1_1``, 0.455 ns at ss) on the ``res_ready`` input net ahead of both loads (data 2.249 against 1.843 ns); the enable's clock is 0.08 ns later than in 2.0 (skew -1.569 against -1.644 ns)
    * - ``res_ready`` to the store gate, flat at ss
      - +1.031 ns
-     - +0.536 ns
-     - the same delay cell, and the store gate's clock 0.21 ns earlier
+     - +0.484 ns
+     - the same delay cell (data 2.572 against 2.229 ns), and the store gate's clock 0.20 ns earlier (skew -1.304 against -1.102 ns)
    * - static IR drop
      - 0.040% / 0.121%
      - 0.040% / 0.118%
      -
    * - power
      - 9.156 / 110.4 mW
-     - 9.548 / 113.04 mW
+     - 9.548 / 113.05 mW
      - see below
    * - scan chains
      - 293 to 294; 452 and 73
@@ -157,16 +167,16 @@ Figures of release 2.0 are those of run release20-2; figures of release 2.1 thos
      - no difference
      - ``pins_against_2.0.tsv`` of the hand-off
 
-Power rises by the spare cells and the clock tree that reaches their flops. Per instance, from the power runs of sign-off (``power/instances.tsv``; release 2.0 from runs r20-part-so-1 and r20-top-so-1 on its rebuild release20-rebuild-1):
+Power rises by the spare cells and the clock tree that reaches their flops. Per instance, from the power runs of sign-off (``power/instances.tsv``; release 2.0 from runs r20-part-so-1 and r20-top-so-1 on its rebuild release20-rebuild-1, release 2.1 from runs spare-part-so-2 and spare-top-so-3):
 
 ================= ============== ============== ===========================================
 group             partition      top's own      share of the change
 ================= ============== ============== ===========================================
-clock tree, gates +0.218 mW      +0.911 mW      buffers of the branches to the islands
+clock tree, gates +0.218 mW      +0.919 mW      buffers of the branches to the islands
 spare cells       +0.151 mW      +0.417 mW      the spare flops' clock pins; leakage is nW
-flops             +0.020 mW      +0.023 mW
-other logic       +0.003 mW      -0.276 mW      placement and repair of the new layout
-total             +0.392 mW      +1.075 mW      the top's figure adds four partitions: +2.64 mW
+flops             +0.020 mW      +0.022 mW
+other logic       +0.003 mW      -0.272 mW      placement and repair of the new layout
+total             +0.392 mW      +1.085 mW      the top's figure adds four partitions: +2.65 mW
 ================= ============== ============== ===========================================
 
 The global-route figure counts gcell edges over the capacity that the flow's layer adjustments leave (the reservation for pins), after the last pass; the router reports that every such edge still has free tracks, as in release 2.0, and detailed routing ends without a violation at both levels. The band's routed track use is measured by ``scripts/band_usage.tcl`` on the final databases: the length of signal wire in the band in each layer's direction against the length of its tracks there.
@@ -174,23 +184,25 @@ The global-route figure counts gcell edges over the capacity that the flow's lay
 Release 2.1
 -----------
 
-Run release21-1 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of 8a7bca3 with an empty build folder: 41 min 43 s, no check failed.
+Run release21-2 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of 306f5f6 with an empty build folder: 50 min 17 s, beside ``make release20-layouts`` on 4 threads in the same clone, no check failed.
 
-- SIGNOFF PASS for ``hsr_part`` (27 checks), ``hsr_top`` (29), ``hsr_top_eco1`` (30), ``hsr_part_100mhz`` (27) and ``hsr_top_100mhz`` (29). The lock check is not applicable in a clone without the lock beside it; from the work tree it passed at all five (run lock21-1).
+- SIGNOFF PASS for ``hsr_part`` (27 checks), ``hsr_top`` (29), ``hsr_top_eco1`` (30), ``hsr_part_100mhz`` (27) and ``hsr_top_100mhz`` (29). The lock check is not applicable in a clone without the lock beside it; from the work tree at 306f5f6 it passed at all five (run lock21-2).
 - The own checks of all three tops, the spare-cell check of both grade levels, flat timing, the budget and worst-path records and the floorplan checks passed.
-- The grade's DEF, netlists and SPEF equal by SHA-256 those of the trial runs spare-part-1 and spare-top-3, so every figure above holds for the release.
+- The grade's DEF, netlists and SPEF equal by SHA-256 those of the trial runs spare-part-1 and spare-top-4, so every figure above holds for the release.
 - Releases 1.0 and 1.1: the regenerated budget and worst-path records, which name the SHA-256 of their netlists and SPEF, differ from those of release20-2 in their dates alone, and the DEFs of release 1.0 carry the sums that the pin orders name (``hsr_top`` 8a2616f6, ``hsr_part`` 0417b207). Their sign-off figures in ``runs/signoff.csv`` are unchanged.
-- ``signoff run signoff/NAME.toml --release`` passed at both grade levels on the layouts of release21-1 (runs part-grade-release21-1 and top-grade-release21-1).
-- ``make release20-layouts`` in the same clone built release 2.0 from 0f6b09e in 12 min 16 s on 4 threads, equal by SHA-256 to release20-rebuild-1. ``make handoff-grade100`` (run handoff-release21-1) then wrote 44 files: the 42 of release 2.0's package and the two spare tables. The pins of both levels, their straps, the partitions' placement and the pin orders showed no difference against release 2.0. ``make handoff-arrival-grade100`` gave the arrivals in Integration, section Release 2.1, and ``make handoff-bad-inputs-grade100`` failed each of its 12 bad inputs with its own message, the listing with one difference among them.
+- ``signoff run signoff/NAME.toml --release`` passed at both grade levels on the layouts of release21-2 (runs part-grade-release21-2 and top-grade-release21-2).
+- ``make release20-layouts`` built release 2.0 from 0f6b09e in 14 min 43 s, equal by SHA-256 to release20-rebuild-1. ``make handoff-grade100`` (run handoff-release21-2) then wrote 44 files: the 42 of release 2.0's package and the two spare tables. The pins of both levels, their straps, the partitions' placement and the pin orders showed no difference against release 2.0. ``make handoff-arrival-grade100`` gave the arrivals in Integration, section Release 2.1, and ``make handoff-bad-inputs-grade100`` failed each of its 12 bad inputs with its own message, the listing with one difference among them.
+
+The first release run, release21-1 on 8a7bca3, passed every check with the top's setup at +0.003 ns. Its records were committed (0d8b67b); the ECO fix of 306f5f6 followed, and release21-2 supersedes it.
 
 CI passed on clean clones with an empty HOME: run ci-14 on 8a7bca3 (16 passed, 0 failed, 11 min 27 s on 4 threads) run ci-15 on 0d2a724, the commit after the release's (16 passed, 0 failed, 8 min 40 s), and run ci-16 on 1f42338 with the six bad inputs (16 passed, 0 failed, 9 min 7 s).
 
 Not done or not checked
 -----------------------
 
-- The top's setup slack at ss fell from +0.277 to +0.003 ns, and flat from +0.218 to +0.022 ns, on the loader's rebase product adder (section Results against release 2.0). The target of slack >= 0 holds. A delay of about 0.2 ns ahead of ``u_loader/u_product_gate`` would give the path margin, since the paths out of the product registers keep 0.59 ns and the hold into them 0.13 ns at ss; it was not made, and the margin at sign-off is 3 ps.
+- The top's setup slack at ss is +0.185 ns against +0.277 ns in release 2.0, on the loader's product adder (section Results against release 2.0); the ECO's delay ahead of the product gate wins back 0.18 ns of the 0.27 ns that the spare flops' tree took.
 - The global-route target of zero overflow is not met against the capacity that the layer adjustments leave: 3 gcell edges in the partition and 360 at the top, against 4 and 610 in release 2.0. The router reports free tracks on each, no edge is over its tracks, and detailed routing ends clean.
-- The ``res_ready`` paths of finding S4 keep +0.516 and +0.536 ns flat, against +0.841 and +1.031 ns.
+- The ``res_ready`` paths of finding S4 keep +0.517 and +0.484 ns flat, against +0.841 and +1.031 ns.
 - The spare-cell check's six bad inputs cover the island content, ties, band, clocks, ``Q`` loads and chain ends (runs spare-bad-1 and spare-bad-2); the distance test fails only through the island moved into the band, not on a cell placed too far.
 - Run spare-part-so-1 stopped in lvs with an error of sign-off itself, which the same layout did not give again in spare-part-so-2 or the release run. Its cause was not found.
 - The spare flops are held (``dont_touch``) after the tree, so the router's later hold repair cannot put a buffer ahead of a spare flop's scan input; the shift timing of those links passed without one.
