@@ -10,20 +10,20 @@ The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SR
 
 ### 100 MHz grade with spare cells, release 2.1
 
-Release 2.1 is the 100 MHz grade laid out again at both levels with spare cells for a metal-only fix (Specification, section Spare cells; record Spare cells, release 2.1, `runs/spares.rst`). Its function, RTL, constraint sets, budgets, configurations, limits, outlines, pins and pin orders are those of release 2.0. The partition holds 16 islands of 16 kit cells on a 4 x 4 grid over the rows above its pass-through band, and the top 45, in its strips, SRAM gaps, edge stages and on both sides of the register-port bridge: 256 and 720 spare cells, with 32 and 90 spare flops, two of them on `cfg_clk`. Release 2.1 is commit 0d8b67b (tag v2.1 where tags are kept), with its layouts from run release21-1 on 8a7bca3; the commits between them add documents, records, the island maps' script and the tools' README, and the commits after 0d8b67b add run rows, the Makefile's help lines and three more bad inputs of the spare-cell check; none changes an input of a synthesis or layout stage.
+Release 2.1 is the 100 MHz grade laid out again at both levels with spare cells for a metal-only fix (Specification, section Spare cells; record Spare cells, release 2.1, `runs/spares.rst`). Its function, RTL, constraint sets, budgets, configurations, limits, outlines, pins and pin orders are those of release 2.0. The partition holds 16 islands of 16 kit cells on a 4 x 4 grid over the rows above its pass-through band, and the top 45, in its strips, SRAM gaps, edge stages and on both sides of the register-port bridge: 256 and 720 spare cells, with 32 and 90 spare flops, two of them on `cfg_clk`. Release 2.1 is commit e743016 (tag v2.1 where tags are kept), with its layouts from run release21-2 on 306f5f6; the commits between them add documents, records and run rows, and no input of a synthesis or layout stage. A first release run on 8a7bca3 (release21-1, records in 0d8b67b) passed with the top's setup at +0.003 ns, which the ECO fix of 306f5f6 took to +0.185 ns; it is superseded.
 
 Closed:
-- The spare stage (`flow/lib/spares.tcl` with each level's `spares.tcl`) runs after global placement, finds its points from the floorplan's objects, fixes and holds the islands, leaves their flops to the tree builder and holds them after it, and stitches them into the chains, never at a chain's end. Two other stage changes followed from runs: the boundary clock tuning takes a clock delay buffer as a group's driver, and the grade top keeps a site beside `and2_0`.
-- `doc/images/hsr_part_100mhz_spares.png` and `doc/images/hsr_top_100mhz_spares.png` show each level's islands in red with the line of their distance rule (`make spare-maps-grade100` on the layouts of runs spare-part-1 and spare-top-3, which equal those of release21-1).
+- The spare stage (`flow/lib/spares.tcl` with each level's `spares.tcl`) runs after global placement, finds its points from the floorplan's objects, fixes and holds the islands, leaves their flops to the tree builder and holds them after it, and stitches them into the chains, never at a chain's end. Three other stage changes followed from runs: the boundary clock tuning takes a clock delay buffer as a group's driver, the grade top keeps a site beside `and2_0`, and the grade top's ECO puts a `clkbuf_2` ahead of the loader's product gate, whose registers the spare flops' tree had left 0.44 ns early against the launching beat gate (top setup +0.003 to +0.185 ns).
+- `doc/images/hsr_part_100mhz_spares.png` and `doc/images/hsr_top_100mhz_spares.png` show each level's islands in red with the line of their distance rule (`make spare-maps-grade100` on the layouts of runs spare-part-1 and spare-top-3; the ECO of 306f5f6 moved no island).
 - The own spare-cell check (`scripts/spare_check.tcl`) passes on both routed levels in `make signoff` and on the placed partition in CI, and fails on each of its six bad inputs (run spare-bad-2). Worst wire-length distance to an island: 99.3 um above the partition's band (limit 100), 199.4 um in the band (205), 192.0 um at the top (200).
-- On a clean clone of 8a7bca3, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release21-1, 41 min 43 s, no check failed) rebuilt all five configurations and gave SIGNOFF PASS for `hsr_part` (27 checks), `hsr_top` (29), `hsr_top_eco1` (30), `hsr_part_100mhz` (27) and `hsr_top_100mhz` (29), each grade level in `func` and `shift`; the lock check, not applicable in a clone without the lock beside it, passed at all five from the work tree (run lock21-1). The own checks, spare-cell checks, flat timing, budget and worst-path records and floorplan checks passed. Releases 1.0 and 1.1 came out equal by SHA-256 to release20-2 (their regenerated records differ in dates alone, and the DEFs carry the sums that the pin orders name), and the grade's layouts equal those of the trial runs spare-part-1 and spare-top-3. `signoff run --release` passed at both grade levels (runs part-grade-release21-1 and top-grade-release21-1).
-- The hand-off (`make handoff-grade100`, run handoff-release21-1) adds the spare tables of both levels and lists both levels' pins against release 2.0 with no difference. Integration, section Release 2.1, says what a fix may use.
+- On a clean clone of 306f5f6, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release21-2, 50 min 17 s beside the build of release 2.0, no check failed) rebuilt all five configurations and gave SIGNOFF PASS for `hsr_part` (27 checks), `hsr_top` (29), `hsr_top_eco1` (30), `hsr_part_100mhz` (27) and `hsr_top_100mhz` (29), each grade level in `func` and `shift`; the lock check, not applicable in a clone without the lock beside it, passed at all five from the work tree (run lock21-2). The own checks, spare-cell checks, flat timing, budget and worst-path records and floorplan checks passed. Releases 1.0 and 1.1 came out equal by SHA-256 to release20-2 (their regenerated records differ in dates alone, and the DEFs carry the sums that the pin orders name), and the grade's layouts equal those of the trial runs spare-part-1 and spare-top-4. `signoff run --release` passed at both grade levels (runs part-grade-release21-2 and top-grade-release21-2).
+- The hand-off (`make handoff-grade100`, run handoff-release21-2) adds the spare tables of both levels and lists both levels' pins against release 2.0 with no difference. Integration, section Release 2.1, says what a fix may use.
 - CI passed on clean clones with an empty HOME: run ci-14 on 8a7bca3 (16 passed, 0 failed, 11 min 27 s on 4 threads) run ci-15 on 0d2a724 (16 passed, 0 failed, 8 min 40 s) and run ci-16 on 1f42338, with the six bad inputs of the spare-cell check (16 passed, 0 failed, 9 min 7 s).
 - Release 2.0 stays buildable from its commit: `make release20-layouts` exports 0f6b09e into `build/release20/src` and builds its grade layouts there with that commit's Makefile (`make signoff` in that folder signs it off); its netlists and SPEF came out equal by SHA-256 to those of run release20-2 (run release20-rebuild-1).
 
 Open for release 2.1:
-- The top's setup slack at ss is +0.003 ns (release 2.0: +0.277 ns), flat +0.022 ns (+0.218 ns), on the loader's rebase product adder (`partial_x_high[0]` to `product_x[14]`). With the spare flops in the tree, the loader's beat gate hangs on a leaf buffer in the third SRAM gap that drives 232 fF at 0.364 ns of slew, and the launch clock arrives 0.444 ns after the capture clock. A delay of about 0.2 ns ahead of the product gate would give the path margin, and the paths out of the product registers have 0.59 ns to give; it was not made.
-- The `res_ready` paths of review finding S4 fell to +0.516 and +0.536 ns flat (+0.841 and +1.031 ns in release 2.0), through a hold delay cell that the top's repair put on the `res_ready` input net.
+- The top's setup slack at ss is +0.185 ns against +0.277 ns in release 2.0 (flat +0.205 against +0.218 ns), on the loader's rebase product adder (`partial_x_high[0]` to `product_x[14]`): with the spare flops in the tree, the loader's beat gate hangs on a leaf buffer in the third SRAM gap that drives 232 fF at 0.363 ns of slew, and the ECO's delay ahead of the product gate wins back 0.18 ns of the 0.27 ns lost.
+- The `res_ready` paths of review finding S4 fell to +0.517 and +0.484 ns flat (+0.841 and +1.031 ns in release 2.0), through a hold delay cell that the top's repair put on the `res_ready` input net.
 - The partition's setup is +0.278 ns against +0.321 ns, on `scan_in` in `func` as in release 2.0.
 - Global-route overflow over the adjusted capacity is 3 gcell edges in the partition and 360 at the top (release 2.0: 4 and 610); no edge is over its tracks, and detailed routing ends without a violation. The target of zero over the adjusted capacity is not met.
 - The spare-cell check's distance test has no bad input of its own beyond the island moved into the band; its six bad inputs are an island removed, a spare input untied, an island in the band, a spare flop on a gated clock, a spare flop's `Q` with another load and a spare flop at a chain's end. The first sign-off of the partition with spares (run spare-part-so-1) stopped in lvs with an error of sign-off itself, which the same layout did not give again; its cause was not found.
@@ -57,38 +57,38 @@ Open:
 
 | release | commit | layouts from | sign-off |
 |---|---|---|---|
-| 2.1 | 0d8b67b | run release21-1 on 8a7bca3 | SIGNOFF PASS at all five configurations, and `--release` at `hsr_part_100mhz` and `hsr_top_100mhz`; hand-off handoff-release21-1; release 2.0 is built from 0f6b09e by `make release20-layouts` |
+| 2.1 | e743016 | run release21-2 on 306f5f6 | SIGNOFF PASS at all five configurations, and `--release` at `hsr_part_100mhz` and `hsr_top_100mhz`; hand-off handoff-release21-2; release 2.0 is built from 0f6b09e by `make release20-layouts` |
 | 2.0 | 0f6b09e (tag v2.0) | run release20-2 on ebf4718 | SIGNOFF PASS at all five configurations, and `--release` at `hsr_part_100mhz` and `hsr_top_100mhz`; hand-off handoff-release20-1 |
 | 1.1 | f6f17d3 | run release11-1 on 77220ca, rebuilt equal in release11-2 | SIGNOFF PASS `hsr_part`, `hsr_top`, `hsr_top_eco1`, and `--release` at all three; hand-off handoff-eco1-2 |
 | 1.0 | 7c704a2 | run release-1 on b2bf531 | SIGNOFF PASS `hsr_part`, `hsr_top`, and `--release` at both |
 
-No commit after 77220ca changes an input of a synthesis or layout stage of releases 1.0 and 1.1 in a way that changes their output. The synthesis script gained an optional argument for the grade's constraint sets (b764f11), the router's setup gained a setting that only the grade top sets (cdeed8e), and the route stage writes its global-route parasitics for flat timing (89815e4). With these, the netlists, DEF and SPEF of both releases came out equal by SHA-256 in runs grade20-2, release20-1 and release20-2. No commit from ebf4718 to cf2fdb0 changes a command of a synthesis or layout stage of release 2.0; 0f6b09e guards a line of the router setup that only the hand-off's scripts reached without a stage. The commits of release 2.1 change the grade's placement, tree and ECO stages and two lines of the layout library that releases 1.0 and 1.1 pass through without effect; their netlists, DEF and SPEF came out equal by SHA-256 in run release21-1.
+No commit after 77220ca changes an input of a synthesis or layout stage of releases 1.0 and 1.1 in a way that changes their output. The synthesis script gained an optional argument for the grade's constraint sets (b764f11), the router's setup gained a setting that only the grade top sets (cdeed8e), and the route stage writes its global-route parasitics for flat timing (89815e4). With these, the netlists, DEF and SPEF of both releases came out equal by SHA-256 in runs grade20-2, release20-1 and release20-2. No commit from ebf4718 to cf2fdb0 changes a command of a synthesis or layout stage of release 2.0; 0f6b09e guards a line of the router setup that only the hand-off's scripts reached without a stage. The commits of release 2.1 change the grade's placement, tree and ECO stages and two lines of the layout library that releases 1.0 and 1.1 pass through without effect; their netlists, DEF and SPEF came out equal by SHA-256 in runs release21-1 and release21-2.
 
 ## Targets and results, release 2.1
 
-Every figure comes from the layouts of 8a7bca3 in run release21-1 unless another run is named; the sign-off figures are in `runs/signoff.csv`, and the record Spare cells, release 2.1 gives each beside release 2.0's with the cause of every loss over 20 ps.
+Every figure comes from the layouts of 306f5f6 in run release21-2 unless another run is named; the sign-off figures are in `runs/signoff.csv`, and the record Spare cells, release 2.1 gives each beside release 2.0's with the cause of every loss over 20 ps.
 
 | target | specification | measured | release 2.0 | run |
 |---|---|---|---|---|
-| setup at ss, 10.0 ns with OCV | slack >= 0 | partition +0.278 ns, top +0.003 ns; flat +0.022 ns | +0.321, +0.277; +0.218 ns | release21-1 |
-| hold at ff | slack >= 0 | partition +0.097 ns, top +0.041 ns; flat +0.044 ns | +0.083, +0.019; +0.021 ns | release21-1 |
-| partition port bits, flat, every instance | slack >= 0 | no bit below zero (`runs/budgets_grade100.rst`) | none below zero | release21-1 |
-| clock insertion, flat | <= 6.0 ns | 4.517 ns at ss | 5.068 ns | release21-1 |
-| core-domain skew, flat | <= 0.8 ns | 0.464 ns at ss, 0.141 ns at ff | 0.731, 0.221 ns | release21-1 |
-| boundary register pairs | <= 0.1 ns | 0.094 ns at ss, 0.039 ns at ff | 0.081, 0.047 ns | release21-1 |
-| `res_ready` into the output register and the store gate, flat at ss | slack >= 0 | +0.516 ns, +0.536 ns | +0.841, +1.031 ns | release21-1 |
-| spare islands | partition 16 on the grid, top at every strip, gap, edge stage and bridge side | 16 and 45 islands, 256 and 720 cells, every island as the table, clear of bands and fences | none | release21-1 (`make spare-check-grade100`) |
-| distance to an island, wire length | partition 100 um above the band and 205 um in it, top 200 um | 99.3 and 199.4 um; 192.0 um | none | release21-1 |
-| spare flops | ungated leaf or `cfg_clk`, reset tied, never a chain's end | 32; 88 on `clk` and 2 on `cfg_clk`; none at an end | none | release21-1 |
-| scan chains | at most 500 flops | partition 297 and 298, top 464 to 465 and 75 (cfg_clk) | 293 to 294; 452 and 73 | release21-1 |
-| pins, pin orders, die areas | those of release 2.0 | no difference (`pins_against_2.0.tsv`) | — | handoff-release21-1 |
-| power, bench workload at tt | rises by the spares' clock load and leakage | 9.548 mW, 113.04 mW (estimate) | 9.156, 110.4 mW | release21-1 |
-| static IR drop | partition 1.0%, top 2.0% | 0.040%, 0.118% (estimate) | 0.040%, 0.121% | release21-1 |
-| die area | goals 212,000 and 2,700,000 um2 | 210,026 and 2,674,118 um2, unchanged | the same | release21-1 |
-| global-route overflow, adjusted capacity | zero | 3 and 360 gcell edges, none over its tracks; not met | 4 and 610 | spare-part-1, spare-top-3 |
-| pass-through band, routed track use | beside release 2.0 | 27.4% | 27.2% | `scripts/band_usage.tcl` on release21-1 |
-| tile period, pass-through latency, signatures | <= 208, <= 7, >= 8 | 208, 6, 36 | the same | release21-1 |
-| mutants, coverage | 85% of 30, 70% of 20; 90% | partition 26 of 30, 16 of 20, 100%; top 28 of 30, 20 of 20, lines 99.7%, branches 99.2% | the same | release21-1 |
+| setup at ss, 10.0 ns with OCV | slack >= 0 | partition +0.278 ns, top +0.185 ns; flat +0.205 ns | +0.321, +0.277; +0.218 ns | release21-2 |
+| hold at ff | slack >= 0 | partition +0.097 ns, top +0.041 ns; flat +0.044 ns | +0.083, +0.019; +0.021 ns | release21-2 |
+| partition port bits, flat, every instance | slack >= 0 | no bit below zero (`runs/budgets_grade100.rst`) | none below zero | release21-2 |
+| clock insertion, flat | <= 6.0 ns | 4.512 ns at ss | 5.068 ns | release21-2 |
+| core-domain skew, flat | <= 0.8 ns | 0.460 ns at ss, 0.140 ns at ff | 0.731, 0.221 ns | release21-2 |
+| boundary register pairs | <= 0.1 ns | 0.070 ns at ss, 0.039 ns at ff | 0.081, 0.047 ns | release21-2 |
+| `res_ready` into the output register and the store gate, flat at ss | slack >= 0 | +0.517 ns, +0.484 ns | +0.841, +1.031 ns | release21-2 |
+| spare islands | partition 16 on the grid, top at every strip, gap, edge stage and bridge side | 16 and 45 islands, 256 and 720 cells, every island as the table, clear of bands and fences | none | release21-2 (`make spare-check-grade100`) |
+| distance to an island, wire length | partition 100 um above the band and 205 um in it, top 200 um | 99.3 and 199.4 um; 192.0 um | none | release21-2 |
+| spare flops | ungated leaf or `cfg_clk`, reset tied, never a chain's end | 32; 88 on `clk` and 2 on `cfg_clk`; none at an end | none | release21-2 |
+| scan chains | at most 500 flops | partition 297 and 298, top 464 to 465 and 75 (cfg_clk) | 293 to 294; 452 and 73 | release21-2 |
+| pins, pin orders, die areas | those of release 2.0 | no difference (`pins_against_2.0.tsv`) | — | handoff-release21-2 |
+| power, bench workload at tt | rises by the spares' clock load and leakage | 9.548 mW, 113.05 mW (estimate) | 9.156, 110.4 mW | release21-2 |
+| static IR drop | partition 1.0%, top 2.0% | 0.040%, 0.118% (estimate) | 0.040%, 0.121% | release21-2 |
+| die area | goals 212,000 and 2,700,000 um2 | 210,026 and 2,674,118 um2, unchanged | the same | release21-2 |
+| global-route overflow, adjusted capacity | zero | 3 and 360 gcell edges, none over its tracks; not met | 4 and 610 | spare-part-1, spare-top-3 (the route stage of release21-2) |
+| pass-through band, routed track use | beside release 2.0 | 27.4% | 27.2% | `scripts/band_usage.tcl` on release21-2 |
+| tile period, pass-through latency, signatures | <= 208, <= 7, >= 8 | 208, 6, 36 | the same | release21-2 |
+| mutants, coverage | 85% of 30, 70% of 20; 90% | partition 26 of 30, 16 of 20, 100%; top 28 of 30, 20 of 20, lines 99.7%, branches 99.2% | the same | release21-2 |
 
 ## Targets and results, 100 MHz grade (release 2.0)
 
