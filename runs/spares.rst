@@ -195,7 +195,7 @@ Run release21-2 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean c
 
 The first release run, release21-1 on 8a7bca3, passed every check with the top's setup at +0.003 ns. Its records were committed (0d8b67b); the ECO fix of 306f5f6 followed, and release21-2 supersedes it.
 
-CI passed on clean clones with an empty HOME: run ci-14 on 8a7bca3 (16 passed, 0 failed, 11 min 27 s on 4 threads) run ci-15 on 0d2a724, the commit after the release's (16 passed, 0 failed, 8 min 40 s), and run ci-16 on 1f42338 with the six bad inputs (16 passed, 0 failed, 9 min 7 s).
+CI passed on clean clones with an empty HOME: run ci-14 on 8a7bca3 (16 passed, 0 failed, 11 min 27 s on 4 threads) run ci-15 on 0d2a724, the commit after the release's (16 passed, 0 failed, 8 min 40 s), run ci-16 on 1f42338 with the six bad inputs (16 passed, 0 failed, 9 min 7 s), and run ci-17 on 0c0b36e, which names release 2.1 (16 passed, 0 failed, 9 min 40 s).
 
 Not done or not checked
 -----------------------

@@ -18,7 +18,7 @@ Closed:
 - The own spare-cell check (`scripts/spare_check.tcl`) passes on both routed levels in `make signoff` and on the placed partition in CI, and fails on each of its six bad inputs (run spare-bad-2). Worst wire-length distance to an island: 99.3 um above the partition's band (limit 100), 199.4 um in the band (205), 192.0 um at the top (200).
 - On a clean clone of 306f5f6, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release21-2, 50 min 17 s beside the build of release 2.0, no check failed) rebuilt all five configurations and gave SIGNOFF PASS for `hsr_part` (27 checks), `hsr_top` (29), `hsr_top_eco1` (30), `hsr_part_100mhz` (27) and `hsr_top_100mhz` (29), each grade level in `func` and `shift`; the lock check, not applicable in a clone without the lock beside it, passed at all five from the work tree (run lock21-2). The own checks, spare-cell checks, flat timing, budget and worst-path records and floorplan checks passed. Releases 1.0 and 1.1 came out equal by SHA-256 to release20-2 (their regenerated records differ in dates alone, and the DEFs carry the sums that the pin orders name), and the grade's layouts equal those of the trial runs spare-part-1 and spare-top-4. `signoff run --release` passed at both grade levels (runs part-grade-release21-2 and top-grade-release21-2).
 - The hand-off (`make handoff-grade100`, run handoff-release21-2) adds the spare tables of both levels and lists both levels' pins against release 2.0 with no difference. Integration, section Release 2.1, says what a fix may use.
-- CI passed on clean clones with an empty HOME: run ci-14 on 8a7bca3 (16 passed, 0 failed, 11 min 27 s on 4 threads) run ci-15 on 0d2a724 (16 passed, 0 failed, 8 min 40 s) and run ci-16 on 1f42338, with the six bad inputs of the spare-cell check (16 passed, 0 failed, 9 min 7 s).
+- CI passed on clean clones with an empty HOME: run ci-14 on 8a7bca3 (16 passed, 0 failed, 11 min 27 s on 4 threads) run ci-15 on 0d2a724 (16 passed, 0 failed, 8 min 40 s), run ci-16 on 1f42338, with the six bad inputs of the spare-cell check (16 passed, 0 failed, 9 min 7 s), and run ci-17 on 0c0b36e, the commit that names release 2.1 (16 passed, 0 failed, 9 min 40 s).
 - Release 2.0 stays buildable from its commit: `make release20-layouts` exports 0f6b09e into `build/release20/src` and builds its grade layouts there with that commit's Makefile (`make signoff` in that folder signs it off); its netlists and SPEF came out equal by SHA-256 to those of run release20-2 (run release20-rebuild-1).
 
 Open for release 2.1:
