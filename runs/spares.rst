@@ -68,6 +68,9 @@ spare-flat-2        ``make flat-grade100`` on spare-part-1 and spare-top-4: setu
 spare-own-1         ``make own-checks-grade100`` on spare-part-1 and spare-top-2: 3 passed; the scan shift simulation flushed
                     all 40 chains and 12,851 flops, spare flops included.
 spare-check-1       ``make spare-check-grade100`` on spare-part-1 and spare-top-3: PASS at both levels; the same on spare-top-4.
+spare-equiv-1       ``make equiv-part-grade100`` on the placed partition of spare-part-1, spare cells included: EQUIVALENT.
+handoff-spares-     ``make handoff-grade100`` on spare-part-1 and spare-top-2 with release 2.0's DEFs of release20-rebuild-1:
+trial-1             44 files, both spare tables, no pin difference against release 2.0.
 release20-rebuild-1 ``git archive 0f6b09e`` into a folder of its own and that commit's ``make synth-grade100`` and grade layouts:
                     the netlists and SPEF at ss of both grade levels equal by SHA-256 those that ``runs/budgets_grade100.rst``
                     of release 2.0 names (run release20-2).
@@ -193,7 +196,7 @@ Run release21-2 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean c
 - ``signoff run signoff/NAME.toml --release`` passed at both grade levels on the layouts of release21-2 (runs part-grade-release21-2 and top-grade-release21-2).
 - ``make release20-layouts`` built release 2.0 from 0f6b09e in 14 min 43 s, equal by SHA-256 to release20-rebuild-1. ``make handoff-grade100`` (run handoff-release21-2) then wrote 44 files: the 42 of release 2.0's package and the two spare tables. The pins of both levels, their straps, the partitions' placement and the pin orders showed no difference against release 2.0. ``make handoff-arrival-grade100`` gave the arrivals in Integration, section Release 2.1, and ``make handoff-bad-inputs-grade100`` failed each of its 12 bad inputs with its own message, the listing with one difference among them.
 
-The first release run, release21-1 on 8a7bca3, passed every check with the top's setup at +0.003 ns. Its records were committed (0d8b67b); the ECO fix of 306f5f6 followed, and release21-2 supersedes it.
+The first release run, release21-1 on 8a7bca3, passed every check with the top's setup at +0.003 ns, with lock21-1, part-grade-release21-1, top-grade-release21-1, release20-rebuild-2 and handoff-release21-1 beside it (rows in ``runs/runs.rst``). Its records were committed (0d8b67b); the ECO fix of 306f5f6 followed, and release21-2 supersedes it.
 
 CI passed on clean clones with an empty HOME: run ci-14 on 8a7bca3 (16 passed, 0 failed, 11 min 27 s on 4 threads) run ci-15 on 0d2a724, the commit after the release's (16 passed, 0 failed, 8 min 40 s), run ci-16 on 1f42338 with the six bad inputs (16 passed, 0 failed, 9 min 7 s), and run ci-17 on 0c0b36e, which names release 2.1 (16 passed, 0 failed, 9 min 40 s).
 

@@ -10,7 +10,7 @@ The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SR
 
 ### 100 MHz grade with spare cells, release 2.1
 
-Release 2.1 is the 100 MHz grade laid out again at both levels with spare cells for a metal-only fix (Specification, section Spare cells; record Spare cells, release 2.1, `runs/spares.rst`). Its function, RTL, constraint sets, budgets, configurations, limits, outlines, pins and pin orders are those of release 2.0. The partition holds 16 islands of 16 kit cells on a 4 x 4 grid over the rows above its pass-through band, and the top 45, in its strips, SRAM gaps, edge stages and on both sides of the register-port bridge: 256 and 720 spare cells, with 32 and 90 spare flops, two of them on `cfg_clk`. Release 2.1 is commit e743016 (tag v2.1 where tags are kept), with its layouts from run release21-2 on 306f5f6; the commits between them add documents, records and run rows, and no input of a synthesis or layout stage. A first release run on 8a7bca3 (release21-1, records in 0d8b67b) passed with the top's setup at +0.003 ns, which the ECO fix of 306f5f6 took to +0.185 ns; it is superseded.
+Release 2.1 is the 100 MHz grade laid out again at both levels with spare cells for a metal-only fix (Specification, section Spare cells; record Spare cells, release 2.1, `runs/spares.rst`). Its function, RTL, constraint sets, budgets, configurations, limits, outlines, pins and pin orders are those of release 2.0. The partition holds 16 islands of 16 kit cells on a 4 x 4 grid over the rows above its pass-through band, and the top 45, in its strips, SRAM gaps, edge stages and on both sides of the register-port bridge: 256 and 720 spare cells, with 32 and 90 spare flops, two of them on `cfg_clk`. Release 2.1 is commit e743016 (tag v2.1 where tags are kept), with its layouts from run release21-2 on 306f5f6; the commits between them add documents, records and run rows, and no input of a synthesis or layout stage, and so do the commits after e743016 up to the head (README text and run rows for CI run ci-17 and the record). A first release run on 8a7bca3 (release21-1, records in 0d8b67b) passed with the top's setup at +0.003 ns, which the ECO fix of 306f5f6 took to +0.185 ns; it is superseded.
 
 Closed:
 - The spare stage (`flow/lib/spares.tcl` with each level's `spares.tcl`) runs after global placement, finds its points from the floorplan's objects, fixes and holds the islands, leaves their flops to the tree builder and holds them after it, and stitches them into the chains, never at a chain's end. Three other stage changes followed from runs: the boundary clock tuning takes a clock delay buffer as a group's driver, the grade top keeps a site beside `and2_0`, and the grade top's ECO puts a `clkbuf_2` ahead of the loader's product gate, whose registers the spare flops' tree had left 0.44 ns early against the launching beat gate (top setup +0.003 to +0.185 ns).
