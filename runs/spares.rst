@@ -69,8 +69,8 @@ spare-own-1         ``make own-checks-grade100`` on spare-part-1 and spare-top-2
                     all 40 chains and 12,851 flops, spare flops included.
 spare-check-1       ``make spare-check-grade100`` on spare-part-1 and spare-top-3: PASS at both levels; the same on spare-top-4.
 spare-equiv-1       ``make equiv-part-grade100`` on the placed partition of spare-part-1, spare cells included: EQUIVALENT.
-handoff-spares-     ``make handoff-grade100`` on spare-part-1 and spare-top-2 with release 2.0's DEFs of release20-rebuild-1:
-trial-1             44 files, both spare tables, no pin difference against release 2.0.
+handoff trial       Run handoff-spares-trial-1: ``make handoff-grade100`` on spare-part-1 and spare-top-2 with release 2.0's DEFs
+                    of release20-rebuild-1: 44 files, both spare tables, no pin difference against release 2.0.
 release20-rebuild-1 ``git archive 0f6b09e`` into a folder of its own and that commit's ``make synth-grade100`` and grade layouts:
                     the netlists and SPEF at ss of both grade levels equal by SHA-256 those that ``runs/budgets_grade100.rst``
                     of release 2.0 names (run release20-2).
