@@ -20,7 +20,8 @@ flow_sdc = $(if $(FLOW_SDC),$(FLOW_SDC),$(or $(FLOW_SDC_$(1)),constraints/$(1).f
 # A block with an ECO script is finished from the repaired copy of its
 # routed database, unless ECO=0 is given. A block made by a functional ECO
 # names its own stage script and start files in FLOW_ECO_SCRIPT_BLOCK and
-# FLOW_ECO_INPUTS_BLOCK.
+# FLOW_ECO_INPUTS_BLOCK, and one made by a metal-only ECO its final script
+# and inputs in FLOW_FINAL_SCRIPT_BLOCK and FLOW_FINAL_INPUTS_BLOCK.
 ECO ?= 1
 flow_routed = $(if $(and $(wildcard flow/$(1)/eco.tcl),$(filter-out 0,$(ECO))),4_eco,4_route)
 
@@ -60,7 +61,8 @@ $(1)_inputs_4_route := flow/stages/route.tcl $(wildcard flow/$(1)/route.tcl) $(P
 $(1)_eco_script := $(or $(FLOW_ECO_SCRIPT_$(1)),flow/stages/eco.tcl)
 $(1)_inputs_4_eco := $$($(1)_eco_script) $(wildcard flow/$(1)/eco.tcl) \
   $(or $(FLOW_ECO_INPUTS_$(1)),$(PNR_ROOT)/$(1)/4_route.odb $(PNR_ROOT)/$(1)/reports/4_route.antenna_check.rpt)
-$(1)_inputs_5_final := flow/stages/finish.tcl $(PNR_ROOT)/$(1)/$(call flow_routed,$(1)).odb
+$(1)_final_script := $(or $(FLOW_FINAL_SCRIPT_$(1)),flow/stages/finish.tcl)
+$(1)_inputs_5_final := $$($(1)_final_script) $(or $(FLOW_FINAL_INPUTS_$(1)),$(PNR_ROOT)/$(1)/$(call flow_routed,$(1)).odb)
 
 $(PNR_ROOT)/$(1)/stamps/%.sum: $$$$($(1)_common) $$$$($(1)_inputs_$$$$*) FORCE
 	$$(call flow_stamp,$$@,$$*,$$($(1)_common) $$($(1)_inputs_$$*))
@@ -81,7 +83,7 @@ $(PNR_ROOT)/$(1)/4_eco.odb: $(PNR_ROOT)/$(1)/stamps/4_eco.sum
 	$$(call flow_run,$(1),$$($(1)_eco_script),$(PNR_ROOT)/$(1)/logs/4_eco.log)
 
 $(PNR_ROOT)/$(1)/5_final.odb: $(PNR_ROOT)/$(1)/stamps/5_final.sum
-	$$(call flow_run,$(1),flow/stages/finish.tcl,$(PNR_ROOT)/$(1)/logs/5_final.log)
+	$$(call flow_run,$(1),$$($(1)_final_script),$(PNR_ROOT)/$(1)/logs/5_final.log)
 
 # The router's antenna check, which credits a diode twice, was seen to pass
 # nets that sign-off's check fails, so OpenROAD's check stands in for it: on

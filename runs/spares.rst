@@ -196,6 +196,16 @@ Run release21-2 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean c
 - ``signoff run signoff/NAME.toml --release`` passed at both grade levels on the layouts of release21-2 (runs part-grade-release21-2 and top-grade-release21-2).
 - ``make release20-layouts`` built release 2.0 from 0f6b09e in 14 min 43 s, equal by SHA-256 to release20-rebuild-1. ``make handoff-grade100`` (run handoff-release21-2) then wrote 44 files: the 42 of release 2.0's package and the two spare tables. The pins of both levels, their straps, the partitions' placement and the pin orders showed no difference against release 2.0. ``make handoff-arrival-grade100`` gave the arrivals in Integration, section Release 2.1, and ``make handoff-bad-inputs-grade100`` failed each of its 12 bad inputs with its own message, the listing with one difference among them.
 
+The final grade top of release21-2, from which the metal-only change of release 2.2 starts, has these SHA-256 sums (paths below the layout folder). The ECO stage compares its start with them and stops on a difference:
+
+.. code-block:: text
+
+   cf2e91c868b91f72d8f0ab0237933c984d3cb1580fb59532ee13a9f1646d9f33  hsr_top_100mhz/5_final.odb
+   d3ae5d7ac7fbc59657738b67a335fb8e35b198097a0ea874113bc7a370705c91  hsr_top_100mhz/5_final.def
+   cfe44ed174ee10a013a622a1dbb5d921535282d8ee4cb9a1074845d3c9194633  hsr_top_100mhz/5_final.v
+   9bb1bd45c729b785f0187cb522fae26e9decfb3fbac527ea9dab42b73b0e09f9  hsr_top_100mhz/5_final.ss.spef
+   554cd04e7ab1eb7b091cbf127df6a4d22b8ef06e2de7e32b1183f764d4288369  hsr_top_100mhz/5_final.ff.spef
+
 The first release run, release21-1 on 8a7bca3, passed every check with the top's setup at +0.003 ns, with lock21-1, part-grade-release21-1, top-grade-release21-1, release20-rebuild-2 and handoff-release21-1 beside it (rows in ``runs/runs.rst``). Its records were committed (0d8b67b); the ECO fix of 306f5f6 followed, and release21-2 supersedes it.
 
 CI passed on clean clones with an empty HOME: run ci-14 on 8a7bca3 (16 passed, 0 failed, 11 min 27 s on 4 threads) run ci-15 on 0d2a724, the commit after the release's (16 passed, 0 failed, 8 min 40 s), run ci-16 on 1f42338 with the six bad inputs (16 passed, 0 failed, 9 min 7 s), and run ci-17 on 0c0b36e, which names release 2.1 (16 passed, 0 failed, 9 min 40 s).
