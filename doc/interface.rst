@@ -170,7 +170,7 @@ Registers are 32 bits at word-aligned byte addresses. An unmapped or unaligned a
 address    name             access function
 ========== ================ ====== ==================================================================
 0x0000     ID               RO     31:16 block code 0x4853, 15:8 ``PASSES``, 7:0 ``LANES``
-0x0004     CTRL             RW     0 parity check enable (reset 1), 1 parity error injection
+0x0004     CTRL             RW     0 parity check enable (reset 1), 1 parity error injection, 2 LOCK (reset 0), release 2.2
 0x0008     FAULT            W1C    0 overrun, 1 parity error, 2 link error, 3 store overflow
 0x000C     TILES            RO     tiles ended by the sequencer, wraps at 2\ :sup:`32`
 0x0010     OVERRUNS         RO     tiles that overran
@@ -181,11 +181,13 @@ address    name             access function
 0x0024     SIG_COUNT        RO     signatures stored since the core reset, wraps at 2\ :sup:`32`, release 1.1
 ========== ================ ====== ==================================================================
 
-In release 1.0 the addresses 0x001C to 0x0024 are unmapped. Release 1.1 adds the tile signature there.
+In release 1.0 the addresses 0x001C to 0x0024 are unmapped. Release 1.1 adds the tile signature there. CTRL bit 2 is added in release 2.2, the ECO'd grade top ``hsr_top_100mhz_eco2``. In earlier releases it reads as zero and ignores writes.
 
 A core access takes effect at the third rising ``clk`` edge after the rising ``cfg_clk`` edge at which the port takes ``cfg_req``. A write changes its register at that edge, and a read returns the register's value from just before it.
 
 Writing 1 to CTRL bit 1 flips one parity bit of the next primitive that the sequencer reads, so that it fails its check. The bit reads as 1 until that primitive has been read, and then clears itself. Writing 0 to it leaves a pending injection in place. With the parity check disabled, the injection is used up without a drop, a fault bit or a count. Only ID is on the register port side. Every other register is in the core domain and is cleared by a core reset.
+
+Writing 1 to CTRL bit 2 sets LOCK. While LOCK is set, a write to CTRL leaves bit 0 unchanged. Writing 0 to bit 2 leaves LOCK set, and only a core reset clears it, which also enables the parity check again. LOCK is in the core domain, so the register port reset leaves it set. The lock applies from the next access, so the write that sets LOCK also writes bit 0. CTRL = 0x5 enables the check and locks it, and CTRL = 0x4 locks it disabled. Bit 1 works as before while LOCK is set. With the check locked on, an injection still tests the parity path, and with the check locked off it is used up without a drop, a fault bit or a count. LOCK does not change FAULT, the counters, the tile path or ID.
 
 Tile signature
 ~~~~~~~~~~~~~~
@@ -212,7 +214,14 @@ a SIG_TILE write in the cycle of a ``res_first`` transfer                       
 a SIG_TILE write after a signed tile's ``res_first`` transfer, up to its ``res_last`` transfer the signature is dropped, and SIGNATURE and SIG_COUNT keep their values
 a read of SIGNATURE or SIG_COUNT in the cycle of the ``res_last`` transfer that stores         the read returns the value before the store
 a core reset in the middle of a signed tile                                                    no signature is stored, and all three registers read zero after it
+a write to CTRL with bits 2 and 0 set while LOCK is clear                                      bit 0 takes the written value and LOCK holds it from the next access
+a write to CTRL while LOCK is set                                                              bit 0 and LOCK keep their values, and bit 1 starts an injection as before
+a write that sets LOCK while an injection is pending                                           one injection, used with the check enable that the write leaves
+a core reset while LOCK is set                                                                 LOCK clears and CTRL reads 0x1
+a register port reset while LOCK is set                                                        CTRL keeps its value, LOCK included
 ============================================================================================== ================================================================================
+
+The rows on LOCK hold for release 2.2 (``hsr_top_100mhz_eco2``). Earlier releases have no LOCK.
 
 Resets
 ------
