@@ -1,7 +1,8 @@
 # Own check of the spare cells on a placed or routed database of a grade
 # level (Specification, section Spare cells), run in the router:
 #
-#   SPARE_DB=...odb SPARE_LEVEL=part|top [SPARE_TABLE=out.tsv] ROUTER spare_check.tcl
+#   SPARE_DB=...odb SPARE_LEVEL=part|top [SPARE_TABLE=out.tsv]
+#     [SPARE_USED=used_spares.tsv] [SPARE_REFERENCE=table.tsv] ROUTER spare_check.tcl
 #
 # It checks the island count and each island's content against the
 # specification's table, every spare input on its island's tie (flops: D on
@@ -14,6 +15,12 @@
 # against the distance rule, naming the worst cell of each class. With
 # SPARE_TABLE it writes the spare table of the hand-off. Any miss, or a
 # database that it cannot read as expected, ends it with exit status 1.
+#
+# After a metal ECO, SPARE_USED names the ECO's list of changed pins. A
+# listed pin must be on its listed net, every other pin of a spare as on a
+# free spare, and a used flop's Q may then drive functional loads besides
+# its chain. SPARE_REFERENCE names the spare table of the database before
+# the ECO, whose cells, places, clock nets and chain positions must stay.
 
 set misses 0
 proc miss {message} {
@@ -58,6 +65,41 @@ switch -- $level {
   }
   default {
     fail "SPARE_LEVEL must be part or top, not '$level'"
+  }
+}
+
+# used list of a metal ECO
+set used [dict create]
+set used_file [env_or SPARE_USED ""]
+set used_rows 0
+set other_rows 0
+if {$used_file ne ""} {
+  if {![file isfile $used_file] || ![file readable $used_file]} {
+    fail "used list $used_file not found"
+  }
+  set channel [open $used_file r]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  if {[lindex $lines 0] ne "instance\tcell\tpin\tnet\twas"} {
+    fail "used list $used_file: line 1 is not the header instance, cell, pin, net, was"
+  }
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set fields [split $line \t]
+    if {[llength $fields] != 5 || "" in $fields} {
+      fail "used list $used_file: line $number is not five fields ($line)"
+    }
+    lassign $fields name cell pin net was
+    if {![string match spare_* $name]} {
+      incr other_rows
+      continue
+    }
+    if {[dict exists $used $name $pin]} {
+      fail "used list $used_file: line $number lists $name/$pin again"
+    }
+    dict set used $name $pin [list $cell $net $was $number]
+    incr used_rows
   }
 }
 
@@ -120,6 +162,42 @@ dict for {island members} $islands {
 }
 if {$content_misses == 0} {
   puts "ok spare: every island holds the table's 16 cells"
+}
+
+# rows of the used list against the islands
+set kinds [dict create]
+dict for {island members} $islands {
+  foreach member $members {
+    dict set kinds [[lindex $member 1] getName] [lindex $member 0]
+  }
+}
+dict for {name pins} $used {
+  dict for {pin row} $pins {
+    lassign $row cell net was number
+    set reason ""
+    if {![dict exists $kinds $name]} {
+      set reason "which is no island's spare"
+    } else {
+      set inst [$block findInst $name]
+      set iterm [$inst findITerm $pin]
+      if {[[$inst getMaster] getName] ne $cell} {
+        set reason "which is a [[$inst getMaster] getName], not a $cell"
+      } elseif {[dict get $kinds $name] eq "tie"} {
+        set reason "the island's tie"
+      } elseif {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        set reason "no signal pin of its cell ([cell_of $inst])"
+      } elseif {[dict get $kinds $name] eq "ff" && $pin ni {D RESET_B}} {
+        set reason "a flop pin that stays as built"
+      }
+    }
+    if {$reason ne ""} {
+      miss "used list line $number names $name/$pin, $reason"
+      dict unset used $name $pin
+      if {[dict size [dict get $used $name]] == 0} {
+        dict unset used $name
+      }
+    }
+  }
 }
 
 # --- nets: drivers and loads through buffers
@@ -223,6 +301,7 @@ proc source_port {net {gates_var ""}} {
 # --- ties, open outputs, flops
 set tie_misses 0
 set scan_enable_port scan_en
+set unlisted [expr {$used_file eq "" ? "" : ", and the used list does not name it"}]
 dict for {island members} $islands {
   set lo ""
   set hi ""
@@ -250,12 +329,33 @@ dict for {island members} $islands {
         continue
       }
       set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "open" : [$net getName]}]
+      set terminals [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]]}]
+      if {[dict exists $used [$inst getName] $pin]} {
+        lassign [dict get $used [$inst getName] $pin] cell listed was number
+        set tie [expr {[$iterm isOutputSignal] ? "-" : ($kind eq "ff" && $pin eq "RESET_B" ? [$hi getName] : [$lo getName])}]
+        if {$was ne $tie} {
+          miss "used list line $number gives [$inst getName]/$pin as on '$was' before, not on '$tie'"
+          incr tie_misses
+        }
+        if {$net eq $lo || $net eq $hi} {
+          miss "[$inst getName]/$pin is still on its island's tie ($net_name), the used list puts it on $listed"
+          incr tie_misses
+        } elseif {$net_name ne $listed} {
+          miss "[$inst getName]/$pin is on $net_name, the used list puts it on $listed"
+          incr tie_misses
+        } elseif {[$iterm isOutputSignal] && $terminals < 2} {
+          miss "[$inst getName]/$pin drives nothing on $listed"
+          incr tie_misses
+        }
+        continue
+      }
       if {[$iterm isOutputSignal]} {
         if {$kind eq "ff"} {
           continue
         }
-        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-          miss "[$inst getName]/$pin drives a load"
+        if {$terminals > 1} {
+          miss "[$inst getName]/$pin drives a load$unlisted"
           incr tie_misses
         }
         continue
@@ -277,7 +377,7 @@ dict for {island members} $islands {
         set want $lo
       }
       if {$net ne $want} {
-        miss "[$inst getName]/$pin is not on its island's tie ([expr {$net eq "NULL" ? "open" : [$net getName]}])"
+        miss "[$inst getName]/$pin is not on its island's tie ($net_name)$unlisted"
         incr tie_misses
       }
     }
@@ -292,8 +392,11 @@ dict for {island members} $islands {
     }
   }
 }
-if {$tie_misses == 0} {
+if {$tie_misses == 0 && $used_file eq ""} {
   puts "ok spare: every spare input on its island's tie, every gate output open"
+} elseif {$tie_misses == 0} {
+  puts "ok spare: [dict size $used] used cells on the used list's $used_rows spare pins\
+    ($other_rows rows of other cells left out), every other spare input on its island's tie, every other gate output open"
 }
 
 # --- chains: from each scan input to its scan output
@@ -378,6 +481,7 @@ if {[llength $passing] > 0} {
   puts "chains [lindex $passing 0] to [lindex $passing end]: [llength $passing] chains of the partitions, passing to their pins"
 }
 set flop_misses 0
+set used_flops 0
 set clocks [dict create]
 dict for {island members} $islands {
   foreach member $members {
@@ -386,11 +490,18 @@ dict for {island members} $islands {
       continue
     }
     set name [$inst getName]
-    # Q into the chain alone
+    # Q into the chain alone, or with functional loads once used
     set q [[$inst findITerm Q] getNet]
     if {$q eq "NULL"} {
       miss "$name/Q is open, not in a chain"
       incr flop_misses
+    } elseif {[dict exists $used $name]} {
+      lassign [chain_sinks $q] scd ports other
+      incr used_flops
+      if {[llength $scd] + [llength $ports] != 1} {
+        miss "$name/Q reaches [llength $scd] scan inputs and [llength $ports] scan ports, not its chain's next link alone"
+        incr flop_misses
+      }
     } else {
       lassign [chain_sinks $q] scd ports other
       if {[llength $other] > 0 || [llength $scd] + [llength $ports] != 1} {
@@ -426,7 +537,8 @@ if {$flop_misses == 0 && $chain_misses == 0} {
   dict for {port count} $clocks {
     lappend text "$count on $port"
   }
-  puts "ok spare: every spare flop clocked from an ungated branch ([join $text {, }]), in a chain, Q into the chain alone, none at a chain's end"
+  set q_text [expr {$used_flops == 0 ? "Q into the chain alone" : "Q into the chain alone ($used_flops used with functional loads too)"}]
+  puts "ok spare: every spare flop clocked from an ungated branch ([join $text {, }]), in a chain, $q_text, none at a chain's end"
 }
 
 # --- bands and fences
@@ -562,29 +674,85 @@ foreach class {above band} {
     $label [dict get $counted $class] $name $x $y $d $nearest $limit [dict get $over $class]]
 }
 
+# --- spare rows, the state last
+set rows [dict create]
+foreach island [lsort [dict keys $islands]] {
+  foreach member [lsort -index 1 [lmap m [dict get $islands $island] {list [lindex $m 0] [[lindex $m 1] getName] [lindex $m 1]}]] {
+    lassign $member kind name inst
+    lassign [$inst getLocation] x y
+    set clock_net "-"
+    set chain "-"
+    set index "-"
+    if {$kind eq "ff"} {
+      set net [[$inst findITerm CLK] getNet]
+      set clock_net [expr {$net eq "NULL" ? "open" : [$net getName]}]
+      if {[dict exists $position $name]} {
+        lassign [dict get $position $name] chain index length
+        set index "$index of $length"
+      }
+    }
+    set state [expr {[dict exists $used $name] ? "used" : "free"}]
+    dict set rows $name [list $island $name [cell_of $inst] [format %.2f [um $x]] [format %.2f [um $y]] \
+      [$inst getOrient] $clock_net $chain $index $state]
+  }
+}
+
+# --- against the table from before the ECO
+set reference_file [env_or SPARE_REFERENCE ""]
+if {$reference_file ne ""} {
+  if {![file isfile $reference_file] || ![file readable $reference_file]} {
+    fail "reference table $reference_file not found"
+  }
+  set channel [open $reference_file r]
+  set reference [dict create]
+  set number 0
+  foreach line [split [string trimright [read $channel] \n] \n] {
+    incr number
+    if {[string match "#*" $line] || [string match "island\t*" $line]} {
+      continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] < 9} {
+      fail "reference table $reference_file: line $number is not a spare's row ($line)"
+    }
+    dict set reference [lindex $fields 1] [lrange $fields 0 8]
+  }
+  close $channel
+  set moved 0
+  dict for {name row} $rows {
+    if {![dict exists $reference $name]} {
+      miss "$name is not in the reference table"
+      incr moved
+    } elseif {[lrange $row 0 8] ne [dict get $reference $name]} {
+      miss "$name is now '[join [lrange $row 2 8] { }]', the reference table gives '[join [lrange [dict get $reference $name] 2 8] { }]'"
+      incr moved
+    }
+  }
+  dict for {name row} $reference {
+    if {![dict exists $rows $name]} {
+      miss "$name of the reference table is gone"
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    puts "ok spare: [dict size $rows] spares with the reference table's cell, place, orientation, clock net and chain position"
+  }
+}
+
 # --- the spare table of the hand-off
 if {[env_or SPARE_TABLE ""] ne ""} {
   set out [open $::env(SPARE_TABLE) w]
-  puts $out "# spare cells of [$block getName] ($level), from [file tail $db_file], written by scripts/spare_check.tcl"
-  puts $out "island\tinstance\tcell\tx_um\ty_um\torient\tclock_net\tchain\tposition"
-  foreach island [lsort [dict keys $islands]] {
-    foreach member [lsort -index 1 [lmap m [dict get $islands $island] {list [lindex $m 0] [[lindex $m 1] getName] [lindex $m 1]}]] {
-      lassign $member kind name inst
-      lassign [$inst getLocation] x y
-      set clock_net "-"
-      set chain "-"
-      set index "-"
-      if {$kind eq "ff"} {
-        set net [[$inst findITerm CLK] getNet]
-        set clock_net [expr {$net eq "NULL" ? "open" : [$net getName]}]
-        if {[dict exists $position $name]} {
-          lassign [dict get $position $name] chain index length
-          set index "$index of $length"
-        }
-      }
-      puts $out [format "%s\t%s\t%s\t%.2f\t%.2f\t%s\t%s\t%s\t%s" $island $name [cell_of $inst] [um $x] [um $y] \
-        [$inst getOrient] $clock_net $chain $index]
-    }
+  set source [file tail $db_file]
+  if {$used_file ne ""} {
+    append source " and [file tail $used_file]"
+  }
+  puts $out "# spare cells of [$block getName] ($level), from $source, written by scripts/spare_check.tcl"
+  # Write the state column only with a used list, because the island maps
+  # read a table of nine columns and every spare is free without one.
+  set columns [expr {$used_file eq "" ? 8 : 9}]
+  puts $out [join [lrange {island instance cell x_um y_um orient clock_net chain position state} 0 $columns] \t]
+  dict for {name row} $rows {
+    puts $out [join [lrange $row 0 $columns] \t]
   }
   close $out
   puts "spare table: $::env(SPARE_TABLE)"
@@ -594,4 +762,9 @@ if {$misses > 0} {
   puts "FAIL spare: $misses misses on $level"
   exit 1
 }
-puts "PASS spare: $level"
+if {$used_file eq ""} {
+  puts "PASS spare: $level"
+} else {
+  set used_cells [llength [lsearch -all [lmap row [dict values $rows] {lindex $row end}] used]]
+  puts "PASS spare: $level, $used_cells used and [expr {[dict size $rows] - $used_cells}] free spares after [file tail $used_file]"
+}
