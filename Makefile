@@ -28,6 +28,7 @@ FLOW_ECO_INPUTS_hsr_top_eco1 := build/pnr/hsr_top/4_eco.odb build/pnr/hsr_top/4_
   build/pnr/hsr_top/eco/final.ss.spef build/pnr/hsr_top/eco/final.ff.spef \
   build/synth/hsr_top_eco1/hsr_top.v scripts/eco_box_nets.py
 include flow/grade100.mk
+include flow/eco2.mk
 include flow/flow.mk
 
 # TOP_ECO=eco1 points the own checks, flat timing and hand-off at the ECO'd
@@ -46,6 +47,8 @@ include scripts/fault_clear.mk
 include scripts/trace.mk
 include scripts/spares.mk
 include scripts/release20.mk
+include scripts/eco2.mk
+include scripts/gds_layers.mk
 
 # design files, read from the designs' descriptions
 json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))

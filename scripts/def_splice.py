@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
-# Usage: def_splice.py EDIT.def ROUTED.def ROUTE_NETS NETS_TSV LAYERS OUT.def REPORT
+# Usage: def_splice.py EDIT.def ROUTED.def ROUTE_NETS NETS_TSV PINS_TSV LAYERS OUT.def REPORT
 # Splices the wiring of the changed nets from the scratch routing into the
-# edited DEF. A net that kept its wires gets only the shapes that its old
-# wiring does not already cover; new and rerouted nets take their routing
-# whole, and a net left without a load stays without wires. Every added shape must lie on LAYERS (comma separated).
+# edited DEF. New and rerouted nets take their routing whole, and a net left
+# without a load stays without wires. A net that kept its wires gets only
+# the new shapes that reach its new pins: the router also draws again on
+# met3 the parts of such a net that lie above it, and those copies are left
+# out. Every added shape must lie on LAYERS (comma separated). Every added shape must lie on LAYERS (comma separated).
+import heapq
 import re
 import sys
 
-edit_path, routed_path, route_list, nets_tsv, allowed, out_path, report_path = sys.argv[1:8]
+edit_path, routed_path, route_list, nets_tsv, pins_tsv, allowed, out_path, report_path = sys.argv[1:9]
 allowed = set(allowed.split(","))
 
 # half widths and via cuts of sky130's routing layers, in DEF units
@@ -128,6 +131,87 @@ def covered(shape, old):
     return spans(x1, x2, across_x) or spans(y1, y2, across_y)
 
 
+def touches(first, second):
+    if first[0] == "via" and second[0] == "via":
+        return first[2:] == second[2:] and bool(set(via_layers(first[1])) & set(via_layers(second[1])))
+    if first[0] == "via":
+        first, second = second, first
+    if second[0] == "via":
+        low, cut, high = via_layers(second[1])
+        return first[0] in (low, high) and first[1] <= second[2] <= first[3] and first[2] <= second[3] <= first[4]
+    return first[0] == second[0] and first[1] <= second[3] and second[1] <= first[3] and first[2] <= second[4] and second[2] <= first[4]
+
+
+def branch(items, old_shapes, pin_boxes, name):
+    groups = []
+    for item in items:
+        merged = [item]
+        rest = []
+        for group in groups:
+            if any(touches(a, b) for member in group for a in shapes(member) for b in shapes(item)):
+                merged.extend(group)
+            else:
+                rest.append(group)
+        groups = rest + [merged]
+    def reaches_pin(group, box):
+        for member in group:
+            for shape in shapes(member):
+                if shape[0] == "via" and via_layers(shape[1])[0] in ("li1", "met1") and \
+                        box[0] <= shape[2] <= box[2] and box[1] <= shape[3] <= box[3]:
+                    return True
+                if shape[0] == "met1" and shape[1] <= box[2] and box[0] <= shape[3] and shape[2] <= box[3] and box[1] <= shape[4]:
+                    return True
+        return False
+    def reaches_old(group):
+        return any(touches(a, b) for member in group for a in shapes(member) for b in old_shapes)
+
+    def length(item):
+        points = item[2]
+        return abs(points[0][0] - points[-1][0]) + abs(points[0][1] - points[-1][1])
+
+    # the shortest run of added elements from each new pin to the old wiring,
+    # with the patches that sit on it
+    kept = []
+    for box in pin_boxes:
+        found = [group for group in groups if reaches_pin(group, box)]
+        if len(found) != 1:
+            fail(f"net {name}: {len(found)} groups of added wire reach the new pin at {box}")
+        group = found[0]
+        starts = [item for item in group if reaches_pin([item], box)]
+        cost = {id(item): length(item) for item in starts}
+        previous = {}
+        queue = [(cost[id(item)], index, item) for index, item in enumerate(starts)]
+        heapq.heapify(queue)
+        end = None
+        done = set()
+        while queue:
+            distance, _, item = heapq.heappop(queue)
+            if id(item) in done:
+                continue
+            done.add(id(item))
+            if reaches_old([item]):
+                end = item
+                break
+            for other in group:
+                if id(other) in done or not any(touches(a, b) for a in shapes(item) for b in shapes(other)):
+                    continue
+                step = distance + length(other)
+                if step < cost.get(id(other), float("inf")):
+                    cost[id(other)] = step
+                    previous[id(other)] = item
+                    heapq.heappush(queue, (step, len(cost) + len(done), other))
+        if end is None:
+            fail(f"net {name}: the added wire from the new pin at {box} does not reach the old wiring")
+        path = [end]
+        while id(path[-1]) in previous:
+            path.append(previous[id(path[-1])])
+        for item in group:
+            if item[3].startswith("RECT") and any(touches(a, b) for a in shapes(item) for member in path for b in shapes(member)):
+                path.append(item)
+        kept.append([item for item in path if all(item is not other for group_kept in kept for other in group_kept)])
+    return [member for group in kept for member in group]
+
+
 def layers_of(item):
     names = set()
     for shape in shapes(item):
@@ -150,6 +234,12 @@ with open(nets_tsv) as handle:
 unloaded = sorted(name for name, change in changes.items() if change == "unloaded")
 if sorted(set(changes) - set(unloaded)) != sorted(route_nets):
     fail("the net list and the route list differ")
+
+pin_boxes = {}
+with open(pins_tsv) as handle:
+    for line in handle.read().splitlines()[1:]:
+        fields = line.split("\t")
+        pin_boxes.setdefault(fields[0], []).append(tuple(int(value) for value in fields[3:7]))
 
 edit_nets = split_nets(edit)
 routed_nets = split_nets(routed)
@@ -177,9 +267,10 @@ for name in route_nets:
         old_shapes = [shape for item in old_items for shape in shapes(item)]
         new_shapes = [shape for item in new_items for shape in shapes(item)]
         added = [item for item in new_items if not all(covered(shape, old_shapes) for shape in shapes(item))]
-        dropped = [item for item in old_items if not all(covered(shape, new_shapes) for shape in shapes(item))]
-        if dropped:
-            print(f"note: the scratch routing left out {len(dropped)} of the {len(old_items)} old elements of {name}; they are kept")
+        redrawn = len(added)
+        added = branch(added, old_shapes, pin_boxes.get(name, []), name)
+        if redrawn > len(added):
+            print(f"note: {redrawn - len(added)} elements that the scratch routing drew again for {name} are left out")
         routing = old_routing.rstrip() + "".join("\n      NEW " + item[0] for item in added)
         kept = len(old_items)
     else:

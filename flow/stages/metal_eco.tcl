@@ -66,6 +66,13 @@ foreach name [lsort [concat $eco::created $reroute $branches $emptied]] {
 }
 close $channel
 
+set channel [open [flow::results eco/pins.tsv] w]
+puts $channel "net\tinstance\tpin\tx_min\ty_min\tx_max\ty_max"
+foreach row $eco::pins {
+  puts $channel [join $row \t]
+}
+close $channel
+
 set channel [open [flow::results eco/route_nets.txt] w]
 puts $channel [join [lsort [concat $eco::created $reroute $branches]] \n]
 close $channel

@@ -3,6 +3,7 @@ namespace eval eco {
   variable lost {}
   variable created {}
   variable used {}
+  variable pins {}
   variable layers_before [dict create]
 }
 
@@ -161,8 +162,10 @@ proc eco::drive {net} {
 }
 
 # The copy of a net that a new pin joins: of those with a pin within reach
-# of the nearest, the one with the strongest driver, since a branch on one
-# of the smallest drivers broke the slew limit.
+# of the nearest, the one with the least wire from its driver per unit of
+# drive. The nearest copy, or the one with the strongest driver, broke the
+# slew limit where a small gate or the far end of a long net took the branch
+# (runs eco2-so-2 and eco2-so-3).
 proc eco::nearest_copy {net x y {reach 50000}} {
   set rows {}
   foreach copy [eco::copies $net] {
@@ -170,11 +173,16 @@ proc eco::nearest_copy {net x y {reach 50000}} {
   }
   set rows [lsort -real -index 0 $rows]
   set limit [expr {[lindex $rows 0 0] + $reach}]
-  set best [lindex $rows 0 1]
+  set best ""
   foreach row $rows {
     lassign $row distance copy
-    if {$distance <= $limit && [eco::drive $copy] > [eco::drive $best]} {
+    if {$distance > $limit} {
+      continue
+    }
+    set cost [expr {double([eco::driver_distance $copy $x $y]) / max(1, [eco::drive $copy])}]
+    if {$best eq "" || $cost < $best_cost} {
       set best $copy
+      set best_cost $cost
     }
   }
   return $best
@@ -292,6 +300,7 @@ proc eco::connect {iterm net} {
   variable gained
   variable lost
   variable used
+  variable pins
   set inst [$iterm getInst]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
@@ -311,6 +320,8 @@ proc eco::connect {iterm net} {
   }
   set old_name [expr {$old eq "NULL" ? "-" : [$old getName]}]
   lappend used [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$net getName] $old_name]
+  set box [$iterm getBBox]
+  lappend pins [list [$net getName] [$inst getName] [[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   puts "eco: [$inst getName]/[[$iterm getMTerm] getName] $old_name -> [$net getName]"
 }
 
