@@ -177,7 +177,11 @@ def branch(items, old_shapes, pin_boxes, name):
         if len(found) != 1:
             fail(f"net {name}: {len(found)} groups of added wire reach the new pin at {box}")
         group = found[0]
-        starts = [item for item in group if reaches_pin([item], box)]
+        # the contact on an li1 pin, or the via or wire on a met1 pin
+        starts = [item for item in group if reaches_pin([item], box) and
+                  any(shape[0] == "via" and via_layers(shape[1])[0] == "li1" for shape in shapes(item))]
+        if not starts:
+            starts = [item for item in group if reaches_pin([item], box)]
         cost = {id(item): length(item) for item in starts}
         previous = {}
         queue = [(cost[id(item)], index, item) for index, item in enumerate(starts)]
