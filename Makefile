@@ -209,10 +209,11 @@ floorplan-check: $(PNR_ROOT)/hsr_part/2_place.odb
 	@$(call flow_env,hsr_part) $(PNR) $(FLOORPLAN_CHECK) > $(PNR_ROOT)/hsr_part/logs/check_floorplan.log 2>&1 || \
 	  { grep -E 'MISS|FAIL' $(PNR_ROOT)/hsr_part/logs/check_floorplan.log; tail -n 5 $(PNR_ROOT)/hsr_part/logs/check_floorplan.log; exit 1; }
 
-# Every level of releases 1.0 and 1.1 and of the 100 MHz grade from its
-# sources to GDS, then the sign-off of all five configurations and the
-# project's own checks. A partition's views feed its top's layout, and the
-# top's run is made whatever the partition's verdict, which it reads.
+# Every level of releases 1.0 and 1.1, of the 100 MHz grade and of the
+# ECO of release 2.2 from its sources to GDS, then the sign-off of all six
+# configurations and the project's own checks. A partition's views feed
+# its top's layout, and the top's run is made whatever the partition's
+# verdict, which it reads.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -223,13 +224,16 @@ signoff:
 	$(MAKE) synth-grade100
 	$(MAKE) $(PNR_ROOT)/hsr_part_100mhz/5_final.gds $(PNR_ROOT)/hsr_part_100mhz/views/done
 	$(MAKE) $(PNR_ROOT)/hsr_top_100mhz/5_final.gds $(PNR_ROOT)/hsr_top_100mhz/views/done
+	$(MAKE) synth-eco2
+	$(MAKE) eco2
 	@status=0; \
-	for config in hsr_part hsr_top hsr_top_eco1 hsr_part_100mhz hsr_top_100mhz; do \
+	for config in hsr_part hsr_top hsr_top_eco1 hsr_part_100mhz hsr_top_100mhz hsr_top_100mhz_eco2; do \
 	  $(SIGNOFF_RUN) signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	for check in own-checks flat flat-record worst-paths own-checks-eco1 flat-eco1 flat-record-eco1 worst-paths-eco1 \
 	    eco1-frozen-check grade100-bench-equal own-checks-grade100 flat-grade100 flat-record-grade100 \
-	    worst-paths-grade100 spare-check-grade100; do \
+	    worst-paths-grade100 spare-check-grade100 own-checks-eco2 flat-eco2 flat-record-eco2 worst-paths-eco2 \
+	    spare-check-eco2 eco2-masks eco2-checks; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	for block in hsr_part hsr_top hsr_part_100mhz hsr_top_100mhz; do \
@@ -241,7 +245,7 @@ signoff:
 CI_CHECKS := tools-check signoff-ci layout-place equiv-part signoff-early floorplan-check \
   signoff-ci-grade100 layout-place-grade100 floorplan-check-grade100 floorplan-bad-outline-grade100 \
   equiv-part-grade100 signoff-early-grade100 own-fault-clear own-bad-fault-clear \
-  spare-check-placed-grade100 spare-bad-inputs-grade100
+  spare-check-placed-grade100 spare-bad-inputs-grade100 signoff-ci-eco2 eco2-bad-lock
 
 ci:
 	@passed=0; failed=0; \

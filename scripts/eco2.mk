@@ -131,3 +131,46 @@ $(addsuffix -eco2,$(GRADE_CHECK_TARGETS)): %-eco2:
 $(addsuffix -eco2,$(filter own-%,$(GRADE_CHECK_TARGETS))): $(ECO2_DIR)/design.json
 
 .PHONY: $(addsuffix -eco2,$(GRADE_CHECK_TARGETS))
+
+# The hand-off of release 2.2 reads the ECO'd top with the grade's
+# partition and constraint sets, lists the pins of both levels against
+# release 2.1 with no difference allowed, and adds the change list, the
+# masks that changed and the spare table of what remains.
+ECO2_HANDOFF_SETTINGS = $(ECO2_CHECK_SETTINGS) HANDOFF_PART_BLOCK=hsr_part_100mhz HANDOFF_TOP_BLOCK=hsr_top_100mhz \
+  HANDOFF_PIN_CHECK=against HANDOFF_PIN_RELEASE=2.1 HANDOFF_PIN_NONE=1 HANDOFF_SPARES=1 \
+  HANDOFF_PIN_DEFS="$(PNR_ROOT)/hsr_top_100mhz/5_final.def $(PNR_ROOT)/hsr_part_100mhz/5_final.def" \
+  HANDOFF_SPARES_USED_top=$(ECO2_LAYOUT)/eco/used_spares.tsv \
+  HANDOFF_EXTRA="$(ECO2_LAYOUT)/eco/used_spares.tsv:hsr_top.eco_spares.tsv $(ECO2_LAYOUT)/eco/nets.tsv:hsr_top.eco_nets.tsv $(ECO2_MASKS):hsr_top.eco_masks.tsv"
+
+handoff-eco2 handoff-arrival-eco2 handoff-bad-inputs-eco2: %-eco2:
+	@$(MAKE) --no-print-directory $* $(ECO2_HANDOFF_SETTINGS)
+
+.PHONY: handoff-eco2 handoff-arrival-eco2 handoff-bad-inputs-eco2
+
+# the ECO's part of CI: the patched copy's bench, coverage and mutants
+signoff-ci-eco2: $(ECO2_DIR)/design.json
+	$(SIGNOFF) validate signoff/hsr_top_100mhz_eco2.toml
+	$(SIGNOFF_RUN) signoff/hsr_top_100mhz_eco2.toml --only $(SIGNOFF_CI_CHECKS)
+
+# The ECO's own checks on their bad inputs, each of which must fail: a
+# changed start, a wrong select in the edited netlist, the used list short
+# of a row or with one too many, and a metal change above met3 and below
+# contact in the GDS.
+eco2-checks:
+	@status=0; \
+	for check in eco2-bad-start eco2-bad-equiv spare-bad-inputs-eco2 gds-layers-bad-input; do \
+	  $(MAKE) --no-print-directory $$check || { echo "eco2 checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: signoff-ci-eco2 eco2-checks
+
+# the masks that changed, from a layer-by-layer comparison of the GDS
+# streams of releases 2.1 and 2.2, which fails on any change outside the
+# six layers
+ECO2_MASKS := $(ECO2_DIR)/masks.tsv
+eco2-masks:
+	@$(MAKE) --no-print-directory gds-layers GDS_LAYERS_OLD=$(PNR_ROOT)/hsr_top_100mhz/5_final.gds \
+	  GDS_LAYERS_NEW=$(ECO2_LAYOUT)/5_final.gds GDS_LAYERS_REPORT=$(ECO2_MASKS)
+
+.PHONY: eco2-masks

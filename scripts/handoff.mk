@@ -175,14 +175,20 @@ handoff_pins_none = test "$$(wc -l < $(1))" -eq 1 || { echo "FAIL pins: $$(($$(w
   echo "PASS pins: no difference against release $(HANDOFF_PIN_RELEASE)"
 
 # $(call handoff_spares,DESIGN,LAYOUT_DIR,LEVEL): the spare table of a level,
-# written by the spare-cell check, which must pass on the final database
+# written by the spare-cell check, which must pass on the final database;
+# an ECO's list of used spares, where HANDOFF_SPARES_USED_LEVEL names one,
+# marks the cells that remain
 define handoff_spares
-	@SPARE_DB=$(2)/5_final.odb SPARE_LEVEL=$(3) SPARE_TABLE=$(HANDOFF)/$(1).spares.tsv $(PNR) scripts/spare_check.tcl \
+	@SPARE_DB=$(2)/5_final.odb SPARE_LEVEL=$(3) SPARE_TABLE=$(HANDOFF)/$(1).spares.tsv \
+	  $(if $(HANDOFF_SPARES_USED_$(3)),SPARE_USED=$(HANDOFF_SPARES_USED_$(3))) $(PNR) scripts/spare_check.tcl \
 	  > $(HANDOFF_LOGS)/spares_$(3).log 2>&1 || { grep -E '^(MISS|FAIL)' $(HANDOFF_LOGS)/spares_$(3).log | head; \
 	  echo "handoff: the spare-cell check failed on $(2)/5_final.odb"; exit 1; }
 	@$(call handoff_made,$(1).spares.tsv,scripts/spare_check.tcl on $(2)/5_final.odb)
 	@grep -E '^(PASS|distance)' $(HANDOFF_LOGS)/spares_$(3).log
 endef
+
+# files that an ECO adds to the package, each as SOURCE:NAME
+HANDOFF_EXTRA ?=
 
 handoff:
 	@case "$(HANDOFF_PIN_CHECK):$(words $(HANDOFF_PIN_RELEASE) $(HANDOFF_PIN_DEFS))" in note:* | same:* | against:3) ;; \
@@ -211,6 +217,11 @@ ifeq ($(HANDOFF_SPARES),1)
 	$(call handoff_spares,hsr_part,$(HANDOFF_PART_LAYOUT),part)
 	$(call handoff_spares,hsr_top,$(TOP_LAYOUT),top)
 endif
+	@for entry in $(HANDOFF_EXTRA); do \
+	  source=$${entry%%:*}; name=$${entry#*:}; \
+	  test -s $$source || { echo "handoff: $$source is missing or empty"; exit 1; }; \
+	  $(call handoff_copy,$$source,$$name); \
+	done
 	@$(PYTHON) scripts/manifest.py $(HANDOFF) $(HANDOFF_SOURCES) "$(HANDOFF_RUN)"
 
 # Each hand-off check once more on a bad input, where it must fail with its
