@@ -105,6 +105,12 @@ help:
 	@echo "             make handoff-grade100 HANDOFF_RUN=name (the grade's package with the spare tables, pins"
 	@echo "             listed against release 2.0 in pins_against_2.0.tsv, no difference allowed),"
 	@echo "             handoff-arrival-grade100, handoff-bad-inputs-grade100; they need make release20-layouts"
+	@echo "release 2.2: make eco2-source, synth-eco2, sim-eco2, eco2 (the metal-only ECO on release 2.1's top:"
+	@echo "             start check, edit, eco2-equiv, routing of the changed nets, splice, final, GDS, views),"
+	@echo "             eco2-masks (masks that changed), spare-check-eco2, own-checks-eco2, flat-eco2,"
+	@echo "             flat-record-eco2, worst-paths-eco2, eco2-checks (bad start, bad edit, bad used lists,"
+	@echo "             bad GDS), eco2-bad-lock, own-fault-clear-eco2, signoff-ci-eco2;"
+	@echo "             make handoff-eco2 HANDOFF_RUN=name (pins listed against release 2.1, no difference allowed)"
 	@echo "CI:          make ci (what .ci/run calls)"
 	@echo "options:     THREADS=N (default 3), BUILD and PNR_ROOT for another build folder"
 
