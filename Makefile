@@ -49,6 +49,7 @@ include scripts/spares.mk
 include scripts/release20.mk
 include scripts/eco2.mk
 include scripts/gds_layers.mk
+include scripts/eco2_map.mk
 
 # design files, read from the designs' descriptions
 json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
