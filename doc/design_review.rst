@@ -234,3 +234,48 @@ The plan's section on spare cells for release 2.1 was reviewed by reading, again
      - Spare flops on an ungated leaf sit with the pass-through flops, so the flat skew must be checked again rather than assumed; their clock load and the new branches add power.
      - The flat clock checks and power run again on the layouts with spares.
      - ``make flat-grade100`` (run spare-flat-2): skew 0.460 ns at ss and 0.140 ns at ff, pairs within 0.070 and 0.039 ns. Power rose by 0.392 mW in the partition and 2.65 mW at the top, of which the clock tree and the spare flops' clock pins take almost all (record Spare cells, release 2.1).
+
+Metal-only ECO: CTRL lock
+-------------------------
+
+The plan's section on the metal-only ECO of release 2.2 was reviewed by working cases through the grade's register file, bridge, spare-cell stage and sign-off configurations, and through the sign-off tool's notes on frozen layouts and ECOs, before the ECO stage was written. Cases E1 to E5 come from that review, and its further note is the last row. The figures are those of the ECO'd top in run eco2-so-6, made again in the release run release22-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - cover
+   * - E1
+     - high
+     - "The bridge's read data register bit 2" fits both ``core_rdata[2]`` (``clk``) and ``cfg_rdata[2]`` (``cfg_clk``). Joined at ``cfg_rdata``, LOCK and ``select[CTRL]`` reach a ``cfg_clk`` flop with no synchronizer, and since an ID access does not reload the held address, a read of ID after CTRL = 0x5 returns 0x4853040C for 0x48530408; the crossing check fails too.
+     - The whole change is in the core domain, ahead of ``u_cfg_bridge`` ``core_rdata[2]``, which loads at the third edge (Specification, section Release 2.2: CTRL lock).
+     - The bench's lock run reads ID after CTRL = 0x5 and after a register-port reset while locked, and compares it with the model's 0x48530408 (``make sim-eco2``, and sign-off's bench on RTL and netlist). Sign-off's crossing check on the ECO'd top passes with the crossings of release 2.1 and no new one (run eco2-so-6).
+   * - E2
+     - high
+     - ``write_ctrl`` is a combinational wire that synthesis can fold into ``check_enable``'s next-state gate or share with ``inject_pending``, so a query finds no net or the wrong one, and gate and net names of synthesis do not match.
+     - The write term is taken where synthesis kept it (the ``nand3`` of ``access``, the held write flag and ``select[0]``, found by the registers that feed it), and otherwise rebuilt from register outputs. ``check_enable`` is held by a spare ``mux2`` at its D. The edited netlist is proved before routing.
+     - ``make eco2-equiv`` proves the edited netlist equal to the resynthesized patched top before routing (8,878 points, none open), and fails on a copy with the mux's select moved (``make eco2-bad-equiv``). Sign-off's equivalence and RTL checks pass on the final netlist (run eco2-so-6).
+   * - E3
+     - high
+     - ``access_wdata[2]`` gains a load and already runs up to met4. Destroying and rerouting a touched net, as the usual ECO round does, changes its via3 and met4 shapes. Spare outputs are bare li1 pins, so every used output needs a new mcon.
+     - A net that gains a load keeps its wires and gains a branch on met3 or below; other nets are held as fixed shapes; the record lists each touched net with its layers in release 2.1. Sign-off's table holds via3 to met5, since it holds unchanged the layers that it names (Specification, section Release 2.2: CTRL lock, Layers).
+     - The frozen check (via3, met4, via4, met5, base layers, placement and clock tree unchanged; no cell added, removed, resized or moved) and the layer-by-layer comparison of the two GDS streams, which fails on any change outside the six layers and on its bad inputs (``make eco2-masks``, ``make gds-layers-bad-input``).
+   * - E4
+     - high
+     - If a later commit changes a stage that the top of release 2.1 passes through, make rebuilds another start, the frozen check compares with that and passes, and the new metal fits no held wafer.
+     - The ECO stage checks its start's database, DEF, netlist and SPEF against the sums that the record Spare cells, release 2.1 commits, and stops on a difference.
+     - ``make eco2-start-check`` in every ``make eco2``, and ``make eco2-bad-start``, which changes one line of the start's DEF and must stop it. The release run compares releases 1.0, 1.1 and 2.1 with release21-2 by SHA-256.
+   * - E5
+     - medium
+     - With limits equal to those of ``hsr_top_100mhz``, a bench that never writes CTRL while locked still reaches SIGNOFF PASS.
+     - The configuration carries the goal ``bench_lock_checks`` of at least 8, from the bench's ``FIGURE lock_checks`` line, and goals of zero on ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``.
+     - Sign-off's goals check of ``hsr_top_100mhz_eco2`` (run eco2-so-6: ``bench_lock_checks`` 46, all four cell counts 0).
+   * - note
+     - low
+     - With the check locked off (0x4) an injection is used up without a drop, fault or count, so the injection test no longer runs on every locked block; the hand-off's views of the ECO'd top include its LEF and Liberty.
+     - Interface, section Register port, says so; the hand-off of release 2.2 carries every view of the ECO'd top.
+     - The bench's lock run checks an injection locked off and locked on against the model. ``make handoff-eco2`` writes the ECO'd top's GDS, LEF, Liberty, DEF, netlist, SPEF and SDC.

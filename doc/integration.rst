@@ -491,6 +491,36 @@ A fix may use:
 
 A fix must be timed and signed off again at its level, with the scan shift simulation of the changed chains. The spare gates and flops are held (``dont_touch``) in the database, so that the router's repair leaves them alone; a fix script lifts that on the cells that it uses.
 
+Release 2.2
+-----------
+
+Release 2.2 is the grade top of release 2.1 with the CTRL lock (Interface, section Register port), made in the metal and via layers alone (Specification, section Release 2.2: CTRL lock). The partition is that of release 2.1. ``make handoff-eco2 HANDOFF_RUN=<name>`` writes the package into ``build/handoff-eco2/`` from the ECO'd top in ``build/pnr/hsr_top_eco2`` and the grade partition, with the grade's constraint sets, after ``make signoff`` or ``make eco2`` and the ECO'd top's flat record.
+
+The boundary is unchanged. The package lists both levels' pins, supply straps, partition placement and pin orders against those of release 2.1 (its final DEFs), and the hand-off fails unless ``pins_against_2.1.tsv`` holds no difference. The die areas, constraint sets, port budgets, modes, scan ports and chains are those of release 2.1. Every cell, fill included, is where it was, and only mcon, met1, via, met2, via2 and met3 differ in the GDS. The arrival at each clock's reference register moves by the coupling of the new wires alone (``make handoff-arrival-eco2``, late with the 5% derate):
+
+=========== ====== ============= ============= ==============
+clock       corner release 2.1   release 2.2   change
+=========== ====== ============= ============= ==============
+``clk``     ss     4.232 ns      4.237 ns      +0.005 ns
+``clk``     tt     2.323 ns      2.326 ns      +0.003 ns
+``clk``     ff     1.546 ns      1.548 ns      +0.002 ns
+``cfg_clk`` ss     1.741 ns      1.741 ns      0.000 ns
+=========== ====== ============= ============= ==============
+
+The release 2.1 figures are those of run handoff-release21-2, the release 2.2 figures those of run handoff-release22-1, made on the layouts of run release22-1.
+
+The package adds to release 2.1's the ECO'd top's GDS, LEF, Liberty at three corners, DEF, netlist, SPEF and constraint sets (as ``hsr_top.*``), and three files of the change:
+
+============================ ========================================================================================
+file                         content
+============================ ========================================================================================
+``hsr_top.eco_spares.tsv``   each pin whose connection changed: instance, cell, pin, new net, and the net it left (the island's tie for a spare input)
+``hsr_top.eco_nets.tsv``     each touched net: new, rerouted, with a branch, or left without a load, with the layers that its wires used in release 2.1
+``hsr_top.eco_masks.tsv``    every layer of the two GDS streams with its shape counts, XOR area and whether it changed; only the six layers above may
+============================ ========================================================================================
+
+``hsr_top.spares.tsv`` gains a last column, ``state``, which marks the eight spares that the change used and the 712 that remain for a later fix. The partition's spare table is that of release 2.1. A later fix keeps the rules of release 2.1 and starts from the ECO'd top's final database.
+
 Pin orders
 ----------
 

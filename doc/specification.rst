@@ -732,3 +732,48 @@ Checks
 ~~~~~~
 
 ``scripts/spare_check.tcl`` checks a placed or routed database of either level: the island count and each island's cells against the tables above, every spare input on its island's tie (the flops' ``D`` low, ``RESET_B`` high, ``SCE`` on the scan enable), every gate output open, each flop's ``Q`` into its chain alone, its clock from an ungated branch of its domain's port, its chain and position (never last), each island clear of the band and the fences, and the distance rule, naming the worst cell of each class. ``make spare-check-grade100`` runs it on the routed levels in ``make signoff``; CI runs it on the placed partition and on six bad inputs (an island removed, a spare input untied, an island moved into the band, a spare flop clocked from a clock gate, a spare flop's ``Q`` driving another load, a spare flop moved to a chain's end), each of which must fail with its own miss.
+
+After a metal-only fix the check reads the fix's list of used spares (``SPARE_USED``). A listed pin must be on its listed net, a connected spare that the list does not name fails, and a used flop keeps its clock, chain and place against the spare table of the release it was made from (``SPARE_REFERENCE``). The spare table then marks each cell used or free. ``make spare-check-eco2`` runs it on the ECO'd top of release 2.2, and ``make spare-bad-inputs-eco2`` on four bad lists: a used spare left out, a listed input still tied, a missing list and a short line.
+
+Release 2.2: CTRL lock
+----------------------
+
+Release 2.2 adds a LOCK bit to CTRL, so that an errant write can no longer turn the store's parity check off. Its rules are in Interface, section Register port. The fix is made in the metal and via layers alone, on the routed grade top of release 2.1, as it would be made on wafers held before contact. Only ``hsr_top_100mhz`` changes: the grade partition, its layout, views and sign-off stay those of release 2.1, and so do ``rtl/``, ``tb/``, ``model/``, both earlier patches and every stage of releases 1.0, 1.1 and 2.1. The RTL, model and testbench changes are the one patch ``eco/eco2.patch``, which ``make eco2-source`` applies after the grade's patch to a copy in ``build/eco2/src``, with its own design description ``build/eco2/design.json``. The ECO'd top is the layout block ``hsr_top_eco2`` and its sign-off configuration ``signoff/hsr_top_100mhz_eco2.toml``.
+
+Function in the core domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All of the change is in the ``clk`` domain, ahead of the bridge's core-side read data register ``u_cfg_bridge`` ``core_rdata[2]``, which loads at the third edge of an access. Nothing joins the register-port side (``cfg_rdata``), which would be a crossing without a synchronizer.
+
+=========================== ============================================================================
+item                        change
+=========================== ============================================================================
+LOCK                        a spare flop on an ungated ``clk`` leaf, its ``RESET_B`` on ``check_enable``'s core reset net (after the scan-mode hold), kept in its chain at its place
+LOCK's next state           LOCK, or a CTRL write with ``access_wdata[2]``
+``check_enable``            takes ``access_wdata[0]`` on a CTRL write while LOCK is low, and holds its Q otherwise
+read data bit 2             ``select[0] & LOCK`` ORed in ahead of ``core_rdata[2]``
+=========================== ============================================================================
+
+The CTRL write term is taken where synthesis kept it: the inverted term (a ``nand3`` of ``access``, the held write flag and ``select[0]``). Where no such gate exists, the stage rebuilds it from register outputs (``access``, the bridge's ``access_write`` and ``select[0]``) in two ``nand2`` and an inverter. ``access`` is the gate that takes exactly the bridge's synchronized request and its acknowledge.
+
+ECO method
+~~~~~~~~~~
+
+``make eco2`` runs the stages of ``scripts/eco2.mk`` and finishes the block as any other:
+
+#. The start check compares the release 2.1 top's database, DEF, netlist and both SPEF files with the SHA-256 sums that the record Spare cells, release 2.1 commits (run release21-2), and stops on a difference.
+#. ``6_edit`` (``flow/stages/metal_eco.tcl`` with ``flow/hsr_top_eco2/eco.tcl``) reads the start and finds every join point by query from named registers and their pins, never by a net name of synthesis. A new pin joins the copy of a net (the net itself or one behind its repair buffers) whose driver has the least wire to the island per unit of drive, among the copies within 50 um of the nearest. The lock's island is the one near ``check_enable`` with a free flop on a ``clk`` leaf and the least estimated new wire. Each used spare input is cut from its island's tie, and unused inputs stay tied. The stage writes the used spares, the touched nets with their layers in release 2.1, and the new pins.
+#. The edited netlist is proved equivalent to the resynthesized patched top (``make eco2-equiv``) before any wire is drawn.
+#. ``6_route`` routes only the changed nets, in a session from the edited DEF in which every other net is made special, its wires and vias turned into fixed shapes. New nets and the nets that lost a pin are routed on met1 to met3. A net that gains a load keeps its wires.
+#. The splice (``scripts/def_splice.py``) takes the new and rerouted nets whole. A net that kept its wires gets only the shortest run of new shapes from each new pin to its old wiring, since the router draws again on met3 those parts of such a net that lie above it. Every added shape must lie on mcon, met1, via, met2, via2 or met3.
+#. ``5_final`` reads the spliced DEF, extracts both corners and fails on any slew, load or fanout miss. The GDS and the timing views follow as for every block.
+
+No cell is added, removed, resized or moved. A hold or slew fix may use only spare cells, and an antenna miss is mended by a jumper, never by a diode.
+
+The plan holds ``check_enable`` by a spare ``mux2`` at its D with LOCK selecting its Q, and keeps the next-state gate of synthesis at the mux's other input. That gate is an ``o22a_1`` 122 um from the nearest island, and its new wire to the mux broke the 0.5 ns slew limit at ss by 0.03 to 0.12 ns wherever the mux stood (record Metal-only ECO: CTRL lock). The mux at D therefore takes the whole next state: ``access_wdata[0]`` at A1 and Q at A0, selected by the write term gated by LOCK (a spare ``nor2`` of the inverted write term and LOCK). While LOCK is set the mux selects Q. The ``o22a_1`` stays in place without a load.
+
+Layers
+~~~~~~
+
+The change may draw on mcon, met1, via, met2, via2 and met3. li1, via3, met4, via4 and met5 keep their masks, so the grid and the long routes stay, and every cell, fill included, stays in its place. Sign-off's ``[frozen]`` table holds unchanged the layers that it names, so it names via3, met4, via4 and met5, with ``base_layers``, placement, clock tree, ports, pins, pin order and outline. li1 is left out of the table because it counts the li1 enclosure of every new contact as an li1 change. The layer-by-layer comparison of the two GDS streams (``scripts/gds_layers.py``) holds every mask but the six, li1 included, and names the masks that changed.
+

@@ -63,6 +63,24 @@ hsr_top_100mhz,setup_slack_ns,0.184695
 hsr_top_100mhz,synth_cells,6899
 hsr_top_100mhz,timed_endpoints,17289
 hsr_top_100mhz,wire_length_um,1.54036e+06
+hsr_top_100mhz_eco2,bench_drain_cycles,32
+hsr_top_100mhz_eco2,bench_lock_checks,46
+hsr_top_100mhz_eco2,bench_pt_latency,6
+hsr_top_100mhz_eco2,bench_signature_checks,36
+hsr_top_100mhz_eco2,bench_tile_cycles,208
+hsr_top_100mhz_eco2,cell_area_um2,181953
+hsr_top_100mhz_eco2,core_area_um2,2.63634e+06
+hsr_top_100mhz_eco2,die_area_um2,2.67412e+06
+hsr_top_100mhz_eco2,excepted_endpoints,276
+hsr_top_100mhz_eco2,exceptions,13
+hsr_top_100mhz_eco2,hold_slack_ns,0.041181
+hsr_top_100mhz_eco2,max_delays_ns,10
+hsr_top_100mhz_eco2,period_ns,10
+hsr_top_100mhz_eco2,power_mw,113.054
+hsr_top_100mhz_eco2,setup_slack_ns,0.182482
+hsr_top_100mhz_eco2,synth_cells,6838
+hsr_top_100mhz_eco2,timed_endpoints,17292
+hsr_top_100mhz_eco2,wire_length_um,1.54125e+06
 hsr_top_eco1,bench_drain_cycles,32
 hsr_top_eco1,bench_pt_latency,6
 hsr_top_eco1,bench_signature_checks,36

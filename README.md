@@ -1,6 +1,6 @@
 # Sualocin-HSR
 
-Sualocin-HSR is the deferred visibility resolver of a cockpit display graphics chip. For every 16 x 8 pixel tile it takes the tile's primitives from the geometry block, finds the visible primitive at each pixel by layer, depth and ID, and sends the resolved tile to the compositor before shading. The block, `hsr_top`, holds four instances of one hardened lane partition, `hsr_part`, and four `sky130_sram_1kbyte_1rw1r_32x256_8` macros as its parameter store. It is built in sky130A with the sky130_fd_sc_hd cells for an 83.3 MHz core clock (12.0 ns) and carries the shading array's 144-bit frame-buffer write bus across from west to east. The 100 MHz grade (10.0 ns) is a new implementation of both levels with the function of release 1.1, signed off as release 2.0, and laid out again with spare cells for a metal-only fix as release 2.1.
+Sualocin-HSR is the deferred visibility resolver of a cockpit display graphics chip. For every 16 x 8 pixel tile it takes the tile's primitives from the geometry block, finds the visible primitive at each pixel by layer, depth and ID, and sends the resolved tile to the compositor before shading. The block, `hsr_top`, holds four instances of one hardened lane partition, `hsr_part`, and four `sky130_sram_1kbyte_1rw1r_32x256_8` macros as its parameter store. It is built in sky130A with the sky130_fd_sc_hd cells for an 83.3 MHz core clock (12.0 ns) and carries the shading array's 144-bit frame-buffer write bus across from west to east. The 100 MHz grade (10.0 ns) is a new implementation of both levels with the function of release 1.1, signed off as release 2.0, and laid out again with spare cells for a metal-only fix as release 2.1. Release 2.2 adds a lock bit to CTRL in the metal and via layers alone, on the routed grade top of release 2.1.
 
 ![hsr_top, routed](doc/images/hsr_top.png)
 
@@ -8,9 +8,27 @@ The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SR
 
 ## Status
 
+### Metal-only ECO, release 2.2
+
+Release 2.2 adds LOCK, CTRL bit 2, so that an errant write can no longer turn the store's parity check off (Interface, section Register port). The fix is made in the metal and via layers alone on the routed grade top of release 2.1 (Specification, section Release 2.2: CTRL lock; record Metal-only ECO: CTRL lock, `runs/eco2.rst`). The grade partition, its layout and sign-off are those of release 2.1. Release 2.2 is the commit that records run release22-1 (tag v2.2 where tags are kept), with its layouts from run release22-1 on b795092; the commits between them add records, documents and run rows, and no input of a synthesis or layout stage.
+
+Closed:
+- `eco/eco2.patch` adds the lock to the RTL, the model and the bench; the bench's lock run compares every rule with the model (`FIGURE lock_checks` 46) and reads ID after a locked CTRL. It fails on a copy whose CTRL write ignores the lock (`make eco2-bad-lock`). The FAULT clear bench passes on the patched copy.
+- `make eco2` starts only from release 2.1 itself (its sums in the record Spare cells, release 2.1; `make eco2-bad-start` stops on a changed DEF), joins eight spares of island `b4` by query from named registers, proves the edited netlist equal to the resynthesized patched top before routing (8,878 points), routes only the changed nets on met1 to met3 with every other net held, and splices the new shapes in. No cell is added, removed, resized or moved. `doc/images/hsr_top_eco2_change.png` shows the change.
+- Only mcon, met1, via, met2, via2 and met3 differ from release 2.1's GDS (`make eco2-masks`, which fails on met4, li1 and a met4 label in its bad inputs). The spare-cell check reads the ECO's list of used spares (8 used, 712 free at the top) and fails on a used spare left out and on a listed spare left tied.
+- Every figure of the top and of flat timing is within 5 ps of release 2.1's (table below), and no port bit is below zero.
+- On a clean clone of b795092, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release22-1, 57 min 40 s, no check failed) rebuilt all six configurations and gave SIGNOFF PASS for `hsr_part` (27 checks), `hsr_top` (29), `hsr_top_eco1` (30), `hsr_part_100mhz` (27), `hsr_top_100mhz` (29) and `hsr_top_100mhz_eco2` (30), the grade levels in `func` and `shift`; the lock check passed from the work tree (run lock22-1). Releases 1.0, 1.1 and 2.1 came out equal by SHA-256 to release21-2 (20 DEF, netlist and SPEF files), and the ECO'd top equal to the trial eco2-try-10. `signoff run --release` passed at `hsr_top_100mhz_eco2` (run top-eco2-release22-1, 31 checks). Release 2.0 builds from 0f6b09e equal to its earlier build (run release20-rebuild-4).
+- The hand-off (`make handoff-eco2`, run handoff-release22-1) adds the ECO'd top's views, the change list, the masks that changed and the spare table of what remains, with no pin difference against release 2.1 (Integration, section Release 2.2). CI passed on a clean clone of b795092 with an empty HOME (run ci-18: 18 passed, 0 failed, 12 min 47 s on 4 threads).
+
+Open for release 2.2:
+- The plan's hold mux, with LOCK at its select and synthesis' next-state gate at its other input, broke the 0.5 ns slew limit wherever it stood, since that gate (an `o22a_1`) lies 122 um from the nearest island. The mux at `check_enable`'s D takes the whole next state instead, selected by the write term gated by LOCK, and the `o22a_1` stays without a load.
+- The plan names the six changeable layers in sign-off's `[frozen]` table, but the table holds unchanged what it names, so it names via3, met4, via4 and met5. li1 is left out, as the table counts every new contact's enclosure as an li1 change, and is held by the GDS comparison (XOR 0 on li1).
+- Where a branch meets the router's redrawn copy of a net's met4 parts rather than its old wires, a short second path of the same net stays (`net40247`). The equivalence proof before routing runs without the checker's pulse rule, and no drawn mutant lands in the lock logic (15 hand-made ones were caught outside the repository).
+- The open items of releases 2.1 and 2.0 stand. `signoff/pending` has no row, and no limit was found to misstate the requirements.
+
 ### 100 MHz grade with spare cells, release 2.1
 
-Release 2.1 is the 100 MHz grade laid out again at both levels with spare cells for a metal-only fix (Specification, section Spare cells; record Spare cells, release 2.1, `runs/spares.rst`). Its function, RTL, constraint sets, budgets, configurations, limits, outlines, pins and pin orders are those of release 2.0. The partition holds 16 islands of 16 kit cells on a 4 x 4 grid over the rows above its pass-through band, and the top 45, in its strips, SRAM gaps, edge stages and on both sides of the register-port bridge: 256 and 720 spare cells, with 32 and 90 spare flops, two of them on `cfg_clk`. Release 2.1 is commit e743016 (tag v2.1 where tags are kept), with its layouts from run release21-2 on 306f5f6; the commits between them add documents, records and run rows, and no input of a synthesis or layout stage, and so do the commits after e743016 up to the head (README text and run rows for CI run ci-17 and the record). A first release run on 8a7bca3 (release21-1, records in 0d8b67b) passed with the top's setup at +0.003 ns, which the ECO fix of 306f5f6 took to +0.185 ns; it is superseded.
+Release 2.1 is the 100 MHz grade laid out again at both levels with spare cells for a metal-only fix (Specification, section Spare cells; record Spare cells, release 2.1, `runs/spares.rst`). Its function, RTL, constraint sets, budgets, configurations, limits, outlines, pins and pin orders are those of release 2.0. The partition holds 16 islands of 16 kit cells on a 4 x 4 grid over the rows above its pass-through band, and the top 45, in its strips, SRAM gaps, edge stages and on both sides of the register-port bridge: 256 and 720 spare cells, with 32 and 90 spare flops, two of them on `cfg_clk`. Release 2.1 is commit e743016 (tag v2.1 where tags are kept), with its layouts from run release21-2 on 306f5f6; the commits between them add documents, records and run rows, and no input of a synthesis or layout stage, and the commits after e743016 change no input of its synthesis or layout stages: run release22-1 rebuilt its layouts equal by SHA-256. A first release run on 8a7bca3 (release21-1, records in 0d8b67b) passed with the top's setup at +0.003 ns, which the ECO fix of 306f5f6 took to +0.185 ns; it is superseded.
 
 Closed:
 - The spare stage (`flow/lib/spares.tcl` with each level's `spares.tcl`) runs after global placement, finds its points from the floorplan's objects, fixes and holds the islands, leaves their flops to the tree builder and holds them after it, and stitches them into the chains, never at a chain's end. Three other stage changes followed from runs: the boundary clock tuning takes a clock delay buffer as a group's driver, the grade top keeps a site beside `and2_0`, and the grade top's ECO puts a `clkbuf_2` ahead of the loader's product gate, whose registers the spare flops' tree had left 0.44 ns early against the launching beat gate (top setup +0.003 to +0.185 ns).
@@ -57,12 +75,33 @@ Open:
 
 | release | commit | layouts from | sign-off |
 |---|---|---|---|
+| 2.2 | the commit that records release22-1 (tag v2.2) | run release22-1 on b795092 | SIGNOFF PASS at all six configurations, and `--release` at `hsr_top_100mhz_eco2`; hand-off handoff-release22-1; release 2.0 is built from 0f6b09e by `make release20-layouts` |
 | 2.1 | e743016 | run release21-2 on 306f5f6 | SIGNOFF PASS at all five configurations, and `--release` at `hsr_part_100mhz` and `hsr_top_100mhz`; hand-off handoff-release21-2; release 2.0 is built from 0f6b09e by `make release20-layouts` |
 | 2.0 | 0f6b09e (tag v2.0) | run release20-2 on ebf4718 | SIGNOFF PASS at all five configurations, and `--release` at `hsr_part_100mhz` and `hsr_top_100mhz`; hand-off handoff-release20-1 |
 | 1.1 | f6f17d3 | run release11-1 on 77220ca, rebuilt equal in release11-2 | SIGNOFF PASS `hsr_part`, `hsr_top`, `hsr_top_eco1`, and `--release` at all three; hand-off handoff-eco1-2 |
 | 1.0 | 7c704a2 | run release-1 on b2bf531 | SIGNOFF PASS `hsr_part`, `hsr_top`, and `--release` at both |
 
-No commit after 77220ca changes an input of a synthesis or layout stage of releases 1.0 and 1.1 in a way that changes their output. The synthesis script gained an optional argument for the grade's constraint sets (b764f11), the router's setup gained a setting that only the grade top sets (cdeed8e), and the route stage writes its global-route parasitics for flat timing (89815e4). With these, the netlists, DEF and SPEF of both releases came out equal by SHA-256 in runs grade20-2, release20-1 and release20-2. No commit from ebf4718 to cf2fdb0 changes a command of a synthesis or layout stage of release 2.0; 0f6b09e guards a line of the router setup that only the hand-off's scripts reached without a stage. The commits of release 2.1 change the grade's placement, tree and ECO stages and two lines of the layout library that releases 1.0 and 1.1 pass through without effect; their netlists, DEF and SPEF came out equal by SHA-256 in runs release21-1 and release21-2.
+No commit after 77220ca changes an input of a synthesis or layout stage of releases 1.0 and 1.1 in a way that changes their output. The synthesis script gained an optional argument for the grade's constraint sets (b764f11), the router's setup gained a setting that only the grade top sets (cdeed8e), and the route stage writes its global-route parasitics for flat timing (89815e4). With these, the netlists, DEF and SPEF of both releases came out equal by SHA-256 in runs grade20-2, release20-1 and release20-2. No commit from ebf4718 to cf2fdb0 changes a command of a synthesis or layout stage of release 2.0; 0f6b09e guards a line of the router setup that only the hand-off's scripts reached without a stage. The commits of release 2.1 change the grade's placement, tree and ECO stages and two lines of the layout library that releases 1.0 and 1.1 pass through without effect; their netlists, DEF and SPEF came out equal by SHA-256 in runs release21-1 and release21-2. The commits of release 2.2 add the block `hsr_top_eco2`, its stages and checks, and a choice of final script in `flow/flow.mk` that leaves every other block's stages as they were; releases 1.0, 1.1 and 2.1 came out equal by SHA-256 in run release22-1.
+
+## Targets and results, release 2.2
+
+Every figure comes from the layouts of b795092 in run release22-1 unless another run is named; the sign-off figures are in `runs/signoff.csv`, and the record Metal-only ECO: CTRL lock gives each beside release 2.1's.
+
+| target | specification | measured | release 2.1 | run |
+|---|---|---|---|---|
+| sign-off of the ECO'd top | SIGNOFF PASS in `func` and `shift`, `--release` | 30 checks passed; `--release` 31 | — | release22-1, top-eco2-release22-1 |
+| lock rules compared with the model | `bench_lock_checks` >= 8 | 46 | — | release22-1 |
+| cells added, removed, resized, moved | 0 | 0, 0, 0, 0; 8 spares joined | — | release22-1 |
+| layers changed | mcon, met1, via, met2, via2, met3 only | exactly those six; li1 XOR 0 | — | release22-1 (`make eco2-masks`) |
+| equivalence before routing | proved | 8,878 points, none open | — | release22-1 (`make eco2-equiv`) |
+| setup at ss, top and flat | slack >= 0 | +0.182 ns, flat +0.203 ns | +0.185, +0.205 ns | release22-1 |
+| hold at ff, top and flat | slack >= 0 | +0.041 ns, flat +0.044 ns | +0.041, +0.044 ns | release22-1 |
+| partition port bits, flat | slack >= 0 | none below zero (`runs/budgets_eco2.rst`) | none | release22-1 |
+| clock insertion, skew, pairs | <= 6.0, 0.8, 0.1 ns | 4.517 ns; 0.461 and 0.140 ns; 0.071 and 0.039 ns | 4.512; 0.460, 0.140; 0.070, 0.039 | release22-1 |
+| new end points (LOCK, `check_enable`, `core_rdata[2]`) | slack >= 0 | setup +6.952, +5.753, +4.052 ns; hold +0.323, +0.479, +0.335 ns | — | eco2-try-10 (flow's final timing) |
+| pins, pin orders, partition placement | those of release 2.1 | no difference (`pins_against_2.1.tsv`) | — | handoff-release22-1 |
+| power, bench workload at tt | — | 113.05 mW (estimate) | 113.05 mW | release22-1 |
+| spares remaining at the top | — | 712 of 720 | 720 | release22-1 (`make spare-check-eco2`) |
 
 ## Targets and results, release 2.1
 
