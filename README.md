@@ -10,7 +10,7 @@ The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SR
 
 ### Metal-only ECO, release 2.2
 
-Release 2.2 adds LOCK, CTRL bit 2, so that an errant write can no longer turn the store's parity check off (Interface, section Register port). The fix is made in the metal and via layers alone on the routed grade top of release 2.1 (Specification, section Release 2.2: CTRL lock; record Metal-only ECO: CTRL lock, `runs/eco2.rst`). The grade partition, its layout and sign-off are those of release 2.1. Release 2.2 is the commit that records run release22-1 (tag v2.2 where tags are kept), with its layouts from run release22-1 on b795092; the commits between them add records, documents and run rows, and no input of a synthesis or layout stage.
+Release 2.2 adds LOCK, CTRL bit 2, so that an errant write can no longer turn the store's parity check off (Interface, section Register port). The fix is made in the metal and via layers alone on the routed grade top of release 2.1 (Specification, section Release 2.2: CTRL lock; record Metal-only ECO: CTRL lock, `runs/eco2.rst`). The grade partition, its layout and sign-off are those of release 2.1. Release 2.2 is commit 3cb5656 (tag v2.2 where tags are kept), with its layouts from run release22-1 on b795092; the commits between them add records, documents and run rows, and no input of a synthesis or layout stage.
 
 Closed:
 - `eco/eco2.patch` adds the lock to the RTL, the model and the bench; the bench's lock run compares every rule with the model (`FIGURE lock_checks` 46) and reads ID after a locked CTRL. It fails on a copy whose CTRL write ignores the lock (`make eco2-bad-lock`). The FAULT clear bench passes on the patched copy.
@@ -75,7 +75,7 @@ Open:
 
 | release | commit | layouts from | sign-off |
 |---|---|---|---|
-| 2.2 | the commit that records release22-1 (tag v2.2) | run release22-1 on b795092 | SIGNOFF PASS at all six configurations, and `--release` at `hsr_top_100mhz_eco2`; hand-off handoff-release22-1; release 2.0 is built from 0f6b09e by `make release20-layouts` |
+| 2.2 | 3cb5656 (tag v2.2) | run release22-1 on b795092 | SIGNOFF PASS at all six configurations, and `--release` at `hsr_top_100mhz_eco2`; hand-off handoff-release22-1; release 2.0 is built from 0f6b09e by `make release20-layouts` |
 | 2.1 | e743016 | run release21-2 on 306f5f6 | SIGNOFF PASS at all five configurations, and `--release` at `hsr_part_100mhz` and `hsr_top_100mhz`; hand-off handoff-release21-2; release 2.0 is built from 0f6b09e by `make release20-layouts` |
 | 2.0 | 0f6b09e (tag v2.0) | run release20-2 on ebf4718 | SIGNOFF PASS at all five configurations, and `--release` at `hsr_part_100mhz` and `hsr_top_100mhz`; hand-off handoff-release20-1 |
 | 1.1 | f6f17d3 | run release11-1 on 77220ca, rebuilt equal in release11-2 | SIGNOFF PASS `hsr_part`, `hsr_top`, `hsr_top_eco1`, and `--release` at all three; hand-off handoff-eco1-2 |
