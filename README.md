@@ -18,7 +18,7 @@ Closed:
 - Only mcon, met1, via, met2, via2 and met3 differ from release 2.1's GDS (`make eco2-masks`, which fails on met4, li1 and a met4 label in its bad inputs). The spare-cell check reads the ECO's list of used spares (8 used, 712 free at the top) and fails on a used spare left out and on a listed spare left tied.
 - Every figure of the top and of flat timing is within 5 ps of release 2.1's (table below), and no port bit is below zero.
 - On a clean clone of b795092, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release22-1, 57 min 40 s, no check failed) rebuilt all six configurations and gave SIGNOFF PASS for `hsr_part` (27 checks), `hsr_top` (29), `hsr_top_eco1` (30), `hsr_part_100mhz` (27), `hsr_top_100mhz` (29) and `hsr_top_100mhz_eco2` (30), the grade levels in `func` and `shift`; the lock check passed from the work tree (run lock22-1). Releases 1.0, 1.1 and 2.1 came out equal by SHA-256 to release21-2 (20 DEF, netlist and SPEF files), and the ECO'd top equal to the trial eco2-try-10. `signoff run --release` passed at `hsr_top_100mhz_eco2` (run top-eco2-release22-1, 31 checks). Release 2.0 builds from 0f6b09e equal to its earlier build (run release20-rebuild-4).
-- The hand-off (`make handoff-eco2`, run handoff-release22-1) adds the ECO'd top's views, the change list, the masks that changed and the spare table of what remains, with no pin difference against release 2.1 (Integration, section Release 2.2). CI passed on a clean clone of b795092 with an empty HOME (run ci-18: 18 passed, 0 failed, 12 min 47 s on 4 threads).
+- The hand-off (`make handoff-eco2`, run handoff-release22-1) adds the ECO'd top's views, the change list, the masks that changed and the spare table of what remains, with no pin difference against release 2.1 (Integration, section Release 2.2). CI passed on clean clones with an empty HOME: run ci-18 on b795092 (18 passed, 0 failed, 12 min 47 s on 4 threads) and run ci-19 on 17fec79, the commit that names release 2.2 (18 passed, 0 failed, 11 min 17 s). The commits after 17fec79 add this run row and README text alone.
 
 Open for release 2.2:
 - The plan's hold mux, with LOCK at its select and synthesis' next-state gate at its other input, broke the 0.5 ns slew limit wherever it stood, since that gate (an `o22a_1`) lies 122 um from the nearest island. The mux at `check_enable`'s D takes the whole next state instead, selected by the write term gated by LOCK, and the `o22a_1` stays without a load.
