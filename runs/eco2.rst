@@ -127,7 +127,7 @@ Run release22-1 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean c
 - The own checks of all four tops, the spare-cell checks, flat timing, the budget and worst-path records, the floorplan checks, the masks that changed and the ECO checks' bad inputs passed.
 - The DEF, netlists and SPEF of releases 1.0, 1.1 and 2.1 (20 files) equal by SHA-256 those of release21-2, and the grade top matches the sums that the ECO stage checks. The regenerated records of the earlier releases differ from those of release21-2 in their dates alone. The ECO'd top's DEF and netlist equal those of the trial run eco2-try-10, so every figure above holds for the release, and ``runs/signoff.csv`` gains the rows of ``hsr_top_100mhz_eco2``.
 - ``make release20-layouts`` built release 2.0 from 0f6b09e in the same clone (run release20-rebuild-4, 11 min 46 s), equal by SHA-256 to its build in release21-2.
-- CI passed on a clean clone of b795092 with an empty HOME (run ci-18: 18 passed, 0 failed, 12 min 47 s on 4 threads), with the patched copy's bench, coverage and mutants and ``make eco2-bad-lock``.
+- CI passed on a clean clone of b795092 with an empty HOME (run ci-18: 18 passed, 0 failed, 12 min 47 s on 4 threads), with the patched copy's bench, coverage and mutants and ``make eco2-bad-lock``. Run ci-19 on 17fec79, the commit that names release 2.2, passed the same 18 checks in 11 min 17 s on 8 threads; the commits after it change records and README text alone.
 The sign-off of the ECO'd top in release22-1, in short (the frozen check with ``-v`` from run eco2-frozen-2 on the same layout):
 
 .. code-block:: text
