@@ -29,6 +29,7 @@ FLOW_ECO_INPUTS_hsr_top_eco1 := build/pnr/hsr_top/4_eco.odb build/pnr/hsr_top/4_
   build/synth/hsr_top_eco1/hsr_top.v scripts/eco_box_nets.py
 include flow/grade100.mk
 include flow/eco2.mk
+include flow/lp.mk
 include flow/flow.mk
 
 # TOP_ECO=eco1 points the own checks, flat timing and hand-off at the ECO'd
@@ -50,6 +51,7 @@ include scripts/release20.mk
 include scripts/eco2.mk
 include scripts/gds_layers.mk
 include scripts/eco2_map.mk
+include scripts/lp.mk
 
 # design files, read from the designs' descriptions
 json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))

@@ -52,11 +52,11 @@ $(1)_common := $(sort $(wildcard flow/lib/*.tcl)) flow/$(1)/setup.tcl $(wildcard
   $(call flow_sdc,$(1)) $(sort $(wildcard $(FLOW_HOOKS)/pnr_*.tcl)) $(FLOW_INPUTS_$(1))
 
 $(1)_inputs_1_floorplan := flow/stages/floorplan.tcl \
-  $(filter-out $(addprefix flow/$(1)/,setup.tcl place.tcl spares.tcl route.tcl clock.tcl eco.tcl),$(sort $(wildcard flow/$(1)/*.tcl))) \
+  $(filter-out $(addprefix flow/$(1)/,setup.tcl place.tcl spares.tcl route.tcl clock.tcl recover.tcl eco.tcl),$(sort $(wildcard flow/$(1)/*.tcl))) \
   $(call flow_netlist,$(1))
 $(1)_inputs_2_place := flow/stages/place.tcl $(wildcard $(addprefix flow/$(1)/,place.tcl spares.tcl route.tcl)) \
   $(PNR_ROOT)/$(1)/1_floorplan.odb
-$(1)_inputs_3_cts := flow/stages/cts.tcl flow/$(1)/clock.tcl $(PNR_ROOT)/$(1)/2_place.odb
+$(1)_inputs_3_cts := flow/stages/cts.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/recover.tcl) $(PNR_ROOT)/$(1)/2_place.odb
 $(1)_inputs_4_route := flow/stages/route.tcl $(wildcard flow/$(1)/route.tcl) $(PNR_ROOT)/$(1)/3_cts.odb
 $(1)_eco_script := $(or $(FLOW_ECO_SCRIPT_$(1)),flow/stages/eco.tcl)
 $(1)_inputs_4_eco := $$($(1)_eco_script) $(wildcard flow/$(1)/eco.tcl) \

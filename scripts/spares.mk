@@ -21,20 +21,22 @@ spare-check-placed-grade100: $(PNR_ROOT)/hsr_part_100mhz/2_place.odb
 # each bad input must fail the check with the miss that it was made for
 SPARE_BAD_CASES := removed:'islands, the specification' untied:'is not on its island.s tie' band:'lies in the pass-through band' \
   clock:'not from an ungated branch' q_load:'other loads besides the chain' chain_end:'spare_i11_ff_0 ends chain'
-spare-bad-inputs-grade100: $(PNR_ROOT)/hsr_part_100mhz/2_place.odb
-	@mkdir -p $(SPARE_DIR)/bad
+SPARE_BAD_DB ?= $(PNR_ROOT)/hsr_part_100mhz/2_place.odb
+SPARE_BAD_DIR ?= $(SPARE_DIR)/bad
+spare-bad-inputs-grade100: $(SPARE_BAD_DB)
+	@mkdir -p $(SPARE_BAD_DIR)
 	@status=0; \
 	for case in $(SPARE_BAD_CASES); do \
 	  name=$${case%%:*}; pattern=$${case#*:}; \
-	  SPARE_DB=$< SPARE_BAD=$$name SPARE_OUT=$(SPARE_DIR)/bad/$$name.odb $(PNR) scripts/spare_bad.tcl \
-	    > $(SPARE_DIR)/bad/$$name.make.log 2>&1 || { echo "FAIL spare-bad $$name: the bad input was not made"; \
-	    tail -5 $(SPARE_DIR)/bad/$$name.make.log; status=1; continue; }; \
-	  if SPARE_DB=$(SPARE_DIR)/bad/$$name.odb SPARE_LEVEL=part $(PNR) scripts/spare_check.tcl > $(SPARE_DIR)/bad/$$name.log 2>&1; then \
+	  SPARE_DB=$< SPARE_BAD=$$name SPARE_OUT=$(SPARE_BAD_DIR)/$$name.odb $(PNR) scripts/spare_bad.tcl \
+	    > $(SPARE_BAD_DIR)/$$name.make.log 2>&1 || { echo "FAIL spare-bad $$name: the bad input was not made"; \
+	    tail -5 $(SPARE_BAD_DIR)/$$name.make.log; status=1; continue; }; \
+	  if SPARE_DB=$(SPARE_BAD_DIR)/$$name.odb SPARE_LEVEL=part $(PNR) scripts/spare_check.tcl > $(SPARE_BAD_DIR)/$$name.log 2>&1; then \
 	    echo "FAIL spare-bad $$name: the check passed"; status=1; \
-	  elif grep -q "^MISS spare: .*$$pattern" $(SPARE_DIR)/bad/$$name.log; then \
-	    echo "PASS spare-bad $$name: $$(grep -m1 "^MISS spare: .*$$pattern" $(SPARE_DIR)/bad/$$name.log)"; \
+	  elif grep -q "^MISS spare: .*$$pattern" $(SPARE_BAD_DIR)/$$name.log; then \
+	    echo "PASS spare-bad $$name: $$(grep -m1 "^MISS spare: .*$$pattern" $(SPARE_BAD_DIR)/$$name.log)"; \
 	  else \
-	    echo "FAIL spare-bad $$name: the check failed without the miss '$$pattern'"; tail -5 $(SPARE_DIR)/bad/$$name.log; status=1; \
+	    echo "FAIL spare-bad $$name: the check failed without the miss '$$pattern'"; tail -5 $(SPARE_BAD_DIR)/$$name.log; status=1; \
 	  fi; \
 	done; \
 	exit $$status

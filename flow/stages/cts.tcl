@@ -18,6 +18,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup {*}$::router_args(repair_setup)
 repair_timing -hold -hold_margin $hold_margin
+flow::block_file recover 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
