@@ -52,6 +52,8 @@ include scripts/eco2.mk
 include scripts/gds_layers.mk
 include scripts/eco2_map.mk
 include scripts/lp.mk
+include scripts/lock_mutants.mk
+include scripts/lock_read.mk
 
 # design files, read from the designs' descriptions
 json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
