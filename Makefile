@@ -52,6 +52,7 @@ include scripts/eco2.mk
 include scripts/gds_layers.mk
 include scripts/eco2_map.mk
 include scripts/lp.mk
+include scripts/power.mk
 include scripts/lock_mutants.mk
 include scripts/lock_read.mk
 
