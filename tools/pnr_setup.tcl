@@ -3,6 +3,18 @@
 # block's setup.tcl may give a tighter clock_max_skew.
 set router_args(cts) [list -max_skew [expr {[info exists ::clock_max_skew] ? $::clock_max_skew : 0.15}]]
 
+# laypnr's tree aims its leaves at a slew of its own (182 ps at ss on
+# sky130hd), which held the grade's leaves to about eight flops. A block's
+# clock_leaf_slew sets the aim. Where a block asks for a tree built for its
+# clock alone (clock_tree_untimed), -no_timing keeps the data paths out of
+# it, so that it spends no cells on skew on purpose.
+if {[info exists ::clock_leaf_slew]} {
+  lappend router_args(cts) -max_slew $::clock_leaf_slew
+}
+if {[info exists ::clock_tree_untimed] && $::clock_tree_untimed} {
+  lappend router_args(cts) -no_timing
+}
+
 # laypnr's extraction reaches the timer only through a SPEF, or at once
 # with -for_timing
 set router_args(extract) {-for_timing}
