@@ -221,9 +221,9 @@ floorplan-check: $(PNR_ROOT)/hsr_part/2_place.odb
 	@$(call flow_env,hsr_part) $(PNR) $(FLOORPLAN_CHECK) > $(PNR_ROOT)/hsr_part/logs/check_floorplan.log 2>&1 || \
 	  { grep -E 'MISS|FAIL' $(PNR_ROOT)/hsr_part/logs/check_floorplan.log; tail -n 5 $(PNR_ROOT)/hsr_part/logs/check_floorplan.log; exit 1; }
 
-# Every level of releases 1.0 and 1.1, of the 100 MHz grade and of the
-# ECO of release 2.2 from its sources to GDS, then the sign-off of all six
-# configurations and the project's own checks. A partition's views feed
+# Every level of releases 1.0 and 1.1, of the 100 MHz grade, of the ECO of
+# release 2.2 and of release 3.0 from its sources to GDS, then the sign-off
+# of all eight configurations and the project's own checks. A partition's views feed
 # its top's layout, and the top's run is made whatever the partition's
 # verdict, which it reads.
 SIGNOFF_ARGS ?=
@@ -238,26 +238,32 @@ signoff:
 	$(MAKE) $(PNR_ROOT)/hsr_top_100mhz/5_final.gds $(PNR_ROOT)/hsr_top_100mhz/views/done
 	$(MAKE) synth-eco2
 	$(MAKE) eco2
+	$(MAKE) synth-lp
+	$(MAKE) $(PNR_ROOT)/hsr_part_100mhz_lp/5_final.gds $(PNR_ROOT)/hsr_part_100mhz_lp/views/done
+	$(MAKE) $(PNR_ROOT)/hsr_top_100mhz_lp/5_final.gds $(PNR_ROOT)/hsr_top_100mhz_lp/views/done
 	@status=0; \
-	for config in hsr_part hsr_top hsr_top_eco1 hsr_part_100mhz hsr_top_100mhz hsr_top_100mhz_eco2; do \
+	for config in hsr_part hsr_top hsr_top_eco1 hsr_part_100mhz hsr_top_100mhz hsr_top_100mhz_eco2 \
+	    hsr_part_100mhz_lp hsr_top_100mhz_lp; do \
 	  $(SIGNOFF_RUN) signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	for check in own-checks flat flat-record worst-paths own-checks-eco1 flat-eco1 flat-record-eco1 worst-paths-eco1 \
 	    eco1-frozen-check grade100-bench-equal own-checks-grade100 flat-grade100 flat-record-grade100 \
 	    worst-paths-grade100 spare-check-grade100 own-checks-eco2 flat-eco2 flat-record-eco2 worst-paths-eco2 \
-	    spare-check-eco2 eco2-masks eco2-checks; do \
+	    spare-check-eco2 eco2-masks eco2-checks eco2-bad-lock own-checks-lp flat-lp flat-record-lp worst-paths-lp \
+	    spare-check-lp port-skew-lp port-skew-bad-lp power-table-lp; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	for block in hsr_part hsr_top hsr_part_100mhz hsr_top_100mhz; do \
+	for block in hsr_part hsr_top hsr_part_100mhz hsr_top_100mhz hsr_part_100mhz_lp hsr_top_100mhz_lp; do \
 	  $(MAKE) --no-print-directory layout-check BLOCK=$$block || status=1; \
 	done; \
 	exit $$status
 
 # CI runs each check, goes on past a failure and fails at the end
-CI_CHECKS := tools-check signoff-ci layout-place equiv-part signoff-early floorplan-check \
-  signoff-ci-grade100 layout-place-grade100 floorplan-check-grade100 floorplan-bad-outline-grade100 \
-  equiv-part-grade100 signoff-early-grade100 own-fault-clear own-bad-fault-clear \
-  spare-check-placed-grade100 spare-bad-inputs-grade100 signoff-ci-eco2 eco2-bad-lock
+# CI runs the checks of release 3.0 and the lock. Those of the released
+# levels run in make signoff (README, section Tests).
+CI_CHECKS := tools-check signoff-ci-lp layout-place-lp equiv-part-lp signoff-early-lp floorplan-check-lp \
+  floorplan-bad-outline-lp spare-check-placed-lp spare-bad-inputs-lp own-fault-clear-lp own-bad-fault-clear \
+  lock-mutants lock-mutants-bad lock-read lock-read-bad lp-bad-power-config
 
 ci:
 	@passed=0; failed=0; \

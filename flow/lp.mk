@@ -12,4 +12,5 @@ FLOW_NETLIST_hsr_top_100mhz_lp := build/synth/hsr_top_100mhz_lp/hsr_top.v
 FLOW_SDC_hsr_top_100mhz_lp := constraints/hsr_top_100mhz.func.sdc
 FLOW_DESIGN_hsr_top_100mhz_lp := hsr_top
 FLOW_INPUTS_hsr_top_100mhz_lp := build/pnr/hsr_part_100mhz_lp/views/done \
-  $(filter-out flow/hsr_top/setup.tcl flow/hsr_top_100mhz/setup.tcl,$(sort $(wildcard flow/hsr_top/*.tcl) $(wildcard flow/hsr_top_100mhz/*.tcl)))
+  $(filter-out flow/hsr_top/setup.tcl flow/hsr_top_100mhz/setup.tcl,$(sort $(wildcard flow/hsr_top/*.tcl) $(wildcard flow/hsr_top_100mhz/*.tcl))) \
+  flow/stages/power_sizing.tcl

@@ -176,3 +176,102 @@ while the units are assigned, whose source was not found. The unit of a cell
 without a hierarchical name is a rule of thumb, not a fact of the RTL. The
 top's total has not been compared with sign-off at any stage before 5_final,
 and no stage of release 2.1 has a sign-off figure of its own.
+
+Partition trials
+----------------
+
+Each trial changed the partition's block files of release 3.0, laid the
+partition out again (about 11 s) and ran sign-off's power check alone
+(``signoff run signoff/hsr_part_100mhz_lp.toml --only power``, about a
+minute). Setup is the flow's at 5_final at ss. The port-register spread is
+that of ``scripts/port_skew.tcl`` at ss, against the 0.05 ns bound on which
+the port budgets rest (a dash where it was not measured).
+
+=========== ========================================================== ======= ======= ====== ======= ======
+run         change against the grade partition                         buffers leaves  mW     setup   spread
+=========== ========================================================== ======= ======= ====== ======= ======
+grade       release 2.2 (run release22-1)                              404     316     9.547  +0.276  0.043
+lp-try-1    leaves of at most 16 flops                                 389     312     9.545  +0.266  —
+lp-try-2    as lp-try-1, skew limit 0.15 ns for the whole tree         321     262     9.335  +0.281  —
+lp-try-3    as lp-try-1, 80 um clusters on ``clkbuf_8`` leaves          550     483     9.992  +0.337  —
+lp-try-4    as lp-try-2, leaves aimed at 0.2 ns                        332     267     9.371  +0.247  0.107
+lp-try-5    as lp-try-4 at 0.05 ns, placement repairs dropped          366     293     9.427  +0.199  0.061
+lp-try-6    as lp-try-4 at 0.05 ns, the router's power recovery        395     311     9.560  +0.254  —
+lp-try-7    as lp-try-6, with slack spending and a 0.1 ns margin       395     311     9.560  +0.254  —
+lp-try-8    as lp-try-6 without it, tree built for the clock alone     354     278     9.521  +0.211  0.044
+lp-try-9    as lp-try-8, skew limit 0.1 ns (no change)                 354     278     9.521  +0.211  0.044
+lp-try-10   as lp-try-8, ``clkbuf_8`` leaves                           351     273     9.553  +0.273  0.042
+lp-try-11   as lp-try-10, 250 um clusters                              359     283     9.632  +0.246  —
+lp-try-12   as lp-try-10, placement that lines registers up by clock   330     262     9.463  +0.255  0.110
+lp-try-13   as lp-try-8, with the sizing stage                         354     278     9.544  +0.243  0.031
+lp-try-14   as lp-try-8, ``clkbuf_8`` and ``clkbuf_16`` in the tree    302     234     9.517  +0.167  0.167
+lp-try-15   grade tree with ``clkbuf_8`` and ``clkbuf_16``             291     233     9.717  +0.315  0.076
+=========== ========================================================== ======= ======= ====== ======= ======
+
+The tree's leaves stayed at eight to nine flops on average whatever the
+cluster size, because 2,174 of the 2,381 sinks sit behind the 47 clock
+gates and the banks of the pixel-state records spread over 300 to 470 um
+of the 500 um core (``u_pixel_state.record[13]``: 36 flops over 466 x
+139 um), so each gated branch takes several small leaves. The router's tree
+keeps 166 ps back for routing under a 0.05 ns limit (CTS-0911) and balances
+every branch to it, which is where lp-try-2 and lp-try-4 saved 0.18 to
+0.21 mW. With the limit relaxed the registers behind the ports spread over
+0.107 ns, and the port budgets rest on 0.05 ns. The untimed tree of
+lp-try-8 kept them within 0.044 ns but saved only 0.026 mW. The sizing
+stage found 733 cells of drive 2 or more and kept 163 one size down, and
+the routed repair then took the gain back. Dropping the placement repairs
+(lp-try-5) replaced 646 small buffers by 192 slew buffers and raised the
+switching of the logic and flops that they had isolated.
+
+None of these is kept. Beside its small gain, the untimed tree raised the
+partition's insertion by 0.05 ns, and with the partition of lp-try-8 every
+top laid out came to a clock arrival 0.2 to 0.28 ns later than release
+2.2's (runs lp-top-try-4 to 6). The partition of release 3.0 is therefore
+laid out with the grade's block files, and its DEF, netlist and views equal
+those of release 2.2.
+
+Top trials
+----------
+
+Each trial laid the top out to GDS (10 to 12 min on 7 or 8 threads). Power is
+the flow's report at 5_final (the top's own logic), the arrival is the mean
+late arrival of the top's ``clk`` registers at ss on the final database,
+which is where the hand-off's reference register lies (4.237 ns in release
+2.2, against a mean of 4.2375 ns), and the pairs are those of flat timing
+(``make flat-lp``, limit 0.1 ns).
+
+=============== ============================================================ ====== ======== ============
+run             change                                                       mW     arrival  pairs ss/ff
+=============== ============================================================ ====== ======== ============
+lp-layout-1     grade block files on the patched netlist                     20.918 —        —
+lp-top-try-1    partition of lp-try-8, leaves of 16 flops aimed at 0.2 ns    20.105 —        —
+lp-top-try-2    as lp-top-try-1, placement that lines registers up by clock  20.776 —        —
+lp-top-try-3    lp-top-try-1 again, options moved into the hooks (equal)     20.105 —        0.112 miss
+lp-top-try-4    as lp-top-try-3, sizing stage and third ECO round            19.850 4.488    0.056/0.045
+lp-top-try-5    as lp-top-try-4, leaves of 16 flops without the slew aim     20.902 4.442    0.101 miss
+lp-top-try-6    as lp-top-try-4 with the grade's tree                        20.353 4.514    0.071/0.028
+lp-top-try-7    as lp-top-try-4 with the grade partition                     20.516 4.288    0.030/0.037
+lp-top-try-8    as lp-top-try-6 with the grade partition                     20.711 4.718    0.055/0.045
+lp-top-try-9    as lp-top-try-7, skew limit 0.47 ns                          —      —        —
+lp-top-try-10   as lp-top-try-8, skew limit 0.47 ns                          —      —        —
+=============== ============================================================ ====== ======== ============
+
+The tree with leaves of up to 16 flops aimed at 0.2 ns saved 0.68 to
+0.8 mW of tree power at the top. The sizing stage took 1,604, 116 and 6
+cells one size down in three passes (3,573 candidates, 7 s) and saved
+0.25 mW at 3_cts, 0.3 mW once routed, almost all of it on the slew buffers
+(3,344 of drive 4 or more). In lp-top-try-3 routing the second ECO round's
+changes moved the pairs of u_part1 and u_part2 by up to 0.1 ns after they
+had met 0.09 ns, and the ECO of release 2.1 sizes again only the blocks that
+it retuned. From the third round on, every block whose pairs miss 0.09 ns is
+sized again, which brought lp-top-try-4 to 0.056 ns.
+
+The arrival is not held by these settings: the tree's latency came out
+between 3.9 and 4.5 ns in the tree stage on the same netlist, and the
+mean arrival between 4.29 and 4.72 ns once routed. The router keeps 324 to
+380 ps back under the 0.15 ns skew limit, and with the limit it names as
+leaving room (0.47 ns) the trees came out early (3.9 ns), but their trunks
+were weak and the ECO stopped on 13 and 9 clock pins over 90% of the slew
+limit (lp-top-try-9 and 10). A delay at the root serves only an early tree.
+Release 3.0 keeps lp-top-try-7's settings, whose arrival is the nearest to
+release 2.2's.

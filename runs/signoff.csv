@@ -30,6 +30,23 @@ hsr_part_100mhz,setup_slack_ns,0.27802
 hsr_part_100mhz,synth_cells,6954
 hsr_part_100mhz,timed_endpoints,9981
 hsr_part_100mhz,wire_length_um,403189
+hsr_part_100mhz_lp,bench_drain_cycles,32
+hsr_part_100mhz_lp,bench_lock_checks,46
+hsr_part_100mhz_lp,bench_pt_latency,6
+hsr_part_100mhz_lp,bench_signature_checks,36
+hsr_part_100mhz_lp,bench_tile_cycles,208
+hsr_part_100mhz_lp,cell_area_um2,110714
+hsr_part_100mhz_lp,core_area_um2,200067
+hsr_part_100mhz_lp,die_area_um2,210026
+hsr_part_100mhz_lp,excepted_endpoints,0
+hsr_part_100mhz_lp,exceptions,4
+hsr_part_100mhz_lp,hold_slack_ns,0.096993
+hsr_part_100mhz_lp,period_ns,10
+hsr_part_100mhz_lp,power_mw,9.54748
+hsr_part_100mhz_lp,setup_slack_ns,0.27802
+hsr_part_100mhz_lp,synth_cells,6954
+hsr_part_100mhz_lp,timed_endpoints,9981
+hsr_part_100mhz_lp,wire_length_um,403189
 hsr_top,bench_drain_cycles,32
 hsr_top,bench_pt_latency,6
 hsr_top,bench_tile_cycles,208

@@ -28,7 +28,7 @@ own-fault-clear-%: $(BUILD)/%/design.json
 
 own-fault-clear:
 	@status=0; \
-	for copy in eco1 grade100 eco2; do \
+	for copy in eco1 grade100 eco2 lp; do \
 	  $(MAKE) --no-print-directory own-fault-clear-$$copy || status=1; \
 	done; \
 	exit $$status

@@ -148,3 +148,94 @@ signoff-early-lp: $(LP_PART_LAYOUT)/2_place.odb $(LP_TOP_SYNTH)/hsr_top.v
 	$(SIGNOFF_RUN) signoff/hsr_top_100mhz_lp.toml --early $(LP_TOP_SYNTH)/hsr_top.v
 
 .PHONY: equiv-part-lp signoff-ci-lp signoff-early-lp
+
+# The partition's tree is built for power, so the 0.05 ns bound on the
+# registers behind its ports, which the port budgets rest on, is checked on
+# the final layout. The bad input asks for 0.01 ns, which no tree meets.
+port-skew-lp: $(LP_PART_LAYOUT)/5_final.odb
+	$(call flow_run,hsr_part_100mhz_lp,scripts/port_skew.tcl,$(LP_PART_LAYOUT)/logs/port_skew.log)
+	@grep -E '^(ok|MISS) ' $(LP_PART_LAYOUT)/logs/port_skew.log
+
+port-skew-bad-lp: $(LP_PART_LAYOUT)/5_final.odb
+	@mkdir -p $(LP_PART_LAYOUT)/logs
+	@if $(call flow_env,hsr_part_100mhz_lp) PORT_SKEW_MAX=0.01 $(PNR) scripts/port_skew.tcl \
+	    > $(LP_PART_LAYOUT)/logs/port_skew_bad.log 2>&1; then \
+	  echo "MISS port-skew-bad-lp: the check passed with a bound of 0.01 ns"; exit 1; fi
+	@grep -q '^MISS ss' $(LP_PART_LAYOUT)/logs/port_skew_bad.log || \
+	  { tail -5 $(LP_PART_LAYOUT)/logs/port_skew_bad.log; echo "FAIL port-skew-bad-lp: no miss reported"; exit 1; }
+	@echo "PASS port-skew-bad-lp: $$(grep -m 1 '^MISS ss' $(LP_PART_LAYOUT)/logs/port_skew_bad.log)"
+
+.PHONY: port-skew-lp port-skew-bad-lp
+
+# The hand-off of release 3.0 reads the new blocks with the grade's
+# constraint sets, lists the pins of both levels against release 2.2 with no
+# difference allowed, adds a spare table for each level and the power table
+# of both levels against 2.2.
+LP_POWER_TABLE := $(LP_DIR)/power_against_2.2.tsv
+LP_HANDOFF_SETTINGS = $(LP_CHECK_SETTINGS) HANDOFF_PART_BLOCK=hsr_part_100mhz_lp HANDOFF_TOP_BLOCK=hsr_top_100mhz_lp \
+  HANDOFF_PIN_CHECK=against HANDOFF_PIN_RELEASE=2.2 HANDOFF_PIN_NONE=1 HANDOFF_SPARES=1 \
+  HANDOFF_PIN_DEFS="$(ECO2_LAYOUT)/5_final.def $(PNR_ROOT)/hsr_part_100mhz/5_final.def" \
+  HANDOFF_EXTRA="$(LP_POWER_TABLE):power_against_2.2.tsv"
+
+handoff-lp handoff-arrival-lp handoff-bad-inputs-lp: %-lp:
+	@$(MAKE) --no-print-directory $* $(LP_HANDOFF_SETTINGS)
+
+.PHONY: handoff-lp handoff-arrival-lp handoff-bad-inputs-lp
+
+# power of both levels against release 2.2, from the sign-off runs and the
+# flow's reports on the final layouts
+LP_SIGNOFF_DIR ?= $(BUILD)/signoff
+
+$(LP_POWER_TABLE): scripts/power_table.py FORCE
+	@for block in hsr_part_100mhz hsr_top_eco2 hsr_part_100mhz_lp hsr_top_100mhz_lp; do \
+	  $(MAKE) --no-print-directory power-report POWER_BLOCK=$$block POWER_STAGE=5_final > /dev/null || exit 1; \
+	done
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/power_table.py $@ \
+	  partition:$(POWER_ROOT)/hsr_part_100mhz/5_final:$(LP_SIGNOFF_DIR)/hsr_part_100mhz/report.json:$(POWER_ROOT)/hsr_part_100mhz_lp/5_final:$(LP_SIGNOFF_DIR)/hsr_part_100mhz_lp/report.json \
+	  top:$(POWER_ROOT)/hsr_top_eco2/5_final:$(LP_SIGNOFF_DIR)/hsr_top_100mhz_eco2/report.json:$(POWER_ROOT)/hsr_top_100mhz_lp/5_final:$(LP_SIGNOFF_DIR)/hsr_top_100mhz_lp/report.json
+
+power-table-lp: $(LP_POWER_TABLE)
+
+.PHONY: power-table-lp
+
+# A configuration may not move the power figure off the locked workload.
+# Neither configuration has a [power] table of its own. Copies of both that
+# set another corner, window start or mode must each be refused by
+# validation, with the message that names the key. A window end is not in
+# the locked limits, so a copy of the partition's with one at 40,000 ns must
+# fail the goal on workload_ns when run.
+LP_BAD_POWER_DIR := $(LP_DIR)/bad-power
+LP_BAD_POWER_KEYS := corner:'"ss_100C_1v60"' from_ns:40000.0 mode:'"shift"'
+
+lp-bad-power-config:
+	@rm -rf $(LP_BAD_POWER_DIR) && mkdir -p $(LP_BAD_POWER_DIR)
+	@status=0; \
+	for config in $(LP_CONFIGS); do \
+	  if grep -q '^\[power\]' $$config; then echo "FAIL lp-bad-power-config: $$config has a [power] table"; status=1; fi; \
+	  for entry in $(LP_BAD_POWER_KEYS) to_ns:40000.0; do \
+	    key=$${entry%%:*}; value=$${entry#*:}; name=$$(basename $$config .toml)_$$key; \
+	    sed 's#^include = "signoff/#include = "$(abspath signoff)/#' $$config > $(LP_BAD_POWER_DIR)/$$name.toml; \
+	    printf '\n[power]\n%s = %s\n' $$key "$$value" >> $(LP_BAD_POWER_DIR)/$$name.toml; \
+	    if [ $$key = to_ns ]; then continue; fi; \
+	    if $(SIGNOFF) validate $(LP_BAD_POWER_DIR)/$$name.toml > $(LP_BAD_POWER_DIR)/$$name.log 2>&1; then \
+	      echo "MISS lp-bad-power-config: $$name was accepted"; status=1; \
+	    elif grep -q "power.$$key" $(LP_BAD_POWER_DIR)/$$name.log; then \
+	      echo "PASS lp-bad-power-config: $$name refused: $$(tail -n 1 $(LP_BAD_POWER_DIR)/$$name.log | sed 's/^.*: power/power/')"; \
+	    else \
+	      echo "FAIL lp-bad-power-config: $$name failed without naming power.$$key"; cat $(LP_BAD_POWER_DIR)/$$name.log; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	name=hsr_part_100mhz_lp_to_ns; \
+	if $(SIGNOFF_RUN) $(LP_BAD_POWER_DIR)/$$name.toml --only power,goals --out $(LP_BAD_POWER_DIR)/$$name \
+	    > $(LP_BAD_POWER_DIR)/$$name.log 2>&1; then \
+	  echo "MISS lp-bad-power-config: $$name passed its goals"; status=1; \
+	elif grep -q "fail workload_ns" $(LP_BAD_POWER_DIR)/$$name.log; then \
+	  echo "PASS lp-bad-power-config: $$name fails its goals: $$(grep -m 1 "fail workload_ns" $(LP_BAD_POWER_DIR)/$$name.log | sed 's/^ *//' | cut -c1-100)"; \
+	else \
+	  echo "FAIL lp-bad-power-config: $$name failed without a workload_ns miss"; tail -n 8 $(LP_BAD_POWER_DIR)/$$name.log; status=1; \
+	fi; \
+	exit $$status
+
+.PHONY: lp-bad-power-config

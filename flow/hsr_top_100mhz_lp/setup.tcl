@@ -9,7 +9,7 @@ set sdc_file constraints/hsr_top_100mhz.func.sdc
 # stops repair. The constraints hold those pins to 0.5 ns instead.
 set sram_cell sky130_sram_1kbyte_1rw1r_32x256_8
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-set view_dir [flow::path build/pnr/hsr_top_100mhz_lp/sram]
+set view_dir [flow::results sram]
 file mkdir $view_dir
 
 set sram_lef $view_dir/$sram_cell.lef
@@ -101,6 +101,10 @@ set end_stages {u_pt_west pt_in u_pt_east pt_out}
 
 # clock tree and repair
 set hold_margin 0.05
+
+# Leaves of up to 16 flops (clock.tcl), aimed a little under the flow's
+# 0.21 ns slew bound at ss.
+set clock_leaf_slew 0.2
 
 # The boundary registers behind no clock gate are split into clusters of
 # registers within 100 um of each other, each with its own clock buffer.
