@@ -184,6 +184,7 @@ part_rtl_list = echo $(PART_RTL)
 grade_part_rtl_list = $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(BUILD)/grade100/hsr_part.json"))["files"]))'
 $(eval $(call equiv_rules,hsr_part,hsr_part,$(BUILD)/synth/hsr_part,part_rtl_list,))
 $(eval $(call equiv_rules,hsr_part_100mhz,hsr_part_100mhz,$(BUILD)/synth/hsr_part_100mhz,grade_part_rtl_list,$(BUILD)/grade100/design.json))
+$(eval $(call equiv_rules,hsr_part_100mhz_lp,hsr_part_100mhz_lp,$(LP_PART_SYNTH),lp_part_rtl_list,$(LP_DIR)/design.json))
 
 equiv-part: $(BUILD)/equiv/hsr_part/equivalent
 equiv-part-grade100: $(BUILD)/equiv/hsr_part_100mhz/equivalent

@@ -98,6 +98,25 @@ hsr_top_100mhz_eco2,setup_slack_ns,0.182482
 hsr_top_100mhz_eco2,synth_cells,6838
 hsr_top_100mhz_eco2,timed_endpoints,17292
 hsr_top_100mhz_eco2,wire_length_um,1.54125e+06
+hsr_top_100mhz_lp,bench_drain_cycles,32
+hsr_top_100mhz_lp,bench_lock_checks,46
+hsr_top_100mhz_lp,bench_pt_latency,6
+hsr_top_100mhz_lp,bench_signature_checks,36
+hsr_top_100mhz_lp,bench_tile_cycles,208
+hsr_top_100mhz_lp,cell_area_um2,173217
+hsr_top_100mhz_lp,core_area_um2,2.63634e+06
+hsr_top_100mhz_lp,die_area_um2,2.67412e+06
+hsr_top_100mhz_lp,excepted_endpoints,276
+hsr_top_100mhz_lp,exceptions,13
+hsr_top_100mhz_lp,hold_slack_ns,0.055537
+hsr_top_100mhz_lp,max_delays_ns,10
+hsr_top_100mhz_lp,period_ns,10
+hsr_top_100mhz_lp,power_mw,112.6
+hsr_top_100mhz_lp,setup_slack_ns,0.315596
+hsr_top_100mhz_lp,synth_cells,6838
+hsr_top_100mhz_lp,timed_endpoints,17294
+hsr_top_100mhz_lp,top_logic_power_mw,20.5879
+hsr_top_100mhz_lp,wire_length_um,1.47855e+06
 hsr_top_eco1,bench_drain_cycles,32
 hsr_top_eco1,bench_pt_latency,6
 hsr_top_eco1,bench_signature_checks,36

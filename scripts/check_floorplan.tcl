@@ -109,6 +109,8 @@ foreach line [split [read $channel] \n] {
     lset goals end [dict replace [lindex $goals end] figure $figure]
   } elseif {[regexp {^\s*(max|min)\s*=\s*([0-9_]+(\.[0-9_]+)?)\s*(#.*)?$} $line -> bound value]} {
     lset goals end [dict replace [lindex $goals end] $bound [string map {_ {}} $value]]
+  } elseif {[regexp {^\s*value\s*=\s*"([^"]+)"\s*(#.*)?$} $line -> formula]} {
+    lset goals end [dict replace [lindex $goals end] value $formula]
   } else {
     flow::fail "unparsed line in a goal of $limits: $line"
   }

@@ -122,9 +122,9 @@ floorplan-bad-outline-lp: $(LP_PART_LAYOUT)/2_place.odb
 
 .PHONY: layout-place-lp floorplan-check-lp floorplan-bad-outline-lp
 
-# equivalence of the placed partition with the patched RTL
+# equivalence of the placed partition with the patched RTL (its rules are
+# made in the Makefile, after equiv_rules)
 lp_part_rtl_list = $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LP_DIR)/hsr_part.json"))["files"]))'
-$(eval $(call equiv_rules,hsr_part_100mhz_lp,hsr_part_100mhz_lp,$(LP_PART_SYNTH),lp_part_rtl_list,$(LP_DIR)/design.json))
 
 equiv-part-lp: $(BUILD)/equiv/hsr_part_100mhz_lp/equivalent
 
