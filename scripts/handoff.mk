@@ -15,6 +15,11 @@ HANDOFF_BUDGETS := $(call eco_file,runs/budgets).rst
 HANDOFF_PART_BLOCK ?= hsr_part
 HANDOFF_TOP_BLOCK ?= hsr_top
 HANDOFF_PART_LAYOUT = $(PNR_ROOT)/$(HANDOFF_PART_BLOCK)
+
+# constraint sets of each level, named by block unless a release reuses
+# those of an earlier block
+HANDOFF_PART_SDC ?= $(HANDOFF_PART_BLOCK)
+HANDOFF_TOP_SDC ?= $(HANDOFF_TOP_BLOCK)
 PIN_ORDERS := doc/pin_orders.rst
 PIN_ORDER_DEFS = $(TOP_LAYOUT)/5_final.def $(HANDOFF_PART_LAYOUT)/5_final.def
 
@@ -45,13 +50,13 @@ HANDOFF_SRAM_LIB := $(KIT_SRAM)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25
 handoff_macros_hsr_part :=
 handoff_macros_hsr_top := $(HANDOFF)/hsr_part_CORNER.lib $(HANDOFF_SRAM_LIB)
 
-# $(call handoff_block,DESIGN,LAYOUT_DIR,BLOCK), since an ECO'd top has a
-# layout folder of its own and a grade a layout block of its own; the
-# package names its files by design
+# $(call handoff_block,DESIGN,LAYOUT_DIR,BLOCK,CONSTRAINTS), since an ECO'd
+# top has a layout folder of its own and a grade a layout block of its own;
+# the package names its files by design
 handoff_env = $(call flow_env,$(3)) FLOW_RESULTS=$(2)
 handoff_inputs = $(addprefix $(2)/,5_final.odb 5_final.def 5_final.v 5_final.gds 5_final.ss.spef \
   5_final.ff.spef stamps/views.sum views/done views/$(1).lef views/$(1)_ss.lib views/$(1)_tt.lib \
-  views/$(1)_ff.lib) $(foreach mode,$(HANDOFF_MODES),constraints/$(3).$(mode).sdc)
+  views/$(1)_ff.lib) $(foreach mode,$(HANDOFF_MODES),constraints/$(4).$(mode).sdc)
 
 # $(call handoff_copy,SOURCE,NAME) copies a file into the hand-off and
 # records where it came from
@@ -60,7 +65,7 @@ handoff_made = printf '%s\t%s\n' "$(1)" "$(2)" >> $(HANDOFF_SOURCES)
 
 define handoff_block
 	@echo "handoff: $(1)"
-	@for file in $(call handoff_inputs,$(1),$(2),$(3)); do \
+	@for file in $(call handoff_inputs,$(1),$(2),$(3),$(4)); do \
 	  test -f $$file || { echo "handoff: $$file is missing, see make layout-gds and layout-views BLOCK=$(notdir $(2))"; exit 1; }; \
 	done
 	@grep -q ' $(2)/5_final.odb$$' $(2)/stamps/views.sum && \
@@ -90,17 +95,17 @@ define handoff_block
 	@$(call handoff_made,$(1).tt.spef,scripts/extract_spef.tcl on $(2)/5_final.odb)
 
 	@for mode in $(HANDOFF_MODES); do \
-	  $(call handoff_copy,constraints/$(3).$$mode.sdc,$(1).$$mode.sdc); \
+	  $(call handoff_copy,constraints/$(4).$$mode.sdc,$(1).$$mode.sdc); \
 	  for entry in $(HANDOFF_CORNERS); do \
 	    corner=$${entry%%:*}; \
 	    echo "handoff: $(1) $$mode constraints at $$corner, expanded"; \
 	    log=$(HANDOFF_LOGS)/$(1).$$mode.$$corner.expand.log; \
-	    $(call handoff_env,$(1),$(2),$(3)) HANDOFF_SDC=constraints/$(3).$$mode.sdc HANDOFF_CORNER=$$corner \
+	    $(call handoff_env,$(1),$(2),$(3)) HANDOFF_SDC=constraints/$(4).$$mode.sdc HANDOFF_CORNER=$$corner \
 	      HANDOFF_EXPANDED=$(HANDOFF)/$(1).$$mode.$$corner.expanded.sdc \
 	      HANDOFF_SPEF=$(HANDOFF)/$(1).CORNER.spef HANDOFF_MACRO_LIBS="$(handoff_macros_$(1))" \
 	      $(PNR) scripts/expand_sdc.tcl > $$log 2>&1 || \
-	      { tail -n 20 $$log; echo "handoff: expansion of constraints/$(3).$$mode.sdc at $$corner failed"; exit 1; }; \
-	    $(call handoff_made,$(1).$$mode.$$corner.expanded.sdc,scripts/expand_sdc.tcl from constraints/$(3).$$mode.sdc at $$corner on $(2)/5_final.odb); \
+	      { tail -n 20 $$log; echo "handoff: expansion of constraints/$(4).$$mode.sdc at $$corner failed"; exit 1; }; \
+	    $(call handoff_made,$(1).$$mode.$$corner.expanded.sdc,scripts/expand_sdc.tcl from constraints/$(4).$$mode.sdc at $$corner on $(2)/5_final.odb); \
 	  done; \
 	done
 
@@ -113,7 +118,7 @@ define handoff_block
 	    export CHECK_BLOCK=$(1) CHECK_CORNER=$$corner CHECK_NETLIST=$(HANDOFF)/$(1).v \
 	      CHECK_SPEF=$(HANDOFF)/$(1).$$corner.spef \
 	      CHECK_LIBS="$(KIT_CELLS)/lib/sky130_fd_sc_hd__$${entry#*:}.lib $${macros//CORNER/$$corner}"; \
-	    CHECK_ROLE=source CHECK_SDC=constraints/$(3).$$mode.sdc CHECK_OUT=$$log.source \
+	    CHECK_ROLE=source CHECK_SDC=constraints/$(4).$$mode.sdc CHECK_OUT=$$log.source \
 	      $(HANDOFF_STA) scripts/check_sdc.tcl > $$log.source.log 2>&1 || \
 	      { status=1; tail -n 5 $$log.source.log; continue; }; \
 	    CHECK_ROLE=expanded CHECK_SDC=$(HANDOFF)/$(1).$$mode.$$corner.expanded.sdc CHECK_OUT=$$log.expanded \
@@ -195,8 +200,8 @@ handoff:
 	  *) echo "handoff: HANDOFF_PIN_CHECK must be note, same, or against with a release and its two DEFs"; exit 1;; esac
 	@test -f $(HANDOFF_BUDGETS) || { echo "handoff: $(HANDOFF_BUDGETS) is missing, see make $(call eco_name,flat-record)"; exit 1; }
 	@rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF) $(HANDOFF_LOGS) && : > $(HANDOFF_SOURCES)
-	$(call handoff_block,hsr_part,$(HANDOFF_PART_LAYOUT),$(HANDOFF_PART_BLOCK))
-	$(call handoff_block,hsr_top,$(TOP_LAYOUT),$(HANDOFF_TOP_BLOCK))
+	$(call handoff_block,hsr_part,$(HANDOFF_PART_LAYOUT),$(HANDOFF_PART_BLOCK),$(HANDOFF_PART_SDC))
+	$(call handoff_block,hsr_top,$(TOP_LAYOUT),$(HANDOFF_TOP_BLOCK),$(HANDOFF_TOP_SDC))
 	@$(call handoff_made,sdc_checks.txt,scripts/check_sdc.tcl in OpenSTA on the hand-off's netlists and SPEF)
 	@$(call handoff_copy,$(HANDOFF_BUDGETS),budgets.rst)
 	@$(PYTHON) scripts/pin_orders.py $(PIN_ORDER_DEFS) $(HANDOFF)/pin_orders.rst
@@ -250,7 +255,7 @@ handoff-bad-prepare:
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 
 handoff-bad-sdc-source: handoff-bad-prepare
-	@cp constraints/$(HANDOFF_TOP_BLOCK).func.sdc $(HANDOFF_BAD)/sdc_source.sdc
+	@cp constraints/$(HANDOFF_TOP_SDC).func.sdc $(HANDOFF_BAD)/sdc_source.sdc
 	@$(call handoff_bad_sdc_check,sdc_source,$(HANDOFF_BAD)/sdc_source.sdc,$(HANDOFF_BAD_SOURCE))
 
 handoff-bad-sdc-slew: handoff-bad-prepare
@@ -282,7 +287,7 @@ handoff-bad-sdc-figure: handoff-bad-prepare
 	@$(call handoff_bad_sdc_check,sdc_figure,$(HANDOFF)/hsr_top.func.ss.expanded.sdc,$(HANDOFF_BAD)/figure_source)
 
 handoff-bad-expand: handoff-bad-prepare
-	@{ cat constraints/$(HANDOFF_PART_BLOCK).func.sdc; echo 'set_load 0.010 [get_ports no_such_port]'; } > $(HANDOFF_BAD)/expand.sdc
+	@{ cat constraints/$(HANDOFF_PART_SDC).func.sdc; echo 'set_load 0.010 [get_ports no_such_port]'; } > $(HANDOFF_BAD)/expand.sdc
 	@$(call flow_env,$(HANDOFF_PART_BLOCK)) HANDOFF_SDC=$(abspath $(HANDOFF_BAD))/expand.sdc HANDOFF_CORNER=ss HANDOFF_EXPANDED=$(HANDOFF_BAD)/expand.expanded.sdc \
 	  HANDOFF_SPEF=$(HANDOFF)/hsr_part.CORNER.spef $(PNR) scripts/expand_sdc.tcl
 

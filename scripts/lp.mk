@@ -173,6 +173,7 @@ port-skew-bad-lp: $(LP_PART_LAYOUT)/5_final.odb
 # of both levels against 2.2.
 LP_POWER_TABLE := $(LP_DIR)/power_against_2.2.tsv
 LP_HANDOFF_SETTINGS = $(LP_CHECK_SETTINGS) HANDOFF_PART_BLOCK=hsr_part_100mhz_lp HANDOFF_TOP_BLOCK=hsr_top_100mhz_lp \
+  HANDOFF_PART_SDC=hsr_part_100mhz HANDOFF_TOP_SDC=hsr_top_100mhz \
   HANDOFF_PIN_CHECK=against HANDOFF_PIN_RELEASE=2.2 HANDOFF_PIN_NONE=1 HANDOFF_SPARES=1 \
   HANDOFF_PIN_DEFS="$(ECO2_LAYOUT)/5_final.def $(PNR_ROOT)/hsr_part_100mhz/5_final.def" \
   HANDOFF_EXTRA="$(LP_POWER_TABLE):power_against_2.2.tsv"
