@@ -251,7 +251,7 @@ signoff:
 	    eco1-frozen-check grade100-bench-equal own-checks-grade100 flat-grade100 flat-record-grade100 \
 	    worst-paths-grade100 spare-check-grade100 own-checks-eco2 flat-eco2 flat-record-eco2 worst-paths-eco2 \
 	    spare-check-eco2 eco2-masks eco2-checks eco2-bad-lock own-checks-lp flat-lp flat-record-lp worst-paths-lp \
-	    spare-check-lp port-skew-lp port-skew-bad-lp power-table-lp; do \
+	    spare-check-lp port-skew-lp port-skew-bad-lp lp-bad-power-window power-table-lp; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	for block in hsr_part hsr_top hsr_part_100mhz hsr_top_100mhz hsr_part_100mhz_lp hsr_top_100mhz_lp; do \

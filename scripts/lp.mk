@@ -205,7 +205,8 @@ power-table-lp: $(LP_POWER_TABLE)
 # set another corner, window start or mode must each be refused by
 # validation, with the message that names the key. A window end is not in
 # the locked limits, so a copy of the partition's with one at 40,000 ns must
-# fail the goal on workload_ns when run.
+# fail the goal on workload_ns when run (lp-bad-power-window, which needs
+# the routed partition).
 LP_BAD_POWER_DIR := $(LP_DIR)/bad-power
 LP_BAD_POWER_KEYS := corner:'"ss_100C_1v60"' from_ns:40000.0 mode:'"shift"'
 
@@ -214,11 +215,10 @@ lp-bad-power-config:
 	@status=0; \
 	for config in $(LP_CONFIGS); do \
 	  if grep -q '^\[power\]' $$config; then echo "FAIL lp-bad-power-config: $$config has a [power] table"; status=1; fi; \
-	  for entry in $(LP_BAD_POWER_KEYS) to_ns:40000.0; do \
+	  for entry in $(LP_BAD_POWER_KEYS); do \
 	    key=$${entry%%:*}; value=$${entry#*:}; name=$$(basename $$config .toml)_$$key; \
 	    sed 's#^include = "signoff/#include = "$(abspath signoff)/#' $$config > $(LP_BAD_POWER_DIR)/$$name.toml; \
 	    printf '\n[power]\n%s = %s\n' $$key "$$value" >> $(LP_BAD_POWER_DIR)/$$name.toml; \
-	    if [ $$key = to_ns ]; then continue; fi; \
 	    if $(SIGNOFF) validate $(LP_BAD_POWER_DIR)/$$name.toml > $(LP_BAD_POWER_DIR)/$$name.log 2>&1; then \
 	      echo "MISS lp-bad-power-config: $$name was accepted"; status=1; \
 	    elif grep -q "power.$$key" $(LP_BAD_POWER_DIR)/$$name.log; then \
@@ -228,15 +228,21 @@ lp-bad-power-config:
 	    fi; \
 	  done; \
 	done; \
-	name=hsr_part_100mhz_lp_to_ns; \
-	if $(SIGNOFF_RUN) $(LP_BAD_POWER_DIR)/$$name.toml --only power,goals --out $(LP_BAD_POWER_DIR)/$$name \
-	    > $(LP_BAD_POWER_DIR)/$$name.log 2>&1; then \
-	  echo "MISS lp-bad-power-config: $$name passed its goals"; status=1; \
-	elif grep -q "fail workload_ns" $(LP_BAD_POWER_DIR)/$$name.log; then \
-	  echo "PASS lp-bad-power-config: $$name fails its goals: $$(grep -m 1 "fail workload_ns" $(LP_BAD_POWER_DIR)/$$name.log | sed 's/^ *//' | cut -c1-100)"; \
-	else \
-	  echo "FAIL lp-bad-power-config: $$name failed without a workload_ns miss"; tail -n 8 $(LP_BAD_POWER_DIR)/$$name.log; status=1; \
-	fi; \
 	exit $$status
 
-.PHONY: lp-bad-power-config
+# the window end on the routed partition, in make signoff
+lp-bad-power-window: $(LP_PART_LAYOUT)/5_final.def
+	@mkdir -p $(LP_BAD_POWER_DIR)
+	@name=hsr_part_100mhz_lp_to_ns; \
+	sed 's#^include = "signoff/#include = "$(abspath signoff)/#' signoff/hsr_part_100mhz_lp.toml > $(LP_BAD_POWER_DIR)/$$name.toml; \
+	printf '\n[power]\nto_ns = 40000.0\n' >> $(LP_BAD_POWER_DIR)/$$name.toml; \
+	if $(SIGNOFF_RUN) $(LP_BAD_POWER_DIR)/$$name.toml --only power,goals --out $(LP_BAD_POWER_DIR)/$$name \
+	    > $(LP_BAD_POWER_DIR)/$$name.log 2>&1; then \
+	  echo "MISS lp-bad-power-window: $$name passed its goals"; exit 1; \
+	elif grep -q "fail workload_ns" $(LP_BAD_POWER_DIR)/$$name.log; then \
+	  echo "PASS lp-bad-power-window: $$name fails its goals: $$(grep -m 1 "fail workload_ns" $(LP_BAD_POWER_DIR)/$$name.log | sed 's/^ *//' | cut -c1-100)"; \
+	else \
+	  echo "FAIL lp-bad-power-window: $$name failed without a workload_ns miss"; tail -n 8 $(LP_BAD_POWER_DIR)/$$name.log; exit 1; \
+	fi
+
+.PHONY: lp-bad-power-config lp-bad-power-window
