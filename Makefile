@@ -55,6 +55,7 @@ include scripts/lp.mk
 include scripts/power.mk
 include scripts/lock_mutants.mk
 include scripts/lock_read.mk
+include scripts/leaf_map.mk
 
 # design files, read from the designs' descriptions
 json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
