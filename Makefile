@@ -118,6 +118,11 @@ help:
 	@echo "             flat-record-eco2, worst-paths-eco2, eco2-checks (bad start, bad edit, bad used lists,"
 	@echo "             bad GDS), eco2-bad-lock, own-fault-clear-eco2, signoff-ci-eco2;"
 	@echo "             make handoff-eco2 HANDOFF_RUN=name (pins listed against release 2.1, no difference allowed)"
+	@echo "release 3.0: make lp-source, synth-lp, sim-lp, make layout-STAGE BLOCK=hsr_part_100mhz_lp|hsr_top_100mhz_lp,"
+	@echo "             own-checks-lp, flat-lp, flat-record-lp, worst-paths-lp, spare-check-lp, port-skew-lp,"
+	@echo "             equiv-part-lp, signoff-ci-lp, signoff-early-lp, floorplan-check-lp, lp-bad-power-config,"
+	@echo "             lp-bad-power-window, power-report, power-bad-inputs, power-table-lp, lock-mutants, lock-read,"
+	@echo "             lp-leaf-maps, make handoff-lp HANDOFF_RUN=name (pins listed against release 2.2)"
 	@echo "CI:          make ci (what .ci/run calls)"
 	@echo "options:     THREADS=N (default 3), BUILD and PNR_ROOT for another build folder"
 

@@ -279,3 +279,48 @@ The plan's section on the metal-only ECO of release 2.2 was reviewed by working 
      - With the check locked off (0x4) an injection is used up without a drop, fault or count, so the injection test no longer runs on every locked block; the hand-off's views of the ECO'd top include its LEF and Liberty.
      - Interface, section Register port, says so; the hand-off of release 2.2 carries every view of the ECO'd top.
      - The bench's lock run checks an injection locked off and locked on against the model. ``make handoff-eco2`` writes the ECO'd top's GDS, LEF, Liberty, DEF, netlist, SPEF and SDC.
+
+Power recovery, release 3.0
+---------------------------
+
+The plan's section on the power recovery of release 3.0 was reviewed by working cases through the locked limits of the two new configurations, the sign-off tool's notes on power and goals, the grade's constraint sets, flow settings and run records, the integration notes and release 2.2's power tables, before the new blocks were laid out. Cases L1 to L5 come from that review, and its further notes are the last row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - cover
+   * - L1
+     - high
+     - The limits set the workload and mode but neither corner nor window, and a configuration may add both. At ``ss_100C_1v60`` the partition's 9.547 mW reads about 7.6 mW and the top's own 21.05 mW about 16.8 mW, under both goals, with no change to the design; a window over the bench's idle tail does the same.
+     - The locked limits set ``corner = "tt_025C_1v80"`` and ``from_ns = 0``, and a goal holds ``workload_ns`` at 81,000 or more. The configurations have no ``[power]`` table.
+     - ``make lp-bad-power-config`` (run lp-bad-power-3): validation refuses copies of both configurations that set another corner, window start or mode, each naming the key; a window end, which the limits leave open, fails the goal on ``workload_ns`` (40,000 against 81,000). The goals check of both configurations in the release run: both configurations are open on their power goals alone, with ``workload_ns`` at 81,400 (runs lp-so-part-2 and lp-so-top-1, made again in release30-1).
+   * - L2
+     - medium
+     - Judged at placement, the loader's product adders and the partition's offset adders (ripple chains of ``fa_2``) show margin, so the plan's rule would drop the 0.3 ns synthesis margin and bring back the -0.25 ns miss after the tree.
+     - The margin stays: both levels synthesize with the grade's script and constraint sets, to the same netlists as release 2.2. Power is sought in the tree, the repair buffers and sizing.
+     - ``make synth-lp`` (run lp-synth-1): netlists equal by SHA-256 to those of release 2.2. Setup at ss of both levels and the adders' paths in the record Worst paths, release 3.0: the top's setup at sign-off is +0.316 ns and flat +0.133 ns, whose worst path is the loader's adder chain into ``rec_d_c[24]``, late by the capture register's early gated leaf, not by the mapping.
+   * - L3
+     - medium
+     - Repair and leaves sized to the limits ignore the flow's correlation margins: a net repaired to 0.50 ns reads 0.60 ns at sign-off, and a leaf of 24 flops on ``clkbuf_8`` reaches 170 ps at tt against the 150 ps limit.
+     - The margins stay (slew repaired 30% under the limit at the top's placement and 20% in its ECO rounds, the tree bounded at 0.21 ns at ss). Leaves take at most 16 flops, aimed at 0.2 ns at ss. The sizing stage keeps 0.3 ns of setup at ss and 0.35 ns of slew on every load, and hold is repaired again at ff. The partition's 0.05 ns bound on its port registers stays.
+     - Sign-off's electrical and clocks checks at both levels in the release run. ``make port-skew-lp`` holds the partition's port registers to 0.05 ns and fails at a bound of 0.01 ns (``make port-skew-bad-lp``): both levels pass, with the clock slew at registers at 110.7 ps (top) and 106.3 ps (partition) at tt against 150 ps, and the partition's port registers within 0.043 ns at ss.
+   * - L4
+     - medium
+     - A shallower tree moves the block's clock arrival, to which the chip's tree and the neighbours' hold budgets are balanced; re-laying 2.0 out as 2.1 moved it by -0.354 ns at ss, and 0.11 ns early at ff is a hold miss at the neighbours that the block's sign-off cannot see.
+     - The arrival at ``clk`` is held within 0.05 ns of release 2.2's 4.237, 2.326 and 1.548 ns at ss, tt and ff, by a delay at the tree's root where it comes out early.
+     - The hand-off's arrival figures beside release 2.2's (Integration, section Release 3.0): ``clk`` arrives 4.288, 2.354 and 1.566 ns against 4.237, 2.326 and 1.548 ns, 0.0504 ns late at ss and within 0.05 ns at tt and ff. Every tree of the trials came out late, so the root delay had nothing to mend, and ``cfg_clk`` came out 0.22 ns later at ss. Both are open (README, section Status).
+   * - L5
+     - medium
+     - Two further configurations add their bench, coverage, mutants, placement, equivalence, early sign-off, floorplan and spare checks, and CI would reach 18 to 21.5 minutes.
+     - CI runs the checks of release 3.0 and the lock. The checks of released levels that repeat what the lock and the release run's SHA-256 equality hold run in ``make signoff`` instead (README, section Tests).
+     - The CI runs' times in the runs table: CI_FIGURE.
+   * - note
+     - low
+     - The plan's buffer counts at the top were wrong; much of each level's figure is out of reach of the levers; release 2.2 has no placement or tree of its own; the settings of release 3.0 must stay out of the stages of releases 1.0 to 2.2.
+     - The record Power recovery gives the reachable share first and compares the stages with those of release 2.1. The new settings are files of the new blocks, and the router options that they need are set in the hooks only where a block asks for them.
+     - The record Power recovery. The release run rebuilds releases 1.0, 1.1, 2.1 and 2.2 equal by SHA-256 to release22-1: run release30-1.

@@ -521,6 +521,40 @@ file                         content
 
 ``hsr_top.spares.tsv`` gains a last column, ``state``, which marks the eight spares that the change used and the 712 that remain for a later fix. The partition's spare table is that of release 2.1. A later fix keeps the rules of release 2.1 and starts from the ECO'd top's final database.
 
+Release 3.0
+-----------
+
+Release 3.0 is the 100 MHz grade laid out again for power, with the CTRL lock of release 2.2 in the RTL (Specification, section Release 3.0: power recovery). Its function, ports, modes, constraint sets, port budgets, scan ports and chains are those of release 2.2. ``make handoff-lp HANDOFF_RUN=<name>`` writes the package into ``build/handoff-lp/`` from the blocks ``hsr_part_100mhz_lp`` and ``hsr_top_100mhz_lp``, with the grade's constraint sets, after ``make signoff`` and the new top's flat record (``make flat-record-lp``).
+
+The boundary is unchanged. The package lists both levels' pins, supply straps, partition placement and pin orders against those of release 2.2 (the final DEFs of ``hsr_top_eco2`` and ``hsr_part_100mhz``), and the hand-off fails unless ``pins_against_2.2.tsv`` holds no difference. The partition's layout, views and GDS equal those of release 2.2, since none of the partition's trials was kept.
+
+The arrival at each clock's reference register, late with the 5% derate (``make handoff-arrival-lp``):
+
+=========== ====== ============= ============= ==============
+clock       corner release 2.2   release 3.0   change
+=========== ====== ============= ============= ==============
+``clk``     ss     4.237 ns      4.288 ns      +0.050 ns
+``clk``     tt     2.326 ns      2.354 ns      +0.028 ns
+``clk``     ff     1.548 ns      1.566 ns      +0.018 ns
+``cfg_clk`` ss     1.741 ns      1.961 ns      +0.221 ns
+``cfg_clk`` tt     0.947 ns      1.058 ns      +0.111 ns
+``cfg_clk`` ff     0.626 ns      0.705 ns      +0.078 ns
+=========== ====== ============= ============= ==============
+
+The release 2.2 figures are those of run handoff-release22-1, the release 3.0 figures those of run handoff-release30-1, made on the layouts of run release30-1. The ``clk`` arrival at ss is 0.0504 ns later than release 2.2's, just over the 0.05 ns to which the chip's tree and the neighbours' hold budgets were balanced, and ``cfg_clk`` comes 0.08 to 0.22 ns later at every corner. The chip's tree must take these into account: a ``cfg_clk`` that reaches the block's registers 0.22 ns later takes that much from the hold budget of the register port's inputs at ss, and gives it to their setup.
+
+The package carries both levels' GDS, LEF, Liberty at ss, tt and ff, DEF, netlist, SPEF and constraint sets, the partition constraint set, the spare tables of both levels, and ``power_against_2.2.tsv``, which gives sign-off's power of each level and the flow's report by class beside release 2.2's:
+
+=============================== =========== =========== ========
+figure                          release 2.2 release 3.0 change
+=============================== =========== =========== ========
+partition ``power_mw``          9.547 mW    9.547 mW    0.0%
+top's own logic                 21.049 mW   20.588 mW   -2.2%
+whole block ``power_mw``        113.05 mW   112.60 mW   -0.4%
+=============================== =========== =========== ========
+
+Both power goals of the specification are open (Specification, section Release 3.0: power recovery).
+
 Pin orders
 ----------
 

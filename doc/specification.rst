@@ -777,3 +777,100 @@ Layers
 
 The change may draw on mcon, met1, via, met2, via2 and met3. li1, via3, met4, via4 and met5 keep their masks, so the grid and the long routes stay, and every cell, fill included, stays in its place. Sign-off's ``[frozen]`` table holds unchanged the layers that it names, so it names via3, met4, via4 and met5, with ``base_layers``, placement, clock tree, ports, pins, pin order and outline. li1 is left out of the table because it counts the li1 enclosure of every new contact as an li1 change. The layer-by-layer comparison of the two GDS streams (``scripts/gds_layers.py``) holds every mask but the six, li1 included, and names the masks that changed.
 
+
+Release 3.0: power recovery
+---------------------------
+
+Release 3.0 is the 100 MHz grade laid out again at both levels to cut its logic power, with the CTRL lock of release 2.2 in the RTL. The source is ``rtl/`` with the three patches ``eco/eco1.patch``, ``grade/grade100.patch`` and ``eco/eco2.patch`` applied in that order, copied by ``make lp-source`` to ``build/lp/src`` with its own design descriptions (``build/lp/design.json`` and ``build/lp/hsr_part.json``). LOCK is an ordinary register of ``hsr_regs``. The bench and model are the locked ones with the same patches. No further RTL patch is made. The layout blocks are ``hsr_part_100mhz_lp`` and ``hsr_top_100mhz_lp`` (designs ``hsr_part`` and ``hsr_top``, instances ``u_part0`` to ``u_part3``), and the sign-off configurations ``signoff/hsr_part_100mhz_lp.toml`` and ``signoff/hsr_top_100mhz_lp.toml``.
+
+What stays
+~~~~~~~~~~
+
+- The function of release 2.2, full scan with its 40 chains, the clock gates, the 6-cycle pass-through and the tile period of 208 cycles.
+- The grade's constraint sets and budgets after their single revision, the synthesis script with its 0.3 ns mapping margin, and the netlists. Both levels synthesize from the patched copy to the same netlists as the grade partition and the patched top of release 2.2 (equal by SHA-256, run lp-synth-1).
+- The outlines, pins, pin orders, grids, fences and partition placement of release 2.2, whose floorplan scripts the new blocks source.
+- The spare cells as Spare cells plans them, with the spare flops on ungated leaves.
+- The clock arrival at the block's ``clk`` pin within 0.05 ns of release 2.2's 4.237, 2.326 and 1.548 ns at ss, tt and ff (Integration, section Port budgets).
+- Every stage and configuration of releases 1.0 to 2.2. The new settings are files of the new blocks. The tree stage sources a block's ``recover.tcl`` after hold repair where the block has one, and no earlier block has one.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The flow's power report (``make power-report``) runs the workload test on a stage's netlist, sets each net's activity on its pins and reports power at tt by class and unit. On release 2.2's layouts it reads 9.670 mW for the partition against sign-off's 9.547 mW (+1.3%) and 20.915 mW for the top's own logic against 21.049 mW (-0.6%). The record Power recovery gives every stage of release 2.1 and each trial.
+
+============== ============== ============
+class          partition (mW) top (mW)
+============== ============== ============
+clock tree     2.191          7.548
+clock gates    0.184          0.272
+flops          3.280          5.956
+port buffers   0.720          0.369
+hold cells     0.000          0.082
+repair buffers 0.973          4.887
+spares         0.151          0.418
+other logic    2.171          1.383
+total          9.670          20.915
+============== ============== ============
+
+In the partition, 94% of the other logic (4,245 of 4,523 cells) is at drive 1 already, so sizing has little to take. Of the 2,381 clock sinks, 2,174 sit behind the 47 clock gates, and the banks of the pixel-state records spread over 300 to 470 um of the 500 um core, so the gated branches hang on leaves of about nine flops. At the top, 3,344 of the 4,455 repair buffers have drive 4 or more, and more than a third of the repair power (1.77 of 4.76 mW on the layout of run lp-top-try-1) is on the repeaters of the broadcast's 192 stage bits, whose four partition copies span 1,565 um between the outer partitions' pins wherever the source stands.
+
+Targets
+~~~~~~~
+
+=============================================== ============== ================
+figure                                          release 2.2    release 3.0
+=============================================== ============== ================
+partition ``power_mw`` at the workload, tt      9.547 mW       at most 8.59 mW
+top's own logic, ``power_mw - macro_power_mw``  21.05 mW       at most 18.94 mW
+``workload_ns``                                 81,400 ns      at least 81,000
+=============================================== ============== ================
+
+The workload, mode, corner (tt_025C_1v80), window start and SRAM figure are set in the locked limits, and the configurations have no ``[power]`` table of their own. Every other limit of the grade applies.
+
+Method
+~~~~~~
+
+The partition is laid out with the grade's block files, and its layout and views equal those of release 2.2. The top keeps the grade's floorplan, fences, placement and repair margins, and changes three things.
+
+- Clock tree. Leaves take at most 16 flops (``-sink_clustering_size 16``) and aim at 0.2 ns of slew at ss, under the flow's 0.21 ns bound for sign-off's 150 ps at tt. The router's own aim held the leaves to about nine flops.
+- Sizing stage. After timing and hold repair on the tree, ``flow/stages/power_sizing.tcl`` takes every buffer, inverter and logic cell of drive 2 or more one size down within its family, largest first, and keeps the change only where the worst setup slack through the cell stays at 0.3 ns or more at ss and every load on its output stays at 0.35 ns of slew or less (the 0.5 ns limit less the placement's 30% repair margin). Clock cells, clock gates, flops, spares, port buffers and cells under ``dont_touch`` keep their size. It runs until a pass changes nothing, at most three passes, and hold is repaired again at ff. The routed repair and the ECO rounds follow as before.
+- ECO rounds. From the third round on, every partition whose boundary pairs miss 0.09 ns has its boundary clock cells sized again, not only those retuned in the second round. Routing the second round's changes had moved the pairs of partitions that met 0.09 ns by up to 0.1 ns.
+
+The synthesis margin of 0.3 ns, the slew margins of the repairs (30% at placement, 20% in the first ECO round), the tree's slew bound, the partition's 0.05 ns bound on its port registers and the hold margins stay. Hold fixes are those of the grade's flow.
+
+The levers that were tried and not kept are given with their figures in the record Power recovery: larger leaves, a relaxed skew limit and an untimed tree in the partition, dropped placement repairs, the router's own power recovery, placement that lines registers up by clock, and a larger skew limit at the top. The partition's gains were at most 0.21 mW and each broke the 0.05 ns bound on the port registers, or raised the partition's insertion and with it the top's clock arrival by 0.2 to 0.28 ns.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The arrival of ``clk`` at the top's registers is an outcome of the tree, not a setting. On the patched netlist the trees of the trials came out with latencies between 3.9 and 4.5 ns in the tree stage, and mean arrivals between 4.29 and 4.72 ns once routed, against release 2.2's 4.237 ns. A delay at the tree's root, which the plan foresees for an early tree, moves only a tree that comes out early. The settings above give the arrival nearest to release 2.2's.
+
+Results
+~~~~~~~
+
+Figures of release 2.2 are those of run release22-1, and those of release 3.0 come from the release run release30-1. Flat figures are from ``make flat-lp`` and ``make worst-paths-lp``, the arrivals from ``make handoff-arrival-lp`` (late, with the 5% derate).
+
+=============================================================== ================= =================
+figure                                                          release 2.2       release 3.0
+=============================================================== ================= =================
+partition ``power_mw``                                          9.547 mW          9.547 mW
+top's own logic, ``power_mw - macro_power_mw``                  21.049 mW         20.588 mW
+whole block ``power_mw``                                        113.05 mW         112.60 mW
+top setup at ss (sign-off)                                      +0.182 ns         +0.316 ns
+top hold at ff (sign-off)                                       +0.041 ns         +0.056 ns
+flat setup at ss / hold at ff                                   +0.203 / +0.044   +0.133 / +0.067
+``res_ready`` to the output register's enable / store strobe    +0.517 / +0.484   +1.688 / +1.219
+flat insertion of ``clk`` at ss                                 4.517 ns          4.542 ns
+core-domain skew at ss / ff                                     0.461 / 0.140 ns  0.408 / 0.123 ns
+boundary pairs at ss / ff                                       0.071 / 0.039 ns  0.030 / 0.037 ns
+``clk`` arrival at ss, tt, ff                                   4.237, 2.326,     4.288, 2.354,
+                                                                1.548 ns          1.566 ns
+``cfg_clk`` arrival at ss, tt, ff                               1.741, 0.947,     1.961, 1.058,
+                                                                0.626 ns          0.705 ns
+top clock slew at tt (sign-off)                                 111.4 ps          110.7 ps
+top IR drop (sign-off)                                          0.118 %           0.121 %
+=============================================================== ================= =================
+
+The top's setup at sign-off is back above release 2.0's +0.277 ns. Its loss in release 2.1 came from the loader's beat gate on a leaf that drove 232 fF at 0.363 ns of slew, and the leaves now aim at 0.2 ns (the largest slew at a register came to 184 ps in the tree stage). The ``res_ready`` paths gained 1.17 and 0.74 ns against release 2.2, where a hold delay cell (``hold45086``, a ``dlygate4sd1_1``) stood on the ``res_ready`` net beside the signature's store gate. No hold cell stands on that net in release 3.0, but no rule of the flow keeps one off it: the hold repair of this layout did not put one there. Flat setup lost 0.070 ns: its worst path runs from ``u_loader/product_y[0]`` through three full adders to ``u_loader/rec_d_c[24]``, whose gated leaf now reaches the capture register 0.63 ns before the launch register's (clock network 3.858 against 4.486 ns at ss).
+
+The top's own logic falls by 0.46 mW (2.2%), against the 2.11 mW of the goal, and the partition not at all, against 0.96 mW. By the flow's report the top's repair buffers gave 0.26 mW to the sizing stage, its other logic 0.09 mW and its clock tree 0.09 mW. The arrival of ``clk`` at ss is 0.0504 ns later than release 2.2's, just over the 0.05 ns held for the chip's tree, and within it at tt and ff. The leaf aim applies to both trees, and ``cfg_clk``'s came out 0.22 ns later at ss, 0.11 at tt and 0.08 at ff. Both goals are pending in ``signoff/pending``.

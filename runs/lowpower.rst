@@ -275,3 +275,32 @@ were weak and the ECO stopped on 13 and 9 clock pins over 90% of the slew
 limit (lp-top-try-9 and 10). A delay at the root serves only an early tree.
 Release 3.0 keeps lp-top-try-7's settings, whose arrival is the nearest to
 release 2.2's.
+
+Release 3.0 against release 2.2
+-------------------------------
+
+Sign-off's figures come from run release30-1, the flow's report from
+``make power-table-lp`` on its layouts (``power_against_2.2.tsv`` in the
+hand-off). The partition is the grade's layout, so its rows do not change.
+
+=============================== ========== ========== ========
+Top's own logic                 2.2 mW     3.0 mW     change
+=============================== ========== ========== ========
+sign-off                        21.049     20.588     -0.462
+flow report, clock tree         7.548      7.462      -0.086
+flow report, clock gates        0.272      0.275      +0.003
+flow report, flops              5.956      5.944      -0.012
+flow report, port buffers       0.369      0.368      -0.001
+flow report, hold cells         0.082      0.130      +0.047
+flow report, repair buffers     4.887      4.625      -0.261
+flow report, spares             0.418      0.418      0.000
+flow report, other logic        1.383      1.294      -0.089
+flow report, total              20.915     20.516     -0.399
+=============================== ========== ========== ========
+
+The sizing stage gave most of the change, on the repair buffers and other
+logic. The top's leaves hold 9.22 sinks on average and 16 at most (354
+leaves), against 9.30 and 29 in release 2.1 (351 leaves), from
+``make lp-leaf-maps``; with the grade's partition the new leaves saved
+0.09 mW, where with the partition of lp-try-8 they had saved 0.68 mW. Both
+goals stay open, 0.96 mW short in the partition and 1.65 mW at the top.
