@@ -304,3 +304,15 @@ leaves), against 9.30 and 29 in release 2.1 (351 leaves), from
 ``make lp-leaf-maps``; with the grade's partition the new leaves saved
 0.09 mW, where with the partition of lp-try-8 they had saved 0.68 mW. Both
 goals stay open, 0.96 mW short in the partition and 1.65 mW at the top.
+
+Sign-off lines of run release30-1 (``signoff run ... --record`` within
+``make signoff``)::
+
+   SIGNOFF OPEN hsr_part_100mhz_lp (not signed off): 26 passed; open: goals
+           fail power_mw: 9.5475 (at most 8.59)
+   SIGNOFF OPEN hsr_top_100mhz_lp (not signed off): 27 passed; open: levels, goals
+           fail top_logic_power_mw: 20.588 (at most 18.94)
+   figures: ... power_mw=112.6 period_ns=10 setup_slack_ns=0.3156 hold_slack_ns=0.055537 ... top_logic_power_mw=20.588
+
+The lock check is not applicable in a clean clone, which has no locked
+copy beside it, and passes from the work tree (run lock30-1).

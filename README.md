@@ -1,12 +1,33 @@
 # Sualocin-HSR
 
-Sualocin-HSR is the deferred visibility resolver of a cockpit display graphics chip. For every 16 x 8 pixel tile it takes the tile's primitives from the geometry block, finds the visible primitive at each pixel by layer, depth and ID, and sends the resolved tile to the compositor before shading. The block, `hsr_top`, holds four instances of one hardened lane partition, `hsr_part`, and four `sky130_sram_1kbyte_1rw1r_32x256_8` macros as its parameter store. It is built in sky130A with the sky130_fd_sc_hd cells for an 83.3 MHz core clock (12.0 ns) and carries the shading array's 144-bit frame-buffer write bus across from west to east. The 100 MHz grade (10.0 ns) is a new implementation of both levels with the function of release 1.1, signed off as release 2.0, and laid out again with spare cells for a metal-only fix as release 2.1. Release 2.2 adds a lock bit to CTRL in the metal and via layers alone, on the routed grade top of release 2.1.
+Sualocin-HSR is the deferred visibility resolver of a cockpit display graphics chip. For every 16 x 8 pixel tile it takes the tile's primitives from the geometry block, finds the visible primitive at each pixel by layer, depth and ID, and sends the resolved tile to the compositor before shading. The block, `hsr_top`, holds four instances of one hardened lane partition, `hsr_part`, and four `sky130_sram_1kbyte_1rw1r_32x256_8` macros as its parameter store. It is built in sky130A with the sky130_fd_sc_hd cells for an 83.3 MHz core clock (12.0 ns) and carries the shading array's 144-bit frame-buffer write bus across from west to east. The 100 MHz grade (10.0 ns) is a new implementation of both levels with the function of release 1.1, signed off as release 2.0, and laid out again with spare cells for a metal-only fix as release 2.1. Release 2.2 adds a lock bit to CTRL in the metal and via layers alone, on the routed grade top of release 2.1. Release 3.0 takes the lock into the RTL and lays both grade levels out again to cut their power.
 
 ![hsr_top, routed](doc/images/hsr_top.png)
 
 The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SRAMs in MX along the north edge and the four partitions in R0 along the south edge. It is written by `make layout-picture BLOCK=hsr_top PICTURE_STAGE=5_final`, and `doc/images/hsr_part.png` is the routed partition from the same target. The ECO'd top of release 1.1 looks the same at this scale (`doc/images/hsr_top_eco1.png`); `doc/images/hsr_top_eco1_map.png` shows where the ECO's cells went.
 
 ## Status
+
+### Power recovery, release 3.0
+
+Release 3.0 is the 100 MHz grade laid out again to cut its logic power, with the CTRL lock of release 2.2 in the RTL (Specification, section Release 3.0: power recovery; record Power recovery). The source is `rtl/` with the three locked patches in `build/lp`, the blocks are `hsr_part_100mhz_lp` and `hsr_top_100mhz_lp`, and the configurations `signoff/hsr_part_100mhz_lp.toml` and `signoff/hsr_top_100mhz_lp.toml`. Release 3.0 is the commit that section Releases names, with its layouts from run release30-1 on 347b06b; the commits between them add records, documents, pictures and run rows, and no input of a synthesis or layout stage.
+
+Closed:
+- Both levels synthesize from the patched copy with the grade's script, constraint sets and 0.3 ns margin, to the netlists of release 2.2 (equal by SHA-256, run lp-synth-1). The lock run and the own FAULT clear bench pass on the copy. Sixteen hand-made mutants of the lock logic are each killed (`make lock-mutants`, in CI), mutant 10 only by the own lock read test (`tests/lock_read_tb.sv`), since the locked bench drives write data 0 on every read; `make lock-mutants-bad` and `make lock-read-bad` fail as they should. No further RTL patch is made.
+- The flow's power report (`make power-report`) gives each stage's power by class and unit on the workload's activity, within 1.3% and 0.6% of sign-off on release 2.2's layouts, and fails on a missing, empty or cut activity file (`make power-bad-inputs`). The record Power recovery opens with release 2.2's breakdown, release 2.1's stages and the reachable share.
+- The top's leaves take at most 16 flops aimed at 0.2 ns at ss, a sizing stage takes cells one size down where 0.3 ns of setup and 0.35 ns of slew stay, and the ECO sizes every partition's boundary clock again from its third round on. The top's own logic falls from 21.049 to 20.588 mW, and the whole block from 113.05 to 112.60 mW.
+- Setup and hold are met at both levels and flat, with no port bit below zero (`runs/budgets_lp.rst`). The top's setup at sign-off is +0.316 ns (release 2.0: +0.277), and the `res_ready` paths +1.688 and +1.219 ns flat. Insertion, skew, pairs, clock slew and IR drop are within their limits (table below). Global-route overflow over the adjusted capacity is 3 gcell edges in the partition and 5 at the top (release 2.2: 3 and 360), each named with its nets in the route stage's congestion report, the top's all in the boundary register columns above the partitions and each one track over with free tracks beside it.
+- The spare-cell check passes on both levels with its distances (99.3 and 199.4 um in the partition, 192.9 and 172.2 um at the top); the partition's port registers lie within 0.043 ns at ss (`make port-skew-lp`, which fails at a bound of 0.01 ns).
+- Validation refuses a configuration that sets another power corner, window start or mode, and a window end fails the `workload_ns` goal (`make lp-bad-power-config`, `make lp-bad-power-window`).
+- On a clean clone of 347b06b, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release30-1, 79 min 11 s, exit 0) rebuilt all eight configurations and gave SIGNOFF PASS for `hsr_part` (27 checks), `hsr_top` (29), `hsr_top_eco1` (30), `hsr_part_100mhz` (27), `hsr_top_100mhz` (29) and `hsr_top_100mhz_eco2` (30), and SIGNOFF OPEN on the power goals alone for `hsr_part_100mhz_lp` (26 passed) and `hsr_top_100mhz_lp` (27 passed, the partition's open goal counting at its levels check), both in `func` and `shift`. The own checks, flat timing, records, spare, port-skew and power-window checks passed. Releases 1.0, 1.1, 2.1 and 2.2 came out equal by SHA-256 to release22-1 (24 DEF, netlist and SPEF files), the new partition equal to the grade's, and release 2.0 builds from 0f6b09e equal to its earlier build (run release20-rebuild-5). `signoff run --release` fails at both new levels, on their open power goals (runs part-lp-release30-1 and top-lp-release30-1). The lock check passes from the work tree (run lock30-1).
+- The hand-off (`make handoff-lp`, run handoff-release30-1) writes 45 files with no pin, strap, partition-placement or pin-order difference against release 2.2, the spare tables and the power table against 2.2 (Integration, section Release 3.0); its 12 bad inputs fail as they should.
+- CI passed on a clean clone of 347b06b with an empty HOME (run ci-21, 16 passed, 0 failed, 5 min 21 s on 6 threads); run ci-20 on b81b9fa had failed on the window-end case, which needs a routed partition and now runs in `make signoff` (section Tests). The checks of released levels that left CI are named in section Tests with where they run.
+
+Open for release 3.0:
+- Neither power goal is met: the partition stays at 9.547 mW against 8.59, and the top's own logic is 20.588 mW against 18.94. Both rows stand in `signoff/pending`, so both configurations end SIGNOFF OPEN and `--release` fails at both. Fifteen partition trials and ten top trials are in the record Power recovery. In the partition 94% of the logic is at drive 1, 2,174 of its 2,381 clock sinks sit behind clock gates whose banks spread over most of the core, and the trials that saved up to 0.21 mW broke the 0.05 ns bound on the port registers or made the top's clock arrive 0.2 to 0.28 ns later, so the partition keeps the grade's layout. At the top the broadcast's 192 stage bits span the outer partitions' pins wherever their source stands, and the layout that saved 1.07 mW by the flow's report (run lp-top-try-4, on the partition of lp-try-8) came with a clock arrival 0.25 ns late.
+- The `clk` arrival at the block's registers is 4.288 ns at ss, 0.0504 ns later than release 2.2's, just over the 0.05 ns held for the chip's tree (within it at tt and ff); `cfg_clk` arrives 0.22, 0.11 and 0.08 ns later at ss, tt and ff. Every tree of the trials came out late, so the delay at the root had nothing to mend, and the leaf aim applies to both clocks' trees (Integration, section Release 3.0).
+- Flat setup at ss is +0.133 ns against +0.203 ns in release 2.2: the loader's `rec_d_c` capture register hangs on a gated leaf 0.63 ns earlier than the `product_y` launch register. No hold cell stands on the `res_ready` net, but no rule of the flow keeps one off it; the plan's rule of hold fixes after the fork is not enforced.
+- The open items of releases 2.2, 2.1 and 2.0 stand, apart from the two losses of release 2.1 and the global-route figure above. No limit was found to misstate the requirements.
 
 ### Metal-only ECO, release 2.2
 
@@ -81,7 +102,30 @@ Open:
 | 1.1 | f6f17d3 | run release11-1 on 77220ca, rebuilt equal in release11-2 | SIGNOFF PASS `hsr_part`, `hsr_top`, `hsr_top_eco1`, and `--release` at all three; hand-off handoff-eco1-2 |
 | 1.0 | 7c704a2 | run release-1 on b2bf531 | SIGNOFF PASS `hsr_part`, `hsr_top`, and `--release` at both |
 
-No commit after 77220ca changes an input of a synthesis or layout stage of releases 1.0 and 1.1 in a way that changes their output. The synthesis script gained an optional argument for the grade's constraint sets (b764f11), the router's setup gained a setting that only the grade top sets (cdeed8e), and the route stage writes its global-route parasitics for flat timing (89815e4). With these, the netlists, DEF and SPEF of both releases came out equal by SHA-256 in runs grade20-2, release20-1 and release20-2. No commit from ebf4718 to cf2fdb0 changes a command of a synthesis or layout stage of release 2.0; 0f6b09e guards a line of the router setup that only the hand-off's scripts reached without a stage. The commits of release 2.1 change the grade's placement, tree and ECO stages and two lines of the layout library that releases 1.0 and 1.1 pass through without effect; their netlists, DEF and SPEF came out equal by SHA-256 in runs release21-1 and release21-2. The commits of release 2.2 add the block `hsr_top_eco2`, its stages and checks, and a choice of final script in `flow/flow.mk` that leaves every other block's stages as they were; releases 1.0, 1.1 and 2.1 came out equal by SHA-256 in run release22-1.
+No commit after 77220ca changes an input of a synthesis or layout stage of releases 1.0 and 1.1 in a way that changes their output. The synthesis script gained an optional argument for the grade's constraint sets (b764f11), the router's setup gained a setting that only the grade top sets (cdeed8e), and the route stage writes its global-route parasitics for flat timing (89815e4). With these, the netlists, DEF and SPEF of both releases came out equal by SHA-256 in runs grade20-2, release20-1 and release20-2. No commit from ebf4718 to cf2fdb0 changes a command of a synthesis or layout stage of release 2.0; 0f6b09e guards a line of the router setup that only the hand-off's scripts reached without a stage. The commits of release 2.1 change the grade's placement, tree and ECO stages and two lines of the layout library that releases 1.0 and 1.1 pass through without effect; their netlists, DEF and SPEF came out equal by SHA-256 in runs release21-1 and release21-2. The commits of release 2.2 add the block `hsr_top_eco2`, its stages and checks, and a choice of final script in `flow/flow.mk` that leaves every other block's stages as they were; releases 1.0, 1.1 and 2.1 came out equal by SHA-256 in run release22-1. The commits of release 3.0 add the blocks `hsr_part_100mhz_lp` and `hsr_top_100mhz_lp` with their files, an optional `recover.tcl` of a block that the tree stage sources after hold repair, router options in the hooks that only these blocks ask for, a formula goal in the floorplan check's reader and constraint-set names in the hand-off that default to the block's; releases 1.0, 1.1, 2.1 and 2.2 came out equal by SHA-256 in run release30-1.
+
+## Targets and results, release 3.0
+
+Every figure comes from the layouts of 347b06b in run release30-1 unless another run is named; the sign-off figures are in `runs/signoff.csv`, and the record Power recovery gives each trial.
+
+| target | specification | measured | release 2.2 | run |
+|---|---|---|---|---|
+| partition `power_mw`, workload at tt | at most 8.59 mW | 9.547 mW; not met | 9.547 mW | release30-1 |
+| top's own logic, `power_mw - macro_power_mw` | at most 18.94 mW | 20.588 mW; not met | 21.049 mW | release30-1 |
+| `workload_ns` | at least 81,000 | 81,400 | 81,400 | release30-1 |
+| sign-off of both levels | SIGNOFF PASS in `func` and `shift`, `--release` | SIGNOFF OPEN on the power goals alone; `--release` fails on them | PASS | release30-1 |
+| setup at ss, top and flat | slack >= 0 | +0.316 ns, flat +0.133 ns | +0.182, +0.203 ns | release30-1 |
+| hold at ff, top and flat | slack >= 0 | +0.056 ns, flat +0.067 ns | +0.041, +0.044 ns | release30-1 |
+| `res_ready` paths flat at ss | about +0.841, +1.031 ns (release 2.0) | +1.688, +1.219 ns | +0.517, +0.484 ns | release30-1 |
+| partition port bits, flat | slack >= 0 | none below zero (`runs/budgets_lp.rst`) | none | release30-1 |
+| clock insertion, skew, pairs | <= 6.0, 0.8, 0.1 ns | 4.542 ns; 0.408 and 0.123 ns; 0.030 and 0.037 ns | 4.517; 0.461, 0.140; 0.071, 0.039 | release30-1 |
+| clock slew at registers, tt | <= 150 ps | 110.7 ps top, 106.3 ps partition | 111.4, 106.3 ps | release30-1 |
+| IR drop | 2% top, 1% partition | 0.121%, 0.040% | 0.118%, 0.040% | release30-1 |
+| global-route overflow, adjusted capacity | zero, or each edge named | 3 and 5 gcell edges, named in the route stage's congestion report | 3 and 360 | release30-1 |
+| `clk` arrival at ss, tt, ff (hand-off) | within 0.05 ns of release 2.2 | 4.288, 2.354, 1.566 ns; +0.0504 at ss, not met | 4.237, 2.326, 1.548 ns | handoff-release30-1 |
+| tile period, pass-through latency, signature and lock checks | 208, 6, at least 8, at least 8 | 208, 6, 36, 46 | 208, 6, 36, 46 | release30-1 |
+| pins, pin orders, partition placement | those of release 2.2 | no difference (`pins_against_2.2.tsv`) | — | handoff-release30-1 |
+| lock mutants | each killed | 16 of 16 | — | ci-21 |
 
 ## Targets and results, release 2.2
 
@@ -222,18 +266,36 @@ Figures that rest on the SRAM's typical-only Liberty (its read path, power and I
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs or checks what it needs and runs `make ci` |
-| `make ci` | sign-off checks lock, design, bench, coverage and mutants on both levels of releases 1.0 and 1.1 and of the grade, the flow of both partitions through placement with its gate, equivalence of each placed partition (the grade's with its spare cells) with its RTL, the early sign-off of both levels and of both grade levels, the floorplan check of both placed partitions against their own limits, with the grade's once more on a die over its outline goal, the FAULT clear bench on the 1.1 and grade copies with its bad input, and the spare-cell check on the placed grade partition with its six bad inputs |
-| `make signoff` | both levels from a clean checkout to GDS and views, the ECO'd top of release 1.1 and both levels of the 100 MHz grade, the sign-off command on each of the five configurations (`SIGNOFF_ARGS=--record` records the figures), the own checks, flat timing, the budget record and the worst-path record of each top |
+| `make ci` | the checks of release 3.0 and the lock: sign-off's lock, design, bench, coverage and mutants on both new levels, the new partition through placement with its gate and its equivalence with the patched RTL, the early sign-off of both new levels, the floorplan check with its stretched outline, the spare-cell check on the placed partition with its six bad inputs, the FAULT clear bench on the patched copy with its bad input, the lock mutants and the own lock read test with their bad inputs, and the refusal of power settings in the configurations (section Tests) |
+| `make signoff` | every level of releases 1.0, 1.1, 2.1, 2.2 and 3.0 from a clean checkout to GDS and views, the sign-off command on each of the eight configurations (`SIGNOFF_ARGS=--record` records the figures), the own checks, flat timing, the budget and worst-path records of each top, the spare, port-skew and power-window checks and the power table of release 3.0 |
 | `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, DEF, SPEF at each corner, source and expanded SDC of both modes, pin tables, the budget record, the pin orders and a manifest, in `build/handoff/` |
 | `make handoff-eco1` | the same package for release 1.1 in `build/handoff-eco1/`, with the ECO'd top's pin table and pin orders held to those of `make handoff`; needs `make handoff` and `make flat-record-eco1` first |
 | `make handoff-grade100` | the package of the 100 MHz grade (release 2.1) in `build/handoff-grade100/`, from the grade's layouts, with the spare tables of both levels and both levels' pins listed against release 2.0 in `pins_against_2.0.tsv`, where no difference is allowed; needs `make release20-layouts` and `make flat-record-grade100` first |
 | `make release20-layouts` | release 2.0 built from its own commit, 0f6b09e: `git archive` of that commit into `build/release20/src`, then its own `make synth-grade100` and grade layouts there (about 10 minutes on 4 threads); the full sign-off of release 2.0 is `make signoff` in that folder |
 | `make spare-check-grade100` | the own spare-cell check on the routed grade levels (part of `make signoff`); `spare-check-placed-grade100` and `spare-bad-inputs-grade100` run it on the placed partition and on six bad inputs, in CI |
+| `make handoff-lp` | the package of release 3.0 in `build/handoff-lp/`, with both levels' pins listed against release 2.2 in `pins_against_2.2.tsv`, where no difference is allowed, the spare tables and `power_against_2.2.tsv`; needs `make signoff` and `make flat-record-lp` first |
+| `make power-report POWER_BLOCK=... POWER_STAGE=...` | the flow's power by class and unit at a layout stage, on the workload's activity; `make power-table-lp` gives both levels against release 2.2 |
+| `make lock-mutants`, `make lock-read` | the lock logic's hand-made mutants, each of which the bench or the own lock read test must kill, and that test alone |
 | `make help` | every other target |
 
 `build/` may be a link to a folder elsewhere; everything in it is rebuilt from the committed files. A stage is redone when the content of its inputs changes.
 
 Required tools: the installed sign-off command, `signoff`, which is the project's sign-off, and the synthesis, layout, simulation and equivalence tools named with their versions in `tools/README.rst`, which also says which tool runs each step. OpenROAD draws the pictures, KLayout merges the GDS, and Verilator runs the testbench inside the sign-off command. The PDK is sky130A under `$PDK_ROOT`, with the OpenROAD flow's sky130hd platform under `$FLOW_HOME` for tracks, RC rules and layer maps.
+
+## Tests
+
+`.ci/run` runs `make ci`, which runs the checks of release 3.0 and the lock, goes on past a failure and fails at the end. Each check of the released levels that CI ran up to release 2.2 now runs in `make signoff`, which the release run makes on a clean clone, and repeats what sign-off's lock check and the release run's SHA-256 equality already hold: the RTL, bench and model of every release are locked, and the layouts of releases 1.0, 1.1, 2.1 and 2.2 are rebuilt equal to their release runs.
+
+| check that left CI | what it checked | where it runs instead |
+|---|---|---|
+| `signoff-ci`, `signoff-ci-grade100`, `signoff-ci-eco2` | lock, design, bench, coverage and mutants of releases 1.0, 1.1, 2.1 and 2.2 | every check of each configuration in `make signoff` |
+| `layout-place`, `layout-place-grade100` | both earlier partitions through placement with the gate | the full layouts in `make signoff`, with the DEF sums compared |
+| `equiv-part`, `equiv-part-grade100` | the placed partitions against their RTL | sign-off's equivalence check of each configuration in `make signoff` |
+| `signoff-early`, `signoff-early-grade100` | constraints and taps before routing | sign-off's full runs in `make signoff` |
+| `floorplan-check`, `floorplan-check-grade100`, `floorplan-bad-outline-grade100` | floorplan targets of the earlier partitions, and the stretched outline | `layout-check` of every block in `make signoff`; the stretched outline of release 3.0 in CI |
+| `own-fault-clear` (1.1, grade and 2.2 copies) | the FAULT clear bench | `own-fault-clear-lp` in CI on the copy of release 3.0, which holds the same `hsr_regs` with the lock; the other copies by `make own-fault-clear` |
+| `spare-check-placed-grade100`, `spare-bad-inputs-grade100` | the spare-cell check of release 2.1 | `spare-check-grade100` in `make signoff`; the placed partition of release 3.0 and the six bad inputs in CI |
+| `eco2-bad-lock` | the lock run on a copy whose CTRL write ignores the lock | `make signoff`, beside the sixteen lock mutants in CI |
 
 ## Contents
 
@@ -241,7 +303,7 @@ Required tools: the installed sign-off command, `signoff`, which is the project'
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, `hsr_pkg.sv` first |
 | `model/`, `tb/` | reference model and self-checking testbench (eleven runs) |
-| `tests/` | benches of the own checks (scan shift, four-state reset check, the FAULT clear against a fault of the same cycle) and the trace wrapper of the locked bench |
+| `tests/` | benches of the own checks (scan shift, four-state reset check, the FAULT clear against a fault of the same cycle, the lock read test), the lock mutants and the trace wrapper of the locked bench |
 | `constraints/` | constraint sets by level and mode |
 | `flow/` | layout flow: stage drivers, library and per-block scripts |
 | `scripts/` | floorplan check, trace comparison, flat timing, clock targets, budget record, worst paths, scan shift, pin tables and pin orders, hand-off, the spare-cell check with its bad inputs and maps, the pass-through band's track use, the build of release 2.0 from its commit |
