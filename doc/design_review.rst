@@ -318,7 +318,7 @@ The plan's section on the power recovery of release 3.0 was reviewed by working 
      - medium
      - Two further configurations add their bench, coverage, mutants, placement, equivalence, early sign-off, floorplan and spare checks, and CI would reach 18 to 21.5 minutes.
      - CI runs the checks of release 3.0 and the lock. The checks of released levels that repeat what the lock and the release run's SHA-256 equality hold run in ``make signoff`` instead (README, section Tests).
-     - The CI runs' times in the runs table: CI_FIGURE.
+     - The CI runs' times in the runs table: run ci-21 on 347b06b took 5 min 21 s on 6 threads with 16 checks (ci-19 took 11 min 17 s with 18), and run ci-22 on the commit after release 3.0 is named.
    * - note
      - low
      - The plan's buffer counts at the top were wrong; much of each level's figure is out of reach of the levers; release 2.2 has no placement or tree of its own; the settings of release 3.0 must stay out of the stages of releases 1.0 to 2.2.
