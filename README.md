@@ -21,7 +21,7 @@ Closed:
 - Validation refuses a configuration that sets another power corner, window start or mode, and a window end fails the `workload_ns` goal (`make lp-bad-power-config`, `make lp-bad-power-window`).
 - On a clean clone of 347b06b, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release30-1, 79 min 11 s, exit 0) rebuilt all eight configurations and gave SIGNOFF PASS for `hsr_part` (27 checks), `hsr_top` (29), `hsr_top_eco1` (30), `hsr_part_100mhz` (27), `hsr_top_100mhz` (29) and `hsr_top_100mhz_eco2` (30), and SIGNOFF OPEN on the power goals alone for `hsr_part_100mhz_lp` (26 passed) and `hsr_top_100mhz_lp` (27 passed, the partition's open goal counting at its levels check), both in `func` and `shift`. The own checks, flat timing, records, spare, port-skew and power-window checks passed. Releases 1.0, 1.1, 2.1 and 2.2 came out equal by SHA-256 to release22-1 (24 DEF, netlist and SPEF files), the new partition equal to the grade's, and release 2.0 builds from 0f6b09e equal to its earlier build (run release20-rebuild-5). `signoff run --release` fails at both new levels, on their open power goals (runs part-lp-release30-1 and top-lp-release30-1). The lock check passes from the work tree (run lock30-1).
 - The hand-off (`make handoff-lp`, run handoff-release30-1) writes 45 files with no pin, strap, partition-placement or pin-order difference against release 2.2, the spare tables and the power table against 2.2 (Integration, section Release 3.0); its 12 bad inputs fail as they should.
-- CI passed on a clean clone of 347b06b with an empty HOME (run ci-21, 16 passed, 0 failed, 5 min 21 s on 6 threads); run ci-20 on b81b9fa had failed on the window-end case, which needs a routed partition and now runs in `make signoff` (section Tests). The checks of released levels that left CI are named in section Tests with where they run.
+- CI passed on clean clones with an empty HOME: run ci-21 on 347b06b (16 passed, 0 failed, 5 min 21 s on 6 threads) and run ci-22 on f450a4b, after the commit that names release 3.0 (16 passed, 0 failed, 4 min 21 s); the later commits change README text, run rows and the tools' README alone; run ci-20 on b81b9fa had failed on the window-end case, which needs a routed partition and now runs in `make signoff` (section Tests). The checks of released levels that left CI are named in section Tests with where they run.
 
 Open for release 3.0:
 - Neither power goal is met: the partition stays at 9.547 mW against 8.59, and the top's own logic is 20.588 mW against 18.94. Both rows stand in `signoff/pending`, so both configurations end SIGNOFF OPEN and `--release` fails at both. Fifteen partition trials and ten top trials are in the record Power recovery. In the partition 94% of the logic is at drive 1, 2,174 of its 2,381 clock sinks sit behind clock gates whose banks spread over most of the core, and the trials that saved up to 0.21 mW broke the 0.05 ns bound on the port registers or made the top's clock arrive 0.2 to 0.28 ns later, so the partition keeps the grade's layout. At the top the broadcast's 192 stage bits span the outer partitions' pins wherever their source stands, and the layout that saved 1.07 mW by the flow's report (run lp-top-try-4, on the partition of lp-try-8) came with a clock arrival 0.25 ns late.
