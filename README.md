@@ -10,7 +10,7 @@ The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SR
 
 ### Power recovery, release 3.0
 
-Release 3.0 is the 100 MHz grade laid out again to cut its logic power, with the CTRL lock of release 2.2 in the RTL (Specification, section Release 3.0: power recovery; record Power recovery). The source is `rtl/` with the three locked patches in `build/lp`, the blocks are `hsr_part_100mhz_lp` and `hsr_top_100mhz_lp`, and the configurations `signoff/hsr_part_100mhz_lp.toml` and `signoff/hsr_top_100mhz_lp.toml`. Release 3.0 is commit 879580e, with its layouts from run release30-1 on 347b06b; the commits between them add records, documents, pictures and run rows, and no input of a synthesis or layout stage.
+Release 3.0 is the 100 MHz grade laid out again to cut its logic power, with the CTRL lock of release 2.2 in the RTL (Specification, section Release 3.0: power recovery; record Power recovery). The source is `rtl/` with the three locked patches in `build/lp`, the blocks are `hsr_part_100mhz_lp` and `hsr_top_100mhz_lp`, and the configurations `signoff/hsr_part_100mhz_lp.toml` and `signoff/hsr_top_100mhz_lp.toml`. Release 3.0 is commit 879580e, with its layouts from run release30-1 on 347b06b; the commits between them add records, documents, run rows, the leaf-map generator with its pictures and help text, and no input of a synthesis or layout stage. The commits after it add run rows, README text and the tools' README alone, and CI run ci-22 on f450a4b stands for the head.
 
 Closed:
 - Both levels synthesize from the patched copy with the grade's script, constraint sets and 0.3 ns margin, to the netlists of release 2.2 (equal by SHA-256, run lp-synth-1). The lock run and the own FAULT clear bench pass on the copy. Sixteen hand-made mutants of the lock logic are each killed (`make lock-mutants`, in CI), mutant 10 only by the own lock read test (`tests/lock_read_tb.sv`), since the locked bench drives write data 0 on every read; `make lock-mutants-bad` and `make lock-read-bad` fail as they should. No further RTL patch is made.
