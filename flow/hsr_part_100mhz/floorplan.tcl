@@ -1,10 +1,17 @@
-# core of 1066 sites by 150 rows, margins of 12 sites and 2 rows
+# core of 1066 sites by 150 rows, unless the block's setup gives its own
+# size, margins of 12 sites and 2 rows
+if {![info exists core_sites]} {
+  set core_sites 1066
+}
+if {![info exists core_rows]} {
+  set core_rows 150
+}
 set site_width 0.46
 set row_height 2.72
 set core_left [expr {12 * $site_width}]
 set core_bottom [expr {2 * $row_height}]
-set core_right [expr {$core_left + 1066 * $site_width}]
-set core_top [expr {$core_bottom + 150 * $row_height}]
+set core_right [expr {$core_left + $core_sites * $site_width}]
+set core_top [expr {$core_bottom + $core_rows * $row_height}]
 set die_right [expr {$core_right + 12 * $site_width}]
 set die_top [expr {$core_top + 2 * $row_height}]
 
