@@ -19,6 +19,10 @@ estimate_parasitics -placement
 repair_timing -setup {*}$::router_args(repair_setup)
 repair_timing -hold -hold_margin $hold_margin
 flow::block_file recover 0
+if {[info exists hold_fork_slack]} {
+  source [file join $flow::root flow stages hold_rule.tcl]
+  flow::hold_after_fork $hold_fork_slack $hold_fork_ports $hold_margin -placement
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose

@@ -17,6 +17,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup {*}$::router_args(repair_setup)
 repair_timing -hold -hold_margin $route_hold_margin
+if {[info exists hold_fork_slack]} {
+  source [file join $flow::root flow stages hold_rule.tcl]
+  flow::hold_after_fork $hold_fork_slack $hold_fork_ports $route_hold_margin -global_routing
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental
