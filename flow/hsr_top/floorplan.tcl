@@ -23,15 +23,15 @@ set site_width 0.46
 set row_height 2.72
 set edge_x 5.52
 set edge_y 5.44
-set west_strip 100.0
 set channel_max 30.0
-set east_strip 130.0
-set middle_strip 200.0
-set north_strip 130.0
-set sram_gap_min 60.0
-set output_strip 120.0
-set fifo_width 390.0
-set fifo_height 90.0
+# the strips, the SRAM row's least gap and the merger's fences, unless the
+# block's setup sets its own
+foreach {name value} {west_strip 100.0 east_strip 130.0 middle_strip 200.0 north_strip 130.0
+    sram_gap_min 60.0 output_strip 120.0 fifo_width 390.0 fifo_height 90.0} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
 
 # partition row along the south edge
 set part_x0 [snap_up [expr {$edge_x + $west_strip}] 0.92]
