@@ -30,6 +30,7 @@ FLOW_ECO_INPUTS_hsr_top_eco1 := build/pnr/hsr_top/4_eco.odb build/pnr/hsr_top/4_
 include flow/grade100.mk
 include flow/eco2.mk
 include flow/lp.mk
+include flow/compact.mk
 include flow/flow.mk
 
 # TOP_ECO=eco1 points the own checks, flat timing and hand-off at the ECO'd
@@ -52,6 +53,7 @@ include scripts/eco2.mk
 include scripts/gds_layers.mk
 include scripts/eco2_map.mk
 include scripts/lp.mk
+include scripts/compact.mk
 include scripts/power.mk
 include scripts/lock_mutants.mk
 include scripts/lock_read.mk
@@ -191,6 +193,7 @@ grade_part_rtl_list = $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 $(eval $(call equiv_rules,hsr_part,hsr_part,$(BUILD)/synth/hsr_part,part_rtl_list,))
 $(eval $(call equiv_rules,hsr_part_100mhz,hsr_part_100mhz,$(BUILD)/synth/hsr_part_100mhz,grade_part_rtl_list,$(BUILD)/grade100/design.json))
 $(eval $(call equiv_rules,hsr_part_100mhz_lp,hsr_part_100mhz_lp,$(LP_PART_SYNTH),lp_part_rtl_list,$(LP_DIR)/design.json))
+$(eval $(call equiv_rules,hsr_part_100mhz_compact,hsr_part_100mhz_compact,$(LP_PART_SYNTH),compact_part_rtl_list,$(COMPACT_DIR)/design.json))
 
 equiv-part: $(BUILD)/equiv/hsr_part/equivalent
 equiv-part-grade100: $(BUILD)/equiv/hsr_part_100mhz/equivalent

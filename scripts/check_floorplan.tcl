@@ -11,8 +11,17 @@ proc pass {message} {
   puts "ok: $message"
 }
 
+# CHECK_STAGE=floorplan checks the floorplan stage alone, before any
+# placement: the scan chains and the band's fill are then left out, and the
+# other checks read the floorplan.
+set floorplan_stage [expr {[flow::env CHECK_STAGE placed] eq "floorplan"}]
 set floorplan_def [flow::env CHECK_FLOORPLAN_DEF [flow::results 1_floorplan.def]]
-set placed_def [flow::env CHECK_PLACED_DEF [flow::results 2_place.def]]
+if {$floorplan_stage} {
+  set placed_def $floorplan_def
+  puts "check_floorplan: the floorplan stage alone, before placement"
+} else {
+  set placed_def [flow::env CHECK_PLACED_DEF [flow::results 2_place.def]]
+}
 foreach file [list $floorplan_def $placed_def] {
   if {![file exists $file]} {
     flow::fail "$file is missing"
@@ -152,6 +161,17 @@ foreach goal $goals {
     miss "$outline, [join $outside { and }] um2"
   } else {
     pass "$outline, goal [join $within { and }] um2"
+  }
+}
+
+# the die's width over its height, where the block sets a range
+if {[info exists floorplan_aspect]} {
+  lassign $floorplan_aspect low high
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  if {$ratio < $low || $ratio > $high} {
+    miss [format "die aspect ratio %.3f (width over height), outside %.1f to %.1f" $ratio $low $high]
+  } else {
+    pass [format "die aspect ratio %.3f, within %.1f to %.1f" $ratio $low $high]
   }
 }
 
@@ -323,7 +343,7 @@ if {[info exists band]} {
   set band_cells 0.0
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {[$box yMax] > [$band yMax]} {
+    if {[$box yMax] > [$band yMax] || ![$inst isPlaced]} {
       continue
     }
     set physical [expr {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {__(fill|decap|tap)} [[$inst getMaster] getName]]}]
@@ -349,7 +369,11 @@ if {[info exists band]} {
     miss "the band holds $stage_flops pass-through flops, not 144"
   }
   set density [expr {$band_cells / ([$band dx] * double([$band dy]) / $dbu / $dbu)}]
-  if {$density > $band_max_density} {
+  if {$floorplan_stage} {
+    if {$astray == 0} {
+      pass "the $stage_flops pass-through flops sit at their bits' heights in the middle of the band"
+    }
+  } elseif {$density > $band_max_density} {
     miss [format "other cells fill %.0f%% of the band, more than %.0f%%" [expr {100 * $density}] [expr {100 * $band_max_density}]]
   } elseif {$astray == 0} {
     pass [format "the %d pass-through flops sit at their bits' heights in the middle of the band, other cells fill %.0f%% of it" $stage_flops [expr {100 * $density}]]
@@ -386,6 +410,10 @@ proc reachable_ports {net} {
   return $ports
 }
 
+if {$floorplan_stage} {
+  puts "check_floorplan: scan chains are stitched at placement and not checked on the floorplan"
+  set scan_clocks {}
+}
 set flops [flow::scan_flops]
 set seen [dict create]
 set avoid {[./]stage1\M}
@@ -427,7 +455,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     pass "chain $chain: $in_name to $out_name through $length flops"
   }
 }
-if {[dict size $seen] != [llength $flops]} {
+if {!$floorplan_stage && [dict size $seen] != [llength $flops]} {
   miss "[expr {[llength $flops] - [dict size $seen]}] of [llength $flops] scan flops are on no chain"
 }
 

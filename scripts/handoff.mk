@@ -179,6 +179,14 @@ endef
 handoff_pins_none = test "$$(wc -l < $(1))" -eq 1 || { echo "FAIL pins: $$(($$(wc -l < $(1)) - 1)) differences against release $(HANDOFF_PIN_RELEASE), none allowed, see $(1)"; exit 1; }; \
   echo "PASS pins: no difference against release $(HANDOFF_PIN_RELEASE)"
 
+# $(call handoff_pins_order,TSV): a listing against the earlier release in
+# which pins may move along their edge but keep their order along it
+# (pin_compare.py already fails a pin added, dropped or moved to another
+# edge or layer)
+handoff_pins_order = ! awk -F'\t' '$$2 == "pin" && $$4 == "rank on edge"' $(1) | grep -q . || \
+  { echo "FAIL pins: $$(awk -F'\t' '$$2 == "pin" && $$4 == "rank on edge"' $(1) | wc -l) pins change their order along their edge against release $(HANDOFF_PIN_RELEASE), see $(1)"; exit 1; }; \
+  echo "PASS pins: every pin keeps its edge, layer and order along the edge against release $(HANDOFF_PIN_RELEASE); positions are listed in $(notdir $(1))"
+
 # $(call handoff_spares,DESIGN,LAYOUT_DIR,LEVEL): the spare table of a level,
 # written by the spare-cell check, which must pass on the final database;
 # an ECO's list of used spares, where HANDOFF_SPARES_USED_LEVEL names one,
@@ -216,6 +224,9 @@ else
 	@$(call handoff_made,$(notdir $(HANDOFF_PIN_RESULT)),scripts/pin_compare.py against release $(HANDOFF_PIN_RELEASE) on $(HANDOFF_PIN_DEFS))
 ifeq ($(HANDOFF_PIN_NONE),1)
 	@$(call handoff_pins_none,$(HANDOFF_PIN_RESULT))
+endif
+ifeq ($(HANDOFF_PIN_ORDER),1)
+	@$(call handoff_pins_order,$(HANDOFF_PIN_RESULT))
 endif
 endif
 ifeq ($(HANDOFF_SPARES),1)

@@ -1,0 +1,270 @@
+# Release 4.0: the 100 MHz grade with the function and netlists of release
+# 3.0 on a compact top. The sources are release 3.0's (build/lp/src),
+# copied to build/compact with the design descriptions of release 4.0; the
+# netlists are release 3.0's own files. Included by the Makefile after
+# scripts/lp.mk.
+
+COMPACT_DIR := $(BUILD)/compact
+COMPACT_SRC := $(COMPACT_DIR)/src
+COMPACT_PART_LAYOUT := $(PNR_ROOT)/hsr_part_100mhz_compact
+COMPACT_TOP_LAYOUT := $(PNR_ROOT)/hsr_top_100mhz_compact
+COMPACT_CONFIGS := signoff/hsr_part_100mhz_compact.toml signoff/hsr_top_100mhz_compact.toml
+
+$(COMPACT_DIR)/source.sum: $(LP_DIR)/design.json FORCE
+	$(call stamp,$(LP_DIR)/source.sum scripts/compact_design.py,compact source)
+
+$(COMPACT_DIR)/design.json: $(COMPACT_DIR)/source.sum
+	@echo "compact: copy of release 3.0's sources in $(COMPACT_SRC)"
+	@rm -rf $(COMPACT_SRC) && mkdir -p $(COMPACT_SRC)
+	@cp -r $(LP_SRC)/. $(COMPACT_SRC)/
+	@$(PYTHON) scripts/compact_design.py $(LP_DIR) $(COMPACT_SRC) $(COMPACT_DIR)
+
+$(COMPACT_DIR)/hsr_part.json: $(COMPACT_DIR)/design.json
+
+compact-source: $(COMPACT_DIR)/design.json
+
+# the netlists of release 3.0, which the blocks of release 4.0 read
+synth-compact: synth-lp
+
+.PHONY: compact-source synth-compact
+
+# Own checks, flat timing and records of release 4.0: those of the grade
+# with the copy in build/compact, the layouts of the new blocks, the
+# folders build/checks-compact and build/flat-compact and the records
+# runs/budgets_compact.rst and runs/worst_paths_compact.rst.
+COMPACT_CHECK_SETTINGS = $(subst TOP_ECO=lp,TOP_ECO=compact,$(subst $(LP_TOP_LAYOUT),$(COMPACT_TOP_LAYOUT),$(subst \
+  $(LP_PART_LAYOUT),$(COMPACT_PART_LAYOUT),$(LP_CHECK_SETTINGS))))
+
+$(addsuffix -compact,$(GRADE_CHECK_TARGETS)): %-compact:
+	@$(MAKE) --no-print-directory $* $(COMPACT_CHECK_SETTINGS)
+
+$(addsuffix -compact,$(filter own-%,$(GRADE_CHECK_TARGETS))): $(COMPACT_DIR)/design.json
+
+compact-settings:
+	@echo $(COMPACT_CHECK_SETTINGS) | tr ' ' '\n'
+
+.PHONY: $(addsuffix -compact,$(GRADE_CHECK_TARGETS)) compact-settings
+
+# spare cells of both routed levels, of the placed partition, and the bad
+# inputs made from the placed partition
+COMPACT_SPARE_DIR := $(SPARE_DIR)/compact
+
+spare-check-compact: $(COMPACT_PART_LAYOUT)/5_final.odb $(COMPACT_TOP_LAYOUT)/5_final.odb
+	@mkdir -p $(COMPACT_SPARE_DIR)
+	@status=0; \
+	( $(call SPARE_RUN,$(COMPACT_PART_LAYOUT)/5_final.odb,part,$(COMPACT_SPARE_DIR)/hsr_part_spares.tsv,$(COMPACT_SPARE_DIR)/part.log) ) || status=1; \
+	( $(call SPARE_RUN,$(COMPACT_TOP_LAYOUT)/5_final.odb,top,$(COMPACT_SPARE_DIR)/hsr_top_spares.tsv,$(COMPACT_SPARE_DIR)/top.log) ) || status=1; \
+	exit $$status
+
+spare-check-placed-compact: $(COMPACT_PART_LAYOUT)/2_place.odb
+	@mkdir -p $(COMPACT_SPARE_DIR)
+	@$(call SPARE_RUN,$<,part,,$(COMPACT_SPARE_DIR)/part_placed.log)
+
+spare-bad-inputs-compact: $(COMPACT_PART_LAYOUT)/2_place.odb
+	@$(MAKE) --no-print-directory spare-bad-inputs-grade100 SPARE_BAD_DB=$< SPARE_BAD_DIR=$(COMPACT_SPARE_DIR)/bad
+
+.PHONY: spare-check-compact spare-check-placed-compact spare-bad-inputs-compact
+
+# Floorplan checks. Each block's floorplan stage is checked before any
+# placement (the die-area goal, the partition's 50% start, channels and
+# the top's aspect ratio), then the placed partition with its scan chains.
+# The top's floorplan reads the views of the routed partition, which takes
+# about a minute.
+layout-place-compact:
+	@$(MAKE) --no-print-directory layout-place BLOCK=hsr_part_100mhz_compact
+
+# $(call compact_floorplan_check,BLOCK,LOG,EXTRA_ENV)
+compact_floorplan_check = $(call flow_env,$(1)) CHECK_STAGE=floorplan $(3) $(PNR) $(FLOORPLAN_CHECK) > $(2) 2>&1
+
+floorplan-check-compact: $(COMPACT_PART_LAYOUT)/2_place.odb $(COMPACT_TOP_LAYOUT)/1_floorplan.odb
+	@status=0; \
+	for block in hsr_part_100mhz_compact hsr_top_100mhz_compact; do \
+	  echo "floorplan check: $$block, floorplan stage"; \
+	  log=$(PNR_ROOT)/$$block/logs/check_floorplan_stage.log; \
+	  $(call compact_floorplan_check,$$block,$$log,) || status=1; \
+	  grep -E '^(ok|MISS|check_floorplan):' $$log || tail -n 5 $$log; \
+	done; \
+	$(MAKE) --no-print-directory layout-check BLOCK=hsr_part_100mhz_compact || status=1; \
+	exit $$status
+
+# Stretched outlines: the partition a tenth taller, which the die-area line
+# must miss, and the top a sixth wider, which the aspect-ratio line must miss.
+COMPACT_BAD_OUTLINE := $(BUILD)/floorplan-bad/outline-compact
+
+floorplan-bad-outline-compact: $(COMPACT_PART_LAYOUT)/1_floorplan.odb $(COMPACT_TOP_LAYOUT)/1_floorplan.odb
+	@rm -rf $(COMPACT_BAD_OUTLINE) && mkdir -p $(COMPACT_BAD_OUTLINE)
+	@status=0; \
+	for entry in hsr_part_100mhz_compact:8:1.1:"die area" hsr_top_100mhz_compact:7:1.17:"die aspect ratio"; do \
+	  block=$${entry%%:*}; rest=$${entry#*:}; field=$${rest%%:*}; rest=$${rest#*:}; scale=$${rest%%:*}; line=$${rest#*:}; \
+	  bad=$(COMPACT_BAD_OUTLINE)/$$block.def; \
+	  awk -v field=$$field -v scale=$$scale '/^DIEAREA \( 0 0 \) \( [0-9]+ [0-9]+ \) ;$$/ { $$field = int($$field * scale) } { print }' \
+	    $(PNR_ROOT)/$$block/1_floorplan.def > $$bad; \
+	  if cmp -s $(PNR_ROOT)/$$block/1_floorplan.def $$bad; then \
+	    echo "FAIL floorplan-bad-outline-compact: no rectangular DIEAREA in $$block's floorplan"; status=1; continue; fi; \
+	  echo "floorplan check: $$block with its die stretched by $$scale"; \
+	  log=$(COMPACT_BAD_OUTLINE)/$$block.log; \
+	  if $(call compact_floorplan_check,$$block,$$log,CHECK_FLOORPLAN_DEF=$$bad); then \
+	    echo "MISS: the floorplan check passed $$block's stretched outline"; status=1; \
+	  elif grep -q "^MISS: $$line" $$log; then \
+	    echo "ok: the floorplan check fails on $$block's stretched outline: $$(grep -m 1 "^MISS: $$line" $$log)"; \
+	  else \
+	    echo "MISS: the floorplan check failed $$block's stretched outline without a '$$line' line"; tail -n 5 $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+.PHONY: layout-place-compact floorplan-check-compact floorplan-bad-outline-compact
+
+# equivalence of the placed partition with release 3.0's RTL (its rules are
+# made in the Makefile, after equiv_rules)
+compact_part_rtl_list = $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(COMPACT_DIR)/hsr_part.json"))["files"]))'
+
+equiv-part-compact: $(BUILD)/equiv/hsr_part_100mhz_compact/equivalent
+
+# sign-off in CI: the bench, coverage and mutants on the copy, and the
+# early runs, the partition's on its placement and the top's on its netlist
+# against views of the partition
+signoff-ci-compact: $(COMPACT_DIR)/design.json
+	@for config in $(COMPACT_CONFIGS); do $(SIGNOFF) validate $$config; done
+	@status=0; \
+	for config in $(COMPACT_CONFIGS); do \
+	  $(SIGNOFF_RUN) $$config --only $(SIGNOFF_CI_CHECKS) || status=1; \
+	done; \
+	exit $$status
+
+signoff-early-compact: $(COMPACT_PART_LAYOUT)/2_place.odb $(LP_TOP_SYNTH)/hsr_top.v $(COMPACT_DIR)/design.json
+	@test -f $(COMPACT_PART_LAYOUT)/views/done || \
+	  $(MAKE) --no-print-directory layout-views BLOCK=hsr_part_100mhz_compact VIEW_SOURCE=2_place
+	$(SIGNOFF_RUN) signoff/hsr_part_100mhz_compact.toml --early $(COMPACT_PART_LAYOUT)/2_place.def
+	$(SIGNOFF_RUN) signoff/hsr_top_100mhz_compact.toml --early $(LP_TOP_SYNTH)/hsr_top.v
+
+.PHONY: equiv-part-compact signoff-ci-compact signoff-early-compact
+
+# the 0.05 ns bound on the registers behind the partition's ports, and its
+# bad input at 0.01 ns
+port-skew-compact: $(COMPACT_PART_LAYOUT)/5_final.odb
+	$(call flow_run,hsr_part_100mhz_compact,scripts/port_skew.tcl,$(COMPACT_PART_LAYOUT)/logs/port_skew.log)
+	@grep -E '^(ok|MISS) ' $(COMPACT_PART_LAYOUT)/logs/port_skew.log
+
+port-skew-bad-compact: $(COMPACT_PART_LAYOUT)/5_final.odb
+	@mkdir -p $(COMPACT_PART_LAYOUT)/logs
+	@if $(call flow_env,hsr_part_100mhz_compact) PORT_SKEW_MAX=0.01 $(PNR) scripts/port_skew.tcl \
+	    > $(COMPACT_PART_LAYOUT)/logs/port_skew_bad.log 2>&1; then \
+	  echo "MISS port-skew-bad-compact: the check passed with a bound of 0.01 ns"; exit 1; fi
+	@grep -q '^MISS ss' $(COMPACT_PART_LAYOUT)/logs/port_skew_bad.log || \
+	  { tail -5 $(COMPACT_PART_LAYOUT)/logs/port_skew_bad.log; echo "FAIL port-skew-bad-compact: no miss reported"; exit 1; }
+	@echo "PASS port-skew-bad-compact: $$(grep -m 1 '^MISS ss' $(COMPACT_PART_LAYOUT)/logs/port_skew_bad.log)"
+
+.PHONY: port-skew-compact port-skew-bad-compact
+
+# Hold fixes at the end point or after the fork: the check on both final
+# layouts, and its bad inputs, each of which it must fail: a delay cell
+# ahead of all loads of a net that forks to a setup-critical load, on the
+# placed partition, and a delay cell on res_ready's trunk, on the routed top.
+hold-rule-compact: $(COMPACT_PART_LAYOUT)/5_final.odb $(COMPACT_TOP_LAYOUT)/5_final.odb
+	@status=0; \
+	for block in hsr_part_100mhz_compact hsr_top_100mhz_compact; do \
+	  log=$(PNR_ROOT)/$$block/logs/hold_rule.log; mkdir -p $$(dirname $$log); \
+	  $(call flow_env,$$block) HOLD_RULE_STAGE=5_final $(PNR) scripts/hold_rule.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(ok|MISS|hold rule:|FLOW-FAIL)' $$log | head -n 12; \
+	done; \
+	exit $$status
+
+# $(call hold_rule_bad,BLOCK,STAGE,KIND)
+define hold_rule_bad
+	@mkdir -p $(PNR_ROOT)/$(1)/logs
+	@log=$(PNR_ROOT)/$(1)/logs/hold_rule_bad_$(3).log; \
+	if $(call flow_env,$(1)) HOLD_RULE_STAGE=$(2) HOLD_RULE_BAD=$(3) $(PNR) scripts/hold_rule.tcl > $$log 2>&1; then \
+	  echo "MISS hold-rule-bad: the check passed $(1) at $(2) with a bad $(3) input"; exit 1; \
+	elif grep -q '^MISS bad_$(3)_hold' $$log; then \
+	  echo "PASS hold-rule-bad: $(1) at $(2), bad $(3) input: $$(grep -m 1 '^MISS bad_$(3)_hold' $$log | cut -c1-160)"; \
+	else \
+	  tail -n 5 $$log; echo "FAIL hold-rule-bad: $(1) at $(2) failed without naming the bad $(3) cell"; exit 1; \
+	fi
+endef
+
+hold-rule-bad-fork-compact: $(COMPACT_PART_LAYOUT)/2_place.odb
+	$(call hold_rule_bad,hsr_part_100mhz_compact,2_place,fork)
+
+hold-rule-bad-trunk-compact: $(COMPACT_TOP_LAYOUT)/5_final.odb
+	$(call hold_rule_bad,hsr_top_100mhz_compact,5_final,trunk)
+
+.PHONY: hold-rule-compact hold-rule-bad-fork-compact hold-rule-bad-trunk-compact
+
+# Area of the top by strip and unit, for release 3.0 and 4.0 at placement
+# and at the end, into build/compact/area (scripts/strip_area.tcl).
+COMPACT_AREA_DIR := $(COMPACT_DIR)/area
+
+compact-area: $(LP_TOP_LAYOUT)/5_final.odb $(COMPACT_TOP_LAYOUT)/5_final.odb
+	@mkdir -p $(COMPACT_AREA_DIR)
+	@for entry in hsr_top_100mhz_lp:2_place hsr_top_100mhz_lp:5_final hsr_top_100mhz_compact:2_place hsr_top_100mhz_compact:5_final; do \
+	  block=$${entry%%:*}; stage=$${entry#*:}; \
+	  $(call flow_env,$$block) STRIP_DEF=$(PNR_ROOT)/$$block/$$stage.def STRIP_TSV=$(COMPACT_AREA_DIR)/$$block.$$stage.tsv \
+	    $(PNR) scripts/strip_area.tcl > $(COMPACT_AREA_DIR)/$$block.$$stage.log 2>&1 || \
+	    { tail -n 5 $(COMPACT_AREA_DIR)/$$block.$$stage.log; exit 1; }; \
+	  echo "compact-area: $(COMPACT_AREA_DIR)/$$block.$$stage.tsv"; \
+	done
+
+.PHONY: compact-area
+
+# The hand-off of release 4.0 reads the new blocks with the grade's
+# constraint sets, lists the pins of both levels against release 3.0, where
+# each keeps its edge, layer and order along the edge while positions
+# follow the outline, adds a spare table for each level, and the power and
+# area tables against 3.0.
+COMPACT_POWER_TABLE := $(COMPACT_DIR)/power_against_3.0.tsv
+COMPACT_AREA_TABLE := $(COMPACT_DIR)/area_against_3.0.tsv
+COMPACT_HANDOFF_SETTINGS = $(COMPACT_CHECK_SETTINGS) HANDOFF_PART_BLOCK=hsr_part_100mhz_compact \
+  HANDOFF_TOP_BLOCK=hsr_top_100mhz_compact HANDOFF_PART_SDC=hsr_part_100mhz HANDOFF_TOP_SDC=hsr_top_100mhz \
+  HANDOFF_PIN_CHECK=against HANDOFF_PIN_RELEASE=3.0 HANDOFF_PIN_ORDER=1 HANDOFF_SPARES=1 \
+  HANDOFF_PIN_DEFS="$(LP_TOP_LAYOUT)/5_final.def $(LP_PART_LAYOUT)/5_final.def" \
+  HANDOFF_EXTRA="$(COMPACT_POWER_TABLE):power_against_3.0.tsv $(COMPACT_AREA_TABLE):area_against_3.0.tsv"
+
+handoff-compact handoff-arrival-compact handoff-bad-inputs-compact: %-compact:
+	@$(MAKE) --no-print-directory $* $(COMPACT_HANDOFF_SETTINGS)
+
+# the clock arrival of both releases side by side, from the arrival logs of
+# their hand-offs (make handoff-arrival-lp and handoff-arrival-compact)
+COMPACT_ARRIVAL_TABLE := $(BUILD)/handoff-logs-compact/arrival_against_3.0.tsv
+
+compact-arrival-table:
+	@status=0; \
+	{ echo "# generated by make compact-arrival-table from the arrival logs of the hand-offs of releases 3.0 and 4.0"; \
+	  printf 'corner\tclock\trelease_3.0_late_ns\trelease_4.0_late_ns\tchange_ns\n'; } > $(COMPACT_ARRIVAL_TABLE); \
+	for corner in ss tt ff; do \
+	  for clock in clk cfg_clk; do \
+	    before=$$(awk -v c=$$clock: '$$1 == "arrival" && $$3 == c { print $$4 }' $(BUILD)/handoff-logs-lp/arrival.$$corner.log 2>/dev/null); \
+	    after=$$(awk -v c=$$clock: '$$1 == "arrival" && $$3 == c { print $$4 }' $(BUILD)/handoff-logs-compact/arrival.$$corner.log 2>/dev/null); \
+	    if [ -z "$$before" ] || [ -z "$$after" ]; then echo "compact-arrival-table: no $$clock arrival at $$corner in one of the logs"; status=1; continue; fi; \
+	    printf '%s\t%s\t%s\t%s\t%+.3f\n' $$corner $$clock $$before $$after $$(echo "$$after - $$before" | bc -l) >> $(COMPACT_ARRIVAL_TABLE); \
+	  done; \
+	done; \
+	cat $(COMPACT_ARRIVAL_TABLE); exit $$status
+
+.PHONY: handoff-compact handoff-arrival-compact handoff-bad-inputs-compact compact-arrival-table
+
+# power of both levels against release 3.0, from the sign-off runs and the
+# flow's reports on the final layouts
+COMPACT_SIGNOFF_DIR ?= $(BUILD)/signoff
+
+$(COMPACT_POWER_TABLE): scripts/power_table.py FORCE
+	@for block in hsr_part_100mhz_lp hsr_top_100mhz_lp hsr_part_100mhz_compact hsr_top_100mhz_compact; do \
+	  $(MAKE) --no-print-directory power-report POWER_BLOCK=$$block POWER_STAGE=5_final > /dev/null || exit 1; \
+	done
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/power_table.py $@ \
+	  partition:$(POWER_ROOT)/hsr_part_100mhz_lp/5_final:$(COMPACT_SIGNOFF_DIR)/hsr_part_100mhz_lp/report.json:$(POWER_ROOT)/hsr_part_100mhz_compact/5_final:$(COMPACT_SIGNOFF_DIR)/hsr_part_100mhz_compact/report.json \
+	  top:$(POWER_ROOT)/hsr_top_100mhz_lp/5_final:$(COMPACT_SIGNOFF_DIR)/hsr_top_100mhz_lp/report.json:$(POWER_ROOT)/hsr_top_100mhz_compact/5_final:$(COMPACT_SIGNOFF_DIR)/hsr_top_100mhz_compact/report.json
+
+power-table-compact: $(COMPACT_POWER_TABLE)
+
+.PHONY: power-table-compact
+
+# the area table of the hand-off, from the final layouts of both releases
+$(COMPACT_AREA_TABLE): scripts/area_table.py compact-area
+	@$(PYTHON) scripts/area_table.py $(COMPACT_AREA_DIR)/hsr_top_100mhz_lp.5_final.tsv \
+	  $(COMPACT_AREA_DIR)/hsr_top_100mhz_compact.5_final.tsv $@ release_3.0 release_4.0
+
+area-table-compact: $(COMPACT_AREA_TABLE)
+
+.PHONY: area-table-compact

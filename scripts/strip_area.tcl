@@ -1,0 +1,164 @@
+# Area of the top by strip and by unit, from a layout of the top:
+#
+#   STRIP_DEF=5_final.def STRIP_TSV=out.tsv ROUTER strip_area.tcl
+#
+# in the flow's environment of a top block (FLOW_BLOCK and the rest). The
+# strips are found from the layout's own objects: the partitions (blocks
+# other than the SRAMs) along the south edge and the SRAM row above them.
+#   west, east      beside the partition row, up to the partitions' top
+#   channels        between the partitions
+#   middle          from the partitions' top to the SRAMs' bottom edge
+#   gaps            the SRAM row's gaps, the two at its ends included
+#   loader          from the SRAMs' top edge to the core's
+# A cell counts in the strip that holds its centre. For each strip the TSV
+# gives its area, the area of its logic cells (taps, fill, decap and
+# diodes apart), of its taps and of the rest, and the logic's share of the
+# strip; then the logic cell area of each unit (the first level of the
+# instance name; cells of the top level itself, such as the clock tree,
+# repair buffers and spares, as "(top)") in each strip.
+source [file join [file dirname [info script]] .. flow lib flow.tcl]
+flow::start strip_area
+
+set def [flow::env STRIP_DEF]
+set tsv [flow::env STRIP_TSV]
+if {![file exists $def]} {
+  flow::fail "strip area: $def is missing"
+}
+flow::read_kit {}
+read_def $def
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+set parts {}
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set entry [list [flow::um [$box xMin]] [flow::um [$box yMin]] [flow::um [$box xMax]] [flow::um [$box yMax]]]
+  if {[string match sky130_sram_* [[$inst getMaster] getName]]} {
+    lappend srams $entry
+  } else {
+    lappend parts $entry
+  }
+}
+if {[llength $parts] != 4 || [llength $srams] != 4} {
+  flow::fail "strip area: expected 4 partitions and 4 SRAMs, found [llength $parts] and [llength $srams]"
+}
+set parts [lsort -real -index 0 $parts]
+set srams [lsort -real -index 0 $srams]
+set x0 [flow::um [$core xMin]]
+set y0 [flow::um [$core yMin]]
+set x1 [flow::um [$core xMax]]
+set y1 [flow::um [$core yMax]]
+set part_top 0
+foreach box $parts {
+  set part_top [expr {max($part_top, [lindex $box 3])}]
+}
+set sram_bottom $y1
+set sram_top 0
+foreach box $srams {
+  set sram_bottom [expr {min($sram_bottom, [lindex $box 1])}]
+  set sram_top [expr {max($sram_top, [lindex $box 3])}]
+}
+
+# strips as lists of boxes
+set strips [dict create]
+dict set strips west [list [list $x0 $y0 [lindex $parts 0 0] $part_top]]
+dict set strips channels {}
+for {set i 0} {$i < 3} {incr i} {
+  dict lappend strips channels [list [lindex $parts $i 2] $y0 [lindex $parts [expr {$i + 1}] 0] $part_top]
+}
+dict set strips east [list [list [lindex $parts end 2] $y0 $x1 $part_top]]
+dict set strips middle [list [list $x0 $part_top $x1 $sram_bottom]]
+set edges [list $x0]
+foreach box $srams {
+  lappend edges [lindex $box 0] [lindex $box 2]
+}
+lappend edges $x1
+dict set strips gaps {}
+foreach {left right} $edges {
+  dict lappend strips gaps [list $left $sram_bottom $right $sram_top]
+}
+dict set strips loader [list [list $x0 $sram_top $x1 $y1]]
+set order {west channels east middle gaps loader}
+
+proc strip_of {x y} {
+  foreach name $::order {
+    foreach box [dict get $::strips $name] {
+      lassign $box bx0 by0 bx1 by1
+      if {$x >= $bx0 && $x < $bx1 && $y >= $by0 && $y < $by1} {
+        return $name
+      }
+    }
+  }
+  return ""
+}
+
+foreach name $order {
+  set strip_area($name) 0.0
+  foreach box [dict get $strips $name] {
+    lassign $box bx0 by0 bx1 by1
+    set strip_area($name) [expr {$strip_area($name) + ($bx1 - $bx0) * ($by1 - $by0)}]
+  }
+  foreach kind {logic taps other} {
+    set area($name,$kind) 0.0
+  }
+}
+set units [dict create]
+set outside 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [flow::um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [flow::um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set strip [strip_of $x $y]
+  if {$strip eq ""} {
+    incr outside
+    continue
+  }
+  set cell_area [expr {[flow::um [$master getWidth]] * [flow::um [$master getHeight]]}]
+  set name [$master getName]
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    set kind taps
+  } elseif {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [regexp {__(fill|decap|diode)} $name]} {
+    set kind other
+  } else {
+    set kind logic
+    set parts_of_name [split [string map {\\ {}} [$inst getName]] ./]
+    set unit [expr {[llength $parts_of_name] > 1 ? [lindex $parts_of_name 0] : "(top)"}]
+    set key "$unit\t$strip"
+    set unit_area($key) [expr {[info exists unit_area($key)] ? $unit_area($key) + $cell_area : $cell_area}]
+  }
+  set area($strip,$kind) [expr {$area($strip,$kind) + $cell_area}]
+}
+if {$outside > 0} {
+  flow::fail "strip area: $outside cells lie in no strip"
+}
+
+set channel [open $tsv w]
+puts $channel "# generated by scripts/strip_area.tcl from $def"
+puts $channel [format "die\t%.2f\t%.2f\t%.0f" [flow::um [$die dx]] [flow::um [$die dy]] \
+  [expr {[flow::um [$die dx]] * [flow::um [$die dy]]}]]
+puts $channel [format "heights\tpartitions %.2f\tmiddle %.2f\tSRAMs %.2f\tloader %.2f" \
+  [expr {$part_top - $y0}] [expr {$sram_bottom - $part_top}] [expr {$sram_top - $sram_bottom}] [expr {$y1 - $sram_top}]]
+puts $channel "strip\tarea_um2\tlogic_um2\ttaps_um2\tother_um2\tlogic_share"
+set total 0.0
+foreach name $order {
+  set line [format "%s\t%.0f\t%.0f\t%.0f\t%.0f\t%.3f" $name $strip_area($name) $area($name,logic) \
+    $area($name,taps) $area($name,other) [expr {$area($name,logic) / $strip_area($name)}]]
+  puts $channel $line
+  puts "strip area: $line"
+  set total [expr {$total + $area($name,logic)}]
+}
+puts $channel "unit\tstrip\tlogic_um2"
+foreach key [lsort [array names unit_area]] {
+  puts $channel [format "%s\t%.0f" $key $unit_area($key)]
+}
+close $channel
+puts [format "strip area: %.0f um2 of logic cells in the strips, written to %s" $total $tsv]

@@ -1,0 +1,67 @@
+include = "signoff/hsr_top_100mhz_compact.limits.toml"
+design = "build/compact/design.json"
+
+[vars]
+layout = "build/pnr/hsr_top_100mhz_compact/5_final"
+
+[files]
+synth = "build/synth/hsr_top_100mhz_lp/hsr_top.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hsr_top_100mhz.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hsr_top_100mhz.shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/pnr/hsr_top_100mhz_compact/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[macro]]
+name = "hsr_part"
+lef = "build/pnr/hsr_part_100mhz_compact/views/hsr_part.lef"
+gds = "build/pnr/hsr_part_100mhz_compact/views/hsr_part.gds"
+lib = { slow = "build/pnr/hsr_part_100mhz_compact/views/hsr_part_ss.lib", typical = "build/pnr/hsr_part_100mhz_compact/views/hsr_part_tt.lib", fast = "build/pnr/hsr_part_100mhz_compact/views/hsr_part_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout flow; the RTL holds the scan ports with the top's own outputs tied low"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted and released through a two-flop synchronizer in their own clock domain"
+
+# register bridge, a four-phase handshake of levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge/request", "u_cfg_bridge/acknowledge"]
+reason = "request and acknowledge levels into two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge/access_write", "u_cfg_bridge/access_address*", "u_cfg_bridge/access_wdata*"]
+reason = "held from the start of an access until the acknowledge returns; the core reads them only while the synchronized request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge/core_rdata*"]
+reason = "loaded before the acknowledge rises and held until the next access; the register port takes it only after the synchronized acknowledge"
+
+# SIG_TILE takes bits 31 and 12:0, and no register field lies in between
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]"]
+reason = "no register field lies in cfg_wdata[30:13], so the bridge holds only bits 31 and 12:0"
+
+[[timing.macro_pin]]
+name = ["u_store/u_sram*/u_macro/addr0*", "u_store/u_sram*/u_macro/addr1*", "u_store/u_sram*/u_macro/wmask0*"]
+reason = "the SRAM's 0.04 ns slew limit on its address and mask pins lies below what any cell of the kit drives; the constraint set holds them to 0.5 ns"
