@@ -125,6 +125,12 @@ help:
 	@echo "             equiv-part-lp, signoff-ci-lp, signoff-early-lp, floorplan-check-lp, lp-bad-power-config,"
 	@echo "             lp-bad-power-window, power-report, power-bad-inputs, power-table-lp, lock-mutants, lock-read,"
 	@echo "             lp-leaf-maps, make handoff-lp HANDOFF_RUN=name (pins listed against release 2.2)"
+	@echo "release 4.0: make compact-source, make layout-STAGE BLOCK=hsr_part_100mhz_compact|hsr_top_100mhz_compact,"
+	@echo "             own-checks-compact, flat-compact, flat-record-compact, worst-paths-compact, spare-check-compact,"
+	@echo "             port-skew-compact, hold-rule-compact, hold-rule-bad-fork-compact, hold-rule-bad-trunk-compact,"
+	@echo "             equiv-part-compact, signoff-ci-compact, signoff-early-compact, floorplan-check-compact,"
+	@echo "             floorplan-bad-outline-compact, compact-area, area-table-compact, power-table-compact,"
+	@echo "             compact-bad-power-config, make handoff-compact HANDOFF_RUN=name (pins listed against release 3.0)"
 	@echo "CI:          make ci (what .ci/run calls)"
 	@echo "options:     THREADS=N (default 3), BUILD and PNR_ROOT for another build folder"
 
@@ -251,29 +257,37 @@ signoff:
 	$(MAKE) synth-lp
 	$(MAKE) $(PNR_ROOT)/hsr_part_100mhz_lp/5_final.gds $(PNR_ROOT)/hsr_part_100mhz_lp/views/done
 	$(MAKE) $(PNR_ROOT)/hsr_top_100mhz_lp/5_final.gds $(PNR_ROOT)/hsr_top_100mhz_lp/views/done
+	$(MAKE) compact-source
+	$(MAKE) $(PNR_ROOT)/hsr_part_100mhz_compact/5_final.gds $(PNR_ROOT)/hsr_part_100mhz_compact/views/done
+	$(MAKE) $(PNR_ROOT)/hsr_top_100mhz_compact/5_final.gds $(PNR_ROOT)/hsr_top_100mhz_compact/views/done
 	@status=0; \
 	for config in hsr_part hsr_top hsr_top_eco1 hsr_part_100mhz hsr_top_100mhz hsr_top_100mhz_eco2 \
-	    hsr_part_100mhz_lp hsr_top_100mhz_lp; do \
+	    hsr_part_100mhz_lp hsr_top_100mhz_lp hsr_part_100mhz_compact hsr_top_100mhz_compact; do \
 	  $(SIGNOFF_RUN) signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	for check in own-checks flat flat-record worst-paths own-checks-eco1 flat-eco1 flat-record-eco1 worst-paths-eco1 \
 	    eco1-frozen-check grade100-bench-equal own-checks-grade100 flat-grade100 flat-record-grade100 \
 	    worst-paths-grade100 spare-check-grade100 own-checks-eco2 flat-eco2 flat-record-eco2 worst-paths-eco2 \
 	    spare-check-eco2 eco2-masks eco2-checks eco2-bad-lock own-checks-lp flat-lp flat-record-lp worst-paths-lp \
-	    spare-check-lp port-skew-lp port-skew-bad-lp lp-bad-power-window power-table-lp; do \
+	    spare-check-lp port-skew-lp port-skew-bad-lp lp-bad-power-window power-table-lp \
+	    own-checks-compact flat-compact flat-record-compact worst-paths-compact spare-check-compact \
+	    port-skew-compact port-skew-bad-compact hold-rule-compact hold-rule-bad-trunk-compact \
+	    power-table-compact area-table-compact; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	for block in hsr_part hsr_top hsr_part_100mhz hsr_top_100mhz hsr_part_100mhz_lp hsr_top_100mhz_lp; do \
+	for block in hsr_part hsr_top hsr_part_100mhz hsr_top_100mhz hsr_part_100mhz_lp hsr_top_100mhz_lp \
+	    hsr_part_100mhz_compact hsr_top_100mhz_compact; do \
 	  $(MAKE) --no-print-directory layout-check BLOCK=$$block || status=1; \
 	done; \
 	exit $$status
 
 # CI runs each check, goes on past a failure and fails at the end
-# CI runs the checks of release 3.0 and the lock. Those of the released
+# CI runs the checks of release 4.0 and the lock. Those of the released
 # levels run in make signoff (README, section Tests).
-CI_CHECKS := tools-check signoff-ci-lp layout-place-lp equiv-part-lp signoff-early-lp floorplan-check-lp \
-  floorplan-bad-outline-lp spare-check-placed-lp spare-bad-inputs-lp own-fault-clear-lp own-bad-fault-clear \
-  lock-mutants lock-mutants-bad lock-read lock-read-bad lp-bad-power-config
+CI_CHECKS := tools-check signoff-ci-compact layout-place-compact equiv-part-compact signoff-early-compact \
+  floorplan-check-compact floorplan-bad-outline-compact spare-check-placed-compact spare-bad-inputs-compact \
+  hold-rule-bad-fork-compact own-fault-clear-lp own-bad-fault-clear lock-mutants lock-mutants-bad lock-read \
+  lock-read-bad lp-bad-power-config compact-bad-power-config
 
 ci:
 	@passed=0; failed=0; \

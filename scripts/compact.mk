@@ -236,7 +236,7 @@ compact-arrival-table:
 	    before=$$(awk -v c=$$clock: '$$1 == "arrival" && $$3 == c { print $$4 }' $(BUILD)/handoff-logs-lp/arrival.$$corner.log 2>/dev/null); \
 	    after=$$(awk -v c=$$clock: '$$1 == "arrival" && $$3 == c { print $$4 }' $(BUILD)/handoff-logs-compact/arrival.$$corner.log 2>/dev/null); \
 	    if [ -z "$$before" ] || [ -z "$$after" ]; then echo "compact-arrival-table: no $$clock arrival at $$corner in one of the logs"; status=1; continue; fi; \
-	    printf '%s\t%s\t%s\t%s\t%+.3f\n' $$corner $$clock $$before $$after $$(echo "$$after - $$before" | bc -l) >> $(COMPACT_ARRIVAL_TABLE); \
+	    awk -v c=$$corner -v k=$$clock -v b=$$before -v a=$$after 'BEGIN { printf "%s\t%s\t%s\t%s\t%+.3f\n", c, k, b, a, a - b }' >> $(COMPACT_ARRIVAL_TABLE); \
 	  done; \
 	done; \
 	cat $(COMPACT_ARRIVAL_TABLE); exit $$status
@@ -268,3 +268,32 @@ $(COMPACT_AREA_TABLE): scripts/area_table.py compact-area
 area-table-compact: $(COMPACT_AREA_TABLE)
 
 .PHONY: area-table-compact
+
+# The configurations of release 4.0 set no power figure of their own either:
+# release 3.0's check on copies of them.
+compact-bad-power-config:
+	@$(MAKE) --no-print-directory lp-bad-power-config LP_CONFIGS="$(COMPACT_CONFIGS)"
+
+.PHONY: compact-bad-power-config
+
+# Global-route overflow of both routed levels by strip, and its pictures for
+# doc/images, from the route stage's congestion reports. The inputs are
+# checked rather than made, so that make never starts a layout stage here.
+COMPACT_PART_WH := 466.9,448.8
+COMPACT_SRAM_WH := 479.78,397.5
+
+compact-congestion:
+	@for input in $(COMPACT_PART_LAYOUT)/4_route.def $(COMPACT_PART_LAYOUT)/reports/4_route.congestion.rpt \
+	    $(COMPACT_TOP_LAYOUT)/4_route.def $(COMPACT_TOP_LAYOUT)/reports/4_route.congestion.rpt; do \
+	  test -f $$input || { echo "FAIL compact-congestion: $$input not found"; exit 1; }; \
+	done
+	@mkdir -p doc/images $(COMPACT_DIR)
+	@$(PYTHON) scripts/congestion_strips.py $(COMPACT_TOP_LAYOUT)/4_route.def $(COMPACT_TOP_LAYOUT)/reports/4_route.congestion.rpt \
+	  $(COMPACT_PART_WH) $(COMPACT_SRAM_WH) $(COMPACT_DIR)/congestion_top.tsv | grep -v ' 0 edges'
+	@$(PYTHON) scripts/congestion_map.py $(COMPACT_PART_LAYOUT)/4_route.def $(COMPACT_PART_LAYOUT)/reports/4_route.congestion.rpt \
+	  700 doc/images/hsr_part_100mhz_compact_congestion.png
+	@$(PYTHON) scripts/congestion_map.py $(COMPACT_TOP_LAYOUT)/4_route.def $(COMPACT_TOP_LAYOUT)/reports/4_route.congestion.rpt \
+	  1400 doc/images/hsr_top_100mhz_compact_congestion.png hsr_part:$(COMPACT_PART_WH) \
+	  sky130_sram_1kbyte_1rw1r_32x256_8:$(COMPACT_SRAM_WH)
+
+.PHONY: compact-congestion
