@@ -78,14 +78,32 @@ compact_floorplan_check = $(call flow_env,$(1)) CHECK_STAGE=floorplan $(3) $(PNR
 
 floorplan-check-compact: $(COMPACT_PART_LAYOUT)/2_place.odb $(COMPACT_TOP_LAYOUT)/1_floorplan.odb
 	@status=0; \
-	for block in hsr_part_100mhz_compact hsr_top_100mhz_compact; do \
-	  echo "floorplan check: $$block, floorplan stage"; \
-	  log=$(PNR_ROOT)/$$block/logs/check_floorplan_stage.log; \
-	  $(call compact_floorplan_check,$$block,$$log,) || status=1; \
-	  grep -E '^(ok|MISS|check_floorplan):' $$log || tail -n 5 $$log; \
-	done; \
+	$(foreach block,hsr_part_100mhz_compact hsr_top_100mhz_compact, \
+	  echo "floorplan check: $(block), floorplan stage"; \
+	  log=$(PNR_ROOT)/$(block)/logs/check_floorplan_stage.log; \
+	  $(call compact_floorplan_check,$(block),$$log,) || status=1; \
+	  grep -E '^(ok|MISS|check_floorplan):' $$log || tail -n 5 $$log;) \
 	$(MAKE) --no-print-directory layout-check BLOCK=hsr_part_100mhz_compact || status=1; \
 	exit $$status
+
+# $(call compact_bad_outline,BLOCK,FIELD,SCALE,MISS_LINE): the block's
+# floorplan with one field of its DIEAREA scaled, which the check must fail
+# with the given line
+compact_bad_outline = bad=$(COMPACT_BAD_OUTLINE)/$(1).def; log=$(COMPACT_BAD_OUTLINE)/$(1).log; \
+  awk -v field=$(2) -v scale=$(3) '/^DIEAREA \( 0 0 \) \( [0-9]+ [0-9]+ \) ;$$/ { $$field = int($$field * scale) } { print }' \
+    $(PNR_ROOT)/$(1)/1_floorplan.def > $$bad; \
+  if cmp -s $(PNR_ROOT)/$(1)/1_floorplan.def $$bad; then \
+    echo "FAIL floorplan-bad-outline-compact: no rectangular DIEAREA in $(1)'s floorplan"; status=1; \
+  else \
+    echo "floorplan check: $(1) with its die stretched by $(3)"; \
+    if $(call compact_floorplan_check,$(1),$$log,CHECK_FLOORPLAN_DEF=$$bad); then \
+      echo "MISS: the floorplan check passed $(1)'s stretched outline"; status=1; \
+    elif grep -q "^MISS: $(4)" $$log; then \
+      echo "ok: the floorplan check fails on $(1)'s stretched outline: $$(grep -m 1 "^MISS: $(4)" $$log)"; \
+    else \
+      echo "MISS: the floorplan check failed $(1)'s stretched outline without a '$(4)' line"; tail -n 5 $$log; status=1; \
+    fi; \
+  fi;
 
 # Stretched outlines: the partition a tenth taller, which the die-area line
 # must miss, and the top a sixth wider, which the aspect-ratio line must miss.
@@ -94,23 +112,8 @@ COMPACT_BAD_OUTLINE := $(BUILD)/floorplan-bad/outline-compact
 floorplan-bad-outline-compact: $(COMPACT_PART_LAYOUT)/1_floorplan.odb $(COMPACT_TOP_LAYOUT)/1_floorplan.odb
 	@rm -rf $(COMPACT_BAD_OUTLINE) && mkdir -p $(COMPACT_BAD_OUTLINE)
 	@status=0; \
-	for entry in hsr_part_100mhz_compact:8:1.1:"die area" hsr_top_100mhz_compact:7:1.17:"die aspect ratio"; do \
-	  block=$${entry%%:*}; rest=$${entry#*:}; field=$${rest%%:*}; rest=$${rest#*:}; scale=$${rest%%:*}; line=$${rest#*:}; \
-	  bad=$(COMPACT_BAD_OUTLINE)/$$block.def; \
-	  awk -v field=$$field -v scale=$$scale '/^DIEAREA \( 0 0 \) \( [0-9]+ [0-9]+ \) ;$$/ { $$field = int($$field * scale) } { print }' \
-	    $(PNR_ROOT)/$$block/1_floorplan.def > $$bad; \
-	  if cmp -s $(PNR_ROOT)/$$block/1_floorplan.def $$bad; then \
-	    echo "FAIL floorplan-bad-outline-compact: no rectangular DIEAREA in $$block's floorplan"; status=1; continue; fi; \
-	  echo "floorplan check: $$block with its die stretched by $$scale"; \
-	  log=$(COMPACT_BAD_OUTLINE)/$$block.log; \
-	  if $(call compact_floorplan_check,$$block,$$log,CHECK_FLOORPLAN_DEF=$$bad); then \
-	    echo "MISS: the floorplan check passed $$block's stretched outline"; status=1; \
-	  elif grep -q "^MISS: $$line" $$log; then \
-	    echo "ok: the floorplan check fails on $$block's stretched outline: $$(grep -m 1 "^MISS: $$line" $$log)"; \
-	  else \
-	    echo "MISS: the floorplan check failed $$block's stretched outline without a '$$line' line"; tail -n 5 $$log; status=1; \
-	  fi; \
-	done; \
+	$(foreach entry,hsr_part_100mhz_compact:8:1.1:die_area hsr_top_100mhz_compact:7:1.17:die_aspect_ratio, \
+	  $(call compact_bad_outline,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry))),$(subst _, ,$(word 4,$(subst :, ,$(entry)))))) \
 	exit $$status
 
 .PHONY: layout-place-compact floorplan-check-compact floorplan-bad-outline-compact
@@ -163,11 +166,10 @@ port-skew-bad-compact: $(COMPACT_PART_LAYOUT)/5_final.odb
 # placed partition, and a delay cell on res_ready's trunk, on the routed top.
 hold-rule-compact: $(COMPACT_PART_LAYOUT)/5_final.odb $(COMPACT_TOP_LAYOUT)/5_final.odb
 	@status=0; \
-	for block in hsr_part_100mhz_compact hsr_top_100mhz_compact; do \
-	  log=$(PNR_ROOT)/$$block/logs/hold_rule.log; mkdir -p $$(dirname $$log); \
-	  $(call flow_env,$$block) HOLD_RULE_STAGE=5_final $(PNR) scripts/hold_rule.tcl > $$log 2>&1 || status=1; \
-	  grep -E '^(ok|MISS|hold rule:|FLOW-FAIL)' $$log | head -n 12; \
-	done; \
+	$(foreach block,hsr_part_100mhz_compact hsr_top_100mhz_compact, \
+	  log=$(PNR_ROOT)/$(block)/logs/hold_rule.log; mkdir -p $(PNR_ROOT)/$(block)/logs; \
+	  $(call flow_env,$(block)) HOLD_RULE_STAGE=5_final $(PNR) scripts/hold_rule.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(ok|MISS|hold rule:|FLOW-FAIL)' $$log | head -n 12;) \
 	exit $$status
 
 # $(call hold_rule_bad,BLOCK,STAGE,KIND)
@@ -297,3 +299,17 @@ compact-congestion:
 	  sky130_sram_1kbyte_1rw1r_32x256_8:$(COMPACT_SRAM_WH)
 
 .PHONY: compact-congestion
+
+# the top's clock leaves, for doc/images, from its final DEF
+COMPACT_LEAF_LEFS := $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef $(COMPACT_TOP_LAYOUT)/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+  $(COMPACT_PART_LAYOUT)/views/hsr_part.lef
+
+compact-leaf-map:
+	@for input in $(COMPACT_TOP_LAYOUT)/5_final.def $(COMPACT_LEAF_LEFS); do \
+	  test -f $$input || { echo "FAIL compact-leaf-map: $$input not found"; exit 1; }; \
+	done
+	@mkdir -p doc/images $(COMPACT_DIR)
+	@$(PYTHON) scripts/leaf_map.py hsr_top_100mhz_compact $(COMPACT_TOP_LAYOUT)/5_final.def 1600 \
+	  doc/images/hsr_top_100mhz_compact_leaves.png $(COMPACT_LEAF_LEFS) 2>&1 | tee $(COMPACT_DIR)/leaf_map.txt
+
+.PHONY: compact-leaf-map

@@ -22,9 +22,10 @@ if {$round == 3 || $round == 4} {
 # the size that leaves the most setup slack into and out of its registers
 # at ss. Clock delay buffers of 0.3 ns or more made these registers the
 # latest of the domain and took the core-domain skew to 0.854 ns (run
-# compact-4), so the choice is between clkbuf_1 and clkbuf_2. The z product
-# gate takes the same, since its capture from partial_z then came out worst
-# (+0.153 ns, run compact-6) with 0.7 ns to spare behind it. Hold into them is met by the scan paths into their SCD pins,
+# compact-4), so the choice is between clkbuf_1 and clkbuf_2. The same on
+# the z product gate, whose capture from partial_z then came out worst
+# (+0.153 ns, run compact-6), gave the routes of every round a new start
+# and left +0.099 ns flat (run compact-7). Hold into them is met by the scan paths into their SCD pins,
 # which the next round's hold repair pads.
 proc gated_register_slack {gate} {
   set clock_pins {}
@@ -41,7 +42,7 @@ proc gated_register_slack {gate} {
 
 if {$round == 1} {
   set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
-  foreach name {u_e0_c_gate u_e1_c_gate u_e2_c_hi_gate u_e2_c_lo_gate u_product_z_gate} {
+  foreach name {u_e0_c_gate u_e1_c_gate u_e2_c_hi_gate u_e2_c_lo_gate} {
     set gate u_loader/$name.u_cell
     set inst [$block findInst $gate]
     if {$inst eq "NULL"} {

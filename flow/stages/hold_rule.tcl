@@ -66,32 +66,41 @@ proc flow::load_name {object} {
   return "[[$object getInst] getName]/[[$object getMTerm] getName]"
 }
 
-# Nets of the named input ports and of the plain buffers that carry them
-# on, up to the first fork into logic: a hold cell there delays every load
-# of the port, whatever their slack.
+# Nets of the named input ports up to their first fork: from the port, each
+# net with a single load that is a buffer or delay cell leads on to that
+# cell's output net. A hold cell whose input is such a net stands before
+# the fork and delays every load of the port, whatever their slack.
 proc flow::port_trunk_nets {ports} {
   set trunk [dict create]
   set block [ord::get_db_block]
-  set nets {}
   foreach port $ports {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       flow::fail "hold rule: port $port has no net"
     }
-    lappend nets [$bterm getNet]
-  }
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    dict set trunk [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && ![regexp {^hold[0-9]+$} [$inst getName]] \
-          && [regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
-        lassign [flow::hold_cell_nets $inst] - out_net
-        if {$out_net ne "" && ![dict exists $trunk [$out_net getName]]} {
-          lappend nets $out_net
+    set net [$bterm getNet]
+    while {$net ne ""} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
         }
       }
+      set next ""
+      if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]} {
+          lassign [flow::hold_cell_nets $inst] - out_net
+          if {$out_net ne "" && ![dict exists $trunk [$out_net getName]]} {
+            set next $out_net
+          }
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      dict set trunk [$net getName] 1
+      set net $next
     }
   }
   return $trunk
@@ -120,7 +129,7 @@ proc flow::hold_fork_misses {limit {ports {}}} {
         lappend loads $bterm
       }
     }
-    if {[llength $loads] < 2} {
+    if {[llength $loads] < 2 && !$on_trunk} {
       continue
     }
     set critical {}
