@@ -324,3 +324,33 @@ The plan's section on the power recovery of release 3.0 was reviewed by working 
      - The plan's buffer counts at the top were wrong; much of each level's figure is out of reach of the levers; release 2.2 has no placement or tree of its own; the settings of release 3.0 must stay out of the stages of releases 1.0 to 2.2.
      - The record Power recovery gives the reachable share first and compares the stages with those of release 2.1. The new settings are files of the new blocks, and the router options that they need are set in the hooks only where a block asks for them.
      - The record Power recovery. The release run rebuilds releases 1.0, 1.1, 2.1 and 2.2 equal by SHA-256 to release22-1: run release30-1.
+
+Compact top, release 4.0
+------------------------
+
+The plan's section on the compact top of release 4.0 was reviewed by working the outlines through the floorplan, region and pin scripts, the grade's floorplan record, the README's figures and the power record, before the new blocks were laid out. Cases A1 and A2 come from that review, and its further notes are the last row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - cover
+   * - A1
+     - high
+     - A first outline set the partition at 180,000 um2, a 59% start for its 100,300 um2 of cells, scan flops and taps, against the requirements' starting utilization of 50%. With the band's 37 rows kept, the rows above it would go from about 57% to 70% at placement and about 80% routed, where release 3.0 already left 3 gcell edges over.
+     - The partition keeps its area and its 50% start and is reshaped to the SRAM row's width: 991 sites by 161 rows, 466.90 x 448.80 um, 209,545 um2. The area comes from the top alone.
+     - The floorplan check of the compact partition on its floorplan stage and placed (``make floorplan-check-compact``, in CI): 209,545 um2 against at most 212,000, 49.5% at the floorplan. Its CI run through global placement with the equivalence proof (``make layout-place-compact``, ``make equiv-part-compact``). Global-route overflow above the band at the route stage against release 3.0's (record Compact top).
+   * - A2
+     - medium
+     - The top's arithmetic did not close: the plan's example outline came to 2,300,200 um2 over its own goal, the script's grids leave a row of slack either way, the fenced boundary columns, the FIFO fence and the capture rows put the SRAM row 168 to 177 um above the partitions, and release 3.0's SRAM gaps are 94.4 um, not 60.
+     - The goal is 2,450,000 um2, aiming at about 2,400,000. The outline is worked through the grids (Specification, section Release 4.0: compact top), the gaps come to 60.5 um (30.3 um at the ends), the FIFO fence is laid flatter, and the spare islands follow the outline.
+     - The floorplan check's die-area and aspect-ratio lines on the top's floorplan stage, which fail on a stretched outline (``make floorplan-bad-outline-compact``, in CI). Global-route overflow in the loader strip and the SRAM gaps for every try before any detailed route (record Compact top). The spare check's distances on both routed levels (``make spare-check-compact``).
+   * - note
+     - low
+     - Power ceilings at release 3.0's figures left 2 to 3 uW of room while a partition swap alone moved the top by 0.67 mW; the partition's tree should stay the grade's; the floorplan check lacked the aspect ratio the plan named; the broadcast stage stays fenced over each partition; an area setting in synthesis would change the netlists; the limits' cell-area figure excludes scan flops and taps.
+     - The power ceilings are 2% over release 3.0's. The partition keeps the grade's tree, the floorplan check gains ``floorplan_aspect``, and the blocks read release 3.0's netlists.
+     - Sign-off's goals check of both configurations in the release run; the floorplan check's aspect-ratio line and its bad outline.

@@ -874,3 +874,56 @@ top IR drop (sign-off)                                          0.118 %         
 The top's setup at sign-off is back above release 2.0's +0.277 ns. Its loss in release 2.1 came from the loader's beat gate on a leaf that drove 232 fF at 0.363 ns of slew, and the leaves now aim at 0.2 ns (the largest slew at a register came to 184 ps in the tree stage). The ``res_ready`` paths gained 1.17 and 0.74 ns against release 2.2, where a hold delay cell (``hold45086``, a ``dlygate4sd1_1``) stood on the ``res_ready`` net beside the signature's store gate. No hold cell stands on that net in release 3.0, but no rule of the flow keeps one off it: the hold repair of this layout did not put one there. Flat setup lost 0.070 ns: its worst path runs from ``u_loader/product_y[0]`` through three full adders to ``u_loader/rec_d_c[24]``, whose gated leaf now reaches the capture register 0.63 ns before the launch register's (clock network 3.858 against 4.486 ns at ss).
 
 The top's own logic falls by 0.46 mW (2.2%), against the 2.11 mW of the goal, and the partition not at all, against 0.96 mW. By the flow's report the top's repair buffers gave 0.26 mW to the sizing stage, its other logic 0.09 mW and its clock tree 0.09 mW. The arrival of ``clk`` at ss is 0.0504 ns later than release 2.2's, just over the 0.05 ns held for the chip's tree, and within it at tt and ff. The leaf aim applies to both trees, and ``cfg_clk``'s came out 0.22 ns later at ss, 0.11 at tt and 0.08 at ff. Both goals are pending in ``signoff/pending``.
+
+Release 4.0: compact top
+------------------------
+
+Release 4.0 is the 100 MHz grade with the function and netlists of release 3.0 on a top outline about a tenth smaller, for the chip's next floorplan. The layout blocks are ``hsr_part_100mhz_compact`` and ``hsr_top_100mhz_compact`` (designs ``hsr_part`` and ``hsr_top``, instances ``u_part0`` to ``u_part3``), and the sign-off configurations ``signoff/hsr_part_100mhz_compact.toml`` and ``signoff/hsr_top_100mhz_compact.toml``. ``make compact-source`` copies release 3.0's sources to ``build/compact/src`` with design descriptions that name the new blocks. Both blocks read release 3.0's netlists (``build/synth/hsr_part_100mhz_lp`` and ``build/synth/hsr_top_100mhz_lp``), so the netlists are release 3.0's own files.
+
+What stays
+~~~~~~~~~~
+
+- Function, source, bench, model and netlists of release 3.0, the grade's constraint sets and port budgets, and the ports with their edges, layers and order along each edge.
+- Full scan and its 40 chains, the clock gates, the spare cells and distances of release 2.1, the partition's tree as the grade's, and at the top release 3.0's leaves of at most 16 flops, its sizing stage and its ECO rounds.
+- The floorplan's structure: partitions in R0 along the south edge with plain channels, SRAMs in MX along the north edge, the loader north of them, the boundary register columns over each partition, the merger's fences and the capture rows, the edge stages west and east of the partition row.
+- Every stage and configuration of releases 1.0 to 3.0. The grade partition's floorplan takes its core size from the block's setup, and the top's floorplan its strips, least SRAM gap and merger fences, each with the earlier value where a block gives none. The tree and route stages apply the hold rule below only in blocks that set ``hold_fork_slack``.
+
+Outline
+~~~~~~~
+
+The SRAM row sets the die's width: four macros of 479.78 um with gaps of 60.5 um, half of that at the row's ends. The gap is asked 0.5 um over the 60 um minimum because the macros stand on the 0.46 um site grid, which took a 60.0 um gap to 59.8 um. The partition keeps release 3.0's area at its 50% start and is reshaped to fit four instances with channels of at most 30 um under the SRAM row between the west and east strips. Its band keeps its 37 rows. Pins, band, grid, taps and spare islands follow the outline by query.
+
+============================== ====================== ======================
+figure                         release 3.0            release 4.0
+============================== ====================== ======================
+partition core                 1066 sites x 150 rows  991 sites x 161 rows
+partition die                  501.40 x 418.88 um     466.90 x 448.80 um
+partition die area, start      210,026 um2, 49.3%     209,545 um2, 49.5%
+partition pitch, channel       521.64, 20.24 um       487.60, 20.70 um
+west and east strips           101.2, 129.3 um        101.2, 130.6 um
+SRAM gaps (ends)               94.4 (47.2) um         60.5 (30.3) um
+partitions to SRAMs            200.18 um              170.26 um
+loader strip                   131.28 um              98.64 um
+top die                        2,307.82 x 1,158.72 um 2,172.58 x 1,126.08 um
+top die area, aspect ratio     2,674,117 um2, 1.992   2,446,527 um2, 1.929
+============================== ====================== ======================
+
+The heights are worked through the floorplan script's grids. The SRAMs' top edges lie 0.8 um above a multiple of 6.9 um, so the 164 um asked between partitions and SRAMs come to 170.26 um, and the 98 um asked for the loader strip come to 98.64 um on the 2.72 um rows. The strip between partitions and SRAMs holds, from the bottom, the boundary register columns from 18 to 58 um, the merger's FIFO fence from 64 to 144 um (440 x 80 um, release 3.0's 390 x 90 um laid flatter over ``u_part3`` and the east strip), and the capture rows 14 um under the macros. On release 3.0's layout this strip's logic fills 22.3% of it and the loader strip's 17.5%. The compact strips hold the same at 28% and 24%. The record Compact top gives the area by strip and unit and every try.
+
+The plan's aim of 2,400,000 um2 (150 um between partitions and SRAMs, 98 um for the loader) was laid out first. Its global routes at placement ran 1,812 to 2,328 gcell edges over in the middle strip's horizontal layers at every placement density, against 232 in release 3.0, and the loader strip overflowed below 100 um. The outline therefore gives the middle strip 170 um and keeps the loader's 98 um, within the goal of 2,450,000 um2 by 3,473 um2.
+
+Placement runs at a density of 0.45, where release 3.0 used 0.35. At 0.35 the loader no longer fitted its strip, and a part of its rebase datapath went through the SRAM gaps into the strip below, -2.19 ns at placement.
+
+Hold fixes after the fork
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hold fix stands at the end point or after the fork. After each hold repair of the tree, route and ECO stages, a hold cell (a cell named ``hold<N>`` by the repair, or a delay cell off the clock network) whose output net forks to two or more loads, one of them with less than 1.0 ns of setup slack at ss, has those loads moved ahead of it, and hold is repaired again with the fork's net kept as it is. On the trunk of ``res_ready``, up to its first fork into logic, no hold cell stands at all. ``make hold-rule-compact`` checks both final layouts on their extracted wires and fails on either case. Its bad inputs are a delay cell ahead of all loads of a net that forks to a load under 1.0 ns (``make hold-rule-bad-fork-compact``, on the placed partition) and a delay cell behind the ``res_ready`` port (``make hold-rule-bad-trunk-compact``, on the routed top).
+
+Clock and closure
+~~~~~~~~~~~~~~~~~
+
+The partition's repair after the tree and on global routes aims at 0.25 ns of setup at ss. Without it the taller core's longest lane paths came out at +0.083 ns against the grade's +0.276 ns, and flat setup could not come above the partition's.
+
+Flat setup lost 0.070 ns in release 3.0 on the loader's record registers. The product registers' gate is delayed in the ECO's first round for the paths into them (release 2.1), and that delay made the paths out of them into ``rec_e0_c``, ``rec_e1_c``, ``rec_d_c`` and ``rec_e2_c_lo`` the worst, their capture leaves 0.78 ns earlier than the launch's. In the first round each of these four gates, and the z product gate, gets a ``clkbuf_1`` or ``clkbuf_2`` ahead of it, the size that leaves the most setup slack into and out of its registers at ss. Larger delay buffers made the record registers the latest of the clock domain, 0.854 ns of core-domain skew.
+
+The flatter FIFO fence leaves a FIFO gate driving its leaf buffers over about 400 um. From the second round on, a clock gate whose gated net reads over 0.40 ns of slew at ss is sized up, or where it has its largest size gets a ``clkbuf_16`` behind it among its loads. A tree buffer that drives boundary clock drivers beside leaf buffers on a slow net has its leaf buffers moved to a ``clkbuf_16`` beside it, driven from its input, and a partition whose pairs still miss 0.09 ns in the third or fourth round is tuned again with insertions.
