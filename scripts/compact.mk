@@ -254,7 +254,7 @@ $(COMPACT_POWER_TABLE): scripts/power_table.py FORCE
 	  $(MAKE) --no-print-directory power-report POWER_BLOCK=$$block POWER_STAGE=5_final > /dev/null || exit 1; \
 	done
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/power_table.py $@ \
+	@$(PYTHON) scripts/power_table.py $@ --releases=3.0,4.0 \
 	  partition:$(POWER_ROOT)/hsr_part_100mhz_lp/5_final:$(COMPACT_SIGNOFF_DIR)/hsr_part_100mhz_lp/report.json:$(POWER_ROOT)/hsr_part_100mhz_compact/5_final:$(COMPACT_SIGNOFF_DIR)/hsr_part_100mhz_compact/report.json \
 	  top:$(POWER_ROOT)/hsr_top_100mhz_lp/5_final:$(COMPACT_SIGNOFF_DIR)/hsr_top_100mhz_lp/report.json:$(POWER_ROOT)/hsr_top_100mhz_compact/5_final:$(COMPACT_SIGNOFF_DIR)/hsr_top_100mhz_compact/report.json
 

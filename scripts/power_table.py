@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# Usage: power_table.py OUT.tsv LEVEL:OLD_POWER_DIR:OLD_REPORT:NEW_POWER_DIR:NEW_REPORT ...
-# Power of each level against release 2.2: sign-off's figures from each
+# Usage: power_table.py OUT.tsv [--releases=OLD,NEW] LEVEL:OLD_POWER_DIR:OLD_REPORT:NEW_POWER_DIR:NEW_REPORT ...
+# Power of each level against an earlier release (2.2 unless named): sign-off's figures from each
 # run's report.json (the top's own logic as power_mw - macro_power_mw) and
 # the flow's report on the final layouts by class.
 import json
@@ -42,8 +42,13 @@ def classes(folder):
 
 
 out = sys.argv[1]
-rows = ["level\tfigure\trelease_2.2_mw\trelease_3.0_mw\tchange_mw\tchange_pct"]
-for entry in sys.argv[2:]:
+entries = sys.argv[2:]
+names = ("2.2", "3.0")
+if entries and entries[0].startswith("--releases="):
+    names = tuple(entries[0].split("=", 1)[1].split(","))
+    entries = entries[1:]
+rows = ["level\tfigure\trelease_%s_mw\trelease_%s_mw\tchange_mw\tchange_pct" % names]
+for entry in entries:
     parts = entry.split(":")
     if len(parts) != 5:
         fail(f"argument '{entry}' is not LEVEL:OLD_DIR:OLD_REPORT:NEW_DIR:NEW_REPORT")

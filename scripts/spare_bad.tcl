@@ -1,7 +1,7 @@
 # Bad inputs of the own spare-cell check, run in the router: one fault made
 # on a copy of a database, which the check must then fail.
 #
-#   SPARE_DB=in.odb SPARE_BAD=removed|untied|band SPARE_OUT=out.odb ROUTER spare_bad.tcl
+#   SPARE_DB=in.odb SPARE_BAD=CASE SPARE_OUT=out.odb ROUTER spare_bad.tcl
 #
 #   removed  the cells of island i11 (partition) or a4 (top) taken out
 #   untied   the first input of that island's nand2_0 moved off the tie to a
@@ -10,6 +10,8 @@
 #   clock    that island's ff_0 clocked from a clock gate's output
 #   q_load   that island's ff_0 driving a gate input of the next island as well
 #   chain_end that island's ff_0 moved to the end of its chain
+#   inverted that island's ff_0 reaching the next link through the next
+#            island's inv_0
 
 proc fail {message} {
   puts "FAIL spare_bad: $message"
@@ -163,8 +165,37 @@ switch -- $::env(SPARE_BAD) {
     $chain connect $q_net
     puts "spare_bad: [$flop getName] moved after [$last getName] to end at [$chain getName]"
   }
+  inverted {
+    set flop [$block findInst spare_${island}_ff_0]
+    set q_net [[$flop findITerm Q] getNet]
+    set next ""
+    foreach iterm [$q_net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set next $iterm
+      }
+    }
+    if {$next eq ""} {
+      fail "[$flop getName]/Q drives no scan input directly"
+    }
+    set other [expr {$island eq "i11" ? "i12" : "a5"}]
+    set gate [$block findInst spare_${other}_inv_0]
+    $gate setDoNotTouch 0
+    foreach pin_name {A Y} {
+      set pin [$gate findITerm $pin_name]
+      if {[$pin getNet] ne "NULL"} {
+        [$pin getNet] setDoNotTouch 0
+        $pin disconnect
+      }
+    }
+    set inverted [odb::dbNet_create $block spare_bad_inverted]
+    [$gate findITerm A] connect $q_net
+    [$gate findITerm Y] connect $inverted
+    $next disconnect
+    $next connect $inverted
+    puts "spare_bad: [$flop getName]/Q reaches its next link through [$gate getName]"
+  }
   default {
-    fail "SPARE_BAD must be removed, untied, band, clock, q_load or chain_end"
+    fail "SPARE_BAD must be removed, untied, band, clock, q_load, chain_end or inverted"
   }
 }
 write_db $::env(SPARE_OUT)

@@ -226,15 +226,25 @@ proc drives_nothing {inst} {
   return 1
 }
 
-# The sinks of a net through buffers: {scd_iterms out_bterms other_iterms}
-proc chain_sinks {net} {
+# The sinks of a net through buffers: {scd_iterms out_bterms other_iterms
+# inverted_scd}. Where through_inverters is set, inverters are followed too,
+# as repair may carry a chain's link through a pair of them that the
+# functional logic shares; a scan input reached through an odd number of
+# them is listed apart, as a broken link.
+proc chain_sinks {net {through_inverters 0}} {
   set scd {}
   set ports {}
   set other {}
-  set todo [list $net]
+  set inverted {}
+  set todo [list [list $net 0]]
+  set seen [dict create]
   while {[llength $todo] > 0} {
-    set net [lindex $todo 0]
+    lassign [lindex $todo 0] net parity
     set todo [lrange $todo 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
         lappend ports [$bterm getName]
@@ -251,18 +261,28 @@ proc chain_sinks {net} {
         continue
       }
       if {[is_scan_flop $inst] && $pin eq "SCD"} {
-        lappend scd $iterm
+        if {$parity} {
+          lappend inverted $iterm
+        } else {
+          lappend scd $iterm
+        }
       } elseif {[is_buffer $inst] && $pin eq "A"} {
         set out [$inst findITerm X]
         if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-          lappend todo [$out getNet]
+          lappend todo [list [$out getNet] $parity]
         }
+      } elseif {$through_inverters && [regexp {^(clk)?inv_[0-9]+$} [cell_of $inst]] && $pin eq "A"} {
+        set out [$inst findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend todo [list [$out getNet] [expr {!$parity}]]
+        }
+        lappend other $iterm
       } else {
         lappend other $iterm
       }
     }
   }
-  return [list $scd $ports $other]
+  return [list $scd $ports $other $inverted]
 }
 
 # The port that a net comes from through buffers, or "" with the gate met
@@ -423,7 +443,13 @@ foreach chain $chains {
       incr chain_misses
       break
     }
-    lassign [chain_sinks $net] scd ports other
+    lassign [chain_sinks $net 1] scd ports other inverted
+    if {[llength $inverted] > 0} {
+      miss "chain $chain: a link after [llength $flops] flops reaches\
+        [lmap i $inverted {string cat [[$i getInst] getName] / [[$i getMTerm] getName]}] through an odd number of inverters"
+      incr chain_misses
+      break
+    }
     # at the top, the partitions' chains only pass through to a block pin
     set blocks {}
     foreach o $other {

@@ -20,7 +20,8 @@ spare-check-placed-grade100: $(PNR_ROOT)/hsr_part_100mhz/2_place.odb
 
 # each bad input must fail the check with the miss that it was made for
 SPARE_BAD_CASES := removed:'islands, the specification' untied:'is not on its island.s tie' band:'lies in the pass-through band' \
-  clock:'not from an ungated branch' q_load:'other loads besides the chain' chain_end:'spare_i11_ff_0 ends chain'
+  clock:'not from an ungated branch' q_load:'other loads besides the chain' chain_end:'spare_i11_ff_0 ends chain' \
+  inverted:'through an odd number of inverters'
 SPARE_BAD_DB ?= $(PNR_ROOT)/hsr_part_100mhz/2_place.odb
 SPARE_BAD_DIR ?= $(SPARE_DIR)/bad
 spare-bad-inputs-grade100: $(SPARE_BAD_DB)
