@@ -555,6 +555,40 @@ whole block ``power_mw``        113.05 mW   112.60 mW   -0.4%
 
 Both power goals of the specification are open (Specification, section Release 3.0: power recovery).
 
+Release 4.0
+-----------
+
+Release 4.0 is the 100 MHz grade on a compact top, with the function, ports, modes, constraint sets, port budgets, scan ports and chains of release 3.0 (Specification, section Release 4.0: compact top). The block is 2,172.58 x 1,126.08 um, against 2,307.82 x 1,158.72 um, and each partition 466.90 x 448.80 um. ``make handoff-compact HANDOFF_RUN=<name>`` writes the package into ``build/handoff-compact/`` from the blocks ``hsr_part_100mhz_compact`` and ``hsr_top_100mhz_compact``, with the grade's constraint sets, after ``make signoff``.
+
+Every pin keeps its edge and layer. Positions follow the new outlines and are listed in ``pins_against_3.0.tsv`` against release 3.0's final DEFs: the north pins of the top move by -125.58 to -9.66 um along the edge, the east pins by +29.92 um, and the partition's north pins by -34.96 to +0.46 um. Thirteen pins change their order along their edge, scan ports among the buses whose chain columns follow the outline (``cfg_addr[2:6]`` with ``scan_in[1]`` and ``scan_out[1]``, ``scan_in[2]`` with ``scan_in[16]`` at the top, and ``bc_data[6]``, ``scan_in[0]``, ``scan_out[7]`` and ``dr_data[38]`` in the partition), so the package of run handoff-release40-1 was written with ``COMPACT_PIN_ORDER=0`` and the order check fails (run handoff-order-40-1).
+
+The arrival at each clock's reference register, late with the 5% derate (``make handoff-arrival-compact``), is reported for the chip's tree and not held:
+
+=========== ====== ============= ============= ==============
+clock       corner release 3.0   release 4.0   change
+=========== ====== ============= ============= ==============
+``clk``     ss     4.288 ns      4.259 ns      -0.029 ns
+``clk``     tt     2.354 ns      2.333 ns      -0.021 ns
+``clk``     ff     1.566 ns      1.546 ns      -0.020 ns
+``cfg_clk`` ss     1.961 ns      2.450 ns      +0.489 ns
+``cfg_clk`` tt     1.058 ns      1.348 ns      +0.290 ns
+``cfg_clk`` ff     0.705 ns      0.901 ns      +0.196 ns
+=========== ====== ============= ============= ==============
+
+``cfg_clk`` now reaches the register port's flops 0.2 to 0.5 ns later, which the chip's tree must allow for in the register port's hold budget.
+
+The package carries both levels' GDS, LEF, Liberty at ss, tt and ff, DEF, netlist, SPEF and constraint sets, the partition constraint set, the spare tables of both levels, ``power_against_3.0.tsv`` and ``area_against_3.0.tsv``:
+
+=============================== =========== =========== ========
+figure                          release 3.0 release 4.0 change
+=============================== =========== =========== ========
+partition ``power_mw``          9.547 mW    9.544 mW    -0.0%
+top's own logic                 20.588 mW   20.651 mW   +0.3%
+whole block ``power_mw``        112.60 mW   112.66 mW   +0.1%
+top die area                    2,674,117   2,446,499   -8.5%
+                                um2         um2
+=============================== =========== =========== ========
+
 Pin orders
 ----------
 

@@ -905,12 +905,12 @@ SRAM gaps (ends)               94.4 (47.2) um         60.5 (30.3) um
 partitions to SRAMs            200.18 um              170.26 um
 loader strip                   131.28 um              98.64 um
 top die                        2,307.82 x 1,158.72 um 2,172.58 x 1,126.08 um
-top die area, aspect ratio     2,674,117 um2, 1.992   2,446,527 um2, 1.929
+top die area, aspect ratio     2,674,117 um2, 1.992   2,446,499 um2, 1.929
 ============================== ====================== ======================
 
 The heights are worked through the floorplan script's grids. The SRAMs' top edges lie 0.8 um above a multiple of 6.9 um, so the 164 um asked between partitions and SRAMs come to 170.26 um, and the 98 um asked for the loader strip come to 98.64 um on the 2.72 um rows. The strip between partitions and SRAMs holds, from the bottom, the boundary register columns from 18 to 58 um, the merger's FIFO fence from 64 to 144 um (440 x 80 um, release 3.0's 390 x 90 um laid flatter over ``u_part3`` and the east strip), and the capture rows 14 um under the macros. On release 3.0's layout this strip's logic fills 22.3% of it and the loader strip's 17.5%. The compact strips hold the same at 28% and 24%. The record Compact top gives the area by strip and unit and every try.
 
-The plan's aim of 2,400,000 um2 (150 um between partitions and SRAMs, 98 um for the loader) was laid out first. Its global routes at placement ran 1,812 to 2,328 gcell edges over in the middle strip's horizontal layers at every placement density, against 232 in release 3.0, and the loader strip overflowed below 100 um. The outline therefore gives the middle strip 170 um and keeps the loader's 98 um, within the goal of 2,450,000 um2 by 3,473 um2.
+The plan's aim of 2,400,000 um2 (150 um between partitions and SRAMs, 98 um for the loader) was laid out first. Its global routes at placement ran 1,812 to 2,328 gcell edges over in the middle strip's horizontal layers at every placement density, against 232 in release 3.0, and the loader strip overflowed below 100 um. The outline therefore gives the middle strip 170 um and keeps the loader's 98 um, within the goal of 2,450,000 um2 by 3,501 um2.
 
 Placement runs at a density of 0.45, where release 3.0 used 0.35. At 0.35 the loader no longer fitted its strip, and a part of its rebase datapath went through the SRAM gaps into the strip below, -2.19 ns at placement.
 
@@ -927,3 +927,29 @@ The partition's repair after the tree and on global routes aims at 0.25 ns of se
 Flat setup lost 0.070 ns in release 3.0 on the loader's record registers. The product registers' gate is delayed in the ECO's first round for the paths into them (release 2.1), and that delay made the paths out of them into ``rec_e0_c``, ``rec_e1_c``, ``rec_d_c`` and ``rec_e2_c_lo`` the worst, their capture leaves 0.78 ns earlier than the launch's. In the first round each of these four gates, and the z product gate, gets a ``clkbuf_1`` or ``clkbuf_2`` ahead of it, the size that leaves the most setup slack into and out of its registers at ss. Larger delay buffers made the record registers the latest of the clock domain, 0.854 ns of core-domain skew.
 
 The flatter FIFO fence leaves a FIFO gate driving its leaf buffers over about 400 um. From the second round on, a clock gate whose gated net reads over 0.40 ns of slew at ss is sized up, or where it has its largest size gets a ``clkbuf_16`` behind it among its loads. A tree buffer that drives boundary clock drivers beside leaf buffers on a slow net has its leaf buffers moved to a ``clkbuf_16`` beside it, driven from its input, and a partition whose pairs still miss 0.09 ns in the third or fourth round is tuned again with insertions.
+
+Results
+~~~~~~~
+
+Figures of release 3.0 are those of run release30-1, and those of release 4.0 come from the release run release40-1. Flat figures are from ``make flat-compact`` and ``make worst-paths-compact``, the arrivals from ``make handoff-arrival-compact``.
+
+=============================================================== ================= =================
+figure                                                          release 3.0       release 4.0
+=============================================================== ================= =================
+top die area                                                    2,674,117 um2     2,446,499 um2
+partition ``power_mw``                                          9.547 mW          9.544 mW
+top's own logic, ``power_mw - macro_power_mw``                  20.588 mW         20.651 mW
+partition setup at ss / hold at ff (sign-off)                   +0.278 / +0.097   +0.120 / +0.068
+top setup at ss / hold at ff (sign-off)                         +0.316 / +0.056   +0.236 / +0.006
+flat setup at ss / hold at ff                                   +0.133 / +0.067   +0.196 / +0.041
+``res_ready`` to the output register's enable / store strobe    +1.688 / +1.219   +1.590 / +1.383
+flat insertion of ``clk`` at ss                                 4.542 ns          4.731 ns
+core-domain skew at ss / ff                                     0.408 / 0.123 ns  0.691 / 0.213 ns
+boundary pairs at ss / ff                                       0.030 / 0.037 ns  0.064 / 0.037 ns
+partition port registers at ss                                  0.043 ns          0.065 ns
+global-route overflow, partition / top                          3 / 5 edges       4 / 1,738 edges
+top clock slew at tt (sign-off)                                 110.7 ps          131.4 ps
+top IR drop (sign-off)                                          0.121 %           0.122 %
+=============================================================== ================= =================
+
+Both levels sign off, and ``--release`` passes at both. Flat setup gains 0.063 ns but stays 7 ps under release 2.2's +0.203 ns, now on the z product registers (``partial_z_low[4]`` into ``product_z[17]``). Three figures miss their targets and are open (README, section Status): the global-route overflow, whose edges lie in the horizontal layers of the two shortened strips and which detailed routing resolves without a violation; the partition's port-register spread; and the pin order along the edges. The clock skew, pairs and slew grow against release 3.0 with the ECO's clock changes in the crowded strips and stay within their limits.

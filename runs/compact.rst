@@ -36,7 +36,7 @@ SRAM row                 397.50 um            397.50 um
 loader strip             131.28 um            98.64 um
 die                      2,307.82 x           2,172.58 x
                          1,158.72 um          1,126.08 um
-die area                 2,674,117 um2        2,446,527 um2
+die area                 2,674,117 um2        2,446,499 um2
 aspect ratio             1.992                1.929
 ======================== ==================== ====================
 
@@ -52,25 +52,30 @@ laid flatter), and the SRAMs' capture rows 14 um under the macros.
 Area by strip
 -------------
 
-Release 3.0's final layout, by strip (``make compact-area``):
+The final layouts of both releases, by strip (``make compact-area``, the
+table of the hand-off from ``make area-table-compact``):
 
-========= =========== =========== ===========
-strip     area (um2)  logic (um2) logic share
-========= =========== =========== ===========
-west      42,005      6,286       15.0 %
-channels  25,434      0           0
-east      54,530      7,801       14.3 %
-middle    459,769     102,486     22.3 %
-gaps      150,120     3,612       2.4 %
-loader    301,521     52,897      17.5 %
-========= =========== =========== ===========
+========= ====================== ====================== ================
+strip     area, 3.0 / 4.0 (um2)  logic, 3.0 / 4.0 (um2) logic share
+========= ====================== ====================== ================
+west      42,005 / 45,006        6,286 / 6,372          15.0 / 14.2 %
+channels  25,434 / 27,870        0 / 0                  0
+east      54,530 / 59,044        7,801 / 7,486          14.3 / 12.7 %
+middle    459,769 / 368,024      102,486 / 105,643      22.3 / 28.7 %
+gaps      150,120 / 96,362       3,612 / 3,921          2.4 / 4.1 %
+loader    301,521 / 213,214      52,897 / 49,425        17.5 / 23.2 %
+========= ====================== ====================== ================
 
 The strip between partitions and SRAMs ("middle") holds the sequencer
-(29,473 um2), the top's own clock and repair cells (28,611 um2), the merger
-(22,002 um2), the signature unit, the register file, the store's capture
-rows and the register-port bridge. The loader strip holds the loader
-(37,101 um2) and 13,322 um2 of the top's own cells. The compact strips hold
-the same at 28% and 24%, which sets the height of each.
+(29,647 um2 in release 4.0), the top's own clock and repair cells
+(28,876 um2), the merger (22,141 um2), the signature unit, the register
+file, the store's capture rows and the register-port bridge. The loader
+strip holds the loader (34,347 um2) and 12,775 um2 of the top's own cells;
+3,852 um2 of the loader's cells stand in the middle strip, against 1,205
+um2 in release 3.0. The die loses 227,618 um2. The middle strip gives
+91,745 um2, the loader strip 88,307 and the SRAM gaps 53,758, the taller
+partition row takes 9,951 um2 more in its strips and channels, and the
+rest is the margin outside the core.
 
 Tries
 -----
@@ -164,3 +169,113 @@ leaves 6 edges over (run compact-grt-lp), where the placement's route had
      - —
      - 754 (670 in the gaps)
      - -0.332 ns after the tree; not kept
+
+Partition
+---------
+
+The partition is laid out with the grade's block files and a core of 991
+sites by 161 rows (run compact-part-1). It routes with 3 gcell edges over (4 with the setup margin below),
+as release 3.0's did, but its setup fell from +0.276 to +0.083 ns: the
+lane paths from ``u_setup.pass_a`` through the offset adders into
+``eval_inside`` run further in the taller core. Repair after the tree and
+on global routes now aims at 0.25 ns of setup (run compact-part-8), which
+brings the lane paths to +0.307 ns and more, and inside the partition to
++0.507 ns flat. The worst path left is ``scan_in[6]`` into
+``u_drain.pull_pin``, on its revised budget of 7.75 ns.
+
+The registers behind the ports spread over 0.065 ns at ss, against the
+0.05 ns that the port budgets rest on (0.043 ns in release 3.0). The tree
+hangs the three ungated setup-control registers (``pin_valid``,
+``pin_start`` and ``pin_end``) on a leaf of their own near the north-west
+pins, 0.035 ns ahead of the gated groups. None of the tries kept them
+within 0.05 ns:
+
+========================================================= ===================
+try (runs)                                                spread at ss
+========================================================= ===================
+the grade's tree (compact-part-1, -8)                     0.065 ns
+a clock buffer of their own behind the leaf (-2)          0.199 ns at the tree
+the leaf buffers sized one at a time (-3)                 no size under 0.058
+a buffer beside the leaf, from its or the gate's input    no cell under 0.058
+(-4)
+the clock cells around them sized together (-5)           no size under 0.058
+``clock_max_skew`` 0.03                                   0.065 ns
+an untimed tree at 0.03 and 0.05 (-6)                     0.076 ns
+a second tree with their lead as latency, built as skew   0.057 ns, 0.22 ns
+(-7)                                                      more insertion
+========================================================= ===================
+
+The steps of the leaf cells are 0.04 to 0.2 ns, coarser than the 0.035 ns
+to be taken, and the skew bound of the tree builder did not bind. The
+partition keeps the grade's tree, and the spread is open. The flat budget
+record shows whether any port bit falls below zero with it.
+
+Top ECO
+-------
+
+The top's tree, sizing stage and ECO rounds are release 3.0's. Four causes
+stopped or spoiled the compact top's ECO, and each has a rule of the
+compact block (``flow/hsr_top_100mhz_compact/eco.tcl``):
+
+- The FIFO's gates, at the east end of the flatter fence, drove their leaf
+  buffers over about 400 um: 0.454 ns of slew after the last round, over
+  the ECO's 90% of the limit (run compact-1). Moving a gate to its loads
+  left it off the site grid, since the round locks every cell of its old
+  master (run compact-1b). A gate at its largest size now gets a
+  ``clkbuf_16`` behind it among its loads (run compact-2).
+- Flat setup was +0.057 ns, on ``product_x[0]`` into ``rec_e0_c[19]``:
+  the capture leaf 0.78 ns earlier than the launch, since release 2.1's
+  delay ahead of the product gate also delays the launch of these paths
+  (run compact-2). A clock delay buffer of about 0.3 ns ahead of each of
+  the four record gates made those registers the latest of the domain, at
+  0.854 ns of core-domain skew (run compact-4). A ``clkbuf_1`` or
+  ``clkbuf_2``, whichever leaves the most setup into and out of the
+  registers, took the worst of these paths to +0.265 ns (run compact-5).
+- Tuned boundary drivers and four leaf buffers shared ``clkbuf_9_7__f_clk``,
+  0.540 ns of slew after the last round, where neither a larger driver nor
+  a buffer ahead of the boundary drivers kept the pairs (run compact-3).
+  Behind a buffer of their own the leaves came 0.2 ns late and a spare flop
+  on them set the skew (run compact-4); beside the tree buffer, driven from
+  its input, they keep their time (run compact-5).
+- That split sped the boundary drivers that keep the net, and sizing alone
+  left ``u_part2``'s pairs at +0.117 ns flat (run compact-5). A partition
+  that still misses 0.09 ns in the third or fourth round is now tuned again
+  with insertions (run compact-6).
+
+The worst flat path of run compact-6 is ``partial_z_low[4]`` into
+``product_z[17]`` at +0.153 ns, with the z product registers' outputs
+0.7 ns clear. Delaying their gate as the record gates (run compact-7)
+changed every round's routes and left +0.099 ns flat with 0.006 ns of
+hold, so it was taken back; run compact-8 is run compact-6 again and equal
+to it.
+
+Release run
+-----------
+
+Run release40-1 made ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a
+clean clone of dc8a68f in 103 min 10 s. The compact levels came out equal by
+SHA-256 to runs compact-part-8 and compact-8 of the work tree, and releases
+1.0 to 3.0 equal to release30-1.
+
+============================================= =========================
+figure                                        release40-1
+============================================= =========================
+sign-off, partition / top                     PASS 27 / PASS 29 checks
+setup at ss, partition / top / flat           +0.120 / +0.236 / +0.196
+hold at ff, partition / top / flat            +0.068 / +0.006 / +0.041
+power, partition / top's own logic            9.544 / 20.651 mW
+insertion, skew ss / ff, pairs ss / ff        4.731; 0.691 / 0.213;
+                                              0.064 / 0.037 ns
+global-route overflow, partition / top        4 / 1,738 edges
+port registers at ss                          0.065 ns (miss)
+============================================= =========================
+
+The run ended with exit status 2 on two own checks. ``port-skew-compact``
+fails on the spread above. ``spare-check-compact`` lost chains 4 and 5 of
+the partition after 17 and 218 flops: repair had carried their links from
+``u_setup.pin_index[1]`` and ``u_setup.eval_pass[1]`` through a pair of
+inverters that the functional logic shares (``_07128_`` and ``_07075_``),
+and the check followed buffers alone. The scan shift simulation of the
+own checks had passed. The check now follows inverters on a chain's links
+and fails a link through an odd number of them, and it passes on the same
+layouts (run spare-compact-release40-1).

@@ -30,6 +30,23 @@ hsr_part_100mhz,setup_slack_ns,0.27802
 hsr_part_100mhz,synth_cells,6954
 hsr_part_100mhz,timed_endpoints,9981
 hsr_part_100mhz,wire_length_um,403189
+hsr_part_100mhz_compact,bench_drain_cycles,32
+hsr_part_100mhz_compact,bench_lock_checks,46
+hsr_part_100mhz_compact,bench_pt_latency,6
+hsr_part_100mhz_compact,bench_signature_checks,36
+hsr_part_100mhz_compact,bench_tile_cycles,208
+hsr_part_100mhz_compact,cell_area_um2,111487
+hsr_part_100mhz_compact,core_area_um2,199630
+hsr_part_100mhz_compact,die_area_um2,209545
+hsr_part_100mhz_compact,excepted_endpoints,0
+hsr_part_100mhz_compact,exceptions,4
+hsr_part_100mhz_compact,hold_slack_ns,0.068177
+hsr_part_100mhz_compact,period_ns,10
+hsr_part_100mhz_compact,power_mw,9.54409
+hsr_part_100mhz_compact,setup_slack_ns,0.119561
+hsr_part_100mhz_compact,synth_cells,6954
+hsr_part_100mhz_compact,timed_endpoints,9981
+hsr_part_100mhz_compact,wire_length_um,392845
 hsr_part_100mhz_lp,bench_drain_cycles,32
 hsr_part_100mhz_lp,bench_lock_checks,46
 hsr_part_100mhz_lp,bench_pt_latency,6
@@ -80,6 +97,25 @@ hsr_top_100mhz,setup_slack_ns,0.184695
 hsr_top_100mhz,synth_cells,6899
 hsr_top_100mhz,timed_endpoints,17289
 hsr_top_100mhz,wire_length_um,1.54036e+06
+hsr_top_100mhz_compact,bench_drain_cycles,32
+hsr_top_100mhz_compact,bench_lock_checks,46
+hsr_top_100mhz_compact,bench_pt_latency,6
+hsr_top_100mhz_compact,bench_signature_checks,36
+hsr_top_100mhz_compact,bench_tile_cycles,208
+hsr_top_100mhz_compact,cell_area_um2,172997
+hsr_top_100mhz_compact,core_area_um2,2.41055e+06
+hsr_top_100mhz_compact,die_area_um2,2.4465e+06
+hsr_top_100mhz_compact,excepted_endpoints,276
+hsr_top_100mhz_compact,exceptions,13
+hsr_top_100mhz_compact,hold_slack_ns,0.00575
+hsr_top_100mhz_compact,max_delays_ns,10
+hsr_top_100mhz_compact,period_ns,10
+hsr_top_100mhz_compact,power_mw,112.661
+hsr_top_100mhz_compact,setup_slack_ns,0.236452
+hsr_top_100mhz_compact,synth_cells,6838
+hsr_top_100mhz_compact,timed_endpoints,17294
+hsr_top_100mhz_compact,top_logic_power_mw,20.6506
+hsr_top_100mhz_compact,wire_length_um,1.45119e+06
 hsr_top_100mhz_eco2,bench_drain_cycles,32
 hsr_top_100mhz_eco2,bench_lock_checks,46
 hsr_top_100mhz_eco2,bench_pt_latency,6

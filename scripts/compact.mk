@@ -216,9 +216,12 @@ compact-area: $(LP_TOP_LAYOUT)/5_final.odb $(COMPACT_TOP_LAYOUT)/5_final.odb
 # area tables against 3.0.
 COMPACT_POWER_TABLE := $(COMPACT_DIR)/power_against_3.0.tsv
 COMPACT_AREA_TABLE := $(COMPACT_DIR)/area_against_3.0.tsv
+# COMPACT_PIN_ORDER=0 writes the package where pins change their order, which
+# the order check then leaves to its own run.
+COMPACT_PIN_ORDER ?= 1
 COMPACT_HANDOFF_SETTINGS = $(COMPACT_CHECK_SETTINGS) HANDOFF_PART_BLOCK=hsr_part_100mhz_compact \
   HANDOFF_TOP_BLOCK=hsr_top_100mhz_compact HANDOFF_PART_SDC=hsr_part_100mhz HANDOFF_TOP_SDC=hsr_top_100mhz \
-  HANDOFF_PIN_CHECK=against HANDOFF_PIN_RELEASE=3.0 HANDOFF_PIN_ORDER=1 HANDOFF_SPARES=1 \
+  HANDOFF_PIN_CHECK=against HANDOFF_PIN_RELEASE=3.0 HANDOFF_PIN_ORDER=$(COMPACT_PIN_ORDER) HANDOFF_SPARES=1 \
   HANDOFF_PIN_DEFS="$(LP_TOP_LAYOUT)/5_final.def $(LP_PART_LAYOUT)/5_final.def" \
   HANDOFF_EXTRA="$(COMPACT_POWER_TABLE):power_against_3.0.tsv $(COMPACT_AREA_TABLE):area_against_3.0.tsv"
 

@@ -1,12 +1,34 @@
 # Sualocin-HSR
 
-Sualocin-HSR is the deferred visibility resolver of a cockpit display graphics chip. For every 16 x 8 pixel tile it takes the tile's primitives from the geometry block, finds the visible primitive at each pixel by layer, depth and ID, and sends the resolved tile to the compositor before shading. The block, `hsr_top`, holds four instances of one hardened lane partition, `hsr_part`, and four `sky130_sram_1kbyte_1rw1r_32x256_8` macros as its parameter store. It is built in sky130A with the sky130_fd_sc_hd cells for an 83.3 MHz core clock (12.0 ns) and carries the shading array's 144-bit frame-buffer write bus across from west to east. The 100 MHz grade (10.0 ns) is a new implementation of both levels with the function of release 1.1, signed off as release 2.0, and laid out again with spare cells for a metal-only fix as release 2.1. Release 2.2 adds a lock bit to CTRL in the metal and via layers alone, on the routed grade top of release 2.1. Release 3.0 takes the lock into the RTL and lays both grade levels out again to cut their power.
+Sualocin-HSR is the deferred visibility resolver of a cockpit display graphics chip. For every 16 x 8 pixel tile it takes the tile's primitives from the geometry block, finds the visible primitive at each pixel by layer, depth and ID, and sends the resolved tile to the compositor before shading. The block, `hsr_top`, holds four instances of one hardened lane partition, `hsr_part`, and four `sky130_sram_1kbyte_1rw1r_32x256_8` macros as its parameter store. It is built in sky130A with the sky130_fd_sc_hd cells for an 83.3 MHz core clock (12.0 ns) and carries the shading array's 144-bit frame-buffer write bus across from west to east. The 100 MHz grade (10.0 ns) is a new implementation of both levels with the function of release 1.1, signed off as release 2.0, and laid out again with spare cells for a metal-only fix as release 2.1. Release 2.2 adds a lock bit to CTRL in the metal and via layers alone, on the routed grade top of release 2.1. Release 3.0 takes the lock into the RTL and lays both grade levels out again to cut their power. Release 4.0 lays the grade out again with release 3.0's netlists on a top outline 8.5% smaller.
 
 ![hsr_top, routed](doc/images/hsr_top.png)
 
 The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SRAMs in MX along the north edge and the four partitions in R0 along the south edge. It is written by `make layout-picture BLOCK=hsr_top PICTURE_STAGE=5_final`, and `doc/images/hsr_part.png` is the routed partition from the same target. The ECO'd top of release 1.1 looks the same at this scale (`doc/images/hsr_top_eco1.png`); `doc/images/hsr_top_eco1_map.png` shows where the ECO's cells went.
 
 ## Status
+
+### Compact top, release 4.0
+
+Release 4.0 is the 100 MHz grade with release 3.0's function and netlists on a compact top, 2,172.58 x 1,126.08 um (2,446,499 um2 against 2,674,117), with the partition reshaped at its area and 50% start to 466.90 x 448.80 um (Specification, section Release 4.0: compact top; record Compact top, `runs/compact.rst`). The blocks are `hsr_part_100mhz_compact` and `hsr_top_100mhz_compact` and the configurations `signoff/hsr_part_100mhz_compact.toml` and `signoff/hsr_top_100mhz_compact.toml`. Release 4.0 is the commit that names it here, with its layouts from run release40-1 on dc8a68f; the commits between them change the spare check's chain tracer and its bad inputs, the power table's column names, the hand-off's pin-order switch, records, documents, pictures and run rows, and no input of a synthesis or layout stage.
+
+Closed:
+- Both levels read release 3.0's netlists (its own files). The partition is 991 sites by 161 rows at 49.5% and the top's die width comes from the SRAM row with gaps of 60.5 um (30.3 at the ends). The floorplan check holds the die-area goal, the 50% start, channels (20.70 um) and the top's new aspect-ratio line (1.929) on each block's floorplan stage, and fails on stretched outlines (`make floorplan-check-compact`, `make floorplan-bad-outline-compact`, in CI).
+- On a clean clone of dc8a68f, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release40-1, 103 min 10 s) rebuilt all ten configurations. SIGNOFF PASS for `hsr_part_100mhz_compact` (27 checks) and `hsr_top_100mhz_compact` (29), both in `func` and `shift`, and for the six configurations of releases 1.0 to 2.2; release 3.0's two stay OPEN on their power goals. Releases 1.0 to 3.0 came out equal by SHA-256 to release30-1 (32 DEF, netlist and SPEF files), and release 2.0 builds from 0f6b09e equal to its earlier build (run release20-rebuild-6). `signoff run --release` at both new levels: runs part-compact-release40-1 and top-compact-release40-1.
+- Sign-off figures: partition setup +0.120 ns, hold +0.068 ns, `power_mw` 9.544 mW (at most 9.74); top setup +0.236 ns, hold +0.006 ns, own logic 20.651 mW (at most 21.00), whole block 112.66 mW, clock slew 131.4 ps, IR drop 0.122%.
+- Flat: setup +0.196 ns at ss, hold +0.041 ns at ff, insertion 4.731 ns, skew 0.691 and 0.213 ns, pairs 0.064 and 0.037 ns, no port bit below zero (`runs/budgets_compact.rst`), `res_ready` paths +1.590 and +1.383 ns.
+- Hold fixes stand at the end point or after the fork by a rule of the new blocks; `make hold-rule-compact` finds no hold cell before a fork with a load under 1.0 ns and none on `res_ready`'s trunk, and fails on its bad fork and trunk inputs.
+- Spare check with its distances (97.6 and 197.6 um in the partition, 176.9 and 170.2 um at the top) and its seven bad inputs, now including a chain link through an odd number of inverters.
+- Hand-off (`make handoff-compact COMPACT_PIN_ORDER=0`, run handoff-release40-1, 47 files) with both levels' views, spare tables, pins against 3.0 (every pin on its edge and layer, positions listed), the power and area tables against 3.0 and the clock arrival (Integration, section Release 4.0).
+- CI passed on clean clones with an empty HOME: run ci-23 on 5dbe80e (18 passed, 6 min 29 s on 4 threads) and run ci-24 on dc8a68f (18 passed, 6 min 37 s). Release 3.0's checks that the new ones repeat left CI (section Tests).
+
+Open for release 4.0:
+- Global-route overflow over the adjusted capacity is 1,738 gcell edges at the top (release 3.0: 5) and 4 in the partition: 1,036 in the horizontal layers of the strip between partitions and SRAMs and 605 in the loader strip, where the strips lost 30 and 33 um of height, each edge listed with its strip in `build/compact/congestion_top.tsv` (`make compact-congestion`) and drawn in `doc/images/hsr_top_100mhz_compact_congestion.png`. Detailed routing ends without a violation. Density caps, other splits of the strips and signals on met5 moved the overflow or cost timing (record Compact top). The die is 2,446,499 um2, within the goal of 2,450,000 but over the plan's aim of about 2,400,000, since 150 um between partitions and SRAMs overflowed by 1,812 to 2,328 edges at placement.
+- Flat setup is +0.196 ns against the target of +0.203 ns: release 3.0's record-register loss is fixed at its cause (+0.057 to +0.265 ns on those paths), and the worst path is now `partial_z_low[4]` into `product_z[17]`; delaying that gate as well made the ECO's routes and clocks worse (run compact-7).
+- The partition's port registers spread over 0.065 ns at ss against 0.05 (`make port-skew-compact`, a listed miss in `make signoff`); eight tries are in the record Compact top.
+- Pins keep their edges and layers, but 13 change their order along their edge against release 3.0 (scan ports among the buses, whose columns follow the outline), so the hand-off's order check fails (run handoff-order-40-1) and the package was written with `COMPACT_PIN_ORDER=0`.
+- `cfg_clk` arrives 0.49, 0.29 and 0.20 ns later than in release 3.0 at ss, tt and ff, and `clk` 0.02 to 0.03 ns earlier; these are reported, not held.
+- `make signoff` ends with exit status 2: on the partition's port-register spread, and in release40-1 also on the spare check, whose tracer lost two chains that repair carried through a pair of inverters. The fixed check passes on the same layouts (run spare-compact-release40-1). The open items of release 3.0 stand for its own levels. No limit was found to misstate the requirements.
 
 ### Power recovery, release 3.0
 
@@ -96,6 +118,7 @@ Open:
 
 | release | commit | layouts from | sign-off |
 |---|---|---|---|
+| 4.0 | the commit that names it in this README | run release40-1 on dc8a68f | SIGNOFF PASS at `hsr_part_100mhz_compact` and `hsr_top_100mhz_compact` and at the six configurations of releases 1.0 to 2.2, `--release` at both new levels; release 3.0's two OPEN on their power goals; hand-off handoff-release40-1; `make signoff` exits 2 on the listed port-register miss |
 | 3.0 | 879580e | run release30-1 on 347b06b | SIGNOFF PASS at the six configurations of releases 1.0 to 2.2; SIGNOFF OPEN at `hsr_part_100mhz_lp` and `hsr_top_100mhz_lp` on their power goals alone, so `--release` fails at both; hand-off handoff-release30-1; release 2.0 is built from 0f6b09e by `make release20-layouts` |
 | 2.2 | 3cb5656 (tag v2.2) | run release22-1 on b795092 | SIGNOFF PASS at all six configurations, and `--release` at `hsr_top_100mhz_eco2`; hand-off handoff-release22-1; release 2.0 is built from 0f6b09e by `make release20-layouts` |
 | 2.1 | e743016 | run release21-2 on 306f5f6 | SIGNOFF PASS at all five configurations, and `--release` at `hsr_part_100mhz` and `hsr_top_100mhz`; hand-off handoff-release21-2; release 2.0 is built from 0f6b09e by `make release20-layouts` |
@@ -104,6 +127,30 @@ Open:
 | 1.0 | 7c704a2 | run release-1 on b2bf531 | SIGNOFF PASS `hsr_part`, `hsr_top`, and `--release` at both |
 
 No commit after 77220ca changes an input of a synthesis or layout stage of releases 1.0 and 1.1 in a way that changes their output. The synthesis script gained an optional argument for the grade's constraint sets (b764f11), the router's setup gained a setting that only the grade top sets (cdeed8e), and the route stage writes its global-route parasitics for flat timing (89815e4). With these, the netlists, DEF and SPEF of both releases came out equal by SHA-256 in runs grade20-2, release20-1 and release20-2. No commit from ebf4718 to cf2fdb0 changes a command of a synthesis or layout stage of release 2.0; 0f6b09e guards a line of the router setup that only the hand-off's scripts reached without a stage. The commits of release 2.1 change the grade's placement, tree and ECO stages and two lines of the layout library that releases 1.0 and 1.1 pass through without effect; their netlists, DEF and SPEF came out equal by SHA-256 in runs release21-1 and release21-2. The commits of release 2.2 add the block `hsr_top_eco2`, its stages and checks, and a choice of final script in `flow/flow.mk` that leaves every other block's stages as they were; releases 1.0, 1.1 and 2.1 came out equal by SHA-256 in run release22-1. The commits of release 3.0 add the blocks `hsr_part_100mhz_lp` and `hsr_top_100mhz_lp` with their files, an optional `recover.tcl` of a block that the tree stage sources after hold repair, router options in the hooks that only these blocks ask for, a formula goal in the floorplan check's reader and constraint-set names in the hand-off that default to the block's; releases 1.0, 1.1, 2.1 and 2.2 came out equal by SHA-256 in run release30-1.
+
+## Targets and results, release 4.0
+
+Every figure comes from the layouts of dc8a68f in run release40-1 unless another run is named; the sign-off figures are in `runs/signoff.csv`, and the record Compact top gives each try.
+
+| target | specification | measured | release 3.0 | run |
+|---|---|---|---|---|
+| top die area | at most 2,450,000 um2, aim about 2,400,000, ratio 1.8 to 2.2 | 2,446,499 um2 (2,172.58 x 1,126.08 um), ratio 1.929; aim not met | 2,674,117 um2 | release40-1 |
+| partition die area, start | at most 212,000 um2, 50% | 209,545 um2 (466.90 x 448.80 um), 49.5% | 210,026 um2, 49.3% | release40-1 |
+| partition `power_mw` | at most 9.74 mW | 9.544 mW | 9.547 mW | release40-1 |
+| top's own logic | at most 21.00 mW | 20.651 mW | 20.588 mW | release40-1 |
+| sign-off of both levels | SIGNOFF PASS in `func` and `shift`, `--release` | PASS, 27 and 29 checks; `--release` at both | OPEN on power | release40-1, part- and top-compact-release40-1 |
+| setup at ss, partition, top, flat | slack >= 0; flat +0.203 ns or better | +0.120, +0.236 ns; flat +0.196 ns, not met | +0.278, +0.316; +0.133 ns | release40-1 |
+| hold at ff, partition, top, flat | slack >= 0 | +0.068, +0.006 ns; flat +0.041 ns | +0.097, +0.056; +0.067 ns | release40-1 |
+| partition port bits, flat | none below zero | none (`runs/budgets_compact.rst`) | none | release40-1 |
+| channels | at most 30 um | 20.70 um | 20.24 um | release40-1 |
+| global-route overflow, adjusted capacity | zero, or each edge named with its cause | 4 and 1,738 edges, listed by strip; not met | 3 and 5 | release40-1 |
+| insertion, skew, pairs, clock slew, IR drop | 6.0 ns, 0.8 ns, 0.1 ns, 150 ps, 2% / 1% | 4.731 ns; 0.691, 0.213 ns; 0.064, 0.037 ns; 131.4 ps; 0.122% | 4.542; 0.408, 0.123; 0.030, 0.037; 110.7 ps; 0.121% | release40-1 |
+| partition port-register spread at ss | at most 0.05 ns | 0.065 ns; not met | 0.043 ns | release40-1 |
+| spare distances | 100 / 205 / 200 um | 97.6 / 197.6 / 176.9 um | 99.3 / 199.4 / 192.9 um | spare-compact-release40-1 |
+| hold fixes after the fork | no hold cell before a fork with a setup-critical load, none on `res_ready` | none, at both levels | no rule | release40-1 |
+| `clk` and `cfg_clk` arrival at ss, tt, ff | reported against 3.0 | clk 4.259, 2.333, 1.546 ns; cfg_clk 2.450, 1.348, 0.901 ns | 4.288, 2.354, 1.566; 1.961, 1.058, 0.705 ns | handoff-release40-1 |
+| pins | same edge, layer and order as 3.0 | edges and layers kept; 13 pins change order; not met | — | handoff-order-40-1 |
+| tile period, pass-through latency, signature and lock checks | 208, 6, at least 8, at least 8 | 208, 6, 36, 46 | 208, 6, 36, 46 | release40-1 |
 
 ## Targets and results, release 3.0
 
@@ -267,14 +314,16 @@ Figures that rest on the SRAM's typical-only Liberty (its read path, power and I
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs or checks what it needs and runs `make ci` |
-| `make ci` | the checks of release 3.0 and the lock: sign-off's lock, design, bench, coverage and mutants on both new levels, the new partition through placement with its gate and its equivalence with the patched RTL, the early sign-off of both new levels, the floorplan check with its stretched outline, the spare-cell check on the placed partition with its six bad inputs, the FAULT clear bench on the patched copy with its bad input, the lock mutants and the own lock read test with their bad inputs, and the refusal of power settings in the configurations (section Tests) |
-| `make signoff` | every level of releases 1.0, 1.1, 2.1, 2.2 and 3.0 from a clean checkout to GDS and views, the sign-off command on each of the eight configurations (`SIGNOFF_ARGS=--record` records the figures), the own checks, flat timing, the budget and worst-path records of each top, the spare, port-skew and power-window checks and the power table of release 3.0 |
+| `make ci` | the checks of release 4.0 and the lock: sign-off's lock, design, bench, coverage and mutants on both compact levels, the compact partition through placement with its gate and its equivalence with the RTL, the early sign-off of both compact levels, the floorplan checks on each block's floorplan stage with their stretched outlines, the spare-cell check on the placed partition with its seven bad inputs, the hold rule's bad fork input, the FAULT clear bench on release 3.0's copy with its bad input, the lock mutants and the own lock read test with their bad inputs, and the refusal of power settings in the configurations of releases 3.0 and 4.0 (section Tests) |
+| `make signoff` | every level of releases 1.0, 1.1, 2.1, 2.2, 3.0 and 4.0 from a clean checkout to GDS and views, the sign-off command on each of the ten configurations (`SIGNOFF_ARGS=--record` records the figures), the own checks, flat timing, the budget and worst-path records of each top, the spare, port-skew, hold-rule and power-window checks and the power and area tables of releases 3.0 and 4.0 |
 | `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, DEF, SPEF at each corner, source and expanded SDC of both modes, pin tables, the budget record, the pin orders and a manifest, in `build/handoff/` |
 | `make handoff-eco1` | the same package for release 1.1 in `build/handoff-eco1/`, with the ECO'd top's pin table and pin orders held to those of `make handoff`; needs `make handoff` and `make flat-record-eco1` first |
 | `make handoff-grade100` | the package of the 100 MHz grade (release 2.1) in `build/handoff-grade100/`, from the grade's layouts, with the spare tables of both levels and both levels' pins listed against release 2.0 in `pins_against_2.0.tsv`, where no difference is allowed; needs `make release20-layouts` and `make flat-record-grade100` first |
 | `make release20-layouts` | release 2.0 built from its own commit, 0f6b09e: `git archive` of that commit into `build/release20/src`, then its own `make synth-grade100` and grade layouts there (about 10 minutes on 4 threads); the full sign-off of release 2.0 is `make signoff` in that folder |
 | `make spare-check-grade100` | the own spare-cell check on the routed grade levels (part of `make signoff`); `spare-check-placed-grade100` and `spare-bad-inputs-grade100` run it on the placed partition and on six bad inputs, in CI |
 | `make handoff-lp` | the package of release 3.0 in `build/handoff-lp/`, with both levels' pins listed against release 2.2 in `pins_against_2.2.tsv`, where no difference is allowed, the spare tables and `power_against_2.2.tsv`; needs `make signoff` and `make flat-record-lp` first |
+| `make handoff-compact` | the package of release 4.0 in `build/handoff-compact/`, with both levels' pins listed against release 3.0 in `pins_against_3.0.tsv`, where every pin must keep its edge, layer and order (`COMPACT_PIN_ORDER=0` leaves the order to that listing), the spare tables and `power_against_3.0.tsv` and `area_against_3.0.tsv`; needs `make signoff` first |
+| `make compact-area`, `make compact-congestion`, `make compact-leaf-map` | area by strip and unit, global-route overflow by strip with its pictures, and the top's clock leaves, of release 4.0 |
 | `make power-report POWER_BLOCK=... POWER_STAGE=...` | the flow's power by class and unit at a layout stage, on the workload's activity; `make power-table-lp` gives both levels against release 2.2 |
 | `make lock-mutants`, `make lock-read` | the lock logic's hand-made mutants, each of which the bench or the own lock read test must kill, and that test alone |
 | `make help` | every other target |
@@ -285,7 +334,7 @@ Required tools: the installed sign-off command, `signoff`, which is the project'
 
 ## Tests
 
-`.ci/run` runs `make ci`, which runs the checks of release 3.0 and the lock, goes on past a failure and fails at the end. Each check of the released levels that CI ran up to release 2.2 now runs in `make signoff`, which the release run makes on a clean clone, and repeats what sign-off's lock check and the release run's SHA-256 equality already hold: the RTL, bench and model of every release are locked, and the layouts of releases 1.0, 1.1, 2.1 and 2.2 are rebuilt equal to their release runs.
+`.ci/run` runs `make ci`, which runs the checks of release 4.0 and the lock, goes on past a failure and fails at the end. Release 3.0's placement, equivalence, early sign-off, floorplan and spare checks left CI with release 4.0, since the compact levels' checks repeat them on the same netlists, and run in `make signoff` with the release run's SHA-256 equality. Each check of the released levels that CI ran up to release 2.2 now runs in `make signoff`, which the release run makes on a clean clone, and repeats what sign-off's lock check and the release run's SHA-256 equality already hold: the RTL, bench and model of every release are locked, and the layouts of releases 1.0, 1.1, 2.1 and 2.2 are rebuilt equal to their release runs.
 
 | check that left CI | what it checked | where it runs instead |
 |---|---|---|
@@ -297,6 +346,9 @@ Required tools: the installed sign-off command, `signoff`, which is the project'
 | `own-fault-clear` (1.1, grade and 2.2 copies) | the FAULT clear bench | `own-fault-clear-lp` in CI on the copy of release 3.0, which holds the same `hsr_regs` with the lock; the other copies by `make own-fault-clear` |
 | `spare-check-placed-grade100`, `spare-bad-inputs-grade100` | the spare-cell check of release 2.1 | `spare-check-grade100` in `make signoff`; the placed partition of release 3.0 and the six bad inputs in CI |
 | `eco2-bad-lock` | the lock run on a copy whose CTRL write ignores the lock | `make signoff`, beside the sixteen lock mutants in CI |
+| `signoff-ci-lp`, `layout-place-lp`, `equiv-part-lp`, `signoff-early-lp` | lock, design, bench, coverage and mutants, placement, equivalence and early sign-off of release 3.0 | the same checks of the compact levels on release 3.0's netlists in CI; every check of release 3.0's configurations in `make signoff` |
+| `floorplan-check-lp`, `floorplan-bad-outline-lp` | the floorplan targets of release 3.0's partition and its stretched outline | `layout-check` of every block in `make signoff`; the compact levels' floorplan checks and stretched outlines in CI |
+| `spare-check-placed-lp`, `spare-bad-inputs-lp` | the spare check on release 3.0's placed partition and its bad inputs | `spare-check-lp` in `make signoff`; the compact partition and the seven bad inputs in CI |
 
 ## Contents
 
