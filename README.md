@@ -14,13 +14,13 @@ Release 4.0 is the 100 MHz grade with release 3.0's function and netlists on a c
 
 Closed:
 - Both levels read release 3.0's netlists (its own files). The partition is 991 sites by 161 rows at 49.5% and the top's die width comes from the SRAM row with gaps of 60.5 um (30.3 at the ends). The floorplan check holds the die-area goal, the 50% start, channels (20.70 um) and the top's new aspect-ratio line (1.929) on each block's floorplan stage, and fails on stretched outlines (`make floorplan-check-compact`, `make floorplan-bad-outline-compact`, in CI).
-- On a clean clone of dc8a68f, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release40-1, 103 min 10 s) rebuilt all ten configurations. SIGNOFF PASS for `hsr_part_100mhz_compact` (27 checks) and `hsr_top_100mhz_compact` (29), both in `func` and `shift`, and for the six configurations of releases 1.0 to 2.2; release 3.0's two stay OPEN on their power goals. Releases 1.0 to 3.0 came out equal by SHA-256 to release30-1 (32 DEF, netlist and SPEF files), and release 2.0 builds from 0f6b09e equal to its earlier build (run release20-rebuild-6). `signoff run --release` at both new levels: runs part-compact-release40-1 and top-compact-release40-1.
+- On a clean clone of dc8a68f, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release40-1, 103 min 10 s) rebuilt all ten configurations. SIGNOFF PASS for `hsr_part_100mhz_compact` (27 checks) and `hsr_top_100mhz_compact` (29), both in `func` and `shift`, and for the six configurations of releases 1.0 to 2.2; release 3.0's two stay OPEN on their power goals. Releases 1.0 to 3.0 came out equal by SHA-256 to release30-1 (32 DEF, netlist and SPEF files), and release 2.0 builds from 0f6b09e equal to its earlier build (run release20-rebuild-6). `signoff run --release` passes at both new levels (runs part-compact-release40-1 and top-compact-release40-1, 28 and 30 checks). The lock check passes from the work tree (run lock40-1).
 - Sign-off figures: partition setup +0.120 ns, hold +0.068 ns, `power_mw` 9.544 mW (at most 9.74); top setup +0.236 ns, hold +0.006 ns, own logic 20.651 mW (at most 21.00), whole block 112.66 mW, clock slew 131.4 ps, IR drop 0.122%.
 - Flat: setup +0.196 ns at ss, hold +0.041 ns at ff, insertion 4.731 ns, skew 0.691 and 0.213 ns, pairs 0.064 and 0.037 ns, no port bit below zero (`runs/budgets_compact.rst`), `res_ready` paths +1.590 and +1.383 ns.
 - Hold fixes stand at the end point or after the fork by a rule of the new blocks; `make hold-rule-compact` finds no hold cell before a fork with a load under 1.0 ns and none on `res_ready`'s trunk, and fails on its bad fork and trunk inputs.
 - Spare check with its distances (97.6 and 197.6 um in the partition, 176.9 and 170.2 um at the top) and its seven bad inputs, now including a chain link through an odd number of inverters.
 - Hand-off (`make handoff-compact COMPACT_PIN_ORDER=0`, run handoff-release40-1, 47 files) with both levels' views, spare tables, pins against 3.0 (every pin on its edge and layer, positions listed), the power and area tables against 3.0 and the clock arrival (Integration, section Release 4.0).
-- CI passed on clean clones with an empty HOME: run ci-23 on 5dbe80e (18 passed, 6 min 29 s on 4 threads) and run ci-24 on dc8a68f (18 passed, 6 min 37 s). Release 3.0's checks that the new ones repeat left CI (section Tests).
+- CI passed on clean clones with an empty HOME: run ci-23 on 5dbe80e (18 passed, 6 min 29 s on 4 threads), run ci-24 on dc8a68f (18 passed, 6 min 37 s) and run ci-25 on 79fe37f, the records of the release (18 passed, 5 min 18 s on 6 threads). Release 3.0's checks that the new ones repeat left CI (section Tests).
 
 Open for release 4.0:
 - Global-route overflow over the adjusted capacity is 1,738 gcell edges at the top (release 3.0: 5) and 4 in the partition: 1,036 in the horizontal layers of the strip between partitions and SRAMs and 605 in the loader strip, where the strips lost 30 and 33 um of height, each edge listed with its strip in `build/compact/congestion_top.tsv` (`make compact-congestion`) and drawn in `doc/images/hsr_top_100mhz_compact_congestion.png`. Detailed routing ends without a violation. Density caps, other splits of the strips and signals on met5 moved the overflow or cost timing (record Compact top). The die is 2,446,499 um2, within the goal of 2,450,000 but over the plan's aim of about 2,400,000, since 150 um between partitions and SRAMs overflowed by 1,812 to 2,328 edges at placement.
