@@ -10,7 +10,7 @@ The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SR
 
 ### Compact top, release 4.0
 
-Release 4.0 is the 100 MHz grade with release 3.0's function and netlists on a compact top, 2,172.58 x 1,126.08 um (2,446,499 um2 against 2,674,117), with the partition reshaped at its area and 50% start to 466.90 x 448.80 um (Specification, section Release 4.0: compact top; record Compact top, `runs/compact.rst`). The blocks are `hsr_part_100mhz_compact` and `hsr_top_100mhz_compact` and the configurations `signoff/hsr_part_100mhz_compact.toml` and `signoff/hsr_top_100mhz_compact.toml`. Release 4.0 is the commit that names it here, with its layouts from run release40-1 on dc8a68f; the commits between them change the spare check's chain tracer and its bad inputs, the power table's column names, the hand-off's pin-order switch, records, documents, pictures and run rows, and no input of a synthesis or layout stage.
+Release 4.0 is the 100 MHz grade with release 3.0's function and netlists on a compact top, 2,172.58 x 1,126.08 um (2,446,499 um2 against 2,674,117), with the partition reshaped at its area and 50% start to 466.90 x 448.80 um (Specification, section Release 4.0: compact top; record Compact top, `runs/compact.rst`). The blocks are `hsr_part_100mhz_compact` and `hsr_top_100mhz_compact` and the configurations `signoff/hsr_part_100mhz_compact.toml` and `signoff/hsr_top_100mhz_compact.toml`. Release 4.0 is commit 90ad095, with its layouts from run release40-1 on dc8a68f; the commits between them change the spare check's chain tracer and its bad inputs, the power table's column names, the hand-off's pin-order switch, records, documents, pictures and run rows, and no input of a synthesis or layout stage.
 
 Closed:
 - Both levels read release 3.0's netlists (its own files). The partition is 991 sites by 161 rows at 49.5% and the top's die width comes from the SRAM row with gaps of 60.5 um (30.3 at the ends). The floorplan check holds the die-area goal, the 50% start, channels (20.70 um) and the top's new aspect-ratio line (1.929) on each block's floorplan stage, and fails on stretched outlines (`make floorplan-check-compact`, `make floorplan-bad-outline-compact`, in CI).
@@ -20,7 +20,7 @@ Closed:
 - Hold fixes stand at the end point or after the fork by a rule of the new blocks; `make hold-rule-compact` finds no hold cell before a fork with a load under 1.0 ns and none on `res_ready`'s trunk, and fails on its bad fork and trunk inputs.
 - Spare check with its distances (97.6 and 197.6 um in the partition, 176.9 and 170.2 um at the top) and its seven bad inputs, now including a chain link through an odd number of inverters.
 - Hand-off (`make handoff-compact COMPACT_PIN_ORDER=0`, run handoff-release40-1, 47 files) with both levels' views, spare tables, pins against 3.0 (every pin on its edge and layer, positions listed), the power and area tables against 3.0 and the clock arrival (Integration, section Release 4.0).
-- CI passed on clean clones with an empty HOME: run ci-23 on 5dbe80e (18 passed, 6 min 29 s on 4 threads), run ci-24 on dc8a68f (18 passed, 6 min 37 s) and run ci-25 on 79fe37f, the records of the release (18 passed, 5 min 18 s on 6 threads). Release 3.0's checks that the new ones repeat left CI (section Tests).
+- CI passed on clean clones with an empty HOME: run ci-23 on 5dbe80e (18 passed, 6 min 29 s on 4 threads), run ci-24 on dc8a68f (18 passed, 6 min 37 s) and run ci-25 on 79fe37f, the records of the release (18 passed, 5 min 18 s on 6 threads); run ci-26 runs on 90ad095, and the commits after it add README text and run rows alone. Release 3.0's checks that the new ones repeat left CI (section Tests).
 
 Open for release 4.0:
 - Global-route overflow over the adjusted capacity is 1,738 gcell edges at the top (release 3.0: 5) and 4 in the partition: 1,036 in the horizontal layers of the strip between partitions and SRAMs and 605 in the loader strip, where the strips lost 30 and 33 um of height, each edge listed with its strip in `build/compact/congestion_top.tsv` (`make compact-congestion`) and drawn in `doc/images/hsr_top_100mhz_compact_congestion.png`. Detailed routing ends without a violation. Density caps, other splits of the strips and signals on met5 moved the overflow or cost timing (record Compact top). The die is 2,446,499 um2, within the goal of 2,450,000 but over the plan's aim of about 2,400,000, since 150 um between partitions and SRAMs overflowed by 1,812 to 2,328 edges at placement.
@@ -118,7 +118,7 @@ Open:
 
 | release | commit | layouts from | sign-off |
 |---|---|---|---|
-| 4.0 | the commit that names it in this README | run release40-1 on dc8a68f | SIGNOFF PASS at `hsr_part_100mhz_compact` and `hsr_top_100mhz_compact` and at the six configurations of releases 1.0 to 2.2, `--release` at both new levels; release 3.0's two OPEN on their power goals; hand-off handoff-release40-1; `make signoff` exits 2 on the listed port-register miss |
+| 4.0 | 90ad095 | run release40-1 on dc8a68f | SIGNOFF PASS at `hsr_part_100mhz_compact` and `hsr_top_100mhz_compact` and at the six configurations of releases 1.0 to 2.2, `--release` at both new levels; release 3.0's two OPEN on their power goals; hand-off handoff-release40-1; `make signoff` exits 2 on the listed port-register miss |
 | 3.0 | 879580e | run release30-1 on 347b06b | SIGNOFF PASS at the six configurations of releases 1.0 to 2.2; SIGNOFF OPEN at `hsr_part_100mhz_lp` and `hsr_top_100mhz_lp` on their power goals alone, so `--release` fails at both; hand-off handoff-release30-1; release 2.0 is built from 0f6b09e by `make release20-layouts` |
 | 2.2 | 3cb5656 (tag v2.2) | run release22-1 on b795092 | SIGNOFF PASS at all six configurations, and `--release` at `hsr_top_100mhz_eco2`; hand-off handoff-release22-1; release 2.0 is built from 0f6b09e by `make release20-layouts` |
 | 2.1 | e743016 | run release21-2 on 306f5f6 | SIGNOFF PASS at all five configurations, and `--release` at `hsr_part_100mhz` and `hsr_top_100mhz`; hand-off handoff-release21-2; release 2.0 is built from 0f6b09e by `make release20-layouts` |
