@@ -20,7 +20,7 @@ Closed:
 - Hold fixes stand at the end point or after the fork by a rule of the new blocks; `make hold-rule-compact` finds no hold cell before a fork with a load under 1.0 ns and none on `res_ready`'s trunk, and fails on its bad fork and trunk inputs.
 - Spare check with its distances (97.6 and 197.6 um in the partition, 176.9 and 170.2 um at the top) and its seven bad inputs, now including a chain link through an odd number of inverters.
 - Hand-off (`make handoff-compact COMPACT_PIN_ORDER=0`, run handoff-release40-1, 47 files) with both levels' views, spare tables, pins against 3.0 (every pin on its edge and layer, positions listed), the power and area tables against 3.0 and the clock arrival (Integration, section Release 4.0).
-- CI passed on clean clones with an empty HOME: run ci-23 on 5dbe80e (18 passed, 6 min 29 s on 4 threads), run ci-24 on dc8a68f (18 passed, 6 min 37 s) and run ci-25 on 79fe37f, the records of the release (18 passed, 5 min 18 s on 6 threads); run ci-26 runs on 90ad095, and the commits after it add README text and run rows alone. Release 3.0's checks that the new ones repeat left CI (section Tests).
+- CI passed on clean clones with an empty HOME: run ci-23 on 5dbe80e (18 passed, 6 min 29 s on 4 threads), run ci-24 on dc8a68f (18 passed, 6 min 37 s) and run ci-25 on 79fe37f, the records of the release (18 passed, 5 min 18 s on 6 threads); run ci-26 on 90ad095, the release itself, passed (18 passed, 5 min 41 s), and the commits after it add README text and run rows alone. Release 3.0's checks that the new ones repeat left CI (section Tests).
 
 Open for release 4.0:
 - Global-route overflow over the adjusted capacity is 1,738 gcell edges at the top (release 3.0: 5) and 4 in the partition: 1,036 in the horizontal layers of the strip between partitions and SRAMs and 605 in the loader strip, where the strips lost 30 and 33 um of height, each edge listed with its strip in `build/compact/congestion_top.tsv` (`make compact-congestion`) and drawn in `doc/images/hsr_top_100mhz_compact_congestion.png`. Detailed routing ends without a violation. Density caps, other splits of the strips and signals on met5 moved the overflow or cost timing (record Compact top). The die is 2,446,499 um2, within the goal of 2,450,000 but over the plan's aim of about 2,400,000, since 150 um between partitions and SRAMs overflowed by 1,812 to 2,328 edges at placement.
