@@ -20,13 +20,15 @@ Clocks and resets
    * - ``clk``
      - 12.0 ns in ``func``, 50.0 ns in ``shift``
    * - ``cfg_clk``
-     - 40.0 ns in ``func``, asynchronous to ``clk``, 50.0 ns in ``shift``
+     - 40.0 ns in ``func``, asynchronous to ``clk``, 50.0 ns in ``shift``, may stop while no register access is open and neither reset is asserted, and the port works again once it restarts
    * - ``rst_n``
      - active low, asserted and released at any time, synchronized inside the block, at least 4 ``clk`` cycles long
    * - ``cfg_rst_n``
      - active low, asserted and released at any time, synchronized inside the block, at least 6 ``cfg_clk`` cycles long
    * - clocks during a reset
      - both clocks running, whichever reset is asserted
+   * - resets at power-up
+     - both resets may be low before the clocks start, and each then stays low for its minimum length with both clocks running
    * - ``func`` mode
      - ``scan_mode`` and ``scan_en`` low
    * - ``shift`` mode

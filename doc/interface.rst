@@ -70,7 +70,7 @@ At most one of ``bc_valid``, ``bc_start`` and ``bc_end`` is high in a cycle. ``b
 Primitive link
 --------------
 
-A tile arrives as one header beat (``prim_sot`` high) followed by its records, three beats each, with record bit 63:0 in the first beat. The loader holds ``prim_ready`` low while no bank of the parameter store is free and while the core is in reset.
+A tile arrives as one header beat (``prim_sot`` high) followed by its records, three beats each, with record bit 63:0 in the first beat. The loader holds ``prim_ready`` low while no bank of the parameter store is free and while the core is in reset. In release 1.x ``prim_ready`` is also low for the cycle after each header's transfer.
 
 In the 100 MHz grade ``prim_ready`` comes straight from a register. A header that finds no free bank is taken, up to two more beats are taken behind it, and ``prim_ready`` falls at the second rising edge after the header's transfer when ``prim_valid`` stays high. A streaming link sees ``prim_ready`` low for one cycle a tile (Specification, section 100 MHz grade).
 
@@ -118,9 +118,9 @@ Link errors
 =========================================================== =============================================================================
 case                                                        outcome
 =========================================================== =============================================================================
-more than 64 records announced                              the first 64 are resolved, the rest accepted and discarded, store overflow recorded, tile tagged
+more than 64 records announced                              the first 64 are stored and the first ``MAX_PRIMS`` of them resolved, the rest accepted and discarded, tile tagged, store overflow recorded when the header is taken, also if the tile is then cut
 a header beat before the announced records are complete     the tile is closed with its complete records and tagged, link error recorded, the new tile starts from this header
-beats with ``prim_sot`` low where a header is due           accepted and discarded up to the next header, one link error recorded, the next tile tagged
+beats with ``prim_sot`` low where a header is due           accepted and discarded up to the next header, one link error recorded at the first such beat, the next tile tagged
 =========================================================== =============================================================================
 
 Every header gives exactly one output tile, so output tiles match headers one for one.
@@ -148,7 +148,7 @@ The compositor drops an unfinished tile when it sees ``res_first``. A tile is cu
 Tile period and throughput
 --------------------------
 
-A primitive takes ``PASSES = ceil(32 / LANES)`` cycles, four at the planned eight lanes. The tile period of a tile with N resolved primitives is ``8 + PASSES N`` cycles. While the link keeps the store filled and ``res_ready`` stays high, the last beats of consecutive tiles are exactly that many cycles apart. Short tiles follow each other no faster than one every 40 cycles, because a tile's ``bc_end`` waits until the previous tile has been pulled from all four drain buffers. A tile's 32 beats leave in 32 consecutive cycles. At eight lanes a tile of 50 primitives therefore takes 208 cycles and the 1024 x 768 frame of 6,144 tiles about 15.3 ms.
+A primitive takes ``PASSES = ceil(32 / LANES)`` cycles, four at the planned eight lanes. The tile period of a tile with N resolved primitives is ``8 + PASSES N`` cycles. While the link keeps the store filled and ``res_ready`` stays high, the last beats of consecutive tiles are exactly ``max(40, 8 + PASSES N)`` cycles apart, with N counted in the later tile. Short tiles take the 40 cycles because a tile's ``bc_end`` waits until the previous tile has been pulled from all four drain buffers. A tile's 32 beats leave in 32 consecutive cycles. At eight lanes a tile of 50 primitives therefore takes 208 cycles and the 1024 x 768 frame of 6,144 tiles about 15.3 ms.
 
 A tile is capped at 208 cycles. At most ``MAX_PRIMS = (208 - 8) / PASSES`` primitives (50 at eight lanes) are resolved. Of a tile with more, the first ``MAX_PRIMS`` are resolved, the tile is tagged and the overrun is recorded. The time that a tile waits for its bank to be loaded, or for the drain buffers to empty, is not part of its period.
 
@@ -162,7 +162,7 @@ Pass-through
 Register port
 -------------
 
-An access starts in a cycle in which ``cfg_req`` is high and the port is idle. The requester holds ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` until ``cfg_ack``, which is high for exactly one cycle. ``cfg_rdata`` is valid in that cycle and holds until the next read. A high ``cfg_req`` in the cycle after ``cfg_ack`` is a new access. An access to ID is answered on the register port side. Any other access crosses to the core, where the request and the acknowledge pass through two-flop synchronizers in both directions and return to zero before the port is idle again. While neither domain is in reset, every access is acknowledged within 16 ``cfg_clk`` cycles.
+An access starts in a cycle in which ``cfg_req`` is high and the port is idle. The requester holds ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` until ``cfg_ack``, which is high for exactly one cycle. ``cfg_rdata`` is valid in that cycle and holds until the next read. A high ``cfg_req`` in the cycle after ``cfg_ack`` is a new access. An access to ID is answered on the register port side. Any other access crosses to the core, where the request and the acknowledge pass through two-flop synchronizers in both directions and return to zero before the port is idle again. While neither domain is in reset, every access is acknowledged within 16 ``cfg_clk`` cycles of the first cycle in which ``cfg_req`` is high.
 
 Registers are 32 bits at word-aligned byte addresses. An unmapped or unaligned address reads as zero and ignores writes, and bits that the table does not list read as zero. Writes to read-only registers are ignored. Every address but ID crosses to the core, so an unmapped access too waits while the core is in reset.
 
@@ -185,7 +185,7 @@ In release 1.0 the addresses 0x001C to 0x0024 are unmapped. Release 1.1 adds the
 
 A core access takes effect at the third rising ``clk`` edge after the rising ``cfg_clk`` edge at which the port takes ``cfg_req``. A write changes its register at that edge, and a read returns the register's value from just before it.
 
-Writing 1 to CTRL bit 1 flips one parity bit of the next primitive that the sequencer reads, so that it fails its check. The bit reads as 1 until that primitive has been read, and then clears itself. Writing 0 to it leaves a pending injection in place. With the parity check disabled, the injection is used up without a drop, a fault bit or a count. Only ID is on the register port side. Every other register is in the core domain and is cleared by a core reset.
+Writing 1 to CTRL bit 1 flips one parity bit of the next primitive that the sequencer reads, so that it fails its check. For a write that lands while a tile is being resolved, which later primitive takes the injection is free. The bit reads as 1 until that primitive has been read, and then clears itself. Writing 0 to it leaves a pending injection in place. With the parity check disabled, the injection is used up without a drop, a fault bit or a count. Only ID is on the register port side. Every other register is in the core domain and is cleared by a core reset.
 
 Writing 1 to CTRL bit 2 sets LOCK. While LOCK is set, a write to CTRL leaves bit 0 unchanged. Writing 0 to bit 2 leaves LOCK set, and only a core reset clears it, which also enables the parity check again. LOCK is in the core domain, so the register port reset leaves it set. The lock applies from the next access, so the write that sets LOCK also writes bit 0. CTRL = 0x5 enables the check and locks it, and CTRL = 0x4 locks it disabled. Bit 1 works as before while LOCK is set. With the check locked on, an injection still tests the parity path, and with the check locked off it is used up without a drop, a fault bit or a count. LOCK does not change FAULT, the counters, the tile path or ID.
 
@@ -201,25 +201,25 @@ A tile is signed when SIG_TILE bit 31 is set and ``res_tile`` equals SIG_TILE[12
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-============================================================================================== ================================================================================
-case                                                                                           outcome
-============================================================================================== ================================================================================
-a fault recorded in the cycle of a write that clears its bit                                   the bit stays set
-a counter read in the cycle of its increment                                                   the read returns the value before the increment
-a write to CTRL bit 1 while an injection is pending                                            one injection
-loader writes and sequencer reads of the store                                                 never the same bank, so never the same address
-drain of a tile and the end of the next tile                                                   the sequencer holds the next ``bc_end`` until every drain buffer is empty
-the four partitions' drain buffers                                                             always pulled in order ``u_part0`` to ``u_part3``
-a SIG_TILE write in the cycle of a ``res_first`` transfer                                      the tile that starts is not signed, and the new value applies from the next tile
-a SIG_TILE write after a signed tile's ``res_first`` transfer, up to its ``res_last`` transfer the signature is dropped, and SIGNATURE and SIG_COUNT keep their values
-a read of SIGNATURE or SIG_COUNT in the cycle of the ``res_last`` transfer that stores         the read returns the value before the store
-a core reset in the middle of a signed tile                                                    no signature is stored, and all three registers read zero after it
-a write to CTRL with bits 2 and 0 set while LOCK is clear                                      bit 0 takes the written value and LOCK holds it from the next access
-a write to CTRL while LOCK is set                                                              bit 0 and LOCK keep their values, and bit 1 starts an injection as before
-a write that sets LOCK while an injection is pending                                           one injection, used with the check enable that the write leaves
-a core reset while LOCK is set                                                                 LOCK clears and CTRL reads 0x1
-a register port reset while LOCK is set                                                        CTRL keeps its value, LOCK included
-============================================================================================== ================================================================================
+============================================================================================================ ================================================================================
+case                                                                                                         outcome
+============================================================================================================ ================================================================================
+a fault recorded in the cycle of a write that clears its bit                                                 the bit stays set
+a counter read in the cycle of its increment                                                                 the read returns the value before the increment
+a write to CTRL bit 1 while an injection is pending                                                          one injection
+loader writes and sequencer reads of the store                                                               never the same bank, so never the same address
+drain of a tile and the end of the next tile                                                                 the sequencer holds the next ``bc_end`` until every drain buffer is empty
+the four partitions' drain buffers                                                                           always pulled in order ``u_part0`` to ``u_part3``
+a SIG_TILE write in the cycle of a ``res_first`` transfer                                                    the tile that starts is not signed, and the new value applies from the next tile
+a SIG_TILE write after a signed tile's ``res_first`` transfer, up to and including its ``res_last`` transfer the signature is dropped, and SIGNATURE and SIG_COUNT keep their values
+a read of SIGNATURE or SIG_COUNT in the cycle of the ``res_last`` transfer that stores                       the read returns the value before the store
+a core reset in the middle of a signed tile                                                                  no signature is stored, and all three registers read zero after it
+a write to CTRL with bits 2 and 0 set while LOCK is clear                                                    bit 0 takes the written value and LOCK holds it from the next access
+a write to CTRL while LOCK is set                                                                            bit 0 and LOCK keep their values, and bit 1 starts an injection as before
+a write that sets LOCK while an injection is pending                                                         one injection, used with the check enable that the write leaves
+a core reset while LOCK is set                                                                               LOCK clears and CTRL reads 0x1
+a register port reset while LOCK is set                                                                      CTRL keeps its value, LOCK included
+============================================================================================================ ================================================================================
 
 The rows on LOCK hold for release 2.2 (``hsr_top_100mhz_eco2``). Earlier releases have no LOCK.
 
@@ -232,7 +232,7 @@ Each reset is asserted and released in step with its own clock through a two-flo
 reset           minimum length                   what it does alone
 =============== ================================ ===========================================================================
 ``rst_n``       4 ``clk`` cycles                 Clears the core domain. Tiles in flight and the register file are lost, and a tile on the output may be cut. ``prim_ready`` and ``res_valid`` are low from the fifth rising ``clk`` edge after ``rst_n`` falls until the reset has been released. After it, the loader discards link beats up to the next header. Such beats are beats where a header is due, so they record one link error and tag the next tile. An access to a core register is not acknowledged during the reset, and an access that it interrupts is carried out once after it. The pass-through bus keeps moving.
-``cfg_rst_n``   6 ``cfg_clk`` cycles             Clears the register port side of the bridge. An access in progress is abandoned without ``cfg_ack``. A write that had already crossed to the core may still take effect. The core domain runs on.
+``cfg_rst_n``   6 ``cfg_clk`` cycles             Clears the register port side of the bridge. An access in progress is abandoned without ``cfg_ack``, but one that the core has already carried out can still be acknowledged, with correct read data, up to the second rising ``cfg_clk`` edge after ``cfg_rst_n`` falls. A write that had already crossed to the core may still take effect. The core domain runs on.
 =============== ================================ ===========================================================================
 
 The core reset passes through the synchronizer and two register stages that carry it to both levels, so it reaches the core flops at the fourth rising ``clk`` edge after ``rst_n`` falls and leaves them at the fourth edge after it rises. ``prim_ready``, ``res_valid`` and ``cfg_ack`` take the reset as data, so they change only at a clock edge. The register port reset reaches its flops at the second rising ``cfg_clk`` edge. The register port reset must also outlast the return of the core side of the bridge to idle, which is why it is longer. Both clocks must run during a reset. A reset is released when its pin rises. The requester may offer the first transfer in the next cycle and holds it as usual, and the port takes it once the synchronizer has released the reset inside. The core leaves reset in the same ``clk`` cycle at both levels, so a link beat offered in the first cycle after the release is taken.

@@ -204,7 +204,7 @@ macro       address 128b + 2k       address 128b + 2k + 1
 
 Each word holds 24 record bits in bits 23:0 and the even parity of byte i of them (the exclusive OR of its eight bits) in bit 24 + i. Bits 31:27 are written as zero. The first address is written once the second beat of the record has been rebased, and the second once the third has.
 
-The loader frees a bank to the sequencer when the records of the tile are written, and the sequencer frees it to the loader when it ends the tile. Loader writes and sequencer reads therefore do not meet in one bank. Link errors and store overflow are handled as given in Interface, section Link errors.
+The loader frees a bank to the sequencer when the records of the tile are written, and the sequencer frees it to the loader when it ends the tile. Loader writes and sequencer reads therefore do not meet in one bank. A tile that announces more than 64 records starts only after its last announced record has been taken. Link errors and store overflow are handled as given in Interface, section Link errors.
 
 Drain port and merger
 ---------------------
