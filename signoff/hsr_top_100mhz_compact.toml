@@ -54,7 +54,13 @@ reason = "held from the start of an access until the acknowledge returns; the co
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_bridge/core_rdata*"]
-reason = "loaded before the acknowledge rises and held until the next access; the register port takes it only after the synchronized acknowledge"
+reason = "loaded in the cycle that raises the acknowledge and held until the core carries out the next request, which the port raises only after it has taken the data; the register port takes it only after the synchronized acknowledge, and a core reset neither clears the handshake nor loads it"
+
+# a core reset after the access was carried out voids it
+[[crossing]]
+scheme = "other"
+from = ["u_cfg_bridge/core_void"]
+reason = "set by the core reset and cleared when the core carries an access out; only cfg_ack samples it, on the edge that takes the synchronized acknowledge, and has a whole cfg_clk period to settle before the port's state and the requester read it, so a reset that meets that edge either completes the access before it or has it asked for again"
 
 # SIG_TILE takes bits 31 and 12:0, and no register field lies in between
 [[allow]]
