@@ -97,7 +97,7 @@ A case is high when the block misses a requirement in ordinary use, medium when 
    * - R3
      - medium
      - An asynchronous reset assertion changes ``prim_ready``, ``res_valid`` and ``cfg_ack`` between clock edges, inside the setup window of the neighbouring blocks.
-     - Each reset is synchronized on assertion as well as on release, and the handshake outputs take it as data. The minimum reset lengths include the synchronizer stages.
+     - Each reset is synchronized on assertion as well as on release. ``res_valid`` and ``cfg_ack`` take it as data, and ``prim_ready`` is cleared with the loader's flops at the edge at which the synchronized reset reaches them. The minimum reset lengths include the synchronizer stages.
      - ``+test=core_reset`` and ``+test=cfg_reset`` assert the resets between clock edges and check that those outputs change only at clock edges. ``+test=reset_length`` applies the resets at their minimum length, alone and together (61 core resets). All three pass.
 
 Release 1.1

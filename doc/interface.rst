@@ -231,8 +231,8 @@ Each reset is asserted and released in step with its own clock through a two-flo
 =============== ================================ ===========================================================================
 reset           minimum length                   what it does alone
 =============== ================================ ===========================================================================
-``rst_n``       4 ``clk`` cycles                 Clears the core domain. Tiles in flight and the register file are lost, and a tile on the output may be cut. ``prim_ready`` and ``res_valid`` are low from the fifth rising ``clk`` edge after ``rst_n`` falls until the reset has been released. After it, the loader discards link beats up to the next header. Such beats are beats where a header is due, so they record one link error and tag the next tile. An access to a core register is not acknowledged during the reset, and an access that it interrupts is carried out once after it. The pass-through bus keeps moving.
-``cfg_rst_n``   6 ``cfg_clk`` cycles             Clears the register port side of the bridge. An access in progress is abandoned without ``cfg_ack``, but one that the core has already carried out can still be acknowledged, with correct read data, up to the second rising ``cfg_clk`` edge after ``cfg_rst_n`` falls. A write that had already crossed to the core may still take effect. The core domain runs on.
+``rst_n``       4 ``clk`` cycles                 Clears the core domain. Tiles in flight and the register file are lost, and a tile on the output may be cut. ``prim_ready`` is low from the fourth rising ``clk`` edge after ``rst_n`` falls, the edge at which the reset reaches the loader, and ``res_valid`` from the fifth, until the reset has been released. After it, the loader discards link beats up to the next header. Such beats are beats where a header is due, so they record one link error and tag the next tile. An access to a core register is not acknowledged during the reset, and an access that it interrupts is carried out once after it. An access that the core carried out before the reset is acknowledged only where the port took the acknowledge before the reset reached the core. Otherwise the port asks again, so a write acknowledged after the reset is in effect after it and a read returns the value after it. The pass-through bus keeps moving.
+``cfg_rst_n``   6 ``cfg_clk`` cycles             Clears the register port side of the bridge, and the bridge's handshake in the core domain through a synchronizer of its own. An access in progress is abandoned without ``cfg_ack``, but one that the core has already carried out can still be acknowledged, with correct read data, up to the second rising ``cfg_clk`` edge after ``cfg_rst_n`` falls. A write that had already crossed to the core may still take effect. The core domain runs on.
 =============== ================================ ===========================================================================
 
-The core reset passes through the synchronizer and two register stages that carry it to both levels, so it reaches the core flops at the fourth rising ``clk`` edge after ``rst_n`` falls and leaves them at the fourth edge after it rises. ``prim_ready``, ``res_valid`` and ``cfg_ack`` take the reset as data, so they change only at a clock edge. The register port reset reaches its flops at the second rising ``cfg_clk`` edge. The register port reset must also outlast the return of the core side of the bridge to idle, which is why it is longer. Both clocks must run during a reset. A reset is released when its pin rises. The requester may offer the first transfer in the next cycle and holds it as usual, and the port takes it once the synchronizer has released the reset inside. The core leaves reset in the same ``clk`` cycle at both levels, so a link beat offered in the first cycle after the release is taken.
+The core reset passes through the synchronizer and two register stages that carry it to both levels, so it reaches the core flops at the fourth rising ``clk`` edge after ``rst_n`` falls and leaves them at the fourth edge after it rises. ``res_valid`` and ``cfg_ack`` take the reset as data and ``prim_ready`` is cleared with the loader's flops, so each changes only at a clock edge. The register port reset reaches its flops at the second rising ``cfg_clk`` edge. The register port reset reaches the bridge's handshake in the core domain at the second rising ``clk`` edge, so no acknowledge of an abandoned access outlasts it. Both clocks must run during a reset. A reset is released when its pin rises. The requester may offer the first transfer in the next cycle and holds it as usual, and the port takes it once the synchronizer has released the reset inside. The core leaves reset in the same ``clk`` cycle at both levels, so a link beat offered in the first cycle after the release is taken.

@@ -218,7 +218,11 @@ Register file and bridge
 
 The register map and the outcome of requests that meet are in Interface, section Register port. ID is on the register port side and answers whatever the state of the core. The other registers are in ``hsr_regs`` in the core domain.
 
-The bridge is a four-phase handshake of levels, request and acknowledge, each through a two-flop ``hsr_sync`` into the other domain. Only the request, acknowledge and synchronizer flops are reset. The held address, write flag, write data and read data have no reset and load only when an access starts, and ``cfg_rdata`` comes from a register on the register port side. A reset of one domain therefore does not clear data that the other domain is still using. An access to a core register is not acknowledged while the core is in reset, and an access that a core reset interrupts is carried out once after it.
+The bridge is a four-phase handshake of levels, request and acknowledge, each through a two-flop ``hsr_sync`` into the other domain. Only the request, acknowledge and synchronizer flops are reset, all of them by the register port reset, which reaches the core side through a synchronizer of its own (``u_port_reset_sync``). The held address, write flag, write data and read data have no reset, and ``cfg_rdata`` comes from a register on the register port side. A reset of one domain therefore does not clear data that the other domain is still using.
+
+The core carries an access out while its synchronized request is high, its acknowledge low and the core out of reset. In that cycle it loads ``core_rdata``, raises the acknowledge and clears ``core_void``, a flop that every core reset sets. The port takes the synchronized acknowledge in one cycle: it loads ``cfg_rdata`` and raises ``cfg_ack`` only where ``core_void`` is clear. In the next cycle it drops the request, and waits for the acknowledge to fall before it is idle again. Where ``core_void`` was set, a core reset came after the access was carried out and undid it, so the port raises the request again once the acknowledge has fallen, and the core carries the access out after the reset. An access to a core register is therefore not acknowledged while the core is in reset, an access that a core reset interrupts is carried out once after it, and ``core_rdata`` never changes while the port may load it.
+
+``core_void`` crosses into ``cfg_ack`` alone, without a synchronizer, because the port must see a reset that reaches the core before the edge at which it takes the acknowledge. ``cfg_ack`` has a whole ``cfg_clk`` period to settle before the port's state and the requester read it.
 
 FAULT clear against a fault of the same cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -249,7 +253,7 @@ register port   ``cfg_clk`` 40.0 ns, asynchronous    register port side of ``hsr
 scan shift      both        50.0 ns                  shift mode
 =============== =========== ======================== =========================================
 
-Each reset is synchronized on assertion as well as on release by ``hsr_reset_sync``, so no flop of its domain changes between clock edges. The handshake outputs ``prim_ready``, ``res_valid`` and ``cfg_ack`` take the reset as data.
+Each reset is synchronized on assertion as well as on release by ``hsr_reset_sync``, so no flop of its domain changes between clock edges. The handshake outputs ``res_valid`` and ``cfg_ack`` take the reset as data, and ``prim_ready`` is cleared with the loader's flops at the edge at which the reset reaches them.
 
 The core reset reaches the flops of both levels in the same cycle:
 
@@ -270,7 +274,7 @@ mode         ``scan_mode``  ``scan_en`` resets                   clocks
 ``shift``    1              1           both held inactive       both 50.0 ns
 ============ ============== =========== ======================== ==========================================
 
-At both levels ``scan_mode`` forces every reset that a flop generates inactive. It is ORed into the reset after ``hsr_reset_sync``, after the top's second stage and after the partition's reset pin register, and shifting a pattern does not reset a partition or a synchronizer. Leaving shift mode requires a reset of both domains before functional operation, because the shifted state of the control flops and of the bridge handshake is arbitrary.
+At both levels ``scan_mode`` forces every reset that a flop generates inactive. It is ORed into the reset after ``hsr_reset_sync``, after the top's second stage and after the partition's reset pin register, and shifting a pattern does not reset a partition or a synchronizer. Leaving shift mode requires a reset of both domains before functional operation, because the shifted state of the control flops and of the bridge handshake is arbitrary. The units' assertions are disarmed while ``scan_en`` is high and armed again only by a core reset held for four cycles, so they hold in shift mode and check functional operation after the reset.
 
 Scan and clock gating
 ---------------------
@@ -477,7 +481,7 @@ other ports in ``func``                             ``clk``        50% of 12.0 n
 all ports in ``shift``                              both           40% of 50 ns
 =================================================== ============== ================================
 
-The two clocks are asynchronous. Each signal that crosses between them passes through a two-flop synchronizer or is held stable by the bridge for longer than the synchronizer delay, so the crossings are bounded by a maximum delay of one core period (12.0 ns) instead of being timed as synchronous paths, and their hold checks are removed.
+The two clocks are asynchronous. Each signal that crosses between them passes through a two-flop synchronizer, is held stable by the bridge for longer than the synchronizer delay, or is ``core_void``, which only ``cfg_ack`` samples (section Register file and bridge), so the crossings are bounded by a maximum delay of one core period (12.0 ns) instead of being timed as synchronous paths, and their hold checks are removed.
 
 One partition constraint set serves all four instances. Its port budgets were first set to half the period of their clock on each side, 6.0 ns in ``func``, with ``-min`` input delays of 0.1 ns and ``-min`` output delays of -0.1 ns taken from the ``u_part0`` context. They were then revised once, from flat timing with extracted parasitics across both levels (run flat-5, on the layouts of commit 19e159d), and are not revised again. The budget record keeps each port's budget before and after the revision, with its flat setup slack at ss and hold slack at ff in each of the four instances, before and after. Its location is given in Integration.
 
