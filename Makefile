@@ -57,6 +57,7 @@ include scripts/compact.mk
 include scripts/power.mk
 include scripts/lock_mutants.mk
 include scripts/lock_read.mk
+include scripts/reset_tests.mk
 include scripts/leaf_map.mk
 
 # design files, read from the designs' descriptions
