@@ -28,6 +28,9 @@ set eco_max_gated_loads 40
 # A clock gate that drives a few clock buffers beside it, and one of these
 # with twelve flops, take about 1.0 ns at ss (runs eco-try-2 and 3).
 set eco_gate_delay 1.0
+# A new gate's branch must stand near it: a branch 880 um away left the
+# leaf's own gates at 0.46 ns of slew.
+set eco_branch_reach 400.0
 set eco_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set eco_boundary_pattern {boundary|part_bcast|part_drain|part_reset}
 set eco_input_buffer sky130_fd_sc_hd__buf_2

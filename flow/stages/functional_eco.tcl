@@ -632,6 +632,10 @@ proc clock_branch {root point} {
     }
     lassign [inst_point [[net_driver $net] getInst]] x y
     set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    # A branch across the die slows the leaf's own gates with its wire.
+    if {[info exists ::eco_branch_reach] && $distance > [flow::dbu $::eco_branch_reach]} {
+      continue
+    }
     # 0.1 ns of arrival weighs as 0.5 mm of wire
     set cost [expr {abs($arrival - $target) * 5e6 + $distance}]
     if {$best eq "" || $cost < $best_cost} {
@@ -809,6 +813,7 @@ puts "eco: $clock_buffers clock buffers for the new flops"
 
 # dead gates, once every new pin has its net
 set removed {}
+set removed_nets {}
 set queue {}
 foreach entry $reconnected {
   lappend queue [[lindex $entry 1] getName]
@@ -850,6 +855,7 @@ while {[llength $queue] > 0} {
   dict unset start_cells [plain [$inst getName]]
   odb::dbInst_destroy $inst
   dict unset touched [$net getName]
+  dict set removed_nets [plain [$net getName]] 1
   odb::dbNet_destroy $net
   lappend queue {*}$inputs
 }
@@ -1086,6 +1092,11 @@ foreach name [split [string trim [read $channel]] \n] {
   if {$net eq "NULL"} {
     set net [$block findNet [plain $name]]
   }
+  # a net of a removed cone went with its wires
+  if {$net eq "NULL" && [dict exists $removed_nets [plain $name]]} {
+    puts "eco: net $name over a new cell was removed with its cone"
+    continue
+  }
   if {$net eq "NULL"} {
     flow::fail "net $name over a new cell is not in the design"
   }
@@ -1129,6 +1140,46 @@ for {set pass 0} {$pass < 3 && [check_antennas -report_file [flow::report_file 4
     -output_drc [flow::report_file 4_eco.drc.rpt]
 }
 
+# Repair left some new gates of one drive above the slew margin on a short
+# net (a nor4_1 at 0.51 ns), so these take the next drive of their kind.
+proc size_new_drivers {margin} {
+  set limit [sta::max_slew_check_limit]
+  set_max_transition [expr {(1.0 - $margin / 100.0) * $limit}] [current_design]
+  set report_file [flow::results eco/slew_margin.rpt]
+  report_check_types -max_slew -violators -digits 3 > $report_file
+  set_max_transition $limit [current_design]
+  set channel [open $report_file]
+  set report [read $channel]
+  close $channel
+  set sized 0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)/(\w+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL" || [dict exists $::start_cells [plain $inst_name]]} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} {
+      continue
+    }
+    foreach larger {2 4 8 12 16} {
+      if {$larger > $drive && [$::db findMaster "$stem$larger"] ne "NULL"} {
+        $inst swapMaster [$::db findMaster "$stem$larger"]
+        puts "eco: $inst_name from $master to $stem$larger for its slew"
+        incr sized
+        break
+      }
+    }
+  }
+  return $sized
+}
+
 # repair rounds
 # Start cells keep their size and place, so repair works with new cells
 # and buffers alone. Each round repairs on its own extracted wires, the
@@ -1139,7 +1190,7 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+set repair_round {
   foreach corner $corners {
     flow::extract $corner
     write_spef [flow::results eco/round$round.$corner.spef]
@@ -1155,6 +1206,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin {*}$::router_args(repair_design)
+  size_new_drivers $eco_slew_margin
   repair_timing -hold -hold_margin [expr {$round == 1 ? $eco_hold_margin : -0.001}]
   repair_timing -setup -setup_margin $eco_setup_margin {*}$::router_args(repair_setup)
 
@@ -1205,6 +1257,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$changed == 0} {
     break
   }
+}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  eval $repair_round
 }
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
@@ -1439,6 +1494,29 @@ dict for {name inst} $new_cells {
   }
 }
 puts "eco: $kept clock buffers ahead of boundary register groups"
+
+# The tuning's routes moved wires beside its buffers, which left new
+# drivers above the final check's margin (a scan enable buffer at 0.467 ns),
+# so two more rounds follow with the start cells and clock nets held again.
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [plain [$inst getName]]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+  }
+}
+for {set round [expr {$eco_rounds + 1}]} {$round <= $eco_rounds + 2} {incr round} {
+  eval $repair_round
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 
 # final extraction and the slew reserve, as for the routed top
 foreach corner $corners {
