@@ -49,6 +49,7 @@ include scripts/fault_clear.mk
 include scripts/trace.mk
 include scripts/spares.mk
 include scripts/release20.mk
+include scripts/release40.mk
 include scripts/eco2.mk
 include scripts/gds_layers.mk
 include scripts/eco2_map.mk
@@ -132,6 +133,9 @@ help:
 	@echo "             equiv-part-compact, signoff-ci-compact, signoff-early-compact, floorplan-check-compact,"
 	@echo "             floorplan-bad-outline-compact, compact-area, area-table-compact, power-table-compact,"
 	@echo "             compact-bad-power-config, make handoff-compact HANDOFF_RUN=name (pins listed against release 3.0)"
+	@echo "releases 1.2 and 4.1: make reset-tests (reset-access, reset-link, shift-assert on the 1.1 and grade copies),"
+	@echo "             reset-tests-bad (each defect and five faults put back, which must fail), release40-layouts and"
+	@echo "             release40-signoff (release 4.0 from commit 90ad095, the reference of the compact hand-off)"
 	@echo "CI:          make ci (what .ci/run calls)"
 	@echo "options:     THREADS=N (default 3), BUILD and PNR_ROOT for another build folder"
 
@@ -238,57 +242,49 @@ floorplan-check: $(PNR_ROOT)/hsr_part/2_place.odb
 	@$(call flow_env,hsr_part) $(PNR) $(FLOORPLAN_CHECK) > $(PNR_ROOT)/hsr_part/logs/check_floorplan.log 2>&1 || \
 	  { grep -E 'MISS|FAIL' $(PNR_ROOT)/hsr_part/logs/check_floorplan.log; tail -n 5 $(PNR_ROOT)/hsr_part/logs/check_floorplan.log; exit 1; }
 
-# Every level of releases 1.0 and 1.1, of the 100 MHz grade, of the ECO of
-# release 2.2 and of release 3.0 from its sources to GDS, then the sign-off
-# of all eight configurations and the project's own checks. A partition's views feed
-# its top's layout, and the top's run is made whatever the partition's
-# verdict, which it reads.
+# The current levels of both lines from their sources to GDS: releases
+# 1.0 and 1.2 (the ECO'd top) of the 83.3 MHz design and release 4.1 of the
+# grade, then the sign-off of their five configurations and the project's
+# own checks. Release 4.0's layouts and sign-off are made from its own
+# commit, for the hand-off's tables. A partition's views feed its top's
+# layout, and the top's run is made whatever the partition's verdict,
+# which it reads.
 SIGNOFF_ARGS ?=
+SIGNOFF_CONFIGS := hsr_part hsr_top hsr_top_eco1 hsr_part_100mhz_compact hsr_top_100mhz_compact
 
 signoff:
 	$(MAKE) synth
 	$(MAKE) $(PNR_ROOT)/hsr_part/5_final.gds $(PNR_ROOT)/hsr_part/views/done
 	$(MAKE) $(PNR_ROOT)/hsr_top/5_final.gds $(PNR_ROOT)/hsr_top/views/done
 	$(MAKE) eco1
-	$(MAKE) synth-grade100
-	$(MAKE) $(PNR_ROOT)/hsr_part_100mhz/5_final.gds $(PNR_ROOT)/hsr_part_100mhz/views/done
-	$(MAKE) $(PNR_ROOT)/hsr_top_100mhz/5_final.gds $(PNR_ROOT)/hsr_top_100mhz/views/done
-	$(MAKE) synth-eco2
-	$(MAKE) eco2
 	$(MAKE) synth-lp
-	$(MAKE) $(PNR_ROOT)/hsr_part_100mhz_lp/5_final.gds $(PNR_ROOT)/hsr_part_100mhz_lp/views/done
-	$(MAKE) $(PNR_ROOT)/hsr_top_100mhz_lp/5_final.gds $(PNR_ROOT)/hsr_top_100mhz_lp/views/done
 	$(MAKE) compact-source
 	$(MAKE) $(PNR_ROOT)/hsr_part_100mhz_compact/5_final.gds $(PNR_ROOT)/hsr_part_100mhz_compact/views/done
 	$(MAKE) $(PNR_ROOT)/hsr_top_100mhz_compact/5_final.gds $(PNR_ROOT)/hsr_top_100mhz_compact/views/done
 	@status=0; \
-	for config in hsr_part hsr_top hsr_top_eco1 hsr_part_100mhz hsr_top_100mhz hsr_top_100mhz_eco2 \
-	    hsr_part_100mhz_lp hsr_top_100mhz_lp hsr_part_100mhz_compact hsr_top_100mhz_compact; do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF_RUN) signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; \
 	done; \
+	$(MAKE) --no-print-directory release40-signoff || status=1; \
 	for check in own-checks flat flat-record worst-paths own-checks-eco1 flat-eco1 flat-record-eco1 worst-paths-eco1 \
-	    eco1-frozen-check grade100-bench-equal own-checks-grade100 flat-grade100 flat-record-grade100 \
-	    worst-paths-grade100 spare-check-grade100 own-checks-eco2 flat-eco2 flat-record-eco2 worst-paths-eco2 \
-	    spare-check-eco2 eco2-masks eco2-checks eco2-bad-lock own-checks-lp flat-lp flat-record-lp worst-paths-lp \
-	    spare-check-lp port-skew-lp port-skew-bad-lp lp-bad-power-window power-table-lp \
-	    own-checks-compact flat-compact flat-record-compact worst-paths-compact spare-check-compact \
-	    port-skew-compact port-skew-bad-compact hold-rule-compact hold-rule-bad-trunk-compact \
-	    power-table-compact area-table-compact; do \
+	    eco1-frozen-check grade100-bench-equal own-checks-compact flat-compact flat-record-compact worst-paths-compact \
+	    spare-check-compact port-skew-compact port-skew-bad-compact hold-rule-compact hold-rule-bad-trunk-compact \
+	    power-table-compact area-table-compact reset-tests reset-tests-bad; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	for block in hsr_part hsr_top hsr_part_100mhz hsr_top_100mhz hsr_part_100mhz_lp hsr_top_100mhz_lp \
-	    hsr_part_100mhz_compact hsr_top_100mhz_compact; do \
+	for block in hsr_part hsr_top hsr_part_100mhz_compact hsr_top_100mhz_compact; do \
 	  $(MAKE) --no-print-directory layout-check BLOCK=$$block || status=1; \
 	done; \
 	exit $$status
 
-# CI runs each check, goes on past a failure and fails at the end
-# CI runs the checks of release 4.0 and the lock. Those of the released
-# levels run in make signoff (README, section Tests).
+# CI runs each check, goes on past a failure and fails at the end. It
+# runs the checks of the compact grade, the reset and shift-mode tests on
+# both lines, the 83.3 MHz partition's proof against the RTL and the lock.
+# Those of the released levels run in make signoff (README, section Tests).
 CI_CHECKS := tools-check signoff-ci-compact layout-place-compact equiv-part-compact signoff-early-compact \
   floorplan-check-compact floorplan-bad-outline-compact spare-check-placed-compact spare-bad-inputs-compact \
   hold-rule-bad-fork-compact own-fault-clear-lp own-bad-fault-clear lock-mutants lock-mutants-bad lock-read \
-  lock-read-bad lp-bad-power-config compact-bad-power-config
+  lock-read-bad lp-bad-power-config compact-bad-power-config reset-tests reset-tests-bad equiv-part
 
 ci:
 	@passed=0; failed=0; \

@@ -193,37 +193,46 @@ hold-rule-bad-trunk-compact: $(COMPACT_TOP_LAYOUT)/5_final.odb
 
 .PHONY: hold-rule-compact hold-rule-bad-fork-compact hold-rule-bad-trunk-compact
 
-# Area of the top by strip and unit, for release 3.0 and 4.0 at placement
-# and at the end, into build/compact/area (scripts/strip_area.tcl).
+# The hand-off of this line is held against release 4.0, whose layouts
+# and sign-off reports are built from its own commit (scripts/release40.mk).
+COMPACT_REF := 4.0
+COMPACT_REF_PNR := $(RELEASE40_PNR)
+COMPACT_REF_POWER := $(RELEASE40_SRC)/build/power
+COMPACT_REF_SIGNOFF := $(RELEASE40_SRC)/build/signoff
+
+# Area of the top by strip and unit, for the reference release and this
+# one at placement and at the end, into build/compact/area
+# (scripts/strip_area.tcl).
 COMPACT_AREA_DIR := $(COMPACT_DIR)/area
 
-compact-area: $(LP_TOP_LAYOUT)/5_final.odb $(COMPACT_TOP_LAYOUT)/5_final.odb
+compact-area: $(COMPACT_TOP_LAYOUT)/5_final.odb
+	@test -f $(COMPACT_REF_PNR)/hsr_top_100mhz_compact/5_final.def || \
+	  { echo "compact-area: release $(COMPACT_REF)'s layout is missing, run make release40-layouts"; exit 1; }
 	@mkdir -p $(COMPACT_AREA_DIR)
-	@for entry in hsr_top_100mhz_lp:2_place hsr_top_100mhz_lp:5_final hsr_top_100mhz_compact:2_place hsr_top_100mhz_compact:5_final; do \
-	  block=$${entry%%:*}; stage=$${entry#*:}; \
-	  $(call flow_env,$$block) STRIP_DEF=$(PNR_ROOT)/$$block/$$stage.def STRIP_TSV=$(COMPACT_AREA_DIR)/$$block.$$stage.tsv \
-	    $(PNR) scripts/strip_area.tcl > $(COMPACT_AREA_DIR)/$$block.$$stage.log 2>&1 || \
-	    { tail -n 5 $(COMPACT_AREA_DIR)/$$block.$$stage.log; exit 1; }; \
-	  echo "compact-area: $(COMPACT_AREA_DIR)/$$block.$$stage.tsv"; \
+	@for entry in reference:2_place reference:5_final current:2_place current:5_final; do \
+	  name=$${entry%%:*}; stage=$${entry#*:}; \
+	  if [ $$name = reference ]; then root=$(COMPACT_REF_PNR); else root=$(PNR_ROOT); fi; \
+	  $(call flow_env,hsr_top_100mhz_compact) STRIP_DEF=$$root/hsr_top_100mhz_compact/$$stage.def STRIP_TSV=$(COMPACT_AREA_DIR)/$$name.$$stage.tsv \
+	    $(PNR) scripts/strip_area.tcl > $(COMPACT_AREA_DIR)/$$name.$$stage.log 2>&1 || \
+	    { tail -n 5 $(COMPACT_AREA_DIR)/$$name.$$stage.log; exit 1; }; \
+	  echo "compact-area: $(COMPACT_AREA_DIR)/$$name.$$stage.tsv"; \
 	done
 
 .PHONY: compact-area
 
-# The hand-off of release 4.0 reads the new blocks with the grade's
-# constraint sets, lists the pins of both levels against release 3.0, where
-# each keeps its edge, layer and order along the edge while positions
-# follow the outline, adds a spare table for each level, and the power and
-# area tables against 3.0.
-COMPACT_POWER_TABLE := $(COMPACT_DIR)/power_against_3.0.tsv
-COMPACT_AREA_TABLE := $(COMPACT_DIR)/area_against_3.0.tsv
+# The hand-off reads the compact blocks with the grade's constraint sets,
+# lists the pins of both levels against the reference release, adds a spare
+# table for each level, and the power and area tables against it.
+COMPACT_POWER_TABLE := $(COMPACT_DIR)/power_against_$(COMPACT_REF).tsv
+COMPACT_AREA_TABLE := $(COMPACT_DIR)/area_against_$(COMPACT_REF).tsv
 # COMPACT_PIN_ORDER=0 writes the package where pins change their order, which
 # the order check then leaves to its own run.
 COMPACT_PIN_ORDER ?= 1
 COMPACT_HANDOFF_SETTINGS = $(COMPACT_CHECK_SETTINGS) HANDOFF_PART_BLOCK=hsr_part_100mhz_compact \
   HANDOFF_TOP_BLOCK=hsr_top_100mhz_compact HANDOFF_PART_SDC=hsr_part_100mhz HANDOFF_TOP_SDC=hsr_top_100mhz \
-  HANDOFF_PIN_CHECK=against HANDOFF_PIN_RELEASE=3.0 HANDOFF_PIN_ORDER=$(COMPACT_PIN_ORDER) HANDOFF_SPARES=1 \
-  HANDOFF_PIN_DEFS="$(LP_TOP_LAYOUT)/5_final.def $(LP_PART_LAYOUT)/5_final.def" \
-  HANDOFF_EXTRA="$(COMPACT_POWER_TABLE):power_against_3.0.tsv $(COMPACT_AREA_TABLE):area_against_3.0.tsv"
+  HANDOFF_PIN_CHECK=against HANDOFF_PIN_RELEASE=$(COMPACT_REF) HANDOFF_PIN_ORDER=$(COMPACT_PIN_ORDER) HANDOFF_SPARES=1 \
+  HANDOFF_PIN_DEFS="$(COMPACT_REF_PNR)/hsr_top_100mhz_compact/5_final.def $(COMPACT_REF_PNR)/hsr_part_100mhz_compact/5_final.def" \
+  HANDOFF_EXTRA="$(COMPACT_POWER_TABLE):power_against_$(COMPACT_REF).tsv $(COMPACT_AREA_TABLE):area_against_$(COMPACT_REF).tsv"
 
 handoff-compact handoff-arrival-compact handoff-bad-inputs-compact: %-compact:
 	@$(MAKE) --no-print-directory $* $(COMPACT_HANDOFF_SETTINGS)
@@ -248,18 +257,21 @@ compact-arrival-table:
 
 .PHONY: handoff-compact handoff-arrival-compact handoff-bad-inputs-compact compact-arrival-table
 
-# power of both levels against release 3.0, from the sign-off runs and the
-# flow's reports on the final layouts
+# power of both levels against the reference release, from the sign-off
+# runs and the flow's reports on the final layouts (the reference's in its
+# own tree, from make release40-signoff)
 COMPACT_SIGNOFF_DIR ?= $(BUILD)/signoff
+COMPACT_RELEASE ?= 4.1
 
 $(COMPACT_POWER_TABLE): scripts/power_table.py FORCE
-	@for block in hsr_part_100mhz_lp hsr_top_100mhz_lp hsr_part_100mhz_compact hsr_top_100mhz_compact; do \
+	@for block in hsr_part_100mhz_compact hsr_top_100mhz_compact; do \
+	  $(MAKE) --no-print-directory -C $(RELEASE40_SRC) power-report POWER_BLOCK=$$block POWER_STAGE=5_final > /dev/null || exit 1; \
 	  $(MAKE) --no-print-directory power-report POWER_BLOCK=$$block POWER_STAGE=5_final > /dev/null || exit 1; \
 	done
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/power_table.py $@ --releases=3.0,4.0 \
-	  partition:$(POWER_ROOT)/hsr_part_100mhz_lp/5_final:$(COMPACT_SIGNOFF_DIR)/hsr_part_100mhz_lp/report.json:$(POWER_ROOT)/hsr_part_100mhz_compact/5_final:$(COMPACT_SIGNOFF_DIR)/hsr_part_100mhz_compact/report.json \
-	  top:$(POWER_ROOT)/hsr_top_100mhz_lp/5_final:$(COMPACT_SIGNOFF_DIR)/hsr_top_100mhz_lp/report.json:$(POWER_ROOT)/hsr_top_100mhz_compact/5_final:$(COMPACT_SIGNOFF_DIR)/hsr_top_100mhz_compact/report.json
+	@$(PYTHON) scripts/power_table.py $@ --releases=$(COMPACT_REF),$(COMPACT_RELEASE) \
+	  partition:$(COMPACT_REF_POWER)/hsr_part_100mhz_compact/5_final:$(COMPACT_REF_SIGNOFF)/hsr_part_100mhz_compact/report.json:$(POWER_ROOT)/hsr_part_100mhz_compact/5_final:$(COMPACT_SIGNOFF_DIR)/hsr_part_100mhz_compact/report.json \
+	  top:$(COMPACT_REF_POWER)/hsr_top_100mhz_compact/5_final:$(COMPACT_REF_SIGNOFF)/hsr_top_100mhz_compact/report.json:$(POWER_ROOT)/hsr_top_100mhz_compact/5_final:$(COMPACT_SIGNOFF_DIR)/hsr_top_100mhz_compact/report.json
 
 power-table-compact: $(COMPACT_POWER_TABLE)
 
@@ -267,8 +279,8 @@ power-table-compact: $(COMPACT_POWER_TABLE)
 
 # the area table of the hand-off, from the final layouts of both releases
 $(COMPACT_AREA_TABLE): scripts/area_table.py compact-area
-	@$(PYTHON) scripts/area_table.py $(COMPACT_AREA_DIR)/hsr_top_100mhz_lp.5_final.tsv \
-	  $(COMPACT_AREA_DIR)/hsr_top_100mhz_compact.5_final.tsv $@ release_3.0 release_4.0
+	@$(PYTHON) scripts/area_table.py $(COMPACT_AREA_DIR)/reference.5_final.tsv \
+	  $(COMPACT_AREA_DIR)/current.5_final.tsv $@ release_$(COMPACT_REF) release_$(COMPACT_RELEASE)
 
 area-table-compact: $(COMPACT_AREA_TABLE)
 
