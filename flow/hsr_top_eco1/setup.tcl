@@ -42,4 +42,7 @@ set eco_offset_limit 0.092
 set eco_offset_target 0.05
 set eco_offset_reach 300.0
 set eco_offset_trials 8
+# cells ahead of a partition's clock pin, as in the routed top's ECO
+set eco_pin_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
 set eco_offset_buffers {sky130_fd_sc_hd__clkbuf_1 0.20 sky130_fd_sc_hd__clkbuf_2 0.18 sky130_fd_sc_hd__clkbuf_4 0.17 sky130_fd_sc_hd__clkbuf_8 0.17}

@@ -1190,6 +1190,7 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+set round_extra {}
 set repair_round {
   foreach corner $corners {
     flow::extract $corner
@@ -1207,6 +1208,7 @@ set repair_round {
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin {*}$::router_args(repair_design)
   size_new_drivers $eco_slew_margin
+  eval $round_extra
   repair_timing -hold -hold_margin [expr {$round == 1 ? $eco_hold_margin : -0.001}]
   repair_timing -setup -setup_margin $eco_setup_margin {*}$::router_args(repair_setup)
 
@@ -1507,6 +1509,31 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
     $net setDoNotTouch 1
   }
+}
+# The patch's routes slowed the trunk at ss by about 0.035 ns, which left
+# u_part2 and u_part3 at -0.101 and -0.107 ns, and every buffer ahead of
+# their top registers made them later still. A partition whose pairs miss
+# eco_offset_limit is therefore tuned at its clock pin in the first of these
+# rounds, on that round's extraction.
+set round_extra {
+  foreach {inst_name clock_pin} $clock_blocks {
+    lassign [flow::block_offset_range $inst_name $clock_pin ss] low high
+    if {$low < -$eco_offset_limit || $high > $eco_offset_limit} {
+      # the tuning sizes start cells of the block's clock, which are held
+      foreach inst [$block getInsts] {
+        $inst setDoNotTouch 0
+      }
+      [[[$block findInst $inst_name] findITerm $clock_pin] getNet] setDoNotTouch 0
+      flow::tune_block_clock $inst_name $clock_pin $eco_pin_cells pin {}
+      puts [format "eco: %s tuned at its clock pin from %+.3f to %+.3f ns at ss" $inst_name $low $high]
+      foreach inst [$block getInsts] {
+        if {[dict exists $start_cells [plain [$inst getName]]]} {
+          $inst setDoNotTouch 1
+        }
+      }
+    }
+  }
+  set round_extra {}
 }
 for {set round [expr {$eco_rounds + 1}]} {$round <= $eco_rounds + 2} {incr round} {
   eval $repair_round
