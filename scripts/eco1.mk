@@ -64,18 +64,21 @@ eco1-edits: $(ECO1_DIR)/edits.tcl
 # the ECO'd top to GDS and views
 eco1: $(PNR_ROOT)/hsr_top_eco1/5_final.gds $(PNR_ROOT)/hsr_top_eco1/views/done
 
-# The cells that the ECO stage removed must be those that the sign-off
-# configuration excepts from the frozen placement, no more and no fewer.
+# The cells that the ECO stage removed, and the start cells that its clock
+# tuning sized or moved, must be those that the sign-off configuration
+# excepts from the frozen placement, no more and no fewer.
 ECO1_REMOVED ?= $(PNR_ROOT)/hsr_top_eco1/eco/removed.txt
+ECO1_CHANGED ?= $(PNR_ROOT)/hsr_top_eco1/eco/changed.txt
 ECO1_CONFIG ?= signoff/hsr_top_eco1.toml
 
 eco1-frozen-check:
 	@test -s $(ECO1_REMOVED) || { echo "FAIL eco1 frozen check: $(ECO1_REMOVED) is missing or empty"; exit 1; }
+	@test -f $(ECO1_CHANGED) || { echo "FAIL eco1 frozen check: $(ECO1_CHANGED) is missing"; exit 1; }
 	@$(PYTHON) -c 'import sys, tomllib; print("\n".join(sorted(tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"])))' \
 	  $(ECO1_CONFIG) > $(ECO1_DIR)/excepted.txt
-	@sort $(ECO1_REMOVED) | diff - $(ECO1_DIR)/excepted.txt > $(ECO1_DIR)/frozen.diff && \
-	  echo "PASS eco1 frozen check: $$(wc -l < $(ECO1_DIR)/excepted.txt) removed cells, each excepted in $(ECO1_CONFIG)" || \
-	  { echo "FAIL eco1 frozen check: removed cells and exceptions differ (< removed, > excepted)"; cat $(ECO1_DIR)/frozen.diff; exit 1; }
+	@cat $(ECO1_REMOVED) $(ECO1_CHANGED) | grep -v '^$$' | sort | diff - $(ECO1_DIR)/excepted.txt > $(ECO1_DIR)/frozen.diff && \
+	  echo "PASS eco1 frozen check: $$(wc -l < $(ECO1_REMOVED)) removed and $$(grep -c . $(ECO1_CHANGED)) changed cells, each excepted in $(ECO1_CONFIG)" || \
+	  { echo "FAIL eco1 frozen check: removed or changed cells and exceptions differ (< ECO, > excepted)"; cat $(ECO1_DIR)/frozen.diff; exit 1; }
 
 # the same check on a list with one cell more, where it must fail
 eco1-bad-frozen:

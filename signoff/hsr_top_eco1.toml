@@ -79,11 +79,13 @@ workload = "test=workload"
 # The replaced cones lose only buffers that the routed repair had put on
 # the read data path of the register file and the bridge's read data gate
 # enable, and two gates of that enable, which the new synthesis builds
-# again from other gates; the ECO stage lists them in
-# build/pnr/hsr_top_eco1/eco/removed.txt, and make compares that list with
-# this one.
+# again from other gates. The clock tuning after the ECO's repair sizes up
+# the routed top's clock delay buffer ahead of u_part3, which legalization
+# then moves. The ECO stage lists both in
+# build/pnr/hsr_top_eco1/eco/removed.txt and changed.txt, and make compares
+# them with this list.
 [frozen]
 start = "build/pnr/hsr_top/4_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_cfg_bridge/_081_", "u_cfg_bridge/_125_", "u_cfg_bridge/load_slew33429", "u_regs/load_slew34096", "u_regs/load_slew34097", "u_regs/load_slew34098", "u_regs/load_slew34099", "u_regs/load_slew34105"]
-reason = "release 1.1 adds the tile signature to the routed top of release 1.0 by a functional ECO; the partition, pins and every start cell stay, and only cells of the replaced read data cones are removed"
+except = ["u_cfg_bridge/_081_", "u_cfg_bridge/_125_", "u_cfg_bridge/load_slew33429", "u_regs/load_slew34096", "u_regs/load_slew34097", "u_regs/load_slew34098", "u_regs/load_slew34099", "u_regs/load_slew34105", "u_part3_clock_delay035206"]
+reason = "release 1.1 adds the tile signature to the routed top of release 1.0 by a functional ECO; the partition, pins and every start cell stay, only cells of the replaced read data cones are removed, and one clock buffer ahead of u_part3 is sized up to bring its boundary pairs within 0.1 ns"

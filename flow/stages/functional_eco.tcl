@@ -58,8 +58,10 @@ proc stored {name} {
 }
 
 set start_cells [dict create]
+set start_places [dict create]
 foreach inst [$block getInsts] {
   dict set start_cells [plain [$inst getName]] $inst
+  dict set start_places [plain [$inst getName]] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 puts "eco: start database has [dict size $start_cells] cells"
 
@@ -1513,52 +1515,26 @@ foreach net [$block getNets] {
 # The patch's routes slowed the trunk at ss by about 0.035 ns, which left
 # u_part2 and u_part3 at -0.101 and -0.107 ns, and every buffer ahead of
 # their top registers made them later still. A partition whose pairs miss
-# eco_offset_limit therefore gets the best of eco_pin_cells ahead of its
-# clock pin in the first of these rounds, on that round's extraction, where
-# one lowers the pairs' cost. Start cells keep their size and place, since
-# the frozen placement holds them.
-proc delay_block_clock {inst_name clock_pin} {
-  set block [ord::get_db_block]
-  set partition [$block findInst $inst_name]
-  set iterm [$partition findITerm $clock_pin]
-  set pin_box [$iterm getBBox]
-  set location [list [flow::um [$pin_box xMin]] [expr {[flow::um [$pin_box yMax]] + 8.0}]]
-  set load [get_pins $inst_name/$clock_pin]
-  $partition setDoNotTouch 0
-  [$iterm getNet] setDoNotTouch 0
-  set cost [flow::block_clock_cost $inst_name $clock_pin]
-  set best ""
-  foreach cell $::eco_pin_cells {
-    set buffer [insert_buffer -buffer_cell $cell -load_pins $load -location $location \
-      -buffer_name eco1_${inst_name}_clock_delay -net_name eco1_${inst_name}_clock]
-    if {$buffer eq ""} {
-      flow::fail "no clock buffer could be put ahead of $inst_name/$clock_pin"
-    }
-    set trial [flow::block_clock_cost $inst_name $clock_pin]
-    remove_buffers $buffer
-    if {$trial < $cost - 0.001} {
-      set best $cell
-      set cost $trial
-    }
-  }
-  if {$best ne ""} {
-    insert_buffer -buffer_cell $best -load_pins $load -location $location \
-      -buffer_name eco1_${inst_name}_clock_delay -net_name eco1_${inst_name}_clock
-    set buffer [[flow::net_driver [$iterm getNet]] getInst]
-    dict set ::new_cells [$buffer getName] $buffer
-  }
-  $partition setDoNotTouch 1
-  return $best
-}
-
+# eco_offset_limit is therefore tuned at its clock pin in the first of these
+# rounds, on that round's extraction, with its clock's start cells released
+# for the tuning alone. A start cell that the tuning sizes is listed in
+# eco/changed.txt, which the frozen placement must except.
 set round_extra {
   foreach {inst_name clock_pin} $clock_blocks {
     lassign [flow::block_offset_range $inst_name $clock_pin ss] low high
     if {$low < -$eco_offset_limit || $high > $eco_offset_limit} {
-      set cell [delay_block_clock $inst_name $clock_pin]
-      lassign [flow::block_offset_range $inst_name $clock_pin ss] new_low new_high
-      puts [format "eco: %s pairs %+.3f to %+.3f ns at ss, with %s ahead of its clock pin %+.3f to %+.3f ns" \
-        $inst_name $low $high [expr {$cell eq "" ? "nothing" : $cell}] $new_low $new_high]
+      # the tuning sizes start cells of the block's clock, which are held
+      foreach inst [$block getInsts] {
+        $inst setDoNotTouch 0
+      }
+      [[[$block findInst $inst_name] findITerm $clock_pin] getNet] setDoNotTouch 0
+      flow::tune_block_clock $inst_name $clock_pin $eco_pin_cells pin {}
+      puts [format "eco: %s tuned at its clock pin from %+.3f to %+.3f ns at ss" $inst_name $low $high]
+      foreach inst [$block getInsts] {
+        if {[dict exists $start_cells [plain [$inst getName]]]} {
+          $inst setDoNotTouch 1
+        }
+      }
     }
   }
   set round_extra {}
@@ -1616,6 +1592,16 @@ foreach inst [$block getInsts] {
 puts "eco: [dict size $start_cells] start cells, $added added, [llength $removed] removed, [dict size $rerouted] nets routed again"
 set channel [open [flow::results eco/rerouted.txt] w]
 puts $channel [join [lsort [dict keys $rerouted]] \n]
+close $channel
+set changed_start {}
+dict for {name inst} $start_cells {
+  if {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne [dict get $start_places $name]} {
+    lappend changed_start $name
+  }
+}
+puts "eco: [llength $changed_start] start cells sized or moved"
+set channel [open [flow::results eco/changed.txt] w]
+puts $channel [join [lsort $changed_start] \n]
 close $channel
 global_connect
 flow::save 4_eco
