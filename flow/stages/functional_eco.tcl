@@ -58,10 +58,10 @@ proc stored {name} {
 }
 
 set start_cells [dict create]
-set start_places [dict create]
+set start_state [dict create]
 foreach inst [$block getInsts] {
   dict set start_cells [plain [$inst getName]] $inst
-  dict set start_places [plain [$inst getName]] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set start_state [plain [$inst getName]] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 puts "eco: start database has [dict size $start_cells] cells"
 
@@ -1595,7 +1595,7 @@ puts $channel [join [lsort [dict keys $rerouted]] \n]
 close $channel
 set changed_start {}
 dict for {name inst} $start_cells {
-  if {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne [dict get $start_places $name]} {
+  if {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne [dict get $start_state $name]} {
     lappend changed_start $name
   }
 }
