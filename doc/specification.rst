@@ -547,7 +547,7 @@ The read address from the sequencer therefore climbs the gap east of each macro 
 Release 1.1: tile signature
 ---------------------------
 
-Release 1.1 adds the tile signature of Interface, section Tile signature, to the top. It is made as a functional ECO on the routed top of release 1.0, so the partition, its layout, views and sign-off, the pins and every placed cell of release 1.0 stay as they are. ``rtl/``, ``tb/``, ``model/`` and the layout scripts of release 1.0 are unchanged, and ``make`` still rebuilds the release 1.0 databases from them. The RTL, model and testbench changes are the one patch ``eco/eco1.patch``, which ``make eco1-source`` applies to a copy in ``build/eco1/src``, with its own design description ``build/eco1/design.json``.
+Release 1.1 adds the tile signature of Interface, section Tile signature, to the top. It is made as a functional ECO on the routed top of release 1.0, so the partition, its layout, views and sign-off, the pins and every placed cell of release 1.0 stay as they are, but for the few that the method below names. ``make`` builds the release 1.0 databases from ``rtl/`` as the ECO's start. The RTL, model and testbench changes are the one patch ``eco/eco1.patch``, which ``make eco1-source`` applies to a copy in ``build/eco1/src``, with its own design description ``build/eco1/design.json``.
 
 Unit
 ~~~~
@@ -571,20 +571,20 @@ The ECO is the layout stage ``4_eco`` of the block ``hsr_top_eco1``. It starts f
 
 #. The patched RTL is synthesized with the script and constraints of release 1.0. Synthesis optimizes the whole design at once, so the unchanged units come out as other gates than in release 1.0, although their registers keep their names.
 #. ``scripts/eco_cones.py`` compares the two syntheses at every input pin of a register, clock gate and macro, and at every output port. A unit whose source the patch leaves alone keeps its registers, as long as each of its inputs is unchanged. Every other end point is compared by the structure of its fan-in cone, and where that differs, by evaluating both cones over every assignment of their registers, ports and unit outputs (at most 22). An end point whose function differs, or that only the new synthesis has, is changed. The cone of each changed end point is copied from the new synthesis down to nets that the routed database already has: register outputs, ports, outputs of kept units, and gate outputs of equal function, such as the merger's FIFO head.
-#. The stage creates the copied gates and the new registers (as their scan twins), joins the changed end points, and removes the gates that then drive nothing. It places the new cells with every start cell locked: the unit's cells are held in a box beside the merger's FIFO fence, west of it and above the boundary register columns of ``u_part3``, and no new cell goes into the east strip. The global placer spreads them from positions at the mean of their neighbours, and the legalizer keeps them off the grid's via stacks and off clock wires. Routed li1 and met1 wires of other nets that run over a new cell are taken up and laid again.
-#. Each new clock gate takes its clock from a net of the tree that serves no boundary register group and arrives about ``eco_gate_delay`` ahead of the registers' median arrival, and drives its flops through clock buffers beside it, twelve flops at most to a buffer. New flops behind the bridge's existing hold gate join its leaf. The new flops join the existing chains of their clock, ahead of the nearest chain flop, and no chain passes 500 flops.
-#. Every clock net of the start design is held as routed unless the patch adds a pin to it. The patch is routed incrementally, and then repaired and routed in rounds on its own extraction, with antenna repair, until a round changes nothing. Start cells keep their size and place, so repair works with new cells and buffers alone.
-#. The wires of the patch couple onto the clock trunk and make it slower at the slow corner, which pushes the boundary registers with the longest branches late against their partition. Where an offset passes 0.09 ns, the clock buffer of that register's group (or the register itself) joins a nearby net of the tree that brings the offset to about 0.06 ns.
+#. The stage creates the copied gates and the new registers (as their scan twins), joins the changed end points, and removes the gates that then drive nothing. It places the new cells with every start cell locked: the unit's cells are held in a box beside the merger's FIFO fence, west of it and above the boundary register columns of ``u_part3``, and no new cell goes into the east strip. The global placer spreads them from positions at the mean of their neighbours, and the legalizer keeps them off the grid's via stacks and off clock wires. Routed li1 and met1 wires of other nets that run over a new cell are taken up and laid again, and a net removed with its cone goes with its wires.
+#. Each new clock gate takes its clock from a net of the tree that serves no boundary register group, stands within ``eco_branch_reach`` (400 um) of the gate and arrives about ``eco_gate_delay`` ahead of the registers' median arrival, and drives its flops through clock buffers beside it, twelve flops at most to a buffer. New flops behind the bridge's existing hold gate join its leaf. The new flops join the existing chains of their clock, ahead of the nearest chain flop, and no chain passes 500 flops.
+#. Every clock net of the start design is held as routed unless the patch adds a pin to it. The patch is routed incrementally, and then repaired and routed in rounds on its own extraction, with antenna repair, until a round changes nothing. Start cells keep their size and place, so repair works with new cells and buffers alone, and a new gate that repair leaves above 80% of its slew limit takes the next drive of its kind.
+#. The wires of the patch couple onto the clock trunk and make it slower at the slow corner, which pushes the boundary registers with the longest branches late against their partition. Where an offset passes 0.09 ns, the clock buffer of that register's group (or the register itself) joins a nearby net of the tree that brings the offset to about 0.06 ns. A partition whose pairs still pass 0.092 ns at ss is then tuned at its clock pin as in the routed top's ECO, by the sizes of its clock's cells and a buffer at the pin, and two more repair rounds take up the slews that these routes leave.
 #. The last extraction must leave every pin that a cell of this level drives within 90% of its slew limit, as in release 1.0.
 
-The sign-off configuration ``signoff/hsr_top_eco1.toml`` takes the limits of ``hsr_top`` and the goal ``bench_signature_checks``, the patched copy's design description, the resynthesized netlist as the reference of equivalence, and a frozen start at the routed top of release 1.0 before fill, which keeps ports, pins, pin order, outline and placement. The only cells removed are buffers that the routed repair of release 1.0 had put on the read data path of the register file, which the new read data multiplexer no longer uses.
+The sign-off configuration ``signoff/hsr_top_eco1.toml`` takes the limits of ``hsr_top`` and the goal ``bench_signature_checks``, the patched copy's design description, the resynthesized netlist as the reference of equivalence, and a frozen start at the routed top of release 1.0 before fill, which keeps ports, pins, pin order, outline and placement. The cells removed are buffers that the routed repair of release 1.0 had put on the read data paths of the register file and of the bridge, and two gates of the bridge's read data gate enable, which the new synthesis builds from other gates. The one start cell changed is the clock delay buffer ahead of ``u_part3``, which the pin tuning sizes up. The configuration excepts exactly these, and ``make eco1-frozen-check`` compares them with the ECO stage's lists.
 
 100 MHz grade
 -------------
 
 The 100 MHz grade (release 2.0 when it is signed off) is a new implementation of both levels with the function of release 1.1 and a core clock of 10.0 ns. It serves the same 1024x768 display at 75 Hz, so a frame of 6,144 tiles must pass in 13.3 ms, an average of 217 core cycles a tile against the tile cap of 208. The tile formats, LANES = 8, the tile period of 8 + 4N cycles, the watchdog cap, the pass-through latency of 6 cycles, the port protocols, modes, scan plan, clock gating and floorplan rules stay as in release 1.1.
 
-The grade's RTL is the 1.1 copy with the grade's own patch ``grade/grade100.patch``, which ``make grade100-source`` applies to a copy in ``build/grade100/src``. The patch touches the RTL and the design descriptions only. ``make grade100-bench-equal`` shows that the bench and model files of the grade copy equal those of the 1.1 copy (SHA-256), and the bench runs unchanged at 10.0 ns. ``rtl/``, ``tb/``, ``model/``, ``eco/eco1.patch`` and the constraint sets and layout scripts of releases 1.0 and 1.1 are untouched.
+The grade's RTL is the 1.1 copy with the grade's own patch ``grade/grade100.patch``, which ``make grade100-source`` applies to a copy in ``build/grade100/src``. The patch touches the RTL and the design descriptions only. ``make grade100-bench-equal`` shows that the bench and model files of the grade copy equal those of the 1.1 copy (SHA-256), and the bench runs unchanged at 10.0 ns. The constraint sets and layout scripts of releases 1.0 and 1.1 are not changed by it.
 
 ================================ ===============================================================
 item                             grade

@@ -1,5 +1,5 @@
-# layout of release 4.0: the blocks hsr_part_100mhz_compact and
-# hsr_top_100mhz_compact, with the netlists of release 3.0
+# layout of releases 4.0 and 4.1: the blocks hsr_part_100mhz_compact and
+# hsr_top_100mhz_compact, with the netlists of the lp synthesis
 
 # The blocks' files source those of the grade, of release 3.0 and of
 # release 1.0, which the stamps would not otherwise see.

@@ -1,7 +1,7 @@
-# Release 4.0: the 100 MHz grade with the function and netlists of release
-# 3.0 on a compact top. The sources are release 3.0's (build/lp/src),
-# copied to build/compact with the design descriptions of release 4.0; the
-# netlists are release 3.0's own files. Included by the Makefile after
+# Releases 4.0 and 4.1: the 100 MHz grade with the function of release 3.0
+# on a compact top. The sources are the grade's patched copy (build/lp/src),
+# copied to build/compact with the compact design descriptions; the
+# netlists are those of the lp synthesis. Included by the Makefile after
 # scripts/lp.mk.
 
 COMPACT_DIR := $(BUILD)/compact
@@ -14,7 +14,7 @@ $(COMPACT_DIR)/source.sum: $(LP_DIR)/design.json FORCE
 	$(call stamp,$(LP_DIR)/source.sum scripts/compact_design.py,compact source)
 
 $(COMPACT_DIR)/design.json: $(COMPACT_DIR)/source.sum
-	@echo "compact: copy of release 3.0's sources in $(COMPACT_SRC)"
+	@echo "compact: copy of the grade's sources in $(COMPACT_SRC)"
 	@rm -rf $(COMPACT_SRC) && mkdir -p $(COMPACT_SRC)
 	@cp -r $(LP_SRC)/. $(COMPACT_SRC)/
 	@$(PYTHON) scripts/compact_design.py $(LP_DIR) $(COMPACT_SRC) $(COMPACT_DIR)
@@ -23,12 +23,12 @@ $(COMPACT_DIR)/hsr_part.json: $(COMPACT_DIR)/design.json
 
 compact-source: $(COMPACT_DIR)/design.json
 
-# the netlists of release 3.0, which the blocks of release 4.0 read
+# the lp synthesis, which the compact blocks read
 synth-compact: synth-lp
 
 .PHONY: compact-source synth-compact
 
-# Own checks, flat timing and records of release 4.0: those of the grade
+# Own checks, flat timing and records of the compact blocks: those of the grade
 # with the copy in build/compact, the layouts of the new blocks, the
 # folders build/checks-compact and build/flat-compact and the records
 # runs/budgets_compact.rst and runs/worst_paths_compact.rst.
@@ -118,7 +118,7 @@ floorplan-bad-outline-compact: $(COMPACT_PART_LAYOUT)/1_floorplan.odb $(COMPACT_
 
 .PHONY: layout-place-compact floorplan-check-compact floorplan-bad-outline-compact
 
-# equivalence of the placed partition with release 3.0's RTL (its rules are
+# equivalence of the placed partition with the grade's RTL (its rules are
 # made in the Makefile, after equiv_rules)
 compact_part_rtl_list = $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(COMPACT_DIR)/hsr_part.json"))["files"]))'
 
@@ -286,7 +286,7 @@ area-table-compact: $(COMPACT_AREA_TABLE)
 
 .PHONY: area-table-compact
 
-# The configurations of release 4.0 set no power figure of their own either:
+# The compact configurations set no power figure of their own either:
 # release 3.0's check on copies of them.
 compact-bad-power-config:
 	@$(MAKE) --no-print-directory lp-bad-power-config LP_CONFIGS="$(COMPACT_CONFIGS)"
