@@ -591,6 +591,41 @@ top die area                    2,674,117   2,446,499   -8.5%
                                 um2         um2
 =============================== =========== =========== ========
 
+Releases 1.2 and 4.1
+--------------------
+
+Releases 1.2 and 4.1 carry the register bridge, loader and assertion mend of Specification, sections Register file and bridge, and Clocks, resets and modes, into the current top of each line: ``hsr_top_eco1`` of the 83.3 MHz design, made by the functional ECO of release 1.1 on ``hsr_top`` laid out again from the mended RTL, and ``hsr_top_100mhz_compact`` of the grade. The partitions, their views and the pins of both levels are those of releases 1.1 and 4.0, and the constraint sets, port budgets, modes and scan ports do not change, so the chip's constraints and floorplan need no change.
+
+Three things change at the ports, each as Interface, section Resets, states. ``prim_ready`` falls at the fourth rising ``clk`` edge after ``rst_n`` falls, with the loader's flops, one edge earlier than before. An access to a core register that a core reset meets after the core carried it out is not acknowledged at once but carried out again after the reset, and acknowledged within the port's bound of 16 ``cfg_clk`` cycles plus the reset's length. ``cfg_rst_n`` also clears the bridge's handshake in the core domain, through a synchronizer on ``clk``.
+
+``make handoff-eco1 HANDOFF_RUN=<name>`` writes release 1.2's package after ``make handoff``, as for release 1.1, and ``make handoff-compact HANDOFF_RUN=<name>`` writes release 4.1's, with its pins, ``power_against_4.0.tsv`` and ``area_against_4.0.tsv`` against release 4.0, whose layouts and sign-off ``make release40-signoff`` makes from commit 90ad095 in ``build/release40/src``. Release 1.2's pin table and pin orders equal those of ``make handoff`` (run handoff-release41-12), and release 4.1's pins keep edge, layer, order and position against release 4.0 (run handoff-release41-41, no difference in ``pins_against_4.0.tsv``).
+
+The arrival at each clock's reference register, late with the 5% derate (``make handoff-arrival TOP_ECO=eco1`` and ``make handoff-arrival-compact`` on the packages of run release41-1), is reported for the chip's tree and not held. ``clk`` reaches the registers 0.05 to 0.14 ns later than in release 1.1 and 0.11 to 0.31 ns later than in release 4.0, which the chip's tree must allow for.
+
+=========== ====== ============= ============= ============= =============
+clock       corner release 1.1   release 1.2   release 4.0   release 4.1
+=========== ====== ============= ============= ============= =============
+``clk``     ss     3.965 ns      4.109 ns      4.259 ns      4.571 ns
+``clk``     tt     2.167 ns      2.252 ns      2.333 ns      2.504 ns
+``clk``     ff     1.440 ns      1.494 ns      1.546 ns      1.656 ns
+``cfg_clk`` ss     1.348 ns      1.387 ns      2.450 ns      2.259 ns
+``cfg_clk`` tt     not recorded  0.764 ns      1.348 ns      1.232 ns
+``cfg_clk`` ff     not recorded  0.511 ns      0.901 ns      0.816 ns
+=========== ====== ============= ============= ============= =============
+
+Power and area of release 4.1 against release 4.0 (``power_against_4.0.tsv``, ``area_against_4.0.tsv``):
+
+=============================== =========== =========== ========
+figure                          release 4.0 release 4.1 change
+=============================== =========== =========== ========
+partition ``power_mw``          9.544 mW    9.544 mW    0.0%
+top's own logic                 20.651 mW   20.624 mW   -0.1%
+whole block ``power_mw``        112.66 mW   112.63 mW   -0.0%
+top die area                    2,446,499   2,446,499   0.0%
+                                um2         um2
+=============================== =========== =========== ========
+
+
 Pin orders
 ----------
 

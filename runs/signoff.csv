@@ -67,19 +67,19 @@ hsr_part_100mhz_lp,wire_length_um,403189
 hsr_top,bench_drain_cycles,32
 hsr_top,bench_pt_latency,6
 hsr_top,bench_tile_cycles,208
-hsr_top,cell_area_um2,133984
+hsr_top,cell_area_um2,133830
 hsr_top,core_area_um2,2.57146e+06
 hsr_top,die_area_um2,2.60871e+06
-hsr_top,excepted_endpoints,292
+hsr_top,excepted_endpoints,300
 hsr_top,exceptions,13
-hsr_top,hold_slack_ns,0.050594
+hsr_top,hold_slack_ns,0.049379
 hsr_top,max_delays_ns,12
 hsr_top,period_ns,12
-hsr_top,power_mw,87.9916
-hsr_top,setup_slack_ns,0.422162
-hsr_top,synth_cells,5267
-hsr_top,timed_endpoints,14848
-hsr_top,wire_length_um,1.23072e+06
+hsr_top,power_mw,88.1464
+hsr_top,setup_slack_ns,0.200362
+hsr_top,synth_cells,5296
+hsr_top,timed_endpoints,14856
+hsr_top,wire_length_um,1.24042e+06
 hsr_top_100mhz,bench_drain_cycles,32
 hsr_top_100mhz,bench_pt_latency,6
 hsr_top_100mhz,bench_signature_checks,36
@@ -102,20 +102,20 @@ hsr_top_100mhz_compact,bench_lock_checks,46
 hsr_top_100mhz_compact,bench_pt_latency,6
 hsr_top_100mhz_compact,bench_signature_checks,36
 hsr_top_100mhz_compact,bench_tile_cycles,208
-hsr_top_100mhz_compact,cell_area_um2,172997
+hsr_top_100mhz_compact,cell_area_um2,176284
 hsr_top_100mhz_compact,core_area_um2,2.41055e+06
 hsr_top_100mhz_compact,die_area_um2,2.4465e+06
-hsr_top_100mhz_compact,excepted_endpoints,276
+hsr_top_100mhz_compact,excepted_endpoints,284
 hsr_top_100mhz_compact,exceptions,13
-hsr_top_100mhz_compact,hold_slack_ns,0.00575
+hsr_top_100mhz_compact,hold_slack_ns,0.018965
 hsr_top_100mhz_compact,max_delays_ns,10
 hsr_top_100mhz_compact,period_ns,10
-hsr_top_100mhz_compact,power_mw,112.661
-hsr_top_100mhz_compact,setup_slack_ns,0.236452
-hsr_top_100mhz_compact,synth_cells,6838
-hsr_top_100mhz_compact,timed_endpoints,17294
-hsr_top_100mhz_compact,top_logic_power_mw,20.6506
-hsr_top_100mhz_compact,wire_length_um,1.45119e+06
+hsr_top_100mhz_compact,power_mw,112.631
+hsr_top_100mhz_compact,setup_slack_ns,0.287921
+hsr_top_100mhz_compact,synth_cells,6865
+hsr_top_100mhz_compact,timed_endpoints,17302
+hsr_top_100mhz_compact,top_logic_power_mw,20.6245
+hsr_top_100mhz_compact,wire_length_um,1.46952e+06
 hsr_top_100mhz_eco2,bench_drain_cycles,32
 hsr_top_100mhz_eco2,bench_lock_checks,46
 hsr_top_100mhz_eco2,bench_pt_latency,6
@@ -157,16 +157,16 @@ hsr_top_eco1,bench_drain_cycles,32
 hsr_top_eco1,bench_pt_latency,6
 hsr_top_eco1,bench_signature_checks,36
 hsr_top_eco1,bench_tile_cycles,208
-hsr_top_eco1,cell_area_um2,149872
+hsr_top_eco1,cell_area_um2,148887
 hsr_top_eco1,core_area_um2,2.57146e+06
 hsr_top_eco1,die_area_um2,2.60871e+06
-hsr_top_eco1,excepted_endpoints,360
+hsr_top_eco1,excepted_endpoints,368
 hsr_top_eco1,exceptions,13
-hsr_top_eco1,hold_slack_ns,0.041804
+hsr_top_eco1,hold_slack_ns,0.013026
 hsr_top_eco1,max_delays_ns,12
 hsr_top_eco1,period_ns,12
-hsr_top_eco1,power_mw,88.4494
-hsr_top_eco1,setup_slack_ns,0.156001
-hsr_top_eco1,synth_cells,6099
-hsr_top_eco1,timed_endpoints,15417
-hsr_top_eco1,wire_length_um,1.44221e+06
+hsr_top_eco1,power_mw,88.5489
+hsr_top_eco1,setup_slack_ns,0.078876
+hsr_top_eco1,synth_cells,6113
+hsr_top_eco1,timed_endpoints,15425
+hsr_top_eco1,wire_length_um,1.44323e+06

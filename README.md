@@ -1,12 +1,36 @@
 # Sualocin-HSR
 
-Sualocin-HSR is the deferred visibility resolver of a cockpit display graphics chip. For every 16 x 8 pixel tile it takes the tile's primitives from the geometry block, finds the visible primitive at each pixel by layer, depth and ID, and sends the resolved tile to the compositor before shading. The block, `hsr_top`, holds four instances of one hardened lane partition, `hsr_part`, and four `sky130_sram_1kbyte_1rw1r_32x256_8` macros as its parameter store. It is built in sky130A with the sky130_fd_sc_hd cells for an 83.3 MHz core clock (12.0 ns) and carries the shading array's 144-bit frame-buffer write bus across from west to east. The 100 MHz grade (10.0 ns) is a new implementation of both levels with the function of release 1.1, signed off as release 2.0, and laid out again with spare cells for a metal-only fix as release 2.1. Release 2.2 adds a lock bit to CTRL in the metal and via layers alone, on the routed grade top of release 2.1. Release 3.0 takes the lock into the RTL and lays both grade levels out again to cut their power. Release 4.0 lays the grade out again with release 3.0's netlists on a top outline 8.5% smaller.
+Sualocin-HSR is the deferred visibility resolver of a cockpit display graphics chip. For every 16 x 8 pixel tile it takes the tile's primitives from the geometry block, finds the visible primitive at each pixel by layer, depth and ID, and sends the resolved tile to the compositor before shading. The block, `hsr_top`, holds four instances of one hardened lane partition, `hsr_part`, and four `sky130_sram_1kbyte_1rw1r_32x256_8` macros as its parameter store. It is built in sky130A with the sky130_fd_sc_hd cells for an 83.3 MHz core clock (12.0 ns) and carries the shading array's 144-bit frame-buffer write bus across from west to east. The 100 MHz grade (10.0 ns) is a new implementation of both levels with the function of release 1.1, signed off as release 2.0, and laid out again with spare cells for a metal-only fix as release 2.1. Release 2.2 adds a lock bit to CTRL in the metal and via layers alone, on the routed grade top of release 2.1. Release 3.0 takes the lock into the RTL and lays both grade levels out again to cut their power. Release 4.0 lays the grade out again with release 3.0's netlists on a top outline 8.5% smaller. Releases 1.2 and 4.1 mend the register bridge and the loader against a core reset, and the assertions in shift mode, in the current top of each line.
 
 ![hsr_top, routed](doc/images/hsr_top.png)
 
-The picture is the routed top of release 1.0 (2267.34 x 1150.56 um), with the SRAMs in MX along the north edge and the four partitions in R0 along the south edge. It is written by `make layout-picture BLOCK=hsr_top PICTURE_STAGE=5_final`, and `doc/images/hsr_part.png` is the routed partition from the same target. The ECO'd top of release 1.1 looks the same at this scale (`doc/images/hsr_top_eco1.png`); `doc/images/hsr_top_eco1_map.png` shows where the ECO's cells went.
+The picture is the routed top `hsr_top` (2267.34 x 1150.56 um) as run release41-1 lays it out from the mended RTL, with the SRAMs in MX along the north edge and the four partitions in R0 along the south edge. It is written by `make layout-picture BLOCK=hsr_top PICTURE_STAGE=5_final`, and `doc/images/hsr_part.png` is the routed partition from the same target. The ECO'd top of release 1.2 looks the same at this scale (`doc/images/hsr_top_eco1.png`); `doc/images/hsr_top_eco1_map.png` shows where the ECO's cells went (`make eco1-map`).
 
 ## Status
+
+### Core reset and shift-mode mend, releases 1.2 and 4.1
+
+Releases 1.2 and 4.1 mend three defects of the RTL that stood in every release up to 4.0: the register bridge lost or repeated register accesses that a minimum core reset met, the loader took a link beat in the cycle after the core reset had reached it, and the units' assertions fired in shift mode (record Core reset and shift-mode mend, `runs/reset_mend.rst`; Specification, sections Register file and bridge, and Clocks, resets and modes; Interface, section Resets). The mend is in `rtl/` and in the regenerated `eco/eco1.patch` and `grade/grade100.patch` (commit 1651d06). Release 1.2 is `hsr_top_eco1`, the 83.3 MHz top with release 1.1's function, made by the functional ECO on `hsr_top` laid out again from the mended RTL. Release 4.1 is `hsr_top_100mhz_compact` laid out again with release 4.0's settings. Both partitions keep their layouts. Their layouts come from run release41-1 on 52ca01f; the commits after it change records, documents, pictures, comments and run rows, and no input of a synthesis or layout stage.
+
+Closed:
+- Each defect is fixed at its cause in every copy that carries the unit. The bridge's handshake is reset with the register port, a core reset sets `core_void`, which only `cfg_ack` samples, and the port asks again for an access that a core reset undid. `prim_ready` is cleared with the loader's flops. The seven units with assertions disarm them while `scan_en` is high until a core reset of four cycles.
+- Three own tests (`make reset-tests`, in CI) fail on the commit before the mend (reset-access 679 of 1,450 and 630 of 1,210 accesses, reset-link 27 of 72 and 23 of 60 resets, shift-assert every seed) and pass after it on the 1.1 copy at 12.0 ns and the grade's copy at 10.0 ns. `make reset-tests-bad` puts each defect back and five hand-made faults in, and each test fails on each of its six bad copies.
+- The partitions' netlists came out equal by SHA-256 to those before the mend, and their DEFs equal to release 1.0's and 4.0's. Sign-off's equivalence and RTL checks of both partitions pass against the mended RTL, and `make equiv-part` and `make equiv-part-compact` (both in CI) prove the placed partitions against it.
+- On a clean clone of 52ca01f, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release41-1, 58 min 46 s) gave SIGNOFF PASS for `hsr_part` (27 checks), `hsr_top` (29), `hsr_top_eco1` (30, its frozen check among them), `hsr_part_100mhz_compact` (27) and `hsr_top_100mhz_compact` (29), in `func` and `shift`. Release 4.0, built from 90ad095 in the same run, came out with its DEFs equal to its earlier build and gave SIGNOFF PASS at both levels with its recorded figures. The own checks, flat timing, budget and worst-path records, frozen exceptions, spare, hold-rule and floorplan checks and the reset tests passed; `make signoff` ends with exit status 2 on the partition's port-register spread alone, the listed miss of release 4.0.
+- Release 1.2: top setup +0.079 ns at ss, hold +0.013 ns at ff; flat +0.007 and +0.009 ns, insertion 4.355 ns, skew 0.443 and 0.147 ns, pairs 0.097 and 0.062 ns, no port bit below zero (`runs/budgets_eco1.rst`). The ECO adds 1,793 cells, removes 8 and sizes one start cell, each excepted from the frozen placement with its reason (`make eco1-frozen-check`). `hsr_top` signs off at +0.200 and +0.049 ns, flat +0.117 and +0.035 ns, pairs 0.068 ns.
+- Release 4.1: top setup +0.288 ns, hold +0.019 ns, own logic 20.624 mW (at most 21.00), whole block 112.63 mW, clock slew 120.4 ps, IR drop 0.129%; flat +0.084 and +0.036 ns, insertion 4.895 ns, skew 0.555 and 0.211 ns, pairs 0.074 and 0.043 ns, no port bit below zero (`runs/budgets_compact.rst`), `res_ready` paths +0.924 and +0.530 ns; spare distances 179.7 and 170.2 um at the top.
+- Hand-offs on the layouts of release41-1: `make handoff-eco1` (run handoff-release41-12) holds release 1.2's pin table and pin orders equal to `make handoff`'s (run handoff-release41-10); `make handoff-compact` (run handoff-release41-41) finds every pin of release 4.0 kept in edge, layer, order and position, and writes the power and area tables against 4.0 (Integration, section Releases 1.2 and 4.1). `doc/pin_orders.rst` is written again from the new top's DEF with the same orders.
+- The sign-off crossing entry of `core_rdata` now states a true reason in every configuration of a top, and `core_void` has an entry of its own (scheme other, with its reason).
+- CI passed on clean clones with an empty HOME: run ci-27 on 52ca01f (21 passed, 0 failed, 598 s on 2 threads).
+
+Open:
+- Release 1.2's margins are thin: top setup +0.079 ns, flat setup +0.007 ns on the loader's product path (`tile_x[3]` to `product_z[17]`, its launch clock about 0.56 ns after its capture clock at ss), flat hold +0.009 ns and pairs within 0.097 ns of the 0.1 ns limit (release 1.1: +0.156, +0.063, +0.040 and 0.092 ns).
+- Release 4.1's flat setup is +0.084 ns against the target of +0.203 ns (release 4.0: +0.196 ns), on the register file's parity error counter (`u_regs/parity_errors[2]` to `[31]`), and the `res_ready` paths fell to +0.924 and +0.530 ns (4.0: +1.590, +1.383 ns).
+- `clk` reaches the registers 0.11 to 0.31 ns later than in release 4.0 and 0.05 to 0.14 ns later than in release 1.1 (Integration, section Releases 1.2 and 4.1); this is reported, not held.
+- Global-route overflow over the adjusted capacity is 2,150 gcell edges at the compact top (release 4.0: 1,738), 1,503 in the horizontal layers of the middle strip and 470 in the loader strip (`make compact-congestion`, `doc/images/hsr_top_100mhz_compact_congestion.png`), and 4 in the unchanged partition; detailed routing ends without a violation. The other open items of release 4.0, among them the port-register spread of 0.065 ns, stand for the unchanged partition. No limit was found to misstate the requirements.
+- The shift-mode test catches the mend of `hsr_drain` and `hsr_merger` on both copies and of `hsr_part_setup` on the grade's copy in three of four seeds, but not that of `hsr_loader`, `hsr_sequencer`, `hsr_store` or `hsr_watchdog` alone, or of `hsr_part_setup` on the 1.1 copy: their assertions do not fire in an RTL shift without the scan chains. No sharper test was written.
+- A core reset that meets the `cfg_clk` edge at which the port takes the acknowledge leaves the outcome to `cfg_ack`'s flop, which has a whole `cfg_clk` period to settle. The tests run in RTL simulation and do not see that case.
+- The grade levels of releases 2.1, 2.2, 3.0 and 4.0 are no longer built on main. They build from commit 90ad095 (`make release40-layouts`, and `make signoff` in `build/release40/src`), where the metal-only ECO of release 2.2 (`scripts/eco2*.mk`, `flow/eco2.mk`, `flow/hsr_top_eco2/`, `flow/stages/metal_eco*.tcl`) and the layouts of release 3.0 also run; those files stay in the tree outside the build and CI. Release 1.1's layouts build from f6f17d3.
 
 ### Compact top, release 4.0
 
@@ -118,6 +142,7 @@ Open:
 
 | release | commit | layouts from | sign-off |
 |---|---|---|---|
+| 1.2 and 4.1 | named below | run release41-1 on 52ca01f | SIGNOFF PASS at `hsr_part`, `hsr_top`, `hsr_top_eco1`, `hsr_part_100mhz_compact` and `hsr_top_100mhz_compact`; release 4.0 rebuilt and signed off from 90ad095 in the same run; hand-offs handoff-release41-12 and handoff-release41-41; `make signoff` exits 2 on the listed port-register miss |
 | 4.0 | 90ad095 | run release40-1 on dc8a68f | SIGNOFF PASS at `hsr_part_100mhz_compact` and `hsr_top_100mhz_compact` and at the six configurations of releases 1.0 to 2.2, `--release` at both new levels; release 3.0's two OPEN on their power goals; hand-off handoff-release40-1; `make signoff` exits 2 on the listed port-register miss |
 | 3.0 | 879580e | run release30-1 on 347b06b | SIGNOFF PASS at the six configurations of releases 1.0 to 2.2; SIGNOFF OPEN at `hsr_part_100mhz_lp` and `hsr_top_100mhz_lp` on their power goals alone, so `--release` fails at both; hand-off handoff-release30-1; release 2.0 is built from 0f6b09e by `make release20-layouts` |
 | 2.2 | 3cb5656 (tag v2.2) | run release22-1 on b795092 | SIGNOFF PASS at all six configurations, and `--release` at `hsr_top_100mhz_eco2`; hand-off handoff-release22-1; release 2.0 is built from 0f6b09e by `make release20-layouts` |
@@ -127,6 +152,25 @@ Open:
 | 1.0 | 7c704a2 | run release-1 on b2bf531 | SIGNOFF PASS `hsr_part`, `hsr_top`, and `--release` at both |
 
 No commit after 77220ca changes an input of a synthesis or layout stage of releases 1.0 and 1.1 in a way that changes their output. The synthesis script gained an optional argument for the grade's constraint sets (b764f11), the router's setup gained a setting that only the grade top sets (cdeed8e), and the route stage writes its global-route parasitics for flat timing (89815e4). With these, the netlists, DEF and SPEF of both releases came out equal by SHA-256 in runs grade20-2, release20-1 and release20-2. No commit from ebf4718 to cf2fdb0 changes a command of a synthesis or layout stage of release 2.0; 0f6b09e guards a line of the router setup that only the hand-off's scripts reached without a stage. The commits of release 2.1 change the grade's placement, tree and ECO stages and two lines of the layout library that releases 1.0 and 1.1 pass through without effect; their netlists, DEF and SPEF came out equal by SHA-256 in runs release21-1 and release21-2. The commits of release 2.2 add the block `hsr_top_eco2`, its stages and checks, and a choice of final script in `flow/flow.mk` that leaves every other block's stages as they were; releases 1.0, 1.1 and 2.1 came out equal by SHA-256 in run release22-1. The commits of release 3.0 add the blocks `hsr_part_100mhz_lp` and `hsr_top_100mhz_lp` with their files, an optional `recover.tcl` of a block that the tree stage sources after hold repair, router options in the hooks that only these blocks ask for, a formula goal in the floorplan check's reader and constraint-set names in the hand-off that default to the block's; releases 1.0, 1.1, 2.1 and 2.2 came out equal by SHA-256 in run release30-1.
+
+## Targets and results, releases 1.2 and 4.1
+
+Every figure comes from the layouts of 52ca01f in run release41-1 unless another run is named; the sign-off figures are in `runs/signoff.csv`, and the record Core reset and shift-mode mend gives each beside releases 1.1 and 4.0.
+
+| target | specification | release 1.2 | release 4.1 | run |
+|---|---|---|---|---|
+| register access met by a minimum core reset | completed before it, or carried out once after it and acknowledged after that; read data never loaded while it changes | no failure in 1,450 accesses at 12.0 ns | no failure in 1,210 accesses at 10.0 ns | release41-1 (`make reset-tests`) |
+| link beats while the loader is in reset | none transferred | none in 72 resets | none in 60 resets | release41-1 |
+| assertions in shift mode | none fires; each still checks functional operation | none in four seeds; a functional fault fires one | the same | release41-1 |
+| partition netlists and layouts | unchanged, shown by equivalence | equal by SHA-256, proved against the RTL | the same | release41-1, ci-27 |
+| sign-off | SIGNOFF PASS in `func` and `shift` | PASS, 30 checks | PASS, 29 checks | release41-1 |
+| setup at ss, top and flat | slack >= 0 | +0.079, +0.007 ns | +0.288, +0.084 ns (target +0.203 not met) | release41-1 |
+| hold at ff, top and flat | slack >= 0 | +0.013, +0.009 ns | +0.019, +0.036 ns | release41-1 |
+| partition port bits, flat | none below zero | none | none | release41-1 |
+| insertion, skew, pairs | 6.0 ns, 0.8 ns, 0.1 ns | 4.355 ns; 0.443, 0.147 ns; 0.097, 0.062 ns | 4.895 ns; 0.555, 0.211 ns; 0.074, 0.043 ns | release41-1 |
+| top's own logic power | at most 21.00 mW (grade) | — | 20.624 mW | release41-1 |
+| pins and pin orders | those of the release before | equal to `make handoff`'s | equal to release 4.0's | handoff-release41-12, handoff-release41-41 |
+| tile period, pass-through latency, signature and lock checks | 208, 7, at least 8, at least 8 | 208, 6, 36, — | 208, 6, 36, 46 | release41-1 |
 
 ## Targets and results, release 4.0
 
@@ -314,16 +358,18 @@ Figures that rest on the SRAM's typical-only Liberty (its read path, power and I
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs or checks what it needs and runs `make ci` |
-| `make ci` | the checks of release 4.0 and the lock: sign-off's lock, design, bench, coverage and mutants on both compact levels, the compact partition through placement with its gate and its equivalence with the RTL, the early sign-off of both compact levels, the floorplan checks on each block's floorplan stage with their stretched outlines, the spare-cell check on the placed partition with its seven bad inputs, the hold rule's bad fork input, the FAULT clear bench on release 3.0's copy with its bad input, the lock mutants and the own lock read test with their bad inputs, and the refusal of power settings in the configurations of releases 3.0 and 4.0 (section Tests) |
-| `make signoff` | every level of releases 1.0, 1.1, 2.1, 2.2, 3.0 and 4.0 from a clean checkout to GDS and views, the sign-off command on each of the ten configurations (`SIGNOFF_ARGS=--record` records the figures), the own checks, flat timing, the budget and worst-path records of each top, the spare, port-skew, hold-rule and power-window checks and the power and area tables of releases 3.0 and 4.0 |
+| `make ci` | the checks of the compact grade, the reset tests and the lock: the reset and shift-mode tests of both lines with their bad inputs, the 83.3 MHz partition's proof against the RTL, sign-off's lock, design, bench, coverage and mutants on both compact levels, the compact partition through placement with its gate and its equivalence with the RTL, the early sign-off of both compact levels, the floorplan checks on each block's floorplan stage with their stretched outlines, the spare-cell check on the placed partition with its seven bad inputs, the hold rule's bad fork input, the FAULT clear bench on release 3.0's copy with its bad input, the lock mutants and the own lock read test with their bad inputs, and the refusal of power settings in the configurations of releases 3.0 and 4.0 (section Tests) |
+| `make signoff` | the current levels of both lines (`hsr_part`, `hsr_top`, `hsr_top_eco1`, `hsr_part_100mhz_compact`, `hsr_top_100mhz_compact`) from a clean checkout to GDS and views, the sign-off command on each of their five configurations (`SIGNOFF_ARGS=--record` records the figures), release 4.0's layouts and sign-off from commit 90ad095, the own checks, flat timing, the budget and worst-path records of each top, the frozen-exception, spare, port-skew and hold-rule checks, the reset tests and the power and area tables of release 4.1 against 4.0 |
 | `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, DEF, SPEF at each corner, source and expanded SDC of both modes, pin tables, the budget record, the pin orders and a manifest, in `build/handoff/` |
-| `make handoff-eco1` | the same package for release 1.1 in `build/handoff-eco1/`, with the ECO'd top's pin table and pin orders held to those of `make handoff`; needs `make handoff` and `make flat-record-eco1` first |
+| `make handoff-eco1` | the same package for release 1.2 in `build/handoff-eco1/`, with the ECO'd top's pin table and pin orders held to those of `make handoff`; needs `make handoff` and `make flat-record-eco1` first |
 | `make handoff-grade100` | the package of the 100 MHz grade (release 2.1) in `build/handoff-grade100/`, from the grade's layouts, with the spare tables of both levels and both levels' pins listed against release 2.0 in `pins_against_2.0.tsv`, where no difference is allowed; needs `make release20-layouts` and `make flat-record-grade100` first |
 | `make release20-layouts` | release 2.0 built from its own commit, 0f6b09e: `git archive` of that commit into `build/release20/src`, then its own `make synth-grade100` and grade layouts there (about 10 minutes on 4 threads); the full sign-off of release 2.0 is `make signoff` in that folder |
 | `make spare-check-grade100` | the own spare-cell check on the routed grade levels (part of `make signoff`); `spare-check-placed-grade100` and `spare-bad-inputs-grade100` run it on the placed partition and on six bad inputs, in CI |
 | `make handoff-lp` | the package of release 3.0 in `build/handoff-lp/`, with both levels' pins listed against release 2.2 in `pins_against_2.2.tsv`, where no difference is allowed, the spare tables and `power_against_2.2.tsv`; needs `make signoff` and `make flat-record-lp` first |
-| `make handoff-compact` | the package of release 4.0 in `build/handoff-compact/`, with both levels' pins listed against release 3.0 in `pins_against_3.0.tsv`, where every pin must keep its edge, layer and order (`COMPACT_PIN_ORDER=0` leaves the order to that listing), the spare tables and `power_against_3.0.tsv` and `area_against_3.0.tsv`; needs `make signoff` first |
-| `make compact-area`, `make compact-congestion`, `make compact-leaf-map` | area by strip and unit, global-route overflow by strip with its pictures, and the top's clock leaves, of release 4.0 |
+| `make handoff-compact` | the package of release 4.1 in `build/handoff-compact/`, with both levels' pins listed against release 4.0 in `pins_against_4.0.tsv`, where every pin must keep its edge, layer and order (`COMPACT_PIN_ORDER=0` leaves the order to that listing), the spare tables and `power_against_4.0.tsv` and `area_against_4.0.tsv`; needs `make signoff` first |
+| `make release40-layouts`, `make release40-signoff` | release 4.0 built and signed off from its own commit, 90ad095, in `build/release40/src`; `make signoff` in that folder builds and signs off releases 1.0 to 4.0 as they were released |
+| `make reset-tests`, `make reset-tests-bad` | the register access and link tests against a minimum core reset and the shift-mode assertion test, on the 1.1 copy at 12.0 ns and the grade's copy at 10.0 ns, and the same on copies with each defect or fault put back, where each must fail |
+| `make compact-area`, `make compact-congestion`, `make compact-leaf-map` | area by strip and unit against release 4.0, global-route overflow by strip with its pictures, and the top's clock leaves, of the compact top |
 | `make power-report POWER_BLOCK=... POWER_STAGE=...` | the flow's power by class and unit at a layout stage, on the workload's activity; `make power-table-lp` gives both levels against release 2.2 |
 | `make lock-mutants`, `make lock-read` | the lock logic's hand-made mutants, each of which the bench or the own lock read test must kill, and that test alone |
 | `make help` | every other target |
@@ -334,13 +380,13 @@ Required tools: the installed sign-off command, `signoff`, which is the project'
 
 ## Tests
 
-`.ci/run` runs `make ci`, which runs the checks of release 4.0 and the lock, goes on past a failure and fails at the end. Release 3.0's placement, equivalence, early sign-off, floorplan and spare checks left CI with release 4.0, since the compact levels' checks repeat them on the same netlists, and run in `make signoff` with the release run's SHA-256 equality. Each check of the released levels that CI ran up to release 2.2 now runs in `make signoff`, which the release run makes on a clean clone, and repeats what sign-off's lock check and the release run's SHA-256 equality already hold: the RTL, bench and model of every release are locked, and the layouts of releases 1.0, 1.1, 2.1 and 2.2 are rebuilt equal to their release runs.
+`.ci/run` runs `make ci`, which runs the checks of the compact grade, the reset and shift-mode tests of both lines with their bad inputs (`make reset-tests`, `make reset-tests-bad`), the 83.3 MHz partition's proof against the RTL and the lock, goes on past a failure and fails at the end. Release 3.0's placement, equivalence, early sign-off, floorplan and spare checks left CI with release 4.0, since the compact levels' checks repeat them on the same netlists, and run in `make signoff` with the release run's SHA-256 equality. Each check of the released levels that CI ran up to release 2.2 now runs in `make signoff`, which the release run makes on a clean clone, and repeats what sign-off's lock check and the release run's SHA-256 equality already hold: the RTL, bench and model of every release are locked, and the layouts of releases 1.0, 1.1, 2.1 and 2.2 are rebuilt equal to their release runs.
 
 | check that left CI | what it checked | where it runs instead |
 |---|---|---|
 | `signoff-ci`, `signoff-ci-grade100`, `signoff-ci-eco2` | lock, design, bench, coverage and mutants of releases 1.0, 1.1, 2.1 and 2.2 | every check of each configuration in `make signoff` |
 | `layout-place`, `layout-place-grade100` | both earlier partitions through placement with the gate | the full layouts in `make signoff`, with the DEF sums compared |
-| `equiv-part`, `equiv-part-grade100` | the placed partitions against their RTL | sign-off's equivalence check of each configuration in `make signoff` |
+| `equiv-part-grade100` | the placed grade partition against its RTL | the compact partition's proof in CI, which holds the same netlist; `equiv-part` is back in CI |
 | `signoff-early`, `signoff-early-grade100` | constraints and taps before routing | sign-off's full runs in `make signoff` |
 | `floorplan-check`, `floorplan-check-grade100`, `floorplan-bad-outline-grade100` | floorplan targets of the earlier partitions, and the stretched outline | `layout-check` of every block in `make signoff`; the stretched outline of release 3.0 in CI |
 | `own-fault-clear` (1.1, grade and 2.2 copies) | the FAULT clear bench | `own-fault-clear-lp` in CI on the copy of release 3.0, which holds the same `hsr_regs` with the lock; the other copies by `make own-fault-clear` |
@@ -356,10 +402,10 @@ Required tools: the installed sign-off command, `signoff`, which is the project'
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, `hsr_pkg.sv` first |
 | `model/`, `tb/` | reference model and self-checking testbench (eleven runs) |
-| `tests/` | benches of the own checks (scan shift, four-state reset check, the FAULT clear against a fault of the same cycle, the lock read test), the lock mutants and the trace wrapper of the locked bench |
+| `tests/` | benches of the own checks (scan shift, four-state reset check, the FAULT clear against a fault of the same cycle, the lock read test, the register access and link against a core reset, the assertions in shift mode), the lock mutants, the reset tests' defect patches and the trace wrapper of the locked bench |
 | `constraints/` | constraint sets by level and mode |
 | `flow/` | layout flow: stage drivers, library and per-block scripts |
-| `scripts/` | floorplan check, trace comparison, flat timing, clock targets, budget record, worst paths, scan shift, pin tables and pin orders, hand-off, the spare-cell check with its bad inputs and maps, the pass-through band's track use, the build of release 2.0 from its commit |
+| `scripts/` | floorplan check, trace comparison, flat timing, clock targets, budget record, worst paths, scan shift, pin tables and pin orders, hand-off, the spare-cell check with its bad inputs and maps, the pass-through band's track use, the builds of releases 2.0 and 4.0 from their commits |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, integration |
 | `runs/` | runs table, run records, budget record, worst-path record, recorded sign-off figures, and in `runs/flat-before/` and `runs/flat-before-grade100/` the tables of the flat runs that the budget revisions of release 1.0 and of the grade came from |
@@ -368,6 +414,6 @@ Required tools: the installed sign-off command, `signoff`, which is the project'
 
 ## RTL freeze
 
-The RTL was frozen at commit c0efad6, and `rtl/` has not changed since. Later RTL changes need a reason from a report, a review or a failing test, given in their commit message. Coverage is part of CI from the freeze on.
+The RTL was frozen at commit c0efad6. Since then `rtl/` has changed once, by the core reset and shift-mode mend of commit 1651d06, whose reasons are the failing tests of `make reset-tests`. Later RTL changes need a reason from a report, a review or a failing test, given in their commit message. Coverage is part of CI from the freeze on.
 
-The RTL of the 100 MHz grade was frozen at commit dc2744b, with `grade/grade100.patch` unchanged since. At the freeze the grade synthesizes to 6,902 cells for `hsr_part_100mhz` and 6,874 for `hsr_top_100mhz` (run grade-synth-2), and its outlines are 501.40 x 418.88 um (210,026 um2) and 2,307.82 x 1,158.72 um (2,674,115 um2); these are the die-area goals that closure holds. Later changes to the grade patch need a reason from a report, a review or a failing test, given in their commit message.
+The RTL of the 100 MHz grade was frozen at commit dc2744b, with `grade/grade100.patch` unchanged since. At the freeze the grade synthesizes to 6,902 cells for `hsr_part_100mhz` and 6,874 for `hsr_top_100mhz` (run grade-synth-2), and its outlines are 501.40 x 418.88 um (210,026 um2) and 2,307.82 x 1,158.72 um (2,674,115 um2); these are the die-area goals that closure holds. The grade patch changed since only by that mend, in its copies of the loader, merger, setup and top. Later changes to the grade patch need a reason from a report, a review or a failing test, given in their commit message.
