@@ -134,7 +134,7 @@ help:
 	@echo "             floorplan-bad-outline-compact, compact-area, area-table-compact, power-table-compact,"
 	@echo "             compact-bad-power-config, make handoff-compact HANDOFF_RUN=name (pins listed against release 3.0)"
 	@echo "releases 1.2 and 4.1: make reset-tests (reset-access, reset-link, shift-assert on the 1.1 and grade copies),"
-	@echo "             reset-tests-bad (each defect and five faults put back, which must fail), release40-layouts and"
+	@echo "             reset-tests-bad (each defect, each unit's shift-mode mend and five faults put back, which must fail), release40-layouts and"
 	@echo "             release40-signoff (release 4.0 from commit 90ad095, the reference of the compact hand-off)"
 	@echo "CI:          make ci (what .ci/run calls)"
 	@echo "options:     THREADS=N (default 3), BUILD and PNR_ROOT for another build folder"

@@ -80,17 +80,24 @@ reset-access   679 of 1,450 and 630 of 1,210 accesses met   none of either fails
                loaded as ``core_rdata`` changed 0 and 50)   850 after)
 reset-link     a beat taken in reset after 27 of 72 and     none; 312 and 264 tiles    6 of 6
                23 of 60 resets                              checked                    fail
-shift-assert   every seed fails, 12 to 24 failed            none; 28 to 31 tiles       6 of 6
+shift-assert   every seed fails, 12 to 24 failed            none; 29 to 30 tiles       22 of 22
                assertions (``u_drain``, ``u_merger``,       checked after the shift    fail
                ``u_setup``)
 ============== ============================================ ========================== ==========
 
-The shift-mode test catches the mend of ``hsr_drain`` and ``hsr_merger`` on
-both copies and of ``hsr_part_setup`` on the grade's in three of four
-seeds. With the mend taken out of ``hsr_loader``, ``hsr_sequencer``,
-``hsr_store`` or ``hsr_watchdog`` alone, or of ``hsr_part_setup`` on the 1.1
-copy, it still passes, because their assertions did not fire in an RTL
-shift without the scan chains. That weakness stands.
+The first shift-mode test caught the mend of ``hsr_drain`` and
+``hsr_merger`` alone, since the other units' assertions did not fire in an
+RTL shift without the scan chains. The test now breaks each assertion in
+turn while ``scan_en`` is high, by forcing the signals that it reads for
+four cycles (17 assertions on the 1.1 copy, 20 on the grade's), and the
+shift-mode mend taken out of any one unit makes it fail on every seed on
+both copies. The same breaks after the reset that ends shift mode must each
+fire (bad input ``broken_after_shift``), so the assertions still check
+functional operation. ``make reset-tests-bad`` runs 34 bad inputs. The test
+cannot tell the ``scan_en`` term of ``disable iff`` from the ``scan_en``
+clear of the arming flag, since either alone keeps the breaks quiet; the
+clear matters only for the edges between ``scan_en`` falling and the core
+reset reaching a unit, where no break is held.
 
 Layout
 ------

@@ -131,6 +131,8 @@ module shift_assert_tb;
   int beats_taken = 0;
   realtime shift_start = 0.0;
   realtime shift_end = 0.0;
+  int shift_cycles = 0;
+  int shift_breaks = 0;
 
   function automatic void output_beat();
     tile_result tile;
@@ -258,6 +260,218 @@ module shift_assert_tb;
     end
   endtask
 
+  // assertion breaks
+  // Each break forces the signals that one assertion reads, so that its
+  // property is false for a few clk edges, and then releases them. In shift
+  // mode only the assertion's own disable keeps it from failing. Partition 0
+  // stands for all four.
+  localparam int BREAK_START = 100;
+  localparam int BREAK_CYCLES = 4;
+  localparam int BREAK_GAP = 3;
+  int breaks = 0;
+
+  task automatic keep_broken(string scope);
+    realtime start;
+    start = $realtime;
+    breaks++;
+    repeat (BREAK_CYCLES) @(negedge clk);
+    $display("SHIFT ASSERT break %s from %0.1f to %0.1f ns", scope, start, $realtime);
+  endtask
+
+  task automatic rest();
+    repeat (BREAK_GAP) @(negedge clk);
+  endtask
+
+  task automatic break_drain();
+    force dut.u_part0.u_drain.load = 1'b1;
+    force dut.u_part0.u_drain.busy = 1'b1;
+    keep_broken("u_drain.drain_load_free");
+    release dut.u_part0.u_drain.load;
+    release dut.u_part0.u_drain.busy;
+    rest();
+
+    force dut.u_part0.u_drain.pull_pin = 1'b1;
+    force dut.u_part0.u_drain.busy = 1'b0;
+    keep_broken("u_drain.drain_pull_beat");
+    release dut.u_part0.u_drain.pull_pin;
+    release dut.u_part0.u_drain.busy;
+    rest();
+  endtask
+
+  task automatic break_part_setup();
+    force dut.u_part0.u_setup.pin_valid = 1'b1;
+    force dut.u_part0.u_setup.pin_start = 1'b1;
+    keep_broken("u_setup.broadcast_one_event");
+    release dut.u_part0.u_setup.pin_valid;
+    release dut.u_part0.u_setup.pin_start;
+    rest();
+
+    force dut.u_part0.u_setup.pin_end = 1'b1;
+    force dut.u_part0.u_setup.tile_open = 1'b0;
+    keep_broken("u_setup.broadcast_framed");
+    release dut.u_part0.u_setup.pin_end;
+    release dut.u_part0.u_setup.tile_open;
+    rest();
+
+    force dut.u_part0.u_setup.pin_start = 1'b1;
+    force dut.u_part0.u_setup.tile_open = 1'b1;
+    keep_broken("u_setup.broadcast_start_closed");
+    release dut.u_part0.u_setup.pin_start;
+    release dut.u_part0.u_setup.tile_open;
+    rest();
+
+    force dut.u_part0.u_setup.pin_valid = 1'b1;
+    force dut.u_part0.u_setup.setup_busy = 1'b1;
+    force dut.u_part0.u_setup.setup_pass = '0;
+    keep_broken("u_setup.broadcast_spacing");
+    release dut.u_part0.u_setup.pin_valid;
+    release dut.u_part0.u_setup.setup_busy;
+    release dut.u_part0.u_setup.setup_pass;
+    rest();
+
+`ifdef LP_SOURCE
+    force dut.u_part0.u_setup.pin_valid = 1'b1;
+    force dut.u_part0.u_setup.pin_data = '0;
+    @(negedge clk);
+    force dut.u_part0.u_setup.pin_data = '1;
+    keep_broken("u_setup.pin_data_held");
+    release dut.u_part0.u_setup.pin_valid;
+    release dut.u_part0.u_setup.pin_data;
+    rest();
+`endif
+  endtask
+
+  task automatic break_merger();
+    // longer than the drain round trip
+    force dut.u_merger.dr_pull = '0;
+    force dut.u_merger.capture_valid = '1;
+    keep_broken("u_merger.a_drain_latency");
+    release dut.u_merger.dr_pull;
+    release dut.u_merger.capture_valid;
+    rest();
+
+    force dut.u_merger.tile_done = 1'b1;
+    force dut.u_merger.busy = 1'b1;
+    keep_broken("u_merger.a_end_drain_free");
+    release dut.u_merger.tile_done;
+    release dut.u_merger.busy;
+    rest();
+
+    force dut.u_merger.fifo_write = 1'b1;
+    force dut.u_merger.fifo_count = 3'(dut.u_merger.FIFO_DEPTH);
+    force dut.u_merger.pop = 1'b0;
+`ifdef LP_SOURCE
+    force dut.u_merger.popped = 1'b0;
+`endif
+    keep_broken("u_merger.a_fifo_room");
+    release dut.u_merger.fifo_write;
+    release dut.u_merger.fifo_count;
+    release dut.u_merger.pop;
+`ifdef LP_SOURCE
+    release dut.u_merger.popped;
+`endif
+    rest();
+  endtask
+
+  task automatic break_loader();
+`ifdef LP_SOURCE
+    force dut.u_loader.prim_valid = 1'b1;
+    force dut.u_loader.prim_ready = 1'b1;
+    force dut.u_loader.arrive = 1'b0;
+    keep_broken("u_loader.a_link_capture");
+    release dut.u_loader.prim_valid;
+    release dut.u_loader.prim_ready;
+    release dut.u_loader.arrive;
+    rest();
+
+    force dut.u_loader.arrive = 1'b1;
+    force dut.u_loader.skid_valid = 2'b11;
+    keep_broken("u_loader.a_skid_room");
+    release dut.u_loader.arrive;
+    release dut.u_loader.skid_valid;
+    rest();
+`endif
+
+    force dut.u_loader.header_in = 1'b1;
+    force dut.u_loader.state = dut.u_loader.HEADER_DUE;
+    force dut.u_loader.bank_loaded = 2'b11;
+    keep_broken("u_loader.a_header_bank_free");
+    release dut.u_loader.header_in;
+    release dut.u_loader.state;
+    release dut.u_loader.bank_loaded;
+    rest();
+
+    force dut.u_loader.loaded_set = 2'b01;
+    force dut.u_loader.bank_loaded = 2'b01;
+    keep_broken("u_loader.a_close_free");
+    release dut.u_loader.loaded_set;
+    release dut.u_loader.bank_loaded;
+    rest();
+  endtask
+
+  task automatic break_sequencer();
+    force dut.u_sequencer.send_start = 1'b1;
+    force dut.u_sequencer.stage_full = 1'b1;
+    force dut.u_sequencer.tile_count = '0;
+    keep_broken("u_sequencer.a_start_stage");
+    release dut.u_sequencer.send_start;
+    release dut.u_sequencer.stage_full;
+    release dut.u_sequencer.tile_count;
+    rest();
+
+    force dut.u_sequencer.send_record = 1'b1;
+    keep_broken("u_sequencer.a_slot_spacing");
+    release dut.u_sequencer.send_record;
+    rest();
+
+    force dut.u_sequencer.read_pipe = 4'b0100;
+    force dut.u_sequencer.stage_full = 1'b1;
+    force dut.u_sequencer.send_record = 1'b0;
+    keep_broken("u_sequencer.a_stage_free");
+    release dut.u_sequencer.read_pipe;
+    release dut.u_sequencer.stage_full;
+    release dut.u_sequencer.send_record;
+    rest();
+  endtask
+
+  task automatic break_store();
+    force dut.u_store.write_enable = 1'b1;
+    force dut.u_store.read_enable = 1'b1;
+    force dut.u_store.write_address = '0;
+    force dut.u_store.read_address = '0;
+    keep_broken("u_store.a_bank_apart");
+    release dut.u_store.write_enable;
+    release dut.u_store.read_enable;
+    release dut.u_store.write_address;
+    release dut.u_store.read_address;
+    rest();
+
+    // the read data is checked two cycles on
+    force dut.u_store.read_enable = 1'b1;
+    force dut.u_store.u_sram0.read_data = '1;
+    keep_broken("u_store.a_spare_zero");
+    release dut.u_store.read_enable;
+    release dut.u_store.u_sram0.read_data;
+    rest();
+  endtask
+
+  task automatic break_watchdog();
+    force dut.u_sequencer.u_watchdog.count = 8'hff;
+    keep_broken("u_watchdog.a_tile_cap");
+    release dut.u_sequencer.u_watchdog.count;
+    rest();
+  endtask
+
+  task automatic break_units();
+    break_drain();
+    break_part_setup();
+    break_merger();
+    break_loader();
+    break_sequencer();
+    break_store();
+    break_watchdog();
+  endtask
+
   // both resets, at least their minimum lengths, with the functional clocks
   task automatic reset_both();
     fork
@@ -312,8 +526,16 @@ module shift_assert_tb;
     shift_clocks = 1'b1;
     shifting = 1'b1;
     shift_start = $realtime;
-    repeat (SHIFT_CYCLES) @(negedge clk);
+    fork
+      repeat (SHIFT_CYCLES) @(negedge clk);
+      begin
+        repeat (BREAK_START) @(negedge clk);
+        break_units();
+      end
+    join
     shift_end = $realtime;
+    shift_cycles = int'((shift_end - shift_start) / SHIFT_PERIOD);
+    shift_breaks = breaks;
 
     // back to functional mode through a reset of both domains
     where = "reset after shift";
@@ -344,9 +566,16 @@ module shift_assert_tb;
       report("TILE", $sformatf("%0d tiles still expected at the end", expected.size()));
     end
 
-    $display("SHIFT ASSERT: %0d tiles checked before shift mode and %0d after it, %0d shift cycles from %0.1f to %0.1f ns, %0d link beats, clk %0.1f ns; errors: tiles %0d",
-             tiles_before, tiles_checked - tiles_before, SHIFT_CYCLES, shift_start, shift_end, beats_taken, clk_period,
-             tile_errors);
+    // the same breaks in functional mode, only for the bad-input run
+    if ($test$plusargs("break_after_shift")) begin
+      where = "functional, assertions broken";
+      checking = 1'b0;
+      break_units();
+    end
+
+    $display("SHIFT ASSERT: %0d tiles checked before shift mode and %0d after it, %0d shift cycles from %0.1f to %0.1f ns, %0d assertion breaks in shift mode and %0d after it, %0d link beats, clk %0.1f ns; errors: tiles %0d",
+             tiles_before, tiles_checked - tiles_before, shift_cycles, shift_start, shift_end, shift_breaks,
+             breaks - shift_breaks, beats_taken, clk_period, tile_errors);
     if (errors == 0) $display("TEST PASS");
     else $display("TEST FAIL");
     $finish;

@@ -14,7 +14,7 @@ Releases 1.2 and 4.1 mend three defects of the RTL that stood in every release u
 
 Closed:
 - Each defect is fixed at its cause in every copy that carries the unit. The bridge's handshake is reset with the register port, a core reset sets `core_void`, which only `cfg_ack` samples, and the port asks again for an access that a core reset undid. `prim_ready` is cleared with the loader's flops. The seven units with assertions disarm them while `scan_en` is high until a core reset of four cycles.
-- Three own tests (`make reset-tests`, in CI) fail on the commit before the mend (reset-access 679 of 1,450 and 630 of 1,210 accesses, reset-link 27 of 72 and 23 of 60 resets, shift-assert every seed) and pass after it on the 1.1 copy at 12.0 ns and the grade's copy at 10.0 ns. `make reset-tests-bad` puts each defect back and five hand-made faults in, and each test fails on each of its six bad copies.
+- Three own tests (`make reset-tests`, in CI) fail on the commit before the mend (reset-access 679 of 1,450 and 630 of 1,210 accesses, reset-link 27 of 72 and 23 of 60 resets, shift-assert every seed) and pass after it on the 1.1 copy at 12.0 ns and the grade's copy at 10.0 ns. The shift-mode test breaks each of the units' assertions (17 on the 1.1 copy, 20 on the grade's) in turn by forcing the signals it reads while `scan_en` is high, and checks that none fires. `make reset-tests-bad` puts each defect back, the shift-mode mend of each unit alone, five hand-made faults and the same breaks in functional mode, and each test fails on each of its bad inputs (34 runs).
 - The partitions' netlists came out equal by SHA-256 to those before the mend, and their DEFs equal to release 1.0's and 4.0's. Sign-off's equivalence and RTL checks of both partitions pass against the mended RTL, and `make equiv-part` and `make equiv-part-compact` (both in CI) prove the placed partitions against it.
 - On a clean clone of 52ca01f, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release41-1, 58 min 46 s) gave SIGNOFF PASS for `hsr_part` (27 checks), `hsr_top` (29), `hsr_top_eco1` (30, its frozen check among them), `hsr_part_100mhz_compact` (27) and `hsr_top_100mhz_compact` (29), in `func` and `shift`. Release 4.0, built from 90ad095 in the same run, came out with its DEFs equal to its earlier build and gave SIGNOFF PASS at both levels with its recorded figures. The own checks, flat timing, budget and worst-path records, frozen exceptions, spare, hold-rule and floorplan checks and the reset tests passed; `make signoff` ends with exit status 2 on the partition's port-register spread alone, the listed miss of release 4.0.
 - Release 1.2: top setup +0.079 ns at ss, hold +0.013 ns at ff; flat +0.007 and +0.009 ns, insertion 4.355 ns, skew 0.443 and 0.147 ns, pairs 0.097 and 0.062 ns, no port bit below zero (`runs/budgets_eco1.rst`). The ECO adds 1,793 cells, removes 8 and sizes one start cell, each excepted from the frozen placement with its reason (`make eco1-frozen-check`). `hsr_top` signs off at +0.200 and +0.049 ns, flat +0.117 and +0.035 ns, pairs 0.068 ns.
@@ -28,7 +28,7 @@ Open:
 - Release 4.1's flat setup is +0.084 ns against the target of +0.203 ns (release 4.0: +0.196 ns), on the register file's parity error counter (`u_regs/parity_errors[2]` to `[31]`), and the `res_ready` paths fell to +0.924 and +0.530 ns (4.0: +1.590, +1.383 ns).
 - `clk` reaches the registers 0.11 to 0.31 ns later than in release 4.0 and 0.05 to 0.14 ns later than in release 1.1 (Integration, section Releases 1.2 and 4.1); this is reported, not held.
 - Global-route overflow over the adjusted capacity is 2,150 gcell edges at the compact top (release 4.0: 1,738), 1,503 in the horizontal layers of the middle strip and 470 in the loader strip (`make compact-congestion`, `doc/images/hsr_top_100mhz_compact_congestion.png`), and 4 in the unchanged partition; detailed routing ends without a violation. The other open items of release 4.0, among them the port-register spread of 0.065 ns, stand for the unchanged partition. No limit was found to misstate the requirements.
-- The shift-mode test catches the mend of `hsr_drain` and `hsr_merger` on both copies and of `hsr_part_setup` on the grade's copy in three of four seeds, but not that of `hsr_loader`, `hsr_sequencer`, `hsr_store` or `hsr_watchdog` alone, or of `hsr_part_setup` on the 1.1 copy: their assertions do not fire in an RTL shift without the scan chains. No sharper test was written.
+- The shift-mode test cannot tell the two halves of each unit's mend apart: the `scan_en` term in `disable iff` alone, or the `scan_en` clear of the arming flag alone, keeps its breaks quiet. The clear matters only for the edges between `scan_en` falling and the core reset reaching a unit, where no break is held. The forced breaks reach the drain and setup of `u_part0` alone, and the bad inputs run seed 1 alone.
 - A core reset that meets the `cfg_clk` edge at which the port takes the acknowledge leaves the outcome to `cfg_ack`'s flop, which has a whole `cfg_clk` period to settle. The tests run in RTL simulation and do not see that case.
 - The grade levels of releases 2.1, 2.2, 3.0 and 4.0 are no longer built on main. They build from commit 90ad095 (`make release40-layouts`, and `make signoff` in `build/release40/src`), where the metal-only ECO of release 2.2 (`scripts/eco2*.mk`, `flow/eco2.mk`, `flow/hsr_top_eco2/`, `flow/stages/metal_eco*.tcl`) and the layouts of release 3.0 also run; those files stay in the tree outside the build and CI. Release 1.1's layouts build from f6f17d3.
 
@@ -161,7 +161,7 @@ Every figure comes from the layouts of 52ca01f in run release41-1 unless another
 |---|---|---|---|---|
 | register access met by a minimum core reset | completed before it, or carried out once after it and acknowledged after that; read data never loaded while it changes | no failure in 1,450 accesses at 12.0 ns | no failure in 1,210 accesses at 10.0 ns | release41-1 (`make reset-tests`) |
 | link beats while the loader is in reset | none transferred | none in 72 resets | none in 60 resets | release41-1 |
-| assertions in shift mode | none fires; each still checks functional operation | none in four seeds; a functional fault fires one | the same | release41-1 |
+| assertions in shift mode | none fires; each still checks functional operation | none of 17 forced breaks fires in four seeds; each fires in functional mode, and each unit's mend taken out alone fails | the same with 20 breaks | reset-tests-2 |
 | partition netlists and layouts | unchanged, shown by equivalence | equal by SHA-256, proved against the RTL | the same | release41-1, ci-27 |
 | sign-off | SIGNOFF PASS in `func` and `shift` | PASS, 30 checks | PASS, 29 checks | release41-1 |
 | setup at ss, top and flat | slack >= 0 | +0.079, +0.007 ns | +0.288, +0.084 ns (target +0.203 not met) | release41-1 |
