@@ -10,7 +10,7 @@ The picture is the routed top `hsr_top` (2267.34 x 1150.56 um) as run release41-
 
 ### Core reset and shift-mode mend, releases 1.2 and 4.1
 
-Releases 1.2 and 4.1 mend three defects of the RTL that stood in every release up to 4.0: the register bridge lost or repeated register accesses that a minimum core reset met, the loader took a link beat in the cycle after the core reset had reached it, and the units' assertions fired in shift mode (record Core reset and shift-mode mend, `runs/reset_mend.rst`; Specification, sections Register file and bridge, and Clocks, resets and modes; Interface, section Resets). The mend is in `rtl/` and in the regenerated `eco/eco1.patch` and `grade/grade100.patch` (commit 1651d06). Release 1.2 is `hsr_top_eco1`, the 83.3 MHz top with release 1.1's function, made by the functional ECO on `hsr_top` laid out again from the mended RTL. Release 4.1 is `hsr_top_100mhz_compact` laid out again with release 4.0's settings. Both partitions keep their layouts. Releases 1.2 and 4.1 are commit 5f82f5f, with their layouts from run release41-1 on 52ca01f; the commits between them change records, documents, pictures, comments and run rows, and no input of a synthesis or layout stage. The commits after 5f82f5f change the tools' README, README text and run rows alone, so CI run ci-28 stands for the head.
+Releases 1.2 and 4.1 mend three defects of the RTL that stood in every release up to 4.0: the register bridge lost or repeated register accesses that a minimum core reset met, the loader took a link beat in the cycle after the core reset had reached it, and the units' assertions fired in shift mode (record Core reset and shift-mode mend, `runs/reset_mend.rst`; Specification, sections Register file and bridge, and Clocks, resets and modes; Interface, section Resets). The mend is in `rtl/` and in the regenerated `eco/eco1.patch` and `grade/grade100.patch` (commit 1651d06). Release 1.2 is `hsr_top_eco1`, the 83.3 MHz top with release 1.1's function, made by the functional ECO on `hsr_top` laid out again from the mended RTL. Release 4.1 is `hsr_top_100mhz_compact` laid out again with release 4.0's settings. Both partitions keep their layouts. Releases 1.2 and 4.1 are commit 36a3fb6, with their layouts from run release41-1 on 52ca01f; the commits between them change records, documents, pictures, comments, run rows, the tools' README and the shift-mode test with its bad inputs, and no input of a synthesis or layout stage. The commits after 36a3fb6 change README text and run rows alone, so CI run ci-29 stands for the head.
 
 Closed:
 - Each defect is fixed at its cause in every copy that carries the unit. The bridge's handshake is reset with the register port, a core reset sets `core_void`, which only `cfg_ack` samples, and the port asks again for an access that a core reset undid. `prim_ready` is cleared with the loader's flops. The seven units with assertions disarm them while `scan_en` is high until a core reset of four cycles.
@@ -21,7 +21,7 @@ Closed:
 - Release 4.1: top setup +0.288 ns, hold +0.019 ns, own logic 20.624 mW (at most 21.00), whole block 112.63 mW, clock slew 120.4 ps, IR drop 0.129%; flat +0.084 and +0.036 ns, insertion 4.895 ns, skew 0.555 and 0.211 ns, pairs 0.074 and 0.043 ns, no port bit below zero (`runs/budgets_compact.rst`), `res_ready` paths +0.924 and +0.530 ns; spare distances 179.7 and 170.2 um at the top.
 - Hand-offs on the layouts of release41-1: `make handoff-eco1` (run handoff-release41-12) holds release 1.2's pin table and pin orders equal to `make handoff`'s (run handoff-release41-10); `make handoff-compact` (run handoff-release41-41) finds every pin of release 4.0 kept in edge, layer, order and position, and writes the power and area tables against 4.0 (Integration, section Releases 1.2 and 4.1). `doc/pin_orders.rst` is written again from the new top's DEF with the same orders.
 - The sign-off crossing entry of `core_rdata` now states a true reason in every configuration of a top, and `core_void` has an entry of its own (scheme other, with its reason).
-- CI passed on clean clones with an empty HOME: run ci-27 on 52ca01f, the commit of the release run (21 passed, 0 failed, 598 s on 2 threads), and run ci-28 on 5f82f5f, the release itself (21 passed, 0 failed, 308 s on 8 threads).
+- CI passed on clean clones with an empty HOME: run ci-27 on 52ca01f, the commit of the release run (21 passed, 0 failed, 598 s on 2 threads), run ci-28 on 5f82f5f, the records (21 passed, 0 failed, 308 s on 8 threads), and run ci-29 on 36a3fb6, the release itself with the stronger shift-mode test (21 passed, 0 failed, 293 s on 8 threads).
 
 Open:
 - Release 1.2's margins are thin: top setup +0.079 ns, flat setup +0.007 ns on the loader's product path (`tile_x[3]` to `product_z[17]`, its launch clock about 0.56 ns after its capture clock at ss), flat hold +0.009 ns and pairs within 0.097 ns of the 0.1 ns limit (release 1.1: +0.156, +0.063, +0.040 and 0.092 ns).
@@ -142,7 +142,7 @@ Open:
 
 | release | commit | layouts from | sign-off |
 |---|---|---|---|
-| 1.2 and 4.1 | 5f82f5f | run release41-1 on 52ca01f | SIGNOFF PASS at `hsr_part`, `hsr_top`, `hsr_top_eco1`, `hsr_part_100mhz_compact` and `hsr_top_100mhz_compact`; release 4.0 rebuilt and signed off from 90ad095 in the same run; hand-offs handoff-release41-12 and handoff-release41-41; `make signoff` exits 2 on the listed port-register miss |
+| 1.2 and 4.1 | 36a3fb6 | run release41-1 on 52ca01f | SIGNOFF PASS at `hsr_part`, `hsr_top`, `hsr_top_eco1`, `hsr_part_100mhz_compact` and `hsr_top_100mhz_compact`; release 4.0 rebuilt and signed off from 90ad095 in the same run; hand-offs handoff-release41-12 and handoff-release41-41; `make signoff` exits 2 on the listed port-register miss |
 | 4.0 | 90ad095 | run release40-1 on dc8a68f | SIGNOFF PASS at `hsr_part_100mhz_compact` and `hsr_top_100mhz_compact` and at the six configurations of releases 1.0 to 2.2, `--release` at both new levels; release 3.0's two OPEN on their power goals; hand-off handoff-release40-1; `make signoff` exits 2 on the listed port-register miss |
 | 3.0 | 879580e | run release30-1 on 347b06b | SIGNOFF PASS at the six configurations of releases 1.0 to 2.2; SIGNOFF OPEN at `hsr_part_100mhz_lp` and `hsr_top_100mhz_lp` on their power goals alone, so `--release` fails at both; hand-off handoff-release30-1; release 2.0 is built from 0f6b09e by `make release20-layouts` |
 | 2.2 | 3cb5656 (tag v2.2) | run release22-1 on b795092 | SIGNOFF PASS at all six configurations, and `--release` at `hsr_top_100mhz_eco2`; hand-off handoff-release22-1; release 2.0 is built from 0f6b09e by `make release20-layouts` |
