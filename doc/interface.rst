@@ -123,6 +123,8 @@ a header beat before the announced records are complete     the tile is closed w
 beats with ``prim_sot`` low where a header is due           accepted and discarded up to the next header, one link error recorded at the first such beat, the next tile tagged
 =========================================================== =============================================================================
 
+In the 100 MHz grade a header, or a beat where a header is due, that finds no free bank waits in the loader, and its store overflow or link error is recorded once a bank is free.
+
 Every header gives exactly one output tile, so output tiles match headers one for one.
 
 Resolved output
