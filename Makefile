@@ -133,7 +133,7 @@ help:
 	@echo "             equiv-part-compact, signoff-ci-compact, signoff-early-compact, floorplan-check-compact,"
 	@echo "             floorplan-bad-outline-compact, compact-area, area-table-compact, power-table-compact,"
 	@echo "             compact-bad-power-config, make handoff-compact HANDOFF_RUN=name (pins listed against release 3.0)"
-	@echo "releases 1.2 and 4.1: make reset-tests (reset-access, reset-link, shift-assert on the 1.1 and grade copies),"
+	@echo "releases 1.2, 4.1, 4.2: make reset-tests (reset-access, reset-link, shift-assert on the 1.1 and grade copies),"
 	@echo "             reset-tests-bad (each defect, each unit's shift-mode mend and five faults put back, which must fail), release40-layouts and"
 	@echo "             release40-signoff (release 4.0 from commit 90ad095, the reference of the compact hand-off)"
 	@echo "CI:          make ci (what .ci/run calls)"
@@ -243,7 +243,7 @@ floorplan-check: $(PNR_ROOT)/hsr_part/2_place.odb
 	  { grep -E 'MISS|FAIL' $(PNR_ROOT)/hsr_part/logs/check_floorplan.log; tail -n 5 $(PNR_ROOT)/hsr_part/logs/check_floorplan.log; exit 1; }
 
 # The current levels of both lines from their sources to GDS: releases
-# 1.0 and 1.2 (the ECO'd top) of the 83.3 MHz design and release 4.1 of the
+# 1.0 and 1.2 (the ECO'd top) of the 83.3 MHz design and release 4.2 of the
 # grade, then the sign-off of their five configurations and the project's
 # own checks. Release 4.0's layouts and sign-off are made from its own
 # commit, for the hand-off's tables. A partition's views feed its top's

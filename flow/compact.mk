@@ -1,4 +1,4 @@
-# layout of releases 4.0 and 4.1: the blocks hsr_part_100mhz_compact and
+# layout of releases 4.0 to 4.2: the blocks hsr_part_100mhz_compact and
 # hsr_top_100mhz_compact, with the netlists of the lp synthesis
 
 # The blocks' files source those of the grade, of release 3.0 and of

@@ -1,4 +1,4 @@
-# Releases 4.0 and 4.1: the 100 MHz grade with the function of release 3.0
+# Releases 4.0 to 4.2: the 100 MHz grade with the function of release 3.0
 # on a compact top. The sources are the grade's patched copy (build/lp/src),
 # copied to build/compact with the compact design descriptions; the
 # netlists are those of the lp synthesis. Included by the Makefile after
@@ -261,7 +261,7 @@ compact-arrival-table:
 # runs and the flow's reports on the final layouts (the reference's in its
 # own tree, from make release40-signoff)
 COMPACT_SIGNOFF_DIR ?= $(BUILD)/signoff
-COMPACT_RELEASE ?= 4.1
+COMPACT_RELEASE ?= 4.2
 
 $(COMPACT_POWER_TABLE): scripts/power_table.py FORCE
 	@for block in hsr_part_100mhz_compact hsr_top_100mhz_compact; do \

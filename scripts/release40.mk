@@ -3,7 +3,7 @@
 # grade levels of releases 2.1, 2.2, 3.0 and 4.0 build from commit 90ad095
 # (make signoff in build/release40/src signs them off). This target makes the
 # layouts of release 4.0 there with that commit's own Makefile; the hand-off
-# of release 4.1 lists its pins, power and area against them.
+# of release 4.2 lists its pins, power and area against them.
 
 RELEASE40_COMMIT := 90ad095
 RELEASE40_SRC := $(BUILD)/release40/src
