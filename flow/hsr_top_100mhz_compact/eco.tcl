@@ -1,9 +1,9 @@
 # Setup is repaired to 0.25 ns at ss on the routed top, the grade's flat
-# target of +0.203 ns with room for the last round's new routes. The
-# repair then sized an SRAM's read data register up, and sign-off's
-# extraction read 28.63 fF on the macro's pin, over the 27.56 fF that it
-# may drive, where the flow's read less. Loads are therefore repaired to
-# 10% under their limits.
+# target of +0.203 ns with room for the last round's new routes. With that
+# repair alone, sign-off's extraction read 28.63 fF on the read data pin
+# dout1[24] of u_sram3, over the 27.56 fF that the macro may drive, where
+# the flow's extraction kept it under the limit and no buffer was added.
+# Loads are therefore repaired to 10% under their limits.
 set eco_setup_margin 0.25
 if {"-cap_margin" ni $::router_args(repair_design)} {
   lappend ::router_args(repair_design) -cap_margin 10
