@@ -131,7 +131,7 @@ help:
 	@echo "             own-checks-compact, flat-compact, flat-record-compact, worst-paths-compact, spare-check-compact,"
 	@echo "             port-skew-compact, hold-rule-compact, hold-rule-bad-fork-compact, hold-rule-bad-trunk-compact,"
 	@echo "             equiv-part-compact, signoff-ci-compact, signoff-early-compact, floorplan-check-compact,"
-	@echo "             floorplan-bad-outline-compact, compact-area, area-table-compact, power-table-compact,"
+	@echo "             floorplan-bad-outline-compact, compact-area, compact-congestion-roots, area-table-compact, power-table-compact,"
 	@echo "             compact-bad-power-config, make handoff-compact HANDOFF_RUN=name (pins listed against release 3.0)"
 	@echo "releases 1.2, 4.1, 4.2: make reset-tests (reset-access, reset-link, shift-assert on the 1.1 and grade copies),"
 	@echo "             reset-tests-bad (each defect, each unit's shift-mode mend and five faults put back, which must fail), release40-layouts and"

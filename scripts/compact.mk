@@ -315,6 +315,19 @@ compact-congestion:
 
 .PHONY: compact-congestion
 
+# the nets on the top's over-capacity edges in the middle strip over
+# u_part2, counted by the register that roots each buffer chain
+COMPACT_ROOTS_WINDOW ?= 1000 440 1400 640
+
+compact-congestion-roots:
+	@for input in $(COMPACT_TOP_LAYOUT)/reports/4_route.congestion.rpt $(COMPACT_TOP_LAYOUT)/4_route.v; do \
+	  test -f $$input || { echo "FAIL compact-congestion-roots: $$input not found"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/congestion_roots.py $(COMPACT_TOP_LAYOUT)/reports/4_route.congestion.rpt \
+	  $(COMPACT_TOP_LAYOUT)/4_route.v $(COMPACT_ROOTS_WINDOW)
+
+.PHONY: compact-congestion-roots
+
 # the top's clock leaves, for doc/images, from its final DEF
 COMPACT_LEAF_LEFS := $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef $(COMPACT_TOP_LAYOUT)/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
   $(COMPACT_PART_LAYOUT)/views/hsr_part.lef
