@@ -598,7 +598,7 @@ Releases 1.2 and 4.1 carry the register bridge, loader and assertion mend of Spe
 
 Three things change at the ports, each as Interface, section Resets, states. ``prim_ready`` falls at the fourth rising ``clk`` edge after ``rst_n`` falls, with the loader's flops, one edge earlier than before. An access to a core register that a core reset meets after the core carried it out is not acknowledged at once but carried out again after the reset, and acknowledged within the port's bound of 16 ``cfg_clk`` cycles plus the reset's length. ``cfg_rst_n`` also clears the bridge's handshake in the core domain, through a synchronizer on ``clk``.
 
-``make handoff-eco1 HANDOFF_RUN=<name>`` writes release 1.2's package after ``make handoff``, as for release 1.1, and ``make handoff-compact HANDOFF_RUN=<name>`` writes release 4.1's, with its pins, ``power_against_4.0.tsv`` and ``area_against_4.0.tsv`` against release 4.0, whose layouts and sign-off ``make release40-signoff`` makes from commit 90ad095 in ``build/release40/src``. Release 1.2's pin table and pin orders equal those of ``make handoff`` (run handoff-release41-12), and release 4.1's pins keep edge, layer, order and position against release 4.0 (run handoff-release41-41, no difference in ``pins_against_4.0.tsv``).
+``make handoff-eco1 HANDOFF_RUN=<name>`` writes release 1.2's package after ``make handoff``, as for release 1.1, and ``make handoff-compact HANDOFF_RUN=<name>`` at commit 36a3fb6 writes release 4.1's, with its pins, ``power_against_4.0.tsv`` and ``area_against_4.0.tsv`` against release 4.0, whose layouts and sign-off ``make release40-signoff`` makes from commit 90ad095 in ``build/release40/src``. Release 1.2's pin table and pin orders equal those of ``make handoff`` (run handoff-release41-12), and release 4.1's pins keep edge, layer, order and position against release 4.0 (run handoff-release41-41, no difference in ``pins_against_4.0.tsv``).
 
 The arrival at each clock's reference register, late with the 5% derate (``make handoff-arrival TOP_ECO=eco1`` and ``make handoff-arrival-compact`` on the packages of run release41-1), is reported for the chip's tree and not held. ``clk`` reaches the registers 0.05 to 0.14 ns later than in release 1.1 and 0.11 to 0.31 ns later than in release 4.0, which the chip's tree must allow for.
 
@@ -621,6 +621,37 @@ figure                          release 4.0 release 4.1 change
 partition ``power_mw``          9.544 mW    9.544 mW    0.0%
 top's own logic                 20.651 mW   20.624 mW   -0.1%
 whole block ``power_mw``        112.66 mW   112.63 mW   -0.0%
+top die area                    2,446,499   2,446,499   0.0%
+                                um2         um2
+=============================== =========== =========== ========
+
+
+Release 4.2
+-----------
+
+Release 4.2 is ``hsr_top_100mhz_compact`` with its routed ECO's repair aimed at 0.25 ns of setup at ss and at loads 10% under their limits (Specification, section Release 4.0: compact top, Clock and closure). Function, netlists, route stage, partition, pins, pin orders, constraint sets, port budgets and spare islands are those of release 4.1, so the chip's constraints and floorplan need no change. ``make handoff-compact HANDOFF_RUN=<name>`` writes its package, with its pins, ``power_against_4.0.tsv`` and ``area_against_4.0.tsv`` against release 4.0. Its pins keep edge, layer, order and position against release 4.0 (run handoff-release42-41, no difference in ``pins_against_4.0.tsv``).
+
+The arrival at each clock's reference register, late with the 5% derate (``make handoff-arrival-compact`` on the package of run release42-1), is reported for the chip's tree and not held.
+
+=========== ====== ============= ============= =============
+clock       corner release 4.0   release 4.1   release 4.2
+=========== ====== ============= ============= =============
+``clk``     ss     4.259 ns      4.571 ns      4.584 ns
+``clk``     tt     2.333 ns      2.504 ns      2.511 ns
+``clk``     ff     1.546 ns      1.656 ns      1.660 ns
+``cfg_clk`` ss     2.450 ns      2.259 ns      2.259 ns
+``cfg_clk`` tt     1.348 ns      1.232 ns      1.232 ns
+``cfg_clk`` ff     0.901 ns      0.816 ns      0.816 ns
+=========== ====== ============= ============= =============
+
+Power and area of release 4.2 against release 4.0 (``power_against_4.0.tsv``, ``area_against_4.0.tsv``):
+
+=============================== =========== =========== ========
+figure                          release 4.0 release 4.2 change
+=============================== =========== =========== ========
+partition ``power_mw``          9.544 mW    9.544 mW    0.0%
+top's own logic                 20.651 mW   20.630 mW   -0.1%
+whole block ``power_mw``        112.66 mW   112.64 mW   -0.0%
 top die area                    2,446,499   2,446,499   0.0%
                                 um2         um2
 =============================== =========== =========== ========

@@ -928,6 +928,8 @@ Clock and closure
 
 The partition's repair after the tree and on global routes aims at 0.25 ns of setup at ss. Without it the taller core's longest lane paths came out at +0.083 ns against the grade's +0.276 ns, and flat setup could not come above the partition's.
 
+The top's repair in every ECO round aims at 0.25 ns of setup at ss, the flat target of +0.203 ns with room for the last round's new routes, and keeps each load 10% under its capacitance limit. At the grade's margin of 0.05 ns the register file's parity error counter, a 32-bit increment, kept +0.084 ns flat. At 0.25 ns alone, sign-off's extraction read 28.63 fF on an SRAM's read data pin that may drive 27.56 fF, where the flow's extraction kept it under the limit.
+
 Flat setup lost 0.070 ns in release 3.0 on the loader's record registers. The product registers' gate is delayed in the ECO's first round for the paths into them (release 2.1), and that delay made the paths out of them into ``rec_e0_c``, ``rec_e1_c``, ``rec_d_c`` and ``rec_e2_c_lo`` the worst, their capture leaves 0.78 ns earlier than the launch's. In the first round each of these four gates, and the z product gate, gets a ``clkbuf_1`` or ``clkbuf_2`` ahead of it, the size that leaves the most setup slack into and out of its registers at ss. Larger delay buffers made the record registers the latest of the clock domain, 0.854 ns of core-domain skew.
 
 The flatter FIFO fence leaves a FIFO gate driving its leaf buffers over about 400 um. From the second round on, a clock gate whose gated net reads over 0.40 ns of slew at ss is sized up, or where it has its largest size gets a ``clkbuf_16`` behind it among its loads. A tree buffer that drives boundary clock drivers beside leaf buffers on a slow net has its leaf buffers moved to a ``clkbuf_16`` beside it, driven from its input, and a partition whose pairs still miss 0.09 ns in the third or fourth round is tuned again with insertions.

@@ -279,3 +279,87 @@ and the check followed buffers alone. The scan shift simulation of the
 own checks had passed. The check now follows inverters on a chain's links
 and fails a link through an odd number of them, and it passes on the same
 layouts (run spare-compact-release40-1).
+
+Release 4.2
+-----------
+
+Release 4.1 (run release41-1) carried the core reset mend into the compact
+top with release 4.0's settings. Its flat setup fell to +0.084 ns against
+the target of +0.203 ns, on the register file's parity error counter
+(``u_regs/parity_errors[2]`` to ``[31]``), a 32-bit increment whose carry
+runs through 21 cells in 8.889 ns. The top's ECO rounds repaired setup only
+to 0.05 ns, and that path kept more, so no round touched it. Release 4.2
+keeps release 4.1's route stage, whose database is equal by SHA-256, and
+changes the ECO stage alone: its repair aims at 0.25 ns of setup at ss and
+keeps each load 10% under its capacitance limit
+(``flow/hsr_top_100mhz_compact/eco.tcl``).
+
+Its global-route overflow over the adjusted capacity stays that of release
+4.1, 2,150 gcell edges (release 4.0: 1,738): 1,503 in the horizontal
+layers of the middle strip and 470 in the loader strip. In the middle
+strip the edges lie over ``u_part2``, where the register file, the
+sequencer and the signature unit pack their rows. The router's congestion
+report lists 1,254 of these edges between x = 1,000 and 1,400 um with
+22,013 net entries. Counted by the register that roots each net's buffer
+chain, 9,219 belong to the sequencer's ``stage_hi`` and ``stage_lo`` buses
+to the four partitions' broadcast registers and 4,217 to the merger's
+drain buses from ``u_part0`` and ``u_part1``, against 880 to the register
+file (``make compact-congestion-roots``, ``scripts/congestion_roots.py``, on
+the route stage of release42-1, equal to release41-1's). The register file stands 500 um east of the
+register port's bridge, and the strip over ``u_part0`` and ``u_part1`` has
+no edge over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 12 34
+
+   * - run
+     - change
+     - flat setup / hold
+     - overflow
+     - finding
+   * - compact-try-14
+     - the register file fenced in the middle strip from 640 to 900 um, beside the bridge
+     - —
+     - —
+     - the placement stage stops: the bridge followed the register file out of the loader strip, and the register port's spare island found no ``cfg_clk`` flop of the bridge there; not kept
+   * - compact-try-15
+     - the ECO's setup margin at 0.25 ns, on release 4.1's route stage
+     - +0.248 / +0.054 ns
+     - 2,150
+     - sign-off's electrical check fails: ``u_store/u_sram3/u_macro/dout1[24]`` drives 28.63 fF at ss, at most 27.56, where the flow's extraction kept it under the limit
+   * - compact-try-16
+     - as try 15, with no buffer taken out by setup repair
+     - +0.248 / +0.054 ns
+     - 2,150
+     - equal figures and the same miss: no buffer had been taken out of that net
+   * - compact-try-17
+     - as try 15, with loads repaired to 10% under their limits
+     - +0.255 / +0.034 ns
+     - 2,150
+     - electrical, slack, clocks and power pass; kept
+
+The release run release42-1 made ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` on a clean clone of 719890f in 64 min 4 s. The
+compact top came out equal by SHA-256 to compact-try-17, and every other
+level equal to release41-1.
+
+======================================= =========================== ========================
+figure                                  release 4.1                 release 4.2
+======================================= =========================== ========================
+sign-off, top                           PASS 29                     PASS 29
+setup at ss, top / flat                 +0.288 / +0.084 ns          +0.286 / +0.255 ns
+hold at ff, top / flat                  +0.019 / +0.036 ns          +0.020 / +0.034 ns
+worst flat setup path                   ``u_regs/parity_errors[2]`` ``u_loader/phase[1]``
+                                        to ``[31]``                 to ``partial_y_low[14]``
+``res_ready`` to output enable / strobe +0.924 / +0.530 ns          +0.929 / +0.736 ns
+top's own logic / whole block           20.624 / 112.63 mW          20.630 / 112.64 mW
+insertion at ss                         4.895 ns                    4.905 ns
+skew at ss / ff                         0.555 / 0.211 ns            0.554 / 0.208 ns
+pairs at ss / ff                        0.074 / 0.043 ns            0.065 / 0.048 ns
+top clock slew at tt, IR drop           120.4 ps, 0.129%            125.2 ps, 0.129%
+global-route overflow, top              2,150 edges                 2,150 edges
+======================================= =========================== ========================
+
+The run ended with exit status 2 on the partition's port-register spread
+alone (0.065 ns against 0.05), the listed miss of release 4.0.

@@ -102,20 +102,20 @@ hsr_top_100mhz_compact,bench_lock_checks,46
 hsr_top_100mhz_compact,bench_pt_latency,6
 hsr_top_100mhz_compact,bench_signature_checks,36
 hsr_top_100mhz_compact,bench_tile_cycles,208
-hsr_top_100mhz_compact,cell_area_um2,176284
+hsr_top_100mhz_compact,cell_area_um2,176399
 hsr_top_100mhz_compact,core_area_um2,2.41055e+06
 hsr_top_100mhz_compact,die_area_um2,2.4465e+06
 hsr_top_100mhz_compact,excepted_endpoints,284
 hsr_top_100mhz_compact,exceptions,13
-hsr_top_100mhz_compact,hold_slack_ns,0.018965
+hsr_top_100mhz_compact,hold_slack_ns,0.020261
 hsr_top_100mhz_compact,max_delays_ns,10
 hsr_top_100mhz_compact,period_ns,10
-hsr_top_100mhz_compact,power_mw,112.631
-hsr_top_100mhz_compact,setup_slack_ns,0.287921
+hsr_top_100mhz_compact,power_mw,112.636
+hsr_top_100mhz_compact,setup_slack_ns,0.286026
 hsr_top_100mhz_compact,synth_cells,6865
 hsr_top_100mhz_compact,timed_endpoints,17302
-hsr_top_100mhz_compact,top_logic_power_mw,20.6245
-hsr_top_100mhz_compact,wire_length_um,1.46952e+06
+hsr_top_100mhz_compact,top_logic_power_mw,20.6299
+hsr_top_100mhz_compact,wire_length_um,1.46891e+06
 hsr_top_100mhz_eco2,bench_drain_cycles,32
 hsr_top_100mhz_eco2,bench_lock_checks,46
 hsr_top_100mhz_eco2,bench_pt_latency,6

@@ -1,12 +1,29 @@
 # Sualocin-HSR
 
-Sualocin-HSR is the deferred visibility resolver of a cockpit display graphics chip. For every 16 x 8 pixel tile it takes the tile's primitives from the geometry block, finds the visible primitive at each pixel by layer, depth and ID, and sends the resolved tile to the compositor before shading. The block, `hsr_top`, holds four instances of one hardened lane partition, `hsr_part`, and four `sky130_sram_1kbyte_1rw1r_32x256_8` macros as its parameter store. It is built in sky130A with the sky130_fd_sc_hd cells for an 83.3 MHz core clock (12.0 ns) and carries the shading array's 144-bit frame-buffer write bus across from west to east. The 100 MHz grade (10.0 ns) is a new implementation of both levels with the function of release 1.1, signed off as release 2.0, and laid out again with spare cells for a metal-only fix as release 2.1. Release 2.2 adds a lock bit to CTRL in the metal and via layers alone, on the routed grade top of release 2.1. Release 3.0 takes the lock into the RTL and lays both grade levels out again to cut their power. Release 4.0 lays the grade out again with release 3.0's netlists on a top outline 8.5% smaller. Releases 1.2 and 4.1 mend the register bridge and the loader against a core reset, and the assertions in shift mode, in the current top of each line.
+Sualocin-HSR is the deferred visibility resolver of a cockpit display graphics chip. For every 16 x 8 pixel tile it takes the tile's primitives from the geometry block, finds the visible primitive at each pixel by layer, depth and ID, and sends the resolved tile to the compositor before shading. The block, `hsr_top`, holds four instances of one hardened lane partition, `hsr_part`, and four `sky130_sram_1kbyte_1rw1r_32x256_8` macros as its parameter store. It is built in sky130A with the sky130_fd_sc_hd cells for an 83.3 MHz core clock (12.0 ns) and carries the shading array's 144-bit frame-buffer write bus across from west to east. The 100 MHz grade (10.0 ns) is a new implementation of both levels with the function of release 1.1, signed off as release 2.0, and laid out again with spare cells for a metal-only fix as release 2.1. Release 2.2 adds a lock bit to CTRL in the metal and via layers alone, on the routed grade top of release 2.1. Release 3.0 takes the lock into the RTL and lays both grade levels out again to cut their power. Release 4.0 lays the grade out again with release 3.0's netlists on a top outline 8.5% smaller. Releases 1.2 and 4.1 mend the register bridge and the loader against a core reset, and the assertions in shift mode, in the current top of each line. Release 4.2 repairs the compact top's routed design further, to the grade's flat setup target.
 
 ![hsr_top, routed](doc/images/hsr_top.png)
 
 The picture is the routed top `hsr_top` (2267.34 x 1150.56 um) as run release41-1 lays it out from the mended RTL, with the SRAMs in MX along the north edge and the four partitions in R0 along the south edge. It is written by `make layout-picture BLOCK=hsr_top PICTURE_STAGE=5_final`, and `doc/images/hsr_part.png` is the routed partition from the same target. The ECO'd top of release 1.2 looks the same at this scale (`doc/images/hsr_top_eco1.png`); `doc/images/hsr_top_eco1_map.png` shows where the ECO's cells went (`make eco1-map`).
 
 ## Status
+
+### Flat setup of the compact top, release 4.2
+
+Release 4.2 is `hsr_top_100mhz_compact` with the repair of its routed ECO rounds aimed at 0.25 ns of setup at ss, the grade's flat target of +0.203 ns with room for the last round's new routes, and at loads 10% under their capacitance limits (`flow/hsr_top_100mhz_compact/eco.tcl`; Specification, section Release 4.0: compact top; record Compact top, section Release 4.2). In release 4.1 the rounds repaired setup to 0.05 ns, and the register file's parity error counter, a 32-bit increment, kept +0.084 ns flat. Function, netlists, route stage, partition, pins and spare islands are those of release 4.1. Release 4.2's layouts come from run release42-1 on 719890f; release 4.1's build from 36a3fb6.
+
+Closed:
+- Flat setup at ss is +0.255 ns against the target of +0.203 ns (release 4.1: +0.084, release 4.0: +0.196 ns), now on the loader's `phase[1]` into `partial_y_low[14]`; flat hold at ff +0.034 ns (`make flat-compact`, `runs/worst_paths_compact.rst`).
+- On a clean clone of 719890f, `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run release42-1, 64 min 4 s) gave SIGNOFF PASS for `hsr_part` (27 checks), `hsr_top` (29), `hsr_top_eco1` (30), `hsr_part_100mhz_compact` (27) and `hsr_top_100mhz_compact` (29), and release 4.0 rebuilt from 90ad095 passed at both levels. Every level but the compact top came out equal by SHA-256 to release41-1, and the compact top's route stage too. The own checks, flat timing, records, frozen, spare, hold-rule and floorplan checks and the reset tests passed; `make signoff` ends with exit status 2 on the partition's port-register spread alone, the listed miss of release 4.0.
+- Release 4.2: top setup +0.286 ns, hold +0.020 ns, own logic 20.630 mW (at most 21.00), whole block 112.64 mW, clock slew 125.2 ps, IR drop 0.129%; flat insertion 4.905 ns, skew 0.554 and 0.208 ns, pairs 0.065 and 0.048 ns, no port bit below zero (`runs/budgets_compact.rst`), `res_ready` paths +0.929 and +0.736 ns; spare distances 179.7 and 170.2 um at the top.
+- Hand-off `make handoff-compact` (run handoff-release42-41): every pin of release 4.0 kept in edge, layer, order and position; power and area against release 4.0 and the clock arrival in Integration, section Release 4.2.
+- The global-route overflow is listed in `signoff/pending` with release 4.2's figure, run and cause, and in the table of targets below.
+- CI passed on a clean clone with an empty HOME: run ci-30 on 719890f (21 passed, 0 failed, 386 s on 4 threads).
+
+Open:
+- Global-route overflow over the adjusted capacity is 2,150 gcell edges at the top (release 4.0: 1,738; target zero), 1,503 in the horizontal layers of the middle strip and 470 in the loader strip (`make compact-congestion`, `doc/images/hsr_top_100mhz_compact_congestion.png`), and 4 in the partition; detailed routing ends without a violation. The middle strip's edges lie over `u_part2`, where the sequencer's `stage_hi` and `stage_lo` buses to the partitions' broadcast registers and the merger's drain buses from `u_part0` and `u_part1` cross the packed rows of the register file, sequencer and signature unit (`make compact-congestion-roots`). A fence for the register file beside the register port's bridge stopped the placement stage (run compact-try-14).
+- The `res_ready` paths keep +0.929 and +0.736 ns flat (release 4.0: +1.590, +1.383 ns), and `clk` arrives 0.11 to 0.33 ns later than in release 4.0 (reported, not held).
+- The open items of releases 4.1 and 4.0 that this release does not name stand: the partition's port-register spread of 0.065 ns, the 13 pins whose order changed against release 3.0, and the limits of the reset and shift-mode tests listed for releases 1.2 and 4.1. No limit was found to misstate the requirements.
 
 ### Core reset and shift-mode mend, releases 1.2 and 4.1
 
@@ -153,6 +170,24 @@ Open:
 
 No commit after 77220ca changes an input of a synthesis or layout stage of releases 1.0 and 1.1 in a way that changes their output. The synthesis script gained an optional argument for the grade's constraint sets (b764f11), the router's setup gained a setting that only the grade top sets (cdeed8e), and the route stage writes its global-route parasitics for flat timing (89815e4). With these, the netlists, DEF and SPEF of both releases came out equal by SHA-256 in runs grade20-2, release20-1 and release20-2. No commit from ebf4718 to cf2fdb0 changes a command of a synthesis or layout stage of release 2.0; 0f6b09e guards a line of the router setup that only the hand-off's scripts reached without a stage. The commits of release 2.1 change the grade's placement, tree and ECO stages and two lines of the layout library that releases 1.0 and 1.1 pass through without effect; their netlists, DEF and SPEF came out equal by SHA-256 in runs release21-1 and release21-2. The commits of release 2.2 add the block `hsr_top_eco2`, its stages and checks, and a choice of final script in `flow/flow.mk` that leaves every other block's stages as they were; releases 1.0, 1.1 and 2.1 came out equal by SHA-256 in run release22-1. The commits of release 3.0 add the blocks `hsr_part_100mhz_lp` and `hsr_top_100mhz_lp` with their files, an optional `recover.tcl` of a block that the tree stage sources after hold repair, router options in the hooks that only these blocks ask for, a formula goal in the floorplan check's reader and constraint-set names in the hand-off that default to the block's; releases 1.0, 1.1, 2.1 and 2.2 came out equal by SHA-256 in run release30-1.
 
+## Targets and results, release 4.2
+
+Every figure comes from the layouts of 719890f in run release42-1 unless another run is named; the sign-off figures are in `runs/signoff.csv`, and the record Compact top, section Release 4.2, gives each beside release 4.1.
+
+| target | specification | release 4.2 | release 4.1 | run |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS in `func` and `shift` | PASS, 29 checks | PASS, 29 checks | release42-1 |
+| setup at ss, top and flat | slack >= 0; flat +0.203 ns or better (grade) | +0.286, +0.255 ns | +0.288, +0.084 ns; target not met | release42-1 |
+| hold at ff, top and flat | slack >= 0 | +0.020, +0.034 ns | +0.019, +0.036 ns | release42-1 |
+| global-route overflow, adjusted capacity | zero, or each edge named with its cause (grade) | 2,150 edges at the top, 4 in the partition, listed by strip; not met | 2,150 and 4; not met | release42-1 |
+| partition port bits, flat | none below zero | none | none | release42-1 |
+| insertion, skew, pairs | 6.0 ns, 0.8 ns, 0.1 ns | 4.905 ns; 0.554, 0.208 ns; 0.065, 0.048 ns | 4.895 ns; 0.555, 0.211 ns; 0.074, 0.043 ns | release42-1 |
+| clock slew, IR drop | 150 ps, 2% / 1% | 125.2 ps, 0.129% | 120.4 ps, 0.129% | release42-1 |
+| top's own logic power | at most 21.00 mW (grade) | 20.630 mW | 20.624 mW | release42-1 |
+| partition port-register spread at ss | at most 0.05 ns | 0.065 ns; not met | 0.065 ns; not met | release42-1 |
+| pins and pin orders | those of release 4.0 | equal | equal | handoff-release42-41 |
+| tile period, pass-through latency, signature and lock checks | 208, 6, at least 8, at least 8 | 208, 6, 36, 46 | 208, 6, 36, 46 | release42-1 |
+
 ## Targets and results, releases 1.2 and 4.1
 
 Every figure comes from the layouts of 52ca01f in run release41-1 unless another run is named; the sign-off figures are in `runs/signoff.csv`, and the record Core reset and shift-mode mend gives each beside releases 1.1 and 4.0.
@@ -169,6 +204,7 @@ Every figure comes from the layouts of 52ca01f in run release41-1 unless another
 | partition port bits, flat | none below zero | none | none | release41-1 |
 | insertion, skew, pairs | 6.0 ns, 0.8 ns, 0.1 ns | 4.355 ns; 0.443, 0.147 ns; 0.097, 0.062 ns | 4.895 ns; 0.555, 0.211 ns; 0.074, 0.043 ns | release41-1 |
 | top's own logic power | at most 21.00 mW (grade) | — | 20.624 mW | release41-1 |
+| global-route overflow, adjusted capacity | zero, or each edge named with its cause (grade) | — | 2,150 edges at the top, 4 in the partition; not met | release41-1 |
 | pins and pin orders | those of the release before | equal to `make handoff`'s | equal to release 4.0's | handoff-release41-12, handoff-release41-41 |
 | tile period, pass-through latency, signature and lock checks | 208, 7, at least 8, at least 8 | 208, 6, 36, — | 208, 6, 36, 46 | release41-1 |
 
@@ -359,17 +395,17 @@ Figures that rest on the SRAM's typical-only Liberty (its read path, power and I
 |---|---|
 | `.ci/run` | the test command: installs or checks what it needs and runs `make ci` |
 | `make ci` | the checks of the compact grade, the reset tests and the lock: the reset and shift-mode tests of both lines with their bad inputs, the 83.3 MHz partition's proof against the RTL, sign-off's lock, design, bench, coverage and mutants on both compact levels, the compact partition through placement with its gate and its equivalence with the RTL, the early sign-off of both compact levels, the floorplan checks on each block's floorplan stage with their stretched outlines, the spare-cell check on the placed partition with its seven bad inputs, the hold rule's bad fork input, the FAULT clear bench on release 3.0's copy with its bad input, the lock mutants and the own lock read test with their bad inputs, and the refusal of power settings in the configurations of releases 3.0 and 4.0 (section Tests) |
-| `make signoff` | the current levels of both lines (`hsr_part`, `hsr_top`, `hsr_top_eco1`, `hsr_part_100mhz_compact`, `hsr_top_100mhz_compact`) from a clean checkout to GDS and views, the sign-off command on each of their five configurations (`SIGNOFF_ARGS=--record` records the figures), release 4.0's layouts and sign-off from commit 90ad095, the own checks, flat timing, the budget and worst-path records of each top, the frozen-exception, spare, port-skew and hold-rule checks, the reset tests and the power and area tables of release 4.1 against 4.0 |
+| `make signoff` | the current levels of both lines (`hsr_part`, `hsr_top`, `hsr_top_eco1`, `hsr_part_100mhz_compact`, `hsr_top_100mhz_compact`) from a clean checkout to GDS and views, the sign-off command on each of their five configurations (`SIGNOFF_ARGS=--record` records the figures), release 4.0's layouts and sign-off from commit 90ad095, the own checks, flat timing, the budget and worst-path records of each top, the frozen-exception, spare, port-skew and hold-rule checks, the reset tests and the power and area tables of release 4.2 against 4.0 |
 | `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, DEF, SPEF at each corner, source and expanded SDC of both modes, pin tables, the budget record, the pin orders and a manifest, in `build/handoff/` |
 | `make handoff-eco1` | the same package for release 1.2 in `build/handoff-eco1/`, with the ECO'd top's pin table and pin orders held to those of `make handoff`; needs `make handoff` and `make flat-record-eco1` first |
 | `make handoff-grade100` | the package of the 100 MHz grade (release 2.1) in `build/handoff-grade100/`, from the grade's layouts, with the spare tables of both levels and both levels' pins listed against release 2.0 in `pins_against_2.0.tsv`, where no difference is allowed; needs `make release20-layouts` and `make flat-record-grade100` first |
 | `make release20-layouts` | release 2.0 built from its own commit, 0f6b09e: `git archive` of that commit into `build/release20/src`, then its own `make synth-grade100` and grade layouts there (about 10 minutes on 4 threads); the full sign-off of release 2.0 is `make signoff` in that folder |
 | `make spare-check-grade100` | the own spare-cell check on the routed grade levels (part of `make signoff`); `spare-check-placed-grade100` and `spare-bad-inputs-grade100` run it on the placed partition and on six bad inputs, in CI |
 | `make handoff-lp` | the package of release 3.0 in `build/handoff-lp/`, with both levels' pins listed against release 2.2 in `pins_against_2.2.tsv`, where no difference is allowed, the spare tables and `power_against_2.2.tsv`; needs `make signoff` and `make flat-record-lp` first |
-| `make handoff-compact` | the package of release 4.1 in `build/handoff-compact/`, with both levels' pins listed against release 4.0 in `pins_against_4.0.tsv`, where every pin must keep its edge, layer and order (`COMPACT_PIN_ORDER=0` leaves the order to that listing), the spare tables and `power_against_4.0.tsv` and `area_against_4.0.tsv`; needs `make signoff` first |
+| `make handoff-compact` | the package of release 4.2 in `build/handoff-compact/`, with both levels' pins listed against release 4.0 in `pins_against_4.0.tsv`, where every pin must keep its edge, layer and order (`COMPACT_PIN_ORDER=0` leaves the order to that listing), the spare tables and `power_against_4.0.tsv` and `area_against_4.0.tsv`; needs `make signoff` first |
 | `make release40-layouts`, `make release40-signoff` | release 4.0 built and signed off from its own commit, 90ad095, in `build/release40/src`; `make signoff` in that folder builds and signs off releases 1.0 to 4.0 as they were released |
 | `make reset-tests`, `make reset-tests-bad` | the register access and link tests against a minimum core reset and the shift-mode assertion test, on the 1.1 copy at 12.0 ns and the grade's copy at 10.0 ns, and the same on copies with each defect or fault put back, where each must fail |
-| `make compact-area`, `make compact-congestion`, `make compact-leaf-map` | area by strip and unit against release 4.0, global-route overflow by strip with its pictures, and the top's clock leaves, of the compact top |
+| `make compact-area`, `make compact-congestion`, `make compact-congestion-roots`, `make compact-leaf-map` | area by strip and unit against release 4.0, global-route overflow by strip with its pictures, the nets on the middle strip's over-capacity edges by the register that roots them, and the top's clock leaves, of the compact top |
 | `make power-report POWER_BLOCK=... POWER_STAGE=...` | the flow's power by class and unit at a layout stage, on the workload's activity; `make power-table-lp` gives both levels against release 2.2 |
 | `make lock-mutants`, `make lock-read` | the lock logic's hand-made mutants, each of which the bench or the own lock read test must kill, and that test alone |
 | `make help` | every other target |
@@ -405,7 +441,7 @@ Required tools: the installed sign-off command, `signoff`, which is the project'
 | `tests/` | benches of the own checks (scan shift, four-state reset check, the FAULT clear against a fault of the same cycle, the lock read test, the register access and link against a core reset, the assertions in shift mode), the lock mutants, the reset tests' defect patches and the trace wrapper of the locked bench |
 | `constraints/` | constraint sets by level and mode |
 | `flow/` | layout flow: stage drivers, library and per-block scripts |
-| `scripts/` | floorplan check, trace comparison, flat timing, clock targets, budget record, worst paths, scan shift, pin tables and pin orders, hand-off, the spare-cell check with its bad inputs and maps, the pass-through band's track use, the builds of releases 2.0 and 4.0 from their commits |
+| `scripts/` | floorplan check, trace comparison, flat timing, clock targets, budget record, worst paths, scan shift, pin tables and pin orders, hand-off, the spare-cell check with its bad inputs and maps, the pass-through band's track use, the global-route overflow by strip and by the nets' root registers, the builds of releases 2.0 and 4.0 from their commits |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, integration |
 | `runs/` | runs table, run records, budget record, worst-path record, recorded sign-off figures, and in `runs/flat-before/` and `runs/flat-before-grade100/` the tables of the flat runs that the budget revisions of release 1.0 and of the grade came from |
