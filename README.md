@@ -10,7 +10,7 @@ The picture is the routed top `hsr_top` (2267.34 x 1150.56 um) as run release41-
 
 ### Flat setup of the compact top, release 4.2
 
-Release 4.2 is `hsr_top_100mhz_compact` with the repair of its routed ECO rounds aimed at 0.25 ns of setup at ss, the grade's flat target of +0.203 ns with room for the last round's new routes, and at loads 10% under their capacitance limits (`flow/hsr_top_100mhz_compact/eco.tcl`; Specification, section Release 4.0: compact top; record Compact top, section Release 4.2). In release 4.1 the rounds repaired setup to 0.05 ns, and the register file's parity error counter, a 32-bit increment, kept +0.084 ns flat. Function, netlists, route stage, partition, pins and spare islands are those of release 4.1. Release 4.2's layouts come from run release42-1 on 719890f; release 4.1's build from 36a3fb6.
+Release 4.2 is `hsr_top_100mhz_compact` with the repair of its routed ECO rounds aimed at 0.25 ns of setup at ss, the grade's flat target of +0.203 ns with room for the last round's new routes, and at loads 10% under their capacitance limits (`flow/hsr_top_100mhz_compact/eco.tcl`; Specification, section Release 4.0: compact top; record Compact top, section Release 4.2). In release 4.1 the rounds repaired setup to 0.05 ns, and the register file's parity error counter, a 32-bit increment, kept +0.084 ns flat. Function, netlists, route stage, partition, pins and spare islands are those of release 4.1. Release 4.2 is commit 8f8cb15, with its layouts from run release42-1 on 719890f; the commits between them add the overflow count by root register (`make compact-congestion-roots`), records, documents, pictures and run rows, and no input of a synthesis or layout stage. Release 4.1's layouts build from 36a3fb6.
 
 Closed:
 - Flat setup at ss is +0.255 ns against the target of +0.203 ns (release 4.1: +0.084, release 4.0: +0.196 ns), now on the loader's `phase[1]` into `partial_y_low[14]`; flat hold at ff +0.034 ns (`make flat-compact`, `runs/worst_paths_compact.rst`).
@@ -18,7 +18,7 @@ Closed:
 - Release 4.2: top setup +0.286 ns, hold +0.020 ns, own logic 20.630 mW (at most 21.00), whole block 112.64 mW, clock slew 125.2 ps, IR drop 0.129%; flat insertion 4.905 ns, skew 0.554 and 0.208 ns, pairs 0.065 and 0.048 ns, no port bit below zero (`runs/budgets_compact.rst`), `res_ready` paths +0.929 and +0.736 ns; spare distances 179.7 and 170.2 um at the top.
 - Hand-off `make handoff-compact` (run handoff-release42-41): every pin of release 4.0 kept in edge, layer, order and position; power and area against release 4.0 and the clock arrival in Integration, section Release 4.2.
 - The global-route overflow is listed in `signoff/pending` with release 4.2's figure, run and cause, and in the table of targets below.
-- CI passed on a clean clone with an empty HOME: run ci-30 on 719890f (21 passed, 0 failed, 386 s on 4 threads).
+- CI passed on clean clones with an empty HOME: run ci-30 on 719890f, the commit of the release run (21 passed, 0 failed, 386 s on 4 threads), and run ci-31 on the head, which names the release. The lock check passes from the work tree (run lock42-1).
 
 Open:
 - Global-route overflow over the adjusted capacity is 2,150 gcell edges at the top (release 4.0: 1,738; target zero), 1,503 in the horizontal layers of the middle strip and 470 in the loader strip (`make compact-congestion`, `doc/images/hsr_top_100mhz_compact_congestion.png`), and 4 in the partition; detailed routing ends without a violation. The middle strip's edges lie over `u_part2`, where the sequencer's `stage_hi` and `stage_lo` buses to the partitions' broadcast registers and the merger's drain buses from `u_part0` and `u_part1` cross the packed rows of the register file, sequencer and signature unit (`make compact-congestion-roots`). A fence for the register file beside the register port's bridge stopped the placement stage (run compact-try-14).
@@ -159,6 +159,7 @@ Open:
 
 | release | commit | layouts from | sign-off |
 |---|---|---|---|
+| 4.2 | 8f8cb15 | run release42-1 on 719890f | SIGNOFF PASS at all five configurations, the compact top new and the others equal to release41-1; release 4.0 rebuilt and signed off from 90ad095 in the same run; hand-off handoff-release42-41; `make signoff` exits 2 on the listed port-register miss |
 | 1.2 and 4.1 | 36a3fb6 | run release41-1 on 52ca01f | SIGNOFF PASS at `hsr_part`, `hsr_top`, `hsr_top_eco1`, `hsr_part_100mhz_compact` and `hsr_top_100mhz_compact`; release 4.0 rebuilt and signed off from 90ad095 in the same run; hand-offs handoff-release41-12 and handoff-release41-41; `make signoff` exits 2 on the listed port-register miss |
 | 4.0 | 90ad095 | run release40-1 on dc8a68f | SIGNOFF PASS at `hsr_part_100mhz_compact` and `hsr_top_100mhz_compact` and at the six configurations of releases 1.0 to 2.2, `--release` at both new levels; release 3.0's two OPEN on their power goals; hand-off handoff-release40-1; `make signoff` exits 2 on the listed port-register miss |
 | 3.0 | 879580e | run release30-1 on 347b06b | SIGNOFF PASS at the six configurations of releases 1.0 to 2.2; SIGNOFF OPEN at `hsr_part_100mhz_lp` and `hsr_top_100mhz_lp` on their power goals alone, so `--release` fails at both; hand-off handoff-release30-1; release 2.0 is built from 0f6b09e by `make release20-layouts` |
