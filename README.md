@@ -18,7 +18,7 @@ Closed:
 - Release 4.2: top setup +0.286 ns, hold +0.020 ns, own logic 20.630 mW (at most 21.00), whole block 112.64 mW, clock slew 125.2 ps, IR drop 0.129%; flat insertion 4.905 ns, skew 0.554 and 0.208 ns, pairs 0.065 and 0.048 ns, no port bit below zero (`runs/budgets_compact.rst`), `res_ready` paths +0.929 and +0.736 ns; spare distances 179.7 and 170.2 um at the top.
 - Hand-off `make handoff-compact` (run handoff-release42-41): every pin of release 4.0 kept in edge, layer, order and position; power and area against release 4.0 and the clock arrival in Integration, section Release 4.2.
 - The global-route overflow is listed in `signoff/pending` with release 4.2's figure, run and cause, and in the table of targets below.
-- CI passed on clean clones with an empty HOME: run ci-30 on 719890f, the commit of the release run (21 passed, 0 failed, 386 s on 4 threads), and run ci-31 on the head, which names the release. The lock check passes from the work tree (run lock42-1).
+- CI passed on clean clones with an empty HOME: run ci-30 on 719890f, the commit of the release run (21 passed, 0 failed, 386 s on 4 threads), and run ci-31 on e101d1e, which names the release (21 passed, 0 failed, 324 s on 8 threads); the commits after it add run rows and README text alone, so ci-31 stands for the head. The lock check passes from the work tree (run lock42-1).
 
 Open:
 - Global-route overflow over the adjusted capacity is 2,150 gcell edges at the top (release 4.0: 1,738; target zero), 1,503 in the horizontal layers of the middle strip and 470 in the loader strip (`make compact-congestion`, `doc/images/hsr_top_100mhz_compact_congestion.png`), and 4 in the partition; detailed routing ends without a violation. The middle strip's edges lie over `u_part2`, where the sequencer's `stage_hi` and `stage_lo` buses to the partitions' broadcast registers and the merger's drain buses from `u_part0` and `u_part1` cross the packed rows of the register file, sequencer and signature unit (`make compact-congestion-roots`). A fence for the register file beside the register port's bridge stopped the placement stage (run compact-try-14).
