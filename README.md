@@ -18,6 +18,7 @@ Closed:
 - Release 4.2: top setup +0.286 ns, hold +0.020 ns, own logic 20.630 mW (at most 21.00), whole block 112.64 mW, clock slew 125.2 ps, IR drop 0.129%; flat insertion 4.905 ns, skew 0.554 and 0.208 ns, pairs 0.065 and 0.048 ns, no port bit below zero (`runs/budgets_compact.rst`), `res_ready` paths +0.929 and +0.736 ns; spare distances 179.7 and 170.2 um at the top.
 - Hand-off `make handoff-compact` (run handoff-release42-41): every pin of release 4.0 kept in edge, layer, order and position; power and area against release 4.0 and the clock arrival in Integration, section Release 4.2.
 - The global-route overflow is listed in `signoff/pending` with release 4.2's figure, run and cause, and in the table of targets below.
+- Interface, section Link errors, states that in the 100 MHz grade a header, or a beat where a header is due, that finds no free bank waits in the loader, and that its store overflow or link error is recorded once a bank is free (commit 7e31385, documents alone).
 - CI passed on clean clones with an empty HOME: run ci-30 on 719890f, the commit of the release run (21 passed, 0 failed, 386 s on 4 threads), and run ci-31 on e101d1e, which names the release (21 passed, 0 failed, 324 s on 8 threads); the commits after it add run rows and README text alone, so ci-31 stands for the head. The lock check passes from the work tree (run lock42-1).
 
 Open:
@@ -27,7 +28,7 @@ Open:
 
 ### Core reset and shift-mode mend, releases 1.2 and 4.1
 
-Releases 1.2 and 4.1 mend three defects of the RTL that stood in every release up to 4.0: the register bridge lost or repeated register accesses that a minimum core reset met, the loader took a link beat in the cycle after the core reset had reached it, and the units' assertions fired in shift mode (record Core reset and shift-mode mend, `runs/reset_mend.rst`; Specification, sections Register file and bridge, and Clocks, resets and modes; Interface, section Resets). The mend is in `rtl/` and in the regenerated `eco/eco1.patch` and `grade/grade100.patch` (commit 1651d06). Release 1.2 is `hsr_top_eco1`, the 83.3 MHz top with release 1.1's function, made by the functional ECO on `hsr_top` laid out again from the mended RTL. Release 4.1 is `hsr_top_100mhz_compact` laid out again with release 4.0's settings. Both partitions keep their layouts. Releases 1.2 and 4.1 are commit 36a3fb6, with their layouts from run release41-1 on 52ca01f; the commits between them change records, documents, pictures, comments, run rows, the tools' README and the shift-mode test with its bad inputs, and no input of a synthesis or layout stage. The commits after 36a3fb6 change README text and run rows alone, so CI run ci-29 stands for the head.
+Releases 1.2 and 4.1 mend three defects of the RTL that stood in every release up to 4.0: the register bridge lost or repeated register accesses that a minimum core reset met, the loader took a link beat in the cycle after the core reset had reached it, and the units' assertions fired in shift mode (record Core reset and shift-mode mend, `runs/reset_mend.rst`; Specification, sections Register file and bridge, and Clocks, resets and modes; Interface, section Resets). The mend is in `rtl/` and in the regenerated `eco/eco1.patch` and `grade/grade100.patch` (commit 1651d06). Release 1.2 is `hsr_top_eco1`, the 83.3 MHz top with release 1.1's function, made by the functional ECO on `hsr_top` laid out again from the mended RTL. Release 4.1 is `hsr_top_100mhz_compact` laid out again with release 4.0's settings. Both partitions keep their layouts. Releases 1.2 and 4.1 are commit 36a3fb6, with their layouts from run release41-1 on 52ca01f; the commits between them change records, documents, pictures, comments, run rows, the tools' README and the shift-mode test with its bad inputs, and no input of a synthesis or layout stage. The commits from 36a3fb6 to 4f69f5d change README text and run rows alone, and CI run ci-29 on 36a3fb6 stands for them.
 
 Closed:
 - Each defect is fixed at its cause in every copy that carries the unit. The bridge's handshake is reset with the register port, a core reset sets `core_void`, which only `cfg_ack` samples, and the port asks again for an access that a core reset undid. `prim_ready` is cleared with the loader's flops. The seven units with assertions disarm them while `scan_en` is high until a core reset of four cycles.
